@@ -1,0 +1,159 @@
+daruma-ris interface
+====================
+
+This document gives what is seen at the ports and in the registers of
+``daruma_ris``, with the outcome wherever two requests meet on one address or
+resource. Behaviour behind the registers is in the Specification document.
+
+Ports
+-----
+
+======================= ===== ======== =========================================
+port                    dir   clock    function
+======================= ===== ======== =========================================
+chip_clk                in             80 MHz chip clock
+chip_rst_n              in    chip_clk chip-side reset, asserted low
+in_valid                in    chip_clk chip present
+in_start                in    chip_clk first chip of a period
+in_data[95:0]           in    chip_clk four complex chips, 12-bit I and Q
+out_valid               out   chip_clk released chip present
+out_start               out   chip_clk first chip of a released period
+out_data[95:0]          out   chip_clk canceller output, zero when not valid
+hclk                    in             50 MHz bus clock
+hrst_n                  in    hclk     bus-side reset, asserted low
+ahb_hsel                in    hclk     slave select
+ahb_haddr[11:0]         in    hclk     byte address
+ahb_htrans[1:0]         in    hclk     transfer type
+ahb_hwrite              in    hclk     write
+ahb_hsize[2:0]          in    hclk     transfer size (any size reads or writes
+                                       the whole word)
+ahb_hburst[2:0]         in    hclk     burst type (ignored, every beat stands
+                                       alone)
+ahb_hprot[3:0]          in    hclk     protection (ignored)
+ahb_hwdata[31:0]        in    hclk     write data
+ahb_hready              in    hclk     previous transfer complete
+ahb_hreadyout           out   hclk     slave ready
+ahb_hrdata[31:0]        out   hclk     read data
+ahb_hresp               out   hclk     ERROR response
+irq                     out   hclk     interrupt, active high, level
+scan_en                 in             scan shift enable
+test_mode               in             test mode: reset synchronizer bypass,
+                                       clock gate test enable
+scan_in[7:0]            in             scan chain inputs
+scan_out[7:0]           out            scan chain outputs
+======================= ===== ======== =========================================
+
+Ingress and egress
+------------------
+
+The ingress and egress rules are those of the Specification document, section
+Sample path. In short: a period is 512 consecutive valid chips starting with
+``in_start``, an early ``in_start`` or a gap aborts it, and chip k of a
+complete period leaves 524 cycles after it entered, with ``out_valid``, and
+with ``out_start`` on chip 0. Chips of aborted periods and chips outside a
+period never leave. Out of reset ``out_valid``, ``out_start`` and ``out_data``
+are zero. During ``chip_rst_n``, and after it until the configuration has
+arrived, every chip is dropped.
+
+Bus protocol
+------------
+
+The slave is AHB-Lite. A transfer is taken when ``ahb_hsel``, ``ahb_hready``
+and ``ahb_htrans[1]`` are high. Register accesses complete with zero wait
+states. Code-window accesses wait, with ``ahb_hreadyout`` low, until the chip
+side has done them. An ERROR is the usual two-cycle response (``ahb_hresp``
+high with ``ahb_hreadyout`` low, then with it high). Reads of unmapped
+addresses in 0x000 to 0x7FF return zero with OKAY, and writes to them or to
+read-only fields are ignored. After ``hrst_n`` is released, a transfer in the
+first cycle is taken.
+
+Register map
+------------
+
+======== ============ ====== ========== =========================================
+offset   name         access reset      fields
+======== ============ ====== ========== =========================================
+0x000    ID           RO     0x52495330 identification
+0x004    CTRL         RW     0x0000FF0F [0] BLANK_EN, [1] WHOLE_SEG, [2] NOTCH_EN,
+                                        [3] ADAPT_EN, [4] ACTIVE_SET,
+                                        [15:8] GROUP_EN
+0x008    CHIP_THR     RW     0x00001000 [14:0] chip flag threshold
+0x00C    RATIO        RW     0x00000040 [7:0] threshold ratio, 4.4 unsigned
+0x010    FLOOR_MIN    RW     0x00000100 [20:0] floor minimum, a write below 16
+                                        stores 16
+0x014    ADAPT        RW     0x00000414 [4:0] MU, [11:8] MISS_LIMIT, a write
+                                        of 0 stores 1
+0x018    IRQ_CFG      RW     0x00000000 [0] ON_LOCK, [1] ON_LOSS, [2] ON_DET,
+                                        [15:8] DET_MIN, [23:16] EVERY (0 off)
+0x01C    COMMIT       RW     0x00000000 write [0] GO; read [0] BUSY (a commit
+                                        pending or in flight), [1] CONFIGURED
+0x020    STATUS       RO     0x00000000 [0] CHIP_READY, [1] SET_BUSY0,
+                                        [2] SET_BUSY1
+0x024    IRQ_STATUS   W1C    0x00000000 [0] LOCK, [1] LOSS, [2] DET, [3] EVERY
+0x028    REP_MISSED   RO     0x00000000 [15:0] reports replaced unseen,
+                                        saturating
+0x100    REP_SEQ      RO     0x00000000 [15:0] seq, [31:16] dropped
+0x104    REP_DETECT   RO     0x00000000 [7:0] detect, [25:16] masked
+0x108    REP_COUNT    RO     0x00000000 [15:0] aborted, [23:16] locks,
+                                        [31:24] losses
+0x10C    REP_FLOOR    RO     0x00000000 [20:0] noise floor
+0x110+4g REP_STATE0-7 RO     0x00000000 [8:0] phase, [14:12] code, [16] tracking
+0x130+4g REP_PEAK0-7  RO     0x00000000 [20:0] peak magnitude in segment 7
+0x800+4a CODE0-511    RW     none       [7:0] byte a = {code, word} of the
+                                        shadow set
+======== ============ ====== ========== =========================================
+
+CHIP_READY is ``chip_rst_n`` released, seen through the reset synchronizer.
+CONFIGURED is set once the chip side holds a configuration after its reset.
+SET_BUSY0 and SET_BUSY1 show which sets the correlators read, through
+synchronizers. The shadow set is the set not named by the committed
+``CTRL.ACTIVE_SET``.
+
+Where requests meet
+-------------------
+
+================================== ===================================================
+requests                           outcome
+================================== ===================================================
+code write and group priming       priming uses port 0 in odd cycles, the bus in even
+(code bank port 0)                 cycles, so neither waits for the other
+code access and a set change       a code-window access while the shadow set is busy
+                                   ends with ERROR and changes nothing. After a commit
+                                   that changes ACTIVE_SET, the old set stays busy
+                                   until the previous period has been correlated.
+                                   Software polls STATUS.SET_BUSY before loading codes
+code access during chip_rst_n      ERROR
+or before CHIP_READY
+reset during a waiting code access the access ends with ERROR; a write may or may not
+                                   have been done
+commit against in_start            a period takes either the old or the new
+                                   configuration as a whole; a commit that reaches the
+                                   chip side 2 chip_clk cycles or more before
+                                   ``in_start`` applies to that period
+commit while a commit is in flight the newest values are sent after the first
+                                   transfer ends
+report update against a bus read   the front report changes only at a read of
+                                   REP_SEQ, so reads after REP_SEQ never mix reports
+polling REP_SEQ                    each read returns the newest report received
+abort against a segment end        a segment whose 64th chip was valid in its period
+                                   is complete and decided even if the period is
+                                   aborted later; the period is still not released
+hrst_n alone                       bus registers reset, the report and REP_MISSED
+                                   clear, a waiting access ends with ERROR, the chip
+                                   side keeps running and takes the reset
+                                   configuration (active set 0) from the next period
+                                   after the bus side resends it
+chip_rst_n alone                   chip side, sample path and reports reset, bus
+                                   registers kept, configuration resent, first
+                                   period after it uses the committed configuration
+================================== ===================================================
+
+Resets
+------
+
+Each reset must be held low for at least 3 hclk cycles (60 ns), alone or
+together, and released in step with its own clock. A bus transfer in the
+first cycle after ``hrst_n`` is released is taken. An ``in_start`` in the
+first cycle after ``chip_rst_n`` is released is dropped, because the
+configuration has not arrived, and the first period starts at the first
+``in_start`` after CONFIGURED.

@@ -1,0 +1,393 @@
+daruma-ris specification
+========================
+
+daruma-ris is the interference suppressor partition of a corner-radar SoC. It
+takes four receive channels of complex 12-bit chips at 80 Mchip/s from the
+decimation front end, holds each 512-chip code period in SRAM while a bank of
+correlators screens the period for foreign PMCW codes, and releases the period
+exactly 524 chip_clk cycles after each chip entered, with interfered chips
+blanked and a per-channel adaptive first-order notch applied. Control, code
+loading and a per-period interference report are on an AHB-Lite slave.
+
+The block is hardened flat as one level, ``daruma_ris``, on sky130hd with seven
+SRAM macros. The parameter ``LANES`` sets the number of correlator lanes (16 to
+48 in steps of 8, 32 as built). The floorplan is in the Floorplan document and
+the ports and registers, with every rule that verification needs at the pins,
+in the Interface document. This document fixes the behaviour behind them.
+
+Terms
+-----
+
+========================  =======================================================
+term                      meaning
+========================  =======================================================
+chip                      one 96-bit word of four complex samples
+period                    512 consecutive valid chips, the first marked by
+                          ``in_start``
+segment                   64 consecutive chips of a period, segment s holds chips
+                          64s to 64s+63
+LPG                       lanes per group, LANES / 8
+code chip                 bit b of a code, read as +1 for 0 and -1 for 1
+ingress cycle             the chip_clk cycle in which a chip is held in the
+                          ingress register, counted from the first edge after
+                          chip_rst_n is released
+========================  =======================================================
+
+Clocks and resets
+-----------------
+
+========== ========== ===================================================
+clock      period     use
+========== ========== ===================================================
+chip_clk   12.5 ns    sample path, correlators, detector, all seven macros
+hclk       20.0 ns    AHB-Lite slave, register file, bus half of crossings
+========== ========== ===================================================
+
+The two clocks are asynchronous. In scan shift both run at 50 ns.
+
+``chip_rst_n`` resets the chip side and ``hrst_n`` the bus side. Each is
+asserted asynchronously and released by the SoC in step with its own clock,
+so the logic behind it accepts a transfer in the first cycle after release.
+Each reset also enters the other domain through a reset synchronizer, which
+clears the far end of every handshake (see Crossings).
+
+Sample path
+-----------
+
+Chip format
+^^^^^^^^^^^
+
+Channel c (0 to 3) is packed as I in bits 24c+11..24c and Q in bits
+24c+23..24c+12, two's complement, identically at ingress and egress.
+
+Framing
+^^^^^^^
+
+The ingress register samples ``in_valid``, ``in_start`` and ``in_data`` on
+every chip_clk edge. A chip with ``in_valid`` and ``in_start`` starts a period
+with chip index 0. Each following chip with ``in_valid`` and without
+``in_start`` takes the next index. The chip with index 511 completes the
+period.
+
+A period is aborted, and never released, when ``in_valid`` is low in a cycle
+before its chip 511, or when ``in_start`` arrives before its chip 511. In the
+second case the chip with ``in_start`` is chip 0 of a new period. Chips with
+``in_valid`` outside a period (before the first ``in_start`` after reset, or
+after a complete or aborted period, without ``in_start``) are dropped.
+``in_start`` without ``in_valid`` is ignored.
+
+After ``chip_rst_n`` the chip side also ignores ``in_start`` until the bus side
+has sent it the configuration (see Configuration). The wait ends at most
+12 hclk cycles plus 4 chip_clk cycles after the later of the two resets is
+released, and while it lasts every chip is dropped.
+
+Aborted periods are counted in a 16-bit saturating counter that is reported.
+
+Buffer banks
+^^^^^^^^^^^^
+
+Six 512x32 macros hold two periods. Macros 0 to 2 form bank 0 and macros 3 to 5
+bank 1. Macro m holds bits 32(m mod 3)+31 to 32(m mod 3) of chip k at address
+k. A period is written into the bank of the period being written. The bank
+changes only when a period completes, so a period that follows an aborted one
+reuses the aborted period's bank and never overwrites a period that is still
+being released. After reset the first period uses bank 0.
+
+Release and latency
+^^^^^^^^^^^^^^^^^^^
+
+Chip k of a complete period leaves on the egress ports exactly L = 524
+chip_clk cycles after it was held in the ingress register, so P = 12 cycles
+lie between the buffer and the east edge. ``out_start`` is asserted with chip
+0 and ``out_valid`` with every chip of a released period. When ``out_valid`` is
+low, ``out_data`` and ``out_start`` are zero. A period is released only if it
+completed. Since chip 0 leaves 524 cycles after it entered and the period
+completes 511 cycles after it, completion is always known in time.
+
+Channel sum and chip flag
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+For each chip the ingress forms the channel sums
+``sum_i = I0 + I1 + I2 + I3`` and ``sum_q = Q0 + Q1 + Q2 + Q3`` (14-bit
+signed) and the chip flag ``flag = (|sum_i| + |sum_q|) > CHIP_THR``, with a
+15-bit unsigned magnitude. The flag is stored in the mask store by chip index,
+in the bank of the chip's period.
+
+Correlator stream
+^^^^^^^^^^^^^^^^^
+
+The correlators see the channel sums, and the framing, 64 cycles after the
+ingress register. The ingress therefore announces every segment to the
+scheduler 64 cycles before its first chip reaches the lanes, which leaves time
+to prime the code streams also for segment 0 after an early ``in_start`` or
+after reset. A segment whose 64 chips all reached the lanes is complete.
+Partial segments (of aborted periods) give no decision and are discarded.
+
+Correlator bank
+---------------
+
+Lanes and groups
+^^^^^^^^^^^^^^^^
+
+The LANES lanes form eight groups g = 0 to 7 of LPG lanes. Lane i of group g
+is lane g LPG + i. For each segment the scheduler gives each enabled group an
+assignment: a mode (sweep or track), a code c (0 to 7), a base phase b (0 to
+511), and the code-set generation. Lane i of the group tests phase
+``(b + i) mod 512``. For the chip with index k in the period the lane adds
+``code_chip(c, (k - b - i) mod 512)`` times the channel sum to its two 20-bit
+accumulators::
+
+    acc_i += (bit ? -sum_i : sum_i)
+    acc_q += (bit ? -sum_q : sum_q)
+
+where ``bit`` is the code bit and the sums are sign-extended. The accumulators
+start from zero at the first chip of every segment. After the 64th chip each
+lane dumps ``acc_i`` and ``acc_q`` and its magnitude is
+``mag = |acc_i| + |acc_q|`` (21 bits unsigned).
+
+Code bank
+^^^^^^^^^
+
+The 1024x8 macro holds two sets of eight 512-chip codes. The byte at address
+``{set, code[2:0], word[5:0]}`` holds chips 8 word to 8 word + 7 of that
+code, chip 8 word + b in bit b. The active set is read by the correlators,
+the shadow set is written by the bus. Port 1 serves group g in cycles with
+``slot mod 8 = g``, where slot is a free-running 4-bit counter that
+chip_rst_n clears. Port 0 serves group g in cycles with
+``slot mod 16 = 2g + 1`` to prime a new assignment, and the bus in the even
+cycles. A group therefore reads 12 words in every 64 cycles against at most
+10 needed for 64 + LPG - 1 chips, misaligned. Three of them, in the 64 cycles
+between the announcement of a segment and its first chip, prime the
+assignment for that segment, so that its delay line is loaded in parallel
+when the segment starts and every lane correlates all 64 chips.
+
+The bus never reaches a set that the correlators read (see Code-set change).
+
+Scheduler
+^^^^^^^^^
+
+Assignments for a segment are made when the segment is announced, 64 cycles
+before its first chip reaches the lanes, in group order 0 to 7:
+
+* A disabled group (``CTRL.GROUP_EN``) gets no assignment. A tracking group
+  that is disabled returns to the sweep.
+* A tracking group with code c and phase p gets mode track, code c and base
+  ``(p - 1) mod 512``. With LPG = 2 the base alternates between
+  ``(p - 1) mod 512`` and ``p`` on successive assignments of the group,
+  starting with ``p - 1`` after the lock, so that the prompt phase is tested
+  in every segment and early and late in every other one.
+* A sweeping group gets mode sweep, the code and base of the sweep pointer,
+  and the pointer advances. The pointer runs over blocks of LPG phases,
+  ``base = LPG x block`` for block 0 to ``ceil(512 / LPG) - 1``, and then
+  over codes 0 to 7. In the last block of a code, phases past 511 wrap.
+  The pointer starts at code 0, block 0 after reset and after a code-set
+  change.
+
+Blocks handed to a segment that does not complete are not tested again until
+the sweep comes round. A full sweep of eight codes takes
+``8 ceil(512 / LPG) / (sweeping groups)`` segments, 16 periods at LANES = 32
+with all eight groups sweeping.
+
+Decisions
+^^^^^^^^^
+
+At the end of each complete segment the lanes are read out one per cycle in
+lane order. The threshold of the segment is latched before the first lane is
+read::
+
+    thr = min((floor x RATIO) >> 4, 2^21 - 1)
+
+A lane hits when ``mag > thr``. The segment's detection bit is set when any
+lane of any group hits. Every lane of a sweep assignment then updates the
+noise floor, in lane order::
+
+    x     = min(mag, thr)
+    floor = floor + ((x - floor) >>> 4)      arithmetic shift
+    floor = max(floor, FLOOR_MIN)
+
+FLOOR_MIN is at least 16, so that every downward step is at least one and a
+muted input can never leave the floor at zero. The floor is 21 bits. It is
+reset to the reset value of FLOOR_MIN and kept across periods.
+
+The segment's RATIO, FLOOR_MIN and MISS_LIMIT are those of the period that the
+segment belongs to.
+
+The group states are updated from the segment's decisions exactly 64 cycles
+after the segment's last chip reached the lanes, in group order 0 to 7, and
+every assignment made from that cycle on sees the update. In back-to-back
+periods a decision on segment n therefore first shapes the assignment for
+segment n + 3. Each group's decision carries its assignment, and is applied as
+follows.
+
+* An assignment of an older code-set generation sets only the detection bit.
+* Sweep assignment, group still sweeping: if a lane hits, the candidate is the
+  phase of the hitting lane with the largest magnitude (the lowest lane on a
+  tie). The group locks on (c, candidate) with a miss count of zero, unless
+  seven groups already track, or a tracking group of the same code (including
+  one that locked earlier in this update) has a phase within two of the
+  candidate, modulo 512. A refused lock leaves the group sweeping.
+* Track assignment, group still tracking the same code and phase p: the early,
+  prompt and late magnitudes are those of the lanes that tested p - 1, p and
+  p + 1 (with LPG = 2 only two of them). If one of them hits, the miss count
+  is cleared and the phase moves to the phase of the largest of them (prompt
+  wins a tie, then early, then late). Otherwise the miss count increments, and
+  when it reaches MISS_LIMIT the group returns to the sweep.
+* Any other decision (the group changed mode, code or phase since the
+  assignment) sets only the detection bit. At most one move is therefore in
+  flight, and segments tested at an older phase never move the track.
+
+After these, when two tracking groups of one code have phases within two of
+each other, the higher-numbered group returns to the sweep.
+
+Code-set change
+^^^^^^^^^^^^^^^
+
+The active set is part of the configuration. When a period starts with a
+configuration whose ``CTRL.ACTIVE_SET`` differs from the set in use, the
+generation counter increments, every group returns to the sweep, the sweep
+pointer restarts, and the assignments for the new period's segment 0 already
+read the new set. The old set stays busy until the last segment of the
+previous period has reached the lanes. ``STATUS.SET_BUSY`` reports both sets to
+the bus side, which refuses code-window accesses to a busy set.
+
+Mask
+^^^^
+
+The mask store holds, per bank, 512 chip flags and 8 detection bits. For chip
+k of segment s::
+
+    mask[k] = BLANK_EN and detect[s] and (flag[k] or WHOLE_SEG)
+
+with the settings of the chip's period. A segment's detection bit is written
+about 64 cycles after its last chip reached the lanes, at least 300 cycles
+before the segment's first chip leaves the buffer.
+
+Canceller
+---------
+
+Masked chips are zeroed on all four channels: ``z = mask ? 0 : x``. Each
+channel then forms, with one complex coefficient ``w = wr + j wi`` (16 bits
+signed, value ``w / 2^14``)::
+
+    pr = (wr zr' - wi zi') >>> 14
+    pi = (wr zi' + wi zr') >>> 14
+    y  = sat12(z - p)
+
+where ``z'`` is the channel's previous chip of the same period (zero for chip
+0). With NOTCH_EN clear, ``y = z``. Outputs saturate to -2048..2047.
+
+The coefficient adapts by delayed LMS from the channel sums. Released chips
+are numbered n = 0, 1, ... from reset across periods, and chip n uses
+``w(n)``::
+
+    w(n) = sat16(w(n-1) + d(n - 5))        d(m) = 0 for m < 0
+    e    = sum over channels of y           (14 bits)
+    s'   = sum over channels of z'          (14 bits, zero for chip 0)
+    d_r  = (e_r s'_r + e_i s'_i) >>> MU
+    d_i  = (e_i s'_r - e_r s'_i) >>> MU
+
+with ``d(m) = 0`` when chip m was masked or its period had NOTCH_EN or
+ADAPT_EN clear. ``w`` is reset to zero by chip_rst_n. Because the update of
+chip m first applies to chip m + 5 counted in released chips, a gap between
+periods does not change the result.
+
+The canceller takes BLANK_EN, WHOLE_SEG, NOTCH_EN, ADAPT_EN and MU of a period
+at the period's ``out_start``.
+
+Configuration
+-------------
+
+The bus side keeps the working configuration registers and the committed
+configuration. A write of 1 to ``COMMIT.GO`` copies the working registers to
+the committed copy and sends it to the chip side by a toggle handshake with
+held data. A commit while a transfer is in flight is sent when that transfer
+ends, with the newest values. The chip side keeps the newest configuration it
+received, and each period takes a copy at its ``in_start`` that travels with
+the period: the detector uses it for that period's segments and the canceller
+from that period's ``out_start``. A commit therefore changes whole periods
+only.
+
+After either reset is released the bus side sends the committed configuration
+again. After ``hrst_n`` alone, the committed configuration returns to its
+reset values on the bus side, and the chip side takes those values from the
+next period that starts after the transfer, including active set 0. After
+``chip_rst_n`` alone, the chip side waits for the transfer before it accepts
+``in_start``, so the first period after the reset already runs with the
+committed configuration.
+
+Report
+------
+
+When the decisions of segment 7 of a complete period are applied, the
+detector latches the period's report:
+
+========== =================================================================
+field      content
+========== =================================================================
+seq        16-bit count of reports, starting at 1 after chip_rst_n
+detect     detection bits of the period's segments
+masked     number of the period's chips with mask set (0 to 512)
+aborted    aborted-period counter
+floor      noise floor after the period's segment 7
+locks      groups that locked since the previous report (count)
+losses     groups that returned to the sweep since the previous report
+state[g]   per group: tracking, code, phase (after the update)
+peak[g]    per group: largest lane magnitude in segment 7
+========== =================================================================
+
+The report crosses to hclk by a toggle handshake with held data. A report
+latched while the previous one is still in flight is dropped, and counted in
+the next report's ``dropped`` field. The bus side holds the newest report
+received (pending) and the report shown to reads (front). A read of
+``REP_SEQ`` first moves a pending report to the front, and the front then
+stays unchanged until the next read of ``REP_SEQ``, so a read sequence that
+starts with ``REP_SEQ`` never mixes two periods, and polling ``REP_SEQ``
+always finds the newest report. A report that replaces a pending one that was
+never shown increments ``REP_MISSED``.
+
+Interrupt
+---------
+
+``irq`` is the OR of the sticky bits of ``IRQ_STATUS``. When a report reaches
+the bus side, the bits are set for the events that ``IRQ_CFG`` enables: a
+lock, a loss, a detection count (set detection bits of the report) of at
+least ``IRQ_CFG.DET_MIN``, or every ``IRQ_CFG.EVERY``-th report.
+
+Crossings
+---------
+
+Every signal between the clock domains crosses as one of:
+
+* a two-flip-flop synchronizer (``ris_sync``) for levels and toggles,
+* held data qualified by a synchronized toggle (configuration, code access,
+  report),
+* a reset synchronizer (``ris_reset_sync``) carrying one domain's reset into
+  the other, asserted asynchronously and released after two cycles of the
+  receiving clock. ``test_mode`` bypasses it.
+
+Both ends of every handshake are cleared by either reset. A bus access that
+waits for the chip side when either reset arrives ends with ERROR. Bus
+accesses that need the chip side get ERROR while ``chip_rst_n`` holds it.
+
+Minimum reset length is 3 hclk cycles (60 ns) for each reset, alone or
+together. That covers two stages of either synchronizer in either clock.
+
+Clock gating and scan
+---------------------
+
+Clock gates (``ris_clock_gate`` on sky130_fd_sc_hd__sdlclkp, test enable tied
+to ``test_mode``) stop each disabled lane group, the detector readout between
+segments, the notch adaptation while ADAPT_EN is clear, and the register banks
+between writes. Full scan uses eight chains ``scan_in[7:0]`` to
+``scan_out[7:0]``, each in one clock domain, balanced and stitched by
+location after placement. In shift mode ``scan_en`` and ``test_mode`` are 1.
+In the RTL ``scan_out`` is zero and ``scan_en`` is unused.
+
+Grade
+-----
+
+Setup is signed off at ss_100C_1v60 with 5% OCV early and late, 6% late aging
+on cell delays and 10% on the macros' typical-only views, hold at ss and ff,
+and transitions at most 0.75 ns on data and 0.40 ns on clock nets at ss. One
+build-time script writes the tightened Liberty copies. SRAM timing rests on
+typical-only models, so all figures that involve the macros are estimates.
