@@ -1,0 +1,513 @@
+import argparse
+import math
+import os
+import shutil
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import ris_model as rm
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases")
+TAIL = rm.LATENCY + 8
+
+BLANK_EN = 1 << 0
+WHOLE_SEG = 1 << 1
+NOTCH_EN = 1 << 2
+ADAPT_EN = 1 << 3
+ACTIVE_SET = 1 << 4
+
+
+def ctrl(flags, group_en=0xFF):
+    return flags | ACTIVE_SET | (group_en << 8)
+
+
+def adapt(mu, miss_limit):
+    return mu | (miss_limit << 8)
+
+
+def code_set():
+    rng = np.random.default_rng(20)
+    return rng.integers(0, 2, (8, rm.PERIOD))
+
+
+class Interferer:
+    def __init__(self, code, phase, gain, active=None):
+        self.code = code
+        self.phase = phase
+        self.gain = gain
+        self.active = active
+
+    def phase_at(self, period, k):
+        return self.phase(period, k) if callable(self.phase) else self.phase
+
+    def is_active(self, period, k):
+        return True if self.active is None else self.active(period, k)
+
+
+class Scene:
+    """Signal seen at ingress: noise, foreign codes and a tone, as a function of
+    the period number and the chip index in the period."""
+
+    def __init__(self, codes, seed, noise=0.0, interferers=(), tone=None, level=None):
+        self.codes = codes
+        self.rng = np.random.default_rng(seed)
+        self.noise = noise
+        self.interferers = list(interferers)
+        self.tone = tone
+        self.level = level
+
+    def sample(self, cycle, period, k):
+        noise = self.noise if self.level is None else self.noise * self.level(period, k)
+        values = self.rng.normal(0.0, 1.0, (4, 2)) * noise
+        for source in self.interferers:
+            if not source.is_active(period, k):
+                continue
+            phase = source.phase_at(period, k)
+            chip = 1 - 2 * int(self.codes[source.code][(k - phase) % rm.PERIOD])
+            values[:, 0] += chip * source.gain.real
+            values[:, 1] += chip * source.gain.imag
+        if self.tone is not None:
+            amplitude, frequency = self.tone
+            for c in range(4):
+                angle = 2 * math.pi * frequency * cycle + 0.7 * c
+                values[c, 0] += amplitude * math.cos(angle)
+                values[c, 1] += amplitude * math.sin(angle)
+        channels = []
+        for c in range(4):
+            i = int(np.clip(np.rint(values[c, 0]), -2048, 2047))
+            q = int(np.clip(np.rint(values[c, 1]), -2048, 2047))
+            channels.append((i, q))
+        return rm.pack_chip(channels)
+
+
+class Stream:
+    def __init__(self, scene, junk_seed=None):
+        self.scene = scene
+        self.lines = []
+        self.period = 0
+        self.junk = None if junk_seed is None else np.random.default_rng(junk_seed)
+
+    def idle(self, count, start=0):
+        for _ in range(count):
+            word = 0
+            if self.junk is not None:
+                word = int.from_bytes(self.junk.bytes(12), "little")
+            self.lines.append((0, start, word))
+
+    def dropped(self, count):
+        for j in range(count):
+            self.lines.append((1, 0, self.scene.sample(len(self.lines), self.period, 500 + j)))
+
+    def period_chips(self, count=rm.PERIOD):
+        for k in range(count):
+            self.lines.append((1, int(k == 0), self.scene.sample(len(self.lines), self.period, k)))
+        self.period += 1
+
+    def finish(self):
+        self.idle(TAIL)
+        return self.lines
+
+
+class Case:
+    def __init__(self, name, description, registers, stimulus, lanes=32, extra=None, check=None):
+        self.name = name
+        self.description = description
+        self.registers = registers
+        self.stimulus = stimulus
+        self.lanes = lanes
+        self.extra = extra or []
+        self.check = check
+
+
+def run_case(case, codes):
+    result = rm.run_model(case.registers, codes, case.stimulus, lanes=case.lanes, tail=0)
+    if result.reports and result.reports[-1]["cycle"] >= len(case.stimulus):
+        raise RuntimeError(case.name + ": report after the end of the stream")
+    if len(result.released) != rm.PERIOD * len(result.completed_periods):
+        raise RuntimeError(case.name + ": released chips fall after the end of the stream")
+    if case.check is not None:
+        case.check(result)
+    return result
+
+
+def case_files(case, codes, result):
+    files = {}
+    files["regs.txt"] = ["%03x %08x" % (address, data) for address, data in case.registers]
+    files["codes.txt"] = ["%02x" % byte for byte in rm.codes_to_bytes(codes)]
+    files["stim.txt"] = ["%x %x %024x" % line for line in case.stimulus]
+    files["expect.txt"] = ["%x %x %024x" % (cycle, start, word)
+                           for cycle, start, word, _, _ in result.released]
+    files["reports.txt"] = ["%04x " % report["seq"] + " ".join("%08x" % w for w in report["words"])
+                            for report in result.reports]
+
+    last_valid = max(i for i, line in enumerate(case.stimulus) if line[0])
+    # case.txt is read by people as well, so its numbers are decimal
+    summary = [
+        ("description", case.description),
+        ("lanes", case.lanes),
+        ("cycles", len(case.stimulus)),
+        ("last_valid", last_valid),
+        ("periods", len(result.completed_periods)),
+        ("aborted", len(result.aborted_periods)),
+        ("released", len(result.released)),
+        ("reports", len(result.reports)),
+        ("expect_min_reports", min(1, len(result.reports))),
+    ]
+    if result.reports:
+        summary.append(("first_report_cycle", result.reports[0]["cycle"]))
+        summary.append(("last_report_cycle", result.reports[-1]["cycle"]))
+    files["case.txt"] = ["%s %s" % item for item in summary + case.extra]
+    return files
+
+
+def write_case(case, codes, result):
+    folder = os.path.join(CASES, case.name)
+    if os.path.isdir(folder):
+        shutil.rmtree(folder)
+    os.makedirs(folder)
+    for file_name, lines in case_files(case, codes, result).items():
+        with open(os.path.join(folder, file_name), "w") as f:
+            f.write("\n".join(lines) + "\n")
+
+
+def locks_of(result):
+    found = []
+    for decision in result.decisions:
+        for event in decision["events"]:
+            if event[0] == "lock":
+                found.append((decision["period"], decision["segment"]) + event[1:])
+    return found
+
+
+def tracked(code, phase, report):
+    for word in report["words"][4:12]:
+        if word >> 16 & 1 and (word >> 12) & 7 == code and word & 0x1FF == phase:
+            return True
+    return False
+
+
+def check(condition, name, message):
+    if not condition:
+        raise RuntimeError("%s: %s" % (name, message))
+
+
+# cases
+
+def case_workload(codes):
+    name = "workload"
+    registers = [
+        (rm.REG_CTRL, ctrl(BLANK_EN | NOTCH_EN | ADAPT_EN)),
+        (rm.REG_CHIP_THR, 0x580),
+        (rm.REG_RATIO, 0x60),
+        (rm.REG_FLOOR_MIN, 0x100),
+        (rm.REG_ADAPT, adapt(12, 4)),
+    ]
+    scene = Scene(codes, 101, noise=150.0,
+                  interferers=[Interferer(0, 333, complex(180, 170))],
+                  tone=(90.0, 0.043))
+    stream = Stream(scene)
+    stream.idle(5)
+    stream.dropped(3)
+    for _ in range(20):
+        stream.period_chips()
+
+    def verify(result):
+        check(any(tracked(0, 333, r) for r in result.reports[:4]), name, "interferer not tracked early")
+        check(all(tracked(0, 333, r) for r in result.reports[4:]), name, "interferer track lost")
+
+    return Case(name, "sustained_traffic_interferer_and_tone", registers, stream.finish(), check=verify)
+
+
+def case_track_drift(codes, lanes=32, name="track_drift"):
+    start_phase = 281
+
+    # one chip slip in segment 3 of periods 4, 7 and 10
+    def phase(period, k):
+        chip = period * rm.PERIOD + k
+        slips = sum(1 for j in (4, 7, 10) if chip >= j * rm.PERIOD + 200)
+        return (start_phase + slips) % rm.PERIOD
+
+    scene = Scene(codes, 202, noise=100.0, interferers=[Interferer(0, phase, complex(150, -120))])
+    registers = [
+        (rm.REG_CTRL, ctrl(BLANK_EN)),
+        (rm.REG_CHIP_THR, 0x440),
+        (rm.REG_RATIO, 0x60),
+        (rm.REG_FLOOR_MIN, 0x100),
+        (rm.REG_ADAPT, adapt(20, 4)),
+    ]
+    stream = Stream(scene)
+    stream.idle(3)
+    for _ in range(13):
+        stream.period_chips()
+
+    def verify(result):
+        for report in result.reports[3:]:
+            period = report["period"]
+            check(tracked(0, phase(period, rm.PERIOD - 1), report), name,
+                  "track not on the drifted phase in period %d" % period)
+
+    return Case(name, "tracked_interferer_drifting_one_chip_every_three_periods", registers,
+                stream.finish(), lanes=lanes, check=verify)
+
+
+def case_aborts(codes):
+    name = "aborts"
+    scene = Scene(codes, 303, noise=100.0, interferers=[Interferer(0, 150, complex(160, 160))])
+    registers = [
+        (rm.REG_CTRL, ctrl(BLANK_EN | NOTCH_EN | ADAPT_EN)),
+        (rm.REG_CHIP_THR, 0x500),
+        (rm.REG_RATIO, 0x60),
+        (rm.REG_FLOOR_MIN, 0x100),
+        (rm.REG_ADAPT, adapt(14, 4)),
+    ]
+    stream = Stream(scene, junk_seed=304)
+    stream.idle(4)
+    stream.dropped(6)
+    stream.idle(2, start=1)
+    stream.period_chips()
+
+    # early in_start after 1 to 16 chips, each behind a complete period
+    for length in range(1, 17):
+        stream.period_chips(length)
+        stream.period_chips()
+
+    # segment ends, last segment and gaps
+    stream.period_chips(64)
+    stream.period_chips(65)
+    stream.period_chips()
+    stream.period_chips(450)
+    stream.period_chips()
+    stream.period_chips(511)
+    stream.period_chips()
+    stream.period_chips(500)
+    stream.idle(1)
+    stream.dropped(4)
+    stream.idle(3)
+    stream.period_chips(5)
+    stream.idle(1, start=1)
+    stream.dropped(2)
+    stream.period_chips()
+    stream.dropped(7)
+    stream.period_chips()
+
+    def verify(result):
+        check(len(result.aborted_periods) == 22, name, "abort count %d" % len(result.aborted_periods))
+
+    return Case(name, "aborts_by_early_start_and_gap", registers, stream.finish(), check=verify)
+
+
+def intermittent(pattern):
+    def active(period, k):
+        row = pattern[min(period, len(pattern) - 1)]
+        return row[k // rm.SEGMENT] == "1"
+    return active
+
+
+MASK_PATTERN = ["11111111", "11110000", "10101010", "00000000", "01100110", "11111111"]
+
+
+def burst_level(period, k):
+    # large chips in segments without the interferer, so flags are set there too
+    return 6.0 if period in (1, 3) and k % rm.SEGMENT in range(20, 24) else 1.0
+
+
+def case_mask_modes(codes):
+    name = "mask_modes"
+    scene = Scene(codes, 404, noise=90.0,
+                  interferers=[Interferer(0, 20, complex(140, 150), intermittent(MASK_PATTERN))],
+                  level=burst_level)
+    registers = [
+        (rm.REG_CTRL, ctrl(BLANK_EN)),
+        (rm.REG_CHIP_THR, 0x4C0),
+        (rm.REG_RATIO, 0x60),
+        (rm.REG_FLOOR_MIN, 0x100),
+        (rm.REG_ADAPT, adapt(20, 15)),
+    ]
+    stream = Stream(scene)
+    stream.idle(2)
+    for _ in range(len(MASK_PATTERN)):
+        stream.period_chips()
+
+    def verify(result):
+        masked = [r["words"][1] >> 16 for r in result.reports]
+        check(any(0 < m < 512 for m in masked), name, "no partly masked period")
+
+    return Case(name, "chip_flag_masking", registers, stream.finish(), check=verify)
+
+
+def case_whole_segment(codes):
+    name = "whole_segment"
+    scene = Scene(codes, 808, noise=90.0,
+                  interferers=[Interferer(0, 20, complex(140, 150), intermittent(MASK_PATTERN))],
+                  tone=(70.0, -0.11), level=burst_level)
+    registers = [
+        (rm.REG_CTRL, ctrl(BLANK_EN | WHOLE_SEG | NOTCH_EN | ADAPT_EN)),
+        (rm.REG_CHIP_THR, 0x4C0),
+        (rm.REG_RATIO, 0x60),
+        (rm.REG_FLOOR_MIN, 0x100),
+        (rm.REG_ADAPT, adapt(12, 15)),
+    ]
+    stream = Stream(scene)
+    stream.idle(2)
+    for _ in range(len(MASK_PATTERN)):
+        stream.period_chips()
+
+    def verify(result):
+        for report in result.reports:
+            detect = report["words"][1] & 0xFF
+            check(report["words"][1] >> 16 == 64 * bin(detect).count("1"), name,
+                  "whole segments not masked")
+
+    return Case(name, "whole_segment_masking_with_notch", registers, stream.finish(), check=verify)
+
+
+def case_muted_floor(codes):
+    name = "muted_floor"
+    muted = 4
+
+    def level(period, k):
+        return 0.0 if period < muted else 1.0
+
+    def active(period, k):
+        return period >= muted
+
+    scene = Scene(codes, 505, noise=4.0,
+                  interferers=[Interferer(3, 161, complex(9, 7), active)], level=level)
+    registers = [
+        (rm.REG_CTRL, ctrl(BLANK_EN)),
+        (rm.REG_CHIP_THR, 0x40),
+        (rm.REG_RATIO, 0x60),
+        (rm.REG_FLOOR_MIN, 0x40),
+        (rm.REG_ADAPT, adapt(20, 4)),
+    ]
+    stream = Stream(scene)
+    stream.idle(2)
+    for _ in range(muted + 5):
+        stream.period_chips()
+
+    def verify(result):
+        for report in result.reports[:muted]:
+            check(report["words"][1] & 0xFF == 0, name, "detection while muted")
+        check(any(tracked(3, 161, r) for r in result.reports[muted:]), name, "interferer not found")
+
+    return Case(name, "muted_input_then_noise_and_interferer", registers, stream.finish(), check=verify)
+
+
+def case_group7_block(codes):
+    name = "group7_block"
+
+    # a muted first period brings the floor to FLOOR_MIN, so no group locks on the start
+    block = 64 + 8 * 5 + 7
+    phase = 4 * block + 2
+
+    def level(period, k):
+        return 0.0 if period == 0 else 1.0
+
+    def active(period, k):
+        return period > 0
+
+    scene = Scene(codes, 606, noise=100.0, interferers=[Interferer(0, phase, complex(60, 40), active)],
+                  level=level)
+    registers = [
+        (rm.REG_CTRL, ctrl(BLANK_EN | NOTCH_EN)),
+        (rm.REG_CHIP_THR, 0x300),
+        (rm.REG_RATIO, 0x50),
+        (rm.REG_FLOOR_MIN, 0x800),
+        (rm.REG_ADAPT, adapt(20, 4)),
+    ]
+    stream = Stream(scene)
+    stream.idle(1)
+    for _ in range(4):
+        stream.period_chips()
+
+    def verify(result):
+        locks = locks_of(result)
+        check(locks and locks[0][:2] == (1, 5) and locks[0][2] == 7 and locks[0][4] == phase, name,
+              "group 7 did not lock first: %s" % locks)
+
+    return Case(name, "interferer_in_a_block_of_group_7", registers, stream.finish(),
+                extra=[("phase", phase)], check=verify)
+
+
+def case_near_tracks(codes, meeting=4 * 40 + 1):
+    name = "near_tracks"
+    near = 4 * (64 + 10) + 3
+    swapped = 4 * (64 + 13) + 3
+
+    def pairs(period, k):
+        return 1 <= period <= 2
+
+    def meetings(period, k):
+        return period >= 3
+
+    def late_phase(period, k):
+        return meeting + 3 if period < 7 else meeting + 2
+
+    def level(period, k):
+        return 0.0 if period == 0 else 1.0
+
+    gain = complex(200, 160)
+    scene = Scene(codes, 707, noise=60.0, level=level, interferers=[
+        Interferer(0, near, 0.6 * gain, pairs),
+        Interferer(0, near + 1, 0.4 * gain, pairs),
+        Interferer(0, swapped, 0.4 * gain, pairs),
+        Interferer(0, swapped + 1, 0.6 * gain, pairs),
+        Interferer(1, meeting, 0.6 * gain, meetings),
+        Interferer(1, late_phase, 0.6 * gain, meetings),
+    ])
+    registers = [
+        (rm.REG_CTRL, ctrl(BLANK_EN)),
+        (rm.REG_CHIP_THR, 0x900),
+        (rm.REG_RATIO, 0x48),
+        (rm.REG_FLOOR_MIN, 0x1800),
+        (rm.REG_ADAPT, adapt(20, 6)),
+    ]
+    stream = Stream(scene)
+    stream.idle(2)
+    for _ in range(9):
+        stream.period_chips()
+
+    def verify(result):
+        refused = [e for d in result.decisions for e in d["events"] if e[0] == "refused"]
+        meets = [e for d in result.decisions for e in d["events"] if e[0] == "meet"]
+        check(any(e[3] == near + 1 for e in refused), name, "lock at %d not refused" % (near + 1))
+        check(any(e[3] == swapped + 1 for e in refused), name, "lock at %d not refused" % (swapped + 1))
+        check(meets, name, "no meeting tracks")
+
+    return Case(name, "interferers_one_chip_apart_and_meeting_tracks", registers, stream.finish(),
+                check=verify)
+
+
+CASE_BUILDERS = {
+    "workload": case_workload,
+    "track_drift": case_track_drift,
+    "aborts": case_aborts,
+    "mask_modes": case_mask_modes,
+    "muted_floor": case_muted_floor,
+    "group7_block": case_group7_block,
+    "near_tracks": case_near_tracks,
+    "whole_segment": case_whole_segment,
+    "track_drift_l16": lambda codes: case_track_drift(codes, 16, "track_drift_l16"),
+    "track_drift_l48": lambda codes: case_track_drift(codes, 48, "track_drift_l48"),
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="write the test cases under tests/cases")
+    parser.add_argument("names", nargs="*", help="cases to write (default all)")
+    args = parser.parse_args()
+    codes = code_set()
+    for name in args.names or CASE_BUILDERS:
+        case = CASE_BUILDERS[name](codes)
+        result = run_case(case, codes)
+        write_case(case, codes, result)
+        print("%-16s %6d cycles %6d released %3d reports" % (
+            name, len(case.stimulus), len(result.released), len(result.reports)))
+
+
+if __name__ == "__main__":
+    main()
