@@ -97,8 +97,12 @@ Release and latency
 ^^^^^^^^^^^^^^^^^^^
 
 Chip k of a complete period leaves on the egress ports exactly L = 524
-chip_clk cycles after it was held in the ingress register, so P = 12 cycles
-lie between the buffer and the east edge. ``out_start`` is asserted with chip
+chip_clk cycles after it was held in the ingress register, one period plus
+P = 12 cycles. The read of chip k starts 516 cycles after its ingress cycle,
+five cycles after the period's completion is known, and eight stages
+follow the read address register: the macro read, the capture flip-flops,
+the bank select, zeroing, two product stages of the notch, the output add
+with saturation, and the egress register. ``out_start`` is asserted with chip
 0 and ``out_valid`` with every chip of a released period. When ``out_valid`` is
 low, ``out_data`` and ``out_start`` are zero. A period is released only if it
 completed. Since chip 0 leaves 524 cycles after it entered and the period

@@ -16,7 +16,7 @@ package ris_pkg;
 
   localparam ris_config_t CONFIG_RESET = '{
     blank_en:   1'b1,
-    whole_seg:  1'b0,
+    whole_seg:  1'b1,
     notch_en:   1'b1,
     adapt_en:   1'b1,
     active_set: 1'b0,
