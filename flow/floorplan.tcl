@@ -1,0 +1,126 @@
+source flow/setup.tcl
+
+read_lef $cell_library/techlef/sky130_fd_sc_hd__nom.tlef
+read_lef $cell_library/lef/sky130_fd_sc_hd.lef
+read_lef $kit/$buffer_macro.lef
+read_lef $kit/$code_macro.lef
+read_verilog [expr {[info exists env(NETLIST)] ? $env(NETLIST) : "build/synth/daruma_ris.v"}]
+link_design daruma_ris
+read_sdc $flow_sdc
+
+# outline
+# The die is 2:1. The core edges sit on the placement grid (0.46 um sites,
+# 2.72 um rows) and on the met1 track pitch of 0.34 um.
+initialize_floorplan -site unithd \
+    -die_area {0 0 3300 1650} \
+    -core_area {10.12 10.88 3289.92 1640.16}
+make_tracks
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_left [ord::dbu_to_microns [$core xMin]]
+set core_bottom [ord::dbu_to_microns [$core yMin]]
+set core_top [ord::dbu_to_microns [$core yMax]]
+set site_width 0.46
+
+proc snap_up {value origin step} {
+    expr {$origin + ceil(($value - $origin) / $step - 1e-6) * $step}
+}
+
+# Macro tops sit 1.5 um above a line of the global router's 6.9 um grid
+# (15 met2 pitches from the die corner), so both pin edges of a macro take
+# little of a partly blocked routing cell.
+proc aligned_top {top} {
+    expr {[snap_up [expr {$top - 1.5}] 0 6.9] + 1.5}
+}
+
+proc instances_of {master} {
+    set found {}
+    foreach instance [[ord::get_db_block] getInsts] {
+        if {[[$instance getMaster] getName] eq $master} {
+            lappend found [list [$instance getName] $instance]
+        }
+    }
+    return [lmap entry [lsort -dictionary -index 0 $found] { lindex $entry 1 }]
+}
+
+# chip-period buffer
+# Macros 0 to 2 are bank A and 3 to 5 bank B, one 32-bit slice a column
+# from west to east. Bank A stands south in R0 and bank B north in MX, so
+# both rows turn dout1 to the read channel between them and din0 to the
+# write channels outside.
+set buffers [instances_of $buffer_macro]
+if {[llength $buffers] != 6} {
+    error "expected 6 $buffer_macro, found [llength $buffers]"
+}
+set master [[lindex $buffers 0] getMaster]
+set buffer_width [ord::dbu_to_microns [$master getWidth]]
+set buffer_height [ord::dbu_to_microns [$master getHeight]]
+set west_strip 289.8
+set column_gap 60
+set write_channel 60
+set read_channel 120
+set column_pitch [snap_up [expr {$buffer_width + $column_gap}] 0 $site_width]
+set south_top [aligned_top [expr {$core_bottom + $write_channel + $buffer_height}]]
+set north_top [aligned_top [expr {$south_top + $read_channel + $buffer_height}]]
+set south_row [expr {$south_top - $buffer_height}]
+set north_row [expr {$north_top - $buffer_height}]
+foreach instance $buffers index {0 1 2 3 4 5} {
+    set x [expr {$core_left + $west_strip + ($index % 3) * $column_pitch}]
+    if {$index < 3} {
+        place_macro -macro_name [$instance getName] -location [list $x $south_row] -orientation R0 -exact
+    } else {
+        place_macro -macro_name [$instance getName] -location [list $x $north_row] -orientation MX -exact
+    }
+}
+
+# code bank
+# It stands at the west end of the north band, below a 40 um write margin,
+# mirrored so that dout1 and the port 1 address pins meet at its south-east
+# corner, facing the lane groups.
+set code_banks [instances_of $code_macro]
+if {[llength $code_banks] != 1} {
+    error "expected 1 $code_macro, found [llength $code_banks]"
+}
+set code_bank [lindex $code_banks 0]
+set code_height [ord::dbu_to_microns [[$code_bank getMaster] getHeight]]
+set code_top [expr {[aligned_top [expr {$core_top - 40}]] - 6.9}]
+set code_row [expr {$code_top - $code_height}]
+place_macro -macro_name [$code_bank getName] -location [list [expr {$core_left + $west_strip}] $code_row] -orientation MX -exact
+
+foreach instance [concat $buffers $code_banks] {
+    $instance setPlacementStatus FIRM
+}
+
+# rows and taps
+# Rows keep 10 um from every macro. Row pieces under 14 um wide are dropped,
+# since the tap cutter leaves them without taps.
+cut_rows -halo_width_x 10 -halo_width_y 10 -row_min_width 14
+tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1
+
+# channel mouths
+# Soft blockages keep the global placer out of the gaps between buffer
+# columns, which the side pins of both ports need for their wiring.
+foreach row [list $south_row $north_row] {
+    for {set column 0} {$column < 2} {incr column} {
+        set left [expr {$core_left + $west_strip + $column * $column_pitch + $buffer_width}]
+        set right [expr {$core_left + $west_strip + ($column + 1) * $column_pitch}]
+        create_blockage -region [list $left $row $right [expr {$row + $buffer_height}]] -soft
+    }
+}
+
+# pins
+proc port_names {patterns} {
+    lmap port [get_ports $patterns] { get_full_name $port }
+}
+set read_channel_middle [expr {($south_top + $north_row) / 2}]
+set_io_pin_constraint -pin_names [port_names {in_* chip_rst_n}] -region left:*
+set_io_pin_constraint -pin_names [port_names chip_clk] \
+    -region left:[expr {$read_channel_middle - 20}]-[expr {$read_channel_middle + 20}]
+set_io_pin_constraint -pin_names [port_names out_*] -region right:*
+set_io_pin_constraint -pin_names [port_names {ahb_* irq hclk hrst_n}] -region top:*
+set_io_pin_constraint -pin_names [port_names {scan_* test_mode}] -region bottom:*
+place_pins -hor_layers met3 -ver_layers met2 -corner_avoidance 20 -min_distance 2
+
+write_db $layout/1_floorplan.odb
+write_def $layout/1_floorplan.def
