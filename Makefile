@@ -1,0 +1,154 @@
+THREADS ?= 4
+TOP := daruma_ris
+BUILD ?= build
+
+export PDK_ROOT ?= /opt/pdk
+export KIT_DIR := $(BUILD)/kit
+export LAYOUT_DIR := $(BUILD)/layout
+export NETLIST := $(BUILD)/synth/$(TOP).v
+export NUM_CORES := $(THREADS)
+export TMPDIR := /tmp
+
+SYNTH_DIR := $(BUILD)/synth
+SCAN_DIR := $(BUILD)/scan
+EQUIVALENCE_DIR := $(BUILD)/equivalence
+STAMPS := $(BUILD)/stamps
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_INCLUDES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["inc"] or []))')
+
+include tools/tools.mk
+
+KIT_SOURCES := $(addprefix $(PDK_ROOT)/sky130A/libs.ref/, \
+	sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
+	sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib \
+	sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
+	sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib \
+	sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
+	sky130_sram_macros/lef/sky130_sram_1kbyte_1rw1r_8x1024_8.lef)
+KIT_FILES := $(addprefix $(KIT_DIR)/, \
+	sky130_fd_sc_hd__ss_100C_1v60.lib \
+	sky130_fd_sc_hd__tt_025C_1v80.lib \
+	sky130_fd_sc_hd__ff_n40C_1v95.lib \
+	sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
+	sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib \
+	sky130_sram_2kbyte_1rw1r_32x512_8.lef \
+	sky130_sram_1kbyte_1rw1r_8x1024_8.lef)
+FUNC_SDC := constraints/$(TOP)_func.sdc /opt/signoff/sdc.tcl
+FLOW_SDC := constraints/$(TOP)_flow.sdc $(FUNC_SDC)
+PLACED_DEF := $(LAYOUT_DIR)/3_place.def
+PLACED_NETLIST := $(LAYOUT_DIR)/3_place.v
+
+# stage stamps
+# A stage runs again when the hash of its command and of the contents of its
+# inputs differs from its stamp, or when an output is missing. File dates do
+# not count, so touching a file reruns nothing.
+$(shell mkdir -p $(STAMPS))
+define stage
+	$(file >$(STAMPS)/$(1).command,$($(3)))
+	@sum=$$(sha256sum $(STAMPS)/$(1).command $(2) | sha256sum | cut -c1-64); \
+	if [ "$$sum" = "$$(cat $(STAMPS)/$(1) 2>/dev/null)" ] && ls $(4) > /dev/null 2>&1; then \
+		echo "$(1): up to date"; \
+	else \
+		rm -f $(STAMPS)/$(1); \
+		echo "$(1): running"; \
+		( $($(3)) ) && echo "$$sum" > $(STAMPS)/$(1); \
+	fi
+endef
+
+.PHONY: all kit synth floorplan place equivalence bench early check-floorplan check-floorplan-case \
+	scan-chains scan-sim scan-sim-case ci cts route gds views signoff clean
+
+all: place
+
+kit_command = tclsh flow/grade.tcl $(KIT_DIR)
+kit:
+	$(call stage,kit,flow/grade.tcl $(KIT_SOURCES),kit_command,$(KIT_FILES))
+
+synth_inputs = tools/synth.tcl design.json $(RTL_FILES) $(FUNC_SDC) $(KIT_FILES)
+synth_command = mkdir -p $(SYNTH_DIR) && $(synthesis_command)
+synth: kit
+	$(call stage,synth,$(synth_inputs),synth_command,$(NETLIST) $(SYNTH_DIR)/cells_by_unit.txt)
+
+floorplan_inputs = flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl $(FLOW_SDC) $(NETLIST) $(KIT_FILES)
+floorplan_command = mkdir -p $(LAYOUT_DIR) \
+	&& $(call router_command,flow/floorplan.tcl,$(LAYOUT_DIR)/1_floorplan.log) \
+	&& $(call router_command,flow/pdn.tcl,$(LAYOUT_DIR)/2_pdn.log)
+floorplan: synth
+	$(call stage,floorplan,$(floorplan_inputs),floorplan_command,$(LAYOUT_DIR)/2_pdn.odb)
+
+place_inputs = flow/setup.tcl flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl $(FLOW_SDC) \
+	$(LAYOUT_DIR)/2_pdn.odb $(KIT_FILES)
+place_command = $(call router_command,flow/place.tcl,$(LAYOUT_DIR)/3_place.log)
+place: floorplan
+	$(call stage,place,$(place_inputs),place_command,$(PLACED_DEF) $(PLACED_NETLIST))
+
+equivalence_inputs = tools/equivalence/job.yaml tools/equivalence/drop_ports.tcl design.json $(RTL_FILES) \
+	$(PLACED_NETLIST) $(NETLIST) $(KIT_FILES)
+equivalence: place
+	$(call stage,equivalence,$(equivalence_inputs),equivalence_command,$(EQUIVALENCE_DIR)/run.log)
+
+# sign-off runs, each into its own folder
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench -j $(THREADS)
+
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early -j $(THREADS)
+
+# floorplan and scan targets on the placed design
+check_floorplan_command = FLOORPLAN_DEF=$(PLACED_DEF) \
+	$(call router_script,scripts/check_floorplan.tcl,$(BUILD)/check_floorplan.log); \
+	status=$$?; grep 'check_floorplan:' $(BUILD)/check_floorplan.log; exit $$status
+check-floorplan: place
+	@$(check_floorplan_command)
+
+# The same check on a design with a pin on the wrong edge must fail, and
+# must name that pin.
+check_floorplan_case_command = FLOORPLAN_DEF=tests/cases/floorplan_pin_edge.def \
+	$(call router_script,scripts/check_floorplan.tcl,$(BUILD)/check_floorplan_case.log)
+check-floorplan-case: kit
+	@if ( $(check_floorplan_case_command) ) > /dev/null; then \
+		echo "check-floorplan-case: the check passed a pin on the wrong edge"; exit 1; \
+	fi
+	@grep -q 'FAIL pins: .*in_valid on east, west wanted' $(BUILD)/check_floorplan_case.log \
+		|| { echo "check-floorplan-case: the check failed without naming in_valid"; exit 1; }
+	@echo "check-floorplan-case: the misplaced pin is caught"
+
+# scan shift simulation through every chain of the placed netlist
+scan_chains_command = mkdir -p $(SCAN_DIR) && SCAN_DEF=$(PLACED_DEF) SCAN_OUT=$(SCAN_DIR) \
+	$(call router_command,scripts/scan_chains.tcl,$(SCAN_DIR)/scan_chains.log)
+scan-chains: place
+	$(call stage,scan-chains,scripts/scan_chains.tcl scripts/scan_trace.tcl $(PLACED_DEF),scan_chains_command,$(SCAN_DIR)/chains.svh)
+
+scan-sim: scan-chains
+	@$(call scan_sim_command,$(SCAN_DIR),$(SCAN_DIR)/scan_sim.log)
+
+# The same simulation expecting chain 0 inverted must fail on that chain.
+scan-sim-case: scan-chains
+	@mkdir -p $(SCAN_DIR)/case
+	@sed -e '/SCAN_INVERTED/s/{\([01]\)/{\1 ^ 1/' $(SCAN_DIR)/chains.svh > $(SCAN_DIR)/case/chains.svh
+	@if ( $(call scan_sim_command,$(SCAN_DIR)/case,$(SCAN_DIR)/case/scan_sim.log) ) > /dev/null; then \
+		echo "scan-sim-case: the simulation passed a chain with the wrong polarity"; exit 1; \
+	fi
+	@grep -q '^7 passed, 1 failed' $(SCAN_DIR)/case/scan_sim.log \
+		|| { echo "scan-sim-case: the simulation failed on other chains than chain 0"; exit 1; }
+	@echo "scan-sim-case: the wrong chain is caught"
+
+ci:
+	$(MAKE) --no-print-directory bench
+	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory early
+	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory check-floorplan-case
+	$(MAKE) --no-print-directory scan-sim
+	$(MAKE) --no-print-directory scan-sim-case
+	$(MAKE) --no-print-directory equivalence
+
+cts route gds views signoff:
+	@echo "make $@: this stage has no script yet, so nothing was built" >&2
+	@exit 1
+
+clean:
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(SCAN_DIR) $(EQUIVALENCE_DIR) $(STAMPS) $(BUILD)/signoff/bench $(BUILD)/signoff/early

@@ -1,0 +1,78 @@
+{
+  "top": "daruma_ris",
+  "files": [
+    "rtl/ris_pkg.sv",
+    "rtl/ris_ahb_slave.sv",
+    "rtl/ris_buffer.sv",
+    "rtl/ris_canceller.sv",
+    "rtl/ris_cdc.sv",
+    "rtl/ris_clock_gate.sv",
+    "rtl/ris_code_bank.sv",
+    "rtl/ris_corr_group.sv",
+    "rtl/ris_corr_lane.sv",
+    "rtl/ris_correlator.sv",
+    "rtl/ris_detector.sv",
+    "rtl/ris_egress.sv",
+    "rtl/ris_ingress.sv",
+    "rtl/ris_notch.sv",
+    "rtl/ris_notch_adapt.sv",
+    "rtl/ris_regs.sv",
+    "rtl/ris_reset_sync.sv",
+    "rtl/ris_sram_1024x8.sv",
+    "rtl/ris_sram_512x32.sv",
+    "rtl/ris_sync.sv",
+    "rtl/daruma_ris.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "chip_clk",
+      "period_ns": 12.5,
+      "target_ns": 12.5
+    },
+    {
+      "port": "hclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "chip_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hrst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "daruma_ris_tb",
+    "files": [
+      "tb/daruma_ris_tb.sv"
+    ],
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/ris_model.py",
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8",
+    "sky130_sram_1kbyte_1rw1r_8x1024_8"
+  ],
+  "platform": "sky130hd",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/daruma_ris_func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
