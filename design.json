@@ -54,8 +54,23 @@
       "tb/daruma_ris_tb.sv"
     ],
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=track_drift",
+      "+test=aborts",
+      "+test=mask_modes,whole_segment",
+      "+test=muted_floor",
+      "+test=group7_block",
+      "+test=near_tracks",
+      "+test=bus",
+      "+test=reset_chip",
+      "+test=reset_bus",
+      "+test=reset_min +seed=1",
+      "+test=reports"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40
   },
   "spec": "doc/specification.rst",
   "model": "model/ris_model.py",

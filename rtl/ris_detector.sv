@@ -251,6 +251,7 @@ module ris_detector #(
   logic [9:0]            masked_next;
   logic [6:0]            segment_masked;
   logic [7:0]            detect_next;
+  logic [3:0]            abort_delay;
   logic [15:0]           abort_count;
   logic [7:0]            lock_count;
   logic [7:0]            loss_count;
@@ -857,10 +858,21 @@ module ris_detector #(
   assign loss_next   = loss_sum[8] ? 8'hff : loss_sum[7:0];
   assign report_take = commit && s1_segment == 3'd7;
 
+  // aborts are counted four cycles late, in step with the announcement
+  // delay, so that a report counts exactly the aborts seen at ingress before
+  // its segment 7 decisions would apply without that delay
+  always_ff @(posedge chip_clk or negedge chip_rst_n) begin
+    if (!chip_rst_n) begin
+      abort_delay <= '0;
+    end else begin
+      abort_delay <= {abort_delay[2:0], period_abort};
+    end
+  end
+
   always_ff @(posedge chip_clk or negedge chip_rst_n) begin
     if (!chip_rst_n) begin
       abort_count <= '0;
-    end else if (period_abort && abort_count != 16'hffff) begin
+    end else if (abort_delay[3] && abort_count != 16'hffff) begin
       abort_count <= abort_count + 16'd1;
     end
   end

@@ -1,0 +1,157 @@
+Verification
+============
+
+The top-level testbench ``daruma_ris_tb`` drives ``daruma_ris`` at its ports
+only, as built (``LANES`` = 32), and checks it against the Specification and
+Interface documents and against the reference model. It runs in Verilator
+with ``--binary --timing``. Each run is chosen by ``+test=NAME`` and ends with
+``BENCH PASS`` only when every check passed and at least one check was made.
+A watchdog (``+watchdog_us``, 3000 us of simulated time by default) ends a
+hung run with ``BENCH FAIL``.
+
+Testbench
+---------
+
+chip_clk runs at ``+period_ns`` (12.5 ns by default) and hclk at 20 ns with
+an unrelated phase, so that no edges of the two clocks coincide. Every input
+changes 1 ns after the edge of its clock, because flip-flops behind the clock
+gates see their edge later in the same time step. Outputs are sampled at the
+edge. Asynchronous reset assertions are moved off all clock edges, and each
+reset is released 1 ns after an edge of its own clock.
+
+The chip side keeps a queue of the chips that must leave, each with the edge
+at which it was held in the ingress register. Every chip_clk cycle the egress
+is compared with the head of the queue: ``out_valid`` must be high exactly
+for the chips due, 524 cycles after ingress, with ``out_start`` on chip 0 and
+with the expected data. A chip can be expected bit for bit (from the model,
+or unchanged under a pass-through configuration with BLANK_EN and NOTCH_EN
+clear), by timing alone, or to differ from its input. A chip_rst_n assertion
+drops every chip due.
+
+The bus master issues pipelined AHB-Lite transfers back to back, cancels the
+next transfer after the first ERROR cycle, and gives up on a transfer that
+waits more than 4000 cycles. Between transfers it drives IDLE with a random
+address.
+
+Assertions hold these rules in every run once the reset concerned has acted:
+
+* ``out_start`` only with ``out_valid``, ``out_data`` zero while ``out_valid``
+  is low, no ``out_valid`` during chip_rst_n, no unknown egress bit.
+* ``ahb_hreadyout`` high and ``ahb_hresp`` low during hrst_n, ``ahb_hreadyout``
+  low only in the data phase of a taken transfer, register accesses without
+  wait states, ERROR as two cycles (first with ``ahb_hreadyout`` low, then
+  high), read data and ``irq`` never unknown.
+
+Model cases
+-----------
+
+Each folder in ``tests/cases`` holds the register writes, the 512 code bytes,
+the stimulus and the model's expected egress and reports. A case run resets
+both domains, performs the register writes, loads the codes into the shadow
+set, commits, waits for CONFIGURED and for the old set to be free, and plays
+the stimulus one line per cycle. During the stream the report is read at
+random times (REP_SEQ first) and each report is compared with the model's
+line of its sequence number. Each read also checks:
+
+* REP_SEQ against the stimulus: never lower than the number of periods
+  completed more than 320 cycles before, never higher than the number
+  completed so far,
+* REP_MISSED grows by exactly the number of reports skipped since the last
+  read,
+* IRQ_STATUS holds the events (under the case's IRQ_CFG) of every report
+  already seen and of no later report.
+
+After the stream the last report must be the model's last, and IRQ_STATUS
+and ``irq`` must show all its events. The bench also checks that the model's
+expected chips are exactly those of the complete periods of the stimulus.
+
+Runs
+----
+
+================================== ======================================================== ==========================
+run                                checks                                                   covers
+================================== ======================================================== ==========================
+``+test=workload``                 sustained traffic with an interferer and a tone, every   DR-3 (configuration per
+                                   chip and report against the model. Prints ``FIGURE       period), activity for
+                                   throughput_mchip_s`` (released chips per channel per     power
+                                   second from the first to the last release), ``FIGURE
+                                   latency_cycles``, ``FIGURE cycles``, ``FIGURE
+                                   stream_start_ns`` and ``FIGURE stream_end_ns``
+``+test=track_drift``              a tracked interferer drifting, against the model         DR-2
+``+test=aborts``                   early ``in_start`` at many chips and gaps, the previous  DR-7, R2-2
+                                   period intact, against the model
+``+test=mask_modes,whole_segment`` chip-flag masking, then whole-segment masking with the   mask and notch rules
+                                   notch, against the model
+``+test=muted_floor``              muted input, then noise and an interferer, against the   DR-6
+                                   model
+``+test=group7_block``             an interferer in a block of group 7 after a block        DR-1
+                                   change, against the model
+``+test=near_tracks``              interferers one chip apart and tracks that meet, against R2-1
+                                   the model
+``+test=bus``                      reset values, read-write fields and their limits, read-  DR-5, R2-5, DR-3 (commit
+                                   only registers, unmapped reads and writes, back-to-back  against in_start), bus
+                                   transfers, sizes, IDLE, BUSY, hsel and hready low, the   protocol, register map
+                                   first transfer after hrst_n, code window round trip,
+                                   ERROR during chip_rst_n and to a busy shadow set, commit
+                                   BUSY and CONFIGURED, a commit during a commit,
+                                   STATUS.SET_BUSY across swaps, IRQ_STATUS and W1C, and
+                                   commits landing from 15 cycles before to 3 cycles after
+                                   an ``in_start``
+``+test=reset_chip``               chip_rst_n while a period is released and another        DR-4, R2-3
+                                   enters, and while a code access waits (ERROR). Bus
+                                   registers kept, an ``in_start`` in the first cycle after
+                                   release dropped with its period, the next period
+                                   released unchanged under the committed pass-through
+                                   configuration, first report with seq 1
+``+test=reset_bus``                hrst_n during a waiting code access and during a burst   DR-4, DR-5
+                                   of reads, a transfer in the first cycle after it,
+                                   registers, report and REP_MISSED back to reset. The chip
+                                   side releases every period and takes the reset
+                                   configuration and set 0 from the next period
+``+test=reset_min +seed=1``        both resets for 3 hclk cycles, alone and together, from  DR-4
+                                   random times and in each cycle of a commit transfer.
+                                   Then CONFIGURED, the registers, the committed
+                                   configuration after chip_rst_n alone, and a period
+                                   released at 524 cycles
+``+test=reports``                  slow report reads (REP_SEQ, then one word every 0.3 to   DR-8, R2-4
+                                   1.5 us) and REP_SEQ polls across the workload.
+                                   REP_MISSED must grow
+================================== ======================================================== ==========================
+
+``+test=NAME[,NAME]`` plays any case folder, or several in turn with both
+resets between them. ``+test=reports +case=NAME`` reads another case slowly.
+``+bus_trace`` prints every bus cycle.
+
+Running
+-------
+
+``tests/bench/run.sh`` builds the testbench in ``build/bench`` and runs the
+runs of ``design.json``, or those given as arguments::
+
+    tests/bench/run.sh
+    tests/bench/run.sh run "+test=reset_min +seed=3"
+
+It takes the PDK's SRAM models with their access messages turned off, and
+``tb/models/sky130_fd_sc_hd__sdlclkp_4.v``, a behavioural model of the clock
+gate cell for local runs (a latch open while the clock is low on GATE or SCE,
+and an AND). The twelve runs take about 8 s together.
+
+Not covered
+-----------
+
+* LANES = 16 and 48 (DR-9). The cases ``track_drift_l16`` and
+  ``track_drift_l48`` need a design built with another ``LANES``, which this
+  testbench does not do.
+* A code-set swap in each cycle around a period boundary compared with the
+  model (DR-3). The model is exact only for a configuration committed before
+  the stream. The bus run swaps sets in mid-period and checks commits around
+  ``in_start`` without the model.
+* The ERROR of a code access cut by hrst_n is not visible at the ports,
+  because the slave is reset with it. The run checks only that the bus is
+  idle during hrst_n and that nothing stray answers afterwards.
+* Resets during the code-access and report handshakes at every cycle. Only
+  the commit transfer is stepped through.
+* Dropped reports and the saturation of REP_MISSED and of the abort counter.
+* Scan shift and ``test_mode``, which have their own simulation.
+* Unknown values. Verilator has two states, so the checks for unknown bits
+  act only in a four-state simulator.

@@ -1,0 +1,451 @@
+  localparam int REPORT_WORDS = 20;
+  // a report reaches the bus side well within this many cycles after its period's last chip entered
+  localparam int REPORT_DELAY = 320;
+
+  typedef logic [REPORT_WORDS-1:0][31:0] report_t;
+
+  chip_line_t   case_lines[$];
+  logic [11:0]  case_reg_addr[$];
+  logic [31:0]  case_reg_data[$];
+  logic [7:0]   case_codes[512];
+  report_t      model_reports[int];
+  int           model_last_seq = 0;
+  bit           model_drops = 1'b0;
+  longint       case_complete_lines[$];
+  int           case_code_count = 0;
+  string        case_lanes = "";
+
+  logic [31:0]  case_ctrl = 32'h0000_ff0f;
+  logic [31:0]  case_irq_cfg = '0;
+  longint       case_start_edge = -1;
+  bit           case_streaming = 1'b0;
+
+  // report reading state
+  int           seen_seq = 0;
+  int           seen_missed = 0;
+  int           reports_checked = 0;
+  int           missed_total = 0;
+
+  function automatic string case_file(string name, string file);
+    return {cases_dir, "/", name, "/", file};
+  endfunction
+
+  task automatic load_case(string name);
+    int fd;
+    int found;
+    int index;
+    int period;
+    int chip;
+    bit in_period;
+    logic [3:0] valid;
+    logic [3:0] start;
+    logic [95:0] data;
+    logic [31:0] addr;
+    logic [31:0] word;
+    logic [31:0] seq;
+    report_t report;
+    chip_line_t line;
+    string key;
+    string value;
+
+    case_lines.delete();
+    case_reg_addr.delete();
+    case_reg_data.delete();
+    model_reports.delete();
+    case_complete_lines.delete();
+    model_last_seq = 0;
+    model_drops = 1'b0;
+    case_code_count = 0;
+    case_ctrl = 32'h0000_ff0f;
+    case_irq_cfg = '0;
+    case_lanes = "";
+
+    // stimulus, framed as the ingress frames it
+    fd = $fopen(case_file(name, "stim.txt"), "r");
+    if (fd == 0) begin
+      fail($sformatf("case %s: no stim.txt", name));
+      return;
+    end
+    index = 0;
+    period = -1;
+    chip = 0;
+    in_period = 1'b0;
+    while ($fscanf(fd, "%h %h %h", valid, start, data) == 3) begin
+      line.valid = valid[0];
+      line.start = start[0];
+      line.data = data;
+      line.released = 1'b0;
+      line.out_start = 1'b0;
+      line.out_data = '0;
+      line.compare = EXACT;
+      line.index = index;
+      if (line.valid && line.start) begin
+        period++;
+        chip = 0;
+        in_period = 1'b1;
+      end else if (line.valid && in_period) begin
+        chip++;
+      end else if (!line.valid) begin
+        in_period = 1'b0;
+      end
+      if (in_period && chip == PERIOD_CHIPS - 1) begin
+        case_complete_lines.push_back(index);
+        in_period = 1'b0;
+      end
+      line.tag = period;
+      case_lines.push_back(line);
+      index++;
+    end
+    $fclose(fd);
+
+    // expected egress
+    fd = $fopen(case_file(name, "expect.txt"), "r");
+    if (fd == 0) begin
+      fail($sformatf("case %s: no expect.txt", name));
+      return;
+    end
+    found = 0;
+    while ($fscanf(fd, "%h %h %h", addr, start, data) == 3) begin
+      if (addr >= case_lines.size()) begin
+        fail($sformatf("case %s: expect line for stim line %0d past the stimulus", name, addr));
+        continue;
+      end
+      case_lines[addr].released = 1'b1;
+      case_lines[addr].out_start = start[0];
+      case_lines[addr].out_data = data;
+      found++;
+    end
+    $fclose(fd);
+    check(found == case_complete_lines.size() * PERIOD_CHIPS,
+          $sformatf("case %s: %0d expected chips against %0d complete periods in the stimulus", name, found,
+                    case_complete_lines.size()));
+
+    // reports
+    fd = $fopen(case_file(name, "reports.txt"), "r");
+    if (fd != 0) begin
+      while ($fscanf(fd, "%h", seq) == 1) begin
+        for (int k = 0; k < REPORT_WORDS; k++) begin
+          found = $fscanf(fd, "%h", word);
+          report[k] = word;
+        end
+        model_reports[int'(seq[15:0])] = report;
+        if (seq[15:0] > model_last_seq)
+          model_last_seq = seq[15:0];
+        if (report[0][31:16] != 0)
+          model_drops = 1'b1;
+      end
+      $fclose(fd);
+    end
+
+    // registers and codes
+    fd = $fopen(case_file(name, "regs.txt"), "r");
+    if (fd == 0) begin
+      fail($sformatf("case %s: no regs.txt", name));
+      return;
+    end
+    while ($fscanf(fd, "%h %h", addr, word) == 2) begin
+      case_reg_addr.push_back(addr[11:0]);
+      case_reg_data.push_back(word);
+      if (addr[11:0] == CTRL_ADDR)
+        case_ctrl = word;
+      if (addr[11:0] == IRQ_CFG_ADDR)
+        case_irq_cfg = word;
+    end
+    $fclose(fd);
+
+    fd = $fopen(case_file(name, "codes.txt"), "r");
+    if (fd == 0) begin
+      fail($sformatf("case %s: no codes.txt", name));
+      return;
+    end
+    while (case_code_count < 512 && $fscanf(fd, "%h", word) == 1) begin
+      case_codes[case_code_count] = word[7:0];
+      case_code_count++;
+    end
+    $fclose(fd);
+    check(case_code_count == 512, $sformatf("case %s: codes.txt holds %0d bytes, expected 512", name, case_code_count));
+
+    fd = $fopen(case_file(name, "case.txt"), "r");
+    if (fd != 0) begin
+      while ($fscanf(fd, "%s %s", key, value) == 2)
+        if (key == "lanes")
+          case_lanes = value;
+      $fclose(fd);
+    end
+
+    $display("case %s: %0d stimulus lines, %0d complete periods, %0d reports, CTRL %h", name, case_lines.size(),
+             case_complete_lines.size(), model_reports.num(), case_ctrl);
+  endtask
+
+  // registers, codes into the shadow set, then the commit
+  task automatic configure_case(string name);
+    logic [31:0] status;
+    int errors_before;
+    int tries;
+    for (int k = 0; k < case_reg_addr.size(); k++)
+      if (case_reg_addr[k] != COMMIT_ADDR)
+        reg_write(case_reg_addr[k], case_reg_data[k]);
+
+    bus_ops.delete();
+    for (int a = 0; a < 512; a++)
+      bus_ops.push_back(bus_op(1'b1, CODE_ADDR + 12'(4 * a), {24'(random32()), case_codes[a]}));
+    bus_run();
+    errors_before = 0;
+    foreach (bus_ops[k])
+      if (bus_ops[k].error || bus_ops[k].aborted)
+        errors_before++;
+    check(errors_before == 0, $sformatf("case %s: %0d code writes gave ERROR", name, errors_before));
+
+    commit(name);
+
+    // the old active set becomes the shadow and must be free before the stream
+    tries = 0;
+    status = '1;
+    while (tries < 200) begin
+      reg_read(STATUS_ADDR, status);
+      if (!status[case_ctrl[4] ? 1 : 2])
+        break;
+      bus_cycles(4);
+      tries++;
+    end
+    check(!status[case_ctrl[4] ? 1 : 2], $sformatf("case %s: STATUS %h, shadow set still busy", name, status));
+  endtask
+
+  function automatic bit [3:0] report_events(int seq);
+    report_t report;
+    bit [3:0] events;
+    int detections;
+    events = '0;
+    if (!model_reports.exists(seq))
+      return events;
+    report = model_reports[seq];
+    detections = $countones(report[1][7:0]);
+    events[0] = case_irq_cfg[0] && report[2][23:16] != 0;
+    events[1] = case_irq_cfg[1] && report[2][31:24] != 0;
+    events[2] = case_irq_cfg[2] && detections >= case_irq_cfg[15:8];
+    events[3] = case_irq_cfg[23:16] != 0 && seq % case_irq_cfg[23:16] == 0;
+    return events;
+  endfunction
+
+  function automatic bit [3:0] events_up_to(int seq);
+    bit [3:0] events;
+    events = '0;
+    for (int s = 1; s <= seq; s++)
+      events |= report_events(s);
+    return events;
+  endfunction
+
+  // number of complete periods whose last chip entered at or before an edge
+  function automatic int periods_complete_by(longint at_edge);
+    int count;
+    count = 0;
+    foreach (case_complete_lines[k])
+      if (case_start_edge >= 0 && case_start_edge + case_complete_lines[k] <= at_edge)
+        count++;
+    return count;
+  endfunction
+
+  function automatic void check_seq_bounds(int seq, longint at_edge, string what);
+    int low;
+    int high;
+    if (model_drops || model_reports.num() != case_complete_lines.size())
+      return;
+    low = periods_complete_by(at_edge - REPORT_DELAY);
+    high = periods_complete_by(at_edge);
+    check(seq >= low && seq <= high, $sformatf("%s: REP_SEQ %0d at cycle %0d, newest report expected between %0d and %0d",
+                                               what, seq, at_edge, low, high));
+  endfunction
+
+  function automatic void compare_report(int seq, int word, logic [31:0] data, string what);
+    if (seq == 0) begin
+      check(data == 0, $sformatf("%s: report word %0d reads %h before any report", what, word, data));
+    end else if (!model_reports.exists(seq)) begin
+      fail($sformatf("%s: REP_SEQ %0d is no report of the model", what, seq));
+    end else begin
+      check(data == model_reports[seq][word], $sformatf("%s: report %0d word %0d (%h) reads %h, model %h", what, seq,
+                                                        word, REP_SEQ_ADDR + 12'(4 * word), data,
+                                                        model_reports[seq][word]));
+    end
+  endfunction
+
+  localparam int FAST_READ = 0;
+  localparam int SLOW_READ = 1;
+  localparam int POLL = 2;
+
+  // IRQ_STATUS, REP_SEQ and REP_MISSED back to back, then the other words,
+  // at once or with long gaps, or none of them for a poll
+  task automatic read_report(int mode, string what);
+    logic [31:0] irq_status;
+    logic [31:0] seq_word;
+    logic [31:0] missed;
+    logic [31:0] data;
+    longint seq_edge;
+    bit [3:0] upper;
+    bit [3:0] lower;
+    int seq;
+    int previous;
+
+    bus_ops.delete();
+    bus_ops.push_back(bus_op(1'b0, IRQ_STATUS_ADDR));
+    bus_ops.push_back(bus_op(1'b0, REP_SEQ_ADDR));
+    bus_ops.push_back(bus_op(1'b0, REP_MISSED_ADDR));
+    if (mode == FAST_READ)
+      for (int k = 1; k < REPORT_WORDS; k++)
+        bus_ops.push_back(bus_op(1'b0, REP_SEQ_ADDR + 12'(4 * k)));
+    bus_run();
+    foreach (bus_ops[k])
+      check(!bus_ops[k].error && !bus_ops[k].aborted, $sformatf("%s: read of %h gave ERROR", what, bus_ops[k].addr));
+    irq_status = bus_ops[0].rdata;
+    seq_word = bus_ops[1].rdata;
+    missed = bus_ops[2].rdata;
+    seq_edge = bus_ops[1].done_edge;
+    seq = int'(seq_word[15:0]);
+    previous = seen_seq;
+
+    check(seq >= previous, $sformatf("%s: REP_SEQ went back from %0d to %0d", what, previous, seq));
+    check_seq_bounds(seq, seq_edge, what);
+    compare_report(seq, 0, seq_word, what);
+
+    if (mode == SLOW_READ) begin
+      for (int k = 1; k < REPORT_WORDS; k++) begin
+        wait_ns(real'(random_range(300, 1500)));
+        reg_read(REP_SEQ_ADDR + 12'(4 * k), data);
+        compare_report(seq, k, data, what);
+      end
+    end else if (mode == FAST_READ) begin
+      for (int k = 1; k < REPORT_WORDS; k++)
+        compare_report(seq, k, bus_ops[k + 2].rdata, what);
+    end
+
+    // each report that reached the bus side unseen counts once
+    if (!model_drops && seq > previous)
+      check(int'(missed[15:0]) - seen_missed == seq - previous - 1,
+            $sformatf("%s: REP_MISSED %0d after %0d, reports %0d then %0d", what, missed[15:0], seen_missed, previous,
+                      seq));
+    else
+      check(int'(missed[15:0]) >= seen_missed, $sformatf("%s: REP_MISSED went back to %0d", what, missed[15:0]));
+    if (seq > previous && int'(missed[15:0]) > seen_missed)
+      missed_total += int'(missed[15:0]) - seen_missed;
+
+    // sticky bits lie between the events of the reports seen before and those up to this one
+    lower = events_up_to(previous);
+    upper = events_up_to(seq);
+    check((irq_status[3:0] & ~upper) == 0 && (lower & ~irq_status[3:0]) == 0 && irq_status[31:4] == 0,
+          $sformatf("%s: IRQ_STATUS %h, expected at least %b and at most %b", what, irq_status, lower, upper));
+
+    if (mode != POLL && seq > 0 && model_reports.exists(seq))
+      reports_checked++;
+    seen_seq = seq;
+    seen_missed = int'(missed[15:0]);
+  endtask
+
+  task automatic report_reader(bit slow);
+    int polls;
+    while (case_streaming) begin
+      if (slow) begin
+        read_report(SLOW_READ, "slow report read");
+        polls = random_range(1, 3);
+        for (int p = 0; p < polls && case_streaming; p++) begin
+          wait_ns(real'(random_range(2000, 9000)));
+          read_report(POLL, "poll");
+        end
+      end else begin
+        wait_ns(real'(random_range(1500, 7000)));
+        if (case_streaming)
+          read_report(FAST_READ, "report read");
+      end
+    end
+  endtask
+
+  // plays one case from reset and checks egress and reports
+  task automatic play_case(string name, bit slow, bit figures);
+    longint window;
+    real throughput;
+    logic [31:0] data;
+
+    load_case(name);
+    if (case_lines.size() == 0)
+      return;
+    if (case_lanes != "" && case_lanes != "32" && case_lanes != "20") begin
+      fail($sformatf("case %s needs LANES %s, the design is built with 32", name, case_lanes));
+      return;
+    end
+
+    reset_both(10);
+    configure_case(name);
+
+    seen_seq = 0;
+    seen_missed = 0;
+    reports_checked = 0;
+    missed_total = 0;
+    released_count = 0;
+    first_release_edge = -1;
+    last_release_edge = -1;
+    latency_min = 1 << 30;
+    latency_max = -1;
+
+    // line 0 is driven at the next edge and held in the ingress register one edge later
+    foreach (case_lines[k])
+      stream.push_back(case_lines[k]);
+    @(chip_tick);
+    case_start_edge = edge_count + 1;
+    case_streaming = 1'b1;
+    if (figures)
+      $display("FIGURE stream_start_ns %0d", $time);
+
+    fork
+      report_reader(slow);
+      begin
+        wait_released(case_lines.size() + LATENCY + 100);
+        chip_cycles(REPORT_DELAY);
+        case_streaming = 1'b0;
+      end
+    join
+
+    if (figures)
+      $display("FIGURE stream_end_ns %0d", $time);
+
+    // the newest report must be the model's last
+    read_report(FAST_READ, "final report read");
+    if (model_reports.num() > 0) begin
+      check(seen_seq == model_last_seq, $sformatf("case %s: last REP_SEQ %0d, model's last report %0d", name, seen_seq,
+                                                  model_last_seq));
+      check(reports_checked > 0, $sformatf("case %s: no report seen", name));
+      reg_read(IRQ_STATUS_ADDR, data);
+      check(data[3:0] == events_up_to(model_last_seq), $sformatf("case %s: IRQ_STATUS %h at the end, expected %b", name,
+                                                                 data, events_up_to(model_last_seq)));
+      check(irq == |data[3:0], $sformatf("case %s: irq %b with IRQ_STATUS %h", name, irq, data));
+    end
+    if (slow)
+      check(missed_total > 0, $sformatf("case %s: slow reads never skipped a report, REP_MISSED not exercised", name));
+
+    $display("case %s: %0d chips released, latency %0d to %0d, %0d reports checked, %0d missed", name, released_count,
+             latency_min, latency_max, reports_checked, missed_total);
+    if (figures && released_count > 0) begin
+      window = last_release_edge - first_release_edge + 1;
+      throughput = real'(released_count) * 1000.0 / (real'(window) * chip_period_ns);
+      $display("FIGURE throughput_mchip_s %.1f", throughput);
+      $display("FIGURE latency_cycles %0d", latency_max);
+      $display("FIGURE cycles %0d", edge_count);
+      check(latency_min == LATENCY && latency_max == LATENCY, "latency not constant");
+    end
+  endtask
+
+  task automatic run_cases(string names, bit slow, bit figures);
+    string name;
+    int played;
+    played = 0;
+    name = "";
+    for (int k = 0; k <= names.len(); k++) begin
+      if (k == names.len() || names[k] == ",") begin
+        if (name != "") begin
+          play_case(name, slow, figures);
+          played++;
+        end
+        name = "";
+      end else begin
+        name = {name, string'(names[k])};
+      end
+    end
+    check(played > 0, "no case named");
+  endtask

@@ -1,0 +1,45 @@
+  int checks = 0;
+  int errors = 0;
+  bit [31:0] random_state = 32'h1;
+
+  function automatic bit [31:0] random32();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random32() % (high - low + 1));
+  endfunction
+
+  function automatic logic [95:0] random_chip();
+    return {random32(), random32(), random32()};
+  endfunction
+
+  function automatic void check(bit condition, string what);
+    checks++;
+    if (!condition) begin
+      errors++;
+      if (errors <= 40)
+        $display("error at %0d ns: %s", $time, what);
+      else if (errors == 41)
+        $display("error: further errors not printed");
+    end
+  endfunction
+
+  function automatic void fail(string what);
+    check(1'b0, what);
+  endfunction
+
+  task automatic finish_run();
+    #(hclk_period_ns * 2.0);
+    $display("checks %0d errors %0d", checks, errors);
+    if (errors == 0 && checks > 0)
+      $display("BENCH PASS");
+    else if (checks == 0)
+      $display("BENCH FAIL: no check was made");
+    else
+      $display("BENCH FAIL: %0d of %0d checks failed", errors, checks);
+    $finish;
+  endtask

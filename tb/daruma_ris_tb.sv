@@ -1,0 +1,207 @@
+module daruma_ris_tb;
+
+  localparam int LATENCY = 524;
+  localparam int PERIOD_CHIPS = 512;
+
+  real chip_period_ns = 12.5;
+  real hclk_period_ns = 20.0;
+  real hclk_phase_ns = 3.1;
+  string test_name = "workload";
+  string case_names = "";
+  string cases_dir = "tests/cases";
+  int seed = 1;
+  longint watchdog_us = 3000;
+  bit run_selected = 1'b0;
+
+  // inputs change this long after the clock edge, so that flip-flops on gated
+  // clocks, whose edges come later in the same time step, still see the old values
+  localparam real DRIVE_NS = 1.0;
+
+  logic         chip_clk = 1'b0;
+  logic         chip_rst_n_drive = 1'b0;
+  logic         in_valid_drive = 1'b0;
+  logic         in_start_drive = 1'b0;
+  logic [95:0]  in_data_drive = '0;
+  wire          chip_rst_n;
+  wire          in_valid;
+  wire          in_start;
+  wire  [95:0]  in_data;
+  logic         out_valid;
+  logic         out_start;
+  logic [95:0]  out_data;
+
+  logic         hclk = 1'b0;
+  logic         hrst_n_drive = 1'b0;
+  logic         ahb_hsel_drive = 1'b0;
+  logic [11:0]  ahb_haddr_drive = '0;
+  logic [1:0]   ahb_htrans_drive = 2'b00;
+  logic         ahb_hwrite_drive = 1'b0;
+  logic [2:0]   ahb_hsize_drive = 3'b010;
+  logic [2:0]   ahb_hburst_drive = 3'b000;
+  logic [3:0]   ahb_hprot_drive = 4'b0011;
+  logic [31:0]  ahb_hwdata_drive = '0;
+  wire          hrst_n;
+  wire          ahb_hsel;
+  wire  [11:0]  ahb_haddr;
+  wire  [1:0]   ahb_htrans;
+  wire          ahb_hwrite;
+  wire  [2:0]   ahb_hsize;
+  wire  [2:0]   ahb_hburst;
+  wire  [3:0]   ahb_hprot;
+  wire  [31:0]  ahb_hwdata;
+  logic         ahb_hready;
+  logic         ahb_hreadyout;
+  logic [31:0]  ahb_hrdata;
+  logic         ahb_hresp;
+  logic         irq;
+
+  logic         scan_en = 1'b0;
+  logic         test_mode = 1'b0;
+  logic [7:0]   scan_in = '0;
+  logic [7:0]   scan_out;
+
+  // another slave's wait state, used to show that a transfer needs hready
+  logic         hready_stall_drive = 1'b0;
+  wire          hready_stall;
+
+  assign #(DRIVE_NS) chip_rst_n = chip_rst_n_drive;
+  assign #(DRIVE_NS) in_valid = in_valid_drive;
+  assign #(DRIVE_NS) in_start = in_start_drive;
+  assign #(DRIVE_NS) in_data = in_data_drive;
+  assign #(DRIVE_NS) hrst_n = hrst_n_drive;
+  assign #(DRIVE_NS) ahb_hsel = ahb_hsel_drive;
+  assign #(DRIVE_NS) ahb_haddr = ahb_haddr_drive;
+  assign #(DRIVE_NS) ahb_htrans = ahb_htrans_drive;
+  assign #(DRIVE_NS) ahb_hwrite = ahb_hwrite_drive;
+  assign #(DRIVE_NS) ahb_hsize = ahb_hsize_drive;
+  assign #(DRIVE_NS) ahb_hburst = ahb_hburst_drive;
+  assign #(DRIVE_NS) ahb_hprot = ahb_hprot_drive;
+  assign #(DRIVE_NS) ahb_hwdata = ahb_hwdata_drive;
+  assign #(DRIVE_NS) hready_stall = hready_stall_drive;
+  assign ahb_hready = ahb_hreadyout & ~hready_stall;
+
+  daruma_ris dut (
+    .chip_clk     (chip_clk),
+    .chip_rst_n   (chip_rst_n),
+    .in_valid     (in_valid),
+    .in_start     (in_start),
+    .in_data      (in_data),
+    .out_valid    (out_valid),
+    .out_start    (out_start),
+    .out_data     (out_data),
+    .hclk         (hclk),
+    .hrst_n       (hrst_n),
+    .ahb_hsel     (ahb_hsel),
+    .ahb_haddr    (ahb_haddr),
+    .ahb_htrans   (ahb_htrans),
+    .ahb_hwrite   (ahb_hwrite),
+    .ahb_hsize    (ahb_hsize),
+    .ahb_hburst   (ahb_hburst),
+    .ahb_hprot    (ahb_hprot),
+    .ahb_hwdata   (ahb_hwdata),
+    .ahb_hready   (ahb_hready),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hrdata   (ahb_hrdata),
+    .ahb_hresp    (ahb_hresp),
+    .irq          (irq),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  `include "bench_util.svh"
+  `include "bench_stream.svh"
+  `include "bench_bus.svh"
+  `include "bench_case.svh"
+  `include "bench_resets.svh"
+  `include "bench_runs.svh"
+
+  // clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", chip_period_ns));
+    void'($value$plusargs("hclk_ns=%f", hclk_period_ns));
+    fork
+      forever begin
+        #(chip_period_ns / 2.0);
+        chip_clk = ~chip_clk;
+      end
+      begin
+        #(hclk_phase_ns);
+        forever begin
+          hclk = ~hclk;
+          #(hclk_period_ns / 2.0);
+        end
+      end
+    join_none
+  end
+
+  // watchdog
+  initial begin
+    void'($value$plusargs("watchdog_us=%d", watchdog_us));
+    #(watchdog_us * 1000.0);
+    $display("watchdog: run still going after %0d us, time-out", watchdog_us);
+    $display("BENCH FAIL: watchdog after %0d us (%0d errors, %0d checks)", watchdog_us, errors, checks);
+    $finish;
+  end
+
+  // run selection
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("case=%s", case_names));
+    void'($value$plusargs("cases=%s", cases_dir));
+    void'($value$plusargs("seed=%d", seed));
+    random_state = 32'h2545_f491 ^ (seed * 32'h9e37_79b9);
+    if (random_state == 0)
+      random_state = 1;
+    $display("run %s case '%s' seed %0d chip_clk %.3f ns hclk %.3f ns", test_name, case_names, seed, chip_period_ns,
+             hclk_period_ns);
+
+    run_selected = 1'b1;
+  end
+
+  // one process for each run, to keep each one's code apart
+  initial begin
+    wait (run_selected);
+    if (!(test_name inside {"bus", "reset_chip", "reset_bus", "reset_min"})) begin
+      if (test_name == "reports")
+        run_cases(case_names == "" ? "workload" : case_names, 1'b1, 1'b0);
+      else
+        run_cases(test_name, 1'b0, test_name == "workload");
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_selected);
+    if (test_name == "bus") begin
+      run_bus();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_selected);
+    if (test_name == "reset_chip") begin
+      run_reset_chip();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_selected);
+    if (test_name == "reset_bus") begin
+      run_reset_bus();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_selected);
+    if (test_name == "reset_min") begin
+      run_reset_min();
+      finish_run();
+    end
+  end
+
+endmodule
