@@ -11,7 +11,7 @@ loading and a per-period interference report are on an AHB-Lite slave.
 
 The block is hardened flat as one level, ``daruma_ris``, on sky130hd with seven
 SRAM macros. The parameter ``LANES`` sets the number of correlator lanes (16 to
-48 in steps of 8, 32 as built). The floorplan is in the Floorplan document and
+48 in steps of 8, 16 as built). The floorplan is in the Floorplan document and
 the ports and registers, with every rule that verification needs at the pins,
 in the Interface document. This document fixes the behaviour behind them.
 
@@ -189,8 +189,8 @@ before its first chip reaches the lanes, in group order 0 to 7:
 
 Blocks handed to a segment that does not complete are not tested again until
 the sweep comes round. A full sweep of eight codes takes
-``8 ceil(512 / LPG) / (sweeping groups)`` segments, 16 periods at LANES = 32
-with all eight groups sweeping.
+``8 ceil(512 / LPG) / (sweeping groups)`` segments, 32 periods at LANES = 16
+(as built) and 16 at LANES = 32 with all eight groups sweeping.
 
 Decisions
 ^^^^^^^^^

@@ -2,7 +2,7 @@ Verification
 ============
 
 The top-level testbench ``daruma_ris_tb`` drives ``daruma_ris`` at its ports
-only, as built (``LANES`` = 32), and checks it against the Specification and
+only, as built (``LANES`` = 16), and checks it against the Specification and
 Interface documents and against the reference model. It runs in Verilator
 with ``--binary --timing``. Each run is chosen by ``+test=NAME`` and ends with
 ``BENCH PASS`` only when every check passed and at least one check was made.
@@ -49,7 +49,8 @@ Each folder in ``tests/cases`` holds the register writes, the 512 code bytes,
 the stimulus and the model's expected egress and reports. A case run resets
 both domains, performs the register writes, loads the codes into the shadow
 set, commits, waits for CONFIGURED and for the old set to be free, and plays
-the stimulus one line per cycle. During the stream the report is read at
+the stimulus one line per cycle. A case made for another ``LANES`` than the
+design was built with fails at once. During the stream the report is read at
 random times (REP_SEQ first) and each report is compared with the model's
 line of its sequence number. Each read also checks:
 
@@ -77,17 +78,19 @@ run                                checks                                       
                                    second from the first to the last release), ``FIGURE
                                    latency_cycles``, ``FIGURE cycles``, ``FIGURE
                                    stream_start_ns`` and ``FIGURE stream_end_ns``
-``+test=track_drift``              a tracked interferer drifting, against the model         DR-2
+``+test=track_drift``              a tracked interferer drifting one chip three times, held DR-2, DR-9 (early and late
+                                   in track, against the model                              alternating)
 ``+test=aborts``                   early ``in_start`` at many chips and gaps, the previous  DR-7, R2-2
                                    period intact, against the model
 ``+test=mask_modes,whole_segment`` chip-flag masking, then whole-segment masking with the   mask and notch rules
                                    notch, against the model
 ``+test=muted_floor``              muted input, then noise and an interferer, against the   DR-6
                                    model
-``+test=group7_block``             an interferer in a block of group 7 after a block        DR-1
-                                   change, against the model
-``+test=near_tracks``              interferers one chip apart and tracks that meet, against R2-1
-                                   the model
+``+test=group7_block``             an interferer in the block that group 7 takes at a       DR-1
+                                   segment boundary, against the model
+``+test=near_tracks``              interferers one chip apart in two groups, a lock refused R2-1
+                                   within two phases, and tracks that meet, against the
+                                   model
 ``+test=bus``                      reset values, read-write fields and their limits, read-  DR-5, R2-5, DR-3 (commit
                                    only registers, unmapped reads and writes, back-to-back  against in_start), bus
                                    transfers, sizes, IDLE, BUSY, hsel and hready low, the   protocol, register map
@@ -134,14 +137,28 @@ runs of ``design.json``, or those given as arguments::
 It takes the PDK's SRAM models with their access messages turned off, and
 ``tb/models/sky130_fd_sc_hd__sdlclkp_4.v``, a behavioural model of the clock
 gate cell for local runs (a latch open while the clock is low on GATE or SCE,
-and an AND). The twelve runs take about 8 s together.
+and an AND). The twelve runs take about 6 s together.
+
+Other lane counts
+-----------------
+
+``tests/lanes/run.sh`` covers DR-9 at the other sizes. For ``LANES`` = 32 and
+48 it copies the RTL to ``build/lanes/<LANES>``, changes only the default of
+``LANES`` in the copy, builds the same testbench against it and plays
+``track_drift_l32`` or ``track_drift_l48``. It prints one line per size and a
+count of passed and failed runs, and exits non-zero unless every run ends with
+``BENCH PASS``. An argument ``LANES:CASE`` plays another case on that size::
+
+    tests/lanes/run.sh
+    tests/lanes/run.sh 32:track_drift_l48
+
+The second command must fail, because the case was made for 48 lanes. Played
+without that guard, the same case also fails, on its report words.
 
 Not covered
 -----------
 
-* LANES = 16 and 48 (DR-9). The cases ``track_drift_l16`` and
-  ``track_drift_l48`` need a design built with another ``LANES``, which this
-  testbench does not do.
+* ``LANES`` = 24 and 40, and every run but the tracking run at 32 and 48.
 * A code-set swap in each cycle around a period boundary compared with the
   model (DR-3). The model is exact only for a configuration committed before
   the stream. The bus run swaps sets in mid-period and checks commits around

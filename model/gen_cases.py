@@ -113,7 +113,7 @@ class Stream:
 
 
 class Case:
-    def __init__(self, name, description, registers, stimulus, lanes=32, extra=None, check=None):
+    def __init__(self, name, description, registers, stimulus, lanes=16, extra=None, check=None):
         self.name = name
         self.description = description
         self.registers = registers
@@ -199,6 +199,7 @@ def check(condition, name, message):
 
 def case_workload(codes):
     name = "workload"
+    phase = 167
     registers = [
         (rm.REG_CTRL, ctrl(BLANK_EN | NOTCH_EN | ADAPT_EN)),
         (rm.REG_CHIP_THR, 0x580),
@@ -207,7 +208,7 @@ def case_workload(codes):
         (rm.REG_ADAPT, adapt(12, 4)),
     ]
     scene = Scene(codes, 101, noise=150.0,
-                  interferers=[Interferer(0, 333, complex(180, 170))],
+                  interferers=[Interferer(0, phase, complex(180, 170))],
                   tone=(90.0, 0.043))
     stream = Stream(scene)
     stream.idle(5)
@@ -216,13 +217,13 @@ def case_workload(codes):
         stream.period_chips()
 
     def verify(result):
-        check(any(tracked(0, 333, r) for r in result.reports[:4]), name, "interferer not tracked early")
-        check(all(tracked(0, 333, r) for r in result.reports[4:]), name, "interferer track lost")
+        check(any(tracked(0, phase, r) for r in result.reports[:4]), name, "interferer not tracked early")
+        check(all(tracked(0, phase, r) for r in result.reports[4:]), name, "interferer track lost")
 
     return Case(name, "sustained_traffic_interferer_and_tone", registers, stream.finish(), check=verify)
 
 
-def case_track_drift(codes, lanes=32, name="track_drift"):
+def case_track_drift(codes, lanes=16, name="track_drift"):
     start_phase = 281
 
     # one chip slip in segment 3 of periods 4, 7 and 10
@@ -307,6 +308,7 @@ def intermittent(pattern):
     return active
 
 
+MASK_PHASE = 68
 MASK_PATTERN = ["11111111", "11110000", "10101010", "00000000", "01100110", "11111111"]
 
 
@@ -318,7 +320,7 @@ def burst_level(period, k):
 def case_mask_modes(codes):
     name = "mask_modes"
     scene = Scene(codes, 404, noise=90.0,
-                  interferers=[Interferer(0, 20, complex(140, 150), intermittent(MASK_PATTERN))],
+                  interferers=[Interferer(0, MASK_PHASE, complex(140, 150), intermittent(MASK_PATTERN))],
                   level=burst_level)
     registers = [
         (rm.REG_CTRL, ctrl(BLANK_EN)),
@@ -335,6 +337,7 @@ def case_mask_modes(codes):
     def verify(result):
         masked = [r["words"][1] >> 16 for r in result.reports]
         check(any(0 < m < 512 for m in masked), name, "no partly masked period")
+        check(all(tracked(0, MASK_PHASE, r) for r in result.reports), name, "interferer not tracked")
 
     return Case(name, "chip_flag_masking", registers, stream.finish(), check=verify)
 
@@ -342,7 +345,7 @@ def case_mask_modes(codes):
 def case_whole_segment(codes):
     name = "whole_segment"
     scene = Scene(codes, 808, noise=90.0,
-                  interferers=[Interferer(0, 20, complex(140, 150), intermittent(MASK_PATTERN))],
+                  interferers=[Interferer(0, MASK_PHASE, complex(140, 150), intermittent(MASK_PATTERN))],
                   tone=(70.0, -0.11), level=burst_level)
     registers = [
         (rm.REG_CTRL, ctrl(BLANK_EN | WHOLE_SEG | NOTCH_EN | ADAPT_EN)),
@@ -361,6 +364,7 @@ def case_whole_segment(codes):
             detect = report["words"][1] & 0xFF
             check(report["words"][1] >> 16 == 64 * bin(detect).count("1"), name,
                   "whole segments not masked")
+        check(all(tracked(0, MASK_PHASE, r) for r in result.reports), name, "interferer not tracked")
 
     return Case(name, "whole_segment_masking_with_notch", registers, stream.finish(), check=verify)
 
@@ -368,6 +372,8 @@ def case_whole_segment(codes):
 def case_muted_floor(codes):
     name = "muted_floor"
     muted = 4
+    code = 1
+    phase = 161
 
     def level(period, k):
         return 0.0 if period < muted else 1.0
@@ -376,7 +382,7 @@ def case_muted_floor(codes):
         return period >= muted
 
     scene = Scene(codes, 505, noise=4.0,
-                  interferers=[Interferer(3, 161, complex(9, 7), active)], level=level)
+                  interferers=[Interferer(code, phase, complex(9, 7), active)], level=level)
     registers = [
         (rm.REG_CTRL, ctrl(BLANK_EN)),
         (rm.REG_CHIP_THR, 0x40),
@@ -392,7 +398,7 @@ def case_muted_floor(codes):
     def verify(result):
         for report in result.reports[:muted]:
             check(report["words"][1] & 0xFF == 0, name, "detection while muted")
-        check(any(tracked(3, 161, r) for r in result.reports[muted:]), name, "interferer not found")
+        check(any(tracked(code, phase, r) for r in result.reports[muted:]), name, "interferer not found")
 
     return Case(name, "muted_input_then_noise_and_interferer", registers, stream.finish(), check=verify)
 
@@ -401,8 +407,9 @@ def case_group7_block(codes):
     name = "group7_block"
 
     # a muted first period brings the floor to FLOOR_MIN, so no group locks on the start
+    lpg = 2
     block = 64 + 8 * 5 + 7
-    phase = 4 * block + 2
+    phase = lpg * block + 1
 
     def level(period, k):
         return 0.0 if period == 0 else 1.0
@@ -435,8 +442,10 @@ def case_group7_block(codes):
 
 def case_near_tracks(codes, meeting=4 * 40 + 1):
     name = "near_tracks"
-    near = 4 * (64 + 10) + 3
-    swapped = 4 * (64 + 13) + 3
+    # each pair straddles the last lane of one group and the first lane of the next
+    lpg = 2
+    near = lpg * (64 + 8 + 2) + lpg - 1
+    swapped = lpg * (64 + 8 + 5) + lpg - 1
 
     def pairs(period, k):
         return 1 <= period <= 2
@@ -491,7 +500,7 @@ CASE_BUILDERS = {
     "group7_block": case_group7_block,
     "near_tracks": case_near_tracks,
     "whole_segment": case_whole_segment,
-    "track_drift_l16": lambda codes: case_track_drift(codes, 16, "track_drift_l16"),
+    "track_drift_l32": lambda codes: case_track_drift(codes, 32, "track_drift_l32"),
     "track_drift_l48": lambda codes: case_track_drift(codes, 48, "track_drift_l48"),
 }
 

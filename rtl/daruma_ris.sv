@@ -1,5 +1,5 @@
 module daruma_ris #(
-  parameter int LANES = 32
+  parameter int LANES = 16
 ) (
   input  logic         chip_clk,
   input  logic         chip_rst_n,

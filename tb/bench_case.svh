@@ -362,12 +362,17 @@
     longint window;
     real throughput;
     logic [31:0] data;
+    int built_lanes;
 
     load_case(name);
     if (case_lines.size() == 0)
       return;
-    if (case_lanes != "" && case_lanes != "32" && case_lanes != "20") begin
-      fail($sformatf("case %s needs LANES %s, the design is built with 32", name, case_lanes));
+    // the bench cannot see the design's parameter, so a build of another
+    // size names its lane count with +lanes
+    built_lanes = 16;
+    void'($value$plusargs("lanes=%d", built_lanes));
+    if (case_lanes != "" && case_lanes != $sformatf("%0d", built_lanes)) begin
+      fail($sformatf("case %s needs LANES %s, the design is built with %0d", name, case_lanes, built_lanes));
       return;
     end
 

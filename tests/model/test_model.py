@@ -1,4 +1,5 @@
 import os
+import re
 import sys
 
 import numpy as np
@@ -11,6 +12,15 @@ import ris_model as rm
 
 CODES = gc.code_set()
 CACHE = {}
+
+
+def built_lanes():
+    with open(os.path.join(ROOT, "rtl", "daruma_ris.sv")) as f:
+        return int(re.search(r"parameter int LANES = (\d+)", f.read()).group(1))
+
+
+LANES = built_lanes()
+LPG = LANES // 8
 
 
 def case_result(name):
@@ -124,7 +134,7 @@ def test_wrong_bank_rule_is_caught():
 # detector
 
 def test_interferer_found_and_masked():
-    phase = 4 * (64 + 3) + 1
+    phase = LPG * (64 + 3) + 1
 
     def level(period, k):
         return 0.0 if period == 0 else 1.0
@@ -140,7 +150,7 @@ def test_interferer_found_and_masked():
         (rm.REG_RATIO, 0x60),
         (rm.REG_FLOOR_MIN, 0x400),
     ]
-    result = rm.run_model(registers, CODES, stream.finish(), tail=0)
+    result = rm.run_model(registers, CODES, stream.finish(), lanes=LANES, tail=0)
     assert any(gc.tracked(0, phase, r) for r in result.reports[1:3])
     last = result.reports[-1]["words"]
     assert last[1] == 0xFF | (512 << 16)
@@ -149,7 +159,7 @@ def test_interferer_found_and_masked():
 
 
 def test_code_set_change():
-    phase = 4 * (64 + 3) + 1
+    phase = LPG * (64 + 3) + 1
 
     def level(period, k):
         return 0.0 if period == 0 else 1.0
@@ -163,13 +173,13 @@ def test_code_set_change():
     registers = [(rm.REG_CTRL, gc.ctrl(gc.BLANK_EN)), (rm.REG_RATIO, 0x60), (rm.REG_FLOOR_MIN, 0x400)]
     other = np.roll(CODES, 1, axis=0)
     swap = rm.Config.from_writes(registers + [(rm.REG_CTRL, gc.ctrl(gc.BLANK_EN) & ~gc.ACTIVE_SET)])
-    result = rm.run_model(registers, np.stack([other, CODES]), stimulus, tail=0,
+    result = rm.run_model(registers, np.stack([other, CODES]), stimulus, lanes=LANES, tail=0,
                           changes={3 * rm.PERIOD + 1: swap})
     assert gc.tracked(0, phase, result.reports[2])
     assert result.reports[3]["words"][2] >> 24 == 1
     assert not any(w >> 16 & 1 for w in result.reports[3]["words"][4:12])
     first = next(d for d in result.decisions if d["period"] == 4 and d["segment"] == 0)
-    assert [a[2] for a in first["assignments"]] == [4 * g for g in range(8)]
+    assert [a[2] for a in first["assignments"]] == [LPG * g for g in range(8)]
 
 
 def test_floor_never_below_minimum():
@@ -229,7 +239,8 @@ def test_decision_timing():
 
 
 def test_two_lane_alternation():
-    case, result = case_result("track_drift_l16")
+    case, result = case_result("track_drift")
+    assert case.lanes == 16
     bases = [d["assignments"][6][2] for d in result.decisions
              if d["assignments"][6][0] == "track" and d["period"] >= 3]
     assert bases[:8] == [280, 281] * 4
@@ -254,6 +265,11 @@ def test_register_writes():
 
 
 # case files
+
+def test_cases_at_built_size():
+    for name, builder in gc.CASE_BUILDERS.items():
+        lanes = int(name[-2:]) if re.search(r"_l\d\d$", name) else LANES
+        assert builder(CODES).lanes == lanes, name
 
 def test_case_files_match_generator():
     for name in ("group7_block", "mask_modes"):
