@@ -92,7 +92,7 @@ equivalence: place
 
 # sign-off runs, each into its own folder
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench -j $(THREADS)
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early -j $(THREADS)
