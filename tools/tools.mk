@@ -38,3 +38,8 @@ equivalence_command = rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/i
 	&& sed -e 's/@THREADS@/$(THREADS)/' -e 's/@BUDGET@/$(EQUIVALENCE_BUDGET_S)/' tools/equivalence/job.yaml > $(EQUIVALENCE_DIR)/job.yaml \
 	&& cd $$(realpath $(EQUIVALENCE_DIR)) \
 	&& { $(EQUIVALENCE) --config job.yaml > run.log 2>&1; status=$$?; grep -h 'Verdict' run.log; exit $$status; }
+
+# four-state simulation of the RTL from reset: $(call xprop_command,plusargs,log)
+xprop_command = $(SIMULATOR) sim --top xprop_tb -DFUNCTIONAL -DUNIT_DELAY= -nospecify $(CELL_MODELS) \
+	$(XPROP_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.v $(XPROP_DIR)/sky130_sram_1kbyte_1rw1r_8x1024_8.v \
+	$(RTL_FILES) tests/xprop/xprop_tb.sv $(1) > $(2) 2>&1; status=$$?; grep -h 'XPROP' $(2); exit $$status
