@@ -11,6 +11,7 @@ export TMPDIR := /tmp
 
 SYNTH_DIR := $(BUILD)/synth
 SCAN_DIR := $(BUILD)/scan
+XPROP_DIR := $(BUILD)/xprop
 EQUIVALENCE_DIR := $(BUILD)/equivalence
 STAMPS := $(BUILD)/stamps
 SIGNOFF_CONFIG := signoff/$(TOP).toml
@@ -59,7 +60,7 @@ define stage
 endef
 
 .PHONY: all kit synth floorplan place equivalence bench early check-floorplan check-floorplan-case \
-	scan-chains scan-sim scan-sim-case ci cts route gds views signoff clean
+	scan-chains scan-sim scan-sim-case xprop xprop-case ci cts route gds views signoff clean
 
 all: place
 
@@ -136,6 +137,25 @@ scan-sim-case: scan-chains
 		|| { echo "scan-sim-case: the simulation failed on other chains than chain 0"; exit 1; }
 	@echo "scan-sim-case: the wrong chain is caught"
 
+# four-state simulation from reset: no output may be unknown once both
+# resets have acted
+$(XPROP_DIR)/%.v: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/%.v
+	@mkdir -p $(XPROP_DIR)
+	@sed 's/parameter VERBOSE = 1\b/parameter VERBOSE = 0/' $< > $@
+XPROP_MODELS := $(XPROP_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.v $(XPROP_DIR)/sky130_sram_1kbyte_1rw1r_8x1024_8.v
+
+xprop: $(XPROP_MODELS)
+	@$(call xprop_command,,$(XPROP_DIR)/xprop.log)
+
+# The same simulation with the chip side never reset must fail.
+xprop-case: $(XPROP_MODELS)
+	@if ( $(call xprop_command,+no_chip_reset,$(XPROP_DIR)/xprop_case.log) ) > /dev/null; then \
+		echo "xprop-case: the simulation passed a design that was never reset"; exit 1; \
+	fi
+	@grep -q 'XPROP FAIL' $(XPROP_DIR)/xprop_case.log \
+		|| { echo "xprop-case: the simulation failed for another reason"; exit 1; }
+	@echo "xprop-case: the unknown outputs are caught"
+
 ci:
 	$(MAKE) --no-print-directory bench
 	$(MAKE) --no-print-directory place
@@ -144,6 +164,8 @@ ci:
 	$(MAKE) --no-print-directory check-floorplan-case
 	$(MAKE) --no-print-directory scan-sim
 	$(MAKE) --no-print-directory scan-sim-case
+	$(MAKE) --no-print-directory xprop
+	$(MAKE) --no-print-directory xprop-case
 	$(MAKE) --no-print-directory equivalence
 
 cts route gds views signoff:
