@@ -60,7 +60,7 @@ define stage
 endef
 
 .PHONY: all kit synth floorplan place equivalence bench early check-floorplan check-floorplan-case \
-	scan-chains scan-sim scan-sim-case xprop xprop-case ci cts route gds views signoff clean
+	scan-chains scan-sim scan-sim-case xprop xprop-case check-grade check-grade-case ci cts route gds views signoff clean
 
 all: place
 
@@ -156,6 +156,21 @@ xprop-case: $(XPROP_MODELS)
 		|| { echo "xprop-case: the simulation failed for another reason"; exit 1; }
 	@echo "xprop-case: the unknown outputs are caught"
 
+# the grade in force: tightened transition limits in the Liberty copies,
+# and the OCV, aging and macro derates in the constraints
+GRADE_LIBS := $(addprefix $(KIT_DIR)/,sky130_fd_sc_hd__ss_100C_1v60.lib sky130_fd_sc_hd__tt_025C_1v80.lib sky130_fd_sc_hd__ff_n40C_1v95.lib)
+check-grade: kit
+	@tclsh scripts/check_grade.tcl $(GRADE_LIBS) -- constraints/$(TOP)_func.sdc | tail -n 1
+
+# Constraints without the aging derate must fail.
+check-grade-case: kit
+	@if tclsh scripts/check_grade.tcl $(GRADE_LIBS) -- tests/cases/grade_no_aging.sdc > $(BUILD)/check_grade_case.log; then \
+		echo "check-grade-case: constraints without aging passed"; exit 1; \
+	fi
+	@grep -q 'FAIL set_timing_derate -late -cell_delay 1.05' $(BUILD)/check_grade_case.log \
+		|| { echo "check-grade-case: the check failed for another reason"; exit 1; }
+	@echo "check-grade-case: the missing aging derate is caught"
+
 ci:
 	$(MAKE) --no-print-directory bench
 	$(MAKE) --no-print-directory place
@@ -166,6 +181,8 @@ ci:
 	$(MAKE) --no-print-directory scan-sim-case
 	$(MAKE) --no-print-directory xprop
 	$(MAKE) --no-print-directory xprop-case
+	$(MAKE) --no-print-directory check-grade
+	$(MAKE) --no-print-directory check-grade-case
 	$(MAKE) --no-print-directory equivalence
 
 cts route gds views signoff:
