@@ -58,8 +58,8 @@
       "+test=track_drift",
       "+test=aborts",
       "+test=mask_modes,whole_segment",
-      "+test=muted_floor",
-      "+test=group7_block",
+      "+test=muted_floor,full_scale",
+      "+test=group7_block,set_change +hclk_ns=30",
       "+test=near_tracks",
       "+test=bus",
       "+test=reset_chip",

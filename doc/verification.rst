@@ -12,12 +12,13 @@ hung run with ``BENCH FAIL``.
 Testbench
 ---------
 
-chip_clk runs at ``+period_ns`` (12.5 ns by default) and hclk at 20 ns with
-an unrelated phase, so that no edges of the two clocks coincide. Every input
-changes 1 ns after the edge of its clock, because flip-flops behind the clock
-gates see their edge later in the same time step. Outputs are sampled at the
-edge. Asynchronous reset assertions are moved off all clock edges, and each
-reset is released 1 ns after an edge of its own clock.
+chip_clk runs at ``+period_ns`` (12.5 ns by default) and hclk at ``+hclk_ns``
+(20 ns by default) with an unrelated phase, so that no edges of the two clocks
+coincide. Every input changes 1 ns after the edge of its clock, because
+flip-flops behind the clock gates see their edge later in the same time step.
+Outputs are sampled at the edge. Asynchronous reset assertions are moved off
+all clock edges, and each reset is released 1 ns after an edge of its own
+clock.
 
 The chip side keeps a queue of the chips that must leave, each with the edge
 at which it was held in the ingress register. Every chip_clk cycle the egress
@@ -66,60 +67,76 @@ After the stream the last report must be the model's last, and IRQ_STATUS
 and ``irq`` must show all its events. The bench also checks that the model's
 expected chips are exactly those of the complete periods of the stimulus.
 
+A case can also fill both code sets and change the configuration while the
+stream runs. The second set is loaded into the shadow set once the first
+commit has made it free, and every code load is followed by a few reads
+through the window. A change is due at a stimulus line. Its register writes
+and ``COMMIT.GO`` are issued when the stream is 256 lines ahead of that line,
+and the run fails if the commit is not complete before the line is driven,
+because the model applies the change from that line on and the stream is
+never held.
+
 Runs
 ----
 
-================================== ======================================================== ==========================
-run                                checks                                                   covers
-================================== ======================================================== ==========================
-``+test=workload``                 sustained traffic with an interferer and a tone, every   DR-3 (configuration per
-                                   chip and report against the model. Prints ``FIGURE       period), activity for
-                                   throughput_mchip_s`` (released chips per channel per     power
-                                   second from the first to the last release), ``FIGURE
-                                   latency_cycles``, ``FIGURE cycles``, ``FIGURE
-                                   stream_start_ns`` and ``FIGURE stream_end_ns``
-``+test=track_drift``              a tracked interferer drifting one chip three times, held DR-2, DR-9 (early and late
-                                   in track, against the model                              alternating)
-``+test=aborts``                   early ``in_start`` at many chips and gaps, the previous  DR-7, R2-2
-                                   period intact, against the model
-``+test=mask_modes,whole_segment`` chip-flag masking, then whole-segment masking with the   mask and notch rules
-                                   notch, against the model
-``+test=muted_floor``              muted input, then noise and an interferer, against the   DR-6
-                                   model
-``+test=group7_block``             an interferer in the block that group 7 takes at a       DR-1
-                                   segment boundary, against the model
-``+test=near_tracks``              interferers one chip apart in two groups, a lock refused R2-1
-                                   within two phases, and tracks that meet, against the
-                                   model
-``+test=bus``                      reset values, read-write fields and their limits, read-  DR-5, R2-5, DR-3 (commit
-                                   only registers, unmapped reads and writes, back-to-back  against in_start), bus
-                                   transfers, sizes, IDLE, BUSY, hsel and hready low, the   protocol, register map
-                                   first transfer after hrst_n, code window round trip,
-                                   ERROR during chip_rst_n and to a busy shadow set, commit
-                                   BUSY and CONFIGURED, a commit during a commit,
-                                   STATUS.SET_BUSY across swaps, IRQ_STATUS and W1C, and
-                                   commits landing from 15 cycles before to 3 cycles after
-                                   an ``in_start``
-``+test=reset_chip``               chip_rst_n while a period is released and another        DR-4, R2-3
-                                   enters, and while a code access waits (ERROR). Bus
-                                   registers kept, an ``in_start`` in the first cycle after
-                                   release dropped with its period, the next period
-                                   released unchanged under the committed pass-through
-                                   configuration, first report with seq 1
-``+test=reset_bus``                hrst_n during a waiting code access and during a burst   DR-4, DR-5
-                                   of reads, a transfer in the first cycle after it,
-                                   registers, report and REP_MISSED back to reset. The chip
-                                   side releases every period and takes the reset
-                                   configuration and set 0 from the next period
-``+test=reset_min +seed=1``        both resets for 3 hclk cycles, alone and together, from  DR-4
-                                   random times and in each cycle of a commit transfer.
-                                   Then CONFIGURED, the registers, the committed
-                                   configuration after chip_rst_n alone, and a period
-                                   released at 524 cycles
-``+test=reports``                  slow report reads (REP_SEQ, then one word every 0.3 to   DR-8, R2-4
-                                   1.5 us) and REP_SEQ polls across the workload.
-                                   REP_MISSED must grow
-================================== ======================================================== ==========================
+============================================== ======================================================== ==========================
+run                                            checks                                                   covers
+============================================== ======================================================== ==========================
+``+test=workload``                             sustained traffic with an interferer and a tone, every   DR-3 (configuration per
+                                               chip and report against the model. Prints ``FIGURE       period), activity for
+                                               throughput_mchip_s`` (released chips per channel per     power
+                                               second from the first to the last release), ``FIGURE
+                                               latency_cycles``, ``FIGURE cycles``, ``FIGURE
+                                               stream_start_ns`` and ``FIGURE stream_end_ns``
+``+test=track_drift``                          a tracked interferer drifting one chip three times, held DR-2, DR-9 (early and late
+                                               in track, against the model                              alternating)
+``+test=aborts``                               early ``in_start`` at many chips and gaps, the previous  DR-7, R2-2
+                                               period intact, against the model
+``+test=mask_modes,whole_segment``             chip-flag masking, then whole-segment masking with the   mask and notch rules
+                                               notch, against the model
+``+test=muted_floor,full_scale``               muted input, then noise and an interferer, against the   DR-6, notch saturation
+                                               model. Then a full-scale tone with sign flips, whose
+                                               notch output saturates both ways
+``+test=group7_block,set_change +hclk_ns=30``  an interferer in the block that group 7 takes at a       DR-1, DR-3 (code-set
+                                               segment boundary, against the model. Then code-set and   change), crossings at
+                                               GROUP_EN changes between periods, committed while the    another clock ratio
+                                               stream runs, against the model, with hclk at 30 ns
+``+test=near_tracks``                          interferers one chip apart in two groups, a lock refused R2-1
+                                               within two phases, and tracks that meet, against the
+                                               model
+``+test=bus``                                  reset values, read-write fields and their limits, read-  DR-5, R2-5, DR-3 (commit
+                                               only registers, unmapped reads and writes, back-to-back  against in_start), bus
+                                               transfers, sizes, IDLE, BUSY, hsel and hready low, the   protocol, register map
+                                               first transfer after hrst_n, code window round trip,
+                                               ERROR during chip_rst_n and to a busy shadow set, commit
+                                               BUSY and CONFIGURED, a commit during a commit,
+                                               STATUS.SET_BUSY across swaps, IRQ_STATUS and W1C, and
+                                               commits landing from 15 cycles before to 3 cycles after
+                                               an ``in_start``
+``+test=reset_chip``                           chip_rst_n while a period is released and another        DR-4, R2-3
+                                               enters, and while a code access waits (ERROR). Bus
+                                               registers kept, an ``in_start`` in the first cycle after
+                                               release dropped with its period, the next period
+                                               released unchanged under the committed pass-through
+                                               configuration, first report with seq 1
+``+test=reset_bus``                            hrst_n during a waiting code access and during a burst   DR-4, DR-5
+                                               of reads, a transfer in the first cycle after it,
+                                               registers, report and REP_MISSED back to reset. The chip
+                                               side releases every period and takes the reset
+                                               configuration and set 0 from the next period
+``+test=reset_min +seed=1``                    both resets for 3 hclk cycles, alone and together, from  DR-4
+                                               random times and in each cycle of a commit transfer.
+                                               Then CONFIGURED, the registers, the committed
+                                               configuration after chip_rst_n alone, and a period
+                                               released at 524 cycles
+``+test=reports``                              slow report reads (REP_SEQ, then one word every 0.3 to   DR-8, R2-4
+                                               1.5 us) and REP_SEQ polls across the workload.
+                                               REP_MISSED must grow
+============================================== ======================================================== ==========================
+
+The ``set_change`` run sets hclk to 30 ns. At the nominal periods every
+configuration transfer reaches the chip side in the same hclk cycle after it
+starts, so a fault in the held data that depends on that cycle would not show.
 
 ``+test=NAME[,NAME]`` plays any case folder, or several in turn with both
 resets between them. ``+test=reports +case=NAME`` reads another case slowly.
@@ -137,7 +154,7 @@ runs of ``design.json``, or those given as arguments::
 It takes the PDK's SRAM models with their access messages turned off, and
 ``tb/models/sky130_fd_sc_hd__sdlclkp_4.v``, a behavioural model of the clock
 gate cell for local runs (a latch open while the clock is low on GATE or SCE,
-and an AND). The twelve runs take about 6 s together.
+and an AND). The twelve runs take about 9 s together.
 
 Other lane counts
 -----------------
@@ -159,10 +176,10 @@ Not covered
 -----------
 
 * ``LANES`` = 24 and 40, and every run but the tracking run at 32 and 48.
-* A code-set swap in each cycle around a period boundary compared with the
-  model (DR-3). The model is exact only for a configuration committed before
-  the stream. The bus run swaps sets in mid-period and checks commits around
-  ``in_start`` without the model.
+* A commit that lands within a few cycles of ``in_start`` compared with the
+  model (DR-3). The model takes a change from a stimulus line, so the set
+  changes of ``set_change`` land more than 100 cycles before their period.
+  The bus run checks commits around ``in_start`` without the model.
 * The ERROR of a code access cut by hrst_n is not visible at the ports,
   because the slave is reset with it. The run checks only that the bus is
   idle during hrst_n and that nothing stray answers afterwards.
@@ -170,5 +187,36 @@ Not covered
   the commit transfer is stepped through.
 * Dropped reports and the saturation of REP_MISSED and of the abort counter.
 * Scan shift and ``test_mode``, which have their own simulation.
+* Faults that no port shows under the rules above. The start flags of the
+  64-cycle correlator delay line matter only where the valid flags beside
+  them are set, and those are reset. The hrst_n synchronizer into chip_clk
+  without a reset on its second stage clears the chip end of the handshakes
+  at the next chip_clk edge instead of at once, which shows only when a
+  configuration transfer lands in that same cycle, and the specification
+  leaves open whether a transfer cut by hrst_n lands.
 * Unknown values. Verilator has two states, so the checks for unknown bits
   act only in a four-state simulator.
+
+Known weaknesses
+----------------
+
+These were found by reasoning or in unit tests and are not failures of any
+run above.
+
+* If ``CTRL.ACTIVE_SET`` is changed twice while the first commit is still in
+  flight, the chip side can start a period on the set that the bus side
+  already treats as the shadow set. ``STATUS.SET_BUSY`` reaches hclk about
+  two cycles late, so a code-window write in that window is not refused.
+* A few hclk registers that ``chip_rst_n`` does not reset (the code-access
+  busy flag, the pending-report load enable) sample handshake registers that
+  the reset clears. A reset asserted exactly at such a sample can give a
+  mixed capture. No hang follows, and sign-off does not judge reset-domain
+  crossings.
+* At the reset value of FLOOR_MIN (256) the first segments after reset are
+  judged against a floor far below typical input, so up to seven groups lock
+  on noise until the floor has risen and they miss out. The cases show this
+  bit-exactly. Software should program FLOOR_MIN near the expected floor.
+* At RATIO 4.0 (the reset value) the 64-chip sidelobes of a strong
+  interferer give occasional false locks. The cases use 4.5 to 6.0.
+* Synthesis keeps every register, so 62 flip-flops with constant inputs stay
+  in the notch product rows.

@@ -13,6 +13,8 @@ import ris_model as rm
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
 TAIL = rm.LATENCY + 8
+# a change's register writes start this many stream lines before the line that it is due at
+CHANGE_LEAD = 256
 
 BLANK_EN = 1 << 0
 WHOLE_SEG = 1 << 1
@@ -29,8 +31,8 @@ def adapt(mu, miss_limit):
     return mu | (miss_limit << 8)
 
 
-def code_set():
-    rng = np.random.default_rng(20)
+def code_set(seed=20):
+    rng = np.random.default_rng(seed)
     return rng.integers(0, 2, (8, rm.PERIOD))
 
 
@@ -113,7 +115,8 @@ class Stream:
 
 
 class Case:
-    def __init__(self, name, description, registers, stimulus, lanes=16, extra=None, check=None):
+    def __init__(self, name, description, registers, stimulus, lanes=16, extra=None, check=None,
+                 changes=None, other_set=None):
         self.name = name
         self.description = description
         self.registers = registers
@@ -121,10 +124,41 @@ class Case:
         self.lanes = lanes
         self.extra = extra or []
         self.check = check
+        # (line, register writes) committed while the stream runs, due at that line
+        self.changes = changes or []
+        # codes of the set that CTRL does not select, loaded after the first commit
+        self.other_set = other_set
+
+
+def case_codes(case, codes):
+    if case.other_set is None:
+        return codes
+    selected = rm.Config.from_writes(case.registers).active_set
+    sets = [None, None]
+    sets[selected] = np.asarray(codes)
+    sets[1 - selected] = np.asarray(case.other_set)
+    return np.stack(sets)
+
+
+def model_changes(case):
+    changes = {}
+    writes = list(case.registers)
+    previous = None
+    for line, change in case.changes:
+        if line < CHANGE_LEAD or (previous is not None and line - CHANGE_LEAD <= previous):
+            raise RuntimeError("%s: change at line %d too close to the start or the last change" % (case.name, line))
+        if any(start for _, start, _ in case.stimulus[line - CHANGE_LEAD:line]):
+            raise RuntimeError("%s: in_start within %d lines before the change at line %d" % (
+                case.name, CHANGE_LEAD, line))
+        writes += change
+        changes[line] = rm.Config.from_writes(writes)
+        previous = line
+    return changes
 
 
 def run_case(case, codes):
-    result = rm.run_model(case.registers, codes, case.stimulus, lanes=case.lanes, tail=0)
+    result = rm.run_model(case.registers, case_codes(case, codes), case.stimulus, lanes=case.lanes, tail=0,
+                          changes=model_changes(case))
     if result.reports and result.reports[-1]["cycle"] >= len(case.stimulus):
         raise RuntimeError(case.name + ": report after the end of the stream")
     if len(result.released) != rm.PERIOD * len(result.completed_periods):
@@ -138,6 +172,11 @@ def case_files(case, codes, result):
     files = {}
     files["regs.txt"] = ["%03x %08x" % (address, data) for address, data in case.registers]
     files["codes.txt"] = ["%02x" % byte for byte in rm.codes_to_bytes(codes)]
+    if case.other_set is not None:
+        files["codes.txt"] += ["%02x" % byte for byte in rm.codes_to_bytes(case.other_set)]
+    if case.changes:
+        files["changes.txt"] = ["%x %03x %08x" % (line, address, data)
+                                for line, change in case.changes for address, data in change]
     files["stim.txt"] = ["%x %x %024x" % line for line in case.stimulus]
     files["expect.txt"] = ["%x %x %024x" % (cycle, start, word)
                            for cycle, start, word, _, _ in result.released]
@@ -491,6 +530,99 @@ def case_near_tracks(codes, meeting=4 * 40 + 1):
                 check=verify)
 
 
+def case_set_change(codes):
+    name = "set_change"
+    other = code_set(21)
+    sets = np.concatenate([codes, other])
+
+    # a fresh sweep finds the interferer of set 1 in segment 6 and that of set 0 in segment 7
+    gain = complex(80, -60)
+    scene = Scene(sets, 909, noise=100.0, interferers=[Interferer(0, 100, gain), Interferer(8, 122, gain)])
+    flags = NOTCH_EN | ADAPT_EN
+    registers = [
+        (rm.REG_CTRL, ctrl(flags | BLANK_EN)),
+        (rm.REG_CHIP_THR, 0x440),
+        (rm.REG_RATIO, 0x40),
+        (rm.REG_FLOOR_MIN, 0x1000),
+        (rm.REG_ADAPT, adapt(20, 4)),
+    ]
+    stream = Stream(scene)
+    changes = []
+    settings = {"set": 1, "blank": BLANK_EN, "groups": 0xFF}
+
+    def period_after(gap, **change):
+        stream.idle(gap)
+        if change:
+            settings.update(change)
+            value = flags | settings["blank"] | settings["set"] * ACTIVE_SET | settings["groups"] << 8
+            changes.append((len(stream.lines), [(rm.REG_CTRL, value)]))
+        stream.period_chips()
+
+    # set changes with the last decision that hits just before, at and after the next in_start
+    period_after(3)
+    for offset in range(-5, 6):
+        for gap in (63 + offset, 127 + offset):
+            period_after(gap, set=1 - settings["set"])
+
+    # a lock from a fresh sweep whose decision lands just after the in_start of a
+    # period without a set change, which must take it, and blanking that changes
+    # between the two periods
+    for gap in range(57, 64):
+        for _ in range(2):
+            period_after(20, set=1 - settings["set"], blank=BLANK_EN)
+            period_after(gap, blank=0)
+
+    # a tracking group disabled and enabled again, without a set change
+    for groups, gap in ((0xFB, 62), (0xFF, 63), (0xFB, 64), (0xFF, 0)):
+        period_after(gap, groups=groups)
+    period_after(0)
+
+    def verify(result):
+        locks = [e for d in result.decisions for e in d["events"] if e[0] == "lock"]
+        check(any(e[3] == 100 for e in locks) and any(e[3] == 122 for e in locks), name,
+              "interferers of both sets not locked: %s" % locks)
+
+    return Case(name, "code_set_and_group_changes_between_periods", registers, stream.finish(), check=verify,
+                changes=changes, other_set=other)
+
+
+class FlippedScene(Scene):
+    """Scene whose every sixteenth chip is negated, so that the adapted notch
+    predicts the opposite sign and its output saturates both ways."""
+
+    def sample(self, cycle, period, k):
+        word = super().sample(cycle, period, k)
+        if k % 16 != 15:
+            return word
+        return rm.pack_chip([(min(-i, 2047), min(-q, 2047)) for i, q in rm.unpack_chip(word)])
+
+
+def case_full_scale(codes):
+    name = "full_scale"
+    scene = FlippedScene(codes, 1010, noise=30.0, tone=(1800.0, 0.05))
+    registers = [
+        (rm.REG_CTRL, ctrl(NOTCH_EN | ADAPT_EN)),
+        (rm.REG_FLOOR_MIN, 0x2000),
+        (rm.REG_ADAPT, adapt(20, 4)),
+    ]
+    stream = Stream(scene)
+    stream.idle(2)
+    for _ in range(3):
+        stream.period_chips()
+    lines = stream.finish()
+
+    def verify(result):
+        high = 0
+        low = 0
+        for cycle, _, word, _, _ in result.released:
+            for before, after in zip(rm.unpack_chip(lines[cycle][2]), rm.unpack_chip(word)):
+                high += sum(1 for x, y in zip(before, after) if y == 2047 and x != 2047)
+                low += sum(1 for x, y in zip(before, after) if y == -2048 and x != -2048)
+        check(high >= 100 and low >= 100, name, "notch saturated %d times high and %d low" % (high, low))
+
+    return Case(name, "full_scale_tone_with_sign_flips_saturating_the_notch", registers, lines, check=verify)
+
+
 CASE_BUILDERS = {
     "workload": case_workload,
     "track_drift": case_track_drift,
@@ -500,6 +632,8 @@ CASE_BUILDERS = {
     "group7_block": case_group7_block,
     "near_tracks": case_near_tracks,
     "whole_segment": case_whole_segment,
+    "set_change": case_set_change,
+    "full_scale": case_full_scale,
     "track_drift_l32": lambda codes: case_track_drift(codes, 32, "track_drift_l32"),
     "track_drift_l48": lambda codes: case_track_drift(codes, 48, "track_drift_l48"),
 }

@@ -171,6 +171,19 @@
     wait (!bus_request);
   endtask
 
+  // the report reader and the writes of a change share the master
+  bit bus_claimed = 1'b0;
+
+  task automatic bus_claim();
+    while (bus_claimed)
+      @(posedge hclk);
+    bus_claimed = 1'b1;
+  endtask
+
+  task automatic bus_release();
+    bus_claimed = 1'b0;
+  endtask
+
   task automatic bus_access(bit write, logic [11:0] addr, logic [31:0] wdata, output logic [31:0] rdata,
                             output bit error);
     bus_ops.delete();

@@ -1,19 +1,24 @@
   localparam int REPORT_WORDS = 20;
   // a report reaches the bus side well within this many cycles after its period's last chip entered
   localparam int REPORT_DELAY = 320;
+  // the writes of a change start this many stream lines before the line that it is due at
+  localparam int CHANGE_LEAD = 256;
 
   typedef logic [REPORT_WORDS-1:0][31:0] report_t;
 
   chip_line_t   case_lines[$];
   logic [11:0]  case_reg_addr[$];
   logic [31:0]  case_reg_data[$];
-  logic [7:0]   case_codes[512];
+  logic [7:0]   case_codes[1024];
   report_t      model_reports[int];
   int           model_last_seq = 0;
   bit           model_drops = 1'b0;
   longint       case_complete_lines[$];
   int           case_code_count = 0;
   string        case_lanes = "";
+  int           change_line[$];
+  logic [11:0]  change_addr[$];
+  logic [31:0]  change_data[$];
 
   logic [31:0]  case_ctrl = 32'h0000_ff0f;
   logic [31:0]  case_irq_cfg = '0;
@@ -56,6 +61,9 @@
     model_last_seq = 0;
     model_drops = 1'b0;
     case_code_count = 0;
+    change_line.delete();
+    change_addr.delete();
+    change_data.delete();
     case_ctrl = 32'h0000_ff0f;
     case_irq_cfg = '0;
     case_lanes = "";
@@ -158,12 +166,26 @@
       fail($sformatf("case %s: no codes.txt", name));
       return;
     end
-    while (case_code_count < 512 && $fscanf(fd, "%h", word) == 1) begin
+    while (case_code_count < 1024 && $fscanf(fd, "%h", word) == 1) begin
       case_codes[case_code_count] = word[7:0];
       case_code_count++;
     end
     $fclose(fd);
-    check(case_code_count == 512, $sformatf("case %s: codes.txt holds %0d bytes, expected 512", name, case_code_count));
+    check(case_code_count == 512 || case_code_count == 1024,
+          $sformatf("case %s: codes.txt holds %0d bytes, expected 512 or 1024", name, case_code_count));
+
+    // register writes while the stream runs
+    fd = $fopen(case_file(name, "changes.txt"), "r");
+    if (fd != 0) begin
+      while ($fscanf(fd, "%h %h %h", index, addr, word) == 3) begin
+        check(index >= CHANGE_LEAD && index < case_lines.size(),
+              $sformatf("case %s: change at line %0d outside the stream", name, index));
+        change_line.push_back(index);
+        change_addr.push_back(addr[11:0]);
+        change_data.push_back(word);
+      end
+      $fclose(fd);
+    end
 
     fd = $fopen(case_file(name, "case.txt"), "r");
     if (fd != 0) begin
@@ -173,29 +195,43 @@
       $fclose(fd);
     end
 
-    $display("case %s: %0d stimulus lines, %0d complete periods, %0d reports, CTRL %h", name, case_lines.size(),
-             case_complete_lines.size(), model_reports.num(), case_ctrl);
+    $display("case %s: %0d stimulus lines, %0d complete periods, %0d reports, CTRL %h, %0d change writes", name,
+             case_lines.size(), case_complete_lines.size(), model_reports.num(), case_ctrl, change_line.size());
+  endtask
+
+  // 512 bytes from first on into the shadow set, and some of them read back
+  task automatic load_codes(string name, int first);
+    int failed;
+    int address;
+    bus_ops.delete();
+    for (int a = 0; a < 512; a++)
+      bus_ops.push_back(bus_op(1'b1, CODE_ADDR + 12'(4 * a), {24'(random32()), case_codes[first + a]}));
+    for (int k = 0; k < 8; k++) begin
+      address = k < 2 ? 511 * k : random_range(0, 511);
+      bus_ops.push_back(bus_op(1'b0, CODE_ADDR + 12'(4 * address)));
+    end
+    bus_run();
+    failed = 0;
+    foreach (bus_ops[k]) begin
+      if (bus_ops[k].error || bus_ops[k].aborted)
+        failed++;
+      else if (!bus_ops[k].write)
+        check(bus_ops[k].rdata == {24'd0, case_codes[first + (bus_ops[k].addr - CODE_ADDR) / 4]},
+              $sformatf("case %s: code word %0d reads %h after loading", name, (bus_ops[k].addr - CODE_ADDR) / 4,
+                        bus_ops[k].rdata));
+    end
+    check(failed == 0, $sformatf("case %s: %0d code accesses gave ERROR", name, failed));
   endtask
 
   // registers, codes into the shadow set, then the commit
   task automatic configure_case(string name);
     logic [31:0] status;
-    int errors_before;
     int tries;
     for (int k = 0; k < case_reg_addr.size(); k++)
       if (case_reg_addr[k] != COMMIT_ADDR)
         reg_write(case_reg_addr[k], case_reg_data[k]);
 
-    bus_ops.delete();
-    for (int a = 0; a < 512; a++)
-      bus_ops.push_back(bus_op(1'b1, CODE_ADDR + 12'(4 * a), {24'(random32()), case_codes[a]}));
-    bus_run();
-    errors_before = 0;
-    foreach (bus_ops[k])
-      if (bus_ops[k].error || bus_ops[k].aborted)
-        errors_before++;
-    check(errors_before == 0, $sformatf("case %s: %0d code writes gave ERROR", name, errors_before));
-
+    load_codes(name, 0);
     commit(name);
 
     // the old active set becomes the shadow and must be free before the stream
@@ -209,6 +245,10 @@
       tries++;
     end
     check(!status[case_ctrl[4] ? 1 : 2], $sformatf("case %s: STATUS %h, shadow set still busy", name, status));
+
+    // the other set, now the shadow
+    if (case_code_count == 1024)
+      load_codes(name, 512);
   endtask
 
   function automatic bit [3:0] report_events(int seq);
@@ -279,12 +319,14 @@
     logic [31:0] seq_word;
     logic [31:0] missed;
     logic [31:0] data;
+    logic [31:0] data_words[REPORT_WORDS];
     longint seq_edge;
     bit [3:0] upper;
     bit [3:0] lower;
     int seq;
     int previous;
 
+    bus_claim();
     bus_ops.delete();
     bus_ops.push_back(bus_op(1'b0, IRQ_STATUS_ADDR));
     bus_ops.push_back(bus_op(1'b0, REP_SEQ_ADDR));
@@ -300,6 +342,10 @@
     missed = bus_ops[2].rdata;
     seq_edge = bus_ops[1].done_edge;
     seq = int'(seq_word[15:0]);
+    if (mode == FAST_READ)
+      for (int k = 1; k < REPORT_WORDS; k++)
+        data_words[k] = bus_ops[k + 2].rdata;
+    bus_release();
     previous = seen_seq;
 
     check(seq >= previous, $sformatf("%s: REP_SEQ went back from %0d to %0d", what, previous, seq));
@@ -309,12 +355,14 @@
     if (mode == SLOW_READ) begin
       for (int k = 1; k < REPORT_WORDS; k++) begin
         wait_ns(real'(random_range(300, 1500)));
+        bus_claim();
         reg_read(REP_SEQ_ADDR + 12'(4 * k), data);
+        bus_release();
         compare_report(seq, k, data, what);
       end
     end else if (mode == FAST_READ) begin
       for (int k = 1; k < REPORT_WORDS; k++)
-        compare_report(seq, k, bus_ops[k + 2].rdata, what);
+        compare_report(seq, k, data_words[k], what);
     end
 
     // each report that reached the bus side unseen counts once
@@ -357,9 +405,43 @@
     end
   endtask
 
+  // queues the stimulus, and commits each change while the stream is still
+  // CHANGE_LEAD lines ahead of it, so that no idle cycle is added
+  task automatic feed_case_lines();
+    int next;
+    int k;
+    int line;
+    next = 0;
+    k = 0;
+    while (k < change_line.size()) begin
+      line = change_line[k];
+      while (next < line) begin
+        stream.push_back(case_lines[next]);
+        next++;
+      end
+      while (stream.size() > CHANGE_LEAD)
+        @(chip_tick);
+      bus_claim();
+      while (k < change_line.size() && change_line[k] == line) begin
+        reg_write(change_addr[k], change_data[k]);
+        k++;
+      end
+      reg_write(COMMIT_ADDR, 32'h1);
+      wait_configured(500, $sformatf("change at line %0d", line));
+      bus_release();
+      check(stream.size() > 0, $sformatf("change at line %0d not complete before the stream reached it", line));
+      $display("change at line %0d complete %0d lines ahead", line, stream.size());
+    end
+    while (next < case_lines.size()) begin
+      stream.push_back(case_lines[next]);
+      next++;
+    end
+  endtask
+
   // plays one case from reset and checks egress and reports
   task automatic play_case(string name, bit slow, bit figures);
     longint window;
+    longint start_lines;
     real throughput;
     logic [31:0] data;
     int built_lanes;
@@ -390,8 +472,11 @@
     latency_max = -1;
 
     // line 0 is driven at the next edge and held in the ingress register one edge later
-    foreach (case_lines[k])
-      stream.push_back(case_lines[k]);
+    @(chip_tick);
+    start_lines = lines_driven;
+    fork
+      feed_case_lines();
+    join_none
     @(chip_tick);
     case_start_edge = edge_count + 1;
     case_streaming = 1'b1;
@@ -401,7 +486,9 @@
     fork
       report_reader(slow);
       begin
-        wait_released(case_lines.size() + LATENCY + 100);
+        while (lines_driven < start_lines + case_lines.size())
+          @(chip_tick);
+        wait_released(LATENCY + 100);
         chip_cycles(REPORT_DELAY);
         case_streaming = 1'b0;
       end

@@ -282,6 +282,30 @@ def test_case_files_match_generator():
                 assert f.read().splitlines() == lines, file_name
 
 
+def test_old_generation_never_locks():
+    case, result = case_result("set_change")
+    periods = result.periods
+    boundary = 0
+    for decision in result.decisions:
+        number = decision["period"]
+        if number + 1 >= len(periods):
+            continue
+        following = periods[number + 1]
+        if following.config.active_set == periods[number].config.active_set:
+            continue
+        for event in decision["events"]:
+            if event[0] == "lock":
+                assert decision["cycle"] <= following.start, (number, decision["segment"])
+                boundary += decision["cycle"] == following.start
+    assert boundary >= 2
+
+
+def test_notch_saturates_both_ways():
+    case, result = case_result("full_scale")
+    outputs = {value for _, _, word, _, _ in result.released for chip in rm.unpack_chip(word) for value in chip}
+    assert 2047 in outputs and -2048 in outputs
+
+
 def test_corrupted_expect_fails():
     case, result = case_result("group7_block")
     lines = gc.case_files(case, CODES, result)["expect.txt"]
