@@ -113,3 +113,9 @@ input_ns = [0.0, 5.0]
 output_ns = [0.0, 6.25]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 20.0
+
+# the sustained workload between its first and last chip gives the activity
+[power]
+workload = "test=workload"
+from_ns = "stream_start_ns"
+to_ns = "stream_end_ns"
