@@ -10,10 +10,9 @@ north band, and the bus side sits at the north edge.
 Outline
 -------
 
-The die is 3300 um by 1650 um, twice as wide as it is high. The core edges
-lie on the placement grid (0.46 um sites, 2.72 um rows) and on the 0.34 um
-met1 track pitch, so the core starts at (10.12, 10.88) um and holds 599 rows
-of 7130 sites.
+The die is 3400 um by 1700 um, twice as wide as it is high. The core edges
+lie on the placement grid (0.46 um sites, 2.72 um rows), so the core starts
+at (10.12, 10.88) um and holds 617 rows of 7347 sites.
 
 .. list-table::
    :header-rows: 1
@@ -21,17 +20,23 @@ of 7130 sites.
    * - Item
      - Size
    * - Die
-     - 3300 x 1650 um
+     - 3400 x 1700 um
    * - Core
-     - 3279.80 x 1629.28 um (5.344 mm2)
+     - 3379.62 x 1678.24 um (5.672 mm2)
    * - Macros
-     - 1.910 mm2 (35.8% of the core)
-   * - Cells and taps at 45% utilization
-     - 0.494 mm2
+     - 1.910 mm2 (33.7% of the core)
+   * - Cells and taps as placed at RTL freeze
+     - 0.655 mm2
+   * - Utilization as placed at RTL freeze
+     - 45.3%
 
-The outline is set from a utilization of 45% (cells, taps and macros over
-the core) with the estimated cell area, and is frozen at RTL freeze from the
-first full synthesis.
+The outline was frozen with the RTL from a utilization of 45% (cells, taps
+and macros over the core). The placed design at LANES = 16, with scan flops,
+placement repair buffers and taps, needs 1.910 + 0.655 = 2.565 mm2, so 45%
+asks for a core of 5.70 mm2, or 3376 x 1688 um at 2:1. With the 10 um margin
+of the core on each side this was rounded to a die of 3400 x 1700 um, which
+places at 45.3%. The first layouts used 3300 x 1650 um, where the same design
+placed at 48.0%.
 
 Macros
 ------
@@ -71,7 +76,7 @@ block as little of a routing cell as possible. The code bank keeps at least
      - (299.92, 613.06), (1043.28, 613.06), (1786.64, 613.06)
    * - Code bank
      - MX
-     - (299.92, 1148.94)
+     - (299.92, 1197.24)
 
 Regions and channels
 --------------------
@@ -92,16 +97,16 @@ Regions and channels
      - 121.66 um, between the rows
      - dout1 capture registers, bank select, the chip_clk trunk
    * - North write channel
-     - Above the north row, 119.34 um below the code bank
+     - Above the north row, 167.64 um below the code bank
      - Write data and address to bank B
    * - Column gaps
      - 60.26 um
      - Side pins of both ports
    * - East strip
-     - 820.18 um wide, east of the columns
+     - 920.00 um wide, east of the columns
      - Canceller and egress
    * - North band
-     - 610.56 um, above the north row
+     - 659.52 um, above the north row
      - Code bank, lane groups 0 to 7 from west to east, detector, bus side
 
 The write channels are sized for the 32 din0 pins and the port 0 address

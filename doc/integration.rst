@@ -33,7 +33,7 @@ so every arc through a macro is an estimate.
 Placement and pins
 ------------------
 
-The block is 3300 um by 1650 um. Pins are grouped by edge: ingress,
+The block is 3400 um by 1700 um. Pins are grouped by edge: ingress,
 ``chip_clk`` and ``chip_rst_n`` on the west edge facing the decimation
 front end, egress on the east edge facing the range correlator, the AHB-Lite
 port, ``irq``, ``hclk`` and ``hrst_n`` on the north edge, and the scan and

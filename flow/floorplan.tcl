@@ -12,8 +12,8 @@ read_sdc $flow_sdc
 # The die is 2:1. The core edges sit on the placement grid (0.46 um sites,
 # 2.72 um rows) and on the met1 track pitch of 0.34 um.
 initialize_floorplan -site unithd \
-    -die_area {0 0 3300 1650} \
-    -core_area {10.12 10.88 3289.92 1640.16}
+    -die_area {0 0 3400 1700} \
+    -core_area {10.12 10.88 3389.74 1689.12}
 make_tracks
 
 set block [ord::get_db_block]

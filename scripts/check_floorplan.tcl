@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] scan_trace.tcl]
 
 # targets
 set utilization_target 0.45
-set utilization_band {0.40 0.55}
+set utilization_band {0.43 0.47}
 set aspect_target 2.0
 set aspect_tolerance 0.01
 set keep_out_um 5.0
