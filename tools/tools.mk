@@ -43,3 +43,9 @@ equivalence_command = rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/i
 xprop_command = $(SIMULATOR) sim --top xprop_tb -DFUNCTIONAL -DUNIT_DELAY= -nospecify $(CELL_MODELS) \
 	$(XPROP_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.v $(XPROP_DIR)/sky130_sram_1kbyte_1rw1r_8x1024_8.v \
 	$(RTL_FILES) tests/xprop/xprop_tb.sv $(1) > $(2) 2>&1; status=$$?; grep -h 'XPROP' $(2); exit $$status
+
+# router settings of its own for the layout's scripts
+# flow/route.tcl sources this hook, which gives the clock trunk its own
+# layer range, since the router's detailed routing otherwise leaves the
+# trunk's guides for met3.
+export ROUTE_HOOK := tools/route_layers.tcl
