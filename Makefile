@@ -15,6 +15,8 @@ XPROP_DIR := $(BUILD)/xprop
 EQUIVALENCE_DIR := $(BUILD)/equivalence
 STAMPS := $(BUILD)/stamps
 SIGNOFF_CONFIG := signoff/$(TOP).toml
+VIEWS_DIR := $(BUILD)/views
+PYTHON_EXE ?= /opt/eda/bin/python3
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 RTL_INCLUDES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["inc"] or []))')
@@ -60,7 +62,8 @@ define stage
 endef
 
 .PHONY: all kit synth floorplan place equivalence bench early check-floorplan check-floorplan-case \
-	scan-chains scan-sim scan-sim-case xprop xprop-case check-grade check-grade-case ci cts route gds views signoff clean
+	scan-chains scan-sim scan-sim-case xprop xprop-case check-grade check-grade-case ci cts route eco gds views \
+	check-trunk check-trunk-case check-layers check-layers-case signoff clean
 
 all: place
 
@@ -185,9 +188,71 @@ ci:
 	$(MAKE) --no-print-directory check-grade-case
 	$(MAKE) --no-print-directory equivalence
 
-cts route gds views signoff:
+# clock tree, timing repair and legalization on the placed database
+cts_inputs = flow/setup.tcl flow/cts.tcl $(FLOW_SDC) $(LAYOUT_DIR)/3_place.odb $(KIT_FILES)
+cts_command = $(call router_command,flow/cts.tcl,$(LAYOUT_DIR)/4_cts.log)
+cts: place
+	$(call stage,cts,$(cts_inputs),cts_command,$(LAYOUT_DIR)/4_cts.odb $(LAYOUT_DIR)/4_cts.def)
+
+# global route and repair, antennas, decaps, detailed route and fill
+route_inputs = flow/setup.tcl flow/route.tcl flow/trunk_routing.tcl scripts/clock_trace.tcl scripts/scan_trace.tcl $(ROUTE_HOOK) \
+	$(FLOW_SDC) $(LAYOUT_DIR)/4_cts.odb $(KIT_FILES)
+route_command = $(call router_command,flow/route.tcl,$(LAYOUT_DIR)/5_route.log)
+route: cts
+	$(call stage,route,$(route_inputs),route_command,$(LAYOUT_DIR)/5_route.odb $(LAYOUT_DIR)/5_route.def)
+
+# last hold repair on extracted wires, on the routed database
+eco_inputs = flow/setup.tcl flow/eco.tcl flow/trunk_routing.tcl scripts/clock_trace.tcl scripts/scan_trace.tcl \
+	$(FLOW_SDC) $(LAYOUT_DIR)/5_route.odb $(KIT_FILES)
+eco_command = $(call router_command,flow/eco.tcl,$(LAYOUT_DIR)/6_final.log)
+eco: route
+	$(call stage,eco,$(eco_inputs),eco_command,$(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.def)
+
+# GDS streamed from the final DEF with the kit's cell and macro layouts
+gds_command = $(PYTHON_EXE) flow/gds.py
+gds: eco
+	$(call stage,gds,flow/gds.py $(LAYOUT_DIR)/6_final.def $(KIT_FILES),gds_command,$(LAYOUT_DIR)/6_final.gds)
+
+# hand-off views: LEF, netlist, SDC, and Liberty and SPEF for each corner
+VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+views_command = mkdir -p $(VIEWS_DIR) && for corner in $(VIEW_CORNERS); do \
+	VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) $(call router_command,flow/views.tcl,$(VIEWS_DIR)/views_$$corner.log) || exit 1; \
+	done
+views: eco
+	$(call stage,views,flow/views.tcl constraints/$(TOP)_func.sdc /opt/signoff/sdc.tcl $(LAYOUT_DIR)/6_final.odb $(KIT_FILES),views_command,\
+		$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).sdc \
+		$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(corner).spef))
+
+# clock trunk and signal layers on the routed database
+# Each check must also fail on its small bad case, naming the bad net.
+check_trunk_command = TRUNK_DESIGN=$(1) $(call router_script,scripts/check_clock_trunk.tcl,$(2))
+check-trunk: eco
+	@$(call check_trunk_command,$(LAYOUT_DIR)/6_final.odb,$(BUILD)/check_trunk.log); \
+	status=$$?; grep 'check_clock_trunk:' $(BUILD)/check_trunk.log; exit $$status
+check-trunk-case: kit
+	@if ( $(call check_trunk_command,tests/cases/clock_trunk_met3.def,$(BUILD)/check_trunk_case.log) ) > /dev/null; then \
+		echo "check-trunk-case: the check passed a trunk on met3"; exit 1; \
+	fi
+	@grep -q 'FAIL clock_feed: met3 wire outside pin access' $(BUILD)/check_trunk_case.log \
+		&& grep -q 'FAIL clock_feed: met4 wire under twice the width' $(BUILD)/check_trunk_case.log \
+		|| { echo "check-trunk-case: the check failed without naming clock_feed"; exit 1; }
+	@echo "check-trunk-case: the met3 and the narrow trunk wire are caught"
+
+check_layers_command = LAYERS_DESIGN=$(1) $(call router_script,scripts/check_signal_layers.tcl,$(2))
+check-layers: eco
+	@$(call check_layers_command,$(LAYOUT_DIR)/6_final.odb,$(BUILD)/check_layers.log); \
+	status=$$?; grep 'check_signal_layers:' $(BUILD)/check_layers.log; exit $$status
+check-layers-case: kit
+	@if ( $(call check_layers_command,tests/cases/signal_met5.def,$(BUILD)/check_layers_case.log) ) > /dev/null; then \
+		echo "check-layers-case: the check passed a signal on met5"; exit 1; \
+	fi
+	@grep -q 'FAIL data_out: layer met5' $(BUILD)/check_layers_case.log \
+		|| { echo "check-layers-case: the check failed without naming data_out"; exit 1; }
+	@echo "check-layers-case: the signal on met5 is caught"
+
+signoff:
 	@echo "make $@: this stage has no script yet, so nothing was built" >&2
 	@exit 1
 
 clean:
-	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(SCAN_DIR) $(EQUIVALENCE_DIR) $(STAMPS) $(BUILD)/signoff/bench $(BUILD)/signoff/early
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(VIEWS_DIR) $(SCAN_DIR) $(EQUIVALENCE_DIR) $(STAMPS) $(BUILD)/signoff/bench $(BUILD)/signoff/early

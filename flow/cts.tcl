@@ -1,0 +1,451 @@
+source flow/setup.tcl
+read_db $layout/3_place.odb
+read_sdc $flow_sdc
+
+set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
+
+# wire estimates
+# Extraction with the kit's maximum rules gave about 2.1 times the
+# capacitance and 1.15 times the resistance that the layers' LEF values
+# give, over the nets of the first routed database, so the estimates are
+# scaled by that much.
+foreach layer {met1 met2 met3 met4 met5} {
+    set shape [[[ord::get_db] getTech] findLayer $layer]
+    set width [ord::dbu_to_microns [$shape getWidth]]
+    set resistance [expr {1.15 * [$shape getResistance] / $width / 1000.0}]
+    set capacitance [expr {2.1 * ([$shape getCapacitance] * $width + 2 * [$shape getEdgeCapacitance])}]
+    set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+}
+set_wire_rc -signal -layer met2
+set_wire_rc -clock -layer met4
+set_routing_layers -signal met1-met4 -clock met4-met5
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set trunk_master [$db findMaster sky130_fd_sc_hd__clkbuf_16]
+set trunk_cells {}
+
+proc um {value} { ord::microns_to_dbu $value }
+
+proc instances_of {master} {
+    set found {}
+    foreach instance [[ord::get_db_block] getInsts] {
+        if {[[$instance getMaster] getName] eq $master} {
+            lappend found [list [$instance getName] $instance]
+        }
+    }
+    return [lmap entry [lsort -dictionary -index 0 $found] { lindex $entry 1 }]
+}
+
+proc pin_centre {iterm} {
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc port_centre {name} {
+    set box [[[ord::get_db_block] findBTerm $name] getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Adds a trunk buffer at a point, given in dbu, from one net to a new one.
+proc add_trunk_buffer {name x y input} {
+    global block trunk_master trunk_cells
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    set cell [odb::dbInst_create $block $trunk_master $name]
+    set x [expr {$x - [$trunk_master getWidth] / 2}]
+    set y [expr {$y - [$trunk_master getHeight] / 2}]
+    $cell setLocation [expr {int($x)}] [expr {int($y)}]
+    $cell setPlacementStatus PLACED
+    [$cell findITerm A] connect $input
+    [$cell findITerm X] connect $output
+    lappend trunk_cells $cell
+    return $output
+}
+
+# floorplan features
+# The channels are found from the buffer macros as the floorplan placed
+# them: three columns, bank A south and bank B north of the read channel.
+set core [$block getCoreArea]
+set buffers [instances_of $buffer_macro]
+set columns {}
+foreach macro [lrange $buffers 0 2] {
+    set box [$macro getBBox]
+    lappend columns [list [$box xMin] [$box xMax]]
+}
+set south_top [[[lindex $buffers 0] getBBox] yMax]
+set north_bottom [[[lindex $buffers 3] getBBox] yMin]
+set channel_y [expr {($south_top + $north_bottom) / 2}]
+set gaps {}
+foreach left [lrange $columns 0 end-1] right [lrange $columns 1 end] {
+    lappend gaps [expr {([lindex $left 1] + [lindex $right 0]) / 2}]
+}
+set macro_boxes [lmap macro [concat $buffers [instances_of $code_macro]] { $macro getBBox }]
+
+# chip_clk trunk
+# The met5 trunk runs along the read channel from the west pin and is
+# driven from three points: the root buffer at the pin and a repeater at
+# the mouth of each column gap, so that no stretch is much over a
+# millimetre. Spines leave it in the west strip, through both column gaps
+# and east of the last column, each from a head buffer in the channel.
+set chip_net [$block findNet chip_clk]
+set chip_sinks [lmap iterm [$chip_net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+lassign [port_centre chip_clk] pin_x pin_y
+set trunk_net [add_trunk_buffer chip_clk_root [expr {[$core xMin] + [um 8]}] $pin_y $chip_net]
+foreach iterm $chip_sinks { $iterm disconnect }
+set spines [concat [expr {([$core xMin] + [lindex $columns 0 0]) / 2}] $gaps [expr {[lindex $columns end 1] + [um 30]}]]
+set heads [dict create]
+dict set heads [lindex $spines 0] [add_trunk_buffer chip_clk_head_0 [lindex $spines 0] $channel_y $trunk_net]
+foreach gap $gaps index {1 2} {
+    set trunk_net [add_trunk_buffer chip_clk_repeater_$index $gap $channel_y $trunk_net]
+    dict set heads $gap [add_trunk_buffer chip_clk_head_$index $gap $channel_y $trunk_net]
+}
+dict set heads [lindex $spines end] [add_trunk_buffer chip_clk_head_3 [lindex $spines end] $channel_y $trunk_net]
+
+# Every tap has a spine driver of its own. For a tap in the north band it
+# stands at the north end of the spine, above the north macro row.
+set north_mouth [expr {[[[lindex $buffers 3] getBBox] yMax] + [um 20]}]
+proc spine_driver {name x y} {
+    global spines heads north_mouth channel_y
+    set spine [lindex [lsort -real -index 0 [lmap spine $spines { list [expr {abs($spine - $x)}] $spine }]] 0 1]
+    set at [expr {$y > $north_mouth ? $north_mouth : $channel_y}]
+    add_trunk_buffer $name $spine $at [dict get $heads $spine]
+}
+
+# chip_clk taps
+# Each buffer column gets a tap in the read channel for its capture
+# registers and both macros' clock pins. The other taps start on a grid and
+# move to the middle of the registers nearest to them. A tap never stands
+# on a macro: it moves to the nearest edge, 10 um outside.
+set fixed_taps [lmap column $columns { list [expr {([lindex $column 0] + [lindex $column 1]) / 2}] $channel_y }]
+set grid_columns 8
+set grid_rows 4
+set free_taps {}
+for {set row 0} {$row < $grid_rows} {incr row} {
+    for {set column 0} {$column < $grid_columns} {incr column} {
+        lappend free_taps [list \
+            [expr {[$core xMin] + ($column + 0.5) * [$core dx] / $grid_columns}] \
+            [expr {[$core yMin] + ($row + 0.5) * [$core dy] / $grid_rows}]]
+    }
+}
+
+# A clock gate weighs as much as the registers behind it.
+proc sink_weight {iterm} {
+    set gated [[$iterm getInst] findITerm GCLK]
+    if {$gated eq "NULL" || [$gated getNet] eq "NULL"} {
+        return 1
+    }
+    expr {[llength [[$gated getNet] getITerms]] - 1}
+}
+
+# A clock gate in front of as many registers as a tap serves is a tap of
+# its own, so that its tree does not start a tree's depth late.
+set least_sinks 250
+set points {}
+set macro_pins {}
+set gate_pins {}
+foreach iterm $chip_sinks {
+    if {[[$iterm getInst] isBlock]} {
+        lappend macro_pins $iterm
+    } elseif {[sink_weight $iterm] >= $least_sinks} {
+        lappend gate_pins $iterm
+    } else {
+        lappend points [concat [pin_centre $iterm] [sink_weight $iterm]]
+    }
+}
+
+proc nearest {taps x y} {
+    set best 0
+    set best_distance Inf
+    set index 0
+    foreach tap $taps {
+        set distance [expr {abs([lindex $tap 0] - $x) + abs([lindex $tap 1] - $y)}]
+        if {$distance < $best_distance} {
+            set best $index
+            set best_distance $distance
+        }
+        incr index
+    }
+    return $best
+}
+
+proc outside_macros {x y} {
+    global macro_boxes
+    set margin [um 10]
+    foreach box $macro_boxes {
+        set left [expr {[$box xMin] - $margin}]
+        set right [expr {[$box xMax] + $margin}]
+        set bottom [expr {[$box yMin] - $margin}]
+        set top [expr {[$box yMax] + $margin}]
+        if {$x <= $left || $x >= $right || $y <= $bottom || $y >= $top} continue
+        set moves [list [list [expr {$x - $left}] $left $y] [list [expr {$right - $x}] $right $y] \
+            [list [expr {$y - $bottom}] $x $bottom] [list [expr {$top - $y}] $x $top]]
+        lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
+    }
+    list $x $y
+}
+
+set fixed_count [llength $fixed_taps]
+for {set round 0} {$round < 10} {incr round} {
+    set taps [concat $fixed_taps $free_taps]
+    set sums [lrepeat [llength $taps] {0 0 0}]
+    foreach point $points {
+        lassign $point x y weight
+        set index [nearest $taps $x $y]
+        lassign [lindex $sums $index] count x_sum y_sum
+        lset sums $index [list [expr {$count + $weight}] [expr {$x_sum + $weight * $x}] [expr {$y_sum + $weight * $y}]]
+    }
+    set moved {}
+    foreach sum [lrange $sums $fixed_count end] {
+        lassign $sum count x y
+        if {$count >= $least_sinks} {
+            lappend moved [outside_macros [expr {$x / $count}] [expr {$y / $count}]]
+        }
+    }
+    set free_taps $moved
+}
+set taps [concat $fixed_taps $free_taps]
+
+set tap_nets {}
+set index 0
+foreach tap $taps {
+    lassign $tap x y
+    lappend tap_nets [add_trunk_buffer chip_clk_tap_$index $x $y [spine_driver chip_clk_spine_$index $x $y]]
+    incr index
+}
+set tap_load [lrepeat [llength $taps] 0]
+foreach iterm $chip_sinks {
+    if {[[$iterm getInst] isBlock] || $iterm in $gate_pins} continue
+    set index [nearest $taps {*}[pin_centre $iterm]]
+    $iterm connect [lindex $tap_nets $index]
+    lset tap_load $index [expr {[lindex $tap_load $index] + [sink_weight $iterm]}]
+}
+
+# Both ports of a macro hang on the tap nearest to its read clock, which
+# also clocks the capture registers in front of dout1.
+foreach iterm $macro_pins {
+    set read_clock [[$iterm getInst] findITerm clk1]
+    set index [nearest $taps {*}[pin_centre $read_clock]]
+    $iterm connect [lindex $tap_nets $index]
+    lset tap_load $index [expr {[lindex $tap_load $index] + 1}]
+}
+foreach tap $taps net $tap_nets load $tap_load {
+    puts [format "clock tap: %s at (%.0f, %.0f) um, %d sinks" [$net getName] \
+        [ord::dbu_to_microns [lindex $tap 0]] [ord::dbu_to_microns [lindex $tap 1]] $load]
+}
+set gate_taps {}
+set spine_index [llength $taps]
+foreach iterm $gate_pins {
+    lassign [pin_centre $iterm] x y
+    $iterm connect [spine_driver chip_clk_spine_$spine_index $x $y]
+    lappend gate_taps [[[$iterm getInst] findITerm GCLK] getNet]
+    puts [format "clock tap: %s at (%.0f, %.0f) um, %d sinks" [[$iterm getInst] getName] \
+        [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [sink_weight $iterm]]
+    incr spine_index
+}
+
+# hclk root
+# The bus side sits at the north edge around the hclk pin, so one buffer
+# at the pin feeds a tree built over all its registers.
+set bus_net [$block findNet hclk]
+set bus_sinks [lmap iterm [$bus_net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+lassign [port_centre hclk] pin_x pin_y
+foreach iterm $bus_sinks { $iterm disconnect }
+set bus_root [add_trunk_buffer hclk_root $pin_x [expr {[$core yMax] - [um 8]}] $bus_net]
+foreach iterm $bus_sinks { $iterm connect $bus_root }
+
+# The trunk stays where it was designed, once legal.
+detailed_placement
+foreach cell $trunk_cells { $cell setPlacementStatus FIRM }
+
+# leaf trees
+# Trees are built below the taps and behind every clock gate, since a gated
+# net that is not named keeps its single driver. The register clock pins are
+# aimed at 0.32 ns at the slow corner, under the 0.40 ns limit with room for
+# the 150 ps that sign-off allows at the typical corner.
+set gated_nets {}
+foreach gate [concat [instances_of sky130_fd_sc_hd__sdlclkp_4] [instances_of sky130_fd_sc_hd__dlclkp_4]] {
+    lappend gated_nets [[$gate findITerm GCLK] getNet]
+}
+set buffer_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+clock_tree_synthesis -clk_nets [lmap net $gated_nets { $net getName }] -buf_list $buffer_list \
+    -max_skew 0.15 -max_slew 0.32 -apply_ndr none
+clock_tree_synthesis -clk_nets [lmap net [concat $tap_nets [list $bus_root]] { $net getName }] -buf_list $buffer_list \
+    -max_skew 0.15 -max_slew 0.32 -apply_ndr none
+set_propagated_clock [all_clocks]
+
+# tap balance
+# Each tap's tree is built alone, so the taps of small or near groups come
+# early. Buffers go in front of those taps until every tap's registers are
+# clocked within half a stage of the latest tap, at the slow corner.
+proc is_clock_buffer {cell} {
+    regexp {__(clkbuf|buf|clkinv|inv|clkdlybuf4s[0-9]+)_[0-9]+$} [[$cell getMaster] getName]
+}
+
+proc sinks_below {net} {
+    set found {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set cell [$iterm getInst]
+            set gated [$cell findITerm GCLK]
+            if {$gated ne "NULL"} {
+                lappend nets [$gated getNet]
+            } elseif {[is_clock_buffer $cell]} {
+                foreach output [$cell getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+                }
+            } else {
+                lappend found $iterm
+            }
+        }
+    }
+    return $found
+}
+
+proc mean_latency {net} {
+    set sinks [lmap iterm [sinks_below $net] { if {[[$iterm getInst] isBlock]} continue; set iterm }]
+    set step [expr {max(1, [llength $sinks] / 50)}]
+    set total 0.0
+    set count 0
+    for {set index 0} {$index < [llength $sinks]} {incr index $step} {
+        set total [expr {$total + [get_property [sta::db_to_sta_pin [lindex $sinks $index]] arrival_max_rise]}]
+        incr count
+    }
+    expr {$total / $count}
+}
+
+set stage_master [$db findMaster sky130_fd_sc_hd__clkbuf_2]
+set stage_delay 0.2
+set stages 0
+for {set round 0} {$round < 4} {incr round} {
+    estimate_parasitics -placement
+    set latencies [lmap net [concat $tap_nets $gate_taps] { mean_latency $net }]
+    if {!$round} {
+        set target [tcl::mathfunc::max {*}$latencies]
+    } else {
+        # stage delay as measured on the last round
+        set gained [lmap before $previous after $latencies count $counts { expr {$count ? ($after - $before) / $count : 0} }]
+        set gained [lsearch -all -inline -not -exact $gained 0]
+        if {[llength $gained]} { set stage_delay [expr {[tcl::mathop::+ {*}$gained] / [llength $gained]}] }
+    }
+    puts [format "tap balance %d: %s ns, stage %.3f ns" $round [join [lmap latency $latencies { format %.2f $latency }]] $stage_delay]
+    set counts {}
+    foreach net [concat $tap_nets $gate_taps] latency $latencies {
+        set count [expr {max(0, int(($target - $latency) / $stage_delay + ($round ? 0.5 : 0)))}]
+        lappend counts $count
+        set tap_cell [[$net getFirstOutput] getInst]
+        set tap_input [$tap_cell findITerm A]
+        if {$tap_input eq "NULL"} { set tap_input [$tap_cell findITerm CLK] }
+        lassign [$tap_cell getLocation] x y
+        for {set index 0} {$index < $count} {incr index} {
+            set input [$tap_input getNet]
+            set output [odb::dbNet_create $block chip_clk_delay_$stages]
+            $output setSigType CLOCK
+            set cell [odb::dbInst_create $block $stage_master chip_clk_delay_$stages]
+            $cell setLocation $x $y
+            $cell setPlacementStatus PLACED
+            $tap_input disconnect
+            [$cell findITerm A] connect $input
+            [$cell findITerm X] connect $output
+            $tap_input connect $output
+            incr stages
+        }
+    }
+    set previous $latencies
+    if {![tcl::mathop::+ {*}$counts]} break
+}
+puts "tap balance: $stages stages"
+detailed_placement
+foreach cell [$block getInsts] {
+    if {[string match chip_clk_delay_* [$cell getName]]} { $cell setPlacementStatus FIRM }
+}
+
+# trunk rule
+# Every clock net above the leaf buffers, from the ports down to the nets
+# that reach register or macro clock pins, gets twice the minimum width and
+# spacing on met4 and met5, the only layers it may use.
+create_ndr -name clock_trunk -width {met1:met3 *1 met4:met5 *2} -spacing {met1:met3 *1 met4:met5 *2}
+proc trunk_nets {} {
+    set found {}
+    set nets {}
+    foreach port {chip_clk hclk} { lappend nets [[ord::get_db_block] findNet $port] }
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        set next {}
+        set leaf 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set cell [$iterm getInst]
+            set gated [$cell findITerm GCLK]
+            if {$gated ne "NULL" && [$iterm getMTerm] eq [[$cell findITerm CLK] getMTerm]} {
+                lappend next [$gated getNet]
+            } elseif {[is_clock_buffer $cell]} {
+                foreach output [$cell getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+                }
+            } else {
+                set leaf 1
+            }
+        }
+        if {!$leaf} { lappend found $net }
+        lappend nets {*}$next
+    }
+    return $found
+}
+set trunk [trunk_nets]
+foreach net $trunk {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+}
+puts "clock trunk: [llength $trunk] nets"
+
+add_global_connection -net VPWR -pin_pattern {^(VPWR|VPB)$} -power
+add_global_connection -net VGND -pin_pattern {^(VGND|VNB)$} -ground
+global_connect
+
+# timing repair
+# The port budgets follow the mean clock arrival, so the constraints are
+# read again on the built tree.
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.1
+repair_design
+detailed_placement
+check_placement -verbose
+global_connect
+
+# reports
+proc sink_spread {clock} {
+    set arrivals {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {[get_property [get_property $pin instance] is_macro]} continue
+        lappend arrivals [get_property $pin arrival_max_rise]
+    }
+    set arrivals [lsort -real $arrivals]
+    format "%s latency %.3f to %.3f ns, skew %.3f ns at the slow corner" $clock \
+        [lindex $arrivals 0] [lindex $arrivals end] [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]
+}
+estimate_parasitics -placement
+puts [sink_spread chip_clk]
+puts [sink_spread hclk]
+report_design_area
+report_checks -corner slow -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 > $layout/4_cts_setup.rpt
+report_checks -corner slow -path_delay min -group_path_count 3 -digits 3 > $layout/4_cts_hold_slow.rpt
+report_checks -corner fast -path_delay min -group_path_count 3 -digits 3 > $layout/4_cts_hold_fast.rpt
+report_check_types -corner slow -max_slew -max_capacitance -violators > $layout/4_cts_electrical.rpt
+proc worst_slack {corner side} {
+    set paths [find_timing_paths -corner $corner -path_delay $side -group_path_count 1 -sort_by_slack]
+    format %.3f [get_property [lindex $paths 0] slack]
+}
+puts "setup slack slow [worst_slack slow max], hold slack slow [worst_slack slow min], fast [worst_slack fast min]"
+report_tns -max -digits 3
+report_tns -min -digits 3
+
+write_db $layout/4_cts.odb
+write_def $layout/4_cts.def

@@ -1,0 +1,170 @@
+source flow/setup.tcl
+source flow/trunk_routing.tcl
+source scripts/clock_trace.tcl
+read_db $layout/4_cts.odb
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+
+set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
+
+# wire estimates
+# Extraction with the kit's maximum rules gave about 2.1 times the
+# capacitance and 1.15 times the resistance that the layers' LEF values
+# give, over the nets of the first routed database, so the estimates are
+# scaled by that much.
+foreach layer {met1 met2 met3 met4 met5} {
+    set shape [[[ord::get_db] getTech] findLayer $layer]
+    set width [ord::dbu_to_microns [$shape getWidth]]
+    set resistance [expr {1.15 * [$shape getResistance] / $width / 1000.0}]
+    set capacitance [expr {2.1 * ([$shape getCapacitance] * $width + 2 * [$shape getEdgeCapacitance])}]
+    set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+}
+set_wire_rc -signal -layer met2
+set_wire_rc -clock -layer met4
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+proc worst_slack {corner side} {
+    set paths [find_timing_paths -corner $corner -path_delay $side -group_path_count 1 -sort_by_slack]
+    format %.3f [get_property [lindex $paths 0] slack]
+}
+
+proc report_stage {stage} {
+    global layout
+    report_checks -corner slow -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 > $layout/${stage}_setup.rpt
+    report_checks -corner slow -path_delay min -group_path_count 3 -digits 3 > $layout/${stage}_hold_slow.rpt
+    report_checks -corner fast -path_delay min -group_path_count 3 -digits 3 > $layout/${stage}_hold_fast.rpt
+    report_check_types -corner slow -max_slew -max_capacitance -violators > $layout/${stage}_electrical.rpt
+    puts "$stage: setup slack slow [worst_slack slow max], hold slack slow [worst_slack slow min],\
+        fast [worst_slack fast min]"
+    report_tns -max -digits 3
+    report_tns -min -digits 3
+}
+
+# layers
+# Signals stay on met1 to met4. Clock nets above the leaf buffers may use
+# met4 and met5, where met5 otherwise holds only the power straps. The
+# lower layers lose part of their capacity to pin access around the dense
+# rows, the upper ones little.
+set_routing_layers -signal met1-met4 -clock met4-met5
+set_global_routing_layer_adjustment met1 0.30
+set_global_routing_layer_adjustment met2 0.30
+set_global_routing_layer_adjustment met3 0.10
+set_global_routing_layer_adjustment met4 0.10
+
+# trunk rule
+# The global router can't fit a met5 wire of twice the width into one of
+# its cells, so it drops such nets to met3. The rule is taken off for
+# global routing and put back for the trunk's detailed routing.
+set trunk_rule [[ord::get_db_block] findNonDefaultRule clock_trunk]
+set trunk_nets {}
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] eq $trunk_rule} {
+        lappend trunk_nets $net
+        $net setNonDefaultRule NULL
+    }
+}
+
+# The router's own layer ranges for single nets, where it has them.
+if {[info exists env(ROUTE_HOOK)]} {
+    source $env(ROUTE_HOOK)
+}
+
+# global route
+global_route -congestion_report_file $layout/5_route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage 5_global_route
+
+# repair on global routes
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_stage 5_repair
+
+# antennas
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+check_placement -verbose
+
+# decaps
+# They go in before detailed routing, which then sees their shapes, and
+# only where the static drop is highest, so that the rows stay light. Each
+# cell's capacitance is its gate area from the kit's netlist at 8.4 fF/um2.
+add_global_connection -net VPWR -pin_pattern {^(VPWR|VPB|vccd1)$} -power
+add_global_connection -net VGND -pin_pattern {^(VGND|VNB|vssd1)$} -ground
+set_voltage_domain -name CORE -power VPWR -ground VGND
+analyze_power_grid -net VPWR
+insert_decap -target_cap 100 -cells {sky130_fd_sc_hd__decap_12 0.056 sky130_fd_sc_hd__decap_8 0.034 \
+    sky130_fd_sc_hd__decap_6 0.023 sky130_fd_sc_hd__decap_4 0.012}
+global_connect
+
+# detailed route
+# The routers spill the trunk onto met3 and taper its wires wherever other
+# nets crowd them, so the trunk is routed first, globally and in detail, on
+# a die with every other net set aside. It is then held as blockages grown
+# by its extra spacing while the other nets are routed again on met1 to
+# met4, which also keeps the router's antenna bridges off met5.
+set trunk_names [dict create]
+foreach net $trunk_nets { dict set trunk_names [$net getName] 1 }
+set other_nets {}
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [dict exists $trunk_names [$net getName]]} continue
+    lappend other_nets $net
+}
+set aside [set_nets_aside $other_nets]
+global_route
+foreach net $trunk_nets {
+    $net setNonDefaultRule $trunk_rule
+}
+detailed_route -output_drc $layout/5_route_trunk_drc.rpt -bottom_routing_layer met4 -top_routing_layer met5 -verbose 1
+
+# Trunk nets that still narrow away from their pins are routed again, first
+# and alone, and the others after them, up to three times.
+for {set round 0} {$round < 3} {incr round} {
+    set faulty {}
+    set healthy {}
+    foreach net $trunk_nets {
+        if {[llength [trunk_faults $net [ord::microns_to_dbu 5]]]} { lappend faulty $net } else { lappend healthy $net }
+    }
+    puts "trunk reroute $round: [llength $faulty] nets"
+    if {![llength $faulty]} break
+    foreach net $trunk_nets { odb::dbWire_destroy [$net getWire] }
+    set later [set_nets_aside $healthy]
+    detailed_route -bottom_routing_layer met4 -top_routing_layer met5 -verbose 1
+    restore_nets $later
+    detailed_route -output_drc $layout/5_route_trunk_drc.rpt -bottom_routing_layer met4 -top_routing_layer met5 -verbose 1
+}
+restore_nets $aside
+
+# The trunk's bottom layer stays set in the design, so the layers of the
+# global route are set again.
+set_routing_layers -signal met1-met4 -clock met4-met5
+set hold [hold_trunk $trunk_nets]
+global_route
+detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+repair_antennas sky130_fd_sc_hd__diode_2 -diode_only -ratio_margin 10
+detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+release_trunk $hold
+
+# A last pass mends the few places where the held trunk left no way into a
+# pin next to its buffers.
+detailed_route -output_drc $layout/5_route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met5 -verbose 1
+check_antennas
+
+# fill
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+global_connect
+check_placement -verbose
+write_db $layout/5_route.odb
+write_def $layout/5_route.def
+
+# timing on extracted wires
+# Setup is read with the kit's maximum RC rules and hold at the fast corner
+# with its minimum ones.
+set rules $env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+extract_parasitics -ext_model_file $rules.max.calibre -for_timing
+report_stage 5_route_rcmax
+extract_parasitics -ext_model_file $rules.min.calibre -for_timing
+report_stage 5_route_rcmin

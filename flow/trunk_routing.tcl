@@ -1,0 +1,62 @@
+# Nets set aside lose their pins for a routing pass, so the router leaves
+# them alone, and get them back after it.
+proc set_nets_aside {nets} {
+    set held {}
+    foreach net $nets {
+        set pins [$net getITerms]
+        foreach pin $pins { $pin disconnect }
+        lappend held $net $pins
+    }
+    return $held
+}
+
+proc restore_nets {held} {
+    foreach {net pins} $held {
+        foreach pin $pins { $pin connect $net }
+    }
+}
+
+# A held trunk is taken off its pins and stands in as blockages, grown on
+# met4 and met5 by the extra spacing of its rule, while other nets route.
+proc hold_trunk {nets} {
+    set block [ord::get_db_block]
+    set held {}
+    set blockages {}
+    set shape [odb::dbShape]
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        lappend held $net $wire
+        set shapes [odb::dbWireShapeItr]
+        $shapes begin $wire
+        # A port's own net is a stub at the die edge, over its pin.
+        while {![llength [$net getBTerms]] && [$shapes next $shape]} {
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+                set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+                set boxes [lmap box [$via getBoxes] {
+                    list [$box getTechLayer] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                        [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]
+                }]
+            } else {
+                set boxes [list [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
+            }
+            foreach box $boxes {
+                lassign $box layer x0 y0 x1 y1
+                set grow [expr {[$layer getName] in {met4 met5} ? [$layer getSpacing] : 0}]
+                lappend blockages [odb::dbObstruction_create $block $layer \
+                    [expr {$x0 - $grow}] [expr {$y0 - $grow}] [expr {$x1 + $grow}] [expr {$y1 + $grow}]]
+            }
+        }
+        $wire detach
+    }
+    list $held $blockages [set_nets_aside $nets]
+}
+
+proc release_trunk {hold} {
+    lassign $hold held blockages pins
+    foreach blockage $blockages { odb::dbObstruction_destroy $blockage }
+    restore_nets $pins
+    foreach {net wire} $held { $wire attach $net }
+}
