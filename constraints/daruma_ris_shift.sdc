@@ -47,11 +47,21 @@ foreach clock {hclk chip_clk} {
         dict set register_clock [get_full_name $register] $clock
     }
 }
+# Antenna diodes on the way are not loads that lead to the chain.
+proc scan_loads {net toward} {
+    set loads {}
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == $toward"] {
+        if {![string match sky130_fd_sc_hd__diode* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            lappend loads $pin
+        }
+    }
+    return $loads
+}
 proc scan_clock {port} {
     global register_clock
     set toward [expr {[get_property $port direction] eq "input" ? "input" : "output"}]
     set back [expr {$toward eq "input" ? "output" : "input"}]
-    set pins [get_pins -quiet -of_objects [get_nets [get_full_name $port]] -filter "direction == $toward"]
+    set pins [scan_loads [get_nets [get_full_name $port]] $toward]
     for {set step 0} {$step < 16 && [llength $pins] == 1} {incr step} {
         set cell [get_cells -of_objects $pins]
         if {[dict exists $register_clock [get_full_name $cell]]} {
@@ -59,7 +69,7 @@ proc scan_clock {port} {
         }
         set through [get_pins -of_objects $cell -filter "direction == $back"]
         if {[llength $through] != 1} break
-        set pins [get_pins -quiet -of_objects [get_nets -of_objects $through] -filter "direction == $toward"]
+        set pins [scan_loads [get_nets -of_objects $through] $toward]
     }
     return chip_clk
 }
