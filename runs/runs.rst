@@ -1,14 +1,29 @@
 Runs
 ====
 
-Each row is one run that decided something. Timing is at ss_100C_1v60 with
-all derates; hold before the clock tree is by ideal clocks.
+Each row is one run that decided something, with its record in this folder.
+Timing is at ss_100C_1v60 with all derates, and hold before the clock tree is
+by ideal clocks. "est" marks the flow's wire estimates, "ext" the flow's
+extraction with the kit's maximum rules, and "so" the sign-off command's slack
+check in functional mode, whose hold is the worst of the three corners.
 
-=== ======= ========= ========= ======== ========= ======== === ============ ==================================
+=== ======= ========= ========= ======== ========= ======== === ============ ==============================================
 run commit  stage     WNS (ns)  TNS (ns) hold (ns) overflow DRC util / cells decided
-=== ======= ========= ========= ======== ========= ======== === ============ ==================================
+=== ======= ========= ========= ======== ========= ======== === ============ ==============================================
 r01 e8b8d07 synthesis -2.34 est -677 est n/a       n/a      n/a 45,448 cells LANES = 16 nearest to the estimate
 r02 trial   placement +1.02     0        n/a       n/a      n/a trial        test_mode and shift resets held
 r03 3cb3edf placement +0.562    0        -0.370    n/a      n/a 49.1%        floorplan works at LANES = 32
 r04 d8325a6 placement +0.410    0        -0.163    n/a      n/a 48.0%        trial netlist at LANES = 16
-=== ======= ========= ========= ======== ========= ======== === ============ ==================================
+b01 3cb3edf cts       +0.52 est 0        +0.10 est n/a      n/a 49%          trunk, gates first, tap balance
+b02 3cb3edf route     -1.36 ext n/a      -0.11 ext 1,136    0   49%          scaled wire estimates, trunk routed and held
+b03 09a2e49 route     -0.048 so n/a      -0.215 so 332      0   47.7%        hold ECO on extracted wires
+b04 09a2e49 eco       +0.028 so 0        +0.010 so 332      0   47.7%        ECO hold margin 0.1 ns
+=== ======= ========= ========= ======== ========= ======== === ============ ==============================================
+
+b01 and b02 ran on the 3300 x 1650 um placement at LANES = 32. b03 and b04
+ran on the frozen 3400 x 1700 um placement at LANES = 16, made from the
+working tree just before it was committed as 09a2e49. Their overflow is
+counted against the adjusted capacity of the first global route, all with
+free tracks. Shift mode missed by 13.7 ns on ``scan_in[4]`` in both,
+because the scan port's clock search stopped at an antenna diode; 7f6eebd
+mends the constraints.
