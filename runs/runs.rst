@@ -18,6 +18,7 @@ b01 3cb3edf cts       +0.52 est 0        +0.10 est n/a      n/a 49%          tru
 b02 3cb3edf route     -1.36 ext n/a      -0.11 ext 1,136    0   49%          scaled wire estimates, trunk routed and held
 b03 09a2e49 route     -0.048 so n/a      -0.215 so 332      0   47.7%        hold ECO on extracted wires
 b04 09a2e49 eco       +0.028 so 0        +0.010 so 332      0   47.7%        ECO hold margin 0.1 ns
+r05 d8325a6 freeze    n/a       n/a      n/a       n/a      n/a 45.3%        RTL and outline 3400 x 1700 um frozen
 === ======= ========= ========= ======== ========= ======== === ============ ==============================================
 
 b01 and b02 ran on the 3300 x 1650 um placement at LANES = 32. b03 and b04
