@@ -49,11 +49,13 @@ proc port_centre {name} {
 }
 
 # Adds a trunk buffer at a point, given in dbu, from one net to a new one.
+# The buffer is named after its output net with a suffix, because a netlist
+# reader takes cells and nets from one namespace.
 proc add_trunk_buffer {name x y input} {
     global block trunk_master trunk_cells
     set output [odb::dbNet_create $block $name]
     $output setSigType CLOCK
-    set cell [odb::dbInst_create $block $trunk_master $name]
+    set cell [odb::dbInst_create $block $trunk_master ${name}_buffer]
     set x [expr {$x - [$trunk_master getWidth] / 2}]
     set y [expr {$y - [$trunk_master getHeight] / 2}]
     $cell setLocation [expr {int($x)}] [expr {int($y)}]
@@ -262,17 +264,18 @@ foreach cell $trunk_cells { $cell setPlacementStatus FIRM }
 # leaf trees
 # Trees are built below the taps and behind every clock gate, since a gated
 # net that is not named keeps its single driver. The register clock pins are
-# aimed at 0.32 ns at the slow corner, under the 0.40 ns limit with room for
-# the 150 ps that sign-off allows at the typical corner.
+# aimed at 0.20 ns at the slow corner, because sign-off allows 150 ps at the
+# typical corner, where a slew is about two thirds of the slow one. An aim of
+# 0.32 ns left 2,094 pins at up to 201 ps there.
 set gated_nets {}
 foreach gate [concat [instances_of sky130_fd_sc_hd__sdlclkp_4] [instances_of sky130_fd_sc_hd__dlclkp_4]] {
     lappend gated_nets [[$gate findITerm GCLK] getNet]
 }
 set buffer_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 clock_tree_synthesis -clk_nets [lmap net $gated_nets { $net getName }] -buf_list $buffer_list \
-    -max_skew 0.15 -max_slew 0.32 -apply_ndr none
+    -max_skew 0.15 -max_slew 0.20 -apply_ndr none
 clock_tree_synthesis -clk_nets [lmap net [concat $tap_nets [list $bus_root]] { $net getName }] -buf_list $buffer_list \
-    -max_skew 0.15 -max_slew 0.32 -apply_ndr none
+    -max_skew 0.15 -max_slew 0.20 -apply_ndr none
 set_propagated_clock [all_clocks]
 
 # tap balance
@@ -345,7 +348,7 @@ for {set round 0} {$round < 4} {incr round} {
             set input [$tap_input getNet]
             set output [odb::dbNet_create $block chip_clk_delay_$stages]
             $output setSigType CLOCK
-            set cell [odb::dbInst_create $block $stage_master chip_clk_delay_$stages]
+            set cell [odb::dbInst_create $block $stage_master chip_clk_delay_${stages}_buffer]
             $cell setLocation $x $y
             $cell setPlacementStatus PLACED
             $tap_input disconnect

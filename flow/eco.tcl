@@ -80,6 +80,10 @@ global_route
 detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
 release_trunk $hold
 detailed_route -output_drc $layout/6_final_drc.rpt -bottom_routing_layer met1 -top_routing_layer met5 -verbose 1
+
+# antennas left by the last pass, the trunk included
+repair_antennas sky130_fd_sc_hd__diode_2 -diode_only -ratio_margin 10
+detailed_route -output_drc $layout/6_final_drc.rpt -bottom_routing_layer met1 -top_routing_layer met5 -verbose 1
 check_antennas
 
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

@@ -1,7 +1,13 @@
 source flow/setup.tcl
 
+# The cells come from the platform's views of the kit, as the sign-off reads
+# them. The kit's own cell LEF gives the antenna diode a gate area, which
+# lets the flow's antenna check pass nets that the sign-off's check fails.
+# The kit's technology LEF stays, since only it has the via resistances that
+# the drop analysis needs.
+set platform_lef [expr {[info exists env(FLOW_HOME)] ? $env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/sky130hd/lef
 read_lef $cell_library/techlef/sky130_fd_sc_hd__nom.tlef
-read_lef $cell_library/lef/sky130_fd_sc_hd.lef
+read_lef $platform_lef/sky130_fd_sc_hd_merged.lef
 read_lef $kit/$buffer_macro.lef
 read_lef $kit/$code_macro.lef
 read_verilog [expr {[info exists env(NETLIST)] ? $env(NETLIST) : "build/synth/daruma_ris.v"}]

@@ -151,6 +151,10 @@ release_trunk $hold
 # A last pass mends the few places where the held trunk left no way into a
 # pin next to its buffers.
 detailed_route -output_drc $layout/5_route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met5 -verbose 1
+
+# antennas left by the last pass, the trunk included
+repair_antennas sky130_fd_sc_hd__diode_2 -diode_only -ratio_margin 10
+detailed_route -output_drc $layout/5_route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met5 -verbose 1
 check_antennas
 
 # fill
