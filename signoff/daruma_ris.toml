@@ -1,10 +1,14 @@
 include = "signoff/daruma_ris.limits.toml"
 design = "design.json"
 
+# the build folder; -D build=DIR judges another build of the same commit
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/daruma_ris.v"
-def = "build/layout/6_final.def"
-gds = "build/layout/6_final.gds"
+synth = "$build/synth/daruma_ris.v"
+def = "$build/layout/6_final.def"
+gds = "$build/layout/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -18,11 +22,11 @@ sdc = ["constraints/daruma_ris_shift.sdc"]
 # the kit's views lack.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef = "$build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
-lef = "build/kit/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
+lef = "$build/kit/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
 
 [[timing.macro_pin]]
 name = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
