@@ -39,17 +39,22 @@ stage = "layout"
 reason = "the flops are swapped for scan flops and stitched into eight chains after the floorplan, and the RTL ties scan_out low"
 
 # resets
+# Each side is reset directly by its own reset, which the SoC releases in step
+# with that side's clock, so the constraints time it as a synchronous input.
+# Each reset reaches the other clock domain only through ris_reset_sync.
 [[crossing]]
-scheme = "other"
-from = ["chip_rst_n", "hrst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses both reset synchronizers, so in shift mode each reset port reaches the other domain directly; both resets are held inactive while shifting"
+scheme = "reset"
+from = ["chip_rst_n"]
+to = ["u_cdc.u_chip_reset_sync.stage1", "u_cdc.u_chip_reset_sync.stage2"]
+modes = ["func"]
+reason = "chip_rst_n enters hclk through ris_reset_sync, asserted asynchronously and released after two hclk edges"
 
 [[crossing]]
 scheme = "reset"
-from = ["chip_rst_n", "hrst_n"]
+from = ["hrst_n"]
+to = ["u_cdc.u_bus_reset_sync.stage1", "u_cdc.u_bus_reset_sync.stage2"]
 modes = ["func"]
-reason = "each reset enters the other clock domain only through ris_reset_sync, asserted asynchronously and released after two cycles of the receiving clock"
+reason = "hrst_n enters chip_clk through ris_reset_sync, asserted asynchronously and released after two chip_clk edges"
 
 # toggles and levels
 [[crossing]]
@@ -123,3 +128,11 @@ load_ff = 20.0
 workload = "test=workload"
 from_ns = "stream_start_ns"
 to_ns = "stream_end_ns"
+
+# AHB-Lite fields that a word-only slave with single beats does not need
+[[allow]]
+what = "unread_input"
+names = ["ahb_hsize", "ahb_hburst", "ahb_hprot", "ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]",
+         "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]",
+         "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "every access reads or writes the whole word, bursts are taken beat by beat, protection is not checked, and no register holds more than 24 bits of write data"
