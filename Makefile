@@ -250,9 +250,11 @@ check-layers-case: kit
 		|| { echo "check-layers-case: the check failed without naming data_out"; exit 1; }
 	@echo "check-layers-case: the signal on met5 is caught"
 
-signoff:
-	@echo "make $@: this stage has no script yet, so nothing was built" >&2
-	@exit 1
+# the whole sign-off of the routed design, with the project's own checks
+signoff: gds views
+	$(MAKE) --no-print-directory check-trunk check-layers check-grade scan-sim xprop
+	tests/lanes/run.sh
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff/whole -j $(THREADS)
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(VIEWS_DIR) $(SCAN_DIR) $(EQUIVALENCE_DIR) $(STAMPS) $(BUILD)/signoff/bench $(BUILD)/signoff/early

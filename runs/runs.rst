@@ -19,6 +19,9 @@ b02 3cb3edf route     -1.36 ext n/a      -0.11 ext 1,136    0   49%          sca
 b03 09a2e49 route     -0.048 so n/a      -0.215 so 332      0   47.7%        hold ECO on extracted wires
 b04 09a2e49 eco       +0.028 so 0        +0.010 so 332      0   47.7%        ECO hold margin 0.1 ns
 r05 d8325a6 freeze    n/a       n/a      n/a       n/a      n/a 45.3%        RTL and outline 3400 x 1700 um frozen
+s01 7786b02 signoff   pass so   n/a      pass so   n/a      22  47.7%        netlist names, antennas, clock-pin slew
+s02 43eb186 signoff   -1.09 so  n/a      +0.139 so n/a      13  47.4%        best layout, misses listed in pending
+r07 trial   eco       n/a       n/a      n/a       n/a      n/a n/a          trunk check broke, trials not kept
 === ======= ========= ========= ======== ========= ======== === ============ ==============================================
 
 b01 and b02 ran on the 3300 x 1650 um placement at LANES = 32. b03 and b04
@@ -28,3 +31,7 @@ counted against the adjusted capacity of the first global route, all with
 free tracks. Shift mode missed by 13.7 ns on ``scan_in[4]`` in both,
 because the scan port's clock search stopped at an antenna diode; 7f6eebd
 mends the constraints.
+
+s01 and s02 are the whole sign-off runs full1 and full2 of record r06; s02's
+setup figure is a reset recovery into the hclk synchronizer, and every
+register-to-register path passed.

@@ -9,46 +9,62 @@ applied on each channel. It is hardened flat as one block, `daruma_ris`, on
 sky130hd with seven SRAM macros, at the automotive long-life grade, and its
 control, code loading and interference reports are on AHB-Lite.
 
-![placed layout](doc/layout.png)
+![routed layout](doc/layout.png)
 
-The picture shows the placed design of run r04 (six buffer macros in two
-rows with the read channel between them, the code bank at the north-west,
-the lane groups and detector in the north band, the canceller at the east
-end of the read channel).
+The picture shows the routed layout of sign-off run full2 (runs/r06): six
+buffer macros in two rows with the read channel and the met5 clock trunk
+between them, the code bank at the north-west, the lane groups and the
+detector in the north band, and the canceller at the east end of the read
+channel.
 
 ## Targets and results
 
-Figures come from commit d8325a6 (RTL at LANES = 16) unless a row says
-otherwise. The design is not signed off: no sign-off run of the routed
-design has been made yet.
+The design is **not signed off**. The last whole sign-off run (full2,
+runs/r06) was made on the layout that commit 43eb186 builds, with the
+sign-off configuration of 0cf9335, and ended SIGNOFF FAIL. Its misses are
+listed in `signoff/pending` with their figures. Later commits changed only
+documents, records and the configuration (crossing and unread-input
+entries, which pass alone on that layout).
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| throughput | 80 Mchip/s per channel | 80.0 Mchip/s | bench `+test=workload` |
-| latency, chip in to chip out | fixed, at most 528 cycles | 524 cycles, every chip | bench `+test=workload` |
-| bench, design, lock | pass | pass (12 runs) | `signoff run --only lock,design,bench` |
-| coverage | 90% lines and branches | pass | `signoff run --only coverage` (commit cbc174a) |
-| mutants | 26 of 30 caught | 23 of 30 (open) | `signoff run --only mutants` (commit cbc174a) |
-| cell count | about 36,000 (estimate) | 40,526 at LANES = 16 | runs/r01, runs/r04 |
-| setup at ss_100C_1v60 with aging | met | +0.410 ns, placed, ideal clocks | runs/r04 |
-| hold at ss and ff | met | not yet measured after the clock tree | |
-| transitions 0.75 ns data, 0.40 ns clock | met at ss | not yet measured after routing | |
-| static IR drop | at most 3% per rail | not yet measured | |
-| clock trunk on met4/met5 at double width | zero violations | not yet measured | |
-| outline | 2:1 from 45% utilization | 3300 x 1650 um at 48.0% | runs/r04 |
+| throughput | 80 Mchip/s per channel | 80.0 Mchip/s | bench `+test=workload`, full2 |
+| latency, chip in to chip out | fixed, at most 528 cycles | 524 cycles, every chip | bench, full2 |
+| bench, coverage, mutants | pass | pass (12 runs; 28 of 30 and 17 of 20 mutants) | full2, full1 |
+| equivalence, RTL, gate simulation | pass | pass | full2 |
+| setup at ss_100C_1v60 with aging | met | registers met; reset recovery -1.09 ns (open) | full2 |
+| hold at ss and ff | met | +0.553 ns at ss, +0.139 ns at ff | full2 |
+| transitions 0.75 ns data, 0.40 ns clock at ss | met | 3 data pins at 0.871 ns (open), clocks met | full2 |
+| static IR drop | at most 3% per rail | 0.14% (2.5 mV) | full2 |
+| clock trunk on met4/met5 at double width | zero violations | 0 (296 trunk nets) | `make check-trunk`, layout of full2 |
+| signal layers | met1 to met4 | met1 to met4 only | `make check-layers` |
+| DRC, LVS | clean | 13 npc.2 markers (open), LVS clean | full2 |
+| antennas, router | clean | clean, 0 router violations | full2 |
+| cell count | about 36,000 (estimate) | 40,519 at LANES = 16 | runs/r01, full2 |
+| outline | 2:1 from 45% utilization | 3400 x 1700 um, 45.3% as placed at freeze | runs/r05 |
+| power (workload) | figure only | 147.9 mW, an estimate on the SRAMs' fixed figures | full2 |
+
+SRAM timing rests on typical-only views derated by 10%, so every figure
+through a macro is an estimate.
 
 ## Status
 
-Closed: the specification and interface, the reference model, the RTL of
-every unit at full size, the self-checking testbench (twelve runs, all
-passing), the LANES = 32 and 48 tracking simulations, constraints for both
-modes, the grade script, synthesis, floorplan, power grid, placement with
-scan, equivalence of the placed netlist with the RTL, and the scan shift
-simulation through all eight chains.
+RTL freeze was declared at commit d8325a6 (LANES = 16, 40,526 cells,
+481,728 um2 of cells; runs/r05), with the outline frozen at 3400 x 1700 um.
 
-Open: three mutant survivors over the bar; the clock tree, routing, GDS,
-hand-off views and the whole sign-off run; the outline freeze at 45%
-utilization (placement is at 48.0%).
+Closed: the specification and interface, the reference model, the RTL of
+every unit at full size, the testbench (twelve runs, all passing) with
+coverage and mutants in CI, the tracking simulations at LANES = 32 and 48,
+constraints for both modes, the grade script and its check, synthesis,
+floorplan, power grid, placement with scan, the clock tree with its met5
+trunk, routing, the hold ECO, GDS and hand-off views, equivalence, the scan
+shift and four-state simulations, and the trunk and signal-layer checks.
+
+Open, each in `signoff/pending`: the recovery of `chip_rst_n` into the hclk
+reset synchronizer, three data pins over the slew limit, 13 npc.2 DRC
+markers, and the recorded figures of the checks not yet recorded. A trial
+that placed the reset synchronizers at their pins broke the trunk check and
+was not kept (runs/r07).
 
 ## Building and testing
 
@@ -58,9 +74,11 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the bench, coverage and mutants through the sign-off command, then
 synthesis and placement, the early sign-off on the placed DEF, the
-floorplan and scan checks, the scan shift simulation and the equivalence
-proof. `make place` builds through placement, and `make bench` runs only the
-testbench. `tests/bench/run.sh` runs the bench locally, and
+floorplan and scan checks, the scan shift simulation, the four-state reset
+simulation, the grade check and the equivalence proof. `make place` builds
+through placement, `make gds views` through the GDS and hand-off views,
+`make check-trunk check-layers` checks the routed database, and the whole
+sign-off is `signoff run signoff/daruma_ris.toml` after `make gds`. `tests/bench/run.sh` runs the bench locally, and
 `tests/lanes/run.sh` runs the tracking simulations at LANES = 32 and 48.
 
 The project needs the sign-off command `signoff` (the project's sign-off,
@@ -77,4 +95,5 @@ tools listed in [tools/README.rst](tools/README.rst).
 - doc/integration.rst: views, pins, supply and bring-up for the SoC top
 - doc/verification.rst: the testbench runs and what they cover
 - doc/design_review.rst: the review findings and their tests
-- runs/: the runs that decided something
+- runs/: the runs that decided something, and the sign-off figures
+- tools/README.rst: the tools and which runs each step
