@@ -41,6 +41,7 @@ entries, which pass alone on that layout).
 | DRC, LVS | clean | 13 npc.2 markers (open), LVS clean | full2 |
 | antennas, router | clean | clean, 0 router violations | full2 |
 | cell count | about 36,000 (estimate) | 40,519 at LANES = 16 | runs/r01, full2 |
+| recorded figures | within 2% of runs/signoff.csv | recorded from full2's layout (bench, size, slack, areas) | runs/signoff.csv |
 | outline | 2:1 from 45% utilization | 3400 x 1700 um, 45.3% as placed at freeze | runs/r05 |
 | power (workload) | figure only | 147.9 mW, an estimate on the SRAMs' fixed figures | full2 |
 
@@ -62,7 +63,7 @@ shift and four-state simulations, and the trunk and signal-layer checks.
 
 Open, each in `signoff/pending`: the recovery of `chip_rst_n` into the hclk
 reset synchronizer, three data pins over the slew limit, 13 npc.2 DRC
-markers, and the recorded figures of the checks not yet recorded. A trial
+markers. A trial
 that placed the reset synchronizers at their pins broke the trunk check and
 was not kept (runs/r07).
 
