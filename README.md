@@ -62,9 +62,8 @@ trunk, routing, the hold ECO, GDS and hand-off views, equivalence, the scan
 shift and four-state simulations, and the trunk and signal-layer checks.
 
 Open, each in `signoff/pending`: the recovery of `chip_rst_n` into the hclk
-reset synchronizer, three data pins over the slew limit, 13 npc.2 DRC
-markers. A trial
-that placed the reset synchronizers at their pins broke the trunk check and
+reset synchronizer, three data pins over the slew limit and 13 npc.2 DRC
+markers. A trial that placed the reset synchronizers at their pins broke the trunk check and
 was not kept (runs/r07).
 
 ## Building and testing
