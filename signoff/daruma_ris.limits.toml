@@ -91,3 +91,8 @@ min = 80.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 528
+
+# outline frozen at RTL freeze: 2:1 from 45% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 5780000
