@@ -17,6 +17,7 @@
     "rtl/ris_notch.sv",
     "rtl/ris_notch_adapt.sv",
     "rtl/ris_regs.sv",
+    "rtl/ris_reset_buffer.sv",
     "rtl/ris_reset_sync.sv",
     "rtl/ris_sram_1024x8.sv",
     "rtl/ris_sram_512x32.sv",

@@ -51,6 +51,14 @@ so the logic behind it accepts a transfer in the first cycle after release.
 Each reset also enters the other domain through a reset synchronizer, which
 clears the far end of every handshake (see Crossings).
 
+Each reset port drives only two loads: the reset synchronizer into the other
+domain (with its ``test_mode`` bypass) and a root buffer (``ris_reset_buffer``,
+one sky130_fd_sc_hd__buf_8 kept through synthesis, instances
+``u_chip_reset_root`` and ``u_bus_reset_root``). Every other reset pin of the
+domain, including the link resets of the crossings, is fed from the root
+buffer. The synchronizer therefore sees the port ahead of its own domain's
+reset tree, which keeps the recovery path into the other clock short.
+
 Sample path
 -----------
 

@@ -152,9 +152,10 @@ runs of ``design.json``, or those given as arguments::
     tests/bench/run.sh run "+test=reset_min +seed=3"
 
 It takes the PDK's SRAM models with their access messages turned off, and
-``tb/models/sky130_fd_sc_hd__sdlclkp_4.v``, a behavioural model of the clock
-gate cell for local runs (a latch open while the clock is low on GATE or SCE,
-and an AND). The twelve runs take about 9 s together.
+the behavioural cell models in ``tb/models`` for local runs: the clock gate
+``sky130_fd_sc_hd__sdlclkp_4`` (a latch open while the clock is low on GATE
+or SCE, and an AND) and the reset root buffer ``sky130_fd_sc_hd__buf_8``. The
+twelve runs take about 9 s together.
 
 Other lane counts
 -----------------

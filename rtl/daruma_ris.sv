@@ -34,6 +34,9 @@ module daruma_ris #(
 
   import ris_pkg::*;
 
+  logic        chip_rst_root_n;
+  logic        hrst_root_n;
+
   ris_config_t chip_config;
   logic        configured;
 
@@ -108,10 +111,24 @@ module daruma_ris #(
   logic        report_new_h;
   ris_report_t report_h;
 
+  // reset roots
+  // Each reset port also feeds the other domain's synchronizer in ris_cdc
+  // directly, ahead of this buffer and its tree, to keep recovery into
+  // that synchronizer short.
+  ris_reset_buffer u_chip_reset_root (
+    .rst_n    (chip_rst_n),
+    .rst_out_n(chip_rst_root_n)
+  );
+
+  ris_reset_buffer u_bus_reset_root (
+    .rst_n    (hrst_n),
+    .rst_out_n(hrst_root_n)
+  );
+
   // sample path
   ris_ingress u_ingress (
     .chip_clk       (chip_clk),
-    .chip_rst_n     (chip_rst_n),
+    .chip_rst_n     (chip_rst_root_n),
     .in_valid       (in_valid),
     .in_start       (in_start),
     .in_data        (in_data),
@@ -145,7 +162,7 @@ module daruma_ris #(
 
   ris_buffer u_buffer (
     .chip_clk    (chip_clk),
-    .chip_rst_n  (chip_rst_n),
+    .chip_rst_n  (chip_rst_root_n),
     .write_en    (write_en),
     .write_index (write_index),
     .write_bank  (write_bank),
@@ -162,7 +179,7 @@ module daruma_ris #(
 
   ris_canceller u_canceller (
     .chip_clk      (chip_clk),
-    .chip_rst_n    (chip_rst_n),
+    .chip_rst_n    (chip_rst_root_n),
     .test_mode     (test_mode),
     .lookup_valid  (lookup_valid),
     .lookup_start  (lookup_start),
@@ -187,7 +204,7 @@ module daruma_ris #(
 
   ris_egress u_egress (
     .chip_clk    (chip_clk),
-    .chip_rst_n  (chip_rst_n),
+    .chip_rst_n  (chip_rst_root_n),
     .result_valid(result_valid),
     .result_start(result_start),
     .result_data (result_data),
@@ -201,7 +218,7 @@ module daruma_ris #(
     .LANES(LANES)
   ) u_correlator (
     .chip_clk       (chip_clk),
-    .chip_rst_n     (chip_rst_n),
+    .chip_rst_n     (chip_rst_root_n),
     .test_mode      (test_mode),
     .seg_announce   (seg_announce),
     .seg_index      (seg_index),
@@ -236,7 +253,7 @@ module daruma_ris #(
   // bus side and crossings
   ris_ahb_slave u_ahb_slave (
     .hclk         (hclk),
-    .hrst_n       (hrst_n),
+    .hrst_n       (hrst_root_n),
     .test_mode    (test_mode),
     .ahb_hsel     (ahb_hsel),
     .ahb_haddr    (ahb_haddr),
@@ -269,38 +286,40 @@ module daruma_ris #(
   );
 
   ris_cdc u_cdc (
-    .hclk        (hclk),
-    .hrst_n      (hrst_n),
-    .chip_clk    (chip_clk),
-    .chip_rst_n  (chip_rst_n),
-    .test_mode   (test_mode),
-    .config_go   (config_go),
-    .bus_config  (bus_config),
-    .config_busy (config_busy),
-    .code_req_h  (code_req_h),
-    .code_write_h(code_write_h),
-    .code_addr_h (code_addr_h),
-    .code_wdata_h(code_wdata_h),
-    .code_done_h (code_done_h),
-    .code_error_h(code_error_h),
-    .code_rdata_h(code_rdata_h),
-    .chip_ready_h(chip_ready_h),
-    .configured_h(configured_h),
-    .set_busy_h  (set_busy_h),
-    .report_new_h(report_new_h),
-    .report_h    (report_h),
-    .chip_config (chip_config),
-    .configured  (configured),
-    .code_req    (code_req),
-    .code_write  (code_write),
-    .code_addr   (code_addr),
-    .code_wdata  (code_wdata),
-    .code_ack    (code_ack),
-    .code_rdata  (code_rdata),
-    .set_busy    (set_busy),
-    .report_valid(report_valid),
-    .report      (report),
-    .report_busy (report_busy)
+    .hclk           (hclk),
+    .hrst_n         (hrst_root_n),
+    .hrst_port_n    (hrst_n),
+    .chip_clk       (chip_clk),
+    .chip_rst_n     (chip_rst_root_n),
+    .chip_rst_port_n(chip_rst_n),
+    .test_mode      (test_mode),
+    .config_go      (config_go),
+    .bus_config     (bus_config),
+    .config_busy    (config_busy),
+    .code_req_h     (code_req_h),
+    .code_write_h   (code_write_h),
+    .code_addr_h    (code_addr_h),
+    .code_wdata_h   (code_wdata_h),
+    .code_done_h    (code_done_h),
+    .code_error_h   (code_error_h),
+    .code_rdata_h   (code_rdata_h),
+    .chip_ready_h   (chip_ready_h),
+    .configured_h   (configured_h),
+    .set_busy_h     (set_busy_h),
+    .report_new_h   (report_new_h),
+    .report_h       (report_h),
+    .chip_config    (chip_config),
+    .configured     (configured),
+    .code_req       (code_req),
+    .code_write     (code_write),
+    .code_addr      (code_addr),
+    .code_wdata     (code_wdata),
+    .code_ack       (code_ack),
+    .code_rdata     (code_rdata),
+    .set_busy       (set_busy),
+    .report_valid   (report_valid),
+    .report         (report),
+    .report_busy    (report_busy)
   );
 
   // scan chains are stitched after placement

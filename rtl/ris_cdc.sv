@@ -1,8 +1,10 @@
 module ris_cdc (
   input  logic                 hclk,
   input  logic                 hrst_n,
+  input  logic                 hrst_port_n,
   input  logic                 chip_clk,
   input  logic                 chip_rst_n,
+  input  logic                 chip_rst_port_n,
   input  logic                 test_mode,
 
   input  logic                 config_go,
@@ -41,16 +43,18 @@ module ris_cdc (
   logic link_rst_c_n;
 
   // reset bridges
+  // These take the reset ports ahead of the root buffers, and everything
+  // else here takes the buffered resets.
   ris_reset_sync u_chip_reset_sync (
     .clk      (hclk),
-    .rst_n    (chip_rst_n),
+    .rst_n    (chip_rst_port_n),
     .test_mode(test_mode),
     .rst_out_n(chip_reset_h_n)
   );
 
   ris_reset_sync u_bus_reset_sync (
     .clk      (chip_clk),
-    .rst_n    (hrst_n),
+    .rst_n    (hrst_port_n),
     .test_mode(test_mode),
     .rst_out_n(bus_reset_c_n)
   );

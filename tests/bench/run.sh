@@ -31,7 +31,7 @@ print("\n".join(files + sorted(set(glob.glob("rtl/*.sv")) - set(files))))')
     --x-initial unique --x-assign unique \
     --top-module daruma_ris_tb --Mdir "$build/obj" -o bench -Itb \
     --build-jobs "$jobs" -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
-    "${sram_models[@]}" tb/models/sky130_fd_sc_hd__sdlclkp_4.v "${rtl[@]}" tb/daruma_ris_tb.sv \
+    "${sram_models[@]}" tb/models/*.v "${rtl[@]}" tb/daruma_ris_tb.sv \
     > "$build/build.log" 2>&1 || { tail -30 "$build/build.log"; exit 1; }
 fi
 [ "$action" = build ] && exit 0

@@ -51,7 +51,7 @@ print("\n".join(os.path.join(sys.argv[1], f) for f in files))' "$build")
       --x-initial unique --x-assign unique \
       --top-module daruma_ris_tb --Mdir "$build/obj" -o bench -Itb \
       --build-jobs "$jobs" -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
-      "${sram_models[@]}" tb/models/sky130_fd_sc_hd__sdlclkp_4.v "${rtl[@]}" tb/daruma_ris_tb.sv \
+      "${sram_models[@]}" tb/models/*.v "${rtl[@]}" tb/daruma_ris_tb.sv \
       > "$build/build.log" 2>&1; then
     detail="build failed, see $build/build.log"
   else
