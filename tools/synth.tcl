@@ -67,6 +67,14 @@ set clock_gates [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__s
 puts "synth: [llength $clock_gates] clock gates kept"
 set_dont_touch $clock_gates
 
+# reset root buffers
+set reset_roots [get_cells -quiet {u_chip_reset_root/u_buffer u_bus_reset_root/u_buffer}]
+if {[llength $reset_roots] != 2} {
+    error "synth: [llength $reset_roots] of 2 reset root buffers found"
+}
+puts "synth: [llength $reset_roots] reset root buffers kept"
+set_dont_touch $reset_roots
+
 read_sdc -read_dir /opt/signoff constraints/daruma_ris_func.sdc
 
 synthesize -stages $output_dir/stages
