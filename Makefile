@@ -63,7 +63,7 @@ endef
 
 .PHONY: all kit synth floorplan place equivalence bench early check-floorplan check-floorplan-case \
 	scan-chains scan-sim scan-sim-case xprop xprop-case check-grade check-grade-case ci cts route eco gds views \
-	check-trunk check-trunk-case check-layers check-layers-case signoff clean
+	check-views check-views-case pin-table transition-report transition-report-case check-trunk check-trunk-case check-layers check-layers-case signoff clean
 
 all: place
 
@@ -213,21 +213,69 @@ gds_command = $(PYTHON_EXE) flow/gds.py
 gds: eco
 	$(call stage,gds,flow/gds.py $(LAYOUT_DIR)/6_final.def $(KIT_FILES),gds_command,$(LAYOUT_DIR)/6_final.gds)
 
-# hand-off views: LEF, netlist, SDC, and Liberty and SPEF for each corner
+# hand-off views: GDS, LEF, netlists, SDC, and Liberty and SPEF for each corner
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef .v _power.v _func.sdc _shift.sdc) \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(corner).spef)
+views_inputs = flow/views.tcl flow/grade.tcl constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc /opt/signoff/sdc.tcl \
+	$(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.gds $(KIT_FILES)
 views_command = mkdir -p $(VIEWS_DIR) && for corner in $(VIEW_CORNERS); do \
 	VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) $(call router_command,flow/views.tcl,$(VIEWS_DIR)/views_$$corner.log) || exit 1; \
-	done
-views: eco
-	$(call stage,views,flow/views.tcl constraints/$(TOP)_func.sdc /opt/signoff/sdc.tcl $(LAYOUT_DIR)/6_final.odb $(KIT_FILES),views_command,\
-		$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).sdc \
-		$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(corner).spef))
+	done && cp $(LAYOUT_DIR)/6_final.gds $(VIEWS_DIR)/$(TOP).gds
+views: gds
+	$(call stage,views,$(views_inputs),views_command,$(VIEW_FILES))
+
+# Every view must be there, each Liberty view with its own corner's delays,
+# and the abstract must match the Floorplan document's pin table.
+check_views_command = $(PYTHON_EXE) scripts/check_views.py $(1) > $(2); status=$$?; grep 'check_views:' $(2); \
+	tclsh scripts/check_abstract.tcl $(1)/$(TOP).lef doc/floorplan.rst >> $(2) || status=1; grep 'check_abstract:' $(2); exit $$status
+check-views: views
+	@$(call check_views_command,$(VIEWS_DIR),$(BUILD)/check_views.log)
+
+# The fast view replaced by the slow one must fail, and so must an abstract
+# with a pin on the wrong edge.
+check-views-case: views
+	@rm -rf $(BUILD)/views_case && mkdir -p $(BUILD)/views_case
+	@for view in $(VIEW_FILES); do ln -s $$(realpath $$view) $(BUILD)/views_case/; done
+	@cp --remove-destination $(VIEWS_DIR)/$(TOP)_ss_100C_1v60.lib $(BUILD)/views_case/$(TOP)_ff_n40C_1v95.lib
+	@cp --remove-destination tests/cases/abstract_pin_edge.lef $(BUILD)/views_case/$(TOP).lef
+	@if ( $(call check_views_command,$(BUILD)/views_case,$(BUILD)/check_views_case.log) ) > /dev/null; then \
+		echo "check-views-case: the check passed a slow view in place of the fast one"; exit 1; \
+	fi
+	@grep -q 'FAIL corner order: ff_n40C_1v95 .* tt_025C_1v80 .* ss_100C_1v60' $(BUILD)/check_views_case.log \
+		&& grep -q 'FAIL pins: in_valid on east met3, west met3 wanted' $(BUILD)/check_views_case.log \
+		|| { echo "check-views-case: the check failed without naming the views"; exit 1; }
+	@echo "check-views-case: the slow view in place of the fast one and the misplaced pin are caught"
+
+# pin table of the Integration notes, from the abstract
+pin-table: views
+	tclsh scripts/pin_table.tcl $(VIEWS_DIR)/$(TOP).lef signal > doc/integration_pins.rst
+	tclsh scripts/pin_table.tcl $(VIEWS_DIR)/$(TOP).lef supply > doc/integration_supply.rst
+
+# transitions at the slow corner on extracted wires, by class
+# $(call transition_command,design,constraints,report,log)
+transition_command = TRANSITION_DESIGN=$(1) TRANSITION_SDC=$(2) TRANSITION_REPORT=$(3) TRANSITION_CONFIG=$(SIGNOFF_CONFIG) \
+	$(call router_script,scripts/transition_report.tcl,$(4))
+transition-report: eco
+	@$(call transition_command,$(LAYOUT_DIR)/6_final.odb,constraints/$(TOP)_func.sdc,$(BUILD)/transition_report.rpt,$(BUILD)/transition_report.log); \
+	status=$$?; grep 'transition_report:' $(BUILD)/transition_report.log; exit $$status
+
+# A clock port driven with a 1 ns edge must fail the trunk class, and a
+# design without SRAMs the SRAM class.
+transition-report-case: kit
+	@if ( $(call transition_command,tests/cases/transition_slow_clock.def,tests/cases/transition_slow_clock.sdc,$(BUILD)/transition_case.rpt,$(BUILD)/transition_case.log) ) > /dev/null; then \
+		echo "transition-report-case: the report passed a clock edge of 1 ns"; exit 1; \
+	fi
+	@grep -q 'FAIL clock nets above the leaf buffers: worst 1.0[0-9]* ns at clock_root/A' $(BUILD)/transition_case.log \
+		&& grep -q 'FAIL listed SRAM pins: no pins' $(BUILD)/transition_case.log \
+		|| { echo "transition-report-case: the report failed without naming clock_root/A"; exit 1; }
+	@echo "transition-report-case: the slow clock edge and the missing SRAM class are caught"
 
 # clock trunk and signal layers on the routed database
 # Each check must also fail on its small bad case, naming the bad net.
 check_trunk_command = TRUNK_DESIGN=$(1) $(call router_script,scripts/check_clock_trunk.tcl,$(2))
 check-trunk: eco
-	@$(call check_trunk_command,$(LAYOUT_DIR)/6_final.odb,$(BUILD)/check_trunk.log); \
+	@TRUNK_REPORT=$(BUILD)/check_trunk.rpt $(call check_trunk_command,$(LAYOUT_DIR)/6_final.odb,$(BUILD)/check_trunk.log); \
 	status=$$?; grep 'check_clock_trunk:' $(BUILD)/check_trunk.log; exit $$status
 check-trunk-case: kit
 	@if ( $(call check_trunk_command,tests/cases/clock_trunk_met3.def,$(BUILD)/check_trunk_case.log) ) > /dev/null; then \
@@ -252,9 +300,10 @@ check-layers-case: kit
 
 # the whole sign-off of the routed design, with the project's own checks
 signoff: gds views
-	$(MAKE) --no-print-directory check-trunk check-layers check-grade scan-sim xprop
+	$(MAKE) --no-print-directory check-trunk check-layers check-grade scan-sim xprop check-views
 	tests/lanes/run.sh
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff/whole -j $(THREADS)
+	$(MAKE) --no-print-directory transition-report
 
 clean:
-	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(VIEWS_DIR) $(SCAN_DIR) $(EQUIVALENCE_DIR) $(STAMPS) $(BUILD)/signoff/bench $(BUILD)/signoff/early
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(VIEWS_DIR) $(BUILD)/views_case $(SCAN_DIR) $(EQUIVALENCE_DIR) $(STAMPS) $(BUILD)/signoff/bench $(BUILD)/signoff/early

@@ -1,62 +1,315 @@
 Integration notes
 =================
 
-``daruma_ris`` is delivered as one hardened block for the SoC top. This
-document lists what the top needs to place, supply, clock, constrain and
-program it. Ports and registers are in the Interface document.
+``daruma_ris`` is delivered as one hardened block of 3400 x 1700 um on
+sky130hd, with seven SRAM macros inside. The SoC top places it between the
+decimation front end on its west edge and the range correlator on its east
+edge, feeds it over its met5 straps, and clocks it with ``chip_clk`` and
+``hclk``. Ports and registers are specified in the Interface document.
 
 Views
 -----
 
-``make views`` builds the hand-off views from a clean checkout into
-``build/views``:
+Every view is written from the database of the ECO stage
+(``build/layout/6_final.odb``), whose DEF is the layout that sign-off
+judges.
+``make views`` builds them into ``build/views``, and ``make check-views``
+fails if one is missing or empty, if a Liberty view is not in its corner's
+order (clock to ``out_valid`` must rise from ff to tt to ss), if the macro
+layouts are not merged into the GDS, or if a pin of the abstract is not on
+the edge and layer that the Floorplan document gives.
 
-============================ ===============================================
-view                         content
-============================ ===============================================
-``daruma_ris.gds``           layout with the cells' and macros' GDS merged,
-                             pin shapes also on the label datatype
-``daruma_ris.lef``           abstract with pins on their edges, obstructions
-                             on met1 to met4 and the met5 supply pins
-``daruma_ris_<corner>.lib``  timing model for ss_100C_1v60, tt_025C_1v80 and
-                             ff_n40C_1v95, each written in a session of its
-                             own
-``daruma_ris.v``             final netlist with scan
-``daruma_ris_<corner>.spef`` parasitics for each corner
-``daruma_ris_func.sdc``,     constraints of the two modes
-``daruma_ris_shift.sdc``
-============================ ===============================================
+=============================== ===================== =======================================
+file                            make target           content
+=============================== ===================== =======================================
+``daruma_ris.gds``              ``views`` (``gds``)   layout with the cells' and SRAMs' GDS
+                                                      merged, pin shapes on datatypes 16 and 20
+``daruma_ris.lef``              ``views``             abstract: signal pins, VPWR and VGND on
+                                                      met5, obstructions
+``daruma_ris_<corner>.lib``     ``views``             timing model for ss_100C_1v60,
+                                                      tt_025C_1v80 and ff_n40C_1v95
+``daruma_ris_<corner>.spef``    ``views``             parasitics (max, nom and min rules)
+``daruma_ris.v``                ``views``             netlist without supplies, fill, decap
+                                                      and tap cells
+``daruma_ris_power.v``          ``views``             netlist with VPWR and VGND, decap and
+                                                      tap cells
+``daruma_ris_<mode>.sdc``       ``views``             constraints of the modes func and
+                                                      shift
+``build/check_trunk.rpt``       ``check-trunk``       every clock net above the leaf buffers
+                                                      with its layers, widths and faults
+``build/transition_report.rpt`` ``transition-report`` worst transitions at ss_100C_1v60 by
+                                                      class
+``doc/integration_*.rst``       ``pin-table``         the pin and supply tables below
+=============================== ===================== =======================================
 
-The timing models rest on the SRAMs' typical-only views, derated by 10%,
-so every arc through a macro is an estimate.
+Each Liberty view is written in a session with only its own corner loaded,
+because with several corners loaded the fast view takes the slow corner's
+delays. The SRAMs have a typical view only, which serves all three corners.
 
-Placement and pins
-------------------
+The views are written from the mode constraints without their
+``set_driving_cell`` lines. The block's sign-off drives every input with a
+``sky130_fd_sc_hd__buf_4``, but at the top the real driver applies, and the
+model's arcs are tables over the input transition. The two SDC views are
+written from the same constraints, so they hold no driving cell either.
 
-The block is 3400 um by 1700 um. Pins are grouped by edge: ingress,
-``chip_clk`` and ``chip_rst_n`` on the west edge facing the decimation
-front end, egress on the east edge facing the range correlator, the AHB-Lite
-port, ``irq``, ``hclk`` and ``hrst_n`` on the north edge, and the scan and
-test ports on the south edge. Signal pins are on met3 (east and west) and met2 (north and south). The top must
-not route signals over the block below met5.
+The timing models carry no derate. The model writer leaves out
+``set_timing_derate``, so the delays are the bare corner delays. The top
+applies the grade's derates to the block's cell as to its own cells (see
+Grade). The grade's transition limits are in the models: 0.40 ns on
+``chip_clk`` and ``hclk`` and at most 0.75 ns on every other input.
+
+Pins
+----
+
+Signal pins are on met3 on the west and east edges and on met2 on the north
+and south edges. Positions are pin centres along the edge in um from the
+south-west corner (y on the west and east edges, x on the north and south
+edges). The order column gives whether the positions rise or fall with the
+bit number, or neither. The abstract gives every pin's shape.
+
+.. include:: integration_pins.rst
+
+The block obstructs li1 to met4 over its whole area, so the top must not
+route over it below met5. On met5 the block carries its supply straps and
+the clock trunks. The abstract obstructs met5 everywhere except over the
+supply straps and a 1.6 um clearance around each of them, and the opening
+of each full strap runs on to the west and east edges.
 
 Supply
 ------
 
-The block is fed over its met5 straps (VPWR and VGND), which run east to
-west across the whole block and are its supply pins. The top's grid lands
-on them from above. The static IR drop budget of 3% per rail is the
-block's own and does not include the drop in the top's grid.
+The supply nets are VPWR and VGND. The SRAMs' ``vccd1`` and ``vssd1`` are
+joined to them inside the block. The pins are the block's met5 straps,
+which run east to west across the core.
 
-Clocks and resets
------------------
+.. include:: integration_supply.rst
 
-``chip_clk`` (80 MHz) and ``hclk`` (50 MHz) are asynchronous. Every path
-between them is bounded by 12.5 ns in the block's own constraints and
-needs no constraint at the top. Each reset must be asserted asynchronously
-and released synchronously to its own clock by the SoC, and held for at
-least 3 hclk cycles. The block synchronizes each reset into the other
-domain itself.
+met5 is the top metal of sky130, so the top's grid cannot reach the straps
+from above, and met4 is obstructed over the block. The top continues the
+straps on met5: each top strap is drawn at the y position and width of a
+block strap and overlaps its end. The straps stop 10.12 um inside the west
+edge and 10.26 um inside the east edge.
+
+The static IR drop limit of 3% of the rail is shared between the levels,
+because the drop of the top's grid up to the block's straps and the drop
+inside the block add. The block's own drop is measured with every met5
+strap held at the rail voltage.
+
+=================================== =========================== =============
+figure                              value                       source
+=================================== =========================== =============
+block's own static drop             0.14% (2.5 mV at 1.80 V)    full2
+share left to the top               2.86% (51.5 mV at 1.80 V)   3% less full2
+block power on the workload         147.9 mW                    full2
+=================================== =========================== =============
+
+These figures come from sign-off run full2 (run record r06). The final
+sign-off run gives them for the delivered layout. They rest on the fixed
+SRAM power of 6 mW for each buffer macro and 2 mW for the code bank, so they
+are estimates.
+
+Clocks
+------
+
+``chip_clk`` and ``hclk`` are asynchronous. Every path between them passes
+a synchronizer or a held-data handshake and is bounded to 12.5 ns by the
+block's own constraints, so the top needs no constraint between them.
+
+======== ======== ========= ================== ============= ============
+clock    port     period    setup uncertainty  hold          scan shift
+======== ======== ========= ================== ============= ============
+chip_clk west     12.5 ns   0.375 ns           0.05 ns       50 ns
+hclk     north    20.0 ns   0.6 ns             0.05 ns       50 ns
+======== ======== ========= ================== ============= ============
+
+The insertion delay is the clock's delay from its port to the block's
+registers, and the skew the spread of those arrivals. Both come from the
+timing views of the final sign-off run, measured by
+``scripts/clock_report.tcl``. The entries marked *final run* are filled in
+from that run.
+
+======== ============== =================== =================== ============
+clock    corner         insertion, min      insertion, max      skew
+======== ============== =================== =================== ============
+chip_clk ss_100C_1v60   *final run*         *final run*         *final run*
+chip_clk tt_025C_1v80   *final run*         *final run*         *final run*
+chip_clk ff_n40C_1v95   *final run*         *final run*         *final run*
+hclk     ss_100C_1v60   *final run*         *final run*         *final run*
+hclk     tt_025C_1v80   *final run*         *final run*         *final run*
+hclk     ff_n40C_1v95   *final run*         *final run*         *final run*
+======== ============== =================== =================== ============
+
+The top balances its own clock tree against these insertion delays. Each
+Liberty view also carries them as the minimum and maximum clock tree paths
+of the clock pin.
+
+Resets
+------
+
+Each reset is asserted low and may be asserted at any time. It must be held
+for at least 3 hclk cycles (60 ns), alone or together with the other, and
+released in step with its own clock. The release is timed as a synchronous
+input with the budget of its interface, so recovery and removal are
+checked. The block synchronizes each reset into the other clock domain
+itself. In scan shift both resets are held high.
+
+========== ======== ============== ============================================
+reset      clock    minimum        release
+========== ======== ============== ============================================
+chip_rst_n chip_clk 60 ns          in step with chip_clk, within 5.0 ns of
+                                   the edge at the block's registers
+hrst_n     hclk     60 ns          in step with hclk, within 8.0 ns of the
+                                   edge at the block's registers
+========== ======== ============== ============================================
+
+Port budgets
+------------
+
+The views assume the budgets below. Each input or output delay is the time
+outside the block, counted from the clock edge as it arrives at the
+block's registers. The constraints refer each delay to the register clock
+pin nearest the clock's mean arrival, so a top that balances its tree to the
+block's insertion delay sees the same edge. An input must then arrive at its
+pin within the input delay after that edge, and an output is valid at its
+pin by the period less the output delay. The minimum delays are 0 ns for
+every port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``in_*``, ``chip_rst_n``
+     - func
+     - chip_clk
+     - 5.0 ns
+     -
+   * - ``out_*`` (10 fF load)
+     - func
+     - chip_clk
+     -
+     - 6.25 ns
+   * - ``ahb_*`` inputs, ``hrst_n``
+     - func
+     - hclk
+     - 8.0 ns
+     -
+   * - ``ahb_*`` outputs, ``irq`` (20 fF load)
+     - func
+     - hclk
+     -
+     - 10.0 ns
+   * - ``scan_in*``, ``scan_out*`` of the chip_clk chains (20 fF load)
+     - func
+     - chip_clk
+     - 5.0 ns
+     - 6.25 ns
+   * - ``scan_in[4]``, ``scan_out[4]`` (20 fF load)
+     - func
+     - hclk
+     - 8.0 ns
+     - 10.0 ns
+   * - ``scan_in*``, ``scan_out*``
+     - shift
+     - the chain's clock
+     - 20.0 ns
+     - 25.0 ns
+   * - ``in_*``, ``out_*``, ``ahb_*``, ``irq``
+     - shift
+     - as in func
+     - as in func
+     - as in func
+
+Scan
+----
+
+The block has eight scan chains, each in one clock domain and stitched by
+location after placement. Chain *k* runs from ``scan_in[k]`` to
+``scan_out[k]``. In shift mode ``scan_en`` and ``test_mode`` are 1, both
+resets are held high and both clocks run at 20 MHz (50 ns). ``test_mode``
+bypasses the reset synchronizers and opens every clock gate. No chain is
+inverted.
+
+===== ======== ====== ============================================
+chain clock    flops  first and last flop
+===== ======== ====== ============================================
+0     chip_clk 1438   ``u_ingress.data_q[28]``, ``u_buffer.capture_data[2]``
+1     chip_clk 1438   ``u_buffer.capture_data[24]``, ``u_buffer.read_data[16]``
+2     chip_clk 1439   ``u_canceller.zeroed[14]``, ``u_canceller.zeroed[30]``
+3     chip_clk 1438   ``u_canceller.g_channel[0].u_notch.carry_row[30]``,
+                      ``u_canceller.g_channel[0].u_notch.sum_row[43]``
+4     hclk     1064   ``u_cdc.config_held[44]``, ``u_ahb_slave.u_regs.front[311]``
+5     chip_clk 1439   ``u_buffer.capture_data[48]``, ``u_canceller.zeroed[39]``
+6     chip_clk 1438   ``u_canceller.previous[44]``,
+                      ``u_canceller.g_channel[1].u_notch.offset_i[11]``
+7     chip_clk 1439   ``u_canceller.g_channel[1].u_notch.carry_row[43]``,
+                      ``u_canceller.g_channel[2].u_notch.carry_row[0]``
+===== ======== ====== ============================================
+
+The figures come from ``make scan-chains`` on the placed design, which also
+writes the full order of every chain to ``build/scan/chains.txt``. A load
+of the longest chain takes 1439 shift cycles, or 72 us at 20 MHz.
+
+The tester or the top's scan controller drives ``scan_in[k]`` within
+20.0 ns after the edge of chain *k*'s clock at the block's registers, and
+``scan_out[k]`` is valid 25.0 ns after that edge, which leaves the other
+25.0 ns of the period to the top's wiring and setup. Chain 4 is on hclk and
+the others on chip_clk. A top that joins chains of
+different clocks into one must put a lockup latch between them.
+
+Grade
+-----
+
+The grade script is ``flow/grade.tcl``. It only tightens copies of the
+installed kit and leaves the PDK as it is.
+
+================================================= =============================================
+command                                           result
+================================================= =============================================
+``tclsh flow/grade.tcl KIT_DIR``                  graded copies in KIT_DIR: sky130_fd_sc_hd
+                                                  Liberty for the three corners with 0.75 ns on
+                                                  data pins and 0.40 ns on clock pins, SRAM
+                                                  Liberty without the address and mask limits,
+                                                  SRAM LEF with antenna gate areas
+``tclsh flow/grade.tcl -view FILE ...``           the same limits applied in place to a
+                                                  hardened block's Liberty view
+================================================= =============================================
+
+The top runs the first command for its own kit. The block's views have
+already been through the second. The rest of the grade is in the
+constraints, and the top applies it to every cell, the block's cell
+included:
+
+.. code-block:: tcl
+
+   set_timing_derate -early -cell_delay 0.95
+   set_timing_derate -early -net_delay 0.95
+   set_timing_derate -late -cell_delay 1.11
+   set_timing_derate -late -net_delay 1.05
+   set_max_transition 0.75 [current_design]
+   set_max_transition -clock_path 0.40 [all_clocks]
+
+The late cell derate holds 5% OCV and the 6% aging. Inside the block the
+SRAMs take 0.90 and 1.16, since their views are typical only. The block's
+model arcs mix cell and wire delay, so the late cell derate on the block's
+cell is slightly pessimistic for its wires.
+
+Estimates
+---------
+
+The SRAMs have typical views only. These figures rest on them and are
+estimates:
+
+* every setup and hold figure of a path through a macro, at every corner,
+  including the block's internal read path from the buffer macros,
+* the block's power and its IR drop, which use the fixed macro power.
+
+Every port of the block starts or ends at a register, so no arc of the
+timing views passes through a macro, and the views themselves rest on the
+standard cells' corner libraries alone.
 
 Bring-up sequence
 -----------------
@@ -71,14 +324,6 @@ Bring-up sequence
    released 524 cycles after its first chip.
 
 FLOOR_MIN should be set near the expected noise floor of a 64-chip
-correlation (``|I| + |Q|``). At its reset value the first segments after reset
-compare against a low floor and the groups lock on noise until the floor
-has risen, which takes one segment at typical input levels.
-
-Test
-----
-
-Scan shift runs at 20 MHz with ``scan_en`` and ``test_mode`` at 1 and both
-resets held inactive. The eight chains are balanced within each clock
-domain: seven on chip_clk and one on hclk. ``test_mode`` bypasses both
-reset synchronizers and enables every clock gate.
+correlation (``|I| + |Q|``). At its reset value the first segments after
+reset compare against a low floor and the groups lock on noise until the
+floor has risen, which takes one segment at typical input levels.

@@ -3,8 +3,6 @@ if {![info exists env(PDK_ROOT)]} {
     exit 1
 }
 set library_root [file join $env(PDK_ROOT) sky130A libs.ref]
-set output [expr {$argc > 0 ? [lindex $argv 0] : "build/kit"}]
-file mkdir $output
 
 set data_limit 0.75
 set clock_limit 0.40
@@ -144,6 +142,21 @@ proc check_liberty {path text relax_buses} {
         fail "$path does not hold the grade on a second pass: $count"
     }
 }
+
+# a hardened block's timing views, in place
+if {[lindex $argv 0] eq "-view"} {
+    foreach path [lrange $argv 1 end] {
+        lassign [grade_liberty [read_text $path]] text count
+        if {![dict get $count clock_pins]} { fail "$path: no clock pin to grade" }
+        check_liberty $path $text {}
+        write_text $path $text
+        puts "grade: [file tail $path] $count"
+    }
+    exit 0
+}
+
+set output [expr {$argc > 0 ? [lindex $argv 0] : "build/kit"}]
+file mkdir $output
 
 # standard cells
 foreach corner {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95} {

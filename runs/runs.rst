@@ -22,6 +22,7 @@ r05 d8325a6 freeze    n/a       n/a      n/a       n/a      n/a 45.3%        RTL
 s01 7786b02 signoff   pass so   n/a      pass so   n/a      22  47.7%        netlist names, antennas, clock-pin slew
 s02 43eb186 signoff   -1.09 so  n/a      +0.139 so n/a      13  47.4%        best layout, misses listed in pending
 r07 trial   eco       n/a       n/a      n/a       n/a      n/a n/a          trunk check broke, trials not kept
+r08 f0dbaf6 views     n/a       n/a      n/a       n/a      n/a n/a          views checked, clock transitions over 0.40 ns
 === ======= ========= ========= ======== ========= ======== === ============ ==============================================
 
 b01 and b02 ran on the 3300 x 1650 um placement at LANES = 32. b03 and b04

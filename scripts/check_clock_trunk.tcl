@@ -17,10 +17,27 @@ set margin [ord::microns_to_dbu $pin_access_um]
 
 proc um {value} { format %.2f [ord::dbu_to_microns $value] }
 
+proc column {values name} {
+    if {![dict exists $values $name]} { return - }
+    um [dict get $values $name]
+}
+
+proc near_pin {boxes margin x0 y0 x1 y1} {
+    foreach box $boxes {
+        if {$x0 >= [$box xMin] - $margin && $x1 <= [$box xMax] + $margin
+            && $y0 >= [$box yMin] - $margin && $y1 <= [$box yMax] + $margin} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set faults 0
+set listed {}
 proc fault {net text} {
-    global faults
+    global faults listed
     incr faults
+    lappend listed "FAIL [$net getName]: $text"
     if {$faults <= 50} { puts "check_clock_trunk: FAIL [$net getName]: $text" }
 }
 
@@ -31,15 +48,33 @@ if {![llength $nets]} {
 }
 
 set length [dict create]
+set rows {}
 foreach net $nets {
     set pieces [wire_pieces $net]
+    set before $faults
+    set boxes [concat [lmap iterm [$net getITerms] { $iterm getBBox }] [lmap bterm [$net getBTerms] { $bterm getBBox }]]
+    set net_length [dict create]
+    set widths [dict create]
+    foreach piece $pieces {
+        lassign $piece kind name x0 y0 x1 y1
+        if {$kind ne "layer"} continue
+        dict incr length $name [expr {max($x1 - $x0, $y1 - $y0)}]
+        dict incr net_length $name [expr {max($x1 - $x0, $y1 - $y0)}]
+        if {[near_pin $boxes $margin $x0 $y0 $x1 $y1]} continue
+        set width [expr {min($x1 - $x0, $y1 - $y0)}]
+        if {![dict exists $widths $name] || $width < [dict get $widths $name]} { dict set widths $name $width }
+    }
+    set rule [$net getNonDefaultRule]
+    set row [list [$net getName] [expr {$rule eq "NULL" ? "-" : [$rule getName]}]]
+    foreach name {met1 met2 met3 met4 met5} { lappend row [column $net_length $name] }
+    foreach name $trunk_layers { lappend row [column $widths $name] }
     if {![llength $pieces]} {
         fault $net "not routed"
+        lappend rows [concat $row [expr {$faults - $before}]]
         continue
     }
 
     # rule
-    set rule [$net getNonDefaultRule]
     if {$rule eq "NULL"} {
         fault $net "no non-default rule"
     } else {
@@ -54,18 +89,34 @@ foreach net $nets {
     }
 
     # wires
-    foreach piece $pieces {
-        lassign $piece kind name x0 y0 x1 y1
-        if {$kind eq "layer"} { dict incr length $name [expr {max($x1 - $x0, $y1 - $y0)}] }
-    }
     foreach found [trunk_faults $net $margin] {
         lassign $found text piece
         lassign $piece kind name x0 y0 x1 y1
         fault $net "$text, ([um $x0] [um $y0]) to ([um $x1] [um $y1])"
     }
+    lappend rows [concat $row [expr {$faults - $before}]]
 }
 
 set lengths [join [lmap {name value} $length { format "%s %.0f um" $name [ord::dbu_to_microns $value] }] ", "]
+
+# full report
+# Lengths are in um by layer, and widths those of the narrowest met4 and
+# met5 wire of the net outside its pin access.
+if {[info exists ::env(TRUNK_REPORT)]} {
+    set channel [open $::env(TRUNK_REPORT) w]
+    puts $channel "clock nets above the leaf buffers of [join $clock_ports { and }] in $design"
+    puts $channel ""
+    puts $channel [format "%-40s %-14s %9s %9s %9s %9s %9s %7s %7s %6s" net rule met1 met2 met3 met4 met5 \
+        "met4 w" "met5 w" faults]
+    foreach row [lsort -index 0 $rows] {
+        puts $channel [format "%-40s %-14s %9s %9s %9s %9s %9s %7s %7s %6s" {*}$row]
+    }
+    puts $channel ""
+    foreach line $listed { puts $channel $line }
+    puts $channel [expr {$faults ? "$faults faults on [llength $nets] trunk nets ($lengths)" \
+        : "no faults on [llength $nets] trunk nets ($lengths)"}]
+    close $channel
+}
 if {$faults} {
     puts "check_clock_trunk: FAIL: $faults faults on [llength $nets] trunk nets ($lengths)"
     exit 1

@@ -34,7 +34,7 @@ entries, which pass alone on that layout).
 | equivalence, RTL, gate simulation | pass | pass | full2 |
 | setup at ss_100C_1v60 with aging | met | registers met; reset recovery -1.09 ns (open) | full2 |
 | hold at ss and ff | met | +0.553 ns at ss, +0.139 ns at ff | full2 |
-| transitions 0.75 ns data, 0.40 ns clock at ss | met | 3 data pins at 0.871 ns (open), clocks met | full2 |
+| transitions 0.75 ns data, 0.40 ns clock at ss | met | 3 data pins at 0.871 ns (open); 258 clock pins above the leaf buffers at up to 0.788 ns and 9 leaf clock pins at up to 0.516 ns (open) | full2; `make transition-report` on the layout of f0dbaf6 |
 | static IR drop | at most 3% per rail | 0.14% (2.5 mV) | full2 |
 | clock trunk on met4/met5 at double width | zero violations | 0 (296 trunk nets) | `make check-trunk`, layout of full2 |
 | signal layers | met1 to met4 | met1 to met4 only | `make check-layers` |
@@ -62,8 +62,9 @@ trunk, routing, the hold ECO, GDS and hand-off views, equivalence, the scan
 shift and four-state simulations, and the trunk and signal-layer checks.
 
 Open, each in `signoff/pending`: the recovery of `chip_rst_n` into the hclk
-reset synchronizer, three data pins over the slew limit and 13 npc.2 DRC
-markers. A trial that placed the reset synchronizers at their pins broke the trunk check and
+reset synchronizer, three data pins over the slew limit, clock pins over
+the 0.40 ns clock transition limit behind the detector's and the lane
+groups' clock gates, and 13 npc.2 DRC markers. A trial that placed the reset synchronizers at their pins broke the trunk check and
 was not kept (runs/r07).
 
 ## Building and testing
@@ -76,9 +77,11 @@ It runs the bench, coverage and mutants through the sign-off command, then
 synthesis and placement, the early sign-off on the placed DEF, the
 floorplan and scan checks, the scan shift simulation, the four-state reset
 simulation, the grade check and the equivalence proof. `make place` builds
-through placement, `make gds views` through the GDS and hand-off views,
-`make check-trunk check-layers` checks the routed database, and the whole
-sign-off is `signoff run signoff/daruma_ris.toml` after `make gds`. `tests/bench/run.sh` runs the bench locally, and
+through placement, `make gds views` through the GDS and hand-off views, which `make
+check-views` checks, `make check-trunk check-layers transition-report`
+checks the routed database and writes the clock-trunk and transition
+reports, and the whole sign-off is `signoff run signoff/daruma_ris.toml`
+after `make gds`. `tests/bench/run.sh` runs the bench locally, and
 `tests/lanes/run.sh` runs the tracking simulations at LANES = 32 and 48.
 
 The project needs the sign-off command `signoff` (the project's sign-off,
@@ -92,7 +95,7 @@ tools listed in [tools/README.rst](tools/README.rst).
 - doc/specification.rst: the design, its arithmetic and timing
 - doc/interface.rst: ports, registers, and the outcome where requests meet
 - doc/floorplan.rst: the floorplan and power grid
-- doc/integration.rst: views, pins, supply and bring-up for the SoC top
+- doc/integration.rst: views, pins, supply, clocks, budgets, scan and grade for the SoC top
 - doc/verification.rst: the testbench runs and what they cover
 - doc/design_review.rst: the review findings and their tests
 - runs/: the runs that decided something, and the sign-off figures
