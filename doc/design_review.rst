@@ -45,7 +45,7 @@ Findings
    * - DR-4
      - high
      - a reset of one domain leaves the other end of a handshake half done (phantom acks, phantom reports, lost configuration)
-     - each reset reaches the other domain through a reset synchronizer and clears both ends; a waiting access ends with ERROR; the bus side resends the configuration after either reset
+     - each reset reaches the other domain through a reset synchronizer and clears the sending toggles; the receiving synchronizers keep to their own domain and withhold the other side's requests while it is in reset; a waiting access ends with ERROR under chip_rst_n; the bus side resends the configuration after either reset, once the chip side takes requests again
      - reset_chip, reset_bus, reset_min
      - passes
    * - DR-5
@@ -105,7 +105,7 @@ Findings
    * - R2-5
      - high
      - a code write during a set change alters a set in use
-     - code-window accesses to a set that the correlators still read end with ERROR; SET_BUSY shows both sets
+     - code-window accesses to a set that the correlators still read, and every code-window access while a commit is pending or in flight, end with ERROR; the shadow set follows the chip side's acknowledgement, which comes no earlier than SET_BUSY; SET_BUSY shows both sets
      - bus
      - passes
 

@@ -86,7 +86,8 @@ offset   name         access reset      fields
 0x018    IRQ_CFG      RW     0x00000000 [0] ON_LOCK, [1] ON_LOSS, [2] ON_DET,
                                         [15:8] DET_MIN, [23:16] EVERY (0 off)
 0x01C    COMMIT       RW     0x00000000 write [0] GO; read [0] BUSY (a commit
-                                        pending or in flight), [1] CONFIGURED
+                                        pending or in flight, code window
+                                        closed), [1] CONFIGURED
 0x020    STATUS       RO     0x00000000 [0] CHIP_READY, [1] SET_BUSY0,
                                         [2] SET_BUSY1
 0x024    IRQ_STATUS   W1C    0x00000000 [0] LOCK, [1] LOSS, [2] DET, [3] EVERY
@@ -106,8 +107,10 @@ offset   name         access reset      fields
 CHIP_READY is ``chip_rst_n`` released, seen through the reset synchronizer.
 CONFIGURED is set once the chip side holds a configuration after its reset.
 SET_BUSY0 and SET_BUSY1 show which sets the correlators read, through
-synchronizers. The shadow set is the set not named by the committed
-``CTRL.ACTIVE_SET``.
+synchronizers. The shadow set is the set not named by ``CTRL.ACTIVE_SET`` of
+the configuration that the chip side has acknowledged. The code window is
+closed while COMMIT.BUSY reads 1, so whenever an access is accepted this is
+also the committed ``CTRL.ACTIVE_SET``.
 
 Where requests meet
 -------------------
@@ -122,31 +125,73 @@ code access and a set change       a code-window access while the shadow set is 
                                    that changes ACTIVE_SET, the old set stays busy
                                    until the previous period has been correlated.
                                    Software polls STATUS.SET_BUSY before loading codes
+code access and a commit           a code-window access while COMMIT.BUSY reads 1
+                                   ends with ERROR and changes nothing. This includes
+                                   an access whose address phase is the data phase of
+                                   the COMMIT write, and an access in the first hclk
+                                   cycle after BUSY clears (see Commits)
 code access during chip_rst_n      ERROR
 or before CHIP_READY
-reset during a waiting code access the access ends with ERROR; a write may or may not
-                                   have been done
+reset during a waiting code access see Resets during transfers below
 commit against in_start            a period takes either the old or the new
                                    configuration as a whole; a commit that reaches the
                                    chip side 2 chip_clk cycles or more before
                                    ``in_start`` applies to that period
 commit while a commit is in flight the newest values are sent after the first
-                                   transfer ends
+                                   transfer ends, and BUSY stays 1 until the chip side
+                                   has acknowledged them
 report update against a bus read   the front report changes only at a read of
                                    REP_SEQ, so reads after REP_SEQ never mix reports
+reset during a report transfer     see Resets during transfers below
 polling REP_SEQ                    each read returns the newest report received
 abort against a segment end        a segment whose 64th chip was valid in its period
                                    is complete and decided even if the period is
                                    aborted later; the period is still not released
 hrst_n alone                       bus registers reset, the report and REP_MISSED
-                                   clear, a waiting access ends with ERROR, the chip
+                                   clear, a waiting access is abandoned, the chip
                                    side keeps running and takes the reset
                                    configuration (active set 0) from the next period
-                                   after the bus side resends it
+                                   after the bus side resends it. Code-window
+                                   accesses end with ERROR until COMMIT.BUSY clears
 chip_rst_n alone                   chip side, sample path and reports reset, bus
                                    registers kept, configuration resent, first
                                    period after it uses the committed configuration
 ================================== ===================================================
+
+Commits
+-------
+
+A write of 1 to ``COMMIT.GO`` whose data phase is hclk cycle n sets BUSY from
+cycle n + 1. The configuration leaves at the end of cycle n + 1, and the chip
+side takes it at a chip_clk edge E, the third or fourth chip_clk edge after it
+left. The chip side acknowledges at edge E + 2, and the bus side clears BUSY
+at the third or fourth hclk edge after that. At the nominal clocks BUSY
+therefore reads 1 for six to eight hclk cycles when no transfer was in flight.
+
+The acknowledgement is delayed so that BUSY never clears before
+STATUS.SET_BUSY shows the sets that are busy after the commit:
+
+1. A period whose ``in_start`` was accepted in the chip_clk cycle before E
+   still runs on the old set. The correlators mark that set busy at E + 1
+   (unless its GROUP_EN is zero, when it reads no codes), and the crossing
+   samples SET_BUSY at E + 2, together with the acknowledgement.
+2. Both cross through two-flip-flop synchronizers, so STATUS.SET_BUSY shows
+   the E + 2 sample from the second or third hclk edge after it.
+3. The acknowledgement passes one more hclk register, so BUSY clears at the
+   third or fourth hclk edge, at the same edge as SET_BUSY at the earliest.
+4. The code window takes its permission from a register, so it opens one hclk
+   cycle after BUSY clears, with STATUS.SET_BUSY and the shadow set already
+   those of the new configuration.
+
+A commit while BUSY reads 1 is sent after the transfer in flight has been
+acknowledged, with the newest committed values, and BUSY stays 1 until that
+transfer has been acknowledged in turn. A second change of ``CTRL.ACTIVE_SET``
+during a commit in flight therefore becomes a second transfer. The code window
+stays closed until the chip side has acknowledged it, and then opens on the
+set that the second change does not name, with STATUS.SET_BUSY already showing
+any period that started on the set of the first change. Every code-window
+access from the data phase of the first COMMIT write until the window opens
+ends with ERROR and changes nothing.
 
 Resets
 ------
@@ -157,3 +202,91 @@ first cycle after ``hrst_n`` is released is taken. An ``in_start`` in the
 first cycle after ``chip_rst_n`` is released is dropped, because the
 configuration has not arrived, and the first period starts at the first
 ``in_start`` after CONFIGURED.
+
+Resets during transfers
+-----------------------
+
+The outcomes below hold for a reset asserted at any time, including close to
+an edge of either clock. At an edge named in the tables either neighbouring
+outcome can occur, and nothing else.
+
+For a code-window access, hclk cycle 0 is the address phase and the request
+leaves the bus side at the end of cycle 1. C is the chip_clk edge at which
+the request passes the chip side's synchronizer, the second or third chip_clk
+edge after it left. W
+is the chip_clk edge at which the code memory is written, four or five
+chip_clk edges after C. At the nominal clocks C falls in hclk cycle 2 or 3
+and W in cycle 5 or 6.
+
+========== ============== ===================================================
+reset      asserted       outcome
+========== ============== ===================================================
+hrst_n     before C       the access is dropped and the word keeps its old
+           (cycle 0 to 1  value
+           at least)
+hrst_n     after C        the write lands at W although the bus side is in
+           (cycle 4 on)   reset. A read has no effect
+chip_rst_n before W       the access ends with ERROR and the word keeps its
+           (cycle 0 to 4  old value
+           at least)
+chip_rst_n after W        the write has landed. The access ends with OKAY if
+           (cycle 7 on)   its acknowledgement was registered on the bus side
+                          at an hclk edge before the reset reached it, and
+                          with ERROR otherwise
+========== ============== ===================================================
+
+Under hrst_n the slave is reset with ``ahb_hreadyout`` high, so the cut
+transfer gets no response. Under chip_rst_n the ERROR response starts at the
+second or third hclk edge after the assertion. Every access gets exactly one
+response, a write is never split, and the word holds either its old or its
+new value. An access that ends with OKAY has been done, and a read that ends
+with OKAY returns the word as it was at W.
+
+A report leaves the chip side at a chip_clk edge R once the previous one has
+been acknowledged. The bus side sees it at hclk edge L, the second or third
+hclk edge after R, loads it into the pending copy at L + 1 and counts it as
+arrived at L + 2. From L + 3 it is the pending report and IRQ_STATUS holds its
+events.
+
+========== ============== ===================================================
+reset      asserted       outcome
+========== ============== ===================================================
+hrst_n     any time       the bus side clears the pending and front reports,
+                          REP_MISSED and IRQ_STATUS. A report in flight, or
+                          one that the chip side latches while the bus side
+                          is in reset or within four chip_clk cycles after
+                          its release, is lost. The next report arrives
+                          normally and its seq continues. Its dropped field
+                          can count one report that was latched while the
+                          handshake was being cleared
+chip_rst_n before L       the report is lost. The pending and front reports
+                          are kept
+chip_rst_n from L to L+2  the report is discarded. A pending report that it
+                          replaced is lost as well and counted in REP_MISSED.
+                          The front report is kept
+chip_rst_n after L+2      the report has arrived and is kept, as is the front
+                          report
+========== ============== ===================================================
+
+After chip_rst_n the next report has seq 1.
+
+A configuration transfer is cut as follows, with E the chip_clk edge at which
+the chip side takes the configuration (see Commits). Its request passes the
+chip side's synchronizer at edge E - 1.
+
+========== ============== ===================================================
+reset      asserted       outcome
+========== ============== ===================================================
+hrst_n     before E - 1   the chip side does not take the configuration
+hrst_n     after E - 1    the chip side takes the configuration whole at E
+chip_rst_n any time       the configuration is lost with the rest of the
+                          chip side's state
+========== ============== ===================================================
+
+After ``hrst_n`` the bus side sends its reset configuration once the chip side
+takes requests again. That transfer leaves at the third or fourth hclk edge
+after the chip side has seen the release, which is the fourth to sixth hclk
+edge after the release at the nominal clocks, and BUSY reads 1 from the
+release until it has been acknowledged. After ``chip_rst_n`` the bus side
+sends the newest committed configuration again, and BUSY reads 1 from the
+first hclk edge after the assertion until it has been acknowledged.

@@ -260,7 +260,8 @@ generation counter increments, every group returns to the sweep, the sweep
 pointer restarts, and the assignments for the new period's segment 0 already
 read the new set. The old set stays busy until the last segment of the
 previous period has reached the lanes. ``STATUS.SET_BUSY`` reports both sets to
-the bus side, which refuses code-window accesses to a busy set.
+the bus side, which refuses code-window accesses to a busy set, and every
+code-window access while a commit is pending or in flight.
 
 Mask
 ^^^^
@@ -313,7 +314,13 @@ The bus side keeps the working configuration registers and the committed
 configuration. A write of 1 to ``COMMIT.GO`` copies the working registers to
 the committed copy and sends it to the chip side by a toggle handshake with
 held data. A commit while a transfer is in flight is sent when that transfer
-ends, with the newest values. The chip side keeps the newest configuration it
+ends, with the newest values. A transfer ends when the chip side's
+acknowledgement reaches the bus side. The chip side sends it two chip_clk
+cycles after it took the configuration, and the bus side takes it one hclk
+register behind its synchronizer, so that ``STATUS.SET_BUSY`` already shows a
+period that started on the old set just before (Interface document, section
+Commits). The bus side takes the shadow set from the acknowledged
+configuration. The chip side keeps the newest configuration it
 received, and each period takes a copy at its ``in_start`` that travels with
 the period: the detector uses it for that period's segments and the canceller
 from that period's ``out_start``. A commit therefore changes whole periods
@@ -377,9 +384,50 @@ Every signal between the clock domains crosses as one of:
   the other, asserted asynchronously and released after two cycles of the
   receiving clock. ``test_mode`` bypasses it.
 
-Both ends of every handshake are cleared by either reset. A bus access that
-waits for the chip side when either reset arrives ends with ERROR. Bus
-accesses that need the chip side get ERROR while ``chip_rst_n`` holds it.
+Every request and acknowledge toggle is cleared by either reset, except the
+bus side's report acknowledge, which follows the report request. ``hrst_n``
+clears the chip side's report request on a chip_clk edge, because the
+correlator latches reports under ``report_busy``. The synchronizers that
+receive requests on chip_clk, and those that receive the code acknowledge and
+the report request on hclk, are reset only by the reset of their own clock
+domain, together with the registers that hold their last values, so that the
+logic behind them changes only on clock edges. A toggle that the other side's
+reset clears arrives there as one more change, no earlier than the second
+edge after the assertion, and is consumed without effect. On chip_clk the
+requests are withheld by ``bus_ready_c``, and on hclk the reports by
+``chip_ready_q``, each a register one edge behind the other side's reset
+synchronizer and therefore already low. A code acknowledge of that kind finds
+no open access, because the access has already ended with ERROR. The
+configuration acknowledge is received under either reset, because only the
+pending flag, which both resets set, and the acknowledged set depend on it.
+After ``hrst_n`` the resend is made pending on the first hclk edge, so that
+no transfer starts during the reset. A configuration transfer also waits for
+``bus_ready_h``, which is ``bus_ready_c`` synchronized back to hclk, because
+``bus_ready_c`` rises up to four chip_clk edges after ``hrst_n`` is released
+and would withhold a request that arrived earlier, leaving the bus side
+waiting for an acknowledge that never comes. Code accesses need no such wait,
+because the code window stays closed until that transfer has been
+acknowledged.
+
+A transfer cut by ``hrst_n`` lands when its request has passed the chip
+side's synchronizer before ``bus_ready_c`` falls, and is dropped otherwise. A
+configuration or a code write that lands is done whole, although the bus side
+no longer waits for it, and its acknowledge is discarded. A report is lost in
+either case. A transfer cut by ``chip_rst_n`` is lost, except a code write
+that had reached the code memory and a report that the bus side had already
+counted as arrived.
+
+On the bus side, the code-access busy flag and the done and error flags are
+kept through ``chip_rst_n``, and only ``chip_ready_h`` changes between hclk
+edges. The error flag of a waiting access is set one or two edges after the
+assertion, unless its acknowledgement was registered first, in which case the
+access ends with OKAY. A report loaded into
+the pending copy counts as arrived one hclk cycle later, and only if
+``chip_rst_n`` was not asserted by then, because the correlator's copy is
+cleared by that reset. The permission of the code window is registered, so
+the slave takes one decision for its phase and its request. The outcome of
+each reset in each cycle of a transfer is given in the Interface document,
+section Resets during transfers.
 
 Minimum reset length is 3 hclk cycles (60 ns) for each reset, alone or
 together. That covers two stages of either synchronizer in either clock.

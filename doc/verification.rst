@@ -192,9 +192,14 @@ Not covered
   64-cycle correlator delay line matter only where the valid flags beside
   them are set, and those are reset. The hrst_n synchronizer into chip_clk
   without a reset on its second stage clears the chip end of the handshakes
-  at the next chip_clk edge instead of at once, which shows only when a
-  configuration transfer lands in that same cycle, and the specification
-  leaves open whether a transfer cut by hrst_n lands.
+  and withholds requests one chip_clk edge later, which shows only when a
+  transfer is cut by hrst_n in that cycle (edge C in the Interface document,
+  section Resets during transfers).
+* A reset synchronizer that resolves one edge late. Verilator has no
+  metastability, so the race that the resend's wait for ``bus_ready_h``
+  prevents after hrst_n (Specification, section Crossings) cannot show.
+  Without that wait, a resend that arrives before ``bus_ready_c`` rises is
+  dropped and COMMIT.BUSY stays set.
 * Unknown values. Verilator has two states, so the checks for unknown bits
   act only in a four-state simulator.
 
@@ -204,15 +209,6 @@ Known weaknesses
 These were found by reasoning or in unit tests and are not failures of any
 run above.
 
-* If ``CTRL.ACTIVE_SET`` is changed twice while the first commit is still in
-  flight, the chip side can start a period on the set that the bus side
-  already treats as the shadow set. ``STATUS.SET_BUSY`` reaches hclk about
-  two cycles late, so a code-window write in that window is not refused.
-* A few hclk registers that ``chip_rst_n`` does not reset (the code-access
-  busy flag, the pending-report load enable) sample handshake registers that
-  the reset clears. A reset asserted exactly at such a sample can give a
-  mixed capture. No hang follows, and sign-off does not judge reset-domain
-  crossings.
 * At the reset value of FLOOR_MIN (256) the first segments after reset are
   judged against a floor far below typical input, so up to seven groups lock
   on noise until the floor has risen and they miss out. The cases show this

@@ -108,6 +108,7 @@ module daruma_ris #(
   logic        chip_ready_h;
   logic        configured_h;
   logic [1:0]  set_busy_h;
+  logic        chip_set_h;
   logic        report_new_h;
   ris_report_t report_h;
 
@@ -281,6 +282,7 @@ module daruma_ris #(
     .chip_ready_h (chip_ready_h),
     .configured_h (configured_h),
     .set_busy_h   (set_busy_h),
+    .chip_set_h   (chip_set_h),
     .report_new_h (report_new_h),
     .report_h     (report_h)
   );
@@ -306,6 +308,7 @@ module daruma_ris #(
     .chip_ready_h   (chip_ready_h),
     .configured_h   (configured_h),
     .set_busy_h     (set_busy_h),
+    .chip_set_h     (chip_set_h),
     .report_new_h   (report_new_h),
     .report_h       (report_h),
     .chip_config    (chip_config),

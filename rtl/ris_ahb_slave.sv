@@ -33,6 +33,7 @@ module ris_ahb_slave (
   input  logic                 chip_ready_h,
   input  logic                 configured_h,
   input  logic [1:0]           set_busy_h,
+  input  logic                 chip_set_h,
   input  logic                 report_new_h,
   input  ris_pkg::ris_report_t report_h
 );
@@ -151,6 +152,7 @@ module ris_ahb_slave (
     .chip_ready_h(chip_ready_h),
     .configured_h(configured_h),
     .set_busy_h  (set_busy_h),
+    .chip_set_h  (chip_set_h),
     .report_new_h(report_new_h),
     .report_h    (report_h)
   );

@@ -20,6 +20,7 @@ module ris_cdc (
   output logic                 chip_ready_h,
   output logic                 configured_h,
   output logic [1:0]           set_busy_h,
+  output logic                 chip_set_h,
   output logic                 report_new_h,
   output ris_pkg::ris_report_t report_h,
 
@@ -59,14 +60,50 @@ module ris_cdc (
     .rst_out_n(bus_reset_c_n)
   );
 
-  // Both ends of every handshake are cleared by either reset, so that no
-  // toggle left over from one side is taken as a new request by the other.
+  // The sending toggles are cleared by either reset, so that no toggle left
+  // over from one side is taken as a new request by the other. Most
+  // receiving synchronizers are reset by their own domain only, see below.
   assign link_rst_h_n = hrst_n & chip_reset_h_n;
   assign link_rst_c_n = chip_rst_n & bus_reset_c_n;
 
   assign chip_ready_h = chip_reset_h_n;
 
+  // ready samples
+  // One edge behind the reset synchronizer, so each falls before a toggle
+  // that the other reset clears can pass a ris_sync.
+  logic chip_ready_q;
+  logic bus_ready_c;
+
+  always_ff @(posedge hclk or negedge hrst_n) begin
+    if (!hrst_n) begin
+      chip_ready_q <= 1'b0;
+    end else begin
+      chip_ready_q <= chip_ready_h;
+    end
+  end
+
+  always_ff @(posedge chip_clk or negedge chip_rst_n) begin
+    if (!chip_rst_n) begin
+      bus_ready_c <= 1'b0;
+    end else begin
+      bus_ready_c <= bus_reset_c_n;
+    end
+  end
+
+  // The bus side starts a configuration transfer only once the chip side
+  // takes requests again, because after hrst_n bus_ready_c rises up to four
+  // chip_clk edges after the release and would drop an earlier request.
+  logic bus_ready_h;
+
+  ris_sync u_bus_ready_sync (
+    .clk  (hclk),
+    .rst_n(hrst_n),
+    .d    (bus_ready_c),
+    .q    (bus_ready_h)
+  );
+
   // configuration, bus side
+  logic                 config_resend;
   logic                 config_pending;
   logic                 config_req;
   logic                 config_ack_h;
@@ -75,16 +112,20 @@ module ris_cdc (
   ris_pkg::ris_config_t config_held;
 
   assign config_in_flight = config_req ^ config_ack_h;
-  assign config_start = (config_pending | config_go) & chip_ready_h & ~config_in_flight;
-  assign config_busy = config_pending | config_in_flight;
+  assign config_start = (config_pending | config_go) & chip_ready_h & bus_ready_h & ~config_in_flight;
+  assign config_busy = config_resend | config_pending | config_in_flight;
 
-  // The pending flag leaves hrst_n set and is held set while the chip side
-  // is in reset, which gives the resend after either reset.
+  // The resend after hrst_n becomes pending only on the first edge after
+  // it, because a transfer started during hrst_n would change config_held
+  // while the chip side may still be taking it. Pending is held while the
+  // chip side is in reset, which gives the resend after chip_rst_n.
   always_ff @(posedge hclk or negedge hrst_n) begin
     if (!hrst_n) begin
-      config_pending <= 1'b1;
+      config_resend  <= 1'b1;
+      config_pending <= 1'b0;
     end else begin
-      config_pending <= (config_pending | config_go | ~chip_ready_h) & ~config_start;
+      config_resend  <= 1'b0;
+      config_pending <= (config_resend | config_pending | config_go | ~chip_ready_h) & ~config_start;
     end
   end
 
@@ -106,21 +147,41 @@ module ris_cdc (
   logic config_req_c;
   logic config_seen;
   logic config_arrive;
+  logic config_taken;
+  logic config_taken_delay;
+  logic config_ack;
 
+  // kept through hrst_n, as the code request below
   ris_sync u_config_req_sync (
     .clk  (chip_clk),
-    .rst_n(link_rst_c_n),
+    .rst_n(chip_rst_n),
     .d    (config_req),
     .q    (config_req_c)
   );
 
-  assign config_arrive = config_req_c ^ config_seen;
+  assign config_arrive = (config_req_c ^ config_seen) & bus_ready_c;
 
-  always_ff @(posedge chip_clk or negedge link_rst_c_n) begin
-    if (!link_rst_c_n) begin
+  always_ff @(posedge chip_clk or negedge chip_rst_n) begin
+    if (!chip_rst_n) begin
       config_seen <= 1'b0;
     end else begin
       config_seen <= config_req_c;
+    end
+  end
+
+  // The acknowledge leaves two cycles after the arrival, with the set_busy
+  // sample that already holds a period started just before it.
+  always_ff @(posedge chip_clk or negedge link_rst_c_n) begin
+    if (!link_rst_c_n) begin
+      config_taken       <= 1'b0;
+      config_taken_delay <= 1'b0;
+      config_ack         <= 1'b0;
+    end else begin
+      if (config_arrive) begin
+        config_taken <= ~config_taken;
+      end
+      config_taken_delay <= config_taken;
+      config_ack         <= config_taken_delay;
     end
   end
 
@@ -134,12 +195,33 @@ module ris_cdc (
     end
   end
 
+  // config_ack_h is one hclk stage behind the synchronizer, so BUSY
+  // never clears before STATUS.SET_BUSY has taken the same sample.
+  logic config_ack_sync_h;
+
   ris_sync u_config_ack_sync (
     .clk  (hclk),
     .rst_n(link_rst_h_n),
-    .d    (config_seen),
-    .q    (config_ack_h)
+    .d    (config_ack),
+    .q    (config_ack_sync_h)
   );
+
+  always_ff @(posedge hclk or negedge link_rst_h_n) begin
+    if (!link_rst_h_n) begin
+      config_ack_h <= 1'b0;
+    end else begin
+      config_ack_h <= config_ack_sync_h;
+    end
+  end
+
+  // set the chip side holds, taken with its acknowledge
+  always_ff @(posedge hclk or negedge hrst_n) begin
+    if (!hrst_n) begin
+      chip_set_h <= ris_pkg::CONFIG_RESET.active_set;
+    end else if (config_ack_sync_h != config_ack_h) begin
+      chip_set_h <= config_held.active_set;
+    end
+  end
 
   // code access, bus side
   logic       code_busy;
@@ -156,11 +238,12 @@ module ris_cdc (
 
   assign code_start = code_req_h & chip_ready_h & ~code_busy;
   assign code_open = code_busy & ~code_done_h & ~code_error_h;
-  assign code_finish = code_open & chip_ready_h & (code_ack_h ^ code_ack_seen);
+  assign code_finish = code_open & (code_ack_h ^ code_ack_seen);
 
-  // The busy flag is kept through chip_rst_n so that a waiting access ends
-  // with code_error_h. It clears only after the registered done or error
-  // pulse, so the two can never disagree.
+  // The busy flag and the acknowledge side are kept through chip_rst_n, so
+  // that only chip_ready_h changes between edges. A waiting access ends with
+  // code_error_h one or two edges later, before the acknowledge that the
+  // cleared toggle fakes can arrive.
   always_ff @(posedge hclk or negedge hrst_n) begin
     if (!hrst_n) begin
       code_busy    <= 1'b0;
@@ -168,7 +251,7 @@ module ris_cdc (
       code_error_h <= 1'b0;
       code_rdata_h <= 8'd0;
     end else begin
-      code_busy    <= code_start | code_open;
+      code_busy    <= code_req_h | code_open;
       code_done_h  <= code_finish;
       code_error_h <= (code_req_h | code_open) & ~chip_ready_h;
       if (code_finish) begin
@@ -188,12 +271,16 @@ module ris_cdc (
   always_ff @(posedge hclk or negedge link_rst_h_n) begin
     if (!link_rst_h_n) begin
       code_req_toggle <= 1'b0;
-      code_ack_seen   <= 1'b0;
+    end else if (code_start) begin
+      code_req_toggle <= ~code_req_toggle;
+    end
+  end
+
+  always_ff @(posedge hclk or negedge hrst_n) begin
+    if (!hrst_n) begin
+      code_ack_seen <= 1'b0;
     end else begin
       code_ack_seen <= code_ack_h;
-      if (code_start) begin
-        code_req_toggle <= ~code_req_toggle;
-      end
     end
   end
 
@@ -204,26 +291,35 @@ module ris_cdc (
   logic code_wait;
   logic code_ack_toggle;
 
+  // The request side is kept through hrst_n, so that code_req and the code
+  // bank's request registers change only on chip_clk edges. The toggle that
+  // hrst_n clears arrives when bus_ready_c is already low.
   ris_sync u_code_req_sync (
     .clk  (chip_clk),
-    .rst_n(link_rst_c_n),
+    .rst_n(chip_rst_n),
     .d    (code_req_toggle),
     .q    (code_req_c)
   );
 
-  assign code_arrive = code_req_c ^ code_req_seen;
+  assign code_arrive = (code_req_c ^ code_req_seen) & bus_ready_c;
+
+  always_ff @(posedge chip_clk or negedge chip_rst_n) begin
+    if (!chip_rst_n) begin
+      code_req_seen <= 1'b0;
+      code_req      <= 1'b0;
+    end else begin
+      code_req_seen <= code_req_c;
+      code_req      <= code_arrive;
+    end
+  end
 
   // An acknowledge that arrives after a reset has cleared code_wait belongs
   // to an abandoned access and is ignored.
   always_ff @(posedge chip_clk or negedge link_rst_c_n) begin
     if (!link_rst_c_n) begin
-      code_req_seen   <= 1'b0;
-      code_req        <= 1'b0;
       code_wait       <= 1'b0;
       code_ack_toggle <= 1'b0;
     end else begin
-      code_req_seen <= code_req_c;
-      code_req      <= code_arrive;
       if (code_arrive) begin
         code_wait <= 1'b1;
       end else if (code_ack) begin
@@ -255,7 +351,7 @@ module ris_cdc (
 
   ris_sync u_code_ack_sync (
     .clk  (hclk),
-    .rst_n(link_rst_h_n),
+    .rst_n(hrst_n),
     .d    (code_ack_toggle),
     .q    (code_ack_h)
   );
@@ -268,8 +364,12 @@ module ris_cdc (
 
   assign report_busy = report_req ^ report_ack_c;
 
-  always_ff @(posedge chip_clk or negedge link_rst_c_n) begin
-    if (!link_rst_c_n) begin
+  // hrst_n clears the request on a chip_clk edge, because the detector
+  // latches reports under report_busy.
+  always_ff @(posedge chip_clk or negedge chip_rst_n) begin
+    if (!chip_rst_n) begin
+      report_req <= 1'b0;
+    end else if (!bus_ready_c) begin
       report_req <= 1'b0;
     end else if (report_valid && !report_busy) begin
       report_req <= ~report_req;
@@ -278,7 +378,7 @@ module ris_cdc (
 
   ris_sync u_report_ack_sync (
     .clk  (chip_clk),
-    .rst_n(link_rst_c_n),
+    .rst_n(chip_rst_n),
     .d    (report_seen),
     .q    (report_ack_c)
   );
@@ -286,22 +386,24 @@ module ris_cdc (
   // report, bus side
   // The correlator holds the report until report_busy falls, so it is read
   // here directly and copied by the register file under report_new_h.
+  // Kept through chip_rst_n. The toggle that chip_rst_n clears arrives when
+  // chip_ready_q is already low.
   ris_sync u_report_req_sync (
     .clk  (hclk),
-    .rst_n(link_rst_h_n),
+    .rst_n(hrst_n),
     .d    (report_req),
     .q    (report_req_h)
   );
 
-  always_ff @(posedge hclk or negedge link_rst_h_n) begin
-    if (!link_rst_h_n) begin
+  always_ff @(posedge hclk or negedge hrst_n) begin
+    if (!hrst_n) begin
       report_seen <= 1'b0;
     end else begin
       report_seen <= report_req_h;
     end
   end
 
-  assign report_new_h = report_req_h ^ report_seen;
+  assign report_new_h = (report_req_h ^ report_seen) & chip_ready_q;
   assign report_h = report;
 
   // status levels
@@ -346,6 +448,10 @@ module ris_cdc (
     $past(code_busy) && code_busy |-> $stable({code_write_held, code_addr_held, code_wdata_held}));
   report_held_stable: assert property (@(posedge chip_clk) disable iff (!link_rst_c_n)
     $past(report_busy) && report_busy |-> $stable(report));
+
+  // code window
+  code_outside_commit: assert property (@(posedge hclk) disable iff (!link_rst_h_n)
+    code_start |-> !config_busy);
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

@@ -18,6 +18,7 @@ module ris_regs (
   input  logic                 chip_ready_h,
   input  logic                 configured_h,
   input  logic [1:0]           set_busy_h,
+  input  logic                 chip_set_h,
   input  logic                 report_new_h,
   input  ris_pkg::ris_report_t report_h
 );
@@ -156,8 +157,23 @@ module ris_regs (
     end
   end
 
-  assign shadow_set = ~bus_config.active_set;
-  assign code_allowed = chip_ready_h & ~set_busy_h[shadow_set];
+  // code window
+  // The permission is registered because chip_ready_h and set_busy_h fall
+  // between edges under chip_rst_n, and the slave needs one decision for
+  // its phase and its request.
+  logic code_ready;
+
+  assign shadow_set = ~chip_set_h;
+
+  always_ff @(posedge hclk or negedge hrst_n) begin
+    if (!hrst_n) begin
+      code_ready <= 1'b0;
+    end else begin
+      code_ready <= chip_ready_h & ~set_busy_h[shadow_set] & ~config_busy & ~config_go & ~commit_write;
+    end
+  end
+
+  assign code_allowed = code_ready & ~commit_write;
 
   // report buffers
   logic                 pending_clk;
@@ -165,6 +181,7 @@ module ris_regs (
   logic                 front_load;
   logic                 pending_valid;
   logic                 front_valid;
+  logic                 report_loaded;
   logic                 report_arrived;
   logic [15:0]          rep_missed;
   ris_pkg::ris_report_t pending;
@@ -196,15 +213,20 @@ module ris_regs (
     front <= pending;
   end
 
+  // A loaded report counts as arrived one cycle later, and only if
+  // chip_rst_n has not cleared the correlator's copy under the load by then.
+  // Only report_arrived samples chip_ready_h, so every user agrees.
   always_ff @(posedge hclk or negedge hrst_n) begin
     if (!hrst_n) begin
       pending_valid  <= 1'b0;
       front_valid    <= 1'b0;
+      report_loaded  <= 1'b0;
       report_arrived <= 1'b0;
       rep_missed     <= 16'd0;
     end else begin
-      pending_valid  <= report_new_h | (pending_valid & ~report_take);
-      report_arrived <= report_new_h;
+      pending_valid  <= report_arrived | (pending_valid & ~report_take & ~report_new_h);
+      report_loaded  <= report_new_h;
+      report_arrived <= report_loaded & chip_ready_h;
       if (front_load) begin
         front_valid <= 1'b1;
       end

@@ -59,13 +59,13 @@ reason = "hrst_n enters chip_clk through ris_reset_sync, asserted asynchronously
 # toggles and levels
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cdc.config_req", "u_cdc.code_req_toggle", "u_cdc.config_seen", "u_cdc.code_ack_toggle", "u_cdc.report_req", "u_cdc.report_seen"]
+from = ["u_cdc.config_req", "u_cdc.code_req_toggle", "u_cdc.config_ack", "u_cdc.code_ack_toggle", "u_cdc.report_req", "u_cdc.report_seen"]
 gated_by = ["u_cdc.u_chip_reset_sync.stage2", "u_cdc.u_bus_reset_sync.stage2"]
-reason = "request and acknowledge toggles of the configuration, code access and report handshakes, each into a ris_sync two-flop synchronizer whose reset is cleared by either domain's reset"
+reason = "request and acknowledge toggles of the configuration, code access and report handshakes, each into a ris_sync two-flop synchronizer; every sending toggle is cleared by either domain's reset"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cdc.set_busy_chip", "u_cdc.configured"]
+from = ["u_cdc.set_busy_chip", "u_cdc.configured", "u_cdc.bus_ready_c"]
 reason = "status levels of the chip side, each bit into a ris_sync two-flop synchronizer on hclk"
 
 # held data
