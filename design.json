@@ -11,6 +11,7 @@
     "rtl/ris_corr_group.sv",
     "rtl/ris_corr_lane.sv",
     "rtl/ris_correlator.sv",
+    "rtl/ris_csa_tree.sv",
     "rtl/ris_detector.sv",
     "rtl/ris_egress.sv",
     "rtl/ris_ingress.sv",

@@ -19,17 +19,6 @@ module ris_notch (
   localparam int WIDTH  = 29;
   localparam int DIGITS = 6;
   localparam int ROWS   = 2 * DIGITS + 1;
-  localparam int LEVELS = 5;
-
-  function automatic int level_rows(int level);
-    int count;
-    count = ROWS;
-    for (int l = 0; l < level; l++) begin
-      count = count - count / 3;
-    end
-    return count;
-  endfunction
-
 
   function automatic logic [WIDTH-1:0] booth_row(logic signed [15:0] multiplicand, logic one, logic two,
                                                  logic negate, int shift);
@@ -61,6 +50,7 @@ module ris_notch (
   logic [WIDTH-1:0]  offset_i;
 
   logic [1:0][ROWS-1:0][WIDTH-1:0] products;
+  logic [1:0][1:0][WIDTH-1:0] reduced;
   logic [1:0][WIDTH-1:0] sum_row;
   logic [1:0][WIDTH-1:0] carry_row;
   logic [1:0][WIDTH-1:0] total;
@@ -118,35 +108,18 @@ module ris_notch (
   assign products[1][ROWS-1] = offset_i;
 
   for (genvar part = 0; part < 2; part++) begin : g_part
-    for (genvar l = 0; l <= LEVELS; l++) begin : g_level
-      localparam int COUNT = level_rows(l);
-      logic [WIDTH-1:0] rows [COUNT];
-      if (l == 0) begin : g_first
-        for (genvar k = 0; k < ROWS; k++) begin : g_copy
-          assign rows[k] = products[part][k];
-        end
-      end else begin : g_reduce
-        localparam int PREVIOUS = level_rows(l - 1);
-        for (genvar k = 0; k < PREVIOUS / 3; k++) begin : g_adder
-          logic [WIDTH-1:0] a;
-          logic [WIDTH-1:0] b;
-          logic [WIDTH-1:0] c;
-          assign a = g_level[l-1].rows[3*k];
-          assign b = g_level[l-1].rows[3*k+1];
-          assign c = g_level[l-1].rows[3*k+2];
-          assign rows[2*k]   = a ^ b ^ c;
-          assign rows[2*k+1] = {(a[WIDTH-2:0] & b[WIDTH-2:0]) | (a[WIDTH-2:0] & c[WIDTH-2:0])
-                                | (b[WIDTH-2:0] & c[WIDTH-2:0]), 1'b0};
-        end
-        for (genvar k = 0; k < PREVIOUS % 3; k++) begin : g_pass
-          assign rows[2*(PREVIOUS/3)+k] = g_level[l-1].rows[3*(PREVIOUS/3)+k];
-        end
-      end
-    end
+    ris_csa_tree #(
+      .OPERANDS(ROWS),
+      .WIDTH   (WIDTH),
+      .RESULTS (2)
+    ) u_tree (
+      .operands(products[part]),
+      .results (reduced[part])
+    );
 
     always_ff @(posedge chip_clk) begin
-      sum_row[part]   <= g_level[LEVELS].rows[0];
-      carry_row[part] <= g_level[LEVELS].rows[1];
+      sum_row[part]   <= reduced[part][0];
+      carry_row[part] <= reduced[part][1];
     end
 
     assign total[part] = sum_row[part] + carry_row[part];

@@ -19,17 +19,7 @@ module ris_notch_adapt (
   localparam int WIDTH  = 29;
   localparam int DIGITS = 7;
   localparam int ROWS   = 4 * DIGITS + 1;
-  localparam int LEVELS = 6;
   localparam int SLOTS  = 4;
-
-  function automatic int level_rows(int level);
-    int count;
-    count = ROWS;
-    for (int l = 0; l < level; l++) begin
-      count = count - count / 3;
-    end
-    return count;
-  endfunction
 
   function automatic logic [WIDTH-1:0] booth_row(logic [14:0] multiplicand, logic one, logic two,
                                                  logic negate, int shift);
@@ -99,6 +89,7 @@ module ris_notch_adapt (
   logic [1:0][14:0] error_high;
 
   logic [1:0][ROWS-1:0][WIDTH-1:0] products;
+  logic [1:0][3:0][WIDTH-1:0] reduced;
   logic [1:0][3:0][WIDTH-1:0] partial;
   logic [1:0][WIDTH-1:0] full_step;
   logic [1:0][WIDTH-1:0] step;
@@ -238,36 +229,17 @@ module ris_notch_adapt (
   end
 
   for (genvar part = 0; part < 2; part++) begin : g_part
-    for (genvar l = 0; l <= LEVELS; l++) begin : g_level
-      localparam int COUNT = level_rows(l);
-      logic [WIDTH-1:0] rows [COUNT];
-      if (l == 0) begin : g_first
-        for (genvar k = 0; k < ROWS; k++) begin : g_copy
-          assign rows[k] = products[part][k];
-        end
-      end else begin : g_reduce
-        localparam int PREVIOUS = level_rows(l - 1);
-        for (genvar k = 0; k < PREVIOUS / 3; k++) begin : g_adder
-          logic [WIDTH-1:0] a;
-          logic [WIDTH-1:0] b;
-          logic [WIDTH-1:0] c;
-          assign a = g_level[l-1].rows[3*k];
-          assign b = g_level[l-1].rows[3*k+1];
-          assign c = g_level[l-1].rows[3*k+2];
-          assign rows[2*k]   = a ^ b ^ c;
-          assign rows[2*k+1] = {(a[WIDTH-2:0] & b[WIDTH-2:0]) | (a[WIDTH-2:0] & c[WIDTH-2:0])
-                                | (b[WIDTH-2:0] & c[WIDTH-2:0]), 1'b0};
-        end
-        for (genvar k = 0; k < PREVIOUS % 3; k++) begin : g_pass
-          assign rows[2*(PREVIOUS/3)+k] = g_level[l-1].rows[3*(PREVIOUS/3)+k];
-        end
-      end
-    end
+    ris_csa_tree #(
+      .OPERANDS(ROWS),
+      .WIDTH   (WIDTH),
+      .RESULTS (4)
+    ) u_tree (
+      .operands(products[part]),
+      .results (reduced[part])
+    );
 
     always_ff @(posedge adapt_clk) begin
-      for (int k = 0; k < 4; k++) begin
-        partial[part][k] <= g_level[LEVELS].rows[k];
-      end
+      partial[part] <= reduced[part];
     end
 
     assign full_step[part] = partial[part][0] + partial[part][1] + partial[part][2] + partial[part][3];
