@@ -215,5 +215,3 @@ run above.
   bit-exactly. Software should program FLOOR_MIN near the expected floor.
 * At RATIO 4.0 (the reset value) the 64-chip sidelobes of a strong
   interferer give occasional false locks. The cases use 4.5 to 6.0.
-* Synthesis keeps every register, so 62 flip-flops with constant inputs stay
-  in the notch product rows.

@@ -51,9 +51,9 @@ module ris_notch (
 
   logic [1:0][ROWS-1:0][WIDTH-1:0] products;
   logic [1:0][1:0][WIDTH-1:0] reduced;
-  logic [1:0][WIDTH-1:0] sum_row;
-  logic [1:0][WIDTH-1:0] carry_row;
-  logic [1:0][WIDTH-1:0] total;
+  logic [1:0][WIDTH-1:2] sum_row;
+  logic [1:0][WIDTH-1:2] carry_row;
+  logic [1:0][WIDTH-1:2] total;
 
   // booth encoding of z'
   assign previous_r = {zp_i, 1'b0};
@@ -107,6 +107,8 @@ module ris_notch (
   assign products[0][ROWS-1] = offset_r;
   assign products[1][ROWS-1] = offset_i;
 
+  // Bits 1 and 0 of the carry row are always zero, so those of the sum row
+  // never carry into the result. Neither pair is registered.
   for (genvar part = 0; part < 2; part++) begin : g_part
     ris_csa_tree #(
       .OPERANDS(ROWS),
@@ -118,8 +120,8 @@ module ris_notch (
     );
 
     always_ff @(posedge chip_clk) begin
-      sum_row[part]   <= reduced[part][0];
-      carry_row[part] <= reduced[part][1];
+      sum_row[part]   <= reduced[part][0][WIDTH-1:2];
+      carry_row[part] <= reduced[part][1][WIDTH-1:2];
     end
 
     assign total[part] = sum_row[part] + carry_row[part];

@@ -21,6 +21,18 @@ module ris_notch_adapt (
   localparam int ROWS   = 4 * DIGITS + 1;
   localparam int SLOTS  = 4;
 
+  // Low bits that the tree always leaves at zero in each of its four rows.
+  // They follow from the row shifts and the order of the adders, so a change
+  // to either needs new values here.
+  function automatic int zero_bits(int row);
+    case (row)
+      1:       return 5;
+      2:       return 11;
+      3:       return 1;
+      default: return 0;
+    endcase
+  endfunction
+
   function automatic logic [WIDTH-1:0] booth_row(logic [14:0] multiplicand, logic one, logic two,
                                                  logic negate, int shift);
     logic [WIDTH-1:0] magnitude;
@@ -78,15 +90,17 @@ module ris_notch_adapt (
   logic [2*DIGITS-1:0] negated_i;
   logic [WIDTH-1:0] correction_r;
   logic [WIDTH-1:0] correction_i;
-  logic [WIDTH-1:0] offset_r;
-  logic [WIDTH-1:0] offset_i;
+  logic [WIDTH-1:1] offset_r;
+  logic [WIDTH-1:1] offset_i;
 
   logic [1:0][11:0] first_sum;
   logic [1:0][12:0] first_carry;
   logic [1:0][12:0] second_sum;
   logic [1:0][13:0] second_carry;
-  logic [1:0][14:0] error_low;
-  logic [1:0][14:0] error_high;
+  logic [1:0][12:0] error_low;
+  logic [1:0][12:1] error_high;
+  logic [1:0][14:0] error_sum;
+  logic [1:0][14:0] error_carry;
 
   logic [1:0][ROWS-1:0][WIDTH-1:0] products;
   logic [1:0][3:0][WIDTH-1:0] reduced;
@@ -184,12 +198,12 @@ module ris_notch_adapt (
       digit_neg_r[j] <= booth_r[2*j+2];
       digit_neg_i[j] <= booth_i[2*j+2];
     end
-    offset_r    <= correction_r;
-    offset_i    <= correction_i;
+    offset_r    <= correction_r[WIDTH-1:1];
+    offset_i    <= correction_i[WIDTH-1:1];
   end
 
-  assign products[0][ROWS-1] = offset_r;
-  assign products[1][ROWS-1] = offset_i;
+  assign products[0][ROWS-1] = {offset_r, 1'b0};
+  assign products[1][ROWS-1] = {offset_i, 1'b0};
 
   // error in carry-save form
   // y + 2048 is unsigned, so the two vectors add up exactly to e + 8192
@@ -208,24 +222,30 @@ module ris_notch_adapt (
     end
   end
 
+  // the top carry and bit 0 of the carry vector are always zero
   always_ff @(posedge adapt_clk) begin
     for (int part = 0; part < 2; part++) begin
-      error_low[part]  <= 15'(second_sum[part]);
-      error_high[part] <= 15'(second_carry[part]);
+      error_low[part]  <= second_sum[part];
+      error_high[part] <= second_carry[part][12:1];
     end
+  end
+
+  for (genvar part = 0; part < 2; part++) begin : g_error
+    assign error_sum[part]   = 15'(error_low[part]);
+    assign error_carry[part] = {2'b00, error_high[part], 1'b0};
   end
 
   // step products
   // real part: e_r s'_r + e_i s'_i, imaginary part: e_i s'_r - e_r s'_i
   for (genvar j = 0; j < DIGITS; j++) begin : g_row
-    assign products[0][4*j]   = booth_row(error_low[0], digit_one_r[j], digit_two_r[j], digit_neg_r[j], 2*j);
-    assign products[0][4*j+1] = booth_row(error_high[0], digit_one_r[j], digit_two_r[j], digit_neg_r[j], 2*j);
-    assign products[0][4*j+2] = booth_row(error_low[1], digit_one_i[j], digit_two_i[j], digit_neg_i[j], 2*j);
-    assign products[0][4*j+3] = booth_row(error_high[1], digit_one_i[j], digit_two_i[j], digit_neg_i[j], 2*j);
-    assign products[1][4*j]   = booth_row(error_low[1], digit_one_r[j], digit_two_r[j], digit_neg_r[j], 2*j);
-    assign products[1][4*j+1] = booth_row(error_high[1], digit_one_r[j], digit_two_r[j], digit_neg_r[j], 2*j);
-    assign products[1][4*j+2] = booth_row(error_low[0], digit_one_i[j], digit_two_i[j], ~digit_neg_i[j], 2*j);
-    assign products[1][4*j+3] = booth_row(error_high[0], digit_one_i[j], digit_two_i[j], ~digit_neg_i[j], 2*j);
+    assign products[0][4*j]   = booth_row(error_sum[0], digit_one_r[j], digit_two_r[j], digit_neg_r[j], 2*j);
+    assign products[0][4*j+1] = booth_row(error_carry[0], digit_one_r[j], digit_two_r[j], digit_neg_r[j], 2*j);
+    assign products[0][4*j+2] = booth_row(error_sum[1], digit_one_i[j], digit_two_i[j], digit_neg_i[j], 2*j);
+    assign products[0][4*j+3] = booth_row(error_carry[1], digit_one_i[j], digit_two_i[j], digit_neg_i[j], 2*j);
+    assign products[1][4*j]   = booth_row(error_sum[1], digit_one_r[j], digit_two_r[j], digit_neg_r[j], 2*j);
+    assign products[1][4*j+1] = booth_row(error_carry[1], digit_one_r[j], digit_two_r[j], digit_neg_r[j], 2*j);
+    assign products[1][4*j+2] = booth_row(error_sum[0], digit_one_i[j], digit_two_i[j], ~digit_neg_i[j], 2*j);
+    assign products[1][4*j+3] = booth_row(error_carry[0], digit_one_i[j], digit_two_i[j], ~digit_neg_i[j], 2*j);
   end
 
   for (genvar part = 0; part < 2; part++) begin : g_part
@@ -238,8 +258,14 @@ module ris_notch_adapt (
       .results (reduced[part])
     );
 
-    always_ff @(posedge adapt_clk) begin
-      partial[part] <= reduced[part];
+    for (genvar k = 0; k < 4; k++) begin : g_partial
+      logic [WIDTH-1:zero_bits(k)] row;
+
+      always_ff @(posedge adapt_clk) begin
+        row <= reduced[part][k][WIDTH-1:zero_bits(k)];
+      end
+
+      assign partial[part][k] = WIDTH'(row) << zero_bits(k);
     end
 
     assign full_step[part] = partial[part][0] + partial[part][1] + partial[part][2] + partial[part][3];
