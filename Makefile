@@ -63,7 +63,8 @@ endef
 
 .PHONY: all kit synth floorplan place equivalence bench early check-floorplan check-floorplan-case \
 	scan-chains scan-sim scan-sim-case xprop xprop-case check-grade check-grade-case ci cts route eco gds views \
-	check-views check-views-case pin-table transition-report transition-report-case check-trunk check-trunk-case check-layers check-layers-case signoff clean
+	check-views check-views-case pin-table transition-report transition-report-case check-trunk check-trunk-case \
+	check-layers check-layers-case check-constant-registers check-constant-registers-case signoff clean
 
 all: place
 
@@ -174,9 +175,32 @@ check-grade-case: kit
 		|| { echo "check-grade-case: the check failed for another reason"; exit 1; }
 	@echo "check-grade-case: the missing aging derate is caught"
 
+# flip-flops of the synthesized canceller and notches that hold a constant
+CONSTANT_LIBS := $(addprefix --lib $(KIT_DIR)/,sky130_fd_sc_hd__ss_100C_1v60.lib \
+	sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib)
+check-constant-registers: synth
+	@python3 scripts/constant_registers.py $(NETLIST) $(CONSTANT_LIBS) --scope 'u_canceller.*' \
+		> $(BUILD)/constant_registers.log; status=$$?; grep -v '^other' $(BUILD)/constant_registers.log; exit $$status
+
+# The same check on a small netlist with two zero bits, a held flag and a
+# copy of a zero bit must fail on those four flip-flops alone.
+check-constant-registers-case: kit
+	@if python3 scripts/constant_registers.py tests/cases/constant_registers/constant_case.v $(CONSTANT_LIBS) \
+		--scope '*' > $(BUILD)/constant_registers_case.log; then \
+		echo "check-constant-registers-case: the check passed constant registers"; exit 1; \
+	fi
+	@grep -q 'FAIL 4 constant registers' $(BUILD)/constant_registers_case.log \
+		&& grep -q '  2  shifted  loads 0$$' $(BUILD)/constant_registers_case.log \
+		&& grep -q '  1  held  holds its reset value 0$$' $(BUILD)/constant_registers_case.log \
+		&& grep -q '  1  echo  loads 0$$' $(BUILD)/constant_registers_case.log \
+		|| { echo "check-constant-registers-case: the check failed on other registers"; exit 1; }
+	@echo "check-constant-registers-case: the zero bits, the held flag and the copy are caught"
+
 ci:
 	$(MAKE) --no-print-directory bench
 	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory check-constant-registers
+	$(MAKE) --no-print-directory check-constant-registers-case
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory check-floorplan-case
@@ -300,7 +324,7 @@ check-layers-case: kit
 
 # the whole sign-off of the routed design, with the project's own checks
 signoff: gds views
-	$(MAKE) --no-print-directory check-trunk check-layers check-grade scan-sim xprop check-views
+	$(MAKE) --no-print-directory check-trunk check-layers check-grade check-constant-registers scan-sim xprop check-views
 	tests/lanes/run.sh
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff/whole -j $(THREADS)
 	$(MAKE) --no-print-directory transition-report

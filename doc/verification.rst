@@ -173,6 +173,32 @@ count of passed and failed runs, and exits non-zero unless every run ends with
 The second command must fail, because the case was made for 48 lanes. Played
 without that guard, the same case also fails, on its report words.
 
+Constant registers
+------------------
+
+Synthesis keeps every register as written, so a flip-flop that can only hold
+a constant costs a cell and serves no function. ``make
+check-constant-registers`` reads the synthesized netlist with the Liberty
+views and lists every flip-flop that holds a constant. That is a flip-flop
+whose data pin is constant and that has no reset or a reset to the same
+value, or one with a reset that can only load its reset value again.
+Constants are carried through the gates in three values (0, 1 and unknown)
+and through the flip-flops until nothing changes, which takes about 20 s.
+The check fails on any such flip-flop in the canceller (``u_canceller``,
+which holds the four notches and the notch adaptation) and lists the others
+without failing. It also fails on a statement it cannot parse, a cell that
+no Liberty view holds and a cell function it cannot read.
+
+``make check-constant-registers-case`` runs the check on
+``tests/cases/constant_registers/constant_case.v``, a small netlist with
+two zero bits of a shifted word, a flag that can only load its reset value
+and a copy of a zero bit. It must fail on exactly those four flip-flops.
+
+The check finds constant flip-flops but cannot show that none is left,
+because three values do not split cases. A flip-flop that is constant only
+through such a split, for example an upper bit of a counter that wraps
+below it, is not found.
+
 Not covered
 -----------
 
@@ -215,3 +241,9 @@ run above.
   bit-exactly. Software should program FLOOR_MIN near the expected floor.
 * At RATIO 4.0 (the reset value) the 64-chip sidelobes of a strong
   interferer give occasional false locks. The cases use 4.5 to 6.0.
+* At ``LANES`` = 16 a group has two lanes, so bits 2 and 1 of the detector's
+  lane index ``read_lane`` and of its three copies ``r1_lane`` to
+  ``r3_lane`` are always zero. These eight flip-flops stay in the netlist.
+  The constant-register check does not cover the detector, and it finds
+  them only where synthesis leaves the counter in a form that three values
+  can follow.
