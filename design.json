@@ -57,12 +57,12 @@
     ],
     "plusargs": [
       "+test=workload",
-      "+test=track_drift",
+      "+test=track_drift,reset_settings_clean",
       "+test=aborts",
       "+test=mask_modes,whole_segment",
       "+test=muted_floor,full_scale",
       "+test=group7_block,set_change +hclk_ns=30",
-      "+test=near_tracks",
+      "+test=near_tracks,reset_settings_sidelobe",
       "+test=bus",
       "+test=reset_chip",
       "+test=reset_bus",

@@ -323,7 +323,9 @@ Bring-up sequence
 5. Start the chip stream with ``in_start``. The first complete period is
    released 524 cycles after its first chip.
 
-FLOOR_MIN should be set near the expected noise floor of a 64-chip
-correlation (``|I| + |Q|``). At its reset value the first segments after
-reset compare against a low floor and the groups lock on noise until the
-floor has risen, which takes one segment at typical input levels.
+After ``chip_rst_n`` the detector judges no segment until its floor has
+settled, so the reset values of RATIO and FLOOR_MIN suit a front end that
+delivers noise from the first period. The settling does not restart when the
+input returns after muted periods, so a front end that can deliver zeros
+should have FLOOR_MIN set near the expected noise floor of a 64-chip
+correlation (``|I| + |Q|``).

@@ -78,7 +78,7 @@ offset   name         access reset      fields
                                         [3] ADAPT_EN, [4] ACTIVE_SET,
                                         [15:8] GROUP_EN
 0x008    CHIP_THR     RW     0x00001000 [14:0] chip flag threshold
-0x00C    RATIO        RW     0x00000040 [7:0] threshold ratio, 4.4 unsigned
+0x00C    RATIO        RW     0x00000068 [7:0] threshold ratio, 4.4 unsigned
 0x010    FLOOR_MIN    RW     0x00000100 [20:0] floor minimum, a write below 16
                                         stores 16
 0x014    ADAPT        RW     0x00000414 [4:0] MU, [11:8] MISS_LIMIT, a write

@@ -221,6 +221,13 @@ FLOOR_MIN is at least 16, so that every downward step is at least one and a
 muted input can never leave the floor at zero. The floor is 21 bits. It is
 reset to the reset value of FLOOR_MIN and kept across periods.
 
+After ``chip_rst_n`` the floor settles before any segment is judged. Until 64
+floor updates have been made since the reset, no lane hits, so a segment sets
+no detection bit and no group locks, and every update takes the whole
+magnitude (``x = mag``). Whether a segment is judged is fixed when its
+threshold is latched, from the updates made before it. At LANES = 16 with
+every group sweeping, the settling covers the first four complete segments.
+
 The segment's RATIO, FLOOR_MIN and MISS_LIMIT are those of the period that the
 segment belongs to.
 
@@ -250,6 +257,38 @@ follows.
 
 After these, when two tracking groups of one code have phases within two of
 each other, the higher-numbered group returns to the sweep.
+
+Detector settings
+^^^^^^^^^^^^^^^^^
+
+The settling count and the reset values of RATIO and FLOOR_MIN follow from the
+statistics of a lane magnitude. For noise of σ LSB rms in each I and Q
+component of every channel, a channel sum has 2σ per component and a lane
+accumulator 16σ, so the mean lane magnitude is 16σ x 2 sqrt(2/π), about
+25.5σ. The floor settles near that mean, about 2,550 for σ = 100.
+
+The threshold of the first segment after reset is latched from the reset
+floor, so without settling every lane of typical input hits in it and up to
+seven groups lock on noise. An unclipped update closes 1/16 of the gap to the
+magnitude, so 64 of them leave (15/16)^64 = 1.6% of it at any input level,
+and the first judged segment sees a floor near the mean magnitude. A commit
+does not restart the settling, because the floor is kept across it. A larger
+FLOOR_MIN raises the floor at the next update, and RATIO scales only the
+threshold.
+
+FLOOR_MIN resets to 256, the floor of noise at 10 LSB rms. A front end that
+uses its 12-bit range carries more noise than that, so the minimum acts only on
+muted or nearly muted input.
+
+RATIO resets to 6.5 (0x68). Under a strong foreign code the floor settles at
+the mean magnitude of the code's 64-chip partial correlations. For a code with
+random-like chips, the correlation c at a wrong phase or with another code is a
+sum of 64 terms of +1 or -1 with a mean of 6.36 for ``|c|``, while the lane at
+the code's own phase has ``|c|`` = 64, 10.1 times the floor. The threshold
+must lie between the two. At 4.0 it is passed by ``|c|`` of 26 or more, with a
+probability of 1.6 x 10^-3 for each tested hypothesis, or about six false locks
+in a sweep of 4,096 hypotheses. At 6.5 it is passed only by ``|c|`` of 42 or
+more (probability 1.0 x 10^-7) and lies 3.8 dB below the peak.
 
 Code-set change
 ^^^^^^^^^^^^^^^

@@ -88,8 +88,10 @@ run                                            checks                           
                                                second from the first to the last release), ``FIGURE
                                                latency_cycles``, ``FIGURE cycles``, ``FIGURE
                                                stream_start_ns`` and ``FIGURE stream_end_ns``
-``+test=track_drift``                          a tracked interferer drifting one chip three times, held DR-2, DR-9 (early and late
-                                               in track, against the model                              alternating)
+``+test=track_drift,reset_settings_clean``     a tracked interferer drifting one chip three times, held DR-2, DR-9 (early and late
+                                               in track, against the model. Then noise at the reset     alternating), floor
+                                               settings of the detector, with no lock, no detection and settling after reset
+                                               no blanked chip, against the model
 ``+test=aborts``                               early ``in_start`` at many chips and gaps, the previous  DR-7, R2-2
                                                period intact, against the model
 ``+test=mask_modes,whole_segment``             chip-flag masking, then whole-segment masking with the   mask and notch rules
@@ -101,9 +103,11 @@ run                                            checks                           
                                                segment boundary, against the model. Then code-set and   change), crossings at
                                                GROUP_EN changes between periods, committed while the    another clock ratio
                                                stream runs, against the model, with hclk at 30 ns
-``+test=near_tracks``                          interferers one chip apart in two groups, a lock refused R2-1
+``+test=near_tracks,reset_settings_sidelobe``  interferers one chip apart in two groups, a lock refused R2-1, RATIO reset value
                                                within two phases, and tracks that meet, against the
-                                               model
+                                               model. Then a strong interferer at the reset settings
+                                               of the detector through a whole sweep, against the
+                                               model, with no lock but on the interferer
 ``+test=bus``                                  reset values, read-write fields and their limits, read-  DR-5, R2-5, DR-3 (commit
                                                only registers, unmapped reads and writes, back-to-back  against in_start), bus
                                                transfers, sizes, IDLE, BUSY, hsel and hready low, the   protocol, register map
@@ -235,12 +239,17 @@ Known weaknesses
 These were found by reasoning or in unit tests and are not failures of any
 run above.
 
-* At the reset value of FLOOR_MIN (256) the first segments after reset are
-  judged against a floor far below typical input, so up to seven groups lock
-  on noise until the floor has risen and they miss out. The cases show this
-  bit-exactly. Software should program FLOOR_MIN near the expected floor.
-* At RATIO 4.0 (the reset value) the 64-chip sidelobes of a strong
-  interferer give occasional false locks. The cases use 4.5 to 6.0.
+* The floor settles only after ``chip_rst_n``. When the input returns after
+  muted periods, the floor rests at FLOOR_MIN and the first segments of
+  noise are judged against it, so at the reset settings groups can lock on
+  noise and whole segments can be blanked, as after a reset without settling.
+  Software should program FLOOR_MIN near the expected floor when the front
+  end can deliver zeros.
+* RATIO at its reset value of 6.5 keeps the sidelobes of a strong interferer
+  out, but an interferer whose peak stays below 6.5 times the floor, which its
+  own sidelobes raise, is not found. At LANES = 32 the interferer of
+  track_drift is such a case even at 6.0, so that case programs 5.5. The
+  other cases program 4.0 to 6.0.
 * At ``LANES`` = 16 a group has two lanes, so bits 2 and 1 of the detector's
   lane index ``read_lane`` and of its three copies ``r1_lane`` to
   ``r3_lane`` are always zero. These eight flip-flops stay in the netlist.

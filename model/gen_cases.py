@@ -275,7 +275,7 @@ def case_track_drift(codes, lanes=16, name="track_drift"):
     registers = [
         (rm.REG_CTRL, ctrl(BLANK_EN)),
         (rm.REG_CHIP_THR, 0x440),
-        (rm.REG_RATIO, 0x60),
+        (rm.REG_RATIO, 0x58),
         (rm.REG_FLOOR_MIN, 0x100),
         (rm.REG_ADAPT, adapt(20, 4)),
     ]
@@ -623,6 +623,52 @@ def case_full_scale(codes):
     return Case(name, "full_scale_tone_with_sign_flips_saturating_the_notch", registers, lines, check=verify)
 
 
+# every register at its reset value but ACTIVE_SET, which selects the loaded codes
+RESET_CTRL = ctrl(BLANK_EN | WHOLE_SEG | NOTCH_EN | ADAPT_EN)
+
+
+def case_reset_settings_clean(codes):
+    name = "reset_settings_clean"
+    scene = Scene(codes, 1111, noise=100.0)
+    stream = Stream(scene)
+    stream.idle(2)
+    for _ in range(6):
+        stream.period_chips()
+
+    def verify(result):
+        locks = locks_of(result)
+        masked = sum(chip[3] for chip in result.released)
+        detected = sum(1 for d in result.decisions if d["detect"])
+        check(not locks and not masked and not detected, name,
+              "%d locks, %d detections and %d blanked chips on clean input" % (len(locks), detected, masked))
+
+    return Case(name, "clean_input_at_the_reset_settings", [(rm.REG_CTRL, RESET_CTRL)], stream.finish(),
+                check=verify)
+
+
+def case_reset_settings_sidelobe(codes):
+    name = "reset_settings_sidelobe"
+    code = 0
+    phase = 301
+    scene = Scene(codes, 1302, noise=100.0, interferers=[Interferer(code, phase, complex(400, 300))])
+    stream = Stream(scene)
+    stream.idle(2)
+    # the interferer is found in period 2, and a whole sweep of the other hypotheses follows
+    for _ in range(40):
+        stream.period_chips()
+
+    def verify(result):
+        locks = locks_of(result)
+        check(locks and all(lock[3:] == (code, phase) for lock in locks), name,
+              "locks other than the interferer: %s" % locks)
+        first = next(n for n, r in enumerate(result.reports) if tracked(code, phase, r))
+        check(first <= 3, name, "interferer found in period %d" % first)
+        check(all(tracked(code, phase, r) for r in result.reports[first:]), name, "interferer track lost")
+
+    return Case(name, "sidelobes_of_a_strong_interferer_at_the_reset_settings", [(rm.REG_CTRL, RESET_CTRL)],
+                stream.finish(), check=verify)
+
+
 CASE_BUILDERS = {
     "workload": case_workload,
     "track_drift": case_track_drift,
@@ -634,6 +680,8 @@ CASE_BUILDERS = {
     "whole_segment": case_whole_segment,
     "set_change": case_set_change,
     "full_scale": case_full_scale,
+    "reset_settings_clean": case_reset_settings_clean,
+    "reset_settings_sidelobe": case_reset_settings_sidelobe,
     "track_drift_l32": lambda codes: case_track_drift(codes, 32, "track_drift_l32"),
     "track_drift_l48": lambda codes: case_track_drift(codes, 48, "track_drift_l48"),
 }

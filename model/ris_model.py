@@ -10,6 +10,7 @@ DECISION_DELAY = 64
 MAX_TRACKS = 7
 NEAR = 2
 MAG_LIMIT = (1 << 21) - 1
+SETTLE_UPDATES = 64
 
 ID_VALUE = 0x52495330
 
@@ -24,7 +25,7 @@ REG_COMMIT = 0x01C
 REGISTER_RESET = {
     REG_CTRL: 0x0000FF0F,
     REG_CHIP_THR: 0x00001000,
-    REG_RATIO: 0x00000040,
+    REG_RATIO: 0x00000068,
     REG_FLOOR_MIN: 0x00000100,
     REG_ADAPT: 0x00000414,
     REG_IRQ_CFG: 0x00000000,
@@ -205,6 +206,7 @@ class Model:
         self.sweep_code = 0
         self.sweep_block = 0
         self.floor = FLOOR_RESET
+        self.settle_count = 0
         self.bank = 0
         self.current = None
         self.period_count = 0
@@ -364,6 +366,10 @@ class Model:
         config = period.config
         threshold = min((self.floor * config.ratio) >> 4, MAG_LIMIT)
         floor_before = self.floor
+        settled = self.settle_count >= SETTLE_UPDATES
+
+        def hit(m):
+            return settled and m > threshold
 
         magnitudes = [None] * GROUPS
         detect = 0
@@ -372,7 +378,7 @@ class Model:
                 continue
             mags = self.lane_magnitudes(period, segment.index, assignment)
             magnitudes[g] = mags
-            if any(m > threshold for m in mags):
+            if any(hit(m) for m in mags):
                 detect = 1
 
         # floor, lane order
@@ -380,7 +386,8 @@ class Model:
             if assignment is None or assignment.mode != "sweep":
                 continue
             for m in magnitudes[g]:
-                x = min(m, threshold)
+                x = min(m, threshold) if settled else m
+                self.settle_count = min(self.settle_count + 1, SETTLE_UPDATES)
                 self.floor = self.floor + ((x - self.floor) >> 4)
                 self.floor = max(self.floor, config.floor_min)
 
@@ -394,7 +401,7 @@ class Model:
             if assignment.mode == "sweep" and not group.tracking:
                 best = None
                 for i, m in enumerate(mags):
-                    if m > threshold and (best is None or m > mags[best]):
+                    if hit(m) and (best is None or m > mags[best]):
                         best = i
                 if best is None:
                     continue
@@ -417,7 +424,7 @@ class Model:
                     lane = (phase + offset - assignment.base) % PERIOD
                     if lane < self.lpg:
                         taps.append((mags[lane], offset))
-                if any(m > threshold for m, _ in taps):
+                if any(hit(m) for m, _ in taps):
                     best_mag, best_offset = taps[0]
                     for m, offset in taps[1:]:
                         if m > best_mag:
@@ -454,6 +461,7 @@ class Model:
             "segment": segment.index,
             "announced": segment.announced,
             "threshold": threshold,
+            "settled": settled,
             "floor_before": floor_before,
             "floor": self.floor,
             "detect": detect,

@@ -52,6 +52,8 @@ module ris_detector #(
   localparam int BLOCK_BITS = $clog2(BLOCKS);
   // announcements are processed this many cycles late, one per decision stage
   localparam int DELAY      = 5;
+  // floor updates after reset before a segment is judged
+  localparam int SETTLE     = 64;
 
   // group state
   logic [7:0]      tracking;
@@ -145,6 +147,9 @@ module ris_detector #(
   logic [7:0]  multiplier;
   logic [20:0] threshold;
   logic [20:0] floor_level;
+  logic [6:0]  settle_count;
+  logic        settled;
+  logic        dec_settled;
 
   // readout
   logic        readout_clk;
@@ -491,6 +496,23 @@ module ris_detector #(
     end
   end
 
+  // floor settling after reset
+  assign settled = settle_count == 7'(SETTLE);
+
+  always_ff @(posedge chip_clk or negedge chip_rst_n) begin
+    if (!chip_rst_n) begin
+      settle_count <= '0;
+      dec_settled  <= 1'b0;
+    end else begin
+      if (r3_valid && r3_sweep && !settled) begin
+        settle_count <= settle_count + 7'd1;
+      end
+      if (complete) begin
+        dec_settled <= settled;
+      end
+    end
+  end
+
   // readout, one lane per cycle
   assign readout_enable = read_active || r1_valid || r2_valid || r3_valid;
 
@@ -541,13 +563,13 @@ module ris_detector #(
     r2_group   <= r1_group;
     r2_lane    <= r1_lane;
     r3_mag     <= r2_mag;
-    r3_hit     <= r2_mag > threshold;
-    r3_clipped <= r2_mag > threshold ? threshold : r2_mag;
+    r3_hit     <= dec_settled && r2_mag > threshold;
+    r3_clipped <= dec_settled && r2_mag > threshold ? threshold : r2_mag;
     r3_group   <= r2_group;
     r3_lane    <= r2_lane;
   end
 
-  // noise floor, 15/16 of the old value plus 1/16 of the clipped magnitude
+  // noise floor, 15/16 of the old value plus 1/16 of the magnitude, clipped once settled
   assign r3_assigned = dec_valid[r3_group];
   assign r3_sweep    = r3_assigned && !dec_mode[r3_group];
   assign floor_step  = 21'(({floor_level, 4'd0} - 25'(floor_level) + 25'(r3_clipped)) >> 4);

@@ -22,7 +22,7 @@ package ris_pkg;
     active_set: 1'b0,
     group_en:   8'hff,
     chip_thr:   15'h1000,
-    ratio:      8'h40,
+    ratio:      8'h68,
     floor_min:  21'h100,
     mu:         5'd20,
     miss_limit: 4'd4

@@ -6,7 +6,7 @@
   localparam logic [11:0] RW_ADDR[RW_COUNT] = '{12'h004, 12'h008, 12'h00C, 12'h010, 12'h014, 12'h018};
   localparam logic [31:0] RW_MASK[RW_COUNT] = '{32'h0000_ff1f, 32'h0000_7fff, 32'h0000_00ff, 32'h001f_ffff,
                                                  32'h0000_0f1f, 32'h00ff_ff07};
-  localparam logic [31:0] RW_RESET[RW_COUNT] = '{32'h0000_ff0f, 32'h0000_1000, 32'h0000_0040, 32'h0000_0100,
+  localparam logic [31:0] RW_RESET[RW_COUNT] = '{32'h0000_ff0f, 32'h0000_1000, 32'h0000_0068, 32'h0000_0100,
                                                   32'h0000_0414, 32'h0000_0000};
 
   logic [31:0] expected_rw[RW_COUNT];
@@ -564,7 +564,7 @@
           $sformatf("read in the first cycle after hrst_n: CHIP_THR %h", bus_ops[0].rdata));
     check(bus_ops[1].rdata == ID_VALUE, "ID after hrst_n");
     check(bus_ops[3].rdata[7:0] == 8'h33, $sformatf("write after hrst_n not taken: RATIO %h", bus_ops[3].rdata));
-    reg_write(RATIO_ADDR, 32'h0000_0040);
+    reg_write(RATIO_ADDR, 32'h0000_0068);
     check_reset_values("after hrst_n");
     check(irq == 1'b0, "irq after hrst_n");
     reg_read(REP_SEQ_ADDR, data);

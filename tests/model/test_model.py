@@ -194,6 +194,21 @@ def test_floor_never_below_minimum():
     assert muted[-1]["floor"] == 0x40
 
 
+def test_floor_settles_after_reset():
+    case, result = case_result("reset_settings_clean")
+    settling = [d for d in result.decisions if not d["settled"]]
+    assert len(settling) == -(-rm.SETTLE_UPDATES // LANES)
+    assert all(d["detect"] == 0 and not d["events"] for d in settling)
+    floor = rm.FLOOR_RESET
+    for decision in settling:
+        assert decision["floor_before"] == floor
+        for mags in decision["magnitudes"]:
+            for m in mags:
+                floor = max(floor + ((m - floor) >> 4), rm.Config.from_writes(case.registers).floor_min)
+        assert decision["floor"] == floor
+    assert result.decisions[len(settling)]["settled"]
+
+
 def test_correlation_by_direct_sum():
     case, result = case_result("group7_block")
     config = rm.Config.from_writes(case.registers)
@@ -241,8 +256,9 @@ def test_decision_timing():
 def test_two_lane_alternation():
     case, result = case_result("track_drift")
     assert case.lanes == 16
-    bases = [d["assignments"][6][2] for d in result.decisions
-             if d["assignments"][6][0] == "track" and d["period"] >= 3]
+    group = gc.locks_of(result)[0][2]
+    bases = [d["assignments"][group][2] for d in result.decisions
+             if d["assignments"][group][0] == "track" and d["period"] >= 3]
     assert bases[:8] == [280, 281] * 4
 
 
