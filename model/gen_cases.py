@@ -323,6 +323,11 @@ def case_aborts(codes):
     stream.period_chips()
     stream.period_chips(511)
     stream.period_chips()
+    # the last abort that the report of the period before counts, and the first it misses
+    stream.period_chips(126)
+    stream.period_chips()
+    stream.period_chips(127)
+    stream.period_chips()
     stream.period_chips(500)
     stream.idle(1)
     stream.dropped(4)
@@ -335,7 +340,7 @@ def case_aborts(codes):
     stream.period_chips()
 
     def verify(result):
-        check(len(result.aborted_periods) == 22, name, "abort count %d" % len(result.aborted_periods))
+        check(len(result.aborted_periods) == 24, name, "abort count %d" % len(result.aborted_periods))
 
     return Case(name, "aborts_by_early_start_and_gap", registers, stream.finish(), check=verify)
 
