@@ -258,6 +258,17 @@ follows.
 After these, when two tracking groups of one code have phases within two of
 each other, the higher-numbered group returns to the sweep.
 
+The decisions pass five registered stages: the decision of each group on
+its own, the comparison of every candidate with the tracks of the other groups
+and with the lower candidates, the reduction of those comparisons to one
+conflict per candidate, the locks in group order, and the tracks that meet.
+The last stage writes the group states and the detection bit 69 cycles after
+the segment's last chip reached the lanes. Announcements are processed six
+cycles late, in step with the stages, so the update takes effect for the
+assignments exactly as stated above. The comparison and its reduction take
+a stage each because together they were the thinnest register path of the
+detector, and the extra cycle comes out of the mask budget below.
+
 Detector settings
 ^^^^^^^^^^^^^^^^^
 
@@ -311,8 +322,11 @@ k of segment s::
     mask[k] = BLANK_EN and detect[s] and (flag[k] or WHOLE_SEG)
 
 with the settings of the chip's period. A segment's detection bit is written
-about 64 cycles after its last chip reached the lanes, at least 300 cycles
-before the segment's first chip leaves the buffer.
+in the 133rd cycle after its last chip (64s + 63) was held in the ingress
+register. The mask of its first chip (64s) is looked up in the 518th cycle
+after that chip was held there, so the bit is written 322 cycles before it is
+first needed. This budget is what the decision stages may spend without a
+change of the latency.
 
 Canceller
 ---------

@@ -51,7 +51,7 @@ module ris_detector #(
   localparam int BLOCKS     = (512 + LPG - 1) / LPG;
   localparam int BLOCK_BITS = $clog2(BLOCKS);
   // announcements are processed this many cycles late, one per decision stage
-  localparam int DELAY      = 5;
+  localparam int DELAY      = 6;
   // floor updates after reset before a segment is judged
   localparam int SETTLE     = 64;
 
@@ -204,7 +204,7 @@ module ris_detector #(
   // decision stages
   logic [5:0]  decide_timer;
   logic        decide_go;
-  logic [3:0]  stage_valid;
+  logic [4:0]  stage_valid;
   logic [7:0]  s1_alive;
   logic [7:0]  s1_tracking;
   logic [7:0]  s1_sweep_apply;
@@ -220,10 +220,11 @@ module ris_detector #(
   logic        s1_blank;
   logic        s1_whole;
   logic        s1_detect;
-  logic [7:0]  s2_conflict;
+  logic [7:0][6:0] s2_near;
   logic [7:0][7:0] s2_pair;
-  logic [7:0]  s3_lock;
-  logic [7:0][7:0] s4_meet;
+  logic [7:0]  s3_conflict;
+  logic [7:0]  s4_lock;
+  logic [7:0][7:0] s5_meet;
   logic [7:0]  locked_tracking;
   logic [7:0][8:0] locked_phase;
   logic [7:0][2:0] locked_code;
@@ -237,10 +238,11 @@ module ris_detector #(
   logic [7:0][8:0] d1_phase1;
   logic [7:0][8:0] d1_cand;
   logic [7:0][3:0] d1_miss;
-  logic [7:0] d2_conflict;
+  logic [7:0][6:0] d2_near;
   logic [7:0][7:0] d2_pair;
-  logic [7:0] d3_lock;
-  logic [7:0] d5_return;
+  logic [7:0] d3_conflict;
+  logic [7:0] d4_lock;
+  logic [7:0] d6_return;
   logic [7:0] final_tracking;
   logic       commit;
   logic [3:0] commit_locks;
@@ -256,7 +258,7 @@ module ris_detector #(
   logic [9:0]            masked_next;
   logic [6:0]            segment_masked;
   logic [7:0]            detect_next;
-  logic [3:0]            abort_delay;
+  logic [4:0]            abort_delay;
   logic [15:0]           abort_count;
   logic [7:0]            lock_count;
   logic [7:0]            loss_count;
@@ -650,7 +652,7 @@ module ris_detector #(
         decide_timer <= decide_timer - 6'd1;
       end
       decide_go   <= decide_timer == 6'd1;
-      stage_valid <= {stage_valid[2:0], decide_go};
+      stage_valid <= {stage_valid[3:0], decide_go};
     end
   end
 
@@ -682,33 +684,41 @@ module ris_detector #(
     end
   end
 
-  // stage 2: conflicts of each candidate with tracks and with other candidates
+  // stage 2: each candidate against the other groups' tracks and the lower candidates
+  // Row g of d2_near leaves out group g itself, so that none of its
+  // registers has a constant input.
   always_comb begin
+    int other;
     for (int g = 0; g < 8; g++) begin
-      d2_conflict[g] = 1'b0;
-      d2_pair[g]     = '0;
+      for (int j = 0; j < 7; j++) begin
+        other = j < g ? j : j + 1;
+        if (other < g) begin
+          d2_near[g][j] = s1_tracking[other] && s1_code0[other] == s1_cand_code[g] && near(s1_phase1[other], s1_cand[g]);
+        end else begin
+          d2_near[g][j] = s1_alive[other] && s1_code0[other] == s1_cand_code[g] && near(s1_phase0[other], s1_cand[g]);
+        end
+      end
       for (int h = 0; h < 8; h++) begin
-        if (h > g && s1_alive[h] && s1_code0[h] == s1_cand_code[g] && near(s1_phase0[h], s1_cand[g])) begin
-          d2_conflict[g] = 1'b1;
-        end
-        if (h < g && s1_tracking[h] && s1_code0[h] == s1_cand_code[g] && near(s1_phase1[h], s1_cand[g])) begin
-          d2_conflict[g] = 1'b1;
-        end
-        if (h < g && s1_sweep_apply[h] && s1_cand_code[h] == s1_cand_code[g] && near(s1_cand[h], s1_cand[g])) begin
-          d2_pair[g][h] = 1'b1;
-        end
+        d2_pair[g][h] = h < g && s1_sweep_apply[h] && s1_cand_code[h] == s1_cand_code[g] && near(s1_cand[h], s1_cand[g]);
       end
     end
   end
 
-  // stage 3: locks in group order
+  // stage 3: one conflict per candidate
+  always_comb begin
+    for (int g = 0; g < 8; g++) begin
+      d3_conflict[g] = |s2_near[g];
+    end
+  end
+
+  // stage 4: locks in group order
   always_comb begin
     logic [7:0] lock;
     logic       refused;
     logic       all_others;
     lock = '0;
     for (int g = 0; g < 8; g++) begin
-      refused    = s2_conflict[g];
+      refused    = s3_conflict[g];
       all_others = 1'b1;
       for (int h = 0; h < 8; h++) begin
         if (h < g) begin
@@ -721,38 +731,38 @@ module ris_detector #(
       end
       lock[g] = s1_sweep_apply[g] && !refused && !all_others;
     end
-    d3_lock = lock;
+    d4_lock = lock;
   end
 
-  // stage 4: state after the locks
-  assign locked_tracking = s1_tracking | s3_lock;
+  // stage 5: state after the locks
+  assign locked_tracking = s1_tracking | s4_lock;
 
   always_comb begin
     for (int g = 0; g < 8; g++) begin
-      locked_phase[g] = s3_lock[g] ? s1_cand[g] : s1_phase1[g];
-      locked_code[g]  = s3_lock[g] ? s1_cand_code[g] : s1_code0[g];
-      locked_miss[g]  = s3_lock[g] ? 4'd0 : s1_miss[g];
+      locked_phase[g] = s4_lock[g] ? s1_cand[g] : s1_phase1[g];
+      locked_code[g]  = s4_lock[g] ? s1_cand_code[g] : s1_code0[g];
+      locked_miss[g]  = s4_lock[g] ? 4'd0 : s1_miss[g];
     end
   end
 
-  // stage 5: of two tracks that meet, the higher group returns
+  // stage 6: of two tracks that meet, the higher group returns
   always_comb begin
     logic [7:0] leave;
     leave = '0;
     for (int g = 0; g < 8; g++) begin
       for (int h = 0; h < g; h++) begin
-        if (s4_meet[g][h] && !leave[h]) begin
+        if (s5_meet[g][h] && !leave[h]) begin
           leave[g] = 1'b1;
         end
       end
     end
-    d5_return = leave;
+    d6_return = leave;
   end
 
-  assign final_tracking = locked_tracking & ~d5_return;
-  assign commit         = stage_valid[3];
-  assign commit_locks   = count_ones(s3_lock);
-  assign commit_losses  = s1_losses + count_ones(d5_return);
+  assign final_tracking = locked_tracking & ~d6_return;
+  assign commit         = stage_valid[4];
+  assign commit_locks   = count_ones(s4_lock);
+  assign commit_losses  = s1_losses + count_ones(d6_return);
 
   // stage 1 holds until the commit, the later stages only add their results
   ris_clock_gate u_decide_gate (
@@ -781,12 +791,13 @@ module ris_detector #(
   end
 
   always_ff @(posedge chip_clk) begin
-    s2_conflict <= d2_conflict;
+    s2_near     <= d2_near;
     s2_pair     <= d2_pair;
-    s3_lock     <= d3_lock;
+    s3_conflict <= d3_conflict;
+    s4_lock     <= d4_lock;
     for (int g = 0; g < 8; g++) begin
       for (int h = 0; h < 8; h++) begin
-        s4_meet[g][h] <= h < g && locked_tracking[g] && locked_tracking[h] && locked_code[g] == locked_code[h] && near(locked_phase[h], locked_phase[g]);
+        s5_meet[g][h] <= h < g && locked_tracking[g] && locked_tracking[h] && locked_code[g] == locked_code[h] && near(locked_phase[h], locked_phase[g]);
       end
     end
   end
@@ -813,7 +824,7 @@ module ris_detector #(
         track_code  <= locked_code;
         track_phase <= locked_phase;
         miss_count  <= locked_miss;
-        alternate   <= alternate_next & ~s3_lock;
+        alternate   <= alternate_next & ~s4_lock;
       end
     end
   end
@@ -880,21 +891,21 @@ module ris_detector #(
   assign loss_next   = loss_sum[8] ? 8'hff : loss_sum[7:0];
   assign report_take = commit && s1_segment == 3'd7;
 
-  // aborts are counted four cycles late, in step with the announcement
+  // aborts are counted five cycles late, in step with the announcement
   // delay, so that a report counts exactly the aborts seen at ingress before
   // its segment 7 decisions would apply without that delay
   always_ff @(posedge chip_clk or negedge chip_rst_n) begin
     if (!chip_rst_n) begin
       abort_delay <= '0;
     end else begin
-      abort_delay <= {abort_delay[2:0], period_abort};
+      abort_delay <= {abort_delay[3:0], period_abort};
     end
   end
 
   always_ff @(posedge chip_clk or negedge chip_rst_n) begin
     if (!chip_rst_n) begin
       abort_count <= '0;
-    end else if (abort_delay[3] && abort_count != 16'hffff) begin
+    end else if (abort_delay[4] && abort_count != 16'hffff) begin
       abort_count <= abort_count + 16'd1;
     end
   end
