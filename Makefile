@@ -84,7 +84,7 @@ floorplan_command = mkdir -p $(LAYOUT_DIR) \
 floorplan: synth
 	$(call stage,floorplan,$(floorplan_inputs),floorplan_command,$(LAYOUT_DIR)/2_pdn.odb)
 
-place_inputs = flow/setup.tcl flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl $(FLOW_SDC) \
+place_inputs = flow/setup.tcl flow/reports.tcl flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl $(FLOW_SDC) \
 	$(LAYOUT_DIR)/2_pdn.odb $(KIT_FILES)
 place_command = $(call router_command,flow/place.tcl,$(LAYOUT_DIR)/3_place.log)
 place: floorplan
@@ -219,14 +219,14 @@ cts: place
 	$(call stage,cts,$(cts_inputs),cts_command,$(LAYOUT_DIR)/4_cts.odb $(LAYOUT_DIR)/4_cts.def)
 
 # global route and repair, antennas, decaps, detailed route and fill
-route_inputs = flow/setup.tcl flow/route.tcl flow/trunk_routing.tcl scripts/clock_trace.tcl scripts/scan_trace.tcl $(ROUTE_HOOK) \
+route_inputs = flow/setup.tcl flow/reports.tcl flow/route.tcl flow/trunk_routing.tcl scripts/clock_trace.tcl scripts/scan_trace.tcl $(ROUTE_HOOK) \
 	$(FLOW_SDC) $(LAYOUT_DIR)/4_cts.odb $(KIT_FILES)
 route_command = $(call router_command,flow/route.tcl,$(LAYOUT_DIR)/5_route.log)
 route: cts
 	$(call stage,route,$(route_inputs),route_command,$(LAYOUT_DIR)/5_route.odb $(LAYOUT_DIR)/5_route.def)
 
 # last hold repair on extracted wires, on the routed database
-eco_inputs = flow/setup.tcl flow/eco.tcl flow/trunk_routing.tcl scripts/clock_trace.tcl scripts/scan_trace.tcl \
+eco_inputs = flow/setup.tcl flow/reports.tcl flow/eco.tcl flow/trunk_routing.tcl scripts/clock_trace.tcl scripts/scan_trace.tcl \
 	$(FLOW_SDC) $(LAYOUT_DIR)/5_route.odb $(KIT_FILES)
 eco_command = $(call router_command,flow/eco.tcl,$(LAYOUT_DIR)/6_final.log)
 eco: route

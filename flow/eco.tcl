@@ -1,6 +1,7 @@
 source flow/setup.tcl
 source flow/trunk_routing.tcl
 source scripts/clock_trace.tcl
+source flow/reports.tcl
 read_db $layout/5_route.odb
 set ::clock_tree_built 1
 read_sdc $flow_sdc
@@ -10,23 +11,6 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set block [ord::get_db_block]
 set rules $env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 
-proc worst_slack {corner side} {
-    set paths [find_timing_paths -corner $corner -path_delay $side -group_path_count 1 -sort_by_slack]
-    format %.3f [get_property [lindex $paths 0] slack]
-}
-
-proc report_stage {stage} {
-    global layout
-    report_checks -corner slow -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 > $layout/${stage}_setup.rpt
-    report_checks -corner slow -path_delay min -group_path_count 3 -digits 3 > $layout/${stage}_hold_slow.rpt
-    report_checks -corner fast -path_delay min -group_path_count 3 -digits 3 > $layout/${stage}_hold_fast.rpt
-    report_check_types -corner slow -max_slew -max_capacitance -violators > $layout/${stage}_electrical.rpt
-    puts "$stage: setup slack slow [worst_slack slow max], hold slack slow [worst_slack slow min],\
-        fast [worst_slack fast min]"
-    report_tns -max -digits 3
-    report_tns -min -digits 3
-}
-
 # hold on extracted wires
 # Hold is repaired with the kit's minimum RC rules, the short side for hold,
 # and setup is kept on the maximum ones. The margin of 0.1 ns covers the
@@ -34,6 +18,7 @@ proc report_stage {stage} {
 # corner with 0.05 ns.
 extract_parasitics -ext_model_file $rules.max.calibre -for_timing
 report_stage 6_eco_before_rcmax
+register_slack 6_eco_before_rcmax
 extract_parasitics -ext_model_file $rules.min.calibre -for_timing
 report_stage 6_eco_before_rcmin
 
@@ -95,5 +80,6 @@ write_verilog $layout/6_final.v
 
 extract_parasitics -ext_model_file $rules.max.calibre -for_timing
 report_stage 6_final_rcmax
+register_slack 6_final_rcmax
 extract_parasitics -ext_model_file $rules.min.calibre -for_timing
 report_stage 6_final_rcmin

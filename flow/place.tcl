@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/reports.tcl
 read_db $layout/2_pdn.odb
 read_sdc $flow_sdc
 
@@ -86,6 +87,7 @@ report_check_types -corner slow -max_slew -max_capacitance -violators > $layout/
 report_worst_slack -max -digits 3
 report_tns -max -digits 3
 report_worst_slack -min -digits 3
+register_slack 3_place
 
 # Every endpoint must be timed, so a constraint gap stops the flow here.
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks > $layout/3_place_check_setup.rpt

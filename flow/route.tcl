@@ -1,6 +1,7 @@
 source flow/setup.tcl
 source flow/trunk_routing.tcl
 source scripts/clock_trace.tcl
+source flow/reports.tcl
 read_db $layout/4_cts.odb
 set ::clock_tree_built 1
 read_sdc $flow_sdc
@@ -23,22 +24,9 @@ set_wire_rc -signal -layer met2
 set_wire_rc -clock -layer met4
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-proc worst_slack {corner side} {
-    set paths [find_timing_paths -corner $corner -path_delay $side -group_path_count 1 -sort_by_slack]
-    format %.3f [get_property [lindex $paths 0] slack]
-}
-
-proc report_stage {stage} {
-    global layout
-    report_checks -corner slow -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 > $layout/${stage}_setup.rpt
-    report_checks -corner slow -path_delay min -group_path_count 3 -digits 3 > $layout/${stage}_hold_slow.rpt
-    report_checks -corner fast -path_delay min -group_path_count 3 -digits 3 > $layout/${stage}_hold_fast.rpt
-    report_check_types -corner slow -max_slew -max_capacitance -violators > $layout/${stage}_electrical.rpt
-    puts "$stage: setup slack slow [worst_slack slow max], hold slack slow [worst_slack slow min],\
-        fast [worst_slack fast min]"
-    report_tns -max -digits 3
-    report_tns -min -digits 3
-}
+# tree as built
+estimate_parasitics -placement
+register_slack 4_cts
 
 # layers
 # Signals stay on met1 to met4. Clock nets above the leaf buffers may use
@@ -73,6 +61,7 @@ if {[info exists env(ROUTE_HOOK)]} {
 global_route -congestion_report_file $layout/5_route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage 5_global_route
+register_slack 5_global_route
 
 # repair on global routes
 global_route -start_incremental
@@ -83,6 +72,7 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_stage 5_repair
+register_slack 5_repair
 
 # antennas
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
@@ -170,5 +160,6 @@ write_def $layout/5_route.def
 set rules $env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 extract_parasitics -ext_model_file $rules.max.calibre -for_timing
 report_stage 5_route_rcmax
+register_slack 5_route_rcmax
 extract_parasitics -ext_model_file $rules.min.calibre -for_timing
 report_stage 5_route_rcmin

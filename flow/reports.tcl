@@ -1,0 +1,24 @@
+proc worst_slack {corner side} {
+    set paths [find_timing_paths -corner $corner -path_delay $side -group_path_count 1 -sort_by_slack]
+    format %.3f [get_property [lindex $paths 0] slack]
+}
+
+# Setup slack between registers at the slow corner, without the port and
+# reset paths that the constraints budget.
+proc register_slack {stage} {
+    set paths [find_timing_paths -corner slow -path_delay max -from [all_registers -clock_pins] \
+        -to [all_registers -data_pins] -group_path_count 1 -sort_by_slack]
+    puts [format "%s: register to register setup slack slow %.3f ns" $stage [get_property [lindex $paths 0] slack]]
+}
+
+proc report_stage {stage} {
+    global layout
+    report_checks -corner slow -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 > $layout/${stage}_setup.rpt
+    report_checks -corner slow -path_delay min -group_path_count 3 -digits 3 > $layout/${stage}_hold_slow.rpt
+    report_checks -corner fast -path_delay min -group_path_count 3 -digits 3 > $layout/${stage}_hold_fast.rpt
+    report_check_types -corner slow -max_slew -max_capacitance -violators > $layout/${stage}_electrical.rpt
+    puts "$stage: setup slack slow [worst_slack slow max], hold slack slow [worst_slack slow min],\
+        fast [worst_slack fast min]"
+    report_tns -max -digits 3
+    report_tns -min -digits 3
+}
