@@ -13,6 +13,53 @@ if {[file exists flow/scan_swap.tcl]} {
     source flow/scan_swap.tcl
 }
 
+# reset ports
+# Each reset port feeds the other domain's synchronizer and its own root
+# buffer alone, and the reset tree is built behind the root buffer. The
+# port nets are kept from the placer's and the repairs' buffering, because
+# a buffer chain there cost the recovery check into the synchronizer over
+# a nanosecond.
+set reset_patterns {
+    chip_rst_n {u_cdc.u_chip_reset_sync.* u_chip_reset_root.u_buffer}
+    hrst_n {u_cdc.u_bus_reset_sync.* u_bus_reset_root.u_buffer}
+}
+set reset_cells [dict create]
+foreach {port patterns} $reset_patterns {
+    set net [[[ord::get_db_block] findBTerm $port] getNet]
+    set loads [lmap pin [$net getITerms] { if {![$pin isInputSignal]} continue; $pin getInst }]
+    set cells {}
+    foreach pattern $patterns {
+        set found [lmap cell $loads { if {![string match $pattern [$cell getName]]} continue; set cell }]
+        if {![llength $found]} {
+            error "reset ports: no cell named $pattern on $port"
+        }
+        lappend cells {*}$found
+    }
+
+    # The synchronizer's test bypass keeps no name of its hierarchy, so it
+    # is found as the load that also takes a synchronizer output.
+    set outputs [lmap pin [concat {*}[lmap cell $cells { $cell getITerms }]] {
+        if {![$pin isOutputSignal] || [$pin getNet] eq "NULL"} continue
+        $pin getNet
+    }]
+    foreach cell $loads {
+        if {$cell in $cells} continue
+        foreach pin [$cell getITerms] {
+            if {[$pin isInputSignal] && [$pin getNet] in $outputs} {
+                lappend cells $cell
+                break
+            }
+        }
+    }
+    set others [lmap cell $loads { if {$cell in $cells} continue; $cell getName }]
+    if {[llength $others]} {
+        error "reset ports: $port also feeds [llength $others] other cells, [lrange $others 0 4]"
+    }
+    $net setDoNotTouch 1
+    dict set reset_cells $port $cells
+    puts "reset ports: $port feeds [join [lsort [lmap cell $cells { $cell getName }]] {, }]"
+}
+
 # SRAM read data
 # A register fed straight from a dout1 pin is moved into the first row in
 # front of that pin after global placement, because the read data comes
@@ -66,8 +113,29 @@ foreach pin $read_pins {
 }
 puts "capture registers: $captured of [llength $read_pins] dout1 pins"
 
+# reset pins
+# The cells of each reset port are moved in front of its pin, and
+# legalization spreads them along the edge.
+set core [[ord::get_db_block] getCoreArea]
+foreach {port cells} $reset_cells {
+    set pin [[[ord::get_db_block] findBTerm $port] getBBox]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax])}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax])}]
+    foreach cell $cells {
+        set master [$cell getMaster]
+        $cell setLocation [expr {min(max($x - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}] \
+            [expr {min(max($y - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+        $cell setPlacementStatus PLACED
+    }
+}
+
 # port buffers and electrical repair
 buffer_ports
+foreach {port cells} $reset_cells {
+    if {[llength [[[[ord::get_db_block] findBTerm $port] getNet] getITerms]] != [llength $cells]} {
+        error "reset ports: $port was buffered"
+    }
+}
 estimate_parasitics -placement
 repair_design
 

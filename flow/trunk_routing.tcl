@@ -1,18 +1,22 @@
 # Nets set aside lose their pins for a routing pass, so the router leaves
-# them alone, and get them back after it.
+# them alone, and get them back after it. A net under dont_touch, such as a
+# reset port's, is freed for that.
 proc set_nets_aside {nets} {
     set held {}
     foreach net $nets {
         set pins [$net getITerms]
+        set touch [$net isDoNotTouch]
+        $net setDoNotTouch 0
         foreach pin $pins { $pin disconnect }
-        lappend held $net $pins
+        lappend held $net $pins $touch
     }
     return $held
 }
 
 proc restore_nets {held} {
-    foreach {net pins} $held {
+    foreach {net pins touch} $held {
         foreach pin $pins { $pin connect $net }
+        $net setDoNotTouch $touch
     }
 }
 
@@ -60,3 +64,4 @@ proc release_trunk {hold} {
     restore_nets $pins
     foreach {net wire} $held { $wire attach $net }
 }
+
