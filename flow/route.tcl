@@ -39,20 +39,24 @@ set_global_routing_layer_adjustment met2 0.30
 set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.10
 
-# trunk rule
-# The global router can't fit a met5 wire of twice the width into one of
-# its cells, so it drops such nets to met3. The rule is taken off for
-# global routing and put back for the trunk's detailed routing.
+# trunk nets
+# The trunk is found on the database by the rule of the trunk check, every
+# clock net above the leaf buffers, so that a tree that got another level
+# below a clock gate is routed as the check judges it. The nets are kept
+# from the repairs. The global router can't fit a met5 wire of twice the
+# width into one of its cells, so it drops such nets to met3. The rule is
+# taken off for global routing and put back for the trunk's detailed routing.
 set trunk_rule [[ord::get_db_block] findNonDefaultRule clock_trunk]
-set trunk_nets {}
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net getNonDefaultRule] eq $trunk_rule} {
-        lappend trunk_nets $net
-        $net setNonDefaultRule NULL
-    }
+set trunk_nets [trunk_nets [ord::get_db_block] {chip_clk hclk}]
+foreach net $trunk_nets {
+    $net setNonDefaultRule NULL
+    $net setDoNotTouch 1
 }
+puts "clock trunk: [llength $trunk_nets] nets"
 
-# The router's own layer ranges for single nets, where it has them.
+# The router's own layer ranges for single nets, and its options for the
+# passes that route the trunk with other nets, where it has them.
+set trunk_route_options {}
 if {[info exists env(ROUTE_HOOK)]} {
     source $env(ROUTE_HOOK)
 }
@@ -107,6 +111,7 @@ set aside [set_nets_aside $other_nets]
 global_route
 foreach net $trunk_nets {
     $net setNonDefaultRule $trunk_rule
+    $net setDoNotTouch 0
 }
 detailed_route -output_drc $layout/5_route_trunk_drc.rpt -bottom_routing_layer met4 -top_routing_layer met5 -verbose 1
 
@@ -138,13 +143,24 @@ repair_antennas sky130_fd_sc_hd__diode_2 -diode_only -ratio_margin 10
 detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
 release_trunk $hold
 
+# The router's own antenna repair routes a net again on other layers, met1
+# to met3 too, and did so to a gated clock's trunk in the last pass. Trunk
+# nets are held under dont_touch from here on, which that repair leaves
+# alone, and get diodes only.
+foreach net $trunk_nets { $net setDoNotTouch 1 }
+
 # A last pass mends the few places where the held trunk left no way into a
 # pin next to its buffers.
-detailed_route -output_drc $layout/5_route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met5 -verbose 1
+detailed_route -output_drc $layout/5_route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met5 -verbose 1 \
+    {*}$trunk_route_options
+mend_trunk $trunk_nets $trunk_route_options
 
 # antennas left by the last pass, the trunk included
+foreach net $trunk_nets { $net setDoNotTouch 0 }
 repair_antennas sky130_fd_sc_hd__diode_2 -diode_only -ratio_margin 10
-detailed_route -output_drc $layout/5_route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met5 -verbose 1
+foreach net $trunk_nets { $net setDoNotTouch 1 }
+detailed_route -output_drc $layout/5_route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met5 -verbose 1 \
+    {*}$trunk_route_options
 check_antennas
 
 # fill

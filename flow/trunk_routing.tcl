@@ -65,3 +65,13 @@ proc release_trunk {hold} {
     foreach {net wire} $held { $wire attach $net }
 }
 
+# Trunk nets whose wires narrow away from their pins, where a later pass
+# tapered them into a pin, are routed again alone with every other net in
+# place.
+proc mend_trunk {nets options} {
+    set faulty [lmap net $nets { if {![llength [trunk_faults $net [ord::microns_to_dbu 5]]]} continue; set net }]
+    puts "trunk mend: [llength $faulty] nets"
+    if {![llength $faulty]} return
+    foreach net $faulty { odb::dbWire_destroy [$net getWire] }
+    detailed_route -bottom_routing_layer met1 -top_routing_layer met5 -verbose 1 {*}$options
+}
