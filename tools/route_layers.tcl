@@ -1,3 +1,10 @@
 # laypnr's detailed router leaves the guides of a clock net for met3 unless
 # the net has a layer range of its own, so the trunk gets one.
 set_net_routing -layers met4-met5 [lmap net $trunk_nets { $net getName }]
+
+# In the passes that route the trunk together with other nets, laypnr's
+# detailed router took a met1 strap between two clock gate pins of a trunk
+# net where other nets crowded them. The trunk goes first there, so that
+# the others give way, and the pass runs with -no_timing, since with timing
+# the router chooses the layers of first nets by slack.
+set trunk_route_options [list -first_nets [lmap net $trunk_nets { $net getName }] -no_timing]
