@@ -11,75 +11,147 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set block [ord::get_db_block]
 set rules $env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 
-# hold on extracted wires
-# Hold is repaired with the kit's minimum RC rules, the short side for hold,
-# and setup is kept on the maximum ones. The margin of 0.1 ns covers the
-# difference to sign-off's extraction, which left 5 ps misses at the fast
-# corner with 0.05 ns.
+# timing as routed
 extract_parasitics -ext_model_file $rules.max.calibre -for_timing
 report_stage 6_eco_before_rcmax
 register_slack 6_eco_before_rcmax
 extract_parasitics -ext_model_file $rules.min.calibre -for_timing
 report_stage 6_eco_before_rcmin
 
-# Cells that stand are locked, so that legalizing moves only the new ones.
-remove_fillers
-set before [dict create]
-foreach cell [$block getInsts] {
-    dict set before [$cell getName] [list [[$cell getMaster] getName] [$cell getLocation]]
-    if {[$cell getPlacementStatus] eq "PLACED"} { $cell setPlacementStatus LOCKED }
-}
-repair_timing -hold -hold_margin 0.1
-detailed_placement
-foreach cell [$block getInsts] {
-    if {[$cell getPlacementStatus] eq "LOCKED"} { $cell setPlacementStatus PLACED }
-}
+# trunk nets
+# The trunk is found as in the routing. It and the cells on it are kept from
+# the repairs, since a resized cell there would lose the trunk's wires, and
+# its slews are still reported.
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+set trunk_nets [trunk_nets $block {chip_clk hclk}]
+foreach net $trunk_nets { $net setNonDefaultRule $trunk_rule }
+puts "clock trunk: [llength $trunk_nets] nets"
 
-# Nets at new, moved or resized cells lose their wires and are routed again.
-set changed [dict create]
-foreach cell [$block getInsts] {
-    set name [$cell getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$cell getMaster] getName] [$cell getLocation]]} continue
-    foreach pin [$cell getITerms] {
-        set net [$pin getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        dict set changed [$net getName] $net
+proc hold_trunk_cells {trunk_nets touch} {
+    foreach net $trunk_nets {
+        $net setDoNotTouch $touch
+        foreach pin [$net getITerms] { [$pin getInst] setDoNotTouch $touch }
     }
 }
-puts "eco: [dict size $changed] nets to route again"
-foreach net [dict values $changed] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+
+set_routing_layers -signal met1-met4 -clock met4-met5
+set trunk_route_options {}
+if {[info exists env(ROUTE_HOOK)]} {
+    source $env(ROUTE_HOOK)
 }
 add_global_connection -net VPWR -pin_pattern {^(VPWR|VPB|vccd1)$} -power
 add_global_connection -net VGND -pin_pattern {^(VGND|VNB|vssd1)$} -ground
-global_connect
+remove_fillers
 
-# route
-# The trunk is held as in the first routing, so that only signal nets move.
-set trunk_rule [$block findNonDefaultRule clock_trunk]
-set trunk_nets [lmap net [$block getNets] { if {[$net getNonDefaultRule] ne $trunk_rule} continue; set net }]
-set_routing_layers -signal met1-met4 -clock met4-met5
-set hold [hold_trunk $trunk_nets]
-global_route
-detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
-release_trunk $hold
-detailed_route -output_drc $layout/6_final_drc.rpt -bottom_routing_layer met1 -top_routing_layer met5 -verbose 1
+# repair rounds
+# Each round repairs hold on wires extracted with the kit's minimum rules,
+# then slew, capacitance and fanout on its maximum ones, and routes the
+# changed nets again. A buffer's new net has no wires until it is routed,
+# so its slew is only known in the next round. The rounds stop when a
+# repair changes nothing. The hold margin of 0.1 ns covers the difference
+# to sign-off's extraction, which left 5 ps misses at the fast corner with
+# 0.05 ns.
+for {set round 1} {$round <= 3} {incr round} {
+    hold_trunk_cells $trunk_nets 1
 
-# antennas left by the last pass, the trunk included
-repair_antennas sky130_fd_sc_hd__diode_2 -diode_only -ratio_margin 10
-detailed_route -output_drc $layout/6_final_drc.rpt -bottom_routing_layer met1 -top_routing_layer met5 -verbose 1
+    # Cells that stand are locked, so that legalizing moves only new and
+    # resized ones. Padded cells stay free, so that legalizing keeps their
+    # padding against the new cells.
+    set padded {sky130_fd_sc_hd__conb_1}
+    set before [dict create]
+    foreach cell [$block getInsts] {
+        dict set before [$cell getName] [list [[$cell getMaster] getName] [$cell getLocation]]
+        if {[$cell getPlacementStatus] eq "PLACED" && [[$cell getMaster] getName] ni $padded} {
+            $cell setPlacementStatus LOCKED
+        }
+    }
+    extract_parasitics -ext_model_file $rules.min.calibre -for_timing
+    # The hold repair also pads endpoints that meet the margin narrowly, so
+    # it runs only where the margin is missed, or every round adds buffers.
+    if {min([worst_slack slow min], [worst_slack fast min]) < 0.1} {
+        repair_timing -hold -hold_margin 0.1
+    }
+    extract_parasitics -ext_model_file $rules.max.calibre -for_timing
+    repair_design
+
+    set resized 0
+    set added 0
+    foreach cell [$block getInsts] {
+        set name [$cell getName]
+        if {![dict exists $before $name]} {
+            incr added
+        } elseif {[lindex [dict get $before $name] 0] ne [[$cell getMaster] getName]} {
+            incr resized
+            $cell setPlacementStatus PLACED
+        }
+    }
+    set removed [expr {[dict size $before] + $added - [llength [$block getInsts]]}]
+    puts "eco round $round: $added cells added, $resized resized, $removed removed"
+    if {!$added && !$resized && !$removed} {
+        foreach cell [$block getInsts] {
+            if {[$cell getPlacementStatus] eq "LOCKED"} { $cell setPlacementStatus PLACED }
+        }
+        hold_trunk_cells $trunk_nets 0
+        break
+    }
+    detailed_placement
+    foreach cell [$block getInsts] {
+        if {[$cell getPlacementStatus] eq "LOCKED"} { $cell setPlacementStatus PLACED }
+    }
+
+    # Nets at new, moved or resized cells lose their wires and are routed
+    # again.
+    set changed [dict create]
+    foreach cell [$block getInsts] {
+        set name [$cell getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [list [[$cell getMaster] getName] [$cell getLocation]]} continue
+        foreach pin [$cell getITerms] {
+            set net [$pin getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            dict set changed [$net getName] $net
+        }
+    }
+    puts "eco round $round: [dict size $changed] nets to route again"
+    foreach net [dict values $changed] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_connect
+
+    # route
+    # The trunk is held as in the first routing, so that only signal nets
+    # move, and is under dont_touch again for the passes that may reach it.
+    hold_trunk_cells $trunk_nets 0
+    set hold [hold_trunk $trunk_nets]
+    global_route
+    detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+    release_trunk $hold
+    foreach net $trunk_nets { $net setDoNotTouch 1 }
+    detailed_route -output_drc $layout/6_final_drc.rpt -bottom_routing_layer met1 -top_routing_layer met5 -verbose 1 \
+        {*}$trunk_route_options
+    mend_trunk $trunk_nets $trunk_route_options
+
+    # antennas left by the last pass, the trunk included
+    foreach net $trunk_nets { $net setDoNotTouch 0 }
+    repair_antennas sky130_fd_sc_hd__diode_2 -diode_only -ratio_margin 10
+    foreach net $trunk_nets { $net setDoNotTouch 1 }
+    detailed_route -output_drc $layout/6_final_drc.rpt -bottom_routing_layer met1 -top_routing_layer met5 -verbose 1 \
+        {*}$trunk_route_options
+    foreach net $trunk_nets { $net setDoNotTouch 0 }
+}
 check_antennas
 
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect
 check_placement -verbose
-write_db $layout/6_final.odb
-write_def $layout/6_final.def
-write_verilog $layout/6_final.v
 
+# timing of the result
 extract_parasitics -ext_model_file $rules.max.calibre -for_timing
 report_stage 6_final_rcmax
 register_slack 6_final_rcmax
 extract_parasitics -ext_model_file $rules.min.calibre -for_timing
 report_stage 6_final_rcmin
+
+write_db $layout/6_final.odb
+write_def $layout/6_final.def
+write_verilog $layout/6_final.v
