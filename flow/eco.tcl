@@ -8,6 +8,7 @@ read_sdc $flow_sdc
 
 set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
 set block [ord::get_db_block]
 set rules $env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 
@@ -57,7 +58,7 @@ for {set round 1} {$round <= 3} {incr round} {
     # Cells that stand are locked, so that legalizing moves only new and
     # resized ones. Padded cells stay free, so that legalizing keeps their
     # padding against the new cells.
-    set padded {sky130_fd_sc_hd__conb_1}
+    set padded {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
     set before [dict create]
     foreach cell [$block getInsts] {
         dict set before [$cell getName] [list [[$cell getMaster] getName] [$cell getLocation]]
