@@ -117,11 +117,12 @@ a dout1 pin drives directly is moved into the first row in front of that
 pin after global placement. The dout1 nets are not buffered before that
 move.
 
-Each reset port drives only the synchronizer of the other domain, with its
-test bypass, and the root buffer of its own domain's reset tree, which is
-built behind that buffer. These cells are placed in front of the port's pin
-before legalization, and the port net is never buffered, so the recovery
-path into the synchronizer is one short wire.
+Each reset port drives, through its port buffer, only the synchronizer of
+the other domain, with its test bypass, and the root buffer of its own
+domain's reset tree, which is built behind that buffer. The port buffer and
+these cells are placed in front of the port's pin before legalization, and
+the net behind the port buffer is not buffered again, so the recovery path
+into the synchronizer is one buffer and two short wires.
 
 Rows keep 10 um from every macro, and row pieces under 14 um wide are
 dropped, since they would get no tap. Soft placement blockages cover the

@@ -16,9 +16,9 @@ if {[file exists flow/scan_swap.tcl]} {
 # reset ports
 # Each reset port feeds the other domain's synchronizer and its own root
 # buffer alone, and the reset tree is built behind the root buffer. The
-# port nets are kept from the placer's and the repairs' buffering, because
-# a buffer chain there cost the recovery check into the synchronizer over
-# a nanosecond.
+# port nets are kept from the placer's buffering, and later the nets behind
+# the port buffers from the repairs', because a buffer chain there cost the
+# recovery check into the synchronizer over a nanosecond.
 set reset_patterns {
     chip_rst_n {u_cdc.u_chip_reset_sync.* u_chip_reset_root.u_buffer}
     hrst_n {u_cdc.u_bus_reset_sync.* u_bus_reset_root.u_buffer}
@@ -113,9 +113,28 @@ foreach pin $read_pins {
 }
 puts "capture registers: $captured of [llength $read_pins] dout1 pins"
 
+# port buffers
+# Every port gets its input buffer. A reset port's buffer then drives the
+# reset cells alone, so its output net is kept from the repairs instead of
+# the port net.
+foreach {port cells} $reset_cells {
+    [[[ord::get_db_block] findBTerm $port] getNet] setDoNotTouch 0
+}
+buffer_ports
+foreach {port cells} $reset_cells {
+    set loads [lmap pin [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] { $pin getInst }]
+    set buffer [lindex $loads 0]
+    set output [[$buffer findITerm X] getNet]
+    if {[llength $loads] != 1 || [lsort [lmap pin [$output getITerms] { $pin getInst }]] ne [lsort [concat $buffer $cells]]} {
+        error "reset ports: $port does not reach its cells through one port buffer"
+    }
+    $output setDoNotTouch 1
+    dict lappend reset_cells $port $buffer
+}
+
 # reset pins
-# The cells of each reset port are moved in front of its pin, and
-# legalization spreads them along the edge.
+# The cells of each reset port and its buffer are moved in front of its
+# pin, and legalization spreads them along the edge.
 set core [[ord::get_db_block] getCoreArea]
 foreach {port cells} $reset_cells {
     set pin [[[ord::get_db_block] findBTerm $port] getBBox]
@@ -129,13 +148,7 @@ foreach {port cells} $reset_cells {
     }
 }
 
-# port buffers and electrical repair
-buffer_ports
-foreach {port cells} $reset_cells {
-    if {[llength [[[[ord::get_db_block] findBTerm $port] getNet] getITerms]] != [llength $cells]} {
-        error "reset ports: $port was buffered"
-    }
-}
+# electrical repair
 estimate_parasitics -placement
 repair_design
 
