@@ -8,7 +8,7 @@ read_sdc $flow_sdc
 
 set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1 -right 1
+set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
 set block [ord::get_db_block]
 set rules $env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 

@@ -154,11 +154,11 @@ repair_design
 
 # legalization
 # The NPC shapes of conb_1 come within the npc.2 spacing of those of some
-# neighbours (o21ai_0, and3_1), and so do those of and2_0 on its left side
-# (buf_1, clkbuf_1, o21ai_0). Both get a site of room on each side, since
-# legalizing may flip a cell.
+# neighbours on either side (o21ai_0, and3_1), and those of and2_0 within
+# that of some on its left (buf_1, clkbuf_1, o21ai_0), so they get a site
+# of room on those sides.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1 -right 1
+set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
 detailed_placement
 check_placement -verbose
 

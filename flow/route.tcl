@@ -23,7 +23,7 @@ foreach layer {met1 met2 met3 met4 met5} {
 set_wire_rc -signal -layer met2
 set_wire_rc -clock -layer met4
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1 -right 1
+set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
 
 # tree as built
 estimate_parasitics -placement
