@@ -108,17 +108,40 @@ The kit's cell layouts were searched for NPC shapes closer than the npc.2
 spacing of 0.27 um across the shared edge of two abutting cells, for every
 pair of the 240 masters in the netlist. Eleven pairs break the rule, each
 with conb_1 on either side (neighbours o21ai_0, and3_1, a21boi_0 and
-a21boi_2) or with and2_0 on the right (neighbours buf_1, clkbuf_1,
-o21ai_0, o21ai_1, a32oi_1, a21boi_0 and decap_12). conb_1 already had a
+a21boi_2) or with a neighbour on the left of and2_0 (buf_1, clkbuf_1,
+o21ai_0, o21ai_1, a32oi_1, a21boi_0 and decap_12). With either cell
+mirrored the pairs become 54, still each with conb_1 or and2_0. conb_1 already had a
 site of padding on each side. and2_0 now gets one on its left in every
 legalization of placement, routing and the ECO, but not in the tree stage,
 whose script sets the conb_1 padding alone. The ECO locks standing cells
 while it legalizes, and now leaves padded cells free so that legalizing
-keeps their room against new cells. A count on the final database found
-none of the eleven pairs abutting. The search and the count were scratch
-scripts and are not part of the project.
+keeps their room against new cells. A first count on the final database,
+which took every cell as unmirrored, found none of the eleven pairs
+abutting. The search and the count were scratch scripts and are not part
+of the project.
 
-The DRC deck was not run on this layout.
+The kit's DRC deck on flow2's GDS (flow2drc, 22 minutes) left two npc.2
+markers of the thirteen in full2:
+
+.. code-block:: text
+
+   fail rule/npc.2: 2 of 'npc.2 : min. npc spacing, should be manually merged if
+   less than : 0.27um' at (2249.78, 512.85) in daruma_ris, (1072.64, 1565.16) in daruma_ris
+
+Both are an and2_0 placed mirrored (MY at the first, R180 at the second),
+so that its own left side faces east, with buf_1 or o21ai_0 abutting
+there. The count on the database, repeated with the cells' orientations,
+finds exactly these two pairs.
+
+A trial build with and2_0 padded on both sides (flow3) had no such pair
+left by the same count, but the small change in placement moved the rest
+of the flow far. Its sign-off slack check failed recovery by 1.23 ns
+(``chip_rst_n`` through ``u_chip_reset_root`` and a chain of about 40
+buffers to ``u_canceller.u_notch_adapt.w_i[4]``) and the output path from
+``u_cdc.u_chip_reset_sync.stage2`` to ``ahb_hrdata[0]`` by 0.241 ns, and
+six leaf clock pins of the detector went over 0.75 ns. The trial was not
+kept, and the two markers stay open. Its DRC run was stopped before it
+ended.
 
 Register slack by stage
 -----------------------
@@ -135,7 +158,7 @@ global route                  -4.024 ns global routes, scaled
 repair on global routes       -0.081 ns global routes, scaled
 detailed route                +0.617 ns extraction, maximum rules
 ECO                           +0.536 ns extraction, maximum rules
-sign-off, flow2               +0.642 ns    sign-off extraction
+sign-off, flow2               +0.642 ns sign-off extraction
 ============================= ========= ==========================
 
 Before and after
@@ -150,7 +173,7 @@ register-to-register setup at ss    met             +0.642 ns
 worst data slew at ss, sign-off     0.871 ns        0.502 ns
 pins over 0.75 ns, sign-off         3               0
 port buffers                        pass            pass (flow1 failed both resets)
-npc.2 markers                       13              not run
+npc.2 markers                       13              2
 hold buffers added by the ECO       2,208           2,654
 trunk nets, check-trunk faults      296, 0          302, 0
 hold at ff_n40C_1v95                +0.139 ns       +0.140 ns
@@ -158,6 +181,17 @@ hold at ff_n40C_1v95                +0.139 ns       +0.140 ns
 
 The ECO adds more hold buffers than in full2 (89 endpoints under the
 margin, 2,654 buffers). The population was not analysed here.
+
+Weaknesses
+----------
+
+The reset tree behind each root buffer is built by the electrical and
+timing repairs as chains of buffers along the wire, not as a balanced
+tree. Recovery into the registers far from the ``chip_rst_n`` pin rests on
+that chain, which was 8 ns long in flow3 and short enough in flow2, so
+recovery is not robust against placement changes. The same holds for the
+output path from the hclk reset synchronizer, which now stands at the
+``chip_rst_n`` pin, to the AHB read data.
 
 Not checked
 -----------

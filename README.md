@@ -38,7 +38,7 @@ entries, which pass alone on that layout).
 | static IR drop | at most 3% per rail | 0.14% (2.5 mV) | full2 |
 | clock trunk on met4/met5 at double width | zero violations | 0 (302 trunk nets) | `make check-trunk`, layout of runs/r09 |
 | signal layers | met1 to met4 | met1 to met4 only | `make check-layers` |
-| DRC, LVS | clean | 13 npc.2 markers (open), LVS clean | full2 |
+| DRC, LVS | clean | 2 npc.2 markers (open), LVS clean in full2 | drc check alone on the layout of runs/r09; full2 |
 | antennas, router | clean | clean, 0 router violations | full2 |
 | cell count | about 36,000 (estimate) | 40,519 at LANES = 16 | runs/r01, full2 |
 | recorded figures | within 2% of runs/signoff.csv | recorded from full2's layout (bench, size, slack, areas) | runs/signoff.csv |
@@ -62,8 +62,8 @@ trunk, routing, the hold ECO, GDS and hand-off views, equivalence, the scan
 shift and four-state simulations, and the trunk and signal-layer checks.
 
 Open: clock pins over the 0.40 ns clock transition limit behind the
-detector's and the lane groups' clock gates, and 13 npc.2 DRC markers of
-full2 (`signoff/pending`). Record r09 placed the reset synchronizers at
+detector's and the lane groups' clock gates, and two npc.2 DRC markers
+(`signoff/pending`). Record r09 placed the reset synchronizers at
 their pins with the trunk intact and cleared the recovery and data slew
 misses, with the sign-off's slack and electrical checks alone, so a whole
 sign-off run on that layout is still to be made.
