@@ -225,7 +225,8 @@ route_command = $(call router_command,flow/route.tcl,$(LAYOUT_DIR)/5_route.log)
 route: cts
 	$(call stage,route,$(route_inputs),route_command,$(LAYOUT_DIR)/5_route.odb $(LAYOUT_DIR)/5_route.def)
 
-# last hold repair on extracted wires, on the routed database
+# hold, slew, capacitance and fanout repair on extracted wires, in rounds on
+# the routed database
 eco_inputs = flow/setup.tcl flow/reports.tcl flow/eco.tcl flow/trunk_routing.tcl scripts/clock_trace.tcl scripts/scan_trace.tcl $(ROUTE_HOOK) \
 	$(FLOW_SDC) $(LAYOUT_DIR)/5_route.odb $(KIT_FILES)
 eco_command = $(call router_command,flow/eco.tcl,$(LAYOUT_DIR)/6_final.log)
