@@ -193,10 +193,17 @@ recovery is not robust against placement changes. The same holds for the
 output path from the hclk reset synchronizer, which now stands at the
 ``chip_rst_n`` pin, to the AHB read data.
 
-Not checked
------------
+Checked and not checked
+-----------------------
+
+After the trial the layout was built again from the reverted code, and
+its final database came out byte for byte the same as flow2's. The
+sign-off's slack and electrical checks on it (flow4) passed with the
+recovery and slew rows taken off the pending list. ``make equivalence``
+(equivalent, exit 0), ``make scan-sim`` (8 chains passed), ``make
+check-layers`` and ``make check-floorplan`` passed on the same build.
 
 No whole sign-off run was made on this layout, so ``runs/signoff.csv``
-still holds full2's figures, and the crossings, equivalence, LVS, antenna
-and power checks were not run on it. The clock skew and insertion delays
-were not measured.
+still holds full2's figures, and the crossings, gate simulation, LVS,
+antenna, IR and power checks were not run on it. The clock skew and
+insertion delays were not measured.
