@@ -156,7 +156,8 @@ repair_design
 # The NPC shapes of conb_1 come within the npc.2 spacing of those of some
 # neighbours on either side (o21ai_0, and3_1), and those of and2_0 within
 # that of some on its left (buf_1, clkbuf_1, o21ai_0), so they get a site
-# of room on those sides.
+# of room on those sides. A mirrored and2_0 has its room on the wrong side,
+# which left two markers (runs/r10).
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
 detailed_placement

@@ -1,4 +1,4 @@
-r09: reset recovery, trunk nets, ECO slew repair and tie-cell padding
+r10: reset recovery, trunk nets, ECO slew repair and tie-cell padding
 ====================================================================
 
 The layout was built by ``make eco gds THREADS=4`` from a clean build folder

@@ -32,13 +32,13 @@ entries, which pass alone on that layout).
 | latency, chip in to chip out | fixed, at most 528 cycles | 524 cycles, every chip | bench, full2 |
 | bench, coverage, mutants | pass | pass (12 runs; 28 of 30 and 17 of 20 mutants) | full2, full1 |
 | equivalence, RTL, gate simulation | pass | pass | full2 |
-| setup at ss_100C_1v60 with aging | met | registers +0.642 ns; reset recovery +1.519 ns | flow2 (runs/r09), slack check alone |
+| setup at ss_100C_1v60 with aging | met | registers +0.642 ns; reset recovery +1.519 ns | flow2 (runs/r10), slack check alone |
 | hold at ss and ff | met | +0.553 ns at ss, +0.139 ns at ff | full2 |
-| transitions 0.75 ns data, 0.40 ns clock at ss | met | data pins at most 0.624 ns; 223 clock pins above the leaf buffers at up to 0.707 ns and 4 leaf clock pins at up to 0.470 ns (open) | `make transition-report` and the electrical check, flow2 (runs/r09) |
+| transitions 0.75 ns data, 0.40 ns clock at ss | met | data pins at most 0.624 ns; 223 clock pins above the leaf buffers at up to 0.707 ns and 4 leaf clock pins at up to 0.470 ns (open) | `make transition-report` and the electrical check, flow2 (runs/r10) |
 | static IR drop | at most 3% per rail | 0.14% (2.5 mV) | full2 |
-| clock trunk on met4/met5 at double width | zero violations | 0 (302 trunk nets) | `make check-trunk`, layout of runs/r09 |
+| clock trunk on met4/met5 at double width | zero violations | 0 (302 trunk nets) | `make check-trunk`, layout of runs/r10 |
 | signal layers | met1 to met4 | met1 to met4 only | `make check-layers` |
-| DRC, LVS | clean | 2 npc.2 markers (open), LVS clean in full2 | drc check alone on the layout of runs/r09; full2 |
+| DRC, LVS | clean | 2 npc.2 markers (open), LVS clean in full2 | drc check alone on the layout of runs/r10; full2 |
 | antennas, router | clean | clean, 0 router violations | full2 |
 | cell count | about 36,000 (estimate) | 40,519 at LANES = 16 | runs/r01, full2 |
 | recorded figures | within 2% of runs/signoff.csv | recorded from full2's layout (bench, size, slack, areas) | runs/signoff.csv |
@@ -63,7 +63,7 @@ shift and four-state simulations, and the trunk and signal-layer checks.
 
 Open: clock pins over the 0.40 ns clock transition limit behind the
 detector's and the lane groups' clock gates, and two npc.2 DRC markers
-(`signoff/pending`). Record r09 placed the reset synchronizers at
+(`signoff/pending`). Record r10 placed the reset synchronizers at
 their pins with the trunk intact and cleared the recovery and data slew
 misses, with the sign-off's slack and electrical checks alone, so a whole
 sign-off run on that layout is still to be made.
