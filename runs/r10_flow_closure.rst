@@ -1,8 +1,9 @@
 r10: reset recovery, trunk nets, ECO slew repair and tie-cell padding
 ====================================================================
 
-The layout was built by ``make eco gds THREADS=4`` from a clean build folder
-at commit f0ab5bc, and checked by ``make check-trunk`` and ``make
+The layout was built by ``make eco gds THREADS=4`` at commit f0ab5bc, every
+stage from synthesis on having run in an empty build folder first, and
+checked by ``make check-trunk`` and ``make
 transition-report`` and by the sign-off command with ``--only
 slack,electrical`` (flow2) and ``--only drc`` (flow2drc). The same build
 one commit earlier, whose reset ports had no port buffer, is flow1.
