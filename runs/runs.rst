@@ -23,6 +23,7 @@ s01 7786b02 signoff   pass so   n/a      pass so   n/a      22  47.7%        net
 s02 43eb186 signoff   -1.09 so  n/a      +0.139 so n/a      13  47.4%        best layout, misses listed in pending
 r07 trial   eco       n/a       n/a      n/a       n/a      n/a n/a          trunk check broke, trials not kept
 r08 f0dbaf6 views     n/a       n/a      n/a       n/a      n/a n/a          views checked, clock transitions over 0.40 ns
+r09 494db86 eco       -0.114 so n/a      +0.109 so n/a      n/a 48.1%        notch rows without constant flip-flops
 r10 f0ab5bc eco       +0.415 so n/a      +0.140 so n/a      2   46%          reset cells at pins, trunk by query, ECO rounds
 === ======= ========= ========= ======== ========= ======== === ============ ==============================================
 
@@ -37,6 +38,10 @@ mends the constraints.
 s01 and s02 are the whole sign-off runs full1 and full2 of record r06; s02's
 setup figure is a reset recovery into the hclk synchronizer, and every
 register-to-register path passed.
+
+r09 ran only the slack check of the sign-off command on its routed layout.
+Its setup figure is a reset recovery of ``chip_rst_n``, and its thinnest
+register path is +0.121 ns, in the coefficient path of the notches.
 
 r10 is the sign-off command's slack and electrical checks alone (flow2);
 its setup figure is an output path, and its register-to-register slack
