@@ -5,7 +5,7 @@ set -euo pipefail
 cd "$(dirname "$0")/../.."
 build=build/bench
 period_ns=12.5
-jobs=4
+jobs=${THREADS:-4}
 mkdir -p "$build/models" "$build/logs"
 
 action=all
