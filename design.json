@@ -63,7 +63,7 @@
       "+test=muted_floor,full_scale",
       "+test=group7_block,set_change +hclk_ns=30",
       "+test=near_tracks,reset_settings_sidelobe",
-      "+test=bus",
+      "+test=bus,second_change +watchdog_us=4000",
       "+test=reset_chip",
       "+test=reset_bus",
       "+test=reset_min +seed=1",

@@ -116,6 +116,7 @@ module daruma_ris_tb;
   `include "bench_case.svh"
   `include "bench_resets.svh"
   `include "bench_runs.svh"
+  `include "bench_handshakes.svh"
 
   // clocks
   initial begin
@@ -145,8 +146,27 @@ module daruma_ris_tb;
     $finish;
   end
 
+  // directed runs named together (+test=bus,second_change) take turns, each from its own reset
+  string directed_names[$];
+  int    directed_turn = 0;
+  int    named_runs = 0;
+
+  function automatic int directed_position(string name);
+    foreach (directed_names[k])
+      if (directed_names[k] == name)
+        return k;
+    return -1;
+  endfunction
+
+  task automatic end_turn();
+    directed_turn++;
+    if (directed_turn == directed_names.size())
+      finish_run();
+  endtask
+
   // run selection
   initial begin
+    int first;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("case=%s", case_names));
     void'($value$plusargs("cases=%s", cases_dir));
@@ -157,50 +177,85 @@ module daruma_ris_tb;
     $display("run %s case '%s' seed %0d chip_clk %.3f ns hclk %.3f ns", test_name, case_names, seed, chip_period_ns,
              hclk_period_ns);
 
+    first = 0;
+    for (int k = 0; k <= test_name.len(); k++)
+      if (k == test_name.len() || test_name[k] == ",") begin
+        if (test_name.substr(first, k - 1) inside {"bus", "reset_chip", "reset_bus", "reset_min", "second_change"})
+          directed_names.push_back(test_name.substr(first, k - 1));
+        named_runs++;
+        first = k + 1;
+      end
+
     run_selected = 1'b1;
   end
 
   // one process for each run, to keep each one's code apart
   initial begin
     wait (run_selected);
-    if (!(test_name inside {"bus", "reset_chip", "reset_bus", "reset_min"})) begin
+    if (directed_names.size() == 0) begin
       if (test_name == "reports")
         run_cases(case_names == "" ? "workload" : case_names, 1'b1, 1'b0);
       else
         run_cases(test_name, 1'b0, test_name == "workload");
       finish_run();
+    end else if (directed_names.size() != named_runs) begin
+      fail($sformatf("%s mixes directed runs and cases", test_name));
+      finish_run();
     end
   end
 
   initial begin
+    int position;
     wait (run_selected);
-    if (test_name == "bus") begin
+    position = directed_position("bus");
+    if (position >= 0) begin
+      wait (directed_turn == position);
       run_bus();
-      finish_run();
+      end_turn();
     end
   end
 
   initial begin
+    int position;
     wait (run_selected);
-    if (test_name == "reset_chip") begin
+    position = directed_position("reset_chip");
+    if (position >= 0) begin
+      wait (directed_turn == position);
       run_reset_chip();
-      finish_run();
+      end_turn();
     end
   end
 
   initial begin
+    int position;
     wait (run_selected);
-    if (test_name == "reset_bus") begin
+    position = directed_position("reset_bus");
+    if (position >= 0) begin
+      wait (directed_turn == position);
       run_reset_bus();
-      finish_run();
+      end_turn();
     end
   end
 
   initial begin
+    int position;
     wait (run_selected);
-    if (test_name == "reset_min") begin
+    position = directed_position("reset_min");
+    if (position >= 0) begin
+      wait (directed_turn == position);
       run_reset_min();
-      finish_run();
+      end_turn();
+    end
+  end
+
+  initial begin
+    int position;
+    wait (run_selected);
+    position = directed_position("second_change");
+    if (position >= 0) begin
+      wait (directed_turn == position);
+      run_second_change();
+      end_turn();
     end
   end
 
