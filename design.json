@@ -66,7 +66,7 @@
       "+test=bus,second_change +watchdog_us=4000",
       "+test=reset_chip",
       "+test=reset_bus",
-      "+test=reset_min +seed=1",
+      "+test=reset_min,reset_code,reset_report +seed=1 +watchdog_us=8000",
       "+test=reports"
     ],
     "data": [

@@ -180,7 +180,8 @@ module daruma_ris_tb;
     first = 0;
     for (int k = 0; k <= test_name.len(); k++)
       if (k == test_name.len() || test_name[k] == ",") begin
-        if (test_name.substr(first, k - 1) inside {"bus", "reset_chip", "reset_bus", "reset_min", "second_change"})
+        if (test_name.substr(first, k - 1) inside {"bus", "reset_chip", "reset_bus", "reset_min", "second_change",
+                                                   "reset_code", "reset_report"})
           directed_names.push_back(test_name.substr(first, k - 1));
         named_runs++;
         first = k + 1;
@@ -255,6 +256,28 @@ module daruma_ris_tb;
     if (position >= 0) begin
       wait (directed_turn == position);
       run_second_change();
+      end_turn();
+    end
+  end
+
+  initial begin
+    int position;
+    wait (run_selected);
+    position = directed_position("reset_code");
+    if (position >= 0) begin
+      wait (directed_turn == position);
+      run_reset_code();
+      end_turn();
+    end
+  end
+
+  initial begin
+    int position;
+    wait (run_selected);
+    position = directed_position("reset_report");
+    if (position >= 0) begin
+      wait (directed_turn == position);
+      run_reset_report();
       end_turn();
     end
   end
