@@ -46,7 +46,7 @@ Findings
      - high
      - a reset of one domain leaves the other end of a handshake half done (phantom acks, phantom reports, lost configuration)
      - each reset reaches the other domain through a reset synchronizer and clears the sending toggles; the receiving synchronizers keep to their own domain and withhold the other side's requests while it is in reset; a waiting access ends with ERROR under chip_rst_n; the bus side resends the configuration after either reset, once the chip side takes requests again
-     - reset_chip, reset_bus, reset_min
+     - reset_chip, reset_bus, reset_min (commit transfer), reset_code (code access), reset_report (report transfer), each reset stepped through every cycle
      - passes
    * - DR-5
      - high
@@ -104,9 +104,9 @@ Findings
      - passes
    * - R2-5
      - high
-     - a code write during a set change alters a set in use
+     - a code write during a set change alters a set in use, also when ACTIVE_SET is changed again while the first commit is in flight
      - code-window accesses to a set that the correlators still read, and every code-window access while a commit is pending or in flight, end with ERROR; the shadow set follows the chip side's acknowledgement, which comes no earlier than SET_BUSY; SET_BUSY shows both sets
-     - bus
+     - bus, second_change (second change stepped through every cycle of the first commit, with code writes)
      - passes
 
 The fix for R2-2 changes the plan, so it was checked against the budgets the

@@ -108,7 +108,7 @@ run                                            checks                           
                                                model. Then a strong interferer at the reset settings
                                                of the detector through a whole sweep, against the
                                                model, with no lock but on the interferer
-``+test=bus``                                  reset values, read-write fields and their limits, read-  DR-5, R2-5, DR-3 (commit
+``+test=bus,second_change``                    reset values, read-write fields and their limits, read-  DR-5, R2-5, DR-3 (commit
                                                only registers, unmapped reads and writes, back-to-back  against in_start), bus
                                                transfers, sizes, IDLE, BUSY, hsel and hready low, the   protocol, register map
                                                first transfer after hrst_n, code window round trip,
@@ -116,7 +116,9 @@ run                                            checks                           
                                                BUSY and CONFIGURED, a commit during a commit,
                                                STATUS.SET_BUSY across swaps, IRQ_STATUS and W1C, and
                                                commits landing from 15 cycles before to 3 cycles after
-                                               an ``in_start``
+                                               an ``in_start``. Then a second ACTIVE_SET change stepped
+                                               through the first commit's transfer, with code writes
+                                               (see Stepped crossings). Run with ``+watchdog_us=4000``
 ``+test=reset_chip``                           chip_rst_n while a period is released and another        DR-4, R2-3
                                                enters, and while a code access waits (ERROR). Bus
                                                registers kept, an ``in_start`` in the first cycle after
@@ -128,11 +130,14 @@ run                                            checks                           
                                                registers, report and REP_MISSED back to reset. The chip
                                                side releases every period and takes the reset
                                                configuration and set 0 from the next period
-``+test=reset_min +seed=1``                    both resets for 3 hclk cycles, alone and together, from  DR-4
+``+test=reset_min,reset_code,reset_report``    both resets for 3 hclk cycles, alone and together, from  DR-4
                                                random times and in each cycle of a commit transfer.
                                                Then CONFIGURED, the registers, the committed
                                                configuration after chip_rst_n alone, and a period
-                                               released at 524 cycles
+                                               released at 524 cycles. Then each reset in every cycle
+                                               of a code write, a code read and a report transfer
+                                               (see Stepped crossings). Run with ``+seed=1
+                                               +watchdog_us=8000``
 ``+test=reports``                              slow report reads (REP_SEQ, then one word every 0.3 to   DR-8, R2-4
                                                1.5 us) and REP_SEQ polls across the workload.
                                                REP_MISSED must grow
@@ -143,8 +148,103 @@ configuration transfer reaches the chip side in the same hclk cycle after it
 starts, so a fault in the held data that depends on that cycle would not show.
 
 ``+test=NAME[,NAME]`` plays any case folder, or several in turn with both
-resets between them. ``+test=reports +case=NAME`` reads another case slowly.
-``+bus_trace`` prints every bus cycle.
+resets between them. Directed runs named together, as in
+``+test=bus,second_change``, run in turn, each from its own reset, because
+the sign-off takes at most twelve runs of the bench. ``+test=reports
++case=NAME`` reads another case slowly. ``+bus_trace`` prints every bus
+cycle.
+
+Stepped crossings
+-----------------
+
+These runs place one request or reset in every cycle of a transfer between
+the clocks and check the outcome that the Interface document gives for it
+(sections Where requests meet, Commits and Resets during transfers). Each
+reset is held for the minimum length of 60 ns and asserted at a random point
+of its cycle, away from the clock edges.
+
+The ``second_change`` part changes ``CTRL.ACTIVE_SET`` to 1 and commits under
+continuous pass-through traffic, with the COMMIT write done from 12 chip_clk
+cycles to 1 cycle before an ``in_start``, so that either that period or the
+next one takes the first commit. The second change back to set 0 (a CTRL
+write and ``COMMIT.GO``) follows 0 to 9 hclk cycles after the first COMMIT
+write, which covers every cycle in which the first commit is pending. Eight
+code-window writes to set 1 follow it back to back, each with a read of
+STATUS and of COMMIT behind it, and 24 more pairs of reads. These are the
+120 steps. Each step checks that:
+
+* no STATUS read after a code write that ended OKAY shows
+  ``STATUS.SET_BUSY1``. Only the first commit names set 1, so such a read
+  means that the write reached a set that a period reads,
+* every code-window write before the first read of ``COMMIT.BUSY`` as 0 ends
+  with ERROR,
+* once set 1 is free, its words hold exactly the writes that ended OKAY, and
+  set 0 is in use.
+
+The ``reset_code`` part steps chip_rst_n, hrst_n and both resets together
+through a code write and a code read, from the address phase to two cycles
+after the access completes. chip_rst_n alone is stepped in chip_clk cycles
+and the others in hclk cycles, which gives about 95 steps. The hclk cycle of
+the reset, counted from the address phase as cycle 0, decides the outcome:
+
+============= ======================== ==================================
+reset         response                 word read back afterwards
+============= ======================== ==================================
+hrst_n        none, unless complete    old up to cycle 1, new from cycle 4
+chip_rst_n    ERROR up to cycle 4,     old up to cycle 4, new from cycle 7
+              then ERROR or OKAY
+both          none, unless complete    old up to cycle 4, new from cycle 7
+============= ======================== ==================================
+
+Between these cycles either value is accepted, and a read never changes the
+word. A read that ends with OKAY returns the old value. An ERROR caused by
+chip_rst_n must complete at the fourth or fifth hclk edge after the
+assertion, or at the third when the reset falls in the address phase. Each
+step ends with another code write and read, a commit, a period released at
+524 cycles and its report.
+
+The ``reset_report`` part puts an aborted period of 24 chips ahead of each
+complete period, so that the aborted count of every report equals its seq. A
+report read back is whole when the two agree, or when REP_SEQ and every other
+report word read 0. ``IRQ_CFG.EVERY`` is 1, so IRQ_STATUS marks every report
+that arrives. Each such unit is queued at a chip_clk edge whose count is a
+multiple of 8. The two clocks repeat their phase every 100 ns at the nominal
+periods, so the report of every unit is loaded on the bus side at the same
+hclk edge L. The first unit finds L from the rising edge of ``irq``, which is
+L + 3, and the run checks that every later report that arrives raises
+``irq`` at that edge. chip_rst_n is stepped in chip_clk cycles from L - 10
+to L + 8, once with no report pending and once with the previous report left
+pending (unread), and hrst_n and both resets in hclk cycles from L - 12 to
+L + 4. These are the 72 steps, with these outcomes by the hclk cycle of the
+assertion:
+
+========== =========== =====================================================
+reset      asserted    outcome
+========== =========== =====================================================
+chip_rst_n before L    report lost, the pending and front reports kept
+chip_rst_n L, L + 1    report discarded. A pending report is lost as well
+                       and counted in REP_MISSED
+chip_rst_n from L + 2  report arrived
+hrst_n     from L - 1  REP_SEQ, REP_MISSED and IRQ_STATUS read 0
+hrst_n     earlier     the report arrives when the reset ended more than
+                       four chip_clk cycles before L - 3, the earliest edge
+                       at which the report can leave. Otherwise REP_SEQ reads
+                       0 or the report in flight
+both       any cycle   REP_SEQ, REP_MISSED and IRQ_STATUS read 0
+========== =========== =====================================================
+
+IRQ_STATUS.EVERY must be set exactly when the report arrived, and ``irq``
+must follow IRQ_STATUS. The next report must then arrive whole, with seq 1
+after chip_rst_n and the next seq otherwise, REP_MISSED unchanged and
+IRQ_STATUS.EVERY set. It may count one dropped report after hrst_n and none
+after chip_rst_n alone.
+
+On the RTL before the code window was closed during commits (commit
+80b0574), ``second_change`` failed in 13 of its 120 steps, with the first
+commit 6 to 12 chip_clk cycles before ``in_start`` and the second change 0
+to 4 hclk cycles after it, and ``reset_report`` failed in the 3 steps that
+assert chip_rst_n in hclk cycle L or L + 1 over a pending report. Every
+``reset_code`` step passed there.
 
 Running
 -------
@@ -159,7 +259,8 @@ It takes the PDK's SRAM models with their access messages turned off, and
 the behavioural cell models in ``tb/models`` for local runs: the clock gate
 ``sky130_fd_sc_hd__sdlclkp_4`` (a latch open while the clock is low on GATE
 or SCE, and an AND) and the reset root buffer ``sky130_fd_sc_hd__buf_8``. The
-twelve runs take about 9 s together.
+twelve runs take about 10 s together, of which ``bus,second_change`` takes
+about 3 s and ``reset_min,reset_code,reset_report`` about 4 s.
 
 Other lane counts
 -----------------
@@ -211,11 +312,19 @@ Not covered
   model (DR-3). The model takes a change from a stimulus line, so the set
   changes of ``set_change`` land more than 100 cycles before their period.
   The bus run checks commits around ``in_start`` without the model.
-* The ERROR of a code access cut by hrst_n is not visible at the ports,
-  because the slave is reset with it. The run checks only that the bus is
-  idle during hrst_n and that nothing stray answers afterwards.
-* Resets during the code-access and report handshakes at every cycle. Only
-  the commit transfer is stepped through.
+* A reset asserted exactly at a clock edge. The testbench moves every
+  asynchronous assertion off the edges and Verilator has no metastability,
+  so a mixed capture in a register that samples a handshake at the reset's
+  edge cannot show.
+* The stepped runs at any other clock ratio or phase. The cycle bounds of
+  ``reset_code`` and the edge L of ``reset_report`` hold at the nominal
+  periods only.
+* The exact chip_clk edges at which a code access is taken and written (C and
+  W in the Interface document). The ``reset_code`` part checks only the hclk
+  cycles outside which the outcome is fixed.
+* The detection results of a period that reads a set changed by a code write.
+  The ``second_change`` part sees such a write through ``STATUS.SET_BUSY``,
+  not through the model.
 * Dropped reports and the saturation of REP_MISSED and of the abort counter.
 * Scan shift and ``test_mode``, which have their own simulation.
 * Faults that no port shows under the rules above. The start flags of the
