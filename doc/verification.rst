@@ -183,20 +183,26 @@ STATUS and of COMMIT behind it, and 24 more pairs of reads. These are the
 
 The ``reset_code`` part steps chip_rst_n, hrst_n and both resets together
 through a code write and a code read, from the address phase to two cycles
-after the access completes. chip_rst_n alone is stepped in chip_clk cycles
-and the others in hclk cycles, which gives about 95 steps. The hclk cycle of
-the reset, counted from the address phase as cycle 0, decides the outcome:
+after the access completes. Each reset alone is stepped in chip_clk cycles
+and both together in hclk cycles, which gives about 110 steps. The hclk
+cycle of the reset, counted from the address phase as cycle 0, decides the
+outcome. Under hrst_n alone the word also follows the chip_clk edges after
+the request leaves at the end of cycle 1: it must keep its old value when
+the reset falls before the second of them, and take the new value when the
+reset falls after the third, because the request passes the chip side's
+synchronizer at one of these two edges (C in the Interface document).
 
 ============= ======================== ==================================
 reset         response                 word read back afterwards
 ============= ======================== ==================================
-hrst_n        none, unless complete    old up to cycle 1, new from cycle 4
+hrst_n        none, unless complete    old before the second chip_clk
+                                       edge, new after the third
 chip_rst_n    ERROR up to cycle 4,     old up to cycle 4, new from cycle 7
               then ERROR or OKAY
 both          none, unless complete    old up to cycle 4, new from cycle 7
 ============= ======================== ==================================
 
-Between these cycles either value is accepted, and a read never changes the
+Between these bounds either value is accepted, and a read never changes the
 word. A read that ends with OKAY returns the old value. An ERROR caused by
 chip_rst_n must complete at the fourth or fifth hclk edge after the
 assertion, or at the third when the reset falls in the address phase. Each
@@ -319,9 +325,9 @@ Not covered
 * The stepped runs at any other clock ratio or phase. The cycle bounds of
   ``reset_code`` and the edge L of ``reset_report`` hold at the nominal
   periods only.
-* The exact chip_clk edges at which a code access is taken and written (C and
-  W in the Interface document). The ``reset_code`` part checks only the hclk
-  cycles outside which the outcome is fixed.
+* The exact chip_clk edge at which a code access is written (W in the
+  Interface document). The ``reset_code`` part checks only the hclk cycles
+  outside which the outcome under chip_rst_n is fixed.
 * The detection results of a period that reads a set changed by a code write.
   The ``second_change`` part sees such a write through ``STATUS.SET_BUSY``,
   not through the model.
@@ -333,7 +339,9 @@ Not covered
   without a reset on its second stage clears the chip end of the handshakes
   and withholds requests one chip_clk edge later, which shows only when a
   transfer is cut by hrst_n in that cycle (edge C in the Interface document,
-  section Resets during transfers).
+  section Resets during transfers). The ``reset_code`` part places hrst_n in
+  that cycle of a code write and fails on such a synchronizer. The
+  configuration transfer is stepped in hclk cycles only.
 * A reset synchronizer that resolves one edge late. Verilator has no
   metastability, so the race that the resend's wait for ``bus_ready_h``
   prevents after hrst_n (Specification, section Crossings) cannot show.

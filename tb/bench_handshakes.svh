@@ -281,6 +281,9 @@
     realtime address_edge;
     realtime access_end;
     realtime reset_fall;
+    realtime leave_edge;
+    realtime pass_first;
+    realtime pass_last;
     string what;
 
     reset_both(10);
@@ -305,11 +308,11 @@
     for (int w = 1; w >= 0; w--) begin
       write = w == 1;
       for (int kind = CHIP_RESET; kind <= BOTH_RESETS; kind++) begin
-        // step 0 is the address phase, later steps count chip_clk edges for chip_rst_n alone
-        last_step = kind == CHIP_RESET ? ((access_waits[w] + 3) * 8 + 4) / 5 : access_waits[w] + 3;
+        // step 0 is the address phase, later steps count chip_clk edges for one reset alone
+        last_step = kind != BOTH_RESETS ? ((access_waits[w] + 3) * 8 + 4) / 5 : access_waits[w] + 3;
         for (int step = 0; step <= last_step; step++) begin
-          what = $sformatf("%s in %s step %0d of a code %s", reset_name(kind), clock_name(kind), step,
-                           access_name(write));
+          what = $sformatf("%s in %s step %0d of a code %s", reset_name(kind),
+                           kind != BOTH_RESETS ? "chip_clk" : "hclk", step, access_name(write));
           address = random_range(16, 511);
           old_value = 8'(random32());
           new_value = old_value ^ 8'(nonzero_flip());
@@ -341,7 +344,7 @@
               end else begin
                 @(posedge hclk);
                 address_edge = $realtime;
-                if (kind == CHIP_RESET) begin
+                if (kind != BOTH_RESETS) begin
                   repeat (step - 1) @(posedge chip_clk);
                   wait_ns(real'(random_range(500, 12000)) / 1000.0);
                 end else begin
@@ -359,6 +362,13 @@
           old_until = kind == BUS_RESET ? CODE_DROP_CYCLE : CODE_UNWRITTEN_CYCLE;
           new_from = kind == BUS_RESET ? CODE_TAKEN_CYCLE : CODE_WRITTEN_CYCLE;
           completed = done && access_end <= reset_fall;
+
+          // The request leaves at the end of hclk cycle 1 and passes the chip
+          // side's synchronizer at the second or third chip_clk edge after it.
+          // chip_clk rises at odd multiples of half its period.
+          leave_edge = address_edge + hclk_period_ns;
+          pass_first = chip_period_ns * ($floor((leave_edge - chip_period_ns / 2.0) / chip_period_ns) + 2.5);
+          pass_last = pass_first + chip_period_ns;
           response_edges = int'($floor((access_end - reset_fall) / hclk_period_ns)) + 1;
 
           // one response: none under hrst_n, ERROR under chip_rst_n alone until
@@ -383,17 +393,17 @@
           code_access(1'b0, address, 8'h00, read_value, error);
           check(!error, {what, ": read back gave ERROR"});
           landed = read_value == new_value;
-          if (!write || cycle <= old_until)
+          if (!write || cycle <= old_until || (kind == BUS_RESET && step > 0 && reset_fall < pass_first))
             check(read_value == old_value, $sformatf("%s: word %0d reads %h, was %h", what, address, read_value,
                                                      old_value));
-          else if ((done && !response_error) || cycle >= new_from)
+          else if ((done && !response_error) || cycle >= new_from || (kind == BUS_RESET && reset_fall > pass_last))
             check(landed, $sformatf("%s: write not in word %0d (%h, written %h)", what, address, read_value,
                                     new_value));
           else
             check(landed || read_value == old_value, $sformatf("%s: word %0d reads %h, neither old %h nor new %h",
                                                                 what, address, read_value, old_value, new_value));
-          $display("%s: hclk cycle %0d, %.1f ns after the address phase, %s, word %s", what, cycle,
-                   reset_fall - address_edge,
+          $display("%s: hclk cycle %0d, %.1f ns after the address phase, %.1f ns after the first chip_clk edge that can take it, %s, word %s",
+                   what, cycle, reset_fall - address_edge, reset_fall - pass_first,
                    completed ? "completed" : done ? $sformatf("%s at edge %0d", response_error ? "ERROR" : "OKAY",
                                                               response_edges) : "no response",
                    landed ? "new" : "old");
