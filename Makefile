@@ -175,12 +175,12 @@ check-grade-case: kit
 		|| { echo "check-grade-case: the check failed for another reason"; exit 1; }
 	@echo "check-grade-case: the missing aging derate is caught"
 
-# flip-flops of the synthesized canceller and notches that hold a constant
+# flip-flops of the synthesized design that hold a constant
 CONSTANT_LIBS := $(addprefix --lib $(KIT_DIR)/,sky130_fd_sc_hd__ss_100C_1v60.lib \
 	sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib)
 check-constant-registers: synth
-	@python3 scripts/constant_registers.py $(NETLIST) $(CONSTANT_LIBS) --scope 'u_canceller.*' \
-		> $(BUILD)/constant_registers.log; status=$$?; grep -v '^other' $(BUILD)/constant_registers.log; exit $$status
+	@python3 scripts/constant_registers.py $(NETLIST) $(CONSTANT_LIBS) --scope '*' \
+		> $(BUILD)/constant_registers.log; status=$$?; cat $(BUILD)/constant_registers.log; exit $$status
 
 # The same check on a small netlist with two zero bits, a held flag and a
 # copy of a zero bit must fail on those four flip-flops alone.

@@ -295,9 +295,7 @@ whose data pin is constant and that has no reset or a reset to the same
 value, or one with a reset that can only load its reset value again.
 Constants are carried through the gates in three values (0, 1 and unknown)
 and through the flip-flops until nothing changes, which takes about 20 s.
-The check fails on any such flip-flop in the canceller (``u_canceller``,
-which holds the four notches and the notch adaptation) and lists the others
-without failing. It also fails on a statement it cannot parse, a cell that
+The check fails on any such flip-flop in the design. It also fails on a statement it cannot parse, a cell that
 no Liberty view holds and a cell function it cannot read.
 
 ``make check-constant-registers-case`` runs the check on
@@ -367,9 +365,3 @@ run above.
   own sidelobes raise, is not found. At LANES = 32 the interferer of
   track_drift is such a case even at 6.0, so that case programs 5.5. The
   other cases program 4.0 to 6.0.
-* At ``LANES`` = 16 a group has two lanes, so bits 2 and 1 of the detector's
-  lane index ``read_lane`` and of its three copies ``r1_lane`` to
-  ``r3_lane`` are always zero. These eight flip-flops stay in the netlist.
-  The constant-register check does not cover the detector, and it finds
-  them only where synthesis leaves the counter in a form that three values
-  can follow.

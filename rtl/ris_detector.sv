@@ -50,6 +50,7 @@ module ris_detector #(
   localparam int LPG        = LANES / 8;
   localparam int BLOCKS     = (512 + LPG - 1) / LPG;
   localparam int BLOCK_BITS = $clog2(BLOCKS);
+  localparam int LANE_BITS  = LPG > 1 ? $clog2(LPG) : 1;
   // announcements are processed this many cycles late, one per decision stage
   localparam int DELAY      = 6;
   // floor updates after reset before a segment is judged
@@ -156,8 +157,9 @@ module ris_detector #(
   logic        readout_enable;
   logic        read_active;
   logic [2:0]  read_group;
+  logic [LANE_BITS-1:0] lane_count;
   logic [2:0]  r1_group;
-  logic [2:0]  r1_lane;
+  logic [LANE_BITS-1:0] r1_lane;
   logic        r1_valid;
   logic [19:0] r1_i;
   logic [19:0] r1_q;
@@ -165,11 +167,11 @@ module ris_detector #(
   logic [19:0] abs_q;
   logic        r2_valid;
   logic [2:0]  r2_group;
-  logic [2:0]  r2_lane;
+  logic [LANE_BITS-1:0] r2_lane;
   logic [20:0] r2_mag;
   logic        r3_valid;
   logic [2:0]  r3_group;
-  logic [2:0]  r3_lane;
+  logic [LANE_BITS-1:0] r3_lane;
   logic [20:0] r3_mag;
   logic        r3_hit;
   logic [20:0] r3_clipped;
@@ -182,13 +184,13 @@ module ris_detector #(
   logic        role_late;
 
   logic [20:0] peak_now;
-  logic [2:0]  peak_lane_now;
+  logic [LANE_BITS-1:0] peak_lane_now;
   logic        hit_now;
   logic [20:0] best_now;
   logic [1:0]  offset_now;
   logic        best_hit_now;
   logic [20:0] peak_acc;
-  logic [2:0]  peak_lane_acc;
+  logic [LANE_BITS-1:0] peak_lane_acc;
   logic        hit_acc;
   logic [20:0] best_acc;
   logic [1:0]  offset_acc;
@@ -196,7 +198,7 @@ module ris_detector #(
   logic        segment_detect;
 
   logic [7:0][20:0] result_peak;
-  logic [7:0][2:0]  result_lane;
+  logic [7:0][LANE_BITS-1:0] result_lane;
   logic [7:0]       result_hit;
   logic [7:0][1:0]  result_offset;
   logic [7:0]       result_best_hit;
@@ -529,7 +531,7 @@ module ris_detector #(
     if (!chip_rst_n) begin
       read_active <= 1'b0;
       read_group  <= '0;
-      read_lane   <= '0;
+      lane_count  <= '0;
       r1_valid    <= 1'b0;
       r2_valid    <= 1'b0;
       r3_valid    <= 1'b0;
@@ -540,18 +542,20 @@ module ris_detector #(
       if (seg_dump) begin
         read_active <= 1'b1;
         read_group  <= '0;
-        read_lane   <= '0;
+        lane_count  <= '0;
       end else if (read_active) begin
-        if (read_lane == 3'(LPG - 1)) begin
-          read_lane   <= '0;
+        if (lane_count == LANE_BITS'(LPG - 1)) begin
+          lane_count  <= '0;
           read_group  <= read_group + 3'd1;
           read_active <= read_group != 3'd7;
         end else begin
-          read_lane <= read_lane + 3'd1;
+          lane_count <= lane_count + 1'b1;
         end
       end
     end
   end
+
+  assign read_lane = 3'(lane_count);
 
   assign abs_i = r1_i[19] ? 20'd0 - r1_i : r1_i;
   assign abs_q = r1_q[19] ? 20'd0 - r1_q : r1_q;
@@ -560,7 +564,7 @@ module ris_detector #(
     r1_i       <= read_i[read_group];
     r1_q       <= read_q[read_group];
     r1_group   <= read_group;
-    r1_lane    <= read_lane;
+    r1_lane    <= lane_count;
     r2_mag     <= 21'(abs_i) + 21'(abs_q);
     r2_group   <= r1_group;
     r2_lane    <= r1_lane;

@@ -77,8 +77,8 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the bench, coverage and mutants through the sign-off command, then
 synthesis and placement, the early sign-off on the placed DEF, the
 floorplan and scan checks, the scan shift simulation, the four-state reset
-simulation, the grade check, the check for constant flip-flops in the
-canceller and the equivalence proof. `make place` builds
+simulation, the grade check, the check for constant flip-flops
+and the equivalence proof. `make place` builds
 through placement, `make gds views` through the GDS and hand-off views, which `make
 check-views` checks, `make check-trunk check-layers transition-report`
 checks the routed database and writes the clock-trunk and transition
