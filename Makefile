@@ -64,7 +64,8 @@ endef
 .PHONY: all kit synth floorplan place equivalence bench early check-floorplan check-floorplan-case \
 	scan-chains scan-sim scan-sim-case xprop xprop-case check-grade check-grade-case ci cts route eco gds views \
 	check-views check-views-case pin-table transition-report transition-report-case check-trunk check-trunk-case \
-	check-layers check-layers-case check-constant-registers check-constant-registers-case signoff clean
+	check-layers check-layers-case check-constant-registers check-constant-registers-case clock-report clock-report-case \
+	signoff clean
 
 all: place
 
@@ -322,6 +323,37 @@ check-layers-case: kit
 	@grep -q 'FAIL data_out: layer met5' $(BUILD)/check_layers_case.log \
 		|| { echo "check-layers-case: the check failed without naming data_out"; exit 1; }
 	@echo "check-layers-case: the signal on met5 is caught"
+
+# clock latency, skew and core utilization on the final database, one
+# session a corner, and every corner, clock and section must be there
+CLOCK_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+CLOCK_REPORT_DIR ?= $(BUILD)/clock_report
+CLOCK_REPORT_DESIGN ?= $(LAYOUT_DIR)/6_final.odb
+clock_report_sections = "$(1) chip_clk registers:" "$(1) chip_clk sram:" "$(1) hclk registers:" "$(1) utilization:"
+# $(call clock_report_command,design,folder)
+clock_report_command = mkdir -p $(2) && for corner in $(CLOCK_CORNERS); do \
+	rm -f $(2)/$$corner.txt; \
+	CLOCK_REPORT_CORNER=$$corner CLOCK_REPORT_DESIGN=$(1) CLOCK_REPORT_FILE=$(2)/$$corner.txt \
+		$(call router_command,scripts/clock_report.tcl,$(2)/$$corner.log) || exit 1; \
+	for section in $(call clock_report_sections,$$corner); do \
+		grep -q "^$$section" $(2)/$$corner.txt || { echo "clock-report: no line \"$$section\""; exit 1; }; \
+	done; \
+	done; cat $(addprefix $(2)/,$(addsuffix .txt,$(CLOCK_CORNERS)))
+clock-report: eco
+	@$(call clock_report_command,$(CLOCK_REPORT_DESIGN),$(CLOCK_REPORT_DIR))
+
+# The same report on a database whose hclk root buffer drives nothing must
+# fail, and must name hclk.
+clock-report-case: eco
+	@mkdir -p $(CLOCK_REPORT_DIR)/case
+	@CLOCK_CUT_DESIGN=$(CLOCK_REPORT_DESIGN) CLOCK_CUT_OUTPUT=$(CLOCK_REPORT_DIR)/case/hclk_cut.odb \
+		$(call router_command,tests/cases/clock_report_cut.tcl,$(CLOCK_REPORT_DIR)/case/cut.log)
+	@if ( $(call clock_report_command,$(CLOCK_REPORT_DIR)/case/hclk_cut.odb,$(CLOCK_REPORT_DIR)/case) ) > /dev/null; then \
+		echo "clock-report-case: the report passed a design with hclk cut"; exit 1; \
+	fi
+	@grep -q 'hclk reaches no register' $(CLOCK_REPORT_DIR)/case/ss_100C_1v60.log \
+		|| { echo "clock-report-case: the report failed without naming hclk"; exit 1; }
+	@echo "clock-report-case: the cut hclk is caught"
 
 # the whole sign-off of the routed design, with the project's own checks
 signoff: gds views
