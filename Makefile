@@ -63,9 +63,9 @@ endef
 
 .PHONY: all kit synth floorplan place equivalence bench early check-floorplan check-floorplan-case \
 	scan-chains scan-sim scan-sim-case xprop xprop-case check-grade check-grade-case ci cts route eco gds views \
-	check-views check-views-case pin-table transition-report transition-report-case check-trunk check-trunk-case \
-	check-layers check-layers-case check-constant-registers check-constant-registers-case clock-report clock-report-case \
-	signoff clean
+	check-views check-views-case pin-table transition-report transition-report-case check-trunk \
+	check-trunk-case check-layers check-layers-case check-constant-registers \
+	check-constant-registers-case clock-report clock-report-case hold-classes signoff clean
 
 all: place
 
@@ -354,6 +354,11 @@ clock-report-case: eco
 	@grep -q 'hclk reaches no register' $(CLOCK_REPORT_DIR)/case/ss_100C_1v60.log \
 		|| { echo "clock-report-case: the report failed without naming hclk"; exit 1; }
 	@echo "clock-report-case: the cut hclk is caught"
+
+# hold buffers of the final database by the kind of path that they delay
+hold-classes: eco
+	@HOLD_DESIGN=$(LAYOUT_DIR)/6_final.odb $(call router_command,scripts/hold_classes.tcl,$(BUILD)/hold_classes.log); \
+	status=$$?; grep '^hold ' $(BUILD)/hold_classes.log; exit $$status
 
 # the whole sign-off of the routed design, with the project's own checks
 signoff: gds views
