@@ -91,6 +91,12 @@ set macro_boxes [lmap macro [concat $buffers [instances_of $code_macro]] { $macr
 # the mouth of each column gap, so that no stretch is much over a
 # millimetre. Spines leave it in the west strip, through both column gaps
 # and east of the last column, each from a head buffer in the channel.
+# The west spine is fed back from a buffer beside the first repeater, not
+# from the root. Fed from the root it came a repeater and a millimetre of
+# wire early, and the ten delay stages that made up for it at the slow
+# corner shrank three times as much as the trunk at the fast one, which left
+# the west strip 0.34 ns early there and its paths to the other taps
+# hold-critical.
 set chip_net [$block findNet chip_clk]
 set chip_sinks [lmap iterm [$chip_net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
 lassign [port_centre chip_clk] pin_x pin_y
@@ -98,7 +104,8 @@ set trunk_net [add_trunk_buffer chip_clk_root [expr {[$core xMin] + [um 8]}] $pi
 foreach iterm $chip_sinks { $iterm disconnect }
 set spines [concat [expr {([$core xMin] + [lindex $columns 0 0]) / 2}] $gaps [expr {[lindex $columns end 1] + [um 30]}]]
 set heads [dict create]
-dict set heads [lindex $spines 0] [add_trunk_buffer chip_clk_head_0 [lindex $spines 0] $channel_y $trunk_net]
+set west_net [add_trunk_buffer chip_clk_return [lindex $gaps 0] $channel_y $trunk_net]
+dict set heads [lindex $spines 0] [add_trunk_buffer chip_clk_head_0 [lindex $spines 0] $channel_y $west_net]
 foreach gap $gaps index {1 2} {
     set trunk_net [add_trunk_buffer chip_clk_repeater_$index $gap $channel_y $trunk_net]
     dict set heads $gap [add_trunk_buffer chip_clk_head_$index $gap $channel_y $trunk_net]
@@ -224,14 +231,6 @@ foreach iterm $chip_sinks {
     lset tap_load $index [expr {[lindex $tap_load $index] + [sink_weight $iterm]}]
 }
 
-# Both ports of a macro hang on the tap nearest to its read clock, which
-# also clocks the capture registers in front of dout1.
-foreach iterm $macro_pins {
-    set read_clock [[$iterm getInst] findITerm clk1]
-    set index [nearest $taps {*}[pin_centre $read_clock]]
-    $iterm connect [lindex $tap_nets $index]
-    lset tap_load $index [expr {[lindex $tap_load $index] + 1}]
-}
 foreach tap $taps net $tap_nets load $tap_load {
     puts [format "clock tap: %s at (%.0f, %.0f) um, %d sinks" [$net getName] \
         [ord::dbu_to_microns [lindex $tap 0]] [ord::dbu_to_microns [lindex $tap 1]] $load]
@@ -278,14 +277,57 @@ clock_tree_synthesis -clk_nets [lmap net [concat $tap_nets [list $bus_root]] { $
     -max_skew 0.15 -max_slew 0.20 -apply_ndr none
 set_propagated_clock [all_clocks]
 
+# macro clock pins
+# The tree builder gives macro pins a tree of their own, which clocked the
+# SRAMs apart from the registers around them and left their address, data
+# and read paths hold-critical. Each macro clock pin gets a copy of the leaf
+# buffer nearest to it, placed beside that buffer on the same input net, so
+# that the pin sits at the depth of the registers there. Placed at the pin,
+# the copy lengthened the input net and skewed every leaf on it by up to
+# 0.2 ns. Leaf buffers behind a clock gate are not taken, since the macro
+# must not be gated.
+proc is_clock_buffer {cell} {
+    regexp {__(clkbuf|buf|clkinv|inv|clkdlybuf4s[0-9]+)_[0-9]+$} [[$cell getMaster] getName]
+}
+set leaf_buffers {}
+set nets $tap_nets
+while {[llength $nets]} {
+    set nets [lassign $nets net]
+    set leaf 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set cell [$iterm getInst]
+        if {[is_clock_buffer $cell]} {
+            lappend nets [[$cell findITerm X] getNet]
+        } elseif {[[$iterm getMTerm] getName] eq "CLK" && [$cell findITerm SCD] ne "NULL"} {
+            set leaf 1
+        }
+    }
+    if {$leaf} {
+        set driver [[$net getFirstOutput] getInst]
+        lappend leaf_buffers [concat [pin_centre [$driver findITerm X]] [list $driver]]
+    }
+}
+set macro_index 0
+foreach iterm $macro_pins {
+    lassign [pin_centre $iterm] x y
+    set leaf [lindex $leaf_buffers [nearest $leaf_buffers $x $y] 2]
+    set cell [odb::dbInst_create $block [$leaf getMaster] chip_clk_macro_${macro_index}_buffer]
+    set output [odb::dbNet_create $block chip_clk_macro_$macro_index]
+    $output setSigType CLOCK
+    $cell setLocation {*}[$leaf getLocation]
+    $cell setPlacementStatus PLACED
+    [$cell findITerm A] connect [[$leaf findITerm A] getNet]
+    [$cell findITerm X] connect $output
+    $iterm connect $output
+    puts [format "macro clock: %s/%s beside %s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$leaf getName]]
+    incr macro_index
+}
+
 # tap balance
 # Each tap's tree is built alone, so the taps of small or near groups come
 # early. Buffers go in front of those taps until every tap's registers are
 # clocked within half a stage of the latest tap, at the slow corner.
-proc is_clock_buffer {cell} {
-    regexp {__(clkbuf|buf|clkinv|inv|clkdlybuf4s[0-9]+)_[0-9]+$} [[$cell getMaster] getName]
-}
-
 proc sinks_below {net} {
     set found {}
     set nets [list $net]
@@ -362,9 +404,35 @@ for {set round 0} {$round < 4} {incr round} {
     if {![tcl::mathop::+ {*}$counts]} break
 }
 puts "tap balance: $stages stages"
+
+# report copy skew
+# The pending copy of the interference report takes its data only from the
+# chip side, through the report handshake, whose paths carry no hold check,
+# and it feeds the front copy bit for bit without logic. The two copies
+# have clock gates of their own, and the derates on the two gated trees
+# below the hclk root took one or two hold buffers on each of the 375 bits.
+# The pending gate is clocked two stages late instead, which costs nothing
+# of the 20 ns hclk period that matters.
+set late_gate [$block findInst u_ahb_slave.u_regs.u_pending_gate.u_gate]
+if {$late_gate eq "NULL"} { error "cts: no pending report clock gate" }
+set late_clock [$late_gate findITerm CLK]
+lassign [$late_gate getLocation] x y
+for {set index 0} {$index < 2} {incr index} {
+    set input [$late_clock getNet]
+    set output [odb::dbNet_create $block hclk_delay_$index]
+    $output setSigType CLOCK
+    set cell [odb::dbInst_create $block $stage_master hclk_delay_${index}_buffer]
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    $late_clock disconnect
+    [$cell findITerm A] connect $input
+    [$cell findITerm X] connect $output
+    $late_clock connect $output
+}
+
 detailed_placement
 foreach cell [$block getInsts] {
-    if {[string match chip_clk_delay_* [$cell getName]]} { $cell setPlacementStatus FIRM }
+    if {[regexp {^(chip_clk|hclk)_delay_} [$cell getName]]} { $cell setPlacementStatus FIRM }
 }
 
 # trunk rule
