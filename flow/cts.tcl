@@ -260,6 +260,13 @@ foreach iterm $bus_sinks { $iterm connect $bus_root }
 detailed_placement
 foreach cell $trunk_cells { $cell setPlacementStatus FIRM }
 
+# scan order by clock
+# The chains were stitched by location before any tap existed, so that
+# neighbours in a chain sat on different taps or on both sides of a clock
+# gate, and each such link took hold buffers. They are stitched again in
+# groups of flops that share a clock net.
+source flow/scan_reorder.tcl
+
 # leaf trees
 # Trees are built below the taps and behind every clock gate, since a gated
 # net that is not named keeps its single driver. The register clock pins are
