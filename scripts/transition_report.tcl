@@ -45,8 +45,10 @@ extract_parasitics -for_timing -ext_model_file $env(PDK_ROOT)/sky130A/libs.tech/
 # A net belongs to the trunk when it lies above the leaf buffers, and to the
 # leaves when it carries a clock below them. Every other pin is data, and a
 # listed SRAM pin is taken out of the data to be judged with its reason.
+# The trunk is looked up by the timer's net names, because the database keeps
+# the escapes in a name such as g_group\[2\] and the timer does not.
 set trunk [dict create]
-foreach net [trunk_nets $block $clock_ports] { dict set trunk [$net getName] 1 }
+foreach net [trunk_nets $block $clock_ports] { dict set trunk [get_full_name [sta::db_to_sta_net $net]] 1 }
 set classes {trunk leaf sram data}
 set titles [dict create trunk "clock nets above the leaf buffers" leaf "leaf clock nets" \
     sram "listed SRAM pins" data "data nets"]
