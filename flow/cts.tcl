@@ -280,6 +280,7 @@ foreach gate [concat [instances_of sky130_fd_sc_hd__sdlclkp_4] [instances_of sky
 set buffer_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 clock_tree_synthesis -clk_nets [lmap net $gated_nets { $net getName }] -buf_list $buffer_list \
     -max_skew 0.15 -max_slew 0.20 -apply_ndr none
+source flow/clock_gate_buffers.tcl
 clock_tree_synthesis -clk_nets [lmap net [concat $tap_nets [list $bus_root]] { $net getName }] -buf_list $buffer_list \
     -max_skew 0.15 -max_slew 0.20 -apply_ndr none
 set_propagated_clock [all_clocks]
