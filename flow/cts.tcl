@@ -87,9 +87,8 @@ set macro_boxes [lmap macro [concat $buffers [instances_of $code_macro]] { $macr
 
 # chip_clk trunk
 # The met5 trunk runs along the read channel from the west pin and is
-# driven from three points: the root buffer at the pin and a repeater at
-# the mouth of each column gap, so that no stretch is much over a
-# millimetre. Spines leave it in the west strip, through both column gaps
+# driven from the root buffer at the pin and a repeater at the mouth of
+# each column gap. Spines leave it in the west strip, through both column gaps
 # and east of the last column, each from a head buffer in the channel.
 # The west spine is fed back from a buffer beside the first repeater, not
 # from the root. Fed from the root it came a repeater and a millimetre of
@@ -100,16 +99,37 @@ set macro_boxes [lmap macro [concat $buffers [instances_of $code_macro]] { $macr
 set chip_net [$block findNet chip_clk]
 set chip_sinks [lmap iterm [$chip_net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
 lassign [port_centre chip_clk] pin_x pin_y
-set trunk_net [add_trunk_buffer chip_clk_root [expr {[$core xMin] + [um 8]}] $pin_y $chip_net]
+set root_x [expr {[$core xMin] + [um 8]}]
+set trunk_net [add_trunk_buffer chip_clk_root $root_x $pin_y $chip_net]
 foreach iterm $chip_sinks { $iterm disconnect }
 set spines [concat [expr {([$core xMin] + [lindex $columns 0 0]) / 2}] $gaps [expr {[lindex $columns end 1] + [um 30]}]]
+
+# Feed buffers split every stretch of the trunk into pieces of 400 um at
+# most. A clkbuf_16 driving a whole stretch of 750 to 1000 um gave edges of
+# up to 0.56 ns on extracted wires at ss, against 0.40 ns allowed.
+proc add_trunk_feeds {name from_x from_y to_x to_y input} {
+    set count [expr {int(ceil(hypot($to_x - $from_x, $to_y - $from_y) / [um 400])) - 1}]
+    for {set index 1} {$index <= $count} {incr index} {
+        set x [expr {$from_x + ($to_x - $from_x) * $index / ($count + 1)}]
+        set y [expr {$from_y + ($to_y - $from_y) * $index / ($count + 1)}]
+        set input [add_trunk_buffer ${name}_$index $x $y $input]
+    }
+    return $input
+}
+
 set heads [dict create]
+set trunk_net [add_trunk_feeds chip_clk_feed_0 $root_x $pin_y [lindex $gaps 0] $channel_y $trunk_net]
 set west_net [add_trunk_buffer chip_clk_return [lindex $gaps 0] $channel_y $trunk_net]
+set west_net [add_trunk_feeds chip_clk_feed_west [lindex $gaps 0] $channel_y [lindex $spines 0] $channel_y $west_net]
 dict set heads [lindex $spines 0] [add_trunk_buffer chip_clk_head_0 [lindex $spines 0] $channel_y $west_net]
+set previous [lindex $gaps 0]
 foreach gap $gaps index {1 2} {
+    if {$index > 1} { set trunk_net [add_trunk_feeds chip_clk_feed_$index $previous $channel_y $gap $channel_y $trunk_net] }
     set trunk_net [add_trunk_buffer chip_clk_repeater_$index $gap $channel_y $trunk_net]
     dict set heads $gap [add_trunk_buffer chip_clk_head_$index $gap $channel_y $trunk_net]
+    set previous $gap
 }
+set trunk_net [add_trunk_feeds chip_clk_feed_3 $previous $channel_y [lindex $spines end] $channel_y $trunk_net]
 dict set heads [lindex $spines end] [add_trunk_buffer chip_clk_head_3 [lindex $spines end] $channel_y $trunk_net]
 
 # Every tap has a spine driver of its own. For a tap in the north band it
@@ -490,6 +510,7 @@ global_connect
 # read again on the built tree.
 set ::clock_tree_built 1
 read_sdc $flow_sdc
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0.05
