@@ -25,6 +25,7 @@ r07 trial   eco       n/a       n/a      n/a       n/a      n/a n/a          tru
 r08 f0dbaf6 views     n/a       n/a      n/a       n/a      n/a n/a          views checked, clock transitions over 0.40 ns
 r09 494db86 eco       -0.114 so n/a      +0.109 so n/a      n/a 48.1%        notch rows without constant flip-flops
 r10 f0ab5bc eco       +0.415 so n/a      +0.140 so n/a      2   46%          reset cells at pins, trunk by query, ECO rounds
+r12 965ebe8 eco       -0.728 so n/a      +0.134 so n/a      n/a 47.8%        scan order by tap, 2,262 hold buffers from 4,956
 === ======= ========= ========= ======== ========= ======== === ============ ==============================================
 
 b01 and b02 ran on the 3300 x 1650 um placement at LANES = 32. b03 and b04
@@ -46,3 +47,6 @@ register path is +0.121 ns, in the coefficient path of the notches.
 r10 is the sign-off command's slack and electrical checks alone (flow2);
 its setup figure is an output path, and its register-to-register slack
 was +0.642 ns.
+
+r12's setup figure is the same recovery, with the registers at +0.095 ns,
+from the sign-off's slack and electrical checks alone.

@@ -1,0 +1,134 @@
+r10: clock transitions, hold population and the clock report
+=============================================================
+
+Two layouts were built by ``make eco THREADS=4`` from the same placement:
+"before" from commit 80b0574, and "after" from commit 965ebe8. Both were
+read by the same scripts: ``scripts/transition_report.tcl`` (with the trunk
+lookup of d4e3847), ``scripts/hold_classes.tcl`` and
+``scripts/clock_report.tcl``. The after layout also went through ``signoff
+run --only slack,electrical`` (build/signoff/r10).
+
+Hold population
+---------------
+
+``make hold-classes`` follows every chain of hold buffers to its load and
+classes it by the worst fast-corner hold path through that load. On the
+before layout two causes made more than half of the 4,956 buffers:
+
+* The scan chains were stitched by location during placement, before any
+  clock tap existed. 2,505 links ran between flops on different taps or on
+  both sides of a clock gate, and the derates on the clock paths that the
+  two flops do not share made each such link hold-critical. The chains are
+  now stitched again by clock net once the taps exist
+  (``flow/scan_reorder.tcl``), and 82 links still cross.
+* The pending copy of the interference report feeds the front copy bit for
+  bit, and the two copies sit behind clock gates of their own. 312 and 68
+  buffers sat on those 375 bits. The pending copy takes its data only
+  through the report handshake, so its gate is now clocked two stages late,
+  out of the 20 ns of hclk.
+
+The SRAM clock pins had a tree of their own. They now hang on a copy of the
+nearest ungated leaf buffer, beside it on the same input net, and the holds
+into SRAM inputs fell from 58 to 25 buffers.
+
+What is left is data between taps (1,813 buffers). Most of it lies between
+the detector's two gate taps (readout and decide) and taps 8 and 9 next to
+them. Each tap is reached through its own spine driver, delay stages and
+tree, about 1.5 ns at ff that no pair of taps shares, and the 0.95 and 1.11
+derates on that path take about 0.2 ns of every path between taps before
+the 0.1 ns margin. The ingress inputs (192 buffers) are held to the mean
+clock arrival with a minimum delay of 0 ns. Neither was changed.
+
+========================== ======== =======
+class                      before   after
+========================== ======== =======
+scan across taps           1,653    37
+scan across a clock gate   1,088    9
+scan within a tap          65       48
+data across taps           1,329    1,813
+data across a clock gate   450      46
+data within a tap          80       37
+ingress input ports        177      192
+AHB input ports            41       50
+SRAM input pins            58       25
+reset removal, scan ports  15       5
+total                      4,956    2,262
+added by the ECO stage     2,396    805
+========================== ======== =======
+
+The ECO's hold margin stayed at 0.1 ns in every stage.
+
+Clock transitions
+-----------------
+
+The transition report of f0dbaf6 found the detector's row clock gates each
+driving four leaf buffers over about 0.17 pF. Every clock gate now drives
+its subtree through a clkbuf_16 of its own, at most 40 um from the gate
+(``flow/clock_gate_buffers.tcl``). With the buffer at the centre of the
+loads, the gate kept a long wire and the buffer's input reached 0.61 ns.
+The trunk's root buffer and two repeaters each drove 750 to 1000 um of
+double-width wire, with edges of 0.47 to 0.56 ns. Six feed buffers now cut
+every stretch to 400 um or less.
+
+The trunk class still fails on the nets that the tree builder hangs on
+each tap buffer and on its own upper levels:
+
+.. code-block:: text
+
+   transition_report: FAIL clock nets above the leaf buffers: worst 0.551 ns at
+       clkbuf_1_1_0_chip_clk_tap_9/A, limit 0.40 ns, 92 of 1253 pins over
+   transition_report: pass leaf clock nets: worst 0.270 ns at
+       u_buffer.g_macro[2].u_sram.u_macro/clk0, limit 0.40 ns, 0 of 11713 pins over
+   transition_report: pass data nets: worst 0.662 ns at u_canceller._2287_/A,
+       limit 0.75 ns, 0 of 206695 pins over
+
+A trial shared each crowded net with a copy of its driver beside it. Judged
+inside the tree stage, the estimate passed all but two nets. Judged in a
+session of its own on the written tree, it copied 33 to 39 drivers, but the
+repairs on global routes moved copies by up to a millimetre, and with the
+copies fixed the leaf nets still rose to 1.26 ns. The trial was not kept.
+
+Clock report
+------------
+
+``make clock-report`` gives, for each corner on extracted wires of that
+corner, the clock arrival at every register clock pin as the midpoint of
+its early and late arrival under the derates:
+
+.. code-block:: text
+
+   ss_100C_1v60 chip_clk registers: 10069 pins, latency min 5.414 mean 5.941 max 6.503 ns, skew 1.088 ns
+   ss_100C_1v60 hclk registers: 1064 pins, latency min 2.432 mean 2.764 max 3.113 ns, skew 0.681 ns
+   ff_n40C_1v95 chip_clk registers: 10069 pins, latency min 1.969 mean 2.091 max 2.226 ns, skew 0.257 ns
+   ss_100C_1v60 utilization: 47.8% of the core (cells 802906 um2, macros 1910504 um2, core 5671813 um2)
+
+``make clock-report-case`` cuts the output of the hclk root buffer in a
+copy of the database, and the report fails with "hclk reaches no register".
+
+============================= ================= =================
+figure                        before            after
+============================= ================= =================
+chip_clk latency, skew at ss  5.497 ns, 1.435   5.941 ns, 1.088
+chip_clk latency, skew at tt  2.911 ns, 0.620   3.180 ns, 0.466
+chip_clk latency, skew at ff  1.894 ns, 0.334   2.091 ns, 0.257
+hclk latency, skew at ss      2.602 ns, 0.390   2.764 ns, 0.681
+hclk latency, skew at tt      1.354 ns, 0.201   1.460 ns, 0.353
+hclk latency, skew at ff      0.869 ns, 0.124   0.948 ns, 0.227
+SRAM clock offset at ss       +0.098 ns         -0.053 ns
+utilization                   47.7%             47.8%
+trunk class, worst and over   0.750 ns, 203     0.551 ns, 92
+data class, worst             0.679 ns          0.662 ns
+============================= ================= =================
+
+The hclk skew includes the pending report copy, which is clocked late on
+purpose. Sign-off on the after layout found the registers met at ss
+(+0.095 ns, ``u_correlator.u_detector.s1_cand[1]`` to ``s2_conflict[0]``)
+and hold met at every corner (+0.134 ns). The reset recovery miss stands at
+-0.728 ns, and the electrical check passed apart from its pending slew row,
+which matched nothing and was removed. No slew repair was added to the ECO
+stage, so the data class passing rests on this layout alone.
+
+Unchecked: the scan simulation and the equivalence run read the placed
+netlist, so the chain order written by the tree stage was not simulated,
+and only the tracing in ``flow/scan_reorder.tcl`` checks it. The clock
+check of the sign-off was not run, and neither was a whole sign-off.

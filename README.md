@@ -35,6 +35,7 @@ entries, which pass alone on that layout).
 | setup at ss_100C_1v60 with aging | met | registers +0.642 ns; reset recovery +1.519 ns | flow2 (runs/r10), slack check alone |
 | hold at ss and ff | met | +0.553 ns at ss, +0.139 ns at ff | full2 |
 | transitions 0.75 ns data, 0.40 ns clock at ss | met | data pins at most 0.624 ns; 223 clock pins above the leaf buffers at up to 0.707 ns and 4 leaf clock pins at up to 0.470 ns (open) | `make transition-report` and the electrical check, flow2 (runs/r10) |
+| clock skew and insertion, utilization | figures only | chip_clk 5.94 ns mean, 1.09 ns skew at ss, 2.09 ns and 0.26 ns at ff; hclk 2.76 ns and 0.68 ns at ss; 47.8%; clock pins above the leaf buffers at up to 0.551 ns (92 pins, open) | `make clock-report` and `make transition-report`, runs/r12 |
 | static IR drop | at most 3% per rail | 0.14% (2.5 mV) | full2 |
 | clock trunk on met4/met5 at double width | zero violations | 0 (302 trunk nets) | `make check-trunk`, layout of runs/r10 |
 | signal layers | met1 to met4 | met1 to met4 only | `make check-layers` |
