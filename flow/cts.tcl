@@ -439,8 +439,8 @@ puts "tap balance: $stages stages"
 # and it feeds the front copy bit for bit without logic. The two copies
 # have clock gates of their own, and the derates on the two gated trees
 # below the hclk root took one or two hold buffers on each of the 375 bits.
-# The pending gate is clocked two stages late instead, which costs nothing
-# of the 20 ns hclk period that matters.
+# The pending gate is clocked two stages late instead, out of the 20 ns
+# hclk period.
 set late_gate [$block findInst u_ahb_slave.u_regs.u_pending_gate.u_gate]
 if {$late_gate eq "NULL"} { error "cts: no pending report clock gate" }
 set late_clock [$late_gate findITerm CLK]
