@@ -62,8 +62,8 @@ define stage
 endef
 
 .PHONY: all kit synth floorplan place equivalence bench early check-floorplan check-floorplan-case \
-	scan-chains scan-sim scan-sim-case xprop xprop-case check-grade check-grade-case ci cts route eco gds views \
-	check-views check-views-case pin-table transition-report transition-report-case check-trunk \
+	scan-chains scan-sim scan-sim-final scan-sim-case xprop xprop-case check-grade check-grade-case ci cts route eco \
+	gds views check-views check-views-case pin-table transition-report transition-report-case check-trunk \
 	check-trunk-case check-layers check-layers-case check-constant-registers \
 	check-constant-registers-case clock-report clock-report-case hold-classes signoff clean
 
@@ -130,6 +130,12 @@ scan-chains: place
 
 scan-sim: scan-chains
 	@$(call scan_sim_command,$(SCAN_DIR),$(SCAN_DIR)/scan_sim.log)
+
+# the same simulation on the final netlist, whose chains the clock tree
+# stage stitched again by tap
+scan-sim-final: eco
+	@$(MAKE) --no-print-directory scan-sim PLACED_DEF=$(LAYOUT_DIR)/6_final.def \
+		PLACED_NETLIST=$(LAYOUT_DIR)/6_final.v SCAN_DIR=$(BUILD)/scan_final
 
 # The same simulation expecting chain 0 inverted must fail on that chain.
 scan-sim-case: scan-chains
@@ -362,7 +368,8 @@ hold-classes: eco
 
 # the whole sign-off of the routed design, with the project's own checks
 signoff: gds views
-	$(MAKE) --no-print-directory check-trunk check-layers check-grade check-constant-registers scan-sim xprop check-views
+	$(MAKE) --no-print-directory check-trunk check-layers check-grade check-constant-registers scan-sim scan-sim-final xprop \
+		check-views
 	tests/lanes/run.sh
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff/whole -j $(THREADS)
 	$(MAKE) --no-print-directory transition-report

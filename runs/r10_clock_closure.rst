@@ -128,7 +128,9 @@ and hold met at every corner (+0.134 ns). The reset recovery miss stands at
 which matched nothing and was removed. No slew repair was added to the ECO
 stage, so the data class passing rests on this layout alone.
 
-Unchecked: the scan simulation and the equivalence run read the placed
-netlist, so the chain order written by the tree stage was not simulated,
-and only the tracing in ``flow/scan_reorder.tcl`` checks it. The clock
-check of the sign-off was not run, and neither was a whole sign-off.
+The scan simulation reads the placed netlist, whose chains are stitched
+by location, so ``make scan-sim-final`` runs it again on the final
+netlist, with the chain order written by the tree stage. Every chain
+shifted clean (8 passed, 0 failed). The equivalence run still reads the
+placed netlist. The clock check of the sign-off was not run, and neither
+was a whole sign-off.
