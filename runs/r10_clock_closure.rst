@@ -88,6 +88,24 @@ session of its own on the written tree, it copied 33 to 39 drivers, but the
 repairs on global routes moved copies by up to a millimetre, and with the
 copies fixed the leaf nets still rose to 1.26 ns. The trial was not kept.
 
+Three more trials bounded the longest wire between two cells of the tree
+builder's trees (``-distance_between_buffers``). None was kept, because
+each traded clock pins for hold buffers, insertion delay or data slew:
+
+=========================== ================ ============ ==============
+bound                       trunk class      hold buffers data class
+=========================== ================ ============ ==============
+none (kept)                 0.551 ns, 92     2,262        pass
+150 um, every tree          0.422 ns, 10     3,305        1.020 ns, 9
+250 um, every tree          0.634 ns, 29     2,497        pass
+250 um, hclk left unbound   0.572 ns, 19     2,591        1.386 ns, 68
+=========================== ================ ============ ==============
+
+At 150 um the register clock arrivals of chip_clk in the tree stage's
+estimate rose from 4.96 to 5.25 ns to 7.00 to 7.27 ns, and the tap balance
+took 185 delay stages instead of 84. A second build of the kept state gave
+the same 2,262 hold buffers.
+
 Clock report
 ------------
 
