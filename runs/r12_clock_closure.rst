@@ -1,4 +1,4 @@
-r10: clock transitions, hold population and the clock report
+r12: clock transitions, hold population and the clock report
 =============================================================
 
 Two layouts were built by ``make eco THREADS=4`` from the same placement:
