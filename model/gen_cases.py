@@ -15,6 +15,8 @@ CASES = os.path.join(ROOT, "tests", "cases")
 TAIL = rm.LATENCY + 8
 # a change's register writes start this many stream lines before the line that it is due at
 CHANGE_LEAD = 256
+# a timed commit's register writes start this many stream lines before it reaches the chip side
+COMMIT_LEAD = 128
 
 BLANK_EN = 1 << 0
 WHOLE_SEG = 1 << 1
@@ -116,7 +118,7 @@ class Stream:
 
 class Case:
     def __init__(self, name, description, registers, stimulus, lanes=16, extra=None, check=None,
-                 changes=None, other_set=None):
+                 changes=None, other_set=None, commits=None):
         self.name = name
         self.description = description
         self.registers = registers
@@ -126,6 +128,8 @@ class Case:
         self.check = check
         # (line, register writes) committed while the stream runs, due at that line
         self.changes = changes or []
+        # (line, register writes) committed so that the commit reaches the chip side at that line
+        self.commits = commits or []
         # codes of the set that CTRL does not select, loaded after the first commit
         self.other_set = other_set
 
@@ -156,9 +160,24 @@ def model_changes(case):
     return changes
 
 
+def model_arrivals(case):
+    arrivals = {}
+    writes = list(case.registers) + [write for _, change in case.changes for write in change]
+    previous = None
+    for line, change in case.commits:
+        if line < COMMIT_LEAD or (previous is not None and line - COMMIT_LEAD <= previous):
+            raise RuntimeError("%s: commit at line %d too close to the start or the last commit" % (case.name, line))
+        writes += change
+        arrivals[line] = rm.Config.from_writes(writes)
+        previous = line
+    if case.changes and case.commits:
+        raise RuntimeError("%s: changes and timed commits in one case" % case.name)
+    return arrivals
+
+
 def run_case(case, codes):
     result = rm.run_model(case.registers, case_codes(case, codes), case.stimulus, lanes=case.lanes, tail=0,
-                          changes=model_changes(case))
+                          changes=model_changes(case), arrivals=model_arrivals(case))
     if result.reports and result.reports[-1]["cycle"] >= len(case.stimulus):
         raise RuntimeError(case.name + ": report after the end of the stream")
     if len(result.released) != rm.PERIOD * len(result.completed_periods):
@@ -177,6 +196,9 @@ def case_files(case, codes, result):
     if case.changes:
         files["changes.txt"] = ["%x %03x %08x" % (line, address, data)
                                 for line, change in case.changes for address, data in change]
+    if case.commits:
+        files["commits.txt"] = ["%x %03x %08x" % (line, address, data)
+                                for line, change in case.commits for address, data in change]
     files["stim.txt"] = ["%x %x %024x" % line for line in case.stimulus]
     files["expect.txt"] = ["%x %x %024x" % (cycle, start, word)
                            for cycle, start, word, _, _ in result.released]
@@ -203,8 +225,8 @@ def case_files(case, codes, result):
     return files
 
 
-def write_case(case, codes, result):
-    folder = os.path.join(CASES, case.name)
+def write_case(case, codes, result, cases=CASES):
+    folder = os.path.join(cases, case.name)
     if os.path.isdir(folder):
         shutil.rmtree(folder)
     os.makedirs(folder)
@@ -591,6 +613,57 @@ def case_set_change(codes):
                 changes=changes, other_set=other)
 
 
+def case_commit_timing(codes):
+    name = "commit_timing"
+    other = code_set(22)
+    sets = np.concatenate([codes, other])
+    scene = Scene(sets, 1111, noise=120.0, tone=(90.0, 0.043),
+                  interferers=[Interferer(0, 167, complex(170, 160)), Interferer(8, 341, complex(170, 160))])
+    flags = BLANK_EN | ADAPT_EN
+    registers = [
+        (rm.REG_CTRL, ctrl(flags | NOTCH_EN)),
+        (rm.REG_CHIP_THR, 0x580),
+        (rm.REG_RATIO, 0x60),
+        (rm.REG_FLOOR_MIN, 0x100),
+        (rm.REG_ADAPT, adapt(12, 4)),
+    ]
+    stream = Stream(scene)
+    stream.idle(3)
+    for _ in range(2):
+        stream.period_chips()
+
+    # every commit flips NOTCH_EN, so that the tone shows which configuration
+    # a period took on each of its chips, and every other one also swaps the set
+    commits = []
+    offsets = {}
+    settings = {"set": 1, "notch": 0}
+    for offset in range(-4, 4):
+        for swap, gap in ((False, 0), (True, 9)):
+            stream.idle(gap)
+            if swap:
+                settings["set"] ^= 1
+            value = flags | settings["notch"] * NOTCH_EN | settings["set"] * ACTIVE_SET | 0xFF << 8
+            settings["notch"] ^= 1
+            start = len(stream.lines)
+            commits.append((start + offset, [(rm.REG_CTRL, value)]))
+            offsets[start] = (offset, value)
+            stream.period_chips()
+    stream.period_chips()
+
+    def verify(result):
+        for period in result.periods:
+            if period.start not in offsets:
+                continue
+            offset, value = offsets[period.start]
+            took = period.config.registers[rm.REG_CTRL] == value
+            check(took == (offset <= -rm.ARRIVAL_LEAD), name, "period at line %d %s a commit %d cycles from it" % (
+                period.start, "took" if took else "missed", offset))
+        check(all(not p.aborted for p in result.periods), name, "aborted period")
+
+    return Case(name, "commits_reaching_the_chip_side_4_cycles_before_to_3_after_in_start", registers,
+                stream.finish(), check=verify, commits=commits, other_set=other)
+
+
 class FlippedScene(Scene):
     """Scene whose every sixteenth chip is negated, so that the adapted notch
     predicts the opposite sign and its output saturates both ways."""
@@ -687,6 +760,7 @@ CASE_BUILDERS = {
     "full_scale": case_full_scale,
     "reset_settings_clean": case_reset_settings_clean,
     "reset_settings_sidelobe": case_reset_settings_sidelobe,
+    "commit_timing": case_commit_timing,
     "track_drift_l32": lambda codes: case_track_drift(codes, 32, "track_drift_l32"),
     "track_drift_l48": lambda codes: case_track_drift(codes, 48, "track_drift_l48"),
 }
@@ -695,12 +769,26 @@ CASE_BUILDERS = {
 def main():
     parser = argparse.ArgumentParser(description="write the test cases under tests/cases")
     parser.add_argument("names", nargs="*", help="cases to write (default all)")
+    parser.add_argument("--lanes", type=int, help="make the cases for this lane count")
+    parser.add_argument("--out", default=CASES, help="folder of the case folders")
     args = parser.parse_args()
     codes = code_set()
     for name in args.names or CASE_BUILDERS:
         case = CASE_BUILDERS[name](codes)
+        # The interferers are placed for the sweep order of the case's own
+        # lane count, so at another count a missed scenario is only reported.
+        scenario = None
+        if args.lanes and args.lanes != case.lanes:
+            case.lanes = args.lanes
+            scenario = case.check
+            case.check = None
         result = run_case(case, codes)
-        write_case(case, codes, result)
+        if scenario is not None:
+            try:
+                scenario(result)
+            except RuntimeError as error:
+                print("%s at LANES %d, scenario not met: %s" % (name, case.lanes, error))
+        write_case(case, codes, result, args.out)
         print("%-16s %6d cycles %6d released %3d reports" % (
             name, len(case.stimulus), len(result.released), len(result.reports)))
 

@@ -11,6 +11,8 @@ MAX_TRACKS = 7
 NEAR = 2
 MAG_LIMIT = (1 << 21) - 1
 SETTLE_UPDATES = 64
+# a commit that reaches the chip side this many cycles before in_start applies to that period
+ARRIVAL_LEAD = 2
 
 ID_VALUE = 0x52495330
 
@@ -574,7 +576,19 @@ class Model:
         return pack_chip(outputs)
 
 
-def run_model(registers, codes, stimulus, lanes=32, tail=LATENCY + 16, changes=None):
+def arrival_changes(arrivals):
+    changes = {}
+    for cycle, config in arrivals.items():
+        changes[cycle + ARRIVAL_LEAD] = config
+    return changes
+
+
+def run_model(registers, codes, stimulus, lanes=32, tail=LATENCY + 16, changes=None, arrivals=None):
+    changes = dict(changes or {})
+    for cycle, config in arrival_changes(arrivals or {}).items():
+        if cycle in changes:
+            raise ValueError("two configurations take effect in cycle %d" % cycle)
+        changes[cycle] = config
     config = Config.from_writes(registers)
     model = Model(config, codes, lanes)
     return model.run(stimulus, tail, changes)

@@ -87,6 +87,16 @@ def test_configuration_per_period():
     assert masks[1024:] == [1] * 512
 
 
+def test_commit_arrival_against_in_start():
+    stimulus = [(1, int(k == 0), rm.pack_chip([(1500, 1500)] * 4)) for k in range(512)] * 2
+    stimulus += [(0, 0, 0)] * (rm.LATENCY + 8)
+    registers = [(rm.REG_CTRL, gc.ctrl(0)), (rm.REG_RATIO, 0x10)]
+    blanking = rm.Config.from_writes(registers + [(rm.REG_CTRL, gc.ctrl(gc.BLANK_EN))])
+    for arrival, masked in ((510, 512), (511, 0), (512, 0)):
+        result = rm.run_model(registers, CODES, stimulus, tail=0, arrivals={arrival: blanking})
+        assert sum(chip[3] for chip in result.released[512:]) == masked
+
+
 def test_aborted_never_released():
     case, result = case_result("aborts")
     released = {chip[0] for chip in result.released}
@@ -288,7 +298,7 @@ def test_cases_at_built_size():
         assert builder(CODES).lanes == lanes, name
 
 def test_case_files_match_generator():
-    for name in ("group7_block", "mask_modes"):
+    for name in ("group7_block", "mask_modes", "commit_timing"):
         folder = os.path.join(ROOT, "tests", "cases", name)
         if not os.path.isdir(folder):
             continue
