@@ -57,17 +57,17 @@
     ],
     "plusargs": [
       "+test=workload",
-      "+test=track_drift,reset_settings_clean",
-      "+test=aborts",
-      "+test=mask_modes,whole_segment",
-      "+test=muted_floor,full_scale",
+      "+test=track_drift,reset_settings_clean,near_tracks,reset_settings_sidelobe,aborts",
+      "+test=mask_modes,whole_segment,muted_floor,full_scale",
       "+test=group7_block,set_change +hclk_ns=30",
-      "+test=near_tracks,reset_settings_sidelobe",
       "+test=bus,second_change +watchdog_us=4000",
       "+test=reset_chip",
       "+test=reset_bus",
       "+test=reset_min,reset_code,reset_report +seed=1 +watchdog_us=8000",
-      "+test=reports"
+      "+test=reports",
+      "+test=commit_timing +hclk_ns=12.5",
+      "+test=abort_count",
+      "+test=dropped_reports +hclk_ns=4000"
     ],
     "data": [
       "tests/cases"

@@ -3,6 +3,8 @@
   localparam int REPORT_DELAY = 320;
   // the writes of a change start this many stream lines before the line that it is due at
   localparam int CHANGE_LEAD = 256;
+  // the writes of a timed commit start this many stream lines before it reaches the chip side
+  localparam int COMMIT_LEAD = 128;
 
   typedef logic [REPORT_WORDS-1:0][31:0] report_t;
 
@@ -19,6 +21,9 @@
   int           change_line[$];
   logic [11:0]  change_addr[$];
   logic [31:0]  change_data[$];
+  int           commit_line[$];
+  logic [11:0]  commit_addr[$];
+  logic [31:0]  commit_data[$];
 
   logic [31:0]  case_ctrl = 32'h0000_ff0f;
   logic [31:0]  case_irq_cfg = '0;
@@ -64,6 +69,9 @@
     change_line.delete();
     change_addr.delete();
     change_data.delete();
+    commit_line.delete();
+    commit_addr.delete();
+    commit_data.delete();
     case_ctrl = 32'h0000_ff0f;
     case_irq_cfg = '0;
     case_lanes = "";
@@ -187,6 +195,19 @@
       $fclose(fd);
     end
 
+    // commits timed to reach the chip side at a line
+    fd = $fopen(case_file(name, "commits.txt"), "r");
+    if (fd != 0) begin
+      while ($fscanf(fd, "%h %h %h", index, addr, word) == 3) begin
+        check(index >= COMMIT_LEAD && index < case_lines.size(),
+              $sformatf("case %s: commit at line %0d outside the stream", name, index));
+        commit_line.push_back(index);
+        commit_addr.push_back(addr[11:0]);
+        commit_data.push_back(word);
+      end
+      $fclose(fd);
+    end
+
     fd = $fopen(case_file(name, "case.txt"), "r");
     if (fd != 0) begin
       while ($fscanf(fd, "%s %s", key, value) == 2)
@@ -195,8 +216,9 @@
       $fclose(fd);
     end
 
-    $display("case %s: %0d stimulus lines, %0d complete periods, %0d reports, CTRL %h, %0d change writes", name,
-             case_lines.size(), case_complete_lines.size(), model_reports.num(), case_ctrl, change_line.size());
+    $display("case %s: %0d stimulus lines, %0d complete periods, %0d reports, CTRL %h, %0d change writes, %0d commit writes",
+             name, case_lines.size(), case_complete_lines.size(), model_reports.num(), case_ctrl, change_line.size(),
+             commit_line.size());
   endtask
 
   // 512 bytes from first on into the shadow set, and some of them read back
@@ -438,6 +460,60 @@
     end
   endtask
 
+  // number of chip_clk rising edges up to a time, the first one being at half a period
+  function automatic longint chip_edges_by(real at_ns);
+    return longint'($floor(at_ns / chip_period_ns - 0.5)) + 1;
+  endfunction
+
+  // The configuration toggle leaves the bus side one hclk cycle after the data
+  // phase of the COMMIT.GO write, and the commit reaches the chip side at the
+  // first chip_clk edge after that. The write is placed so that this edge is
+  // the one that holds the commit's line in the ingress register.
+  task automatic timed_commits();
+    int k;
+    int line;
+    longint target;
+    longint arrival;
+    real edge_ns;
+    bit placed;
+    k = 0;
+    while (k < commit_line.size()) begin
+      line = commit_line[k];
+      target = case_start_edge + line;
+      while (edge_count < target - COMMIT_LEAD)
+        @(chip_tick);
+      bus_claim();
+      while (k < commit_line.size() && commit_line[k] == line) begin
+        reg_write(commit_addr[k], commit_data[k]);
+        k++;
+      end
+
+      // address phase from this hclk edge, data phase ends two edges later
+      do begin
+        @(posedge hclk);
+        edge_ns = $realtime;
+        arrival = chip_edges_by(edge_ns + 3.0 * hclk_period_ns) + 1;
+      end while (arrival < target);
+      check(chip_edges_by(edge_ns) == edge_count, $sformatf("commit at line %0d: %0d chip_clk edges at %0.2f ns, counted %0d",
+                                                            line, chip_edges_by(edge_ns), edge_ns, edge_count));
+      placed = arrival == target;
+      check(placed, $sformatf("commit at line %0d: no hclk edge lands it on chip_clk edge %0d at hclk %0.2f ns", line,
+                              target, hclk_period_ns));
+      if (placed) begin
+        bus_ops.delete();
+        bus_ops.push_back(bus_op(1'b1, COMMIT_ADDR, 32'h1));
+        bus_run(1'b1);
+        check(bus_ops[0].done && !bus_ops[0].error && $realtime - edge_ns > 2.0 * hclk_period_ns - 0.01
+              && $realtime - edge_ns < 2.0 * hclk_period_ns + 0.01,
+              $sformatf("commit at line %0d: COMMIT.GO write not complete two hclk cycles after its address phase",
+                        line));
+      end
+      wait_configured(500, $sformatf("commit at line %0d", line));
+      bus_release();
+      $display("commit at line %0d reaches the chip side at chip_clk edge %0d", line, arrival);
+    end
+  endtask
+
   // plays one case from reset and checks egress and reports
   task automatic play_case(string name, bit slow, bit figures);
     longint window;
@@ -479,6 +555,10 @@
     join_none
     @(chip_tick);
     case_start_edge = edge_count + 1;
+    if (commit_line.size() > 0)
+      fork
+        timed_commits();
+      join_none
     case_streaming = 1'b1;
     if (figures)
       $display("FIGURE stream_start_ns %0d", $time);

@@ -701,3 +701,113 @@
     end
     $display("%0d minimum-length resets", iterations);
   endtask
+
+  // short periods, each aborted by the next in_start or now and then by a gap
+  function automatic void queue_aborts(int count, int tag);
+    for (int k = 0; k < count; k++) begin
+      queue_period(TIMING_ONLY, tag, 1'b0, random32() % 8 == 0 ? 2 : 1);
+      if (random32() % 8 == 0)
+        queue_idle(1);
+    end
+  endfunction
+
+  localparam int SATURATION_STEPS = 3;
+
+  task automatic run_abort_count();
+    // up to one below saturation, to saturation, then past it
+    int batches[SATURATION_STEPS] = '{65534, 1, 5};
+    logic [31:0] data;
+    int seq;
+    int aborts;
+    int expected;
+
+    reset_both(10);
+    write_config(CTRL_PASS, 32'h0);
+    commit("pass-through configuration");
+
+    seq = 0;
+    aborts = 0;
+    for (int step = 0; step < SATURATION_STEPS; step++) begin
+      queue_aborts(batches[step], 2000 + step);
+      queue_period(EXACT, step);
+      aborts += batches[step];
+      wait_released(3 * batches[step] + 2 * PERIOD_CHIPS + LATENCY);
+      check_period_count(step, PERIOD_CHIPS, "period after the aborts");
+      wait_new_report(seq, 50, seq);
+      check(seq == step + 1, $sformatf("REP_SEQ %0d after %0d complete periods", seq, step + 1));
+      expected = aborts > 65535 ? 65535 : aborts;
+      reg_read(REP_COUNT_ADDR, data);
+      check(int'(data[15:0]) == expected, $sformatf("REP_COUNT aborted reads %0d after %0d aborts, expected %0d",
+                                                    data[15:0], aborts, expected));
+      $display("%0d aborts: REP_COUNT aborted %0d", aborts, data[15:0]);
+    end
+  endtask
+
+  // no report is read, so each one after the first replaces a pending report
+  task automatic run_missed_count();
+    int batches[SATURATION_STEPS] = '{65535, 1, 3};
+    logic [31:0] data;
+    int reports;
+    int expected;
+
+    reset_both(10);
+    write_config(32'h0000_0100, 32'h0);
+    commit("pass-through configuration with one group");
+
+    reports = 0;
+    for (int step = 0; step < SATURATION_STEPS; step++) begin
+      start_feeder(TIMING_ONLY);
+      wait_periods(batches[step]);
+      feeder_on = 1'b0;
+      wait_released(2 * PERIOD_CHIPS + LATENCY);
+      chip_cycles(2 * REPORT_DELAY);
+      reports += batches[step];
+      expected = reports - 1 > 65535 ? 65535 : reports - 1;
+      reg_read(REP_MISSED_ADDR, data);
+      check(data == 32'(expected), $sformatf("REP_MISSED reads %h after %0d unread reports, expected %0d", data,
+                                             reports, expected));
+      $display("%0d unread reports: REP_MISSED %0d", reports, data[15:0]);
+    end
+
+    // the sequence number wraps, and a read shows the newest report
+    reg_read(REP_SEQ_ADDR, data);
+    check(data == 32'(reports % 65536), $sformatf("REP_SEQ reads %h after %0d reports", data, reports));
+    reg_expect(REP_MISSED_ADDR, '1, 32'd65535, "REP_MISSED after the REP_SEQ read");
+  endtask
+
+  // With hclk slow against chip_clk, the report of a period that follows the
+  // previous one back to back is latched while that one is still crossing.
+  task automatic run_dropped_reports();
+    logic [31:0] data;
+    int seq;
+
+    check(hclk_period_ns >= 3000.0, $sformatf("dropped reports need hclk of 3000 ns or slower, not %0.1f ns",
+                                              hclk_period_ns));
+    reset_both(10);
+    write_config(CTRL_PASS, 32'h0);
+    commit("pass-through configuration");
+
+    // reports 1 and 2 back to back, report 2 dropped
+    queue_period(EXACT, 0);
+    queue_period(EXACT, 1);
+    wait_new_report(0, 500, seq);
+    check(seq == 1, $sformatf("first report read has seq %0d", seq));
+    reg_expect(REP_SEQ_ADDR, '1, 32'h0000_0001, "first report");
+
+    // report 3 after a long gap carries the drop
+    queue_idle(4000);
+    queue_period(EXACT, 2);
+    wait_new_report(1, 500, seq);
+    reg_read(REP_SEQ_ADDR, data);
+    check(data == 32'h0001_0003, $sformatf("REP_SEQ %h after a dropped report, expected seq 3 with 1 dropped", data));
+    reg_expect(REP_MISSED_ADDR, '1, '0, "REP_MISSED after a dropped report");
+
+    // report 4 after another gap has no drop to carry
+    queue_idle(4000);
+    queue_period(EXACT, 3);
+    wait_new_report(3, 500, seq);
+    reg_expect(REP_SEQ_ADDR, '1, 32'h0000_0004, "report after the one that carried the drop");
+    wait_released(2 * PERIOD_CHIPS + LATENCY);
+    for (int tag = 0; tag < 4; tag++)
+      check_period_count(tag, PERIOD_CHIPS, "periods around a dropped report");
+  endtask

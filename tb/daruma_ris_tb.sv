@@ -181,7 +181,8 @@ module daruma_ris_tb;
     for (int k = 0; k <= test_name.len(); k++)
       if (k == test_name.len() || test_name[k] == ",") begin
         if (test_name.substr(first, k - 1) inside {"bus", "reset_chip", "reset_bus", "reset_min", "second_change",
-                                                   "reset_code", "reset_report"})
+                                                   "reset_code", "reset_report", "abort_count", "missed_count",
+                                                   "dropped_reports"})
           directed_names.push_back(test_name.substr(first, k - 1));
         named_runs++;
         first = k + 1;
@@ -278,6 +279,39 @@ module daruma_ris_tb;
     if (position >= 0) begin
       wait (directed_turn == position);
       run_reset_report();
+      end_turn();
+    end
+  end
+
+  initial begin
+    int position;
+    wait (run_selected);
+    position = directed_position("abort_count");
+    if (position >= 0) begin
+      wait (directed_turn == position);
+      run_abort_count();
+      end_turn();
+    end
+  end
+
+  initial begin
+    int position;
+    wait (run_selected);
+    position = directed_position("missed_count");
+    if (position >= 0) begin
+      wait (directed_turn == position);
+      run_missed_count();
+      end_turn();
+    end
+  end
+
+  initial begin
+    int position;
+    wait (run_selected);
+    position = directed_position("dropped_reports");
+    if (position >= 0) begin
+      wait (directed_turn == position);
+      run_dropped_reports();
       end_turn();
     end
   end

@@ -3,7 +3,7 @@
 set -euo pipefail
 
 cd "$(dirname "$0")/../.."
-build=build/bench
+build=${BUILD:-build}/bench
 period_ns=12.5
 jobs=${THREADS:-4}
 mkdir -p "$build/models" "$build/logs"
