@@ -65,7 +65,7 @@ endef
 	scan-chains scan-sim scan-sim-final scan-sim-case xprop xprop-case check-grade check-grade-case ci cts route eco \
 	gds views check-views check-views-case pin-table transition-report transition-report-case check-trunk \
 	check-trunk-case check-layers check-layers-case check-constant-registers \
-	check-constant-registers-case clock-report clock-report-case hold-classes signoff clean
+	check-constant-registers-case clock-report clock-report-case hold-classes lanes bench-long signoff clean
 
 all: place
 
@@ -366,11 +366,19 @@ hold-classes: eco
 	@HOLD_DESIGN=$(LAYOUT_DIR)/6_final.odb $(call router_command,scripts/hold_classes.tcl,$(BUILD)/hold_classes.log); \
 	status=$$?; grep '^hold ' $(BUILD)/hold_classes.log; exit $$status
 
+# testbench runs kept out of CI: the other lane counts, and the report
+# counters driven to saturation, which takes about 34 million chip_clk cycles
+lanes:
+	THREADS=$(THREADS) BUILD=$(BUILD) tests/lanes/run.sh
+
+bench-long:
+	THREADS=$(THREADS) BUILD=$(BUILD) tests/bench/run.sh "+test=missed_count +watchdog_us=500000"
+
 # the whole sign-off of the routed design, with the project's own checks
 signoff: gds views
 	$(MAKE) --no-print-directory check-trunk check-layers check-grade check-constant-registers scan-sim scan-sim-final xprop \
 		check-views
-	tests/lanes/run.sh
+	$(MAKE) --no-print-directory lanes bench-long
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff/whole -j $(THREADS)
 	$(MAKE) --no-print-directory transition-report
 
