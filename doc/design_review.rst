@@ -40,7 +40,7 @@ Findings
      - high
      - a commit or set swap at a period boundary mixes two settings in one period, and a stale decision locks a new-set hypothesis
      - configuration is copied per period at in_start and travels with it; decisions carry the code-set generation; the report is latched after segment 7 is decided
-     - workload, bus
+     - workload, bus, commit_timing
      - passes
    * - DR-4
      - high
@@ -70,13 +70,13 @@ Findings
      - medium
      - reports replaced every period tear under slow bus reads
      - front and pending report copies; the front changes only at a read of REP_SEQ; REP_MISSED counts skipped reports; irq on events or every N reports
-     - reports
+     - reports, dropped_reports, missed_count
      - passes
    * - DR-9
      - medium
      - at LANES = 16 a group has only two lanes for early, prompt and late
      - with two lanes the base alternates so that the prompt phase is tested every segment and early and late on alternate ones; sweep time stated with the ceiling
-     - track_drift (16), tracking simulations tests/lanes (32, 48)
+     - track_drift (16), every run at 32 and 48 and track_drift at 24 and 40 (make lanes)
      - passes
    * - R2-1
      - high

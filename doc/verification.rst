@@ -76,76 +76,130 @@ and the run fails if the commit is not complete before the line is driven,
 because the model applies the change from that line on and the stream is
 never held.
 
+A case can instead time its commits against the stream. Each such commit names
+the stimulus line at which it must reach the chip side, and the model gives
+the new configuration to every period whose ``in_start`` comes two or more
+lines after it, as the Interface document's rule states. The bench counts a
+commit as reaching the chip side at the first chip_clk edge after the
+configuration toggle leaves the bus side, one hclk cycle after the data phase
+of the ``COMMIT.GO`` write. The specification does not give that cycle, so the
+bench takes it from the design. A period must take a commit that arrives 2 or
+more cycles before its ``in_start`` (Interface document) and must not take one
+that arrives after it, because it copies the configuration at ``in_start``
+(Specification document). For an arrival 1 cycle before and in the
+``in_start`` cycle the documents require only that the period takes one
+configuration as a whole. The model gives the old one there, as the design
+does, so the run holds those two cycles to the design's choice. The working
+registers are written 128 lines ahead, and ``COMMIT.GO`` is then issued at the
+hclk edge that puts the arrival on the named line. Every chip_clk edge can be
+reached only when hclk is no slower than chip_clk, so the run sets hclk to
+12.5 ns with the usual phase offset of 3.1 ns. At another period a commit
+whose line cannot be reached fails the run. With the commits due 2 cycles
+before ``in_start`` moved to 1 cycle before, or those due 1 cycle before moved
+to 2, the run fails on the chips of the period concerned (41 failed checks
+each).
+
 Runs
 ----
 
-============================================== ======================================================== ==========================
-run                                            checks                                                   covers
-============================================== ======================================================== ==========================
-``+test=workload``                             sustained traffic with an interferer and a tone, every   DR-3 (configuration per
-                                               chip and report against the model. Prints ``FIGURE       period), activity for
-                                               throughput_mchip_s`` (released chips per channel per     power
-                                               second from the first to the last release), ``FIGURE
-                                               latency_cycles``, ``FIGURE cycles``, ``FIGURE
-                                               stream_start_ns`` and ``FIGURE stream_end_ns``
-``+test=track_drift,reset_settings_clean``     a tracked interferer drifting one chip three times, held DR-2, DR-9 (early and late
-                                               in track, against the model. Then noise at the reset     alternating), floor
-                                               settings of the detector, with no lock, no detection and settling after reset
-                                               no blanked chip, against the model
-``+test=aborts``                               early ``in_start`` at many chips and gaps, the previous  DR-7, R2-2
-                                               period intact, against the model
-``+test=mask_modes,whole_segment``             chip-flag masking, then whole-segment masking with the   mask and notch rules
-                                               notch, against the model
-``+test=muted_floor,full_scale``               muted input, then noise and an interferer, against the   DR-6, notch saturation
-                                               model. Then a full-scale tone with sign flips, whose
-                                               notch output saturates both ways
-``+test=group7_block,set_change +hclk_ns=30``  an interferer in the block that group 7 takes at a       DR-1, DR-3 (code-set
-                                               segment boundary, against the model. Then code-set and   change), crossings at
-                                               GROUP_EN changes between periods, committed while the    another clock ratio
-                                               stream runs, against the model, with hclk at 30 ns
-``+test=near_tracks,reset_settings_sidelobe``  interferers one chip apart in two groups, a lock refused R2-1, RATIO reset value
-                                               within two phases, and tracks that meet, against the
-                                               model. Then a strong interferer at the reset settings
-                                               of the detector through a whole sweep, against the
-                                               model, with no lock but on the interferer
-``+test=bus,second_change``                    reset values, read-write fields and their limits, read-  DR-5, R2-5, DR-3 (commit
-                                               only registers, unmapped reads and writes, back-to-back  against in_start), bus
-                                               transfers, sizes, IDLE, BUSY, hsel and hready low, the   protocol, register map
-                                               first transfer after hrst_n, code window round trip,
-                                               ERROR during chip_rst_n and to a busy shadow set, commit
-                                               BUSY and CONFIGURED, a commit during a commit,
-                                               STATUS.SET_BUSY across swaps, IRQ_STATUS and W1C, and
-                                               commits landing from 15 cycles before to 3 cycles after
-                                               an ``in_start``. Then a second ACTIVE_SET change stepped
-                                               through the first commit's transfer, with code writes
-                                               (see Stepped crossings). Run with ``+watchdog_us=4000``
-``+test=reset_chip``                           chip_rst_n while a period is released and another        DR-4, R2-3
-                                               enters, and while a code access waits (ERROR). Bus
-                                               registers kept, an ``in_start`` in the first cycle after
-                                               release dropped with its period, the next period
-                                               released unchanged under the committed pass-through
-                                               configuration, first report with seq 1
-``+test=reset_bus``                            hrst_n during a waiting code access and during a burst   DR-4, DR-5
-                                               of reads, a transfer in the first cycle after it,
-                                               registers, report and REP_MISSED back to reset. The chip
-                                               side releases every period and takes the reset
-                                               configuration and set 0 from the next period
-``+test=reset_min,reset_code,reset_report``    both resets for 3 hclk cycles, alone and together, from  DR-4
-                                               random times and in each cycle of a commit transfer.
-                                               Then CONFIGURED, the registers, the committed
-                                               configuration after chip_rst_n alone, and a period
-                                               released at 524 cycles. Then each reset in every cycle
-                                               of a code write, a code read and a report transfer
-                                               (see Stepped crossings). Run with ``+seed=1
-                                               +watchdog_us=8000``
-``+test=reports``                              slow report reads (REP_SEQ, then one word every 0.3 to   DR-8, R2-4
-                                               1.5 us) and REP_SEQ polls across the workload.
-                                               REP_MISSED must grow
-============================================== ======================================================== ==========================
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - run
+     - checks
+     - covers
+   * - ``+test=workload``
+     - sustained traffic with an interferer and a tone, every chip and report
+       against the model. Prints ``FIGURE throughput_mchip_s`` (released
+       chips per channel per second from the first to the last release),
+       ``FIGURE latency_cycles``, ``FIGURE cycles``, ``FIGURE
+       stream_start_ns`` and ``FIGURE stream_end_ns``
+     - DR-3 (configuration per period), activity for power
+   * - ``+test=track_drift,reset_settings_clean,near_tracks,reset_settings_sidelobe,aborts``
+     - a tracked interferer drifting one chip three times, held in track,
+       against the model. Then noise at the reset settings of the detector,
+       with no lock, no detection and no blanked chip, against the model.
+       Then interferers one chip apart in two groups, a lock refused within
+       two phases, and tracks that meet, against the model. Then a strong
+       interferer at the reset settings of the detector through a whole
+       sweep, against the model, with no lock but on the interferer. Then
+       early ``in_start`` at many chips and gaps, the previous period intact,
+       against the model
+     - DR-2, DR-9 (early and late alternating), floor settling after reset,
+       R2-1, RATIO reset value, DR-7, R2-2
+   * - ``+test=mask_modes,whole_segment,muted_floor,full_scale``
+     - chip-flag masking, then whole-segment masking with the notch, against
+       the model. Then muted input, then noise and an interferer, against the
+       model. Then a full-scale tone with sign flips, whose notch output
+       saturates both ways
+     - mask and notch rules, DR-6, notch saturation
+   * - ``+test=group7_block,set_change +hclk_ns=30``
+     - an interferer in the block that group 7 takes at a segment boundary,
+       against the model. Then code-set and GROUP_EN changes between periods,
+       committed while the stream runs, against the model, with hclk at 30 ns
+     - DR-1, DR-3 (code-set change), crossings at another clock ratio
+   * - ``+test=bus,second_change``
+     - reset values, read-write fields and their limits, read-only registers,
+       unmapped reads and writes, back-to-back transfers, sizes, IDLE, BUSY,
+       hsel and hready low, the first transfer after hrst_n, code window
+       round trip, ERROR during chip_rst_n and to a busy shadow set, commit
+       BUSY and CONFIGURED, a commit during a commit, STATUS.SET_BUSY across
+       swaps, IRQ_STATUS and W1C, and commits landing from 15 cycles before
+       to 3 cycles after an ``in_start``. Then a second ACTIVE_SET change
+       stepped through the first commit's transfer, with code writes (see
+       Stepped crossings). Run with ``+watchdog_us=4000``
+     - DR-5, R2-5, DR-3 (commit against in_start), bus protocol, register map
+   * - ``+test=reset_chip``
+     - chip_rst_n while a period is released and another enters, and while a
+       code access waits (ERROR). Bus registers kept, an ``in_start`` in the
+       first cycle after release dropped with its period, the next period
+       released unchanged under the committed pass-through configuration,
+       first report with seq 1
+     - DR-4, R2-3
+   * - ``+test=reset_bus``
+     - hrst_n during a waiting code access and during a burst of reads, a
+       transfer in the first cycle after it, registers, report and REP_MISSED
+       back to reset. The chip side releases every period and takes the reset
+       configuration and set 0 from the next period
+     - DR-4, DR-5
+   * - ``+test=reset_min,reset_code,reset_report``
+     - both resets for 3 hclk cycles, alone and together, from random times
+       and in each cycle of a commit transfer. Then CONFIGURED, the
+       registers, the committed configuration after chip_rst_n alone, and a
+       period released at 524 cycles. Then each reset in every cycle of a
+       code write, a code read and a report transfer (see Stepped crossings).
+       Run with ``+seed=1 +watchdog_us=8000``
+     - DR-4
+   * - ``+test=reports``
+     - slow report reads (REP_SEQ, then one word every 0.3 to 1.5 us) and
+       REP_SEQ polls across the workload. REP_MISSED must grow
+     - DR-8, R2-4
+   * - ``+test=commit_timing +hclk_ns=12.5``
+     - sixteen commits that reach the chip side from 4 cycles before to 3
+       cycles after an ``in_start``, each flipping NOTCH_EN under a tone and
+       every other one also swapping ACTIVE_SET, against the model
+     - DR-3 (commit against in_start)
+   * - ``+test=abort_count``
+     - 65,540 short periods aborted by ``in_start`` or a gap, with a complete
+       period and its report after 65,534, 65,535 and 65,540 aborts.
+       REP_COUNT must read exactly 65,534, then 65,535 twice, and the three
+       periods must leave unchanged
+     - abort counter saturation
+   * - ``+test=dropped_reports +hclk_ns=4000``
+     - two periods back to back, so that the second report is latched while
+       the first still crosses, then two more after long gaps. REP_SEQ must
+       read 1, then 3 with one dropped, then 4 with none, and REP_MISSED must
+       stay 0
+     - dropped reports
 
 The ``set_change`` run sets hclk to 30 ns. At the nominal periods every
 configuration transfer reaches the chip side in the same hclk cycle after it
 starts, so a fault in the held data that depends on that cycle would not show.
+
+The ``dropped_reports`` run needs hclk at 3000 ns or slower, because the
+report handshake must still be busy 513 chip_clk cycles after a report. At
+2000 ns it is not, and the run fails on its first report.
 
 ``+test=NAME[,NAME]`` plays any case folder, or several in turn with both
 resets between them. Directed runs named together, as in
@@ -256,7 +310,8 @@ Running
 -------
 
 ``tests/bench/run.sh`` builds the testbench in ``build/bench`` and runs the
-runs of ``design.json``, or those given as arguments::
+runs of ``design.json``, or those given as arguments. ``THREADS`` sets the
+build jobs and ``BUILD`` the build folder::
 
     tests/bench/run.sh
     tests/bench/run.sh run "+test=reset_min +seed=3"
@@ -265,23 +320,67 @@ It takes the PDK's SRAM models with their access messages turned off, and
 the behavioural cell models in ``tb/models`` for local runs: the clock gate
 ``sky130_fd_sc_hd__sdlclkp_4`` (a latch open while the clock is low on GATE
 or SCE, and an AND) and the reset root buffer ``sky130_fd_sc_hd__buf_8``. The
-twelve runs take about 10 s together, of which ``bus,second_change`` takes
-about 3 s and ``reset_min,reset_code,reset_report`` about 4 s.
+twelve runs take about 10 s together after a build of about 36 s with three
+jobs, of which ``bus,second_change`` takes about 3 s and
+``reset_min,reset_code,reset_report`` about 4 s. The sign-off command accepts
+at most twelve runs, so runs on the same clock periods share an entry and
+play in turn with both resets between them.
+
+Long runs
+---------
+
+``+test=missed_count`` leaves every report unread, so that each one after the
+first replaces a pending report. REP_MISSED must read exactly 65,534 after
+65,535 reports, then 65,535 after one and after three more, and REP_SEQ must
+then read 3 (65,539 modulo 2^16) with nothing dropped. Each report needs a
+complete period, so the run takes 65,539 periods, about 34 million chip_clk
+cycles and 9 minutes in the simulator (543 s on one core). It is therefore
+kept out of CI and is run by ``make bench-long``, which ``make signoff`` runs
+before the sign-off command.
 
 Other lane counts
 -----------------
 
-``tests/lanes/run.sh`` covers DR-9 at the other sizes. For ``LANES`` = 32 and
-48 it copies the RTL to ``build/lanes/<LANES>``, changes only the default of
-``LANES`` in the copy, builds the same testbench against it and plays
-``track_drift_l32`` or ``track_drift_l48``. It prints one line per size and a
-count of passed and failed runs, and exits non-zero unless every run ends with
-``BENCH PASS``. An argument ``LANES:CASE`` plays another case on that size::
+``tests/lanes/run.sh`` plays every run of ``design.json`` at ``LANES`` = 32
+and 48, and the tracking run at 24 and 40. For each size it copies the RTL to
+``build/lanes/<LANES>``, changes only the default of ``LANES`` in the copy,
+builds the same testbench against it, and writes the model's cases for that
+size with ``gen_cases.py --lanes`` into ``build/lanes/<LANES>/cases``. The
+interferers of the cases are placed for the sweep order at 16 lanes, so at
+another size a scenario that the generator checks (a lock in a given segment,
+a refused lock) can fall elsewhere. The generator then prints a note instead
+of stopping, and the bench still compares every chip and report with the
+model. The script prints one line per run and a count of passed and failed
+runs, and exits non-zero unless every run ends with ``BENCH PASS``. It is
+run by ``make lanes``, which ``make signoff`` runs before the sign-off
+command. Most of its time goes to the four builds of the bench.
+
+===== ================================== ======== ====================================
+LANES runs                               result   time (build, cases and runs)
+===== ================================== ======== ====================================
+32    every run of ``design.json``       all pass 129 s with one build job
+48    every run of ``design.json``       all pass 118 s with one build job
+24    ``+test=track_drift``              pass     136 s for 24 and 40 with two jobs
+40    ``+test=track_drift``              pass
+===== ================================== ======== ====================================
+
+At 32 and 48 lanes five cases lose the scenario that they were made for.
+The sweep reaches their interferers at other times, and in mask_modes,
+whole_segment and muted_floor groups lock on noise while the floor is still
+low (see the known weaknesses) and are busy when it comes. mask_modes and whole_segment track no
+interferer, although they still mask chips and whole segments, muted_floor
+does not find its interferer, near_tracks refuses no lock, and group7_block
+has no lock at all. The runs still compare every chip and report with the
+model, but these five check less of the detector at those sizes than at 16.
+
+An argument ``LANES:CASE`` plays one case on that size, generated for it, or
+as committed when its name ends in a lane count::
 
     tests/lanes/run.sh
+    tests/lanes/run.sh 24:aborts
     tests/lanes/run.sh 32:track_drift_l48
 
-The second command must fail, because the case was made for 48 lanes. Played
+The last command must fail, because the case was made for 48 lanes. Played
 without that guard, the same case also fails, on its report words.
 
 Constant registers
@@ -311,11 +410,18 @@ below it, is not found.
 Not covered
 -----------
 
-* ``LANES`` = 24 and 40, and every run but the tracking run at 32 and 48.
-* A commit that lands within a few cycles of ``in_start`` compared with the
-  model (DR-3). The model takes a change from a stimulus line, so the set
-  changes of ``set_change`` land more than 100 cycles before their period.
-  The bus run checks commits around ``in_start`` without the model.
+* Every run but the tracking run at ``LANES`` = 24 and 40, and the lock
+  scenarios of five cases at 32 and 48 (see above).
+* The saturation of REP_MISSED in CI. It is checked only by ``make
+  bench-long``.
+* Commit arrivals that the documents leave open. The bench takes the cycle
+  in which a commit reaches the chip side from the design, and
+  ``commit_timing`` holds an arrival 1 cycle before ``in_start`` and one in
+  the ``in_start`` cycle to the old configuration, which the documents do
+  not require. A design that gave the new one there would fail the run.
+* Timed commits at the nominal hclk period, where only five of every eight
+  chip_clk edges can be reached. The bus run covers commits around
+  ``in_start`` at that period without the model.
 * A reset asserted exactly at a clock edge. The testbench moves every
   asynchronous assertion off the edges and Verilator has no metastability,
   so a mixed capture in a register that samples a handshake at the reset's
@@ -329,7 +435,8 @@ Not covered
 * The detection results of a period that reads a set changed by a code write.
   The ``second_change`` part sees such a write through ``STATUS.SET_BUSY``,
   not through the model.
-* Dropped reports and the saturation of REP_MISSED and of the abort counter.
+* Saturation of the ``dropped`` field, which needs 65,535 reports dropped
+  at an hclk period of several microseconds.
 * Scan shift and ``test_mode``, which have their own simulation.
 * Faults that no port shows under the rules above. The start flags of the
   64-cycle correlator delay line matter only where the valid flags beside

@@ -56,7 +56,9 @@ RTL freeze was declared at commit d8325a6 (LANES = 16, 40,526 cells,
 
 Closed: the specification and interface, the reference model, the RTL of
 every unit at full size, the testbench (twelve runs, all passing) with
-coverage and mutants in CI, the tracking simulations at LANES = 32 and 48,
+coverage and mutants in CI, every bench run at LANES = 32 and 48 and the
+tracking run at 24 and 40, commits timed against `in_start`, the abort
+counter and REP_MISSED driven to saturation,
 constraints for both modes, the grade script and its check, synthesis,
 floorplan, power grid, placement with scan, the clock tree with its met5
 trunk, routing, the hold ECO, GDS and hand-off views, equivalence, the scan
@@ -84,8 +86,9 @@ through placement, `make gds views` through the GDS and hand-off views, which `m
 check-views` checks, `make check-trunk check-layers transition-report`
 checks the routed database and writes the clock-trunk and transition
 reports, and the whole sign-off is `signoff run signoff/daruma_ris.toml`
-after `make gds`. `tests/bench/run.sh` runs the bench locally, and
-`tests/lanes/run.sh` runs the tracking simulations at LANES = 32 and 48.
+after `make gds`. `tests/bench/run.sh` runs the bench locally, `make lanes`
+runs the bench at the other lane counts and `make bench-long` drives
+REP_MISSED to saturation. `make signoff` runs both.
 
 The project needs the sign-off command `signoff` (the project's sign-off,
 configured in `signoff/daruma_ris.toml`), sky130A with sky130_fd_sc_hd and
