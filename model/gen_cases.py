@@ -17,6 +17,8 @@ TAIL = rm.LATENCY + 8
 CHANGE_LEAD = 256
 # a timed commit's register writes start this many stream lines before it reaches the chip side
 COMMIT_LEAD = 128
+# a commit issued while a timed one is in flight is given to the model this many lines after that period's start
+FOLLOW_LINES = 16
 
 BLANK_EN = 1 << 0
 WHOLE_SEG = 1 << 1
@@ -164,9 +166,14 @@ def model_arrivals(case):
     arrivals = {}
     writes = list(case.registers) + [write for _, change in case.changes for write in change]
     previous = None
+    timed = None
     for line, change in case.commits:
-        if line < COMMIT_LEAD or (previous is not None and line - COMMIT_LEAD <= previous):
+        # one named less than COMMIT_LEAD lines after a timed commit follows it at once on the bus
+        follows = timed is not None and line - COMMIT_LEAD <= timed
+        if line < COMMIT_LEAD or (previous is not None and line <= previous) or (follows and previous != timed):
             raise RuntimeError("%s: commit at line %d too close to the start or the last commit" % (case.name, line))
+        if not follows:
+            timed = line
         writes += change
         arrivals[line] = rm.Config.from_writes(writes)
         previous = line
@@ -648,6 +655,20 @@ def case_commit_timing(codes):
             commits.append((start + offset, [(rm.REG_CTRL, value)]))
             offsets[start] = (offset, value)
             stream.period_chips()
+
+    # A second commit issued while the first is still in flight must reach
+    # the chip side only after the first transfer, so its period takes the first.
+    followers = {}
+    for offset in (-2, -4):
+        first = flags | settings["notch"] * NOTCH_EN | settings["set"] * ACTIVE_SET | 0xFF << 8
+        second = first ^ NOTCH_EN
+        start = len(stream.lines)
+        commits.append((start + offset, [(rm.REG_CTRL, first)]))
+        commits.append((start + FOLLOW_LINES, [(rm.REG_CTRL, second)]))
+        offsets[start] = (offset, first)
+        stream.period_chips()
+        followers[len(stream.lines)] = second
+        stream.period_chips()
     stream.period_chips()
 
     def verify(result):
@@ -658,6 +679,10 @@ def case_commit_timing(codes):
             took = period.config.registers[rm.REG_CTRL] == value
             check(took == (offset <= -rm.ARRIVAL_LEAD), name, "period at line %d %s a commit %d cycles from it" % (
                 period.start, "took" if took else "missed", offset))
+        for period in result.periods:
+            if period.start in followers:
+                check(period.config.registers[rm.REG_CTRL] == followers[period.start], name,
+                      "period at line %d missed the commit issued during a commit" % period.start)
         check(all(not p.aborted for p in result.periods), name, "aborted period")
 
     return Case(name, "commits_reaching_the_chip_side_4_cycles_before_to_3_after_in_start", registers,
