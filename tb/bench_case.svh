@@ -476,6 +476,9 @@
     longint arrival;
     real edge_ns;
     bit placed;
+    int follow_line;
+    int burst;
+    bit done;
     k = 0;
     while (k < commit_line.size()) begin
       line = commit_line[k];
@@ -499,18 +502,39 @@
       placed = arrival == target;
       check(placed, $sformatf("commit at line %0d: no hclk edge lands it on chip_clk edge %0d at hclk %0.2f ns", line,
                               target, hclk_period_ns));
-      if (placed) begin
-        bus_ops.delete();
+      // A commit named less than COMMIT_LEAD lines later follows in the same
+      // burst, so that it is issued while this one is still in flight.
+      follow_line = -1;
+      bus_ops.delete();
+      bus_ops.push_back(bus_op(1'b1, COMMIT_ADDR, 32'h1));
+      if (k < commit_line.size() && commit_line[k] < line + COMMIT_LEAD) begin
+        follow_line = commit_line[k];
+        while (k < commit_line.size() && commit_line[k] == follow_line) begin
+          bus_ops.push_back(bus_op(1'b1, commit_addr[k], commit_data[k]));
+          k++;
+        end
         bus_ops.push_back(bus_op(1'b1, COMMIT_ADDR, 32'h1));
+      end
+      if (placed) begin
+        burst = bus_ops.size();
         bus_run(1'b1);
-        check(bus_ops[0].done && !bus_ops[0].error && $realtime - edge_ns > 2.0 * hclk_period_ns - 0.01
-              && $realtime - edge_ns < 2.0 * hclk_period_ns + 0.01,
-              $sformatf("commit at line %0d: COMMIT.GO write not complete two hclk cycles after its address phase",
-                        line));
+        done = 1'b1;
+        foreach (bus_ops[i])
+          done &= bus_ops[i].done && !bus_ops[i].error;
+        check(done && $realtime - edge_ns > (burst + 1.0) * hclk_period_ns - 0.01
+              && $realtime - edge_ns < (burst + 1.0) * hclk_period_ns + 0.01,
+              $sformatf("commit at line %0d: %0d writes not complete without waits after the address phase", line,
+                        burst));
       end
       wait_configured(500, $sformatf("commit at line %0d", line));
+      if (follow_line >= 0)
+        check(edge_count < case_start_edge + follow_line,
+              $sformatf("commit following line %0d: not complete before line %0d", line, follow_line));
       bus_release();
       $display("commit at line %0d reaches the chip side at chip_clk edge %0d", line, arrival);
+      if (follow_line >= 0)
+        $display("commit issued after it complete by line %0d, named line %0d", edge_count - case_start_edge,
+                 follow_line);
     end
   endtask
 
