@@ -1,4 +1,5 @@
 import argparse
+import inspect
 import math
 import os
 import shutil
@@ -476,13 +477,15 @@ def case_muted_floor(codes):
     return Case(name, "muted_input_then_noise_and_interferer", registers, stream.finish(), check=verify)
 
 
-def case_group7_block(codes):
+def case_group7_block(codes, lanes=16):
     name = "group7_block"
 
     # a muted first period brings the floor to FLOOR_MIN, so no group locks on the start
-    lpg = 2
+    lpg = lanes // 8
+    blocks = -(-rm.PERIOD // lpg)
     block = 64 + 8 * 5 + 7
-    phase = lpg * block + 1
+    code = block // blocks
+    phase = lpg * (block % blocks) + 1
 
     def level(period, k):
         return 0.0 if period == 0 else 1.0
@@ -490,7 +493,7 @@ def case_group7_block(codes):
     def active(period, k):
         return period > 0
 
-    scene = Scene(codes, 606, noise=100.0, interferers=[Interferer(0, phase, complex(60, 40), active)],
+    scene = Scene(codes, 606, noise=100.0, interferers=[Interferer(code, phase, complex(60, 40), active)],
                   level=level)
     registers = [
         (rm.REG_CTRL, ctrl(BLANK_EN | NOTCH_EN)),
@@ -506,10 +509,10 @@ def case_group7_block(codes):
 
     def verify(result):
         locks = locks_of(result)
-        check(locks and locks[0][:2] == (1, 5) and locks[0][2] == 7 and locks[0][4] == phase, name,
+        check(locks and locks[0][:4] == (1, 5, 7, code) and locks[0][4] == phase, name,
               "group 7 did not lock first: %s" % locks)
 
-    return Case(name, "interferer_in_a_block_of_group_7", registers, stream.finish(),
+    return Case(name, "interferer_in_a_block_of_group_7", registers, stream.finish(), lanes=lanes,
                 extra=[("phase", phase)], check=verify)
 
 
@@ -799,9 +802,13 @@ def main():
     args = parser.parse_args()
     codes = code_set()
     for name in args.names or CASE_BUILDERS:
-        case = CASE_BUILDERS[name](codes)
-        # The interferers are placed for the sweep order of the case's own
-        # lane count, so at another count a missed scenario is only reported.
+        builder = CASE_BUILDERS[name]
+        if args.lanes and "lanes" in inspect.signature(builder).parameters:
+            case = builder(codes, lanes=args.lanes)
+        else:
+            case = builder(codes)
+        # The interferers of most cases are placed for the sweep order at 16
+        # lanes, so at another count a missed scenario is only reported.
         scenario = None
         if args.lanes and args.lanes != case.lanes:
             case.lanes = args.lanes
