@@ -366,8 +366,8 @@ hold-classes: eco
 	@HOLD_DESIGN=$(LAYOUT_DIR)/6_final.odb $(call router_command,scripts/hold_classes.tcl,$(BUILD)/hold_classes.log); \
 	status=$$?; grep '^hold ' $(BUILD)/hold_classes.log; exit $$status
 
-# testbench runs kept out of CI: the other lane counts, and the report
-# counters driven to saturation, which takes about 34 million chip_clk cycles
+# testbench runs kept out of CI: the other lane counts, and REP_MISSED driven
+# to saturation, which takes about 34 million chip_clk cycles
 lanes:
 	THREADS=$(THREADS) BUILD=$(BUILD) tests/lanes/run.sh
 
