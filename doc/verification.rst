@@ -99,6 +99,15 @@ before ``in_start`` moved to 1 cycle before, or those due 1 cycle before moved
 to 2, the run fails on the chips of the period concerned (41 failed checks
 each).
 
+A commit named less than 128 lines after a timed one follows it. Its writes
+and ``COMMIT.GO`` are issued in the same burst as the timed ``COMMIT.GO``, so
+that the second commit is pending while the first is in flight, and it must
+be complete (COMMIT.BUSY clear) before its own line, from which the model
+applies it. The first commit's period must therefore take the first values
+and the next period the second. With the held configuration loaded in every
+hclk cycle, and the assertion on it removed as in the mutant runs, the run
+fails on the chips of that period at hclk 12.5 ns and at 5 ns.
+
 Runs
 ----
 
@@ -178,8 +187,9 @@ Runs
    * - ``+test=commit_timing +hclk_ns=12.5``
      - sixteen commits that reach the chip side from 4 cycles before to 3
        cycles after an ``in_start``, each flipping NOTCH_EN under a tone and
-       every other one also swapping ACTIVE_SET, against the model
-     - DR-3 (commit against in_start)
+       every other one also swapping ACTIVE_SET, then two commits each
+       followed at once by a second one, against the model
+     - DR-3 (commit against in_start), commit while a commit is in flight
    * - ``+test=abort_count``
      - 65,540 short periods aborted by ``in_start`` or a gap, with a complete
        period and its report after 65,534, 65,535 and 65,540 aborts.
@@ -325,6 +335,8 @@ jobs, of which ``bus,second_change`` takes about 3 s and
 ``reset_min,reset_code,reset_report`` about 4 s. The sign-off command accepts
 at most twelve runs, so runs on the same clock periods share an entry and
 play in turn with both resets between them.
+``make bench``, which runs them with coverage and mutants through the
+sign-off command as CI does, took 6 min 20 s with ``THREADS=3``.
 
 Long runs
 ---------
@@ -334,9 +346,10 @@ first replaces a pending report. REP_MISSED must read exactly 65,534 after
 65,535 reports, then 65,535 after one and after three more, and REP_SEQ must
 then read 3 (65,539 modulo 2^16) with nothing dropped. Each report needs a
 complete period, so the run takes 65,539 periods, about 34 million chip_clk
-cycles and 9 minutes in the simulator (543 s on one core). It is therefore
-kept out of CI and is run by ``make bench-long``, which ``make signoff`` runs
-before the sign-off command.
+cycles and 440 to 543 s in the simulator on one core. It is therefore kept
+out of CI and is run by ``make bench-long``, which ``make signoff`` runs
+before the sign-off command. With the build of the bench on one job, ``make
+bench-long THREADS=1`` took 8 min 35 s.
 
 Other lane counts
 -----------------
@@ -345,33 +358,36 @@ Other lane counts
 and 48, and the tracking run at 24 and 40. For each size it copies the RTL to
 ``build/lanes/<LANES>``, changes only the default of ``LANES`` in the copy,
 builds the same testbench against it, and writes the model's cases for that
-size with ``gen_cases.py --lanes`` into ``build/lanes/<LANES>/cases``. The
-interferers of the cases are placed for the sweep order at 16 lanes, so at
-another size a scenario that the generator checks (a lock in a given segment,
-a refused lock) can fall elsewhere. The generator then prints a note instead
-of stopping, and the bench still compares every chip and report with the
-model. The script prints one line per run and a count of passed and failed
+size with ``gen_cases.py --lanes`` into ``build/lanes/<LANES>/cases``. A case
+whose interferers are placed for the sweep order at 16 lanes can see a
+scenario that the generator checks (a lock in a given segment, a refused
+lock) fall elsewhere at another size. The generator then prints a note
+instead of stopping, and the bench still compares every chip and report with
+the model. The script prints one line per run and a count of passed and failed
 runs, and exits non-zero unless every run ends with ``BENCH PASS``. It is
 run by ``make lanes``, which ``make signoff`` runs before the sign-off
-command. Most of its time goes to the four builds of the bench.
+command. ``make lanes THREADS=2`` took 221 s, almost all of it in the four
+builds of the bench, and no run took more than a second.
 
-===== ================================== ======== ====================================
-LANES runs                               result   time (build, cases and runs)
-===== ================================== ======== ====================================
-32    every run of ``design.json``       all pass 129 s with one build job
-48    every run of ``design.json``       all pass 118 s with one build job
-24    ``+test=track_drift``              pass     136 s for 24 and 40 with two jobs
-40    ``+test=track_drift``              pass
-===== ================================== ======== ====================================
+===== ====================================== ========
+LANES runs                                   result
+===== ====================================== ========
+32    the twelve runs of ``design.json``     all pass
+48    the twelve runs of ``design.json``     all pass
+24    ``+test=track_drift``                  pass
+40    ``+test=track_drift``                  pass
+===== ====================================== ========
 
-At 32 and 48 lanes five cases lose the scenario that they were made for.
-The sweep reaches their interferers at other times, and in mask_modes,
-whole_segment and muted_floor groups lock on noise while the floor is still
-low (see the known weaknesses) and are busy when it comes. mask_modes and whole_segment track no
-interferer, although they still mask chips and whole segments, muted_floor
-does not find its interferer, near_tracks refuses no lock, and group7_block
-has no lock at all. The runs still compare every chip and report with the
-model, but these five check less of the detector at those sizes than at 16.
+group7_block and track_drift are made for the size played, and their scenarios
+are checked at every size. At 32 and 48 lanes four of the other cases lose the
+scenario that they were made for. The sweep reaches their interferers at other
+times, and in mask_modes, whole_segment and muted_floor groups lock on noise
+while the floor is still low (see the known weaknesses) and are busy when it
+comes. mask_modes and whole_segment track no interferer, although they still
+mask chips and whole segments, muted_floor does not find its interferer, and
+near_tracks refuses no lock. The runs still compare every chip and report with
+the model, but these four check less of the detector at those sizes than at
+16.
 
 An argument ``LANES:CASE`` plays one case on that size, generated for it, or
 as committed when its name ends in a lane count::
@@ -411,7 +427,7 @@ Not covered
 -----------
 
 * Every run but the tracking run at ``LANES`` = 24 and 40, and the lock
-  scenarios of five cases at 32 and 48 (see above).
+  scenarios of four cases at 32 and 48 (see above).
 * The saturation of REP_MISSED in CI. It is checked only by ``make
   bench-long``.
 * Commit arrivals that the documents leave open. The bench takes the cycle
