@@ -451,8 +451,10 @@ Not covered
 * The detection results of a period that reads a set changed by a code write.
   The ``second_change`` part sees such a write through ``STATUS.SET_BUSY``,
   not through the model.
-* Saturation of the ``dropped`` field, which needs 65,535 reports dropped
-  at an hclk period of several microseconds.
+* Saturation of the ``dropped`` field. The Specification and Interface
+  documents do not say whether it saturates or wraps, so no outcome can be
+  checked. Reaching it needs 65,535 reports dropped before one reaches the
+  bus side, which takes an hclk cycle of about 0.42 s.
 * Scan shift and ``test_mode``, which have their own simulation.
 * Faults that no port shows under the rules above. The start flags of the
   64-cycle correlator delay line matter only where the valid flags beside
