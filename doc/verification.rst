@@ -336,7 +336,7 @@ jobs, of which ``bus,second_change`` takes about 3 s and
 at most twelve runs, so runs on the same clock periods share an entry and
 play in turn with both resets between them.
 ``make bench``, which runs them with coverage and mutants through the
-sign-off command as CI does, took 6 min 20 s with ``THREADS=3``.
+sign-off command as CI does, takes about 6 minutes with ``THREADS=3``.
 
 Long runs
 ---------
@@ -346,10 +346,10 @@ first replaces a pending report. REP_MISSED must read exactly 65,534 after
 65,535 reports, then 65,535 after one and after three more, and REP_SEQ must
 then read 3 (65,539 modulo 2^16) with nothing dropped. Each report needs a
 complete period, so the run takes 65,539 periods, about 34 million chip_clk
-cycles and 440 to 543 s in the simulator on one core. It is therefore kept
+cycles and 390 to 550 s in the simulator on one core. It is therefore kept
 out of CI and is run by ``make bench-long``, which ``make signoff`` runs
 before the sign-off command. With the build of the bench on one job, ``make
-bench-long THREADS=1`` took 8 min 35 s.
+bench-long THREADS=1`` takes about 8 minutes.
 
 Other lane counts
 -----------------
@@ -366,8 +366,8 @@ instead of stopping, and the bench still compares every chip and report with
 the model. The script prints one line per run and a count of passed and failed
 runs, and exits non-zero unless every run ends with ``BENCH PASS``. It is
 run by ``make lanes``, which ``make signoff`` runs before the sign-off
-command. ``make lanes THREADS=2`` took 221 s, almost all of it in the four
-builds of the bench, and no run took more than a second.
+command. ``make lanes THREADS=2`` takes about 4 minutes, almost all of it in
+the four builds of the bench, and no run takes more than a second.
 
 ===== ====================================== ========
 LANES runs                                   result
