@@ -378,16 +378,22 @@ LANES runs                                   result
 40    ``+test=track_drift``                  pass
 ===== ====================================== ========
 
-group7_block and track_drift are made for the size played, and their scenarios
-are checked at every size. At 32 and 48 lanes four of the other cases lose the
-scenario that they were made for. The sweep reaches their interferers at other
-times, and in mask_modes, whole_segment and muted_floor groups lock on noise
-while the floor is still low (see the known weaknesses) and are busy when it
-comes. mask_modes and whole_segment track no interferer, although they still
-mask chips and whole segments, muted_floor does not find its interferer, and
-near_tracks refuses no lock. The runs still compare every chip and report with
-the model, but these four check less of the detector at those sizes than at
-16.
+group7_block and track_drift are made for the size played, and their
+scenarios are checked at every size. The other cases keep the interferers
+placed for 16 lanes, and the sweep reaches them at other times, so some lose
+the scenario that they were made for:
+
+===== ==========================================================================
+LANES scenario not met
+===== ==========================================================================
+32    muted_floor (interferer not found), near_tracks (no lock refused)
+48    mask_modes and whole_segment (interferer not tracked), muted_floor,
+      near_tracks, reset_settings_sidelobe (a second lock, on code 7 phase 243
+      in period 35, besides the interferer)
+===== ==========================================================================
+
+The runs still compare every chip and report with the model, but these cases
+check less of the detector at those sizes than at 16.
 
 An argument ``LANES:CASE`` plays one case on that size, generated for it, or
 as committed when its name ends in a lane count::
@@ -427,7 +433,7 @@ Not covered
 -----------
 
 * Every run but the tracking run at ``LANES`` = 24 and 40, and the lock
-  scenarios of four cases at 32 and 48 (see above).
+  scenarios of the cases listed under Other lane counts at 32 and 48.
 * The saturation of REP_MISSED in CI. It is checked only by ``make
   bench-long``.
 * Commit arrivals that the documents leave open. The bench takes the cycle
@@ -490,3 +496,7 @@ run above.
   own sidelobes raise, is not found. At LANES = 32 the interferer of
   track_drift is such a case even at 6.0, so that case programs 5.5. The
   other cases program 4.0 to 6.0.
+* At ``LANES`` = 48 reset_settings_sidelobe also locks away from its strong
+  interferer at the reset settings (code 7, phase 243, in period 35). The
+  RTL and the model make this lock alike, so the lane run passes, but RATIO
+  6.5 does not keep every false lock out at that size.
