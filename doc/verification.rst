@@ -326,17 +326,17 @@ build jobs and ``BUILD`` the build folder::
     tests/bench/run.sh
     tests/bench/run.sh run "+test=reset_min +seed=3"
 
-It takes the PDK's SRAM models with their access messages turned off, and
-the behavioural cell models in ``tb/models`` for local runs: the clock gate
-``sky130_fd_sc_hd__sdlclkp_4`` (a latch open while the clock is low on GATE
-or SCE, and an AND) and the reset root buffer ``sky130_fd_sc_hd__buf_8``. The
-twelve runs take about 10 s together after a build of about 36 s with three
-jobs, of which ``bus,second_change`` takes about 3 s and
-``reset_min,reset_code,reset_report`` about 4 s. The sign-off command accepts
-at most twelve runs, so runs on the same clock periods share an entry and
-play in turn with both resets between them.
-``make bench``, which runs them with coverage and mutants through the
-sign-off command as CI does, takes about 6 minutes with ``THREADS=3``.
+It takes the PDK's SRAM models with their access messages turned off, and the
+behavioural cell models in ``tb/models`` for local runs: the clock gate
+``sky130_fd_sc_hd__sdlclkp_4`` (a latch open while the clock is low on GATE or
+SCE, and an AND) and the reset root buffer ``sky130_fd_sc_hd__buf_8``. The
+build takes about 36 s with three jobs. The twelve runs then take 10 to 18 s
+together, of which ``bus,second_change`` takes 3 to 4 s and
+``reset_min,reset_code,reset_report`` 4 to 6 s. The sign-off command accepts
+at most twelve runs, so runs on the same clock periods share an entry and play
+in turn with both resets between them. ``make bench``, which runs them with
+coverage and mutants through the sign-off command as CI does, takes about 6
+minutes with ``THREADS=3``.
 
 Long runs
 ---------
@@ -349,7 +349,7 @@ complete period, so the run takes 65,539 periods, about 34 million chip_clk
 cycles and 390 to 550 s in the simulator on one core. It is therefore kept
 out of CI and is run by ``make bench-long``, which ``make signoff`` runs
 before the sign-off command. With the build of the bench on one job, ``make
-bench-long THREADS=1`` takes about 8 minutes.
+bench-long THREADS=1`` takes 8 to 11 minutes.
 
 Other lane counts
 -----------------
@@ -366,8 +366,8 @@ instead of stopping, and the bench still compares every chip and report with
 the model. The script prints one line per run and a count of passed and failed
 runs, and exits non-zero unless every run ends with ``BENCH PASS``. It is
 run by ``make lanes``, which ``make signoff`` runs before the sign-off
-command. ``make lanes THREADS=2`` takes about 4 minutes, almost all of it in
-the four builds of the bench, and no run takes more than a second.
+command. ``make lanes THREADS=2`` takes 4 to 6 minutes, almost all of it in
+the four builds of the bench.
 
 ===== ====================================== ========
 LANES runs                                   result
