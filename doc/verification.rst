@@ -330,9 +330,9 @@ It takes the PDK's SRAM models with their access messages turned off, and the
 behavioural cell models in ``tb/models`` for local runs: the clock gate
 ``sky130_fd_sc_hd__sdlclkp_4`` (a latch open while the clock is low on GATE or
 SCE, and an AND) and the reset root buffer ``sky130_fd_sc_hd__buf_8``. The
-build takes about 36 s with three jobs. The twelve runs then take 10 to 18 s
-together, of which ``bus,second_change`` takes 3 to 4 s and
-``reset_min,reset_code,reset_report`` 4 to 6 s. The sign-off command accepts
+build takes about 36 s with three jobs. The twelve runs then take 10 to 20 s
+together, of which ``bus,second_change`` takes 3 to 5 s and
+``reset_min,reset_code,reset_report`` 4 to 8 s. The sign-off command accepts
 at most twelve runs, so runs on the same clock periods share an entry and play
 in turn with both resets between them. ``make bench``, which runs them with
 coverage and mutants through the sign-off command as CI does, takes about 6
@@ -366,7 +366,7 @@ instead of stopping, and the bench still compares every chip and report with
 the model. The script prints one line per run and a count of passed and failed
 runs, and exits non-zero unless every run ends with ``BENCH PASS``. It is
 run by ``make lanes``, which ``make signoff`` runs before the sign-off
-command. ``make lanes THREADS=2`` takes 4 to 6 minutes, almost all of it in
+command. ``make lanes THREADS=2`` takes 4 to 7 minutes, almost all of it in
 the four builds of the bench.
 
 ===== ====================================== ========
