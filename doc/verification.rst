@@ -334,9 +334,7 @@ build takes about 36 s with three jobs. The twelve runs then take 10 to 20 s
 together, of which ``bus,second_change`` takes 3 to 5 s and
 ``reset_min,reset_code,reset_report`` 4 to 8 s. The sign-off command accepts
 at most twelve runs, so runs on the same clock periods share an entry and play
-in turn with both resets between them. ``make bench``, which runs them with
-coverage and mutants through the sign-off command as CI does, takes about 6
-minutes with ``THREADS=3``.
+in turn with both resets between them.
 
 Long runs
 ---------
