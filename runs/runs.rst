@@ -26,6 +26,7 @@ r08 f0dbaf6 views     n/a       n/a      n/a       n/a      n/a n/a          vie
 r09 494db86 eco       -0.114 so n/a      +0.109 so n/a      n/a 48.1%        notch rows without constant flip-flops
 r10 f0ab5bc eco       +0.415 so n/a      +0.140 so n/a      2   46%          reset cells at pins, trunk by query, ECO rounds
 r12 965ebe8 eco       -0.728 so n/a      +0.134 so n/a      n/a 47.8%        scan order by tap, 2,262 hold buffers from 4,956
+r13 3a0f222 freeze    n/a       n/a      n/a       n/a      n/a 40,079 cells RTL frozen again after the second batch
 === ======= ========= ========= ======== ========= ======== === ============ ==============================================
 
 b01 and b02 ran on the 3300 x 1650 um placement at LANES = 32. b03 and b04
