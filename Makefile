@@ -375,12 +375,23 @@ bench-long:
 	THREADS=$(THREADS) BUILD=$(BUILD) tests/bench/run.sh "+test=missed_count +watchdog_us=500000"
 
 # the whole sign-off of the routed design, with the project's own checks
+# Every check runs even when one before it fails, and the target fails if any
+# did. The lane and long bench runs go beside the sign-off command.
+SIGNOFF_CHECKS := check-trunk check-layers check-grade check-constant-registers scan-sim scan-sim-final xprop check-views
+SIGNOFF_REPORTS := transition-report clock-report hold-classes
 signoff: gds views
-	$(MAKE) --no-print-directory check-trunk check-layers check-grade check-constant-registers scan-sim scan-sim-final xprop \
-		check-views
-	$(MAKE) --no-print-directory lanes bench-long
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff/whole -j $(THREADS)
-	$(MAKE) --no-print-directory transition-report
+	@status=0; \
+	( $(MAKE) --no-print-directory lanes bench-long > $(BUILD)/long_runs.log 2>&1 ) & long=$$!; \
+	for target in $(SIGNOFF_CHECKS); do \
+		$(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
+	done; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff/whole -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	for target in $(SIGNOFF_REPORTS); do \
+		$(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
+	done; \
+	wait $$long || { echo "signoff: lanes or bench-long failed"; status=1; }; \
+	tail -n 40 $(BUILD)/long_runs.log; \
+	exit $$status
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(VIEWS_DIR) $(BUILD)/views_case $(SCAN_DIR) $(EQUIVALENCE_DIR) $(STAMPS) $(BUILD)/signoff/bench $(BUILD)/signoff/early
