@@ -460,15 +460,14 @@ Not covered
   checked. Reaching it needs 65,535 reports dropped before one reaches the
   bus side, which takes an hclk cycle of about 0.42 s.
 * Scan shift and ``test_mode``, which have their own simulation.
-* Faults that no port shows under the rules above. The start flags of the
-  64-cycle correlator delay line matter only where the valid flags beside
-  them are set, and those are reset. The hrst_n synchronizer into chip_clk
-  without a reset on its second stage clears the chip end of the handshakes
-  and withholds requests one chip_clk edge later, which shows only when a
-  transfer is cut by hrst_n in that cycle (edge C in the Interface document,
-  section Resets during transfers). The ``reset_code`` part places hrst_n in
-  that cycle of a code write and fails on such a synchronizer. The
-  configuration transfer is stepped in hclk cycles only.
+* Faults that show in one cycle of a transfer only. The hrst_n
+  synchronizer into chip_clk without a reset on its second stage clears the
+  chip end of the handshakes and withholds requests one chip_clk edge later,
+  which shows only when a transfer is cut by hrst_n in that cycle (edge C
+  in the Interface document, section Resets during transfers). The
+  ``reset_code`` part places hrst_n in that cycle of a code write and fails
+  on such a synchronizer. The configuration transfer is stepped in hclk
+  cycles only.
 * A reset synchronizer that resolves one edge late. Verilator has no
   metastability, so the race that the resend's wait for ``bus_ready_h``
   prevents after hrst_n (Specification, section Crossings) cannot show.
@@ -498,3 +497,52 @@ run above.
   interferer at the reset settings (code 7, phase 243, in period 35). The
   RTL and the model make this lock alike, so the lane run passes, but RATIO
   6.5 does not keep every false lock out at that size.
+
+Surviving mutants
+^^^^^^^^^^^^^^^^^
+
+Three mutants of the sign-off's draw survive every run. By the reasoning
+below none of them can change a port in any cycle, so no test can catch
+them. This is reasoning and not a proof. Each mutant was also built by hand
+in a copy of the RTL, with a monitor that compares the mutated register with
+the original logic where the register is read, and every run of
+``design.json`` passed on it with no difference found there.
+
+``u_ingress.line_start`` without its reset
+   A start flag of the correlator delay line is read only where the valid
+   flag of the same stage is set. Both enter the 62 stages together, and
+   chip_rst_n clears every valid flag, so a start flag left from before the
+   reset always sits beside a cleared valid flag and has left the line
+   before the first chip after the reset reaches its end. In the runs the
+   stale flags stayed for up to 179 cycles after the resets of
+   ``reset_min`` and ``reset_chip`` (seeds 1 to 5) and were never read.
+
+``next_valid`` of group 5 set instead of cleared at ``seg_start``
+   The flag is read by the priming request and at ``seg_start``. A
+   ``seg_start`` comes 64 cycles after an announcement with no other
+   announcement between them, and the assignments of an announcement are
+   loaded 7 cycles after it, so a load always rewrites the flag before the
+   next ``seg_start``. Until then the flag only makes a group whose last
+   load gave it no assignment (GROUP_EN clear) prime again from its old
+   address on port 0. A group that had one has issued its three reads
+   already and issues none. The next load clears the count of
+   landed words, and its own three words replace them before the segment
+   starts, while a read still in flight at the load arrives with no prime
+   pending and is dropped. Only reads on the code bank's port 0 change. No
+   case disables group 5, so a copy of ``set_change`` with group 5 disabled
+   instead of group 2 was also played. It issued 7 such reads and still
+   matched the model.
+
+``u_cdc.code_rdata_h`` loaded in every hclk cycle but the completing one
+   ``ahb_hrdata`` shows the register only in the cycle after a code read
+   completes. The design holds ``code_rdata_held`` from the completing edge
+   there, the mutant holds it from the edge before, and the two differ only
+   when ``code_rdata_held`` changes between those edges. It changes only at
+   the chip_clk edge that also toggles the acknowledge, which needs two
+   hclk edges through the synchronizer and one more to complete the access,
+   so the word is stable for at least two hclk edges when the access
+   completes, at any clock ratio. The workload, ``bus`` and ``reset_code``
+   runs with hclk at 5, 7.3, 12.5, 41 and 300 ns showed no difference at any
+   completion. Some checks of those runs fail at these periods on the design
+   as well, with the same counts, because their bounds hold at the nominal
+   periods only.
