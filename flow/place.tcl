@@ -60,6 +60,22 @@ foreach {port patterns} $reset_patterns {
     puts "reset ports: $port feeds [join [lsort [lmap cell $cells { $cell getName }]] {, }]"
 }
 
+# The placer buffers timing-critical nets for good, so the nets out of the
+# reset cells are kept from it until their trees are built. The root
+# buffers are left out of its timing until then, because their unbuffered
+# nets missed recovery by 7 ns and drew its net weights away from the
+# data paths.
+set reset_roots {chip_rst_n u_chip_reset_root.u_buffer hrst_n u_bus_reset_root.u_buffer}
+set_disable_timing [get_cells [dict values $reset_roots]]
+set reset_outputs {}
+foreach cell [concat {*}[dict values $reset_cells]] {
+    foreach pin [$cell getITerms] {
+        if {![$pin isOutputSignal] || [$pin getNet] eq "NULL"} continue
+        [$pin getNet] setDoNotTouch 1
+        lappend reset_outputs [$pin getNet]
+    }
+}
+
 # SRAM read data
 # A register fed straight from a dout1 pin is moved into the first row in
 # front of that pin after global placement, because the read data comes
@@ -82,8 +98,12 @@ global_placement -timing_driven -routability_driven -density 0.6
 # scan chains
 # The chains are stitched by location, so placement is refined after it and
 # the constraints are read again to time the scan ports on their chains.
+# Stitching connects scan inputs to the reset cells' nets, which it can
+# only do while they are free.
 if {[file exists flow/scan_stitch.tcl]} {
+    foreach net $reset_outputs { $net setDoNotTouch 0 }
     source flow/scan_stitch.tcl
+    foreach net $reset_outputs { $net setDoNotTouch 1 }
     global_placement -incremental -timing_driven -routability_driven -density 0.6
     read_sdc $flow_sdc
 }
@@ -148,6 +168,194 @@ foreach {port cells} $reset_cells {
     }
 }
 
+# reset trees
+# Each root buffer drives a planned tree instead of the chains that the
+# repairs build along the wire, which cost recovery over a nanosecond when
+# placement changed (runs/r11). The sinks are split at the median of their
+# longer side, two splits a level, so every leaf buffer serves at most
+# reset_leaf sinks at the same depth. A buffer stands at the centre of its
+# sinks, the top one beside the root buffer at the pin, and repeaters break
+# every wire longer than reset_span. The tree's nets are kept from the
+# repairs, so they must meet the slew limits as built.
+set reset_leaf 24
+set reset_span [ord::microns_to_dbu 400]
+set reset_leaf_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
+set reset_node_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_16]
+set macro_boxes {}
+foreach instance [[ord::get_db_block] getInsts] {
+    if {[[$instance getMaster] isBlock]} { lappend macro_boxes [$instance getBBox] }
+}
+
+# A point on a macro or in its 10 um halo moves out past its nearest
+# edge, and every point stays in the core.
+proc clear_of_macros {x y} {
+    global macro_boxes core
+    set margin [ord::microns_to_dbu 12]
+    foreach box $macro_boxes {
+        set left [expr {[$box xMin] - $margin}]
+        set right [expr {[$box xMax] + $margin}]
+        set bottom [expr {[$box yMin] - $margin}]
+        set top [expr {[$box yMax] + $margin}]
+        if {$x <= $left || $x >= $right || $y <= $bottom || $y >= $top} continue
+        set moves [list [list [expr {$x - $left}] $left $y] [list [expr {$right - $x}] $right $y] \
+            [list [expr {$y - $bottom}] $x $bottom] [list [expr {$top - $y}] $x $top]]
+        lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
+    }
+    set margin [ord::microns_to_dbu 5]
+    list [expr {min(max($x, [$core xMin] + $margin), [$core xMax] - $margin)}] \
+        [expr {min(max($y, [$core yMin] + $margin), [$core yMax] - $margin)}]
+}
+
+# Adds a buffer at a point from a new net, which it returns with the
+# buffer's input pin. Cells and nets take one namespace in a netlist, so
+# the cell is named after its net with a suffix.
+proc add_reset_buffer {name master x y} {
+    global reset_tree_nets reset_tree_cells
+    set block [ord::get_db_block]
+    lassign [clear_of_macros $x $y] x y
+    set output [odb::dbNet_create $block $name]
+    set cell [odb::dbInst_create $block $master ${name}_buffer]
+    $cell setLocation [expr {int($x - [$master getWidth] / 2)}] [expr {int($y - [$master getHeight] / 2)}]
+    $cell setPlacementStatus PLACED
+    [$cell findITerm X] connect $output
+    lappend reset_tree_nets $output
+    lappend reset_tree_cells $cell
+    list $output [$cell findITerm A] $x $y
+}
+
+proc centre_of {points} {
+    set x 0.0
+    set y 0.0
+    foreach point $points {
+        set x [expr {$x + [lindex $point 0]}]
+        set y [expr {$y + [lindex $point 1]}]
+    }
+    list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]
+}
+
+proc split_points {points} {
+    set xs [lmap point $points { lindex $point 0 }]
+    set ys [lmap point $points { lindex $point 1 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $points]
+    set half [expr {[llength $sorted] / 2}]
+    list [lrange $sorted 0 $half-1] [lrange $sorted $half end]
+}
+
+# Joins an input pin to a driving net, with repeaters on the straight line
+# between them where it is longer than reset_span.
+proc join_reset_pin {name net from_x from_y input to_x to_y} {
+    global reset_span reset_node_master
+    set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+    set count [expr {int(ceil(double($length) / $reset_span)) - 1}]
+    for {set index 1} {$index <= $count} {incr index} {
+        set share [expr {double($index) / ($count + 1)}]
+        lassign [add_reset_buffer ${name}_repeater_$index $reset_node_master \
+            [expr {$from_x + $share * ($to_x - $from_x)}] [expr {$from_y + $share * ($to_y - $from_y)}]] output repeater
+        $repeater connect $net
+        set net $output
+    }
+    $input connect $net
+}
+
+# Builds the tree below one node over points {x y pin} and returns the
+# node's input pin and place. levels counts the median splits left.
+proc build_reset_node {name points levels {at {}}} {
+    global reset_leaf_master reset_node_master
+    if {$levels == 0} {
+        lassign [centre_of $points] x y
+        lassign [add_reset_buffer $name $reset_leaf_master $x $y] output input x y
+        foreach point $points { [lindex $point 2] connect $output }
+        return [list $input $x $y]
+    }
+    set groups [list $points]
+    set splits [expr {$levels % 2 ? 1 : 2}]
+    for {set step 0} {$step < $splits} {incr step} {
+        set groups [concat {*}[lmap group $groups { lsearch -all -inline -not [split_points $group] {} }]]
+    }
+    set children {}
+    set index 0
+    foreach group $groups {
+        lappend children [build_reset_node ${name}_$index $group [expr {$levels - $splits}]]
+        incr index
+    }
+    if {[llength $at]} {
+        lassign $at x y
+    } else {
+        lassign [centre_of [lmap child $children { lrange $child 1 2 }]] x y
+    }
+    lassign [add_reset_buffer $name $reset_node_master $x $y] output input x y
+    set index 0
+    foreach child $children {
+        join_reset_pin ${name}_$index $output $x $y {*}$child
+        incr index
+    }
+    list $input $x $y
+}
+
+set reset_tree_nets {}
+set reset_tree_cells {}
+foreach {port root_name} $reset_roots {
+    set root [[ord::get_db_block] findInst $root_name]
+    set net [[$root findITerm X] getNet]
+    $net setDoNotTouch 0
+    set points {}
+    foreach pin [$net getITerms] {
+        if {![$pin isInputSignal]} continue
+        set box [[$pin getInst] getBBox]
+        lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $pin]
+        $pin disconnect
+    }
+    set levels [expr {max(1, int(ceil(log(double([llength $points]) / $reset_leaf) / log(2))))}]
+    set first_cells [llength $reset_tree_cells]
+    lassign [$root getLocation] x y
+    lassign [build_reset_node ${port}_tree $points $levels [list $x $y]] input
+    $input connect $net
+    lappend reset_tree_nets $net
+    puts [format "reset tree: %s, %d sinks behind %s, %d levels, %d buffers" $port [llength $points] \
+        $root_name [expr {($levels + 1) / 2 + 1}] [expr {[llength $reset_tree_cells] - $first_cells}]]
+}
+
+# The synchronizers at the pins send their outputs to the other domain's
+# logic across the die, so every net out of a cell at a reset pin that
+# reaches beyond reset_span gets the same kind of tree. Left to the repairs,
+# the net from the hclk synchronizer to the AHB read data took 28 buffers.
+# Scan inputs stay on the net and are left to the repairs, since hold on
+# the chains may need buffers there.
+foreach net $reset_outputs { $net setDoNotTouch 0 }
+foreach {port cells} $reset_cells {
+    set index 0
+    foreach cell $cells {
+        if {[$cell getName] in [dict values $reset_roots]} continue
+        lassign [$cell getLocation] x y
+        foreach output [$cell getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+            set net [$output getNet]
+            set points {}
+            set reach 0
+            foreach pin [$net getITerms] {
+                if {![$pin isInputSignal] || [[$pin getMTerm] getName] eq "SCD"} continue
+                set box [[$pin getInst] getBBox]
+                set point [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $pin]
+                set reach [expr {max($reach, abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y))}]
+                lappend points $point
+            }
+            if {$reach <= $reset_span} continue
+            foreach point $points { [lindex $point 2] disconnect }
+            set levels [expr {max(0, int(ceil(log(double([llength $points]) / $reset_leaf) / log(2))))}]
+            set first_cells [llength $reset_tree_cells]
+            set name ${port}_sync_${index}_tree
+            join_reset_pin $name $net $x $y {*}[build_reset_node $name $points $levels]
+            puts [format "reset tree: %s, %d sinks behind %s over %.0f um, %d buffers" [$net getName] [llength $points] \
+                [$cell getName] [ord::dbu_to_microns $reach] [expr {[llength $reset_tree_cells] - $first_cells}]]
+            incr index
+        }
+    }
+}
+foreach net $reset_tree_nets { $net setDoNotTouch 1 }
+unset_disable_timing [get_cells [dict values $reset_roots]]
+
 # electrical repair
 estimate_parasitics -placement
 repair_design
@@ -173,6 +381,11 @@ report_worst_slack -max -digits 3
 report_tns -max -digits 3
 report_worst_slack -min -digits 3
 register_slack 3_place
+foreach port {chip_rst_n hrst_n} {
+    set path [lindex [find_timing_paths -from [get_ports $port] -corner slow -path_delay max -group_path_count 1 -sort_by_slack] 0]
+    puts [format "reset tree: %s worst slack slow %.3f ns at %s" $port [get_property $path slack] \
+        [get_full_name [get_property $path endpoint]]]
+}
 
 # Every endpoint must be timed, so a constraint gap stops the flow here.
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks > $layout/3_place_check_setup.rpt

@@ -79,6 +79,15 @@ estimate_parasitics -global_routing
 report_stage 5_repair
 register_slack 5_repair
 
+# reset trees
+# The planned reset trees were kept whole through the repairs and are freed
+# here, so that the antenna repairs reach their long wires.
+foreach net [[ord::get_db_block] getNets] {
+    if {[string match {chip_rst_n_*tree*} [$net getName]] || [string match {hrst_n_*tree*} [$net getName]]} {
+        $net setDoNotTouch 0
+    }
+}
+
 # antennas
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 check_placement -verbose
