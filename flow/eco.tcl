@@ -28,6 +28,18 @@ set trunk_nets [trunk_nets $block {chip_clk hclk}]
 foreach net $trunk_nets { $net setNonDefaultRule $trunk_rule }
 puts "clock trunk: [llength $trunk_nets] nets"
 
+# reset trees
+# The planned reset trees are kept from the repairs, which otherwise put
+# slew buffers between their repeaters, and are freed only for the antenna
+# repair.
+set reset_tree_nets {}
+foreach net [$block getNets] {
+    if {[string match {chip_rst_n_*tree*} [$net getName]] || [string match {hrst_n_*tree*} [$net getName]]} {
+        lappend reset_tree_nets $net
+    }
+}
+puts "reset trees: [llength $reset_tree_nets] nets"
+
 proc hold_trunk_cells {trunk_nets touch} {
     foreach net $trunk_nets {
         $net setDoNotTouch $touch
@@ -46,14 +58,15 @@ remove_fillers
 
 # repair rounds
 # Each round repairs hold on wires extracted with the kit's minimum rules,
-# then slew, capacitance and fanout on its maximum ones, and routes the
+# then setup, slew, capacitance and fanout on its maximum ones, and routes the
 # changed nets again. A buffer's new net has no wires until it is routed,
 # so its slew is only known in the next round. The rounds stop when a
 # repair changes nothing. The hold margin of 0.1 ns covers the difference
 # to sign-off's extraction, which left 5 ps misses at the fast corner with
 # 0.05 ns.
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 5} {incr round} {
     hold_trunk_cells $trunk_nets 1
+    foreach net $reset_tree_nets { $net setDoNotTouch 1 }
 
     # Cells that stand are locked, so that legalizing moves only new and
     # resized ones. Padded cells stay free, so that legalizing keeps their
@@ -73,6 +86,16 @@ for {set round 1} {$round <= 3} {incr round} {
         repair_timing -hold -hold_margin 0.1
     }
     extract_parasitics -ext_model_file $rules.max.calibre -for_timing
+
+    # Setup is repaired on the same terms, with scan_en held at 0 as the
+    # functional mode holds it. The flow's constraints leave it free for the
+    # shift paths' hold, and its paths into hclk, which no mode times, would
+    # take the repair's effort.
+    set_case_analysis 0 [get_ports scan_en]
+    if {[worst_slack slow max] < 0.05} {
+        repair_timing -setup -setup_margin 0.05
+    }
+    unset_case_analysis [get_ports scan_en]
     repair_design
 
     set resized 0
@@ -132,8 +155,8 @@ for {set round 1} {$round <= 3} {incr round} {
         {*}$trunk_route_options
     mend_trunk $trunk_nets $trunk_route_options
 
-    # antennas left by the last pass, the trunk included
-    foreach net $trunk_nets { $net setDoNotTouch 0 }
+    # antennas left by the last pass, the trunk and the reset trees included
+    foreach net [concat $trunk_nets $reset_tree_nets] { $net setDoNotTouch 0 }
     repair_antennas sky130_fd_sc_hd__diode_2 -diode_only -ratio_margin 10
     foreach net $trunk_nets { $net setDoNotTouch 1 }
     detailed_route -output_drc $layout/6_final_drc.rpt -bottom_routing_layer met1 -top_routing_layer met5 -verbose 1 \
