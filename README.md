@@ -32,12 +32,12 @@ entries, which pass alone on that layout).
 | latency, chip in to chip out | fixed, at most 528 cycles | 524 cycles, every chip | bench, full2 |
 | bench, coverage, mutants | pass | pass (12 runs; 28 of 30 and 17 of 20 mutants) | full2, full1 |
 | equivalence, RTL, gate simulation | pass | pass | full2 |
-| setup at ss_100C_1v60 with aging | met | registers +0.642 ns; reset recovery +1.519 ns | flow2 (runs/r10), slack check alone |
+| setup at ss_100C_1v60 with aging | met | registers +0.213 ns; reset recovery +2.420 ns, hrst_n crossing +0.880 ns | r11 (runs/r11), slack check alone |
 | hold at ss and ff | met | +0.553 ns at ss, +0.139 ns at ff | full2 |
-| transitions 0.75 ns data, 0.40 ns clock at ss | met | data pins at most 0.624 ns; 223 clock pins above the leaf buffers at up to 0.707 ns and 4 leaf clock pins at up to 0.470 ns (open) | `make transition-report` and the electrical check, flow2 (runs/r10) |
+| transitions 0.75 ns data, 0.40 ns clock at ss | met | data pins at most 0.665 ns; 139 clock pins above the leaf buffers at up to 0.757 ns and 9 leaf clock pins at up to 0.520 ns (open) | `make transition-report` and the electrical check, r11 (runs/r11) |
 | clock skew and insertion, utilization | figures only | chip_clk 5.94 ns mean, 1.09 ns skew at ss, 2.09 ns and 0.26 ns at ff; hclk 2.76 ns and 0.68 ns at ss; 47.8%; clock pins above the leaf buffers at up to 0.551 ns (92 pins, open) | `make clock-report` and `make transition-report`, runs/r12 |
 | static IR drop | at most 3% per rail | 0.14% (2.5 mV) | full2 |
-| clock trunk on met4/met5 at double width | zero violations | 0 (302 trunk nets) | `make check-trunk`, layout of runs/r10 |
+| clock trunk on met4/met5 at double width | zero violations | 0 (295 trunk nets) | `make check-trunk`, layout of runs/r11 |
 | signal layers | met1 to met4 | met1 to met4 only | `make check-layers` |
 | DRC, LVS | clean | 2 npc.2 markers (open), LVS clean in full2 | drc check alone on the layout of runs/r10; full2 |
 | antennas, router | clean | clean, 0 router violations | full2 |
@@ -67,9 +67,10 @@ shift and four-state simulations, and the trunk and signal-layer checks.
 Open: clock pins over the 0.40 ns clock transition limit behind the
 detector's and the lane groups' clock gates, and two npc.2 DRC markers
 (`signoff/pending`). Record r10 placed the reset synchronizers at
-their pins with the trunk intact and cleared the recovery and data slew
-misses, with the sign-off's slack and electrical checks alone, so a whole
-sign-off run on that layout is still to be made.
+their pins with the trunk intact, and record r11 replaced the buffer
+chains behind the reset root buffers with planned trees, with the
+sign-off's slack and electrical checks alone, so a whole sign-off run on
+that layout is still to be made.
 
 ## Building and testing
 
