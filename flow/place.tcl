@@ -171,7 +171,7 @@ foreach {port cells} $reset_cells {
 # reset trees
 # Each root buffer drives a planned tree instead of the chains that the
 # repairs build along the wire, which cost recovery over a nanosecond when
-# placement changed (runs/r11). The sinks are split at the median of their
+# placement changed (runs/r10). The sinks are split at the median of their
 # longer side, two splits a level, so every leaf buffer serves at most
 # reset_leaf sinks at the same depth. A buffer stands at the centre of its
 # sinks, the top one beside the root buffer at the pin, and repeaters break
