@@ -118,8 +118,7 @@ net of the a21oi_1 ``_3775_`` were legalized 110 to 150 um from it (a hold
 buffer at x = 1627 um, the repair's buffers at x = 1360 um, the driver at
 x = 1515 um). With five rounds each round added four more buffers on that
 net, and register slack in the ECO's timing fell to -0.800 ns. The padding
-was taken back to the left side alone, so the two npc.2 markers of r10 are
-not mended.
+was taken back to the left side alone.
 
 The trial's final database had every cell at R0 or MX, so no and2_0 was
 mirrored left to right there, whereas r10 reported the two markers at MY
@@ -145,8 +144,17 @@ The clock classes are set by the tree stage and stay open. The sign-off's
 slack and electrical checks passed (42 and 19 items). The flow's final
 antenna check found no violation.
 
-The DRC check on r11's GDS (r11drc) had not ended when this record was
-written.
+The kit's DRC deck on r11's GDS (r11drc, 26 minutes) left no marker. Its
+only failure was the pending row for npc.2, under which nothing failed any
+more, so the row was removed:
+
+.. code-block:: text
+
+   fail pending/rule/npc.2: nothing fails under the pending row daruma_ris:drc:rule/npc.2: remove the row
+
+This placement, with and2_0 padded on its left alone, happens to leave no
+and2_0 with a neighbour on its bare side. The padding does not rule such a
+pair out, so the markers can come back with another placement.
 
 Register slack by stage
 -----------------------
@@ -183,7 +191,7 @@ hold at ff_n40C_1v95                   +0.139 ns +0.140 ns +0.134 ns +0.134 ns
 worst data slew                        0.871 ns  0.502 ns  0.480 ns  0.525 ns
 hold buffers added by the ECO          2,208     2,654     2,846     2,609
 trunk nets, check-trunk faults         296, 0    302, 0    319, n/a  295, 0
-npc.2 markers                          13        2         not run   n/a
+npc.2 markers                          13        2         not run   0
 ====================================== ========= ========= ========= =========
 
 In r11 the output path from the hclk synchronizer is no longer among the
@@ -198,13 +206,17 @@ the clock tree, so their timing follows the clock's arrival at each
 register, which the tree stage sets. The hrst_n crossing into the chip_clk
 synchronizer, now the thinnest reset item, is a port net with hold buffers
 that the ECO adds, and was not changed here. The trees' leaf size and
-repeater span were chosen once and not swept.
+repeater span were chosen once and not swept. npc.2 is clean on this
+placement only by chance (see Checks). Swapping every and2_0 for and2_1,
+which has the same outline, would remove the cell from the pairs that
+break the rule, but was not built or checked.
 
 Checked and not checked
 -----------------------
 
 The ECO was run twice on r11's routed database, once after a comment
-changed, and wrote the same DEF both times. No whole sign-off run was made
+changed, and wrote the same DEF both times. The DRC deck was not run on
+the trial builds. No whole sign-off run was made
 on this layout, so ``runs/signoff.csv`` still holds full2's figures, and
 the crossings, gate simulation, LVS, antenna, IR and power checks were not
 run on it. Equivalence and the scan simulation were not run on r11's

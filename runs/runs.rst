@@ -25,7 +25,7 @@ r07 trial   eco       n/a       n/a      n/a       n/a      n/a n/a          tru
 r08 f0dbaf6 views     n/a       n/a      n/a       n/a      n/a n/a          views checked, clock transitions over 0.40 ns
 r09 494db86 eco       -0.114 so n/a      +0.109 so n/a      n/a 48.1%        notch rows without constant flip-flops
 r10 f0ab5bc eco       +0.415 so n/a      +0.140 so n/a      2   46%          reset cells at pins, trunk by query, ECO rounds
-r11 9ad0e1d eco       +0.213 so n/a      +0.134 so n/a      n/a 48.3%        planned reset trees, setup repair in the ECO
+r11 9ad0e1d eco       +0.213 so n/a      +0.134 so n/a      0   48.3%        planned reset trees, setup repair in the ECO
 r12 965ebe8 eco       -0.728 so n/a      +0.134 so n/a      n/a 47.8%        scan order by tap, 2,262 hold buffers from 4,956
 r13 3a0f222 freeze    n/a       n/a      n/a       n/a      n/a 40,079 cells RTL frozen again after the second batch
 === ======= ========= ========= ======== ========= ======== === ============ ==============================================
@@ -50,8 +50,8 @@ r10 is the sign-off command's slack and electrical checks alone (flow2);
 its setup figure is an output path, and its register-to-register slack
 was +0.642 ns.
 
-r11 is the sign-off command's slack and electrical checks alone (r11); its
-setup figure is a register path in the
+r11 is the sign-off command's slack and electrical checks alone (r11) and
+its DRC check (r11drc); its setup figure is a register path in the
 detector, and its worst reset item is the hrst_n crossing at +0.880 ns.
 r12's setup figure is the same recovery, with the registers at +0.095 ns,
 from the sign-off's slack and electrical checks alone.

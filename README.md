@@ -21,8 +21,8 @@ channel.
 
 The design is **not signed off**. The last whole sign-off run (full2,
 runs/r06) was made on the layout that commit 43eb186 builds, with the
-sign-off configuration of 0cf9335, and ended SIGNOFF FAIL. Its misses are
-listed in `signoff/pending` with their figures. Later commits changed only
+sign-off configuration of 0cf9335, and ended SIGNOFF FAIL. Its misses were
+listed in `signoff/pending`, which later layouts have emptied. Later commits changed only
 documents, records and the configuration (crossing and unread-input
 entries, which pass alone on that layout).
 
@@ -39,7 +39,7 @@ entries, which pass alone on that layout).
 | static IR drop | at most 3% per rail | 0.14% (2.5 mV) | full2 |
 | clock trunk on met4/met5 at double width | zero violations | 0 (295 trunk nets) | `make check-trunk`, layout of runs/r11 |
 | signal layers | met1 to met4 | met1 to met4 only | `make check-layers` |
-| DRC, LVS | clean | 2 npc.2 markers (open), LVS clean in full2 | drc check alone on the layout of runs/r10; full2 |
+| DRC, LVS | clean | 0 markers, LVS clean in full2 | drc check alone on the layout of runs/r11; full2 |
 | antennas, router | clean | clean, 0 router violations | full2 |
 | cell count | about 36,000 (estimate) | 40,519 at LANES = 16 | runs/r01, full2 |
 | recorded figures | within 2% of runs/signoff.csv | recorded from full2's layout (bench, size, slack, areas) | runs/signoff.csv |
@@ -65,12 +65,11 @@ trunk, routing, the hold ECO, GDS and hand-off views, equivalence, the scan
 shift and four-state simulations, and the trunk and signal-layer checks.
 
 Open: clock pins over the 0.40 ns clock transition limit behind the
-detector's and the lane groups' clock gates, and two npc.2 DRC markers
-(`signoff/pending`). Record r10 placed the reset synchronizers at
-their pins with the trunk intact, and record r11 replaced the buffer
-chains behind the reset root buffers with planned trees, with the
-sign-off's slack and electrical checks alone, so a whole sign-off run on
-that layout is still to be made.
+detector's and the lane groups' clock gates. Record r10 placed the reset
+synchronizers at their pins with the trunk intact, and record r11 replaced
+the buffer chains behind the reset root buffers with planned trees. Both
+were checked with the sign-off's slack, electrical and DRC checks alone,
+so a whole sign-off run on that layout is still to be made.
 
 ## Building and testing
 
