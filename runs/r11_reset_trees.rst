@@ -215,10 +215,12 @@ Checked and not checked
 -----------------------
 
 The ECO was run twice on r11's routed database, once after a comment
-changed, and wrote the same DEF both times. The DRC deck was not run on
-the trial builds. No whole sign-off run was made
-on this layout, so ``runs/signoff.csv`` still holds full2's figures, and
-the crossings, gate simulation, LVS, antenna, IR and power checks were not
-run on it. On r11's build ``make equivalence`` (equivalent, exit 0), ``make scan-sim``
-(8 chains passed), ``make check-layers`` (61,288 signal nets on met1 to met4)
-and ``make check-floorplan`` passed. The clock skew and insertion delays were not measured.
+changed, and wrote the same DEF both times. On r11's build ``make
+equivalence`` (equivalent, exit 0), ``make scan-sim`` (8 chains passed),
+``make check-layers`` (61,288 signal nets on met1 to met4) and ``make
+check-floorplan`` passed. The DRC deck was not run on the trial builds.
+
+No whole sign-off run was made on this layout, so ``runs/signoff.csv``
+still holds full2's figures, and the crossings, gate simulation, LVS,
+antenna, IR and power checks were not run on it. The clock skew and
+insertion delays were not measured.
