@@ -53,5 +53,6 @@ was +0.642 ns.
 r11 is the sign-off command's slack and electrical checks alone (r11) and
 its DRC check (r11drc); its setup figure is a register path in the
 detector, and its worst reset item is the hrst_n crossing at +0.880 ns.
+
 r12's setup figure is the same recovery, with the registers at +0.095 ns,
 from the sign-off's slack and electrical checks alone.
