@@ -152,3 +152,68 @@ netlist, with the chain order written by the tree stage. Every chain
 shifted clean (8 passed, 0 failed). The equivalence run still reads the
 placed netlist. The clock check of the sign-off was not run, and neither
 was a whole sign-off.
+
+Upper clock levels
+------------------
+
+On the layout of c6d180c the trunk class still failed:
+
+.. code-block:: text
+
+   transition_report: FAIL clock nets above the leaf buffers: worst 0.666 ns at
+       clkbuf_3_1_0_hclk_root/A, limit 0.40 ns, 147 of 1466 pins over
+
+The tree builder aims its slew only at the register clock pins, and nothing
+in the tree stage holds the nets above the leaf buffers to 0.40 ns. Its
+estimate takes every clock wire as single-width met4 at 0.16 fF/um, while
+the extracted nets above the leaf buffers, at double width on met4 and met5,
+came to about 0.30 fF/um. The upper levels stood at up to 0.35 ns on the
+tree stage's estimate, and at up to 0.58 ns with twice its capacitance (a
+clkbuf_8 over about 700 um on clknet_1_1_0_hclk_root).
+
+Note that ``set_layer_rc`` writes its values into the database's layers, and
+the wire estimates of the tree and route stages read the layers back before
+scaling them. The tree stage scales the LEF values once, but the route stage
+scales them again, to 4.4 times the LEF capacitance and 1.3 times its
+resistance. That estimate happens to match extraction on the upper clock
+nets (ratio 1.01 at the median, 1.24 at one net in ten), and it was left as
+it is.
+
+A repair step after the leaf trees was tried and not kept. It judged every
+net from the taps, the gate taps and the hclk root down to the leaf buffers
+with twice the clock wire's capacitance, against 0.33 ns (0.22 ns on a clock
+gate's own net). A net over the budget got a clkbuf_16 in place of a smaller
+driver, or had its loads split in two by place, each half behind a clkbuf_16
+at its middle, and a clock gate's own buffer was moved halfway to the gate.
+The first trial left out the gate taps and the gate nets, and the second one
+took them in (8 drivers sized, 18 nets split, 22 gate buffers moved):
+
+============================== ================ ============== ==============
+figure                         c6d180c          first trial    second trial
+============================== ================ ============== ==============
+trunk class, worst and over    0.666 ns, 147    0.590 ns, 42   0.418 ns, 3
+leaf class, worst              0.237 ns         0.226 ns       0.225 ns
+data class, worst              0.698 ns, pass   0.671 ns, pass 1.351 ns, 2
+trunk check                    pass             1 fault        1 fault
+hold buffers, tree stage       453              429            493
+hold buffers, ECO stage        995              1,184          1,438
+chip_clk skew, tree stage      0.265 ns         0.272 ns       0.311 ns
+hclk skew, tree stage          0.367 ns         0.616 ns       0.570 ns
+register setup at ss, ECO      0.208 ns         0.363 ns       0.069 ns
+============================== ================ ============== ==============
+
+The skews and the setup slack are the flow's estimates at the slow corner.
+``make hold-classes`` on the second trial counted 2,892 hold buffers, 719 of
+them from the pending report copy to the front copy. Both copies' gated
+trees were sized and split apart from each other, which undid the two late
+stages that the pending copy relies on. The trunk check failed on a met1 or
+met2 wire outside pin access in the tree of chip_clk_tap_11, near
+(1800, 1286) um, where three of its drivers had become clkbuf_16. The data
+class failed at a load buffer in the notch adaptation (load_slew56112/A).
+The rest of the trunk class came from the tap balance stages in front of
+one tap (chip_clk_delay_5_buffer driving chip_clk_delay_6_buffer). Sign-off
+was not run on either trial.
+
+A repair of this kind has to treat both report copies alike, split sibling
+nets of one level together, and keep the tap trees' drivers at the size
+that the router can reach.
