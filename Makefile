@@ -65,7 +65,8 @@ endef
 	scan-chains scan-sim scan-sim-final scan-sim-case xprop xprop-case check-grade check-grade-case ci cts route eco \
 	gds views check-views check-views-case pin-table transition-report transition-report-case check-trunk \
 	check-trunk-case check-layers check-layers-case check-constant-registers \
-	check-constant-registers-case clock-report clock-report-case hold-classes lanes bench-long signoff clean
+	check-constant-registers-case clock-report clock-report-case hold-classes lanes bench-long layout-image \
+	signoff clean
 
 all: place
 
@@ -374,11 +375,18 @@ lanes:
 bench-long:
 	THREADS=$(THREADS) BUILD=$(BUILD) tests/bench/run.sh "+test=missed_count +watchdog_us=500000"
 
+# picture of the routed layout, as doc/layout.png shows it
+layout-image: eco
+	@QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT_DIR) LAYOUT_DEF=$(LAYOUT_DIR)/6_final.def IMAGE=$(BUILD)/layout.png \
+		openroad -no_init -exit scripts/layout_image.tcl > $(BUILD)/layout_image.log 2>&1 \
+		|| { tail -n 20 $(BUILD)/layout_image.log; exit 1; }
+	@test -s $(BUILD)/layout.png && echo "layout-image: $(BUILD)/layout.png"
+
 # the whole sign-off of the routed design, with the project's own checks
 # Every check runs even when one before it fails, and the target fails if any
 # did. The lane and long bench runs go beside the sign-off command.
 SIGNOFF_CHECKS := check-trunk check-layers check-grade check-constant-registers scan-sim scan-sim-final xprop check-views
-SIGNOFF_REPORTS := transition-report clock-report hold-classes
+SIGNOFF_REPORTS := transition-report clock-report hold-classes pin-table layout-image
 signoff: gds views
 	@status=0; \
 	( $(MAKE) --no-print-directory lanes bench-long > $(BUILD)/long_runs.log 2>&1 ) & long=$$!; \
