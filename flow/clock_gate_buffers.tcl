@@ -1,6 +1,10 @@
+# A clock gate drives its subtree through a buffer of its own. The gate's
+# rising edge is weak, and the tree builder hangs several leaf buffers of
+# about 13 fF each on it, up to 220 um away, on a net that the trunk rule
+# later routes at double width. Extracted, such a net gave edges of up to
+# 0.79 ns, twice the clock limit.
 set gate_buffer_master sky130_fd_sc_hd__clkbuf_16
 set gate_reach_um 150.0
-set gate_lead_um 40.0
 
 proc pin_point {iterm} {
     set box [$iterm getBBox]
@@ -8,13 +12,9 @@ proc pin_point {iterm} {
         [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# A clock gate drives its subtree through a clkbuf_16 of its own. The
-# gate's rising edge is weak, and the tree builder hung several leaf buffers
-# on it up to 220 um away, on a net that the trunk rule routes at double
-# width, which gave edges of up to 0.79 ns on extracted wires at ss. The
-# buffer stands at most 40 um from the gate towards the middle of its loads.
-# Placed at that middle, it left the gate a long wire of its own, and edges
-# of up to 0.61 ns at the buffer.
+# The buffer stands at the middle of several loads, and halfway to a single
+# load that lies beyond reach, so that neither the gate nor the buffer drives
+# the whole span.
 set gate_buffers 0
 foreach gate [lsort -dictionary [lmap cell [[ord::get_db_block] getInsts] {
     set output [$cell findITerm GCLK]
@@ -36,10 +36,10 @@ foreach gate [lsort -dictionary [lmap cell [[ord::get_db_block] getInsts] {
     set y [expr {$y_sum / [llength $loads]}]
     lassign [pin_point $output] gate_x gate_y
     set reach [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
-    if {[llength $loads] == 1 && $reach <= $gate_reach_um} continue
-    if {$reach > $gate_lead_um} {
-        set x [expr {$gate_x + ($x - $gate_x) * $gate_lead_um / $reach}]
-        set y [expr {$gate_y + ($y - $gate_y) * $gate_lead_um / $reach}]
+    if {[llength $loads] == 1} {
+        if {$reach <= $gate_reach_um} continue
+        set x [expr {($x + $gate_x) / 2}]
+        set y [expr {($y + $gate_y) / 2}]
     }
     set buffer [insert_buffer -buffer_cell $gate_buffer_master -net [$net getName] -location [list $x $y] \
         -buffer_name clock_gate_buffer_ -net_name clock_gate_net_]
