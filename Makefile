@@ -385,6 +385,8 @@ layout-image: eco
 # the whole sign-off of the routed design, with the project's own checks
 # Every check runs even when one before it fails, and the target fails if any
 # did. The lane and long bench runs go beside the sign-off command.
+# the layout keeps THREADS, so that it repeats, while the sign-off command may take more
+SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_CHECKS := check-trunk check-layers check-grade check-constant-registers scan-sim scan-sim-final xprop check-views
 SIGNOFF_REPORTS := transition-report clock-report hold-classes pin-table layout-image
 signoff: gds views
@@ -393,7 +395,7 @@ signoff: gds views
 	for target in $(SIGNOFF_CHECKS); do \
 		$(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
 	done; \
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff/whole -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff/whole -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	for target in $(SIGNOFF_REPORTS); do \
 		$(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
 	done; \
