@@ -64,6 +64,88 @@ remove_fillers
 # repair changes nothing. The hold margin of 0.1 ns covers the difference
 # to sign-off's extraction, which left 5 ps misses at the fast corner with
 # 0.05 ns.
+# leaf clock nets
+# The sign-off holds every register clock pin to 150 ps at tt_025C_1v80, and
+# the leaf net behind one clock buffer of the detector's gated clock, 21 pins
+# over 385 um of wire, reached 150.6 ps there (0.239 ns at ss). A leaf net
+# whose slowest pin is over 0.22 ns at ss gets a second clkbuf_16 on the same
+# net, at the middle of the half of its pins that lie furthest from its
+# driver, and that half moves behind it. Only register clock pins move, so
+# the net stays a leaf net and the trunk is not touched. The rounds below
+# repair the hold that the later edge at those pins costs.
+proc split_leaf_clock_nets {trunk_nets limit} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+    set trunk_names [dict create]
+    foreach net $trunk_nets { dict set trunk_names [$net getName] 1 }
+    set split 0
+    set candidates {}
+    foreach sta_net [get_nets *] {
+        set net [$block findNet [get_full_name $sta_net]]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [dict exists $trunk_names [$net getName]]} continue
+        set worst 0.0
+        foreach pin [get_pins -quiet -of_objects $sta_net] {
+            if {[get_property $pin direction] ne "input"} continue
+            foreach property {slew_max_rise slew_max_fall} {
+                set slew [get_property $pin $property]
+                if {$slew ne "" && $slew > $worst} { set worst $slew }
+            }
+        }
+        if {$worst > $limit} { lappend candidates [list $net $worst] }
+    }
+    foreach candidate $candidates {
+        lassign $candidate net worst
+        set driver NULL
+        set sinks {}
+        set macro 0
+        foreach iterm [$net getITerms] {
+            set sink_master [[$iterm getInst] getMaster]
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[$sink_master isBlock]} {
+                set macro 1
+            } elseif {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+                lappend sinks $iterm
+            }
+        }
+        # Macro clock nets keep their single copy of the leaf buffer, since
+        # the macros are timed against the registers beside them.
+        if {$macro || $driver eq "NULL" || ![trace_is_clock_buffer [[[$driver getInst] getMaster] getName]] || [llength $sinks] < 4} continue
+        lassign [[$driver getInst] getLocation] driver_x driver_y
+        set by_distance {}
+        foreach iterm $sinks {
+            set box [$iterm getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            lappend by_distance [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $iterm]
+        }
+        set far [lrange [lsort -integer -decreasing -index 0 $by_distance] 0 [expr {[llength $by_distance] / 2 - 1}]]
+        set x_sum 0
+        set y_sum 0
+        foreach entry $far {
+            incr x_sum [lindex $entry 1]
+            incr y_sum [lindex $entry 2]
+        }
+        set name "leaf_split_[incr split]"
+        set buffer [odb::dbInst_create $block $master ${name}_buffer]
+        $buffer setLocation [expr {$x_sum / [llength $far]}] [expr {$y_sum / [llength $far]}]
+        $buffer setPlacementStatus PLACED
+        set new_net [odb::dbNet_create $block $name]
+        $new_net setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $new_net
+        foreach entry $far {
+            set iterm [lindex $entry 3]
+            $iterm disconnect
+            $iterm connect $new_net
+        }
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        puts [format "leaf clock net %s: %d pins, slowest %.3f ns, %d moved behind %s" \
+            [$net getName] [llength $sinks] $worst [llength $far] [$buffer getName]]
+    }
+    puts "leaf clock nets split: $split"
+}
+
 for {set round 1} {$round <= 5} {incr round} {
     hold_trunk_cells $trunk_nets 1
     foreach net $reset_tree_nets { $net setDoNotTouch 1 }
@@ -97,6 +179,9 @@ for {set round 1} {$round <= 5} {incr round} {
     }
     unset_case_analysis [get_ports scan_en]
     repair_design
+    if {$round == 1} {
+        split_leaf_clock_nets $trunk_nets 0.22
+    }
 
     set resized 0
     set added 0
