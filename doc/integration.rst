@@ -98,13 +98,13 @@ strap held at the rail voltage.
 =================================== =========================== =============
 figure                              value                       source
 =================================== =========================== =============
-block's own static drop             0.14% (2.5 mV at 1.80 V)    full2
-share left to the top               2.86% (51.5 mV at 1.80 V)   3% less full2
-block power on the workload         147.9 mW                    full2
+block's own static drop             0.14% (2.5 mV at 1.80 V)    full4
+share left to the top               2.86% (51.5 mV at 1.80 V)   3% less full4
+block power on the workload         149.7 mW                    full4
 =================================== =========================== =============
 
-These figures come from sign-off run full2 (run record r06). The final
-sign-off run gives them for the delivered layout. They rest on the fixed
+These figures come from sign-off run full4 (run record r14), whose layout
+is the delivered one. They rest on the fixed
 SRAM power of 6 mW for each buffer macro and 2 mW for the code bank, so they
 are estimates.
 
@@ -123,20 +123,21 @@ hclk     north    20.0 ns   0.6 ns             0.05 ns       50 ns
 ======== ======== ========= ================== ============= ============
 
 The insertion delay is the clock's delay from its port to the block's
-registers, and the skew the spread of those arrivals. Both come from the
-timing views of the final sign-off run, measured by
-``scripts/clock_report.tcl``. The entries marked *final run* are filled in
-from that run.
+registers, and the skew the spread of those arrivals. They were measured by
+``make clock-report`` (``scripts/clock_report.tcl``) on the database of the
+sign-off run full4 (runs/r14), each corner on its own extraction. The SRAM
+clock pins arrive 0.140 ns before the register mean at ss_100C_1v60, 0.066 ns
+at tt_025C_1v80 and 0.041 ns at ff_n40C_1v95.
 
 ======== ============== =================== =================== ============
 clock    corner         insertion, min      insertion, max      skew
 ======== ============== =================== =================== ============
-chip_clk ss_100C_1v60   *final run*         *final run*         *final run*
-chip_clk tt_025C_1v80   *final run*         *final run*         *final run*
-chip_clk ff_n40C_1v95   *final run*         *final run*         *final run*
-hclk     ss_100C_1v60   *final run*         *final run*         *final run*
-hclk     tt_025C_1v80   *final run*         *final run*         *final run*
-hclk     ff_n40C_1v95   *final run*         *final run*         *final run*
+chip_clk ss_100C_1v60   4.888 ns            5.749 ns            0.861 ns
+chip_clk tt_025C_1v80   2.665 ns            3.053 ns            0.388 ns
+chip_clk ff_n40C_1v95   1.780 ns            2.007 ns            0.227 ns
+hclk     ss_100C_1v60   2.580 ns            3.056 ns            0.477 ns
+hclk     tt_025C_1v80   1.364 ns            1.613 ns            0.249 ns
+hclk     ff_n40C_1v95   0.886 ns            1.051 ns            0.166 ns
 ======== ============== =================== =================== ============
 
 The top balances its own clock tree against these insertion delays. Each

@@ -28,6 +28,8 @@ r10 f0ab5bc eco       +0.415 so n/a      +0.140 so n/a      2   46%          res
 r11 9ad0e1d eco       +0.213 so n/a      +0.134 so n/a      0   48.3%        planned reset trees, setup repair in the ECO
 r12 965ebe8 eco       -0.728 so n/a      +0.134 so n/a      n/a 47.8%        scan order by tap, 2,262 hold buffers from 4,956
 r13 3a0f222 freeze    n/a       n/a      n/a       n/a      n/a 40,079 cells RTL frozen again after the second batch
+s03 3d36e0b signoff   +0.498 so n/a      +0.134 so n/a      0   47.5%        full3: clock pins at tt 0.56 ps over, leaf nets split
+s04 cdefa09 signoff   +0.305 so n/a      +0.139 so n/a      0   47.5%        full4: SIGNOFF PASS, clock transitions above leaves open
 === ======= ========= ========= ======== ========= ======== === ============ ==============================================
 
 b01 and b02 ran on the 3300 x 1650 um placement at LANES = 32. b03 and b04
@@ -56,3 +58,6 @@ detector, and its worst reset item is the hrst_n crossing at +0.880 ns.
 
 r12's setup figure is the same recovery, with the registers at +0.095 ns,
 from the sign-off's slack and electrical checks alone.
+
+s03 and s04 are the whole sign-off runs full3 and full4 of record r14, each
+made by ``make signoff`` from a clean clone.

@@ -1,13 +1,19 @@
 name,figure,value
-daruma_ris,bench_cycles,19599
+daruma_ris,bench_cycles,19583
 daruma_ris,bench_latency_cycles,524
-daruma_ris,bench_stream_end_ns,244460
-daruma_ris,bench_stream_start_ns,105081
+daruma_ris,bench_stream_end_ns,244245
+daruma_ris,bench_stream_start_ns,105219
 daruma_ris,bench_throughput_mchip_s,80
-daruma_ris,cell_area_um2,715135
+daruma_ris,cell_area_um2,721937
 daruma_ris,core_area_um2,5.67181e+06
 daruma_ris,die_area_um2,5.78e+06
-daruma_ris,hold_slack_ns,0.139369
+daruma_ris,excepted_endpoints,1920
+daruma_ris,exceptions,13
+daruma_ris,hold_slack_ns,0.138821
+daruma_ris,max_delays_ns,12.5
 daruma_ris,period_ns,12.5
-daruma_ris,setup_slack_ns,-1.09179
-daruma_ris,synth_cells,40519
+daruma_ris,power_mw,149.653
+daruma_ris,setup_slack_ns,0.304791
+daruma_ris,synth_cells,40072
+daruma_ris,timed_endpoints,47147
+daruma_ris,wire_length_um,2.93106e+06

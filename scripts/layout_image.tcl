@@ -16,4 +16,4 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 
-save_image -width 1800 $env(IMAGE)
+save_image -width 900 $env(IMAGE)

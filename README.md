@@ -11,65 +11,58 @@ control, code loading and interference reports are on AHB-Lite.
 
 ![routed layout](doc/layout.png)
 
-The picture shows the routed layout of sign-off run full2 (runs/r06): six
-buffer macros in two rows with the read channel and the met5 clock trunk
-between them, the code bank at the north-west, the lane groups and the
-detector in the north band, and the canceller at the east end of the read
-channel.
-
-## Targets and results
-
-The design is **not signed off**. The last whole sign-off run (full2,
-runs/r06) was made on the layout that commit 43eb186 builds, with the
-sign-off configuration of 0cf9335, and ended SIGNOFF FAIL. Its misses were
-listed in `signoff/pending`, which later layouts have emptied. Later commits changed only
-documents, records and the configuration (crossing and unread-input
-entries, which pass alone on that layout).
-
-| target | requirement | measured | source |
-|---|---|---|---|
-| throughput | 80 Mchip/s per channel | 80.0 Mchip/s | bench `+test=workload`, full2 |
-| latency, chip in to chip out | fixed, at most 528 cycles | 524 cycles, every chip | bench, full2 |
-| bench, coverage, mutants | pass | pass (12 runs; 28 of 30 and 17 of 20 mutants) | full2, full1 |
-| equivalence, RTL, gate simulation | pass | pass | full2 |
-| setup at ss_100C_1v60 with aging | met | registers +0.213 ns; reset recovery +2.420 ns, hrst_n crossing +0.880 ns | r11 (runs/r11), slack check alone |
-| hold at ss and ff | met | +0.553 ns at ss, +0.139 ns at ff | full2 |
-| transitions 0.75 ns data, 0.40 ns clock at ss | met | data pins at most 0.665 ns; 139 clock pins above the leaf buffers at up to 0.757 ns and 9 leaf clock pins at up to 0.520 ns (open) | `make transition-report` and the electrical check, r11 (runs/r11) |
-| clock skew and insertion, utilization | figures only | chip_clk 5.94 ns mean, 1.09 ns skew at ss, 2.09 ns and 0.26 ns at ff; hclk 2.76 ns and 0.68 ns at ss; 47.8%; clock pins above the leaf buffers at up to 0.551 ns (92 pins, open) | `make clock-report` and `make transition-report`, runs/r12 |
-| static IR drop | at most 3% per rail | 0.14% (2.5 mV) | full2 |
-| clock trunk on met4/met5 at double width | zero violations | 0 (295 trunk nets) | `make check-trunk`, layout of runs/r11 |
-| signal layers | met1 to met4 | met1 to met4 only | `make check-layers` |
-| DRC, LVS | clean | 0 markers, LVS clean in full2 | drc check alone on the layout of runs/r11; full2 |
-| antennas, router | clean | clean, 0 router violations | full2 |
-| cell count | about 36,000 (estimate) | 40,519 at LANES = 16 | runs/r01, full2 |
-| recorded figures | within 2% of runs/signoff.csv | recorded from full2's layout (bench, size, slack, areas) | runs/signoff.csv |
-| outline | 2:1 from 45% utilization | 3400 x 1700 um, 45.3% as placed at freeze | runs/r05 |
-| power (workload) | figure only | 147.9 mW, an estimate on the SRAMs' fixed figures | full2 |
-
-SRAM timing rests on typical-only views derated by 10%, so every figure
-through a macro is an estimate.
+The picture shows the routed layout of sign-off run full4 (runs/r14, commit
+cdefa09): six buffer macros in two rows with the read channel and the met5
+clock trunk between them, the code bank at the north-west, the lane groups
+and the detector in the north band, and the canceller at the east end of the
+read channel.
 
 ## Status
 
-RTL freeze was declared at commit d8325a6 (LANES = 16, 40,526 cells,
-481,728 um2 of cells; runs/r05), with the outline frozen at 3400 x 1700 um.
+The sign-off command gives **SIGNOFF PASS** on run full4, made by `make
+signoff` from a clean clone of commit cdefa09 (runs/r14). The design is
+nevertheless **not signed off**, because one of the project's own checks
+fails: the transition report finds 63 clock pins above the leaf buffers at
+up to 0.615 ns against the 0.40 ns clock limit at ss_100C_1v60. That miss
+stands in `signoff/pending` with its figure and cause, after three attempts
+(runs/r12). Every other target is met, the trunk check included.
 
-Closed: the specification and interface, the reference model, the RTL of
-every unit at full size, the testbench (twelve runs, all passing) with
-coverage and mutants in CI, every bench run at LANES = 32 and 48 and the
-tracking run at 24 and 40, commits timed against `in_start`, the abort
-counter and REP_MISSED driven to saturation,
-constraints for both modes, the grade script and its check, synthesis,
-floorplan, power grid, placement with scan, the clock tree with its met5
-trunk, routing, the hold ECO, GDS and hand-off views, equivalence, the scan
-shift and four-state simulations, and the trunk and signal-layer checks.
+Release 1.0 is made from the same sources; its run is recorded in
+runs/r15.
 
-Open: clock pins over the 0.40 ns clock transition limit behind the
-detector's and the lane groups' clock gates. Record r10 placed the reset
-synchronizers at their pins with the trunk intact, and record r11 replaced
-the buffer chains behind the reset root buffers with planned trees. Both
-were checked with the sign-off's slack, electrical and DRC checks alone,
-so a whole sign-off run on that layout is still to be made.
+The RTL was frozen again at commit 3a0f222 after a second batch of changes
+(runs/r13), with the outline of 3400 x 1700 um unchanged since the first
+freeze (runs/r05).
+
+## Targets and results
+
+Every figure below is from the whole sign-off run full4, made by
+`make signoff` from a clean clone of commit cdefa09 (runs/r14), unless the
+row names another source. SRAM timing and power rest on typical-only views
+and fixed figures, so every figure through a macro is an estimate.
+
+| target | requirement | measured | source |
+|---|---|---|---|
+| throughput | 80 Mchip/s per channel | 80.0 Mchip/s | bench `+test=workload` |
+| latency, chip in to chip out | fixed, at most 528 cycles | 524 cycles, every chip | bench |
+| bench, coverage, mutants | pass | pass: 12 runs, lines 99.92%, branches 97.77%, 29 of 30 and 18 of 20 mutants | sign-off `bench`, `coverage`, `mutants` |
+| other lane counts, long runs | pass | 26 runs at LANES = 24 to 48 and the REP_MISSED saturation run pass | `make lanes bench-long` |
+| equivalence, RTL, gate simulation | pass | pass | sign-off `equiv`, `rtl`, `gatesim` |
+| setup at ss_100C_1v60 with aging | met | +0.305 ns (registers and ports), recovery met | sign-off `slack` |
+| hold at ss and ff | met | +0.541 ns at ss, +0.139 ns at ff | sign-off `slack` |
+| data transitions at ss | 0.75 ns | 0.642 ns worst, 0 pins over | `make transition-report`, sign-off `electrical` |
+| clock transitions at ss | 0.40 ns | leaf nets 0.238 ns; **63 pins above the leaf buffers at up to 0.615 ns (open)** | `make transition-report` |
+| clock pins at tt | 150 ps (sign-off) | met | sign-off `clocks` |
+| static IR drop | at most 3% per rail | 0.14% (2.5 mV), estimate | sign-off `ir` |
+| clock trunk on met4/met5 at double width | zero violations | 0 faults on 332 trunk nets | `make check-trunk` |
+| signal layers | met1 to met4 | met1 to met4 only | `make check-layers` |
+| DRC, LVS, antennas | clean | 0 DRC markers, LVS clean, antennas clean, 0 router violations | sign-off `drc`, `lvs`, `antenna`, `routing` |
+| cells | about 36,000 (estimate) | 40,072 after synthesis, 11,121 registers, no constant flip-flop | synthesis, `make check-constant-registers` |
+| outline | 2:1 from 45% utilization | 3400 x 1700 um, 47.5% as routed | sign-off `size`, `make clock-report` |
+| clock skew at ss | figure only | chip_clk 0.861 ns, hclk 0.477 ns (insertion delays in doc/integration.rst) | `make clock-report` |
+| hold buffers | figure only | 1,999 hold buffers in the final layout | `make hold-classes` |
+| power (workload) | figure only | 149.7 mW, an estimate on the SRAMs' fixed figures | sign-off `power` |
+| recorded figures | within 2% of runs/signoff.csv | recorded from full4 | runs/signoff.csv |
 
 ## Building and testing
 
@@ -78,23 +71,24 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the bench, coverage and mutants through the sign-off command, then
-synthesis and placement, the early sign-off on the placed DEF, the
-floorplan and scan checks, the scan shift simulation, the four-state reset
-simulation, the grade check, the check for constant flip-flops
-and the equivalence proof. `make place` builds
-through placement, `make gds views` through the GDS and hand-off views, which `make
-check-views` checks, `make check-trunk check-layers transition-report`
-checks the routed database and writes the clock-trunk and transition
-reports, and the whole sign-off is `signoff run signoff/daruma_ris.toml`
-after `make gds`. `tests/bench/run.sh` runs the bench locally, `make lanes`
-runs the bench at the other lane counts and `make bench-long` drives
-REP_MISSED to saturation. `make signoff` runs both.
+synthesis and placement, the early sign-off on the placed DEF, the floorplan
+and scan checks, the scan shift simulation, the four-state reset
+simulation, the grade check, the check for constant flip-flops and the
+equivalence proof. `make gds views` builds through the GDS and the hand-off
+views. `make signoff` builds everything from the RTL, runs the project's own
+checks (trunk, signal layers, grade, constant registers, scan shift on the
+placed and the final netlist, four-state reset, views), the other lane
+counts and the long bench run, and the whole sign-off, and then writes the
+transition, clock, hold, pin and layout reports. It takes about 30 minutes
+with `THREADS=4 SIGNOFF_JOBS=12`. `tests/bench/run.sh` runs the bench
+locally.
 
 The project needs the sign-off command `signoff` (the project's sign-off,
-configured in `signoff/daruma_ris.toml`), sky130A with sky130_fd_sc_hd and
-sky130_sram_macros under `$PDK_ROOT`, OpenROAD (pictures), Verilator,
-Python 3 with NumPy, and the synthesis, layout, simulation and equivalence
-tools listed in [tools/README.rst](tools/README.rst).
+configured in `signoff/daruma_ris.toml`; only its SIGNOFF PASS counts as
+signed off), sky130A with sky130_fd_sc_hd and sky130_sram_macros under
+`$PDK_ROOT`, OpenROAD (pictures), Verilator, Python 3 with NumPy, and the
+synthesis, layout, simulation and equivalence tools listed in
+[tools/README.rst](tools/README.rst).
 
 ## Documents
 
