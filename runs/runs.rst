@@ -30,6 +30,7 @@ r12 965ebe8 eco       -0.728 so n/a      +0.134 so n/a      n/a 47.8%        sca
 r13 3a0f222 freeze    n/a       n/a      n/a       n/a      n/a 40,079 cells RTL frozen again after the second batch
 s03 3d36e0b signoff   +0.498 so n/a      +0.134 so n/a      0   47.5%        full3: clock pins at tt 0.56 ps over, leaf nets split
 s04 cdefa09 signoff   +0.305 so n/a      +0.139 so n/a      0   47.5%        full4: SIGNOFF PASS, clock transitions above leaves open
+s05 cbc1940 release   pass so   n/a      pass so   n/a      0   47.5%        release 1.0: SIGNOFF PASS with the release bars
 === ======= ========= ========= ======== ========= ======== === ============ ==============================================
 
 b01 and b02 ran on the 3300 x 1650 um placement at LANES = 32. b03 and b04
@@ -59,5 +60,6 @@ detector, and its worst reset item is the hrst_n crossing at +0.880 ns.
 r12's setup figure is the same recovery, with the registers at +0.095 ns,
 from the sign-off's slack and electrical checks alone.
 
-s03 and s04 are the whole sign-off runs full3 and full4 of record r14, each
-made by ``make signoff`` from a clean clone.
+s03 and s04 are the whole sign-off runs full3 and full4 of record r14, and
+s05 the release run of record r15, each made by ``make signoff`` from a
+clean clone.

@@ -27,8 +27,11 @@ up to 0.615 ns against the 0.40 ns clock limit at ss_100C_1v60. That miss
 stands in `signoff/pending` with its figure and cause, after three attempts
 (runs/r12). Every other target is met, the trunk check included.
 
-Release 1.0 is made from the same sources; its run is recorded in
-runs/r15.
+Release 1.0 is commit cbc1940 (tag v1.0), the sources of full4 with its
+records. `make signoff` with `signoff run --release` from a clean clone of
+that commit ended SIGNOFF PASS with every release bar, the lock and the
+record checks included, and the same transition miss (runs/r15). Pictures
+and figures on this page are from full4.
 
 The RTL was frozen again at commit 3a0f222 after a second batch of changes
 (runs/r13), with the outline of 3400 x 1700 um unchanged since the first
