@@ -183,12 +183,12 @@
     fork
       if (kind != BUS_RESET) begin
         chip_reset_assert();
-        wait_ns(RESET_MIN_NS);
+        wait_ns(reset_min_ns());
         chip_reset_release();
       end
       if (kind != CHIP_RESET) begin
         bus_reset_assert();
-        wait_ns(RESET_MIN_NS);
+        wait_ns(reset_min_ns());
         bus_ops.delete();
         bus_ops.push_back(bus_op(1'b0, ID_ADDR));
         bus_reset_release(1'b1);

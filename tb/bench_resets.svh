@@ -1,4 +1,7 @@
-  localparam real RESET_MIN_NS = 60.0;
+  // the minimum length of either reset, three hclk cycles
+  function automatic real reset_min_ns();
+    return 3.0 * hclk_period_ns;
+  endfunction
 
   function automatic bit near_edge(real at, real phase, real half_period);
     real offset;
@@ -85,13 +88,13 @@
       if (kind != BUS_RESET) begin
         wait_ns(chip_offset_ns);
         chip_reset_assert();
-        wait_ns(RESET_MIN_NS);
+        wait_ns(reset_min_ns());
         chip_reset_release();
       end
       if (kind != CHIP_RESET) begin
         wait_ns(bus_offset_ns);
         bus_reset_assert();
-        wait_ns(RESET_MIN_NS);
+        wait_ns(reset_min_ns());
         bus_ops.delete();
         bus_ops.push_back(bus_op(1'b0, ID_ADDR));
         bus_reset_release(1'b1);

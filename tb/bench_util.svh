@@ -17,6 +17,16 @@
     return {random32(), random32(), random32()};
   endfunction
 
+  // a time in whole cycles of a period, rounded down or up, where an exact
+  // multiple stays as it is despite rounding of the periods
+  function automatic int cycles_down(real ns, real period_ns);
+    return int'($floor(ns / period_ns + 1.0e-6));
+  endfunction
+
+  function automatic int cycles_up(real ns, real period_ns);
+    return int'($ceil(ns / period_ns - 1.0e-6));
+  endfunction
+
   function automatic void check(bit condition, string what);
     checks++;
     if (!condition) begin
