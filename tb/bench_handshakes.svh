@@ -161,14 +161,6 @@
              closed_steps == "" ? " (none)" : closed_steps);
   endtask
 
-  // hclk cycles of a code access at the nominal clocks, cycle 0 being the
-  // address phase: the chip side takes the request in cycle 2 or 3 and writes
-  // the word in cycle 5 or 6
-  localparam int CODE_DROP_CYCLE = 1;
-  localparam int CODE_TAKEN_CYCLE = 4;
-  localparam int CODE_UNWRITTEN_CYCLE = 4;
-  localparam int CODE_WRITTEN_CYCLE = 7;
-
   realtime chip_reset_fall = 0;
   realtime bus_reset_fall = 0;
 
@@ -271,6 +263,10 @@
     int cycle;
     int old_until;
     int new_from;
+    int drop_cycle;
+    int taken_cycle;
+    int unwritten_cycle;
+    int written_cycle;
     int access_waits[2];
     int response_edges;
     int okay_steps;
@@ -285,6 +281,18 @@
     realtime pass_first;
     realtime pass_last;
     string what;
+
+    // Cycle 0 is the address phase and the request leaves at the end of cycle
+    // 1. C, the second or third chip_clk edge after that, falls between one
+    // and three chip_clk cycles later, and W between five and eight. A reset
+    // in a cycle that ends before the earliest C or W comes before it, and one
+    // in a cycle that starts after the latest comes after it.
+    drop_cycle = 1 + cycles_down(chip_period_ns, hclk_period_ns);
+    taken_cycle = 2 + cycles_up(3.0 * chip_period_ns, hclk_period_ns);
+    unwritten_cycle = 1 + cycles_down(5.0 * chip_period_ns, hclk_period_ns);
+    written_cycle = 2 + cycles_up(8.0 * chip_period_ns, hclk_period_ns);
+    $display("code access: hrst_n drops it to hclk cycle %0d and lets it land from %0d, chip_rst_n keeps the word to %0d and has it written from %0d",
+             drop_cycle, taken_cycle, unwritten_cycle, written_cycle);
 
     reset_both(10);
     write_config(CTRL_PASS, 32'h0);
@@ -309,7 +317,9 @@
       write = w == 1;
       for (int kind = CHIP_RESET; kind <= BOTH_RESETS; kind++) begin
         // step 0 is the address phase, later steps count chip_clk edges for one reset alone
-        last_step = kind != BOTH_RESETS ? ((access_waits[w] + 3) * 8 + 4) / 5 : access_waits[w] + 3;
+        last_step = access_waits[w] + 3;
+        if (kind != BOTH_RESETS)
+          last_step = cycles_up(last_step * hclk_period_ns, chip_period_ns);
         for (int step = 0; step <= last_step; step++) begin
           what = $sformatf("%s in %s step %0d of a code %s", reset_name(kind),
                            kind != BOTH_RESETS ? "chip_clk" : "hclk", step, access_name(write));
@@ -340,16 +350,16 @@
               wait (ahb_hsel === 1'b1 && ahb_htrans[1] === 1'b1);
               if (step == 0) begin
                 address_edge = $realtime - DRIVE_NS + hclk_period_ns;
-                wait_ns(real'(random_range(500, 17000)) / 1000.0);
+                wait_ns(real'(random_range(500, int'((hclk_period_ns - 3.0) * 1000.0))) / 1000.0);
               end else begin
                 @(posedge hclk);
                 address_edge = $realtime;
                 if (kind != BOTH_RESETS) begin
                   repeat (step - 1) @(posedge chip_clk);
-                  wait_ns(real'(random_range(500, 12000)) / 1000.0);
+                  wait_ns(real'(random_range(500, int'((chip_period_ns - 0.5) * 1000.0))) / 1000.0);
                 end else begin
                   repeat (step - 1) @(posedge hclk);
-                  wait_ns(real'(random_range(500, 19000)) / 1000.0);
+                  wait_ns(real'(random_range(500, int'((hclk_period_ns - 1.0) * 1000.0))) / 1000.0);
                 end
               end
               pulse_reset(kind, what);
@@ -359,8 +369,8 @@
           if (kind == BOTH_RESETS && bus_reset_fall < reset_fall)
             reset_fall = bus_reset_fall;
           cycle = step == 0 ? 0 : int'($floor((reset_fall - address_edge) / hclk_period_ns)) + 1;
-          old_until = kind == BUS_RESET ? CODE_DROP_CYCLE : CODE_UNWRITTEN_CYCLE;
-          new_from = kind == BUS_RESET ? CODE_TAKEN_CYCLE : CODE_WRITTEN_CYCLE;
+          old_until = kind == BUS_RESET ? drop_cycle : unwritten_cycle;
+          new_from = kind == BUS_RESET ? taken_cycle : written_cycle;
           completed = done && access_end <= reset_fall;
 
           // The request leaves at the end of hclk cycle 1 and passes the chip
