@@ -498,13 +498,16 @@
     reg_write(IRQ_STATUS_ADDR, 32'hf);
   endtask
 
-  // The clocks repeat their phase every 8 chip_clk cycles at the nominal
-  // periods (100 ns), so a unit queued on such an edge meets hclk at the same
-  // phase each time and its report is loaded at the same hclk edge.
+  // The clocks come back to the same phase every phase_repeat_edges()
+  // chip_clk edges, 8 at the nominal periods (100 ns), so a unit queued on
+  // such an edge meets hclk at the same phase each time and its report is
+  // loaded at the same hclk edge.
+  int phase_repeat = 8;
+
   task automatic queue_aligned(int tag, output realtime queued);
     do
       @(chip_tick);
-    while (stream.size() != 0 || edge_count % 8 != 0);
+    while (stream.size() != 0 || edge_count % phase_repeat != 0);
     queued = $realtime;
     queue_unit(tag);
   endtask
@@ -544,6 +547,13 @@
     realtime reset_fall;
     real step_ns;
     string what;
+
+    phase_repeat = phase_repeat_edges();
+    $display("report units queued every %0d chip_clk edges, where the clocks repeat their phase", phase_repeat);
+    if (phase_repeat > PHASE_REPEAT_LIMIT) begin
+      fail($sformatf("the clocks repeat their phase only every %0d chip_clk edges", phase_repeat));
+      return;
+    end
 
     reset_both(10);
     recover_irq_cfg = IRQ_EVERY_REPORT;
@@ -587,9 +597,18 @@
     for (int pass = 0; pass < 4; pass++) begin
       kind = pass % 3;
       pending_first = pass == 3;
-      // steps count chip_clk cycles for chip_rst_n alone, hclk cycles otherwise, from edge L
-      first_step = kind == CHIP_RESET ? -10 : -12;
-      last_step = kind == CHIP_RESET ? 8 : 4;
+      // Steps count chip_clk cycles for chip_rst_n alone, from six hclk cycles
+      // before edge L to five after it. Otherwise they count hclk cycles, from
+      // one before the last step at which the reset, three hclk cycles long
+      // and released at the next edge, ends more than four chip_clk cycles
+      // before L - 3, to L + 4.
+      if (kind == CHIP_RESET) begin
+        first_step = -cycles_up(6.0 * hclk_period_ns, chip_period_ns);
+        last_step = cycles_up(5.0 * hclk_period_ns, chip_period_ns);
+      end else begin
+        first_step = -10 - cycles_down(4.0 * chip_period_ns + DRIVE_NS, hclk_period_ns);
+        last_step = 4;
+      end
       step_ns = kind == CHIP_RESET ? chip_period_ns : hclk_period_ns;
       for (int step = first_step; step <= last_step; step++) begin
         what = $sformatf("%s %0d %s cycles from report edge L", reset_name(kind), step, clock_name(kind));
@@ -626,8 +645,8 @@
         flagged = words[5][3];
         check_whole(words, what);
         if (irq_rise > queued && arrived)
-          check(irq_rise == load_edge + 3 * hclk_period_ns, $sformatf("%s: irq rose %.1f ns after edge L", what,
-                                                                      irq_rise - load_edge));
+          check(irq_rise > load_edge + 3 * hclk_period_ns - 0.0005 && irq_rise < load_edge + 3 * hclk_period_ns + 0.0005,
+                $sformatf("%s: irq rose %.1f ns after edge L", what, irq_rise - load_edge));
         if (kind == CHIP_RESET) begin
           // lost before L, discarded from L to L + 2, arrived after L + 2
           check(arrived == (slot >= 2), $sformatf("%s: reset in hclk cycle %0d after L, REP_SEQ %0d", what, slot, seq));

@@ -27,6 +27,28 @@
     return int'($ceil(ns / period_ns - 1.0e-6));
   endfunction
 
+  function automatic longint common_divisor(longint a, longint b);
+    longint rest;
+    while (b != 0) begin
+      rest = a % b;
+      a = b;
+      b = rest;
+    end
+    return a;
+  endfunction
+
+  // chip_clk edges after which both clocks are back at the same phase, from
+  // the half periods in ps as the clocks are generated
+  localparam int PHASE_REPEAT_LIMIT = 4096;
+
+  function automatic int phase_repeat_edges();
+    longint chip_ps;
+    longint hclk_ps;
+    chip_ps = 2 * longint'(chip_period_ns * 500.0);
+    hclk_ps = 2 * longint'(hclk_period_ns * 500.0);
+    return int'(hclk_ps / common_divisor(chip_ps, hclk_ps));
+  endfunction
+
   function automatic void check(bit condition, string what);
     checks++;
     if (!condition) begin
