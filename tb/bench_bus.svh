@@ -242,6 +242,25 @@
     wait_configured(500, what);
   endtask
 
+  // The master drives the address phase at the next hclk edge, so a write's
+  // data phase ends two to three hclk cycles after it is started.
+  function automatic int write_lead_cycles();
+    return int'(2.5 * hclk_period_ns / chip_period_ns);
+  endfunction
+
+  // A commit leaves one hclk cycle after the data phase of its COMMIT.GO
+  // write, the chip side takes it at E, at most four chip_clk edges later, and
+  // acknowledges at E + 2. BUSY clears at most four hclk edges after that. The
+  // first count is in chip_clk edges from the end of the data phase to the
+  // latest E, the second in hclk cycles in which BUSY can read 1.
+  function automatic int commit_take_cycles();
+    return 4 + cycles_up(hclk_period_ns, chip_period_ns);
+  endfunction
+
+  function automatic int commit_busy_cycles();
+    return 4 + cycles_up(6.0 * chip_period_ns, hclk_period_ns);
+  endfunction
+
   // bus response rules
   bit          bus_data_phase = 1'b0;
   bit          bus_data_write = 1'b0;

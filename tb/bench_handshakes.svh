@@ -1,7 +1,7 @@
-  // first commit from 12 chip_clk cycles to 1 before an in_start, second change up to 9 hclk cycles after it
+  // first commit from 12 chip_clk cycles to 1 before an in_start, second change
+  // in every hclk cycle in which the first can be pending and one after
   localparam int FIRST_LEAD_EARLIEST = -12;
   localparam int FIRST_LEAD_LATEST = -1;
-  localparam int SECOND_OFFSET_LAST = 9;
   localparam int SECOND_WRITES = 8;
   localparam int SECOND_POLLS = 24;
 
@@ -50,12 +50,14 @@
     int busy_violations;
     int status_violations;
     int landed;
+    int offset_last;
     longint boundary;
     bit busy_clear;
     string what;
     string hazard_steps;
     string closed_steps;
 
+    offset_last = commit_busy_cycles() + 1;
     reset_both(10);
     write_config(CTRL_PASS, 32'h0);
     commit("pass-through configuration");
@@ -66,7 +68,7 @@
     hazard_steps = "";
     closed_steps = "";
     for (int lead = FIRST_LEAD_EARLIEST; lead <= FIRST_LEAD_LATEST; lead++) begin
-      for (int offset = 0; offset <= SECOND_OFFSET_LAST; offset++) begin
+      for (int offset = 0; offset <= offset_last; offset++) begin
         what = $sformatf("first commit %0d, second change %0d", lead, offset);
         wait_status(2, 1'b0, 400, {what, ": set 1 free before"});
         first = trial * SECOND_WRITES;
@@ -76,7 +78,7 @@
         reg_write(CTRL_ADDR, CTRL_PASS | 32'h10);
         wait_periods(1);
         boundary = feeder_start[feeder_tag - 1] + PERIOD_CHIPS;
-        while (edge_count < boundary + lead - 4)
+        while (edge_count < boundary + lead - write_lead_cycles())
           @(chip_tick);
 
         // second change back to set 0, offset hclk cycles later, then code writes to set 1

@@ -419,7 +419,7 @@
       boundary = feeder_start[tag] + PERIOD_CHIPS;
       reg_write(CTRL_ADDR, blanking ? CTRL_PASS : 32'h0000_ff03);
       reg_write(RATIO_ADDR, blanking ? 32'h0000_0055 : 32'h0000_0000);
-      while (edge_count < boundary + offset - 4)
+      while (edge_count < boundary + offset - write_lead_cycles())
         @(chip_tick);
       reg_write(COMMIT_ADDR, 32'h1);
       landed[tag + 1] = int'(bus_ops[0].done_edge - boundary);
@@ -441,7 +441,11 @@
         if (landed[t] > 0)
           check((blanked == PERIOD_CHIPS) == blanked_before[t],
                 $sformatf("period %0d took a commit written %0d cycles after its in_start", t, landed[t]));
-        if (landed[t] < -10)
+        // E comes at most commit_take_cycles() chip_clk edges after the write
+        // ends, and a period must take a commit whose E is two cycles before
+        // its in_start. Writes less than 11 cycles ahead stay unchecked as
+        // before, the tighter limit up to hclk periods of 50 ns.
+        if (landed[t] <= -2 - commit_take_cycles() && landed[t] < -10)
           check((blanked == PERIOD_CHIPS) != blanked_before[t],
                 $sformatf("period %0d missed a commit written %0d cycles before its in_start", t, -landed[t]));
       end
