@@ -465,21 +465,141 @@
     return longint'($floor(at_ns / chip_period_ns - 0.5)) + 1;
   endfunction
 
+  // a commit that reaches the chip side this many cycles before an in_start
+  // applies to that period (Interface document)
+  localparam int ARRIVAL_LEAD = 2;
+
+  function automatic bit start_line(longint line);
+    return line >= 0 && line < case_lines.size() && case_lines[line].valid && case_lines[line].start;
+  endfunction
+
+  function automatic int nearest_start(int line);
+    int best;
+    best = -1;
+    for (int distance = 0; distance < PERIOD_CHIPS && best < 0; distance++)
+      if (start_line(line - distance))
+        best = line - distance;
+      else if (start_line(line + distance))
+        best = line + distance;
+    return best;
+  endfunction
+
+  // Two arrivals give every period the same configuration when no period
+  // starts from ARRIVAL_LEAD lines after the earlier one to ARRIVAL_LEAD - 1
+  // after the later one.
+  function automatic bit same_outcome(longint first, longint second);
+    longint low;
+    longint high;
+    low = (first < second ? first : second) + ARRIVAL_LEAD - case_start_edge;
+    high = (first < second ? second : first) + ARRIVAL_LEAD - case_start_edge;
+    for (longint line = low; line < high; line++)
+      if (start_line(line))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // the first chip_clk edge after the end of the hclk cycle that follows the
+  // data phase of a COMMIT.GO write with its address phase at an hclk edge
+  function automatic longint commit_arrival(real address_ns);
+    return chip_edges_by(address_ns + 3.0 * hclk_period_ns) + 1;
+  endfunction
+
+  function automatic bit reachable(longint target);
+    longint address_edge;
+    address_edge = longint'($ceil(((target - 1.5) * chip_period_ns - hclk_phase_ns) / hclk_period_ns)) - 3;
+    return commit_arrival(hclk_phase_ns + address_edge * hclk_period_ns) == target;
+  endfunction
+
+  // whether a commit write opens a timed commit, as timed_commits() groups
+  // them, rather than following one in its burst
+  function automatic bit timed_first(int k);
+    int i;
+    int line;
+    int first;
+    i = 0;
+    while (i < commit_line.size()) begin
+      line = commit_line[i];
+      first = i;
+      while (i < commit_line.size() && commit_line[i] == line)
+        i++;
+      if (k < i)
+        return k == first;
+      if (i < commit_line.size() && commit_line[i] < line + COMMIT_LEAD) begin
+        line = commit_line[i];
+        while (i < commit_line.size() && commit_line[i] == line)
+          i++;
+        if (k < i)
+          return 1'b0;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // When hclk is slower than chip_clk, which lines a commit can reach depends
+  // on the phase of the clocks at the start of the stream. The stream starts
+  // after the delay, within one repeat of that phase, at which the commits
+  // reach the most of their distances from in_start on their own line.
+  function automatic int stream_delay(longint first_edge);
+    int best;
+    int best_offsets;
+    int best_lines;
+    int lines;
+    int offset;
+    int offsets[int];
+    int repeat_edges;
+    best = 0;
+    best_offsets = -1;
+    best_lines = -1;
+    repeat_edges = phase_repeat_edges();
+    if (repeat_edges > PHASE_REPEAT_LIMIT)
+      repeat_edges = PHASE_REPEAT_LIMIT;
+    for (int delay = 0; delay < repeat_edges; delay++) begin
+      offsets.delete();
+      lines = 0;
+      foreach (commit_line[k])
+        if (timed_first(k) && reachable(first_edge + delay + commit_line[k])) begin
+          offset = commit_line[k] - nearest_start(commit_line[k]);
+          offsets[offset] = 1;
+          lines++;
+        end
+      if (offsets.num() > best_offsets || (offsets.num() == best_offsets && lines > best_lines)) begin
+        best = delay;
+        best_offsets = offsets.num();
+        best_lines = lines;
+      end
+    end
+    return best;
+  endfunction
+
   // The configuration toggle leaves the bus side one hclk cycle after the data
   // phase of the COMMIT.GO write, and the commit reaches the chip side at the
   // first chip_clk edge after that. The write is placed so that this edge is
-  // the one that holds the commit's line in the ingress register.
+  // the one that holds the commit's line in the ingress register. When hclk is
+  // slower than chip_clk some edges cannot be reached, and the commit then
+  // takes the nearest edge with the same outcome for every period, so that
+  // the model still holds.
   task automatic timed_commits();
     int k;
     int line;
+    int offset;
+    int exact;
+    int moved;
+    int next_start;
+    int reached[int];
+    int on_line[int];
+    int named[int];
     longint target;
     longint arrival;
+    longint next_arrival;
     real edge_ns;
     bit placed;
     int follow_line;
     int burst;
     bit done;
+    string edges;
     k = 0;
+    exact = 0;
+    moved = 0;
     while (k < commit_line.size()) begin
       line = commit_line[k];
       target = case_start_edge + line;
@@ -495,13 +615,31 @@
       do begin
         @(posedge hclk);
         edge_ns = $realtime;
-        arrival = chip_edges_by(edge_ns + 3.0 * hclk_period_ns) + 1;
-      end while (arrival < target);
+        arrival = commit_arrival(edge_ns);
+        next_arrival = commit_arrival(edge_ns + hclk_period_ns);
+      end while (arrival != target && next_arrival <= target);
+      if (arrival != target && (!same_outcome(arrival, target)
+                                || (same_outcome(next_arrival, target) && next_arrival - target < target - arrival))) begin
+        @(posedge hclk);
+        edge_ns = $realtime;
+        arrival = next_arrival;
+      end
       check(chip_edges_by(edge_ns) == edge_count, $sformatf("commit at line %0d: %0d chip_clk edges at %0.2f ns, counted %0d",
                                                             line, chip_edges_by(edge_ns), edge_ns, edge_count));
-      placed = arrival == target;
-      check(placed, $sformatf("commit at line %0d: no hclk edge lands it on chip_clk edge %0d at hclk %0.2f ns", line,
-                              target, hclk_period_ns));
+      placed = same_outcome(arrival, target);
+      check(placed, $sformatf("commit at line %0d: no hclk edge lands it on chip_clk edge %0d or on one of the same outcome at hclk %0.2f ns",
+                              line, target, hclk_period_ns));
+      offset = nearest_start(line);
+      named[line - offset] = 1;
+      offset = int'(arrival - case_start_edge) - offset;
+      if (placed)
+        reached[offset] = 1;
+      if (arrival == target) begin
+        on_line[offset] = 1;
+        exact++;
+      end else if (placed) begin
+        moved++;
+      end
       // A commit named less than COMMIT_LEAD lines later follows in the same
       // burst, so that it is issued while this one is still in flight.
       follow_line = -1;
@@ -526,15 +664,37 @@
               $sformatf("commit at line %0d: %0d writes not complete without waits after the address phase", line,
                         burst));
       end
+      // The model gives the following commit to the periods that start
+      // ARRIVAL_LEAD or more lines after it, so it must be complete before
+      // the first of them. The documents give no time for its transfer.
       wait_configured(500, $sformatf("commit at line %0d", line));
-      if (follow_line >= 0)
-        check(edge_count < case_start_edge + follow_line,
-              $sformatf("commit following line %0d: not complete before line %0d", line, follow_line));
+      if (follow_line >= 0) begin
+        next_start = follow_line + 1;
+        while (next_start < case_lines.size() && !start_line(next_start))
+          next_start++;
+        check(edge_count < case_start_edge + next_start - ARRIVAL_LEAD,
+              $sformatf("commit following line %0d: not complete before line %0d, %0d ahead of the next in_start", line,
+                        next_start - ARRIVAL_LEAD, ARRIVAL_LEAD));
+      end
       bus_release();
-      $display("commit at line %0d reaches the chip side at chip_clk edge %0d", line, arrival);
+      $display("commit at line %0d reaches the chip side at chip_clk edge %0d, %0d cycles from in_start%s, %.2f ns after it left",
+               line, arrival, offset, arrival == target ? "" : $sformatf(" (line %0d)", arrival - case_start_edge),
+               (arrival - 0.5) * chip_period_ns - edge_ns - 3.0 * hclk_period_ns);
       if (follow_line >= 0)
         $display("commit issued after it complete by line %0d, named line %0d", edge_count - case_start_edge,
                  follow_line);
+    end
+    if (commit_line.size() > 0) begin
+      edges = "";
+      foreach (reached[r])
+        edges = {edges, $sformatf(" %0d", r)};
+      $display("timed commits: %0d on their line, %0d moved, %0d distinct edges from in_start reached:%s", exact, moved,
+               reached.num(), edges);
+      edges = "";
+      foreach (named[n])
+        if (!on_line.exists(n))
+          edges = {edges, $sformatf(" %0d", n)};
+      check(edges == "", $sformatf("no timed commit reached the chip side on its line at%s cycles from in_start", edges));
     end
   endtask
 
@@ -545,6 +705,7 @@
     real throughput;
     logic [31:0] data;
     int built_lanes;
+    int delay;
 
     load_case(name);
     if (case_lines.size() == 0)
@@ -572,6 +733,11 @@
     latency_max = -1;
 
     // line 0 is driven at the next edge and held in the ingress register one edge later
+    if (commit_line.size() > 0) begin
+      delay = stream_delay(edge_count + 3);
+      $display("case %s: stream delayed by %0d chip_clk cycles for its timed commits", name, delay);
+      repeat (delay) @(chip_tick);
+    end
     @(chip_tick);
     start_lines = lines_driven;
     fork
