@@ -65,7 +65,7 @@ endef
 	scan-chains scan-sim scan-sim-final scan-sim-case xprop xprop-case check-grade check-grade-case ci cts route eco \
 	gds views check-views check-views-case pin-table transition-report transition-report-case check-trunk \
 	check-trunk-case check-layers check-layers-case check-constant-registers \
-	check-constant-registers-case clock-report clock-report-case hold-classes lanes bench-long layout-image \
+	check-constant-registers-case clock-report clock-report-case hold-classes lanes bench-long ratios layout-image \
 	signoff clean
 
 all: place
@@ -375,6 +375,11 @@ lanes:
 bench-long:
 	THREADS=$(THREADS) BUILD=$(BUILD) tests/bench/run.sh "+test=missed_count +watchdog_us=500000"
 
+# the stepped reset and handshake runs, the bus run and commit_timing at hclk
+# periods whose phase against chip_clk repeats only after hundreds of edges
+ratios:
+	THREADS=$(THREADS) BUILD=$(BUILD) tests/ratios/run.sh
+
 # picture of the routed layout, as doc/layout.png shows it
 layout-image: eco
 	@QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT_DIR) LAYOUT_DEF=$(LAYOUT_DIR)/6_final.def IMAGE=$(BUILD)/layout.png \
@@ -384,14 +389,14 @@ layout-image: eco
 
 # the whole sign-off of the routed design, with the project's own checks
 # Every check runs even when one before it fails, and the target fails if any
-# did. The lane and long bench runs go beside the sign-off command.
+# did. The lane, long bench and clock ratio runs go beside the sign-off command.
 # the layout keeps THREADS, so that it repeats, while the sign-off command may take more
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_CHECKS := check-trunk check-layers check-grade check-constant-registers scan-sim scan-sim-final xprop check-views
 SIGNOFF_REPORTS := transition-report clock-report hold-classes pin-table layout-image
 signoff: gds views
 	@status=0; \
-	( $(MAKE) --no-print-directory lanes bench-long > $(BUILD)/long_runs.log 2>&1 ) & long=$$!; \
+	( $(MAKE) --no-print-directory -k lanes bench-long ratios > $(BUILD)/long_runs.log 2>&1 ) & long=$$!; \
 	for target in $(SIGNOFF_CHECKS); do \
 		$(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
 	done; \
@@ -399,8 +404,8 @@ signoff: gds views
 	for target in $(SIGNOFF_REPORTS); do \
 		$(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
 	done; \
-	wait $$long || { echo "signoff: lanes or bench-long failed"; status=1; }; \
-	tail -n 40 $(BUILD)/long_runs.log; \
+	wait $$long || { echo "signoff: lanes, bench-long or ratios failed"; status=1; }; \
+	tail -n 60 $(BUILD)/long_runs.log; \
 	exit $$status
 
 clean:
