@@ -376,7 +376,8 @@ bench-long:
 	THREADS=$(THREADS) BUILD=$(BUILD) tests/bench/run.sh "+test=missed_count +watchdog_us=500000"
 
 # the stepped reset and handshake runs, the bus run and commit_timing at hclk
-# periods whose phase against chip_clk repeats only after hundreds of edges
+# periods whose phase against chip_clk repeats only after hundreds of edges,
+# and commit_timing also at the nominal hclk
 ratios:
 	THREADS=$(THREADS) BUILD=$(BUILD) tests/ratios/run.sh
 
