@@ -92,21 +92,31 @@ configuration as a whole. The model gives the old one there, as the design
 does, so the run holds those two cycles to the design's choice. The working
 registers are written 128 lines ahead, and ``COMMIT.GO`` is then issued at the
 hclk edge that puts the arrival on the named line. Every chip_clk edge can be
-reached only when hclk is no slower than chip_clk, so the run sets hclk to
-12.5 ns with the usual phase offset of 3.1 ns. At another period a commit
-whose line cannot be reached fails the run. With the commits due 2 cycles
-before ``in_start`` moved to 1 cycle before, or those due 1 cycle before moved
-to 2, the run fails on the chips of the period concerned (41 failed checks
-each).
+reached only when hclk is no slower than chip_clk, as in the CI run at 12.5 ns
+with the usual phase offset of 3.1 ns. With the commits due 2 cycles before
+``in_start`` moved to 1 cycle before, or those due 1 cycle before moved to 2,
+the run fails on the chips of the period concerned (41 failed checks each).
+
+At a slower hclk a commit whose line cannot be reached takes the nearest
+reachable edge that gives every period the same configuration, that is an
+edge with no ``in_start`` between the two edges counted two lines ahead, so
+the model still holds. Which lines can be reached depends on the phase of the
+clocks when the stream starts. The stream is therefore delayed, within one
+repeat of that phase, by the number of cycles at which the most distances
+from ``in_start`` named by the case are reached on their own line. The run
+prints the edge, the distance from ``in_start`` and the time since the toggle
+left for every commit, and the distinct distances reached. It fails unless
+every distance named by the case was reached on its line at least once.
 
 A commit named less than 128 lines after a timed one follows it. Its writes
 and ``COMMIT.GO`` are issued in the same burst as the timed ``COMMIT.GO``, so
-that the second commit is pending while the first is in flight, and it must
-be complete (COMMIT.BUSY clear) before its own line, from which the model
-applies it. The first commit's period must therefore take the first values
-and the next period the second. With the held configuration loaded in every
-hclk cycle, and the assertion on it removed as in the mutant runs, the run
-fails on the chips of that period at hclk 12.5 ns and at 5 ns.
+that the second commit is pending while the first is in flight, and it must be
+complete (COMMIT.BUSY clear) two lines before the next ``in_start``, the first
+period to which the model gives it. The documents give no time for that second
+transfer. The first commit's period must take the first values and the next
+period the second. With the held configuration loaded in every hclk cycle, and
+the assertion on it removed as in the mutant runs, the run fails on the chips
+of that period at hclk 12.5 ns and at 5 ns.
 
 Runs
 ----
@@ -224,18 +234,24 @@ Stepped crossings
 These runs place one request or reset in every cycle of a transfer between
 the clocks and check the outcome that the Interface document gives for it
 (sections Where requests meet, Commits and Resets during transfers). Each
-reset is held for the minimum length of 60 ns and asserted at a random point
-of its cycle, away from the clock edges.
+reset is held for the minimum length of three hclk cycles (60 ns at the
+nominal periods) and asserted at a random point of its cycle, away from the
+clock edges. The cycle bounds below follow from both clock periods and the
+handshake steps of the Interface document. Their values at the nominal
+periods are given here and at other periods under Other clock ratios.
 
 The ``second_change`` part changes ``CTRL.ACTIVE_SET`` to 1 and commits under
 continuous pass-through traffic, with the COMMIT write done from 12 chip_clk
 cycles to 1 cycle before an ``in_start``, so that either that period or the
-next one takes the first commit. The second change back to set 0 (a CTRL
-write and ``COMMIT.GO``) follows 0 to 9 hclk cycles after the first COMMIT
-write, which covers every cycle in which the first commit is pending. Eight
-code-window writes to set 1 follow it back to back, each with a read of
-STATUS and of COMMIT behind it, and 24 more pairs of reads. These are the
-120 steps. Each step checks that:
+next one takes the first commit. The second change back to set 0 (a CTRL write
+and ``COMMIT.GO``) follows 0 to 9 hclk cycles after the first COMMIT write.
+BUSY can read 1 for four hclk cycles plus six chip_clk cycles rounded up to
+hclk cycles after the write (Interface document, section Commits), 8 at the
+nominal periods, so the second change covers every cycle in which the first
+commit is pending and one more. Eight code-window writes to set 1 follow it
+back to back, each with a read of STATUS and of COMMIT behind it, and 24 more
+pairs of reads. These are the 120 steps at the nominal periods. Each step
+checks that:
 
 * no STATUS read after a code write that ended OKAY shows
   ``STATUS.SET_BUSY1``. Only the first commit names set 1, so such a read
@@ -247,14 +263,14 @@ STATUS and of COMMIT behind it, and 24 more pairs of reads. These are the
 
 The ``reset_code`` part steps chip_rst_n, hrst_n and both resets together
 through a code write and a code read, from the address phase to two cycles
-after the access completes. Each reset alone is stepped in chip_clk cycles
-and both together in hclk cycles, which gives about 110 steps. The hclk
-cycle of the reset, counted from the address phase as cycle 0, decides the
-outcome. Under hrst_n alone the word also follows the chip_clk edges after
-the request leaves at the end of cycle 1: it must keep its old value when
-the reset falls before the second of them, and take the new value when the
-reset falls after the third, because the request passes the chip side's
-synchronizer at one of these two edges (C in the Interface document).
+after the access completes. Each reset alone is stepped in chip_clk cycles and
+both together in hclk cycles, which gives 110 steps at the nominal periods.
+The hclk cycle of the reset, counted from the address phase as cycle 0,
+decides the outcome. Under hrst_n alone the word also follows the chip_clk
+edges after the request leaves at the end of cycle 1: it must keep its old
+value when the reset falls before the second of them, and take the new value
+when the reset falls after the third, because the request passes the chip
+side's synchronizer at one of these two edges (C in the Interface document).
 
 ============= ======================== ==================================
 reset         response                 word read back afterwards
@@ -266,27 +282,34 @@ chip_rst_n    ERROR up to cycle 4,     old up to cycle 4, new from cycle 7
 both          none, unless complete    old up to cycle 4, new from cycle 7
 ============= ======================== ==================================
 
-Between these bounds either value is accepted, and a read never changes the
-word. A read that ends with OKAY returns the old value. An ERROR caused by
-chip_rst_n must complete at the fourth or fifth hclk edge after the
-assertion, or at the third when the reset falls in the address phase. Each
-step ends with another code write and read, a commit, a period released at
-524 cycles and its report.
+W is four or five chip_clk edges after C, so it falls five to eight chip_clk
+cycles after the request leaves, and C one to three. Cycle 4 is the last hclk
+cycle that ends before the earliest W and cycle 7 the first that starts after
+the latest. The same rule on C puts the word under hrst_n at old up to cycle 1
+and new from cycle 4, which the chip_clk edges above refine. Between these
+bounds either value is accepted, and a read never changes the word. A read
+that ends with OKAY returns the old value. An ERROR caused by chip_rst_n must
+complete at the fourth or fifth hclk edge after the assertion, or at the third
+when the reset falls in the address phase. Each step ends with another code
+write and read, a commit, a period released at 524 cycles and its report.
 
 The ``reset_report`` part puts an aborted period of 24 chips ahead of each
 complete period, so that the aborted count of every report equals its seq. A
 report read back is whole when the two agree, or when REP_SEQ and every other
 report word read 0. ``IRQ_CFG.EVERY`` is 1, so IRQ_STATUS marks every report
 that arrives. Each such unit is queued at a chip_clk edge whose count is a
-multiple of 8. The two clocks repeat their phase every 100 ns at the nominal
-periods, so the report of every unit is loaded on the bus side at the same
-hclk edge L. The first unit finds L from the rising edge of ``irq``, which is
-L + 3, and the run checks that every later report that arrives raises
-``irq`` at that edge. chip_rst_n is stepped in chip_clk cycles from L - 10
-to L + 8, once with no report pending and once with the previous report left
-pending (unread), and hrst_n and both resets in hclk cycles from L - 12 to
-L + 4. These are the 72 steps, with these outcomes by the hclk cycle of the
-assertion:
+multiple of the number of chip_clk edges after which the two clocks repeat
+their phase, 8 at the nominal periods (100 ns), so the report of every unit
+is loaded on the bus side at the same hclk edge L. The first unit finds L
+from the rising edge of ``irq``, which is L + 3, and the run checks that
+every later report that arrives raises ``irq`` at that edge. chip_rst_n is
+stepped in chip_clk cycles from six hclk cycles before L to five after it
+(L - 10 to L + 8), once with no report pending and once with the previous
+report left pending (unread). hrst_n and both resets are stepped in hclk
+cycles to L + 4, from the step before the last one at which a reset of three
+hclk cycles, released at the next edge, still ends more than four chip_clk
+cycles before L - 3 (L - 12). These are the 72 steps, with these outcomes by
+the hclk cycle of the assertion:
 
 ========== =========== =====================================================
 reset      asserted    outcome
@@ -403,6 +426,92 @@ as committed when its name ends in a lane count::
 The last command must fail, because the case was made for 48 lanes. Played
 without that guard, the same case also fails, on its report words.
 
+Other clock ratios
+------------------
+
+``tests/ratios/run.sh`` plays ``reset_code``, ``reset_report``,
+``second_change``, ``bus`` and ``commit_timing`` with chip_clk at 12.5 ns and
+hclk at 21.3 and 33.1 ns, and ``commit_timing`` also at the nominal 20 ns.
+Given hclk periods as arguments, it plays the five runs at those instead.
+Against chip_clk, 21.3 and 33.1 ns repeat their phase only every 213 and 331
+chip_clk edges, so the stepped runs meet the two clocks at phases that the
+nominal periods never give. The script builds the testbench in
+``build/ratios``, plays the eleven runs ``THREADS`` at a time, prints one line
+per run and a count of passed and failed runs, and exits non-zero unless
+every run ends with ``BENCH PASS``. A testbench that does not build fails
+every run. It is run by ``make ratios``, which ``make signoff`` runs beside
+the sign-off command, and takes about 41 s with ``THREADS=4``, most of it in
+the build::
+
+    tests/ratios/run.sh
+    tests/ratios/run.sh 25.7 41
+
+The bounds of Stepped crossings and of the bus run at these periods:
+
+========================================== ======== ======== ========
+bound                                      20 ns    21.3 ns  33.1 ns
+========================================== ======== ======== ========
+reset length                               60 ns    63.9 ns  99.3 ns
+``reset_code``, chip_rst_n: old up to      cycle 4  cycle 3  cycle 2
+``reset_code``, chip_rst_n: new from       cycle 7  cycle 7  cycle 6
+``reset_code`` steps                       110      114      134
+``second_change``: second change up to     9        9        8
+``second_change`` steps                    120      120      108
+``reset_report``: phase repeat             8        213      331
+``reset_report``: chip_rst_n steps from L  -10 to 8 -11 to 9 -16 to 14
+``reset_report``: hrst_n steps from L      -12 to 4 -12 to 4 -11 to 4
+``reset_report`` steps                     72       76       94
+COMMIT write started ahead of its aim      4        4        7
+``bus``: commit taken when written before  11       11       11
+========================================== ======== ======== ========
+
+Under hrst_n the word of ``reset_code`` is old up to cycle 1 and new from
+cycle 4 at all three periods. In the bus run a period must take a commit
+whose latest E (four chip_clk edges after it leaves, one hclk cycle after the
+write) is two cycles before its ``in_start``. That is 8, 8 and 9 cycles
+before at these periods, and the run keeps its margin of 11 cycles, which is
+the tighter limit for hclk up to 50 ns.
+
+``commit_timing`` reaches every distance named by the case (-4 to 3) on its
+line at every period played:
+
+======== ============== ============= ====== ==================
+hclk     stream delayed on their line  moved  distances reached
+======== ============== ============= ====== ==================
+12.5 ns  0              18            0      -4 to 3
+20 ns    1              12            6      -5 to 3
+21.3 ns  16             13            5      -4 to 3
+33.1 ns  25             10            8      -5 to 4
+======== ============== ============= ====== ==================
+
+All eleven runs pass:
+
+============================================ ====== ======================
+run                                          result time
+============================================ ====== ======================
+``commit_timing`` at 20 ns                   pass   0.4 s
+``reset_code`` at 21.3 and 33.1 ns           pass   2.2 s, 2.0 s
+``reset_report`` at 21.3 and 33.1 ns         pass   3.3 s, 3.0 s
+``second_change`` at 21.3 and 33.1 ns        pass   3.6 s, 2.6 s
+``bus`` at 21.3 and 33.1 ns                  pass   0.4 s, 0.4 s
+``commit_timing`` at 21.3 and 33.1 ns        pass   0.4 s, 0.5 s
+============================================ ====== ======================
+
+Before the bounds were derived from both periods, ``reset_code`` failed 3
+checks at 33.1 ns (words written in cycles 3 and 4, which the Interface
+document allows there), ``reset_report`` 11 and 10 checks at 21.3 and 33.1 ns
+(units queued every 8 edges, so L moved), and ``commit_timing`` failed at
+both on its unreachable lines. With the chip_rst_n bound of ``reset_code`` set
+back to cycle 4 in a copy, the script fails that run at 33.1 ns, and with
+``rtl/ris_cdc.sv`` removed from a copy it fails all eleven as not built.
+
+Seeds 2 to 7 of ``reset_code``, ``reset_report``, ``second_change``, ``bus``
+and ``reset_min`` also pass at 20, 21.3 and 33.1 ns, and the five runs of the
+script pass at 16.7 and 25.7 ns. At 41 and 57.3 ns the stepped runs and
+``bus`` pass, but ``commit_timing`` fails its coverage check, because two
+commits for each distance are too few at that ratio (distances -1, 2 and 3 at
+41 ns, -1, 1 and 3 at 57.3 ns are not reached on their line).
+
 Constant registers
 ------------------
 
@@ -439,16 +548,21 @@ Not covered
   ``commit_timing`` holds an arrival 1 cycle before ``in_start`` and one in
   the ``in_start`` cycle to the old configuration, which the documents do
   not require. A design that gave the new one there would fail the run.
-* Timed commits at the nominal hclk period, where only five of every eight
-  chip_clk edges can be reached. The bus run covers commits around
-  ``in_start`` at that period without the model.
+* Timed commits at the nominal hclk period in CI. There only five of every
+  eight chip_clk edges can be reached, and ``commit_timing`` runs at 12.5 ns.
+  ``make ratios`` plays it at 20 ns as well, with some commits moved to an
+  edge of the same outcome. The bus run covers commits around ``in_start``
+  at 20 ns without the model.
 * A reset asserted exactly at a clock edge. The testbench moves every
   asynchronous assertion off the edges and Verilator has no metastability,
   so a mixed capture in a register that samples a handshake at the reset's
   edge cannot show.
-* The stepped runs at any other clock ratio or phase. The cycle bounds of
-  ``reset_code`` and the edge L of ``reset_report`` hold at the nominal
-  periods only.
+* The stepped runs at other clock ratios in CI. Their bounds follow from
+  both periods, but only ``make ratios`` plays them at hclk 21.3 and 33.1 ns,
+  with seed 1. No run changes the chip_clk period or the hclk phase offset
+  of 3.1 ns.
+* ``commit_timing`` at hclk of about 41 ns and slower, where its two commits
+  for each distance no longer reach every distance on its line.
 * The exact chip_clk edge at which a code access is written (W in the
   Interface document). The ``reset_code`` part checks only the hclk cycles
   outside which the outcome under chip_rst_n is fixed.
@@ -538,11 +652,15 @@ the original logic where the register is read, and every run of
    completes. The design holds ``code_rdata_held`` from the completing edge
    there, the mutant holds it from the edge before, and the two differ only
    when ``code_rdata_held`` changes between those edges. It changes only at
-   the chip_clk edge that also toggles the acknowledge, which needs two
-   hclk edges through the synchronizer and one more to complete the access,
-   so the word is stable for at least two hclk edges when the access
-   completes, at any clock ratio. The workload, ``bus`` and ``reset_code``
-   runs with hclk at 5, 7.3, 12.5, 41 and 300 ns showed no difference at any
-   completion. Some checks of those runs fail at these periods on the design
-   as well, with the same counts, because their bounds hold at the nominal
-   periods only.
+   the chip_clk edge that also toggles the acknowledge, which needs two hclk
+   edges through the synchronizer and one more to complete the access, so the
+   word is stable for at least two hclk edges when the access completes, at
+   any clock ratio. The workload, ``bus`` and ``reset_code`` runs with hclk at
+   5, 7.3, 12.5, 41 and 300 ns showed no difference at any completion. Some
+   checks of those runs failed at these periods on the design as well, with
+   the same counts, because their bounds held at the nominal periods only.
+   With the bounds of the stepped runs taken from both periods, ``reset_code``
+   passes at all five (at 300 ns with a watchdog of 400 ms) and ``bus`` at all
+   but 300 ns, where it fails 4 checks on the busy time of the old set and on
+   report arrivals between reads. ``workload`` still fails 2 checks at 41 and
+   300 ns, on the report delay of Model cases (320 cycles).
