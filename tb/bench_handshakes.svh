@@ -1,7 +1,7 @@
-  // first commit from 12 chip_clk cycles to 1 before an in_start, second change up to 9 hclk cycles after it
+  // first commit from 12 chip_clk cycles to 1 before an in_start, second change
+  // in every hclk cycle in which the first can be pending and one after
   localparam int FIRST_LEAD_EARLIEST = -12;
   localparam int FIRST_LEAD_LATEST = -1;
-  localparam int SECOND_OFFSET_LAST = 9;
   localparam int SECOND_WRITES = 8;
   localparam int SECOND_POLLS = 24;
 
@@ -50,12 +50,14 @@
     int busy_violations;
     int status_violations;
     int landed;
+    int offset_last;
     longint boundary;
     bit busy_clear;
     string what;
     string hazard_steps;
     string closed_steps;
 
+    offset_last = commit_busy_cycles() + 1;
     reset_both(10);
     write_config(CTRL_PASS, 32'h0);
     commit("pass-through configuration");
@@ -66,7 +68,7 @@
     hazard_steps = "";
     closed_steps = "";
     for (int lead = FIRST_LEAD_EARLIEST; lead <= FIRST_LEAD_LATEST; lead++) begin
-      for (int offset = 0; offset <= SECOND_OFFSET_LAST; offset++) begin
+      for (int offset = 0; offset <= offset_last; offset++) begin
         what = $sformatf("first commit %0d, second change %0d", lead, offset);
         wait_status(2, 1'b0, 400, {what, ": set 1 free before"});
         first = trial * SECOND_WRITES;
@@ -76,7 +78,7 @@
         reg_write(CTRL_ADDR, CTRL_PASS | 32'h10);
         wait_periods(1);
         boundary = feeder_start[feeder_tag - 1] + PERIOD_CHIPS;
-        while (edge_count < boundary + lead - 4)
+        while (edge_count < boundary + lead - write_lead_cycles())
           @(chip_tick);
 
         // second change back to set 0, offset hclk cycles later, then code writes to set 1
@@ -161,14 +163,6 @@
              closed_steps == "" ? " (none)" : closed_steps);
   endtask
 
-  // hclk cycles of a code access at the nominal clocks, cycle 0 being the
-  // address phase: the chip side takes the request in cycle 2 or 3 and writes
-  // the word in cycle 5 or 6
-  localparam int CODE_DROP_CYCLE = 1;
-  localparam int CODE_TAKEN_CYCLE = 4;
-  localparam int CODE_UNWRITTEN_CYCLE = 4;
-  localparam int CODE_WRITTEN_CYCLE = 7;
-
   realtime chip_reset_fall = 0;
   realtime bus_reset_fall = 0;
 
@@ -183,12 +177,12 @@
     fork
       if (kind != BUS_RESET) begin
         chip_reset_assert();
-        wait_ns(RESET_MIN_NS);
+        wait_ns(reset_min_ns());
         chip_reset_release();
       end
       if (kind != CHIP_RESET) begin
         bus_reset_assert();
-        wait_ns(RESET_MIN_NS);
+        wait_ns(reset_min_ns());
         bus_ops.delete();
         bus_ops.push_back(bus_op(1'b0, ID_ADDR));
         bus_reset_release(1'b1);
@@ -271,6 +265,10 @@
     int cycle;
     int old_until;
     int new_from;
+    int drop_cycle;
+    int taken_cycle;
+    int unwritten_cycle;
+    int written_cycle;
     int access_waits[2];
     int response_edges;
     int okay_steps;
@@ -285,6 +283,18 @@
     realtime pass_first;
     realtime pass_last;
     string what;
+
+    // Cycle 0 is the address phase and the request leaves at the end of cycle
+    // 1. C, the second or third chip_clk edge after that, falls between one
+    // and three chip_clk cycles later, and W between five and eight. A reset
+    // in a cycle that ends before the earliest C or W comes before it, and one
+    // in a cycle that starts after the latest comes after it.
+    drop_cycle = 1 + cycles_down(chip_period_ns, hclk_period_ns);
+    taken_cycle = 2 + cycles_up(3.0 * chip_period_ns, hclk_period_ns);
+    unwritten_cycle = 1 + cycles_down(5.0 * chip_period_ns, hclk_period_ns);
+    written_cycle = 2 + cycles_up(8.0 * chip_period_ns, hclk_period_ns);
+    $display("code access: hrst_n drops it to hclk cycle %0d and lets it land from %0d, chip_rst_n keeps the word to %0d and has it written from %0d",
+             drop_cycle, taken_cycle, unwritten_cycle, written_cycle);
 
     reset_both(10);
     write_config(CTRL_PASS, 32'h0);
@@ -309,7 +319,9 @@
       write = w == 1;
       for (int kind = CHIP_RESET; kind <= BOTH_RESETS; kind++) begin
         // step 0 is the address phase, later steps count chip_clk edges for one reset alone
-        last_step = kind != BOTH_RESETS ? ((access_waits[w] + 3) * 8 + 4) / 5 : access_waits[w] + 3;
+        last_step = access_waits[w] + 3;
+        if (kind != BOTH_RESETS)
+          last_step = cycles_up(last_step * hclk_period_ns, chip_period_ns);
         for (int step = 0; step <= last_step; step++) begin
           what = $sformatf("%s in %s step %0d of a code %s", reset_name(kind),
                            kind != BOTH_RESETS ? "chip_clk" : "hclk", step, access_name(write));
@@ -340,16 +352,16 @@
               wait (ahb_hsel === 1'b1 && ahb_htrans[1] === 1'b1);
               if (step == 0) begin
                 address_edge = $realtime - DRIVE_NS + hclk_period_ns;
-                wait_ns(real'(random_range(500, 17000)) / 1000.0);
+                wait_ns(real'(random_range(500, int'((hclk_period_ns - 3.0) * 1000.0))) / 1000.0);
               end else begin
                 @(posedge hclk);
                 address_edge = $realtime;
                 if (kind != BOTH_RESETS) begin
                   repeat (step - 1) @(posedge chip_clk);
-                  wait_ns(real'(random_range(500, 12000)) / 1000.0);
+                  wait_ns(real'(random_range(500, int'((chip_period_ns - 0.5) * 1000.0))) / 1000.0);
                 end else begin
                   repeat (step - 1) @(posedge hclk);
-                  wait_ns(real'(random_range(500, 19000)) / 1000.0);
+                  wait_ns(real'(random_range(500, int'((hclk_period_ns - 1.0) * 1000.0))) / 1000.0);
                 end
               end
               pulse_reset(kind, what);
@@ -359,8 +371,8 @@
           if (kind == BOTH_RESETS && bus_reset_fall < reset_fall)
             reset_fall = bus_reset_fall;
           cycle = step == 0 ? 0 : int'($floor((reset_fall - address_edge) / hclk_period_ns)) + 1;
-          old_until = kind == BUS_RESET ? CODE_DROP_CYCLE : CODE_UNWRITTEN_CYCLE;
-          new_from = kind == BUS_RESET ? CODE_TAKEN_CYCLE : CODE_WRITTEN_CYCLE;
+          old_until = kind == BUS_RESET ? drop_cycle : unwritten_cycle;
+          new_from = kind == BUS_RESET ? taken_cycle : written_cycle;
           completed = done && access_end <= reset_fall;
 
           // The request leaves at the end of hclk cycle 1 and passes the chip
@@ -488,13 +500,16 @@
     reg_write(IRQ_STATUS_ADDR, 32'hf);
   endtask
 
-  // The clocks repeat their phase every 8 chip_clk cycles at the nominal
-  // periods (100 ns), so a unit queued on such an edge meets hclk at the same
-  // phase each time and its report is loaded at the same hclk edge.
+  // The clocks come back to the same phase every phase_repeat_edges()
+  // chip_clk edges, 8 at the nominal periods (100 ns), so a unit queued on
+  // such an edge meets hclk at the same phase each time and its report is
+  // loaded at the same hclk edge.
+  int phase_repeat = 8;
+
   task automatic queue_aligned(int tag, output realtime queued);
     do
       @(chip_tick);
-    while (stream.size() != 0 || edge_count % 8 != 0);
+    while (stream.size() != 0 || edge_count % phase_repeat != 0);
     queued = $realtime;
     queue_unit(tag);
   endtask
@@ -534,6 +549,13 @@
     realtime reset_fall;
     real step_ns;
     string what;
+
+    phase_repeat = phase_repeat_edges();
+    $display("report units queued every %0d chip_clk edges, where the clocks repeat their phase", phase_repeat);
+    if (phase_repeat > PHASE_REPEAT_LIMIT) begin
+      fail($sformatf("the clocks repeat their phase only every %0d chip_clk edges", phase_repeat));
+      return;
+    end
 
     reset_both(10);
     recover_irq_cfg = IRQ_EVERY_REPORT;
@@ -577,9 +599,18 @@
     for (int pass = 0; pass < 4; pass++) begin
       kind = pass % 3;
       pending_first = pass == 3;
-      // steps count chip_clk cycles for chip_rst_n alone, hclk cycles otherwise, from edge L
-      first_step = kind == CHIP_RESET ? -10 : -12;
-      last_step = kind == CHIP_RESET ? 8 : 4;
+      // Steps count chip_clk cycles for chip_rst_n alone, from six hclk cycles
+      // before edge L to five after it. Otherwise they count hclk cycles, from
+      // one before the last step at which the reset, three hclk cycles long
+      // and released at the next edge, ends more than four chip_clk cycles
+      // before L - 3, to L + 4.
+      if (kind == CHIP_RESET) begin
+        first_step = -cycles_up(6.0 * hclk_period_ns, chip_period_ns);
+        last_step = cycles_up(5.0 * hclk_period_ns, chip_period_ns);
+      end else begin
+        first_step = -10 - cycles_down(4.0 * chip_period_ns + DRIVE_NS, hclk_period_ns);
+        last_step = 4;
+      end
       step_ns = kind == CHIP_RESET ? chip_period_ns : hclk_period_ns;
       for (int step = first_step; step <= last_step; step++) begin
         what = $sformatf("%s %0d %s cycles from report edge L", reset_name(kind), step, clock_name(kind));
@@ -616,8 +647,8 @@
         flagged = words[5][3];
         check_whole(words, what);
         if (irq_rise > queued && arrived)
-          check(irq_rise == load_edge + 3 * hclk_period_ns, $sformatf("%s: irq rose %.1f ns after edge L", what,
-                                                                      irq_rise - load_edge));
+          check(irq_rise > load_edge + 3 * hclk_period_ns - 0.0005 && irq_rise < load_edge + 3 * hclk_period_ns + 0.0005,
+                $sformatf("%s: irq rose %.1f ns after edge L", what, irq_rise - load_edge));
         if (kind == CHIP_RESET) begin
           // lost before L, discarded from L to L + 2, arrived after L + 2
           check(arrived == (slot >= 2), $sformatf("%s: reset in hclk cycle %0d after L, REP_SEQ %0d", what, slot, seq));
