@@ -79,14 +79,14 @@ synth_command = mkdir -p $(SYNTH_DIR) && $(synthesis_command)
 synth: kit
 	$(call stage,synth,$(synth_inputs),synth_command,$(NETLIST) $(SYNTH_DIR)/cells_by_unit.txt)
 
-floorplan_inputs = flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl $(FLOW_SDC) $(NETLIST) $(KIT_FILES)
+floorplan_inputs = flow/setup.tcl flow/geometry.tcl flow/floorplan.tcl flow/pdn.tcl $(FLOW_SDC) $(NETLIST) $(KIT_FILES)
 floorplan_command = mkdir -p $(LAYOUT_DIR) \
 	&& $(call router_command,flow/floorplan.tcl,$(LAYOUT_DIR)/1_floorplan.log) \
 	&& $(call router_command,flow/pdn.tcl,$(LAYOUT_DIR)/2_pdn.log)
 floorplan: synth
 	$(call stage,floorplan,$(floorplan_inputs),floorplan_command,$(LAYOUT_DIR)/2_pdn.odb)
 
-place_inputs = flow/setup.tcl flow/reports.tcl flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl $(FLOW_SDC) \
+place_inputs = flow/setup.tcl flow/geometry.tcl flow/layer_rc.tcl flow/reports.tcl flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl $(FLOW_SDC) \
 	$(LAYOUT_DIR)/2_pdn.odb $(KIT_FILES)
 place_command = $(call router_command,flow/place.tcl,$(LAYOUT_DIR)/3_place.log)
 place: floorplan
@@ -221,13 +221,13 @@ ci:
 	$(MAKE) --no-print-directory equivalence
 
 # clock tree, timing repair and legalization on the placed database
-cts_inputs = flow/setup.tcl flow/cts.tcl flow/scan_reorder.tcl flow/clock_gate_buffers.tcl scripts/scan_trace.tcl $(FLOW_SDC) $(LAYOUT_DIR)/3_place.odb $(KIT_FILES)
+cts_inputs = flow/setup.tcl flow/geometry.tcl flow/layer_rc.tcl flow/cts.tcl flow/clock_levels.tcl flow/scan_reorder.tcl flow/clock_gate_buffers.tcl scripts/scan_trace.tcl $(FLOW_SDC) $(LAYOUT_DIR)/3_place.odb $(KIT_FILES)
 cts_command = $(call router_command,flow/cts.tcl,$(LAYOUT_DIR)/4_cts.log)
 cts: place
 	$(call stage,cts,$(cts_inputs),cts_command,$(LAYOUT_DIR)/4_cts.odb $(LAYOUT_DIR)/4_cts.def)
 
 # global route and repair, antennas, decaps, detailed route and fill
-route_inputs = flow/setup.tcl flow/reports.tcl flow/route.tcl flow/trunk_routing.tcl scripts/clock_trace.tcl scripts/scan_trace.tcl $(ROUTE_HOOK) \
+route_inputs = flow/setup.tcl flow/layer_rc.tcl flow/reports.tcl flow/route.tcl flow/trunk_routing.tcl scripts/clock_trace.tcl scripts/scan_trace.tcl $(ROUTE_HOOK) \
 	$(FLOW_SDC) $(LAYOUT_DIR)/4_cts.odb $(KIT_FILES)
 route_command = $(call router_command,flow/route.tcl,$(LAYOUT_DIR)/5_route.log)
 route: cts

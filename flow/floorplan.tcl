@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/geometry.tcl
 
 # The cells come from the platform's views of the kit, as the sign-off reads
 # them. The kit's own cell LEF gives the antenna diode a gate area, which
@@ -38,16 +39,6 @@ proc snap_up {value origin step} {
 # little of a partly blocked routing cell.
 proc aligned_top {top} {
     expr {[snap_up [expr {$top - 1.5}] 0 6.9] + 1.5}
-}
-
-proc instances_of {master} {
-    set found {}
-    foreach instance [[ord::get_db_block] getInsts] {
-        if {[[$instance getMaster] getName] eq $master} {
-            lappend found [list [$instance getName] $instance]
-        }
-    }
-    return [lmap entry [lsort -dictionary -index 0 $found] { lindex $entry 1 }]
 }
 
 # chip-period buffer

@@ -1,11 +1,11 @@
 source flow/setup.tcl
+source flow/geometry.tcl
 source flow/reports.tcl
 read_db $layout/2_pdn.odb
 read_sdc $flow_sdc
 
 set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
-set_wire_rc -signal -layer met2
-set_wire_rc -clock -layer met4
+source flow/layer_rc.tcl
 set_routing_layers -signal met1-met4 -clock met4-met5
 
 # scan flip-flops
@@ -179,32 +179,10 @@ foreach {port cells} $reset_cells {
 # repairs, so they must meet the slew limits as built.
 set reset_leaf 24
 set reset_span [ord::microns_to_dbu 400]
-set reset_leaf_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
+# buf_8 leaves reached 0.78 ns over the wider leaf groups of one placement
+# (runs/r16).
+set reset_leaf_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_12]
 set reset_node_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_16]
-set macro_boxes {}
-foreach instance [[ord::get_db_block] getInsts] {
-    if {[[$instance getMaster] isBlock]} { lappend macro_boxes [$instance getBBox] }
-}
-
-# A point on a macro or in its 10 um halo moves out past its nearest
-# edge, and every point stays in the core.
-proc clear_of_macros {x y} {
-    global macro_boxes core
-    set margin [ord::microns_to_dbu 12]
-    foreach box $macro_boxes {
-        set left [expr {[$box xMin] - $margin}]
-        set right [expr {[$box xMax] + $margin}]
-        set bottom [expr {[$box yMin] - $margin}]
-        set top [expr {[$box yMax] + $margin}]
-        if {$x <= $left || $x >= $right || $y <= $bottom || $y >= $top} continue
-        set moves [list [list [expr {$x - $left}] $left $y] [list [expr {$right - $x}] $right $y] \
-            [list [expr {$y - $bottom}] $x $bottom] [list [expr {$top - $y}] $x $top]]
-        lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
-    }
-    set margin [ord::microns_to_dbu 5]
-    list [expr {min(max($x, [$core xMin] + $margin), [$core xMax] - $margin)}] \
-        [expr {min(max($y, [$core yMin] + $margin), [$core yMax] - $margin)}]
-}
 
 # Adds a buffer at a point from a new net, which it returns with the
 # buffer's input pin. Cells and nets take one namespace in a netlist, so
@@ -212,7 +190,7 @@ proc clear_of_macros {x y} {
 proc add_reset_buffer {name master x y} {
     global reset_tree_nets reset_tree_cells
     set block [ord::get_db_block]
-    lassign [clear_of_macros $x $y] x y
+    lassign [clear_of_macros $x $y 12] x y
     set output [odb::dbNet_create $block $name]
     set cell [odb::dbInst_create $block $master ${name}_buffer]
     $cell setLocation [expr {int($x - [$master getWidth] / 2)}] [expr {int($y - [$master getHeight] / 2)}]

@@ -8,20 +8,7 @@ read_sdc $flow_sdc
 
 set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
 
-# wire estimates
-# Extraction with the kit's maximum rules gave about 2.1 times the
-# capacitance and 1.15 times the resistance that the layers' LEF values
-# give, over the nets of the first routed database, so the estimates are
-# scaled by that much.
-foreach layer {met1 met2 met3 met4 met5} {
-    set shape [[[ord::get_db] getTech] findLayer $layer]
-    set width [ord::dbu_to_microns [$shape getWidth]]
-    set resistance [expr {1.15 * [$shape getResistance] / $width / 1000.0}]
-    set capacitance [expr {2.1 * ([$shape getCapacitance] * $width + 2 * [$shape getEdgeCapacitance])}]
-    set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
-}
-set_wire_rc -signal -layer met2
-set_wire_rc -clock -layer met4
+source flow/layer_rc.tcl
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
 
