@@ -4,7 +4,7 @@
 # later routes at double width. Extracted, such a net gave edges of up to
 # 0.79 ns, twice the clock limit.
 set gate_buffer_master sky130_fd_sc_hd__clkbuf_16
-set gate_reach_um 150.0
+set gate_reach_um 100.0
 
 proc pin_point {iterm} {
     set box [$iterm getBBox]
@@ -12,9 +12,10 @@ proc pin_point {iterm} {
         [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# The buffer stands at the middle of several loads, and halfway to a single
-# load that lies beyond reach, so that neither the gate nor the buffer drives
-# the whole span.
+# The buffer stands toward the middle of several loads, and halfway to a
+# single load that lies beyond reach, but never more than 100 um from the
+# gate, which drives 0.30 ns at ss into 59 fF, 160 um of trunk wire and the
+# buffer.
 set gate_buffers 0
 foreach gate [lsort -dictionary [lmap cell [[ord::get_db_block] getInsts] {
     set output [$cell findITerm GCLK]
@@ -40,6 +41,11 @@ foreach gate [lsort -dictionary [lmap cell [[ord::get_db_block] getInsts] {
         if {$reach <= $gate_reach_um} continue
         set x [expr {($x + $gate_x) / 2}]
         set y [expr {($y + $gate_y) / 2}]
+    }
+    set step [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+    if {$step > $gate_reach_um} {
+        set x [expr {$gate_x + ($x - $gate_x) * $gate_reach_um / $step}]
+        set y [expr {$gate_y + ($y - $gate_y) * $gate_reach_um / $step}]
     }
     set buffer [insert_buffer -buffer_cell $gate_buffer_master -net [$net getName] -location [list $x $y] \
         -buffer_name clock_gate_buffer_ -net_name clock_gate_net_]

@@ -1,23 +1,15 @@
 source flow/setup.tcl
+source flow/geometry.tcl
 read_db $layout/3_place.odb
 read_sdc $flow_sdc
 
 set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
 
-# wire estimates
-# Extraction with the kit's maximum rules gave about 2.1 times the
-# capacitance and 1.15 times the resistance that the layers' LEF values
-# give, over the nets of the first routed database, so the estimates are
-# scaled by that much.
-foreach layer {met1 met2 met3 met4 met5} {
-    set shape [[[ord::get_db] getTech] findLayer $layer]
-    set width [ord::dbu_to_microns [$shape getWidth]]
-    set resistance [expr {1.15 * [$shape getResistance] / $width / 1000.0}]
-    set capacitance [expr {2.1 * ([$shape getCapacitance] * $width + 2 * [$shape getEdgeCapacitance])}]
-    set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
-}
-set_wire_rc -signal -layer met2
-set_wire_rc -clock -layer met4
+source flow/layer_rc.tcl
+
+# The clock nets above the leaf buffers are priced at the trunk's width, so
+# that the trees are built and judged on what will be routed.
+set_layer_figures double
 set_routing_layers -signal met1-met4 -clock met4-met5
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
@@ -25,28 +17,6 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set trunk_master [$db findMaster sky130_fd_sc_hd__clkbuf_16]
 set trunk_cells {}
-
-proc um {value} { ord::microns_to_dbu $value }
-
-proc instances_of {master} {
-    set found {}
-    foreach instance [[ord::get_db_block] getInsts] {
-        if {[[$instance getMaster] getName] eq $master} {
-            lappend found [list [$instance getName] $instance]
-        }
-    }
-    return [lmap entry [lsort -dictionary -index 0 $found] { lindex $entry 1 }]
-}
-
-proc pin_centre {iterm} {
-    set box [$iterm getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-proc port_centre {name} {
-    set box [[[ord::get_db_block] findBTerm $name] getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
 
 # Adds a trunk buffer at a point, given in dbu, from one net to a new one.
 # The buffer is named after its output net with a suffix, because a netlist
@@ -83,7 +53,6 @@ set gaps {}
 foreach left [lrange $columns 0 end-1] right [lrange $columns 1 end] {
     lappend gaps [expr {([lindex $left 1] + [lindex $right 0]) / 2}]
 }
-set macro_boxes [lmap macro [concat $buffers [instances_of $code_macro]] { $macro getBBox }]
 
 # chip_clk trunk
 # The met5 trunk runs along the read channel from the west pin and is
@@ -107,8 +76,8 @@ set spines [concat [expr {([$core xMin] + [lindex $columns 0 0]) / 2}] $gaps [ex
 # Feed buffers split every stretch of the trunk into pieces of 400 um at
 # most. A clkbuf_16 driving a whole stretch of 750 to 1000 um gave edges of
 # up to 0.56 ns on extracted wires at ss, against 0.40 ns allowed.
-proc add_trunk_feeds {name from_x from_y to_x to_y input} {
-    set count [expr {int(ceil(hypot($to_x - $from_x, $to_y - $from_y) / [um 400])) - 1}]
+proc add_trunk_feeds {name from_x from_y to_x to_y input {reach 400}} {
+    set count [expr {int(ceil(hypot($to_x - $from_x, $to_y - $from_y) / [um $reach])) - 1}]
     for {set index 1} {$index <= $count} {incr index} {
         set x [expr {$from_x + ($to_x - $from_x) * $index / ($count + 1)}]
         set y [expr {$from_y + ($to_y - $from_y) * $index / ($count + 1)}]
@@ -133,13 +102,16 @@ set trunk_net [add_trunk_feeds chip_clk_feed_3 $previous $channel_y [lindex $spi
 dict set heads [lindex $spines end] [add_trunk_buffer chip_clk_head_3 [lindex $spines end] $channel_y $trunk_net]
 
 # Every tap has a spine driver of its own. For a tap in the north band it
-# stands at the north end of the spine, above the north macro row.
+# stands at the north end of the spine, above the north macro row. Feed
+# buffers split a way to the tap of over 300 um, so that the last one can
+# also drive the copies of a tap buffer (runs/r16).
 set north_mouth [expr {[[[lindex $buffers 3] getBBox] yMax] + [um 20]}]
 proc spine_driver {name x y} {
     global spines heads north_mouth channel_y
     set spine [lindex [lsort -real -index 0 [lmap spine $spines { list [expr {abs($spine - $x)}] $spine }]] 0 1]
     set at [expr {$y > $north_mouth ? $north_mouth : $channel_y}]
-    add_trunk_buffer $name $spine $at [dict get $heads $spine]
+    set net [add_trunk_buffer $name $spine $at [dict get $heads $spine]]
+    add_trunk_feeds ${name}_feed $spine $at $x $y $net 300
 }
 
 # chip_clk taps
@@ -199,29 +171,25 @@ proc nearest {taps x y} {
     return $best
 }
 
-proc outside_macros {x y} {
-    global macro_boxes
-    set margin [um 10]
-    foreach box $macro_boxes {
-        set left [expr {[$box xMin] - $margin}]
-        set right [expr {[$box xMax] + $margin}]
-        set bottom [expr {[$box yMin] - $margin}]
-        set top [expr {[$box yMax] + $margin}]
-        if {$x <= $left || $x >= $right || $y <= $bottom || $y >= $top} continue
-        set moves [list [list [expr {$x - $left}] $left $y] [list [expr {$right - $x}] $right $y] \
-            [list [expr {$y - $bottom}] $x $bottom] [list [expr {$top - $y}] $x $top]]
-        lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
-    }
-    list $x $y
-}
-
+# The channel taps take only registers between the macro rows. Registers of
+# the write channels nearest to them lie across a macro, and their trees
+# spanned both rows and came out two levels deeper (runs/r16).
 set fixed_count [llength $fixed_taps]
+set channel_left [lindex $columns 0 0]
+set channel_right [lindex $columns end 1]
+proc tap_for {taps x y} {
+    global fixed_count south_top north_bottom channel_left channel_right
+    if {$x >= $channel_left && $x <= $channel_right && $y >= $south_top && $y <= $north_bottom} {
+        return [nearest $taps $x $y]
+    }
+    expr {$fixed_count + [nearest [lrange $taps $fixed_count end] $x $y]}
+}
 for {set round 0} {$round < 10} {incr round} {
     set taps [concat $fixed_taps $free_taps]
     set sums [lrepeat [llength $taps] {0 0 0}]
     foreach point $points {
         lassign $point x y weight
-        set index [nearest $taps $x $y]
+        set index [tap_for $taps $x $y]
         lassign [lindex $sums $index] count x_sum y_sum
         lset sums $index [list [expr {$count + $weight}] [expr {$x_sum + $weight * $x}] [expr {$y_sum + $weight * $y}]]
     }
@@ -229,7 +197,7 @@ for {set round 0} {$round < 10} {incr round} {
     foreach sum [lrange $sums $fixed_count end] {
         lassign $sum count x y
         if {$count >= $least_sinks} {
-            lappend moved [outside_macros [expr {$x / $count}] [expr {$y / $count}]]
+            lappend moved [clear_of_macros [expr {$x / $count}] [expr {$y / $count}] 10]
         }
     }
     set free_taps $moved
@@ -246,7 +214,7 @@ foreach tap $taps {
 set tap_load [lrepeat [llength $taps] 0]
 foreach iterm $chip_sinks {
     if {[[$iterm getInst] isBlock] || $iterm in $gate_pins} continue
-    set index [nearest $taps {*}[pin_centre $iterm]]
+    set index [tap_for $taps {*}[pin_centre $iterm]]
     $iterm connect [lindex $tap_nets $index]
     lset tap_load $index [expr {[lindex $tap_load $index] + [sink_weight $iterm]}]
 }
@@ -292,16 +260,19 @@ source flow/scan_reorder.tcl
 # net that is not named keeps its single driver. The register clock pins are
 # aimed at 0.20 ns at the slow corner, because sign-off allows 150 ps at the
 # typical corner, where a slew is about two thirds of the slow one. An aim of
-# 0.32 ns left 2,094 pins at up to 201 ps there.
+# 0.32 ns left 2,094 pins at up to 201 ps there. Above the leaf buffers the
+# trees take clkbuf_16 alone, the cell that reaches furthest. With clkbuf_4
+# and clkbuf_8 there too, and the trunk priced at its own width, every tap
+# came out about 0.5 ns later (runs/r16).
 set gated_nets {}
 foreach gate [concat [instances_of sky130_fd_sc_hd__sdlclkp_4] [instances_of sky130_fd_sc_hd__dlclkp_4]] {
     lappend gated_nets [[$gate findITerm GCLK] getNet]
 }
 set buffer_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-clock_tree_synthesis -clk_nets [lmap net $gated_nets { $net getName }] -buf_list $buffer_list \
+clock_tree_synthesis -clk_nets [lmap net $gated_nets { $net getName }] -buf_list sky130_fd_sc_hd__clkbuf_16 -sink_clustering_buffer $buffer_list \
     -max_skew 0.15 -max_slew 0.20 -apply_ndr none
 source flow/clock_gate_buffers.tcl
-clock_tree_synthesis -clk_nets [lmap net [concat $tap_nets [list $bus_root]] { $net getName }] -buf_list $buffer_list \
+clock_tree_synthesis -clk_nets [lmap net [concat $tap_nets [list $bus_root]] { $net getName }] -buf_list sky130_fd_sc_hd__clkbuf_16 -sink_clustering_buffer $buffer_list \
     -max_skew 0.15 -max_slew 0.20 -apply_ndr none
 set_propagated_clock [all_clocks]
 
@@ -352,6 +323,8 @@ foreach iterm $macro_pins {
     incr macro_index
 }
 
+source flow/clock_levels.tcl
+
 # tap balance
 # Each tap's tree is built alone, so the taps of small or near groups come
 # early. Buffers go in front of those taps until every tap's registers are
@@ -391,14 +364,26 @@ proc mean_latency {net} {
     expr {$total / $count}
 }
 
+# The stages go in front of each tap's spine driver, which stands where the
+# trunk meets the spine, so that each stage drives only the next one, and
+# the tap buffer, its copies and any repeater keep their clkbuf_16 drivers.
+set spine_cells {}
+for {set index 0} {$index < [llength $tap_nets] + [llength $gate_taps]} {incr index} {
+    lappend spine_cells [$block findInst chip_clk_spine_${index}_buffer]
+}
 set stage_master [$db findMaster sky130_fd_sc_hd__clkbuf_2]
 set stage_delay 0.2
 set stages 0
 for {set round 0} {$round < 4} {incr round} {
     estimate_parasitics -placement
-    set latencies [lmap net [concat $tap_nets $gate_taps] { mean_latency $net }]
+    set latencies [lmap cell $spine_cells { mean_latency [[$cell findITerm X] getNet] }]
     if {!$round} {
-        set target [tcl::mathfunc::max {*}$latencies]
+        # A tap later than all others is left up to two stages later, since
+        # pulling every tap to it would add its lead to the insertion delay,
+        # which the crossing bound of scan_en can't absorb. More than that
+        # broke the skew limit at the port registers (runs/r16).
+        lassign [lsort -real -decreasing $latencies] latest second
+        set target [expr {max($second, $latest - 2 * $stage_delay)}]
     } else {
         # stage delay as measured on the last round
         set gained [lmap before $previous after $latencies count $counts { expr {$count ? ($after - $before) / $count : 0} }]
@@ -407,24 +392,22 @@ for {set round 0} {$round < 4} {incr round} {
     }
     puts [format "tap balance %d: %s ns, stage %.3f ns" $round [join [lmap latency $latencies { format %.2f $latency }]] $stage_delay]
     set counts {}
-    foreach net [concat $tap_nets $gate_taps] latency $latencies {
+    foreach cell $spine_cells latency $latencies {
         set count [expr {max(0, int(($target - $latency) / $stage_delay + ($round ? 0.5 : 0)))}]
         lappend counts $count
-        set tap_cell [[$net getFirstOutput] getInst]
-        set tap_input [$tap_cell findITerm A]
-        if {$tap_input eq "NULL"} { set tap_input [$tap_cell findITerm CLK] }
-        lassign [$tap_cell getLocation] x y
+        set spine_input [$cell findITerm A]
+        lassign [$cell getLocation] x y
         for {set index 0} {$index < $count} {incr index} {
-            set input [$tap_input getNet]
+            set input [$spine_input getNet]
             set output [odb::dbNet_create $block chip_clk_delay_$stages]
             $output setSigType CLOCK
-            set cell [odb::dbInst_create $block $stage_master chip_clk_delay_${stages}_buffer]
-            $cell setLocation $x $y
-            $cell setPlacementStatus PLACED
-            $tap_input disconnect
-            [$cell findITerm A] connect $input
-            [$cell findITerm X] connect $output
-            $tap_input connect $output
+            set stage [odb::dbInst_create $block $stage_master chip_clk_delay_${stages}_buffer]
+            $stage setLocation $x $y
+            $stage setPlacementStatus PLACED
+            $spine_input disconnect
+            [$stage findITerm A] connect $input
+            [$stage findITerm X] connect $output
+            $spine_input connect $output
             incr stages
         }
     }
@@ -439,13 +422,22 @@ puts "tap balance: $stages stages"
 # and it feeds the front copy bit for bit without logic. The two copies
 # have clock gates of their own, and the derates on the two gated trees
 # below the hclk root took one or two hold buffers on each of the 375 bits.
-# The pending gate is clocked two stages late instead, out of the 20 ns
-# hclk period.
+# The pending gate is clocked late instead, out of the 20 ns hclk period,
+# by stages in front of it until its registers' mean arrival at ss is
+# 0.30 ns after the front copy's. Counted as two stages, the
+# offset was lost when the level repair copied a buffer in one tree and
+# not in the other, which took 244 hold buffers (runs/r16).
 set late_gate [$block findInst u_ahb_slave.u_regs.u_pending_gate.u_gate]
-if {$late_gate eq "NULL"} { error "cts: no pending report clock gate" }
+set front_gate [$block findInst u_ahb_slave.u_regs.u_front_gate.u_gate]
+if {$late_gate eq "NULL" || $front_gate eq "NULL"} { error "cts: no report clock gates" }
 set late_clock [$late_gate findITerm CLK]
 lassign [$late_gate getLocation] x y
-for {set index 0} {$index < 2} {incr index} {
+set report_offset 0.30
+for {set index 0} {$index < 6} {incr index} {
+    estimate_parasitics -placement
+    set offset [expr {[mean_latency [[$late_gate findITerm GCLK] getNet]] - [mean_latency [[$front_gate findITerm GCLK] getNet]]}]
+    puts [format "report copies: pending %.3f ns after the front copy" $offset]
+    if {$offset >= $report_offset} break
     set input [$late_clock getNet]
     set output [odb::dbNet_create $block hclk_delay_$index]
     $output setSigType CLOCK
@@ -458,9 +450,58 @@ for {set index 0} {$index < 2} {incr index} {
     $late_clock connect $output
 }
 
+# early hclk leaves
+# hclk has no taps to balance after the level repair, whose copies speed up
+# the branches they split, and the synchronizers at the reset pins hang on
+# branches of lone buffers. The sign-off holds port registers within 0.6 ns
+# of their mean, and one such synchronizer was 0.66 ns early (runs/r16). A
+# leaf buffer whose registers are clocked more than 0.15 ns before the mean
+# hclk register at ss gets clkbuf_2 stages in front of it. The pending
+# report copy, late on purpose, is left out of the mean.
+set late_sinks [dict create]
+foreach iterm [sinks_below [[$late_gate findITerm GCLK] getNet]] { dict set late_sinks [$iterm getId] 1 }
+set early_stages 0
+for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics -placement
+    set leaves [dict create]
+    set total 0.0
+    set count 0
+    foreach iterm [sinks_below $bus_net] {
+        if {[dict exists $late_sinks [$iterm getId]]} continue
+        set arrival [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]
+        set total [expr {$total + $arrival}]
+        incr count
+        set leaf [[[$iterm getNet] getFirstOutput] getInst]
+        if {[is_clock_buffer $leaf]} { dict lappend leaves [$leaf getName] $arrival }
+    }
+    set mean [expr {$total / $count}]
+    set added 0
+    dict for {name arrivals} $leaves {
+        set leaf_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        if {$leaf_mean >= $mean - 0.15} continue
+        set leaf [$block findInst $name]
+        set leaf_input [$leaf findITerm A]
+        set output [odb::dbNet_create $block hclk_delay_early_$early_stages]
+        $output setSigType CLOCK
+        set cell [odb::dbInst_create $block $stage_master hclk_delay_early_${early_stages}_buffer]
+        $cell setLocation {*}[$leaf getLocation]
+        $cell setPlacementStatus PLACED
+        set input [$leaf_input getNet]
+        $leaf_input disconnect
+        [$cell findITerm A] connect $input
+        [$cell findITerm X] connect $output
+        $leaf_input connect $output
+        puts [format "early hclk leaf: %s at %.3f ns, mean %.3f ns" $name $leaf_mean $mean]
+        incr early_stages
+        incr added
+    }
+    if {!$added} break
+}
+puts "early hclk leaves: $early_stages stages"
+
 detailed_placement
 foreach cell [$block getInsts] {
-    if {[regexp {^(chip_clk|hclk)_delay_} [$cell getName]]} { $cell setPlacementStatus FIRM }
+    if {[regexp {^(chip_clk|hclk)_delay_|^clock_level_} [$cell getName]]} { $cell setPlacementStatus FIRM }
 }
 
 # trunk rule

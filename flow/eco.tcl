@@ -47,6 +47,50 @@ proc hold_trunk_cells {trunk_nets touch} {
     }
 }
 
+# reset synchronizer clocks
+# The reset synchronizers stand at the other domain's reset pin, away from
+# their own clock's registers, on branches of lone buffers that the clock
+# tree stage's estimate prices high. Extracted, the chip reset
+# synchronizer's hclk pins came 0.66 ns before the mean hclk register,
+# against the sign-off's 0.6 ns at port registers (runs/r16). A leaf buffer
+# of a synchronizer that is more than 0.3 ns early is swapped for the
+# delay cell that comes nearest to the mean.
+proc slow_reset_synchronizer_leaves {} {
+    set block [ord::get_db_block]
+    set delays {sky130_fd_sc_hd__clkdlybuf4s15_1 0.11 sky130_fd_sc_hd__clkdlybuf4s25_1 0.24
+        sky130_fd_sc_hd__clkdlybuf4s50_1 0.57}
+    foreach {clock pattern} {hclk u_cdc.u_chip_reset_sync.* chip_clk u_cdc.u_bus_reset_sync.*} {
+        set arrivals {}
+        foreach pin [all_registers -clock $clock -clock_pins] {
+            if {[get_property [get_property $pin instance] is_macro]} continue
+            lappend arrivals [get_property $pin arrival_max_rise]
+        }
+        set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        set swapped [dict create]
+        foreach cell [$block getInsts] {
+            set iterm [$cell findITerm CLK]
+            if {![string match $pattern [$cell getName]] || $iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+            set pin [sta::db_to_sta_pin $iterm]
+            set early [expr {$mean - [get_property $pin arrival_max_rise]}]
+            set leaf [[[$iterm getNet] getFirstOutput] getInst]
+            if {$early <= 0.3 || [dict exists $swapped [$leaf getName]] || ![trace_is_clock_buffer [[$leaf getMaster] getName]]} continue
+            set best {}
+            set best_error Inf
+            foreach {master added} $delays {
+                set error [expr {abs($early - $added)}]
+                if {$error < $best_error} {
+                    set best $master
+                    set best_error $error
+                }
+            }
+            puts [format "reset synchronizer: %s %.3f ns before the %s mean, %s becomes %s" \
+                [get_full_name $pin] $early $clock [$leaf getName] $best]
+            $leaf swapMaster [[ord::get_db] findMaster $best]
+            dict set swapped [$leaf getName] 1
+        }
+    }
+}
+
 set_routing_layers -signal met1-met4 -clock met4-met5
 set trunk_route_options {}
 if {[info exists env(ROUTE_HOOK)]} {
@@ -178,9 +222,16 @@ for {set round 1} {$round <= 5} {incr round} {
         repair_timing -setup -setup_margin 0.05
     }
     unset_case_analysis [get_ports scan_en]
+
+    # Nets that test_mode holds constant carry no slew in the timer, but the
+    # sign-off holds them to the limits as well. A test_mode net of 1.4 mm
+    # reached 1.32 ns (runs/r16).
+    unset_case_analysis [get_ports test_mode]
     repair_design
+    set_case_analysis 0 [get_ports test_mode]
     if {$round == 1} {
         split_leaf_clock_nets $trunk_nets 0.22
+        slow_reset_synchronizer_leaves
     }
 
     set resized 0
