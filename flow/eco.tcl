@@ -85,7 +85,10 @@ proc slow_reset_synchronizer_leaves {} {
             }
             puts [format "reset synchronizer: %s %.3f ns before the %s mean, %s becomes %s" \
                 [get_full_name $pin] $early $clock [$leaf getName] $best]
+            set touch [$leaf isDoNotTouch]
+            $leaf setDoNotTouch 0
             $leaf swapMaster [[ord::get_db] findMaster $best]
+            $leaf setDoNotTouch $touch
             dict set swapped [$leaf getName] 1
         }
     }
