@@ -119,3 +119,85 @@ absorbs.
 Noted without a fault: the 3.3 mm met5 clock trunk (about 0.32 pF) needs at
 least two drive points to stay within the 0.40 ns clock transition limit.
 This is part of the clock tree plan.
+
+Clock distribution
+------------------
+
+The clock distribution of the Floorplan document was reviewed the same way
+before its scripts were changed, on its own text, the requirements and the
+kit's Liberty and LEF data. The reviewer worked the worst net of a tap, a
+gated subtree in the detector, hold at ff between two taps, the trunk check
+after the repairs and a scan chain across taps through the plan. "covered
+by" names the project's report or the sign-off check that shows the case on
+each layout, and record r16 gives the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 34 14 8
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - state
+   * - CK-1
+     - high
+     - a tap buffer copied onto its input net loads the clkbuf_2 delay stage in front of it with two clkbuf_16 inputs and 67 fF of wire, 0.69 ns at ss; at the latest tap the spine driver goes to 0.41 ns
+     - the delay stages stand in front of the spine driver, so the tap and its copies keep a clkbuf_16 driver; every copy is taken back if the net above it then exceeds the aim
+     - transition report (clock nets above the leaf buffers), clock level lines of the tree stage's log
+     - fixed
+   * - CK-2
+     - high
+     - with 4.5 to 5.7 ns of insertion counted from the pin, the east outputs miss their budget and the inputs their hold
+     - port budgets count from the mean clock arrival at the registers, which the plan now states; the insertion still shifts the scan_en paths under the 12.5 ns crossing bound and the reset recovery, so the plan bounds chip_clk's insertion to about 5.4 ns at ss and adds no level that the latest tap does not need
+     - sign-off slack (port budgets, max delay, recovery), clock report
+     - fixed in the plan
+   * - CK-3
+     - medium
+     - the 1.33 detour was measured against spanning trees, while the estimate uses Steiner trees; a 4-load net at the 0.30 ns aim can route to 0.47 ns
+     - the estimate is compared with extraction on the same nets (0.73 of the extracted edge at the tenth percentile on full4), and the aim is lowered to 0.27 ns
+     - estimate check, transition report
+     - fixed
+   * - CK-4
+     - medium
+     - registers on two taps share only the root and two trunk buffers; the derates on the rest take 0.29 ns at ff and 0.73 ns at ss before the hold margin
+     - hold is repaired at ss and ff with the 0.1 ns margin and counted by class; the unshared delay is not reduced (see Tap balance in the Floorplan document)
+     - hold classes report, sign-off slack (hold)
+     - open (cost in hold buffers)
+   * - CK-5
+     - medium
+     - a gated subtree hangs 1.0 ns below the ungated registers of its tap, and a gate that is a tap of its own sees its enable 1.9 ns early
+     - the tree builder balances gated branches inside a tap; gates of 250 registers or more are taps, the enable paths are timed by the sign-off's gating check, and a tap later than all others by more than two stages is left late rather than delaying every tap
+     - clock report, sign-off slack (gating, setup)
+     - fixed in the plan
+   * - CK-6
+     - medium
+     - a scan chain across taps fails hold by 0.17 ns at ff, into a gated subtree by 0.46 ns at ss, and from hclk to chip_clk by 3.6 ns
+     - every chain stays in one clock, and the chains are stitched again by clock net once the taps exist; the remaining links get hold buffers at ss and ff
+     - scan shift simulation on the final netlist, sign-off slack (shift mode)
+     - fixed in the plan
+   * - CK-7
+     - low
+     - the stage counts, the tt and ff factors and the balance spread in the plan disagree with the Liberty data
+     - figures recomputed from Liberty (6 to 9 stages to a spine driver, 0.63 and 0.43 of the ss delay per stage); measured insertion is taken from the clock report
+     - clock report
+     - fixed
+   * - CK-8
+     - low
+     - "555 um of double-width met4 is 48 ohm against 178 fF" takes met5's capacitance
+     - 122 fF on met4 and 178 fF on met5
+     - none needed
+     - fixed
+   * - CK-9
+     - low
+     - the report copies' gates have 375 registers each, so by the tap rule they would be taps, which would remove the pending copy's offset
+     - hclk has no taps; both gates hang in the hclk tree, and the pending copy is clocked late by stages until its registers are 0.34 ns after the front copy's at ss
+     - hold classes report (data across a clock gate)
+     - fixed
+   * - CK-10
+     - low
+     - the SRAM clk0 pins lie on the macros' west sides, 375 um from the read channel, not on the read channel's taps
+     - the plan names the taps that clock clk0 and clk1
+     - clock report (SRAM offset)
+     - fixed in the plan

@@ -189,3 +189,188 @@ straps.
 
 Signals route on met1 to met4. met5 carries only the power straps and the
 clock trunks.
+
+Clock distribution
+------------------
+
+chip_clk clocks 10,069 register clock pins and the 14 clock pins of the
+seven SRAMs, spread over the whole core. hclk clocks 1,064 registers of the
+bus side along the north edge. Every net of either clock above the leaf
+buffers is routed on met4 and met5 at twice the minimum width and spacing,
+and must stay under 0.40 ns at ss_100C_1v60 on extracted wires. The plan
+holds each such net to 0.27 ns at ss on the layout's estimate.
+
+Port budgets count from the mean clock arrival at the registers, so the
+insertion delay does not use them up. It does shift the paths that leave a
+port of one clock and are bounded by the 12.5 ns crossing limit into the
+other (scan_en into hclk registers), and the recovery of both reset ports
+into the other clock's synchronizer. These bound chip_clk's insertion to
+about 5.4 ns at ss, which is why the plan avoids any level that the latest
+tap does not need.
+
+Wire and driver figures
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures per micron below were fitted to the nets of a routed layout
+extracted with the kit's maximum rules (record r16). The layout stages take
+them from one table (``flow/layer_rc.tcl``) and set them as they stand.
+Clock nets above the leaf buffers are priced by the layers they will take,
+so the clock tree stage gives met4 and met5 their double-width figures, and
+placement and routing, where met4 carries signals, the minimum-width ones.
+
+=========================== ============ ==================
+wire                        ohm per um   fF per um
+=========================== ============ ==================
+met4, double width          0.087        0.22
+met5, double width          0.010        0.32
+met4, minimum width         0.180        0.16
+signal, mean over met1-met4 1.03         0.20
+=========================== ============ ==================
+
+The wire's own delay is small against the drivers' edges. 555 um of
+double-width met4 is 48 ohm and 122 fF, and of met5 5.6 ohm and 178 fF,
+so the Elmore delay is 4 ps or less. The driver's output edge at its whole
+load sets the edge at the far pin, and every level is sized by its driver's
+table at ss (input edge 0.22 ns):
+
+=================== ========== ============= ============= =====================================
+driver              input cap  load at 0.30  load at 0.40  longest met5 wire for 0.30 ns
+=================== ========== ============= ============= =====================================
+clkbuf_16           7.5 fF     185 fF        255 fF        555 um to 1 load, 485 to 4, 390 to 8
+clkbuf_8            3.9 fF     108 fF        150 fF        320 um to 1 load, 240 to 8
+sdlclkp_4 (gate)    4.0 fF     59 fF         83 fF         160 um to its own clkbuf_16
+clkbuf_2 (stage)    2.2 fF     34 fF         47 fF         beside the next stage only
+=================== ========== ============= ============= =====================================
+
+A clkbuf_16 stage takes 0.32 ns at 40 fF and 0.48 ns at 180 fF at ss. At
+tt it takes about 0.63 and at ff about 0.43 of its ss delay.
+
+The estimate prices a net by its Steiner tree, which routes longer. Over
+the trunk nets of the routed full4 layout the estimate gave 0.88 of the
+extracted edge at the median and 0.73 at the tenth percentile, so the aim
+is 0.27 ns, which reaches 0.37 ns in the worst tenth. The transition report
+on extracted wires judges every layout (record r16).
+
+Levels of chip_clk
+~~~~~~~~~~~~~~~~~~
+
+================= ==================================================== =================================
+level             driver and place                                     longest wire it may drive
+================= ==================================================== =================================
+root              clkbuf_16, 8 um inside the west core edge at the pin 400 um of trunk
+trunk             feed buffers every 400 um at most along the read     400 um of trunk and one head
+                  channel on met5, a return buffer at the first gap
+                  for the west spine, a repeater at each column gap
+head              one clkbuf_16 in the channel at each of four spines  the spine to its spine drivers
+delay stages      clkbuf_2 in front of a spine driver                  the next stage or spine driver
+spine driver      one clkbuf_16 a tap, at the spine in the channel or  300 um toward its tap, with
+                  20 um above the north macro row                      feed buffers beyond
+tap               one clkbuf_16 at the middle of its registers         390 um to 8 loads
+tree              the tree builder's clkbuf_16 above its leaf buffers  390 um to 8 loads
+leaf              clkbuf_4, clkbuf_8 or clkbuf_16, aimed at 0.20 ns    its register clock pins
+                  at the register pins
+gate              the gate drives its own clkbuf_16, at most 100 um    160 um
+                  away
+================= ==================================================== =================================
+
+From the pin, a spine driver's input is 5 to 8 clkbuf_16 stages away (two
+feeds to the first gap, the return and two feeds to the west spine, a
+repeater at each gap, one feed to each later gap and to the east spine, and
+the head). Below it come the tap, one to four tree levels with the leaf,
+and for gated registers the gate, its buffer and one to three more levels.
+
+The spines run in the west strip, in both column gaps and east of the last
+column, because met4 is blocked over the macros and these are the only
+north-south routes across the two macro rows. Three taps stand in the read
+channel at the middle of each buffer column, for the 192 dout1 capture
+registers and the dout1 side of the macros, and take only registers
+between the macro rows. The other taps start on a grid
+of 8 by 4 and move to the middle of the registers nearest to them, and a
+tap that gathers fewer than 250 registers is merged into its neighbours. A
+clock gate with 250 registers or more behind it is a tap of its own, fed by
+a spine driver, so that its subtree does not start a tree's depth late.
+Smaller gates hang in their tap's tree, weighed by their registers, and the
+tree builder balances their subtrees against the rest of the tap.
+
+The tree builder uses clkbuf_16 alone above the leaf buffers. With clkbuf_4
+and clkbuf_8 there as well, and the trunk priced at its own width, the
+trees came out about 0.5 ns deeper at ss (record r16).
+
+Each SRAM clock pin hangs on a copy of the nearest ungated leaf buffer,
+beside that buffer on the same net, so that the macro is clocked with the
+registers around it. The clk0 pins sit on the macros' west sides near the
+write channels, so they hang on leaf buffers of the west-strip and write
+channel taps, and the clk1 pins on those of the read channel's taps.
+
+After the trees are built, every net above the leaf buffers is estimated
+at ss. A tree or tap buffer whose net is over 0.27 ns is copied onto its
+own input net, and each copy takes the loads nearest to it, so that no load
+changes its depth. A copy also loads the net above, so a buffer is copied
+only where that net is driven by a clock buffer, and the copies are taken
+back if that net then goes over the aim, unless its own driver can be
+copied in the next round. A buffer fed from a port, such as the hclk root,
+is copied beside itself, so that the port's net stays short and each copy
+drives the wire to its own loads. A net that cannot be helped so is listed
+in the log and left. A repeater or a new level there would make
+that tap later, and if it is the latest, the tap balance makes every tap
+later by as much. The nets above the leaf buffers are then given the
+double-width rule, and the router and the trunk check take them from the
+database by the same rule, after the last change to the tree.
+
+Tap balance
+~~~~~~~~~~~
+
+The taps reach the trunk after different numbers of stages and their trees
+have one to four levels, so their mean arrivals at ss differ by up to
+1.6 ns. clkbuf_2 stages in front of each tap's spine driver bring every tap
+to within half a stage (about 0.09 ns at ss) of the latest. In front of the
+spine driver each stage drives only the next one, and the tap buffer and
+its copies keep their clkbuf_16 driver. A tap that is later than every
+other is left later, by two stages at most: the others are balanced to
+the second latest or to two stages before the latest, whichever is later,
+because pulling every tap to it would add its lead
+to the insertion delay. The notch adaptation gate, 690 registers over the
+east strip behind one gate, is such a tap. Leaving it 0.65 ns late broke
+the skew limit at the port registers, which its weight registers are. The
+paths into and out of it are timed with that skew, and hold is repaired at
+ss and ff with the 0.1 ns margin.
+
+Taps balanced by structure, with every tap at the same depth from a common
+point, were considered. An H-tree from the middle of the core over 16 taps
+has branches of 850, 420, 420 and 210 um after the 1,700 um from the west
+pin to the middle. At the 400 um reach of a clkbuf_16 that is about 12
+stages from the pin to each tap, against 6 to 9 from the pin through a
+spine driver, and its branch points would stand on the macros, whose met4
+is blocked. It would spare the paths that two taps do not share only the
+delay stages, while every tap keeps its own tree of about 1 ns at ff, which
+sets most of the derate between taps. The trunk and delay stages are kept.
+
+Expected figures
+~~~~~~~~~~~~~~~~
+
+12 to 17 stages lie between the pin and a register. The measured figures
+of each layout, insertion and skew per corner, are in the Integration notes
+and the run records.
+
+hclk and the report copies
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+hclk enters at the north edge, where the bus side sits. A clkbuf_16 8 um
+inside the edge below the pin feeds one tree over all hclk registers. hclk
+has no taps, and the same rule holds its nets.
+The interference report has a pending copy and a front copy, each behind a
+clock gate of its own in the hclk tree. Both gates get the same rules. The
+pending copy takes its data only through the report handshake, so its gate
+is clocked late by clkbuf_2 stages until its registers' mean arrival at
+ss is 0.30 ns after the front copy's, which removes the hold buffers that
+the derates between the two gated trees would take on its 375 bits. Counted
+as a fixed two stages, the offset was lost when the level repair copied a
+buffer in one tree and not in the other.
+
+Scan chains
+~~~~~~~~~~~
+
+Every chain stays in one clock. The chains are stitched again by clock net
+once the taps exist, so a chain enters a tap or a gated subtree as few
+times as its length allows, and the hold buffers on the links that remain
+are placed by the repair at ss and ff.
