@@ -98,12 +98,12 @@ strap held at the rail voltage.
 =================================== =========================== =============
 figure                              value                       source
 =================================== =========================== =============
-block's own static drop             0.14% (2.5 mV at 1.80 V)    full4
-share left to the top               2.86% (51.5 mV at 1.80 V)   3% less full4
-block power on the workload         149.7 mW                    full4
+block's own static drop             0.14% (2.5 mV at 1.80 V)    full5
+share left to the top               2.86% (51.5 mV at 1.80 V)   3% less full5
+block power on the workload         147.6 mW                    full5
 =================================== =========================== =============
 
-These figures come from sign-off run full4 (run record r14), whose layout
+These figures come from sign-off run full5 (run record r17), whose layout
 is the delivered one. They rest on the fixed
 SRAM power of 6 mW for each buffer macro and 2 mW for the code bank, so they
 are estimates.
@@ -125,19 +125,20 @@ hclk     north    20.0 ns   0.6 ns             0.05 ns       50 ns
 The insertion delay is the clock's delay from its port to the block's
 registers, and the skew the spread of those arrivals. They were measured by
 ``make clock-report`` (``scripts/clock_report.tcl``) on the database of the
-sign-off run full4 (runs/r14), each corner on its own extraction. The SRAM
-clock pins arrive 0.140 ns before the register mean at ss_100C_1v60, 0.066 ns
-at tt_025C_1v80 and 0.041 ns at ff_n40C_1v95.
+sign-off run full5 (runs/r17), each corner on its own extraction. The SRAM
+clock pins arrive 0.047 ns before the register mean at ss_100C_1v60, 0.026 ns
+at tt_025C_1v80 and 0.017 ns at ff_n40C_1v95. The clock distribution is
+described in the Floorplan document (Clock distribution).
 
 ======== ============== =================== =================== ============
 clock    corner         insertion, min      insertion, max      skew
 ======== ============== =================== =================== ============
-chip_clk ss_100C_1v60   4.888 ns            5.749 ns            0.861 ns
-chip_clk tt_025C_1v80   2.665 ns            3.053 ns            0.388 ns
-chip_clk ff_n40C_1v95   1.780 ns            2.007 ns            0.227 ns
-hclk     ss_100C_1v60   2.580 ns            3.056 ns            0.477 ns
-hclk     tt_025C_1v80   1.364 ns            1.613 ns            0.249 ns
-hclk     ff_n40C_1v95   0.886 ns            1.051 ns            0.166 ns
+chip_clk ss_100C_1v60   5.009 ns            5.942 ns            0.933 ns
+chip_clk tt_025C_1v80   2.705 ns            3.170 ns            0.464 ns
+chip_clk ff_n40C_1v95   1.787 ns            2.082 ns            0.295 ns
+hclk     ss_100C_1v60   2.684 ns            3.312 ns            0.628 ns
+hclk     tt_025C_1v80   1.437 ns            1.759 ns            0.322 ns
+hclk     ff_n40C_1v95   0.948 ns            1.155 ns            0.207 ns
 ======== ============== =================== =================== ============
 
 The top balances its own clock tree against these insertion delays. Each

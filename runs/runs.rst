@@ -31,6 +31,9 @@ r13 3a0f222 freeze    n/a       n/a      n/a       n/a      n/a 40,079 cells RTL
 s03 3d36e0b signoff   +0.498 so n/a      +0.134 so n/a      0   47.5%        full3: clock pins at tt 0.56 ps over, leaf nets split
 s04 cdefa09 signoff   +0.305 so n/a      +0.139 so n/a      0   47.5%        full4: SIGNOFF PASS, clock transitions above leaves open
 s05 cbc1940 release   pass so   n/a      pass so   n/a      0   47.5%        release 1.0: SIGNOFF PASS with the release bars
+r16 7ad8f3c eco       +0.428 so n/a      +0.134 so n/a      n/a 46.5%        clock levels to the plan, one table of wire figures
+s06 1e110c8 signoff   +0.428 so n/a      +0.134 so n/a      0   46.5%        full5: SIGNOFF PASS, every own check passes
+s07 1e110c8 release   pass so   n/a      pass so   n/a      0   46.5%        release 1.1: SIGNOFF PASS with the release bars
 === ======= ========= ========= ======== ========= ======== === ============ ==============================================
 
 b01 and b02 ran on the 3300 x 1650 um placement at LANES = 32. b03 and b04
@@ -63,3 +66,8 @@ from the sign-off's slack and electrical checks alone.
 s03 and s04 are the whole sign-off runs full3 and full4 of record r14, and
 s05 the release run of record r15, each made by ``make signoff`` from a
 clean clone.
+
+r16's figures are those of its last trial, t19, by the sign-off command's
+slack, electrical and clock checks alone; the trials before it are in the
+record. s06 is the whole sign-off run full5 of record r17, made by ``make
+signoff`` from a clean clone, and s07 the release run on its build.

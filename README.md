@@ -11,36 +11,36 @@ control, code loading and interference reports are on AHB-Lite.
 
 ![routed layout](doc/layout.png)
 
-The picture shows the routed layout of sign-off run full4 (runs/r14, commit
-cdefa09): six buffer macros in two rows with the read channel and the met5
+The picture shows the routed layout of sign-off run full5 (runs/r17, commit
+1e110c8): six buffer macros in two rows with the read channel and the met5
 clock trunk between them, the code bank at the north-west, the lane groups
 and the detector in the north band, and the canceller at the east end of the
 read channel.
 
 ## Status
 
-The sign-off command gives **SIGNOFF PASS** on run full4, made by `make
-signoff` from a clean clone of commit cdefa09 (runs/r14). The design is
-nevertheless **not signed off**, because one of the project's own checks
-fails: the transition report finds 63 clock pins above the leaf buffers at
-up to 0.615 ns against the 0.40 ns clock limit at ss_100C_1v60. That miss
-stands in `signoff/pending` with its figure and cause, after three attempts
-(runs/r12). Every other target is met, the trunk check included.
+The design is **signed off**. `make signoff` from a clean clone of commit
+1e110c8 (run full5, runs/r17) rebuilt everything from the RTL, gave
+**SIGNOFF PASS** from the sign-off command with 28 checks, and every one of
+the project's own checks passed, the transition report among them: no clock
+net above the leaf buffers is over 0.40 ns at ss_100C_1v60 (0.357 ns worst,
+from 0.615 ns in release 1.0). `signoff/pending` is empty. The clock
+distribution behind this is planned in the Floorplan document (Clock
+distribution) and its trials are in runs/r16. The release run of that
+commit is in runs/r17.
 
-Release 1.0 is commit cbc1940 (tag v1.0), the sources of full4 with its
-records. `make signoff` with `signoff run --release` from a clean clone of
-that commit ended SIGNOFF PASS with every release bar, the lock and the
-record checks included, and the same transition miss (runs/r15). Pictures
-and figures on this page are from full4.
+Release 1.0 is commit cbc1940 (runs/r15), which passed the sign-off command
+but missed the transition limit on 63 clock pins. Release 1.1 is commit
+1e110c8. Pictures and figures on this page are from full5.
 
 The RTL was frozen again at commit 3a0f222 after a second batch of changes
 (runs/r13), with the outline of 3400 x 1700 um unchanged since the first
-freeze (runs/r05).
+freeze (runs/r05). The testbench changes after it are in the bench only.
 
 ## Targets and results
 
-Every figure below is from the whole sign-off run full4, made by
-`make signoff` from a clean clone of commit cdefa09 (runs/r14), unless the
+Every figure below is from the whole sign-off run full5, made by
+`make signoff` from a clean clone of commit 1e110c8 (runs/r17), unless the
 row names another source. SRAM timing and power rest on typical-only views
 and fixed figures, so every figure through a macro is an estimate.
 
@@ -48,24 +48,24 @@ and fixed figures, so every figure through a macro is an estimate.
 |---|---|---|---|
 | throughput | 80 Mchip/s per channel | 80.0 Mchip/s | bench `+test=workload` |
 | latency, chip in to chip out | fixed, at most 528 cycles | 524 cycles, every chip | bench |
-| bench, coverage, mutants | pass | pass: 12 runs, lines 99.92%, branches 97.77%, 29 of 30 and 18 of 20 mutants | sign-off `bench`, `coverage`, `mutants` |
-| other lane counts, long runs | pass | 26 runs at LANES = 24 to 48 and the REP_MISSED saturation run pass | `make lanes bench-long` |
+| bench, coverage, mutants | pass | pass: 12 runs, lines 99.92%, branches 97.77%, survivors as listed in doc/verification.rst | sign-off `bench`, `coverage`, `mutants` |
+| other lane counts, long runs, clock ratios | pass | 26 runs at LANES = 24 to 48, the REP_MISSED saturation run and 11 runs at hclk 20, 21.3 and 33.1 ns pass | `make lanes bench-long ratios` |
 | equivalence, RTL, gate simulation | pass | pass | sign-off `equiv`, `rtl`, `gatesim` |
-| setup at ss_100C_1v60 with aging | met | +0.305 ns (registers and ports), recovery met | sign-off `slack` |
-| hold at ss and ff | met | +0.541 ns at ss, +0.139 ns at ff | sign-off `slack` |
-| data transitions at ss | 0.75 ns | 0.642 ns worst, 0 pins over | `make transition-report`, sign-off `electrical` |
-| clock transitions at ss | 0.40 ns | leaf nets 0.238 ns; **63 pins above the leaf buffers at up to 0.615 ns (open)** | `make transition-report` |
-| clock pins at tt | 150 ps (sign-off) | met | sign-off `clocks` |
+| setup at ss_100C_1v60 with aging | met | +0.428 ns (registers and ports), recovery met | sign-off `slack` |
+| hold at ss and ff | met | +0.539 ns at ss, +0.134 ns at ff | sign-off `slack` |
+| data transitions at ss | 0.75 ns | 0.737 ns worst, 0 pins over | `make transition-report`, sign-off `electrical` |
+| clock transitions at ss | 0.40 ns | 0.357 ns above the leaf buffers, 0.301 ns on leaf nets, 0 pins over | `make transition-report` |
+| clock pins at tt | 150 ps (sign-off) | 135.1 ps | sign-off `clocks` |
 | static IR drop | at most 3% per rail | 0.14% (2.5 mV), estimate | sign-off `ir` |
-| clock trunk on met4/met5 at double width | zero violations | 0 faults on 332 trunk nets | `make check-trunk` |
+| clock trunk on met4/met5 at double width | zero violations | 0 faults on 405 trunk nets | `make check-trunk` |
 | signal layers | met1 to met4 | met1 to met4 only | `make check-layers` |
 | DRC, LVS, antennas | clean | 0 DRC markers, LVS clean, antennas clean, 0 router violations | sign-off `drc`, `lvs`, `antenna`, `routing` |
 | cells | about 36,000 (estimate) | 40,072 after synthesis, 11,121 registers, no constant flip-flop | synthesis, `make check-constant-registers` |
-| outline | 2:1 from 45% utilization | 3400 x 1700 um, 47.5% as routed | sign-off `size`, `make clock-report` |
-| clock skew at ss | figure only | chip_clk 0.861 ns, hclk 0.477 ns (insertion delays in doc/integration.rst) | `make clock-report` |
-| hold buffers | figure only | 1,999 hold buffers in the final layout | `make hold-classes` |
-| power (workload) | figure only | 149.7 mW, an estimate on the SRAMs' fixed figures | sign-off `power` |
-| recorded figures | within 2% of runs/signoff.csv | recorded from full4 | runs/signoff.csv |
+| outline | 2:1 from 45% utilization | 3400 x 1700 um, 46.5% as routed | sign-off `size`, `make clock-report` |
+| clock insertion and skew at ss | figure only | chip_clk 5.009 to 5.942 ns, skew 0.933 ns; hclk skew 0.628 ns (all corners in doc/integration.rst) | `make clock-report` |
+| hold buffers | figure only | 2,100 in the final layout | `make hold-classes` |
+| power (workload) | figure only | 147.6 mW, an estimate on the SRAMs' fixed figures | sign-off `power` |
+| recorded figures | within 2% of runs/signoff.csv | recorded from full5 | runs/signoff.csv |
 
 ## Building and testing
 
@@ -81,7 +81,7 @@ equivalence proof. `make gds views` builds through the GDS and the hand-off
 views. `make signoff` builds everything from the RTL, runs the project's own
 checks (trunk, signal layers, grade, constant registers, scan shift on the
 placed and the final netlist, four-state reset, views), the other lane
-counts and the long bench run, and the whole sign-off, and then writes the
+counts, the long bench run and the clock ratio runs, and the whole sign-off, and then writes the
 transition, clock, hold, pin and layout reports. It takes about 30 minutes
 with `THREADS=4 SIGNOFF_JOBS=12`. `tests/bench/run.sh` runs the bench
 locally.
@@ -97,7 +97,7 @@ synthesis, layout, simulation and equivalence tools listed in
 
 - doc/specification.rst: the design, its arithmetic and timing
 - doc/interface.rst: ports, registers, and the outcome where requests meet
-- doc/floorplan.rst: the floorplan and power grid
+- doc/floorplan.rst: the floorplan, power grid and clock distribution
 - doc/integration.rst: views, pins, supply, clocks, budgets, scan and grade for the SoC top
 - doc/verification.rst: the testbench runs and what they cover
 - doc/design_review.rst: the review findings and their tests
