@@ -26,8 +26,8 @@ the project's own checks passed, the transition report among them: no clock
 net above the leaf buffers is over 0.40 ns at ss_100C_1v60 (0.357 ns worst,
 from 0.615 ns in release 1.0). `signoff/pending` is empty. The clock
 distribution behind this is planned in the Floorplan document (Clock
-distribution) and its trials are in runs/r16. The release run of that
-commit is in runs/r17.
+distribution) and its trials are in runs/r16. The sign-off command run
+with the release bars on full5's build also ended SIGNOFF PASS (runs/r17).
 
 Release 1.0 is commit cbc1940 (runs/r15), which passed the sign-off command
 but missed the transition limit on 63 clock pins. Release 1.1 is commit
