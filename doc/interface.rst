@@ -85,11 +85,14 @@ offset   name         access reset      fields
                                         of 0 stores 1
 0x018    IRQ_CFG      RW     0x00000000 [0] ON_LOCK, [1] ON_LOSS, [2] ON_DET,
                                         [15:8] DET_MIN, [23:16] EVERY (0 off)
-0x01C    COMMIT       RW     0x00000000 write [0] GO; read [0] BUSY (a commit
+0x01C    COMMIT       RW     0x00000000 write [0] GO, [1] SETTLE (with GO:
+                                        restart the floor settling, from
+                                        release 1.2); read [0] BUSY (a commit
                                         pending or in flight, code window
                                         closed), [1] CONFIGURED
 0x020    STATUS       RO     0x00000000 [0] CHIP_READY, [1] SET_BUSY0,
-                                        [2] SET_BUSY1
+                                        [2] SET_BUSY1, [3] SETTLING (from
+                                        release 1.2)
 0x024    IRQ_STATUS   W1C    0x00000000 [0] LOCK, [1] LOSS, [2] DET, [3] EVERY
 0x028    REP_MISSED   RO     0x00000000 [15:0] reports replaced unseen,
                                         saturating
@@ -107,7 +110,13 @@ offset   name         access reset      fields
 CHIP_READY is ``chip_rst_n`` released, seen through the reset synchronizer.
 CONFIGURED is set once the chip side holds a configuration after its reset.
 SET_BUSY0 and SET_BUSY1 show which sets the correlators read, through
-synchronizers. The shadow set is the set not named by ``CTRL.ACTIVE_SET`` of
+synchronizers. SETTLING shows, through a synchronizer of the same kind, that
+a restart of the floor settling is pending or the floor is settling: it reads
+1 while the chip side holds a request that a COMMIT write with GO and SETTLE
+made, and while fewer than 64 counted floor updates have been made since the
+last load or ``chip_rst_n`` (Specification document, section Restart of the
+settling). Like SET_BUSY it follows the chip side only and keeps its value
+through ``hrst_n``. A write of SETTLE without GO does nothing. The shadow set is the set not named by ``CTRL.ACTIVE_SET`` of
 the configuration that the chip side has acknowledged. The code window is
 closed while COMMIT.BUSY reads 1, so whenever an access is accepted this is
 also the committed ``CTRL.ACTIVE_SET``.
@@ -140,6 +149,28 @@ commit against in_start            a period takes either the old or the new
 commit while a commit is in flight the newest values are sent after the first
                                    transfer ends, and BUSY stays 1 until the chip side
                                    has acknowledged them
+restart request (SETTLE) while a   the request goes with the next transfer, with the
+commit is in flight                newest values. The transfer in flight carries none
+two restart requests               merged into one restart if the second reaches the
+                                   chip side while it still holds the first; a
+                                   request that a later segment takes restarts the
+                                   settling again, also while it is still running
+restart against the stream         the first segment announced after E takes the
+                                   request: segment 0 of a period whose ``in_start``
+                                   is accepted after E, or the next segment of a
+                                   running period. Segments announced before are
+                                   judged as usual, with their decisions setting
+                                   only detection bits
+restart with an ACTIVE_SET change  the restart acts on the first segment announced
+in one commit                      after E and the set change on the first period
+                                   that takes the configuration. When both fall on
+                                   a period's segment 0 they act together there
+restart during the settling after  the settling count starts again at zero, the
+chip_rst_n                         floor is loaded with FLOOR_MIN, and zero
+                                   magnitudes stop counting
+restart with every group disabled  the request is taken, but no lane updates the
+                                   floor, so SETTLING stays 1 and no segment is
+                                   judged until a group is enabled
 report update against a bus read   the front report changes only at a read of
                                    REP_SEQ, so reads after REP_SEQ never mix reports
 reset during a report transfer     see Resets during transfers below
@@ -167,6 +198,17 @@ side takes it at a chip_clk edge E, the third or fourth chip_clk edge after it
 left. The chip side acknowledges at edge E + 2, and the bus side clears BUSY
 at the third or fourth hclk edge after that. At the nominal clocks BUSY
 therefore reads 1 for six to eight hclk cycles when no transfer was in flight.
+
+From release 1.2, a COMMIT write with GO and SETTLE both 1 also requests a
+restart of the floor settling. The bus side keeps the request until a
+transfer leaves and sends it with that transfer, held with its
+configuration, so the chip side takes both at E or neither. The chip side
+raises its settling level at E + 1, before the acknowledgement leaves at
+E + 2, so ``STATUS.SETTLING`` reads 1 no later than BUSY clears, and stays 1
+until 64 counted floor updates have been made after the restart. The first
+segment announced after E takes the request. The recommended sequence is a
+commit with GO and SETTLE while the front end is still muted, so that the
+settling waits for the input to return.
 
 The acknowledgement is delayed so that BUSY never clears before
 STATUS.SET_BUSY shows the sets that are busy after the commit:
@@ -282,6 +324,35 @@ hrst_n     after E - 1    the chip side takes the configuration whole at E
 chip_rst_n any time       the configuration is lost with the rest of the
                           chip side's state
 ========== ============== ===================================================
+
+A restart request (SETTLE, from release 1.2) is held with the configuration of
+its transfer, in registers that ``hrst_n`` does not clear, and shares its
+outcome. Cycle n is the data phase of the COMMIT write. The table is for a
+write made when no transfer was in flight, which leaves at the end of cycle
+n + 1. Otherwise the request waits for the next transfer, and the rows from
+"after n + 1" apply to that transfer.
+
+========== ================ =================================================
+reset      asserted         outcome
+========== ================ =================================================
+hrst_n     cycle n to n + 1 the request is cleared with the bus side, and the
+                            reset configuration that follows carries none.
+                            Software requests again after BUSY clears
+hrst_n     after n + 1,     the chip side takes neither the configuration nor
+           before E - 1     the request
+hrst_n     after E - 1      the chip side takes the configuration and the
+                            request at E. The restart applies as without the
+                            reset, although the bus side no longer waits for
+                            the acknowledgement
+chip_rst_n cycle n to n + 1 the request stays on the bus side and goes with the
+           (before the      resend after chip_rst_n. Segment 0 of the first
+           transfer leaves) period after the reset takes it, so the floor is
+                            loaded with the committed FLOOR_MIN there, zero
+                            magnitudes stop counting, and five segments
+                            instead of four are not judged at LANES = 16
+chip_rst_n after n + 1      the request is lost with the configuration, and
+                            the chip side settles from reset
+========== ================ =================================================
 
 After ``hrst_n`` the bus side sends its reset configuration once the chip side
 takes requests again. That transfer leaves at the third or fourth hclk edge

@@ -227,6 +227,8 @@ no detection bit and no group locks, and every update takes the whole
 magnitude (``x = mag``). Whether a segment is judged is fixed when its
 threshold is latched, from the updates made before it. At LANES = 16 with
 every group sweeping, the settling covers the first four complete segments.
+From release 1.2 software can also restart the settling (see Restart of the
+settling below).
 
 The segment's RATIO, FLOOR_MIN and MISS_LIMIT are those of the period that the
 segment belongs to.
@@ -258,6 +260,56 @@ follows.
 After these, when two tracking groups of one code have phases within two of
 each other, the higher-numbered group returns to the sweep.
 
+Restart of the settling
+~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.2, a write of COMMIT with both GO and SETTLE set requests a
+restart of the settling (Interface document, sections Register map and
+Commits). The request travels with the configuration that the commit sends,
+in registers that ``hrst_n`` does not clear, and the chip side takes both at
+the edge E at which it takes the configuration, or neither. The chip side
+then holds the request until a segment takes it.
+
+* The first segment announced after E takes the request, in whatever period
+  it lies: segment 0 of a period whose ``in_start`` is accepted after E, or
+  the next segment of a period that is running.
+* At that segment's assignment every tracking group returns to the sweep and
+  the sweep pointer restarts at code 0, block 0, as at a code-set change. The
+  returns are counted as losses, and the decisions of segments announced
+  earlier set only their detection bits.
+* When that segment is complete it is not judged, and the settling count
+  returns to zero. If it is not complete, the next segment that is complete
+  takes its place.
+* At the first lane read out of that segment, the floor is loaded with the
+  FLOOR_MIN of the segment's period, in place of that lane's update. From the
+  next lane on, every lane of a sweep assignment updates the floor with
+  ``x = mag``. From the first restart until the next ``chip_rst_n``, a lane
+  of zero magnitude updates the floor but does not count, so a restart made
+  while the front end is muted waits for the input to return. Segments are
+  judged again once 64 counted updates have been made since the load. At
+  LANES = 16 with every group enabled and the input present, the restarting
+  segment and the next four complete segments are not judged. With
+  ``CTRL.GROUP_EN`` zero no lane updates the floor, and the settling waits.
+* The settling segments set no detection bit, so none of their chips is
+  masked. The sweep blocks that their assignments test are not tested again
+  until the sweep comes round.
+* A request that reaches the chip side while it still holds an earlier one
+  is merged with it, and the settling restarts once. A request taken by a
+  later segment restarts the settling again, also while it is still running,
+  the settling after ``chip_rst_n`` included.
+* ``chip_rst_n`` clears a request that the chip side holds. The chip side
+  then settles from reset as before, with every update counted.
+* The load is made no earlier than the edge at which the decisions of the
+  segment before are applied, so a report latched there shows the floor
+  before the load.
+
+``STATUS.SETTLING`` reads 1 while the chip side holds a request, or while
+fewer than 64 counted updates have been made since the last load or
+``chip_rst_n``. The chip side registers this level, so it rises at E + 1 for
+a request taken at E, and it crosses to hclk through a two-flip-flop
+synchronizer, like SET_BUSY. Segments announced before the restarting one are
+still judged while it reads 1.
+
 The decisions pass five registered stages: the decision of each group on
 its own, the comparison of every candidate with the tracks of the other groups
 and with the lower candidates, the reduction of those comparisons to one
@@ -283,9 +335,40 @@ floor, so without settling every lane of typical input hits in it and up to
 seven groups lock on noise. An unclipped update closes 1/16 of the gap to the
 magnitude, so 64 of them leave (15/16)^64 = 1.6% of it at any input level,
 and the first judged segment sees a floor near the mean magnitude. A commit
-does not restart the settling, because the floor is kept across it. A larger
+without SETTLE does not restart the settling, because the floor is kept
+across it. A larger
 FLOOR_MIN raises the floor at the next update, and RATIO scales only the
 threshold.
+
+The floor is only updated, never set, so after muted periods it rests at
+FLOOR_MIN, and when the input returns the first segments are judged against
+that level: at the reset settings groups lock on noise and whole segments are
+blanked, as after a reset without settling. Software knows when it mutes and
+unmutes the front end, but not the level that will come back, so from release
+1.2 it can request the settling of reset with a commit (Restart of the
+settling). The request is best made while the front end is still muted: it
+acts within a segment of E, and because zero magnitudes do not count after a
+restart, the settling then waits until the input is back. A request made
+after the input has returned leaves the segments before it judged against
+the old floor. The settling segments are not blanked. At LANES = 16 with
+every group enabled, a restart made while the front end is muted leaves four
+segments unjudged after the input returns, the one in which it returns and
+three more (193 to 256 chips of input), and a restart made on input that is
+present leaves five, 320 chips.
+
+A restart returns tracking groups to the sweep. Kept tracks would count a
+miss in every segment that is not judged, and if they counted none, only the
+sweeping groups would update the floor: with every enabled group tracking the
+settling would never end, and with seven groups tracking it would last about
+four periods, in which the tracked codes would not be blanked. Restarts are
+requested at a return from muted input, by which time tracks have normally
+been lost by misses, and a foreign code that is still present is found again
+when the sweep reaches it, within 32 periods at LANES = 16.
+
+A lane of zero magnitude does not count after a restart, because a muted
+front end delivers zeros and the restart must outlast the mute. Any input
+that is present gives nonzero lane magnitudes, whatever FLOOR_MIN is set to.
+The settling after ``chip_rst_n`` counts every update as in release 1.1.
 
 FLOOR_MIN resets to 256, the floor of noise at 10 LSB rms. A front end that
 uses its 12-bit range carries more noise than that, so the minimum acts only on
@@ -379,6 +462,14 @@ the period: the detector uses it for that period's segments and the canceller
 from that period's ``out_start``. A commit therefore changes whole periods
 only.
 
+A COMMIT write with SETTLE set as well carries a request to restart the floor
+settling (see Decisions). The bus side keeps the request from that write until
+a transfer leaves, and holds it with the configuration of that transfer, so
+that a request made while a transfer is in flight goes with the next one. The
+held configuration and the held request are not cleared by ``hrst_n``, so a
+transfer that the chip side takes at E is taken whole. The chip side keeps
+the request from E until a segment is announced.
+
 After either reset is released the bus side sends the committed configuration
 again. After ``hrst_n`` alone, the committed configuration returns to its
 reset values on the bus side, and the chip side takes those values from the
@@ -430,9 +521,10 @@ Crossings
 
 Every signal between the clock domains crosses as one of:
 
-* a two-flip-flop synchronizer (``ris_sync``) for levels and toggles,
-* held data qualified by a synchronized toggle (configuration, code access,
-  report),
+* a two-flip-flop synchronizer (``ris_sync``) for levels and toggles
+  (from release 1.2 also the settling level behind ``STATUS.SETTLING``),
+* held data qualified by a synchronized toggle (configuration with its
+  restart request, code access, report),
 * a reset synchronizer (``ris_reset_sync``) carrying one domain's reset into
   the other, asserted asynchronously and released after two cycles of the
   receiving clock. ``test_mode`` bypasses it.
