@@ -21,6 +21,7 @@ module xprop_tb;
   int checks = 0;
   int unknown = 0;
   bit hold_chip_reset;
+  bit scan_chains;
 
   daruma_ris dut (
     .chip_clk     (chip_clk),
@@ -70,7 +71,7 @@ module xprop_tb;
   always @(posedge hclk) begin
     if (chip_rst_n && hrst_n) begin
       checks++;
-      if ($isunknown({ahb_hreadyout, ahb_hresp, irq, ahb_hrdata, scan_out})) begin
+      if ($isunknown({ahb_hreadyout, ahb_hresp, irq, ahb_hrdata}) || (!scan_chains && $isunknown(scan_out))) begin
         unknown++;
         if (unknown <= 5)
           $display("unknown bus-side output at %0t: hreadyout %b hresp %b irq %b", $time, ahb_hreadyout, ahb_hresp, irq);
@@ -81,6 +82,9 @@ module xprop_tb;
   initial begin
     // a bad input for the check itself: the chip side is never reset
     hold_chip_reset = $test$plusargs("no_chip_reset");
+    // In a netlist scan_out is the last flop of each chain, which has no
+    // reset, so it is left out there.
+    scan_chains = $test$plusargs("scan_chains");
     if (hold_chip_reset)
       force dut.chip_rst_n = 1'b1;
     #61;
