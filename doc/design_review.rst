@@ -201,3 +201,89 @@ each layout, and record r16 gives the figures.
      - the plan names the taps that clock clk0 and clk1
      - clock report (SRAM offset)
      - fixed in the plan
+
+Settling restart
+----------------
+
+The restart of the floor settling for release 1.2 was reviewed before the
+patch was written, by a reviewer who read only the requirements and the
+changed Specification and Interface documents. The reviewer worked through a
+restart with groups tracking a foreign code that is present, a restart in the
+commit that changes ACTIVE_SET, ``hrst_n`` at the edge at which the request
+passes the chip side's synchronizer, a restart while the settling after
+``chip_rst_n`` still runs, and the mask of the settling segments against the
+latency of 524 cycles. The documents were changed for each finding before the
+patch was written. "covered by" names the runs of the patched bench
+(``make eco-source`` applies it), and "state" is that on the patched RTL and
+the ECO'd netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 34 14 8
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - state
+   * - SR-1
+     - high
+     - a restart that acts only from the next period lets noise that returns before it be judged against FLOOR_MIN, and a restart taken in a period that is still muted is used up before the input returns
+     - the first segment announced after E takes the request, and from the first restart on lanes of zero magnitude do not count, so a request made while muted waits for the input; software requests while muted
+     - muted_restart, settle_mask (request in muted periods)
+     - passes
+   * - SR-2
+     - high
+     - with every enabled group tracking (GROUP_EN 0x7F, seven tracks) no lane updates the floor, so a restart that keeps tracks never ends and blanks nothing
+     - a restart returns tracking groups to the sweep, as a code-set change does, with the returns counted as losses; with GROUP_EN zero the settling waits and SETTLING stays 1
+     - settle_tracks, settle_mask (GROUP_EN zero)
+     - passes
+   * - SR-3
+     - high
+     - ``hrst_n`` between E - 1 and E could change the held configuration and request while the chip side takes them
+     - the held configuration and the held request are registers that ``hrst_n`` does not clear, so a transfer taken at E is taken whole
+     - reset_settle (one step at 20 ns falls between E - 1 and E), stepped at 21.3 and 33.1 ns in ``make eco-ratios``
+     - passes
+   * - SR-4
+     - medium
+     - the documents disagreed on which period takes a request when a newer configuration or an abort comes first
+     - one rule in both: the chip side holds the request until a segment is announced, and if that segment is not complete the next complete segment takes its place
+     - settle_requests, settle_commits
+     - passes
+   * - SR-5
+     - medium
+     - SETTLING could read 0 while a restart still waited for its segment, and the documents disagreed on E and E + 1
+     - SETTLING is the registered level "a request is held, or fewer than 64 counted updates since the last load or ``chip_rst_n``", rising at E + 1; segments announced before the restarting one are still judged
+     - settle_mask (STATUS poller), settle_commits, reset_settle
+     - passes
+   * - SR-6
+     - medium
+     - with kept tracks a foreign code that is present goes unblanked for 32 or 33 segments
+     - fixed by the fix of SR-2: five segments at LANES = 16 with every group sweeping; the code is found again when the sweep reaches it
+     - settle_tracks
+     - passes
+   * - SR-7
+     - low
+     - the reason given for the report's floor field named the wrong order of load and report
+     - stated from the design: the load is made no earlier than the edge at which the previous segment's decisions are applied, so that report shows the floor before the load
+     - muted_restart, settle_tracks (reports against the model)
+     - passes
+   * - SR-8
+     - low
+     - sweep blocks given to segments that are not judged are not tested until the sweep comes round
+     - stated in the Specification document as the cost of the settling
+     - none needed
+     - documented
+   * - SR-9
+     - low
+     - some statements were out of date or imprecise (a commit without SETTLE, rows that assume no transfer in flight, the count after ``chip_rst_n``)
+     - wording corrected
+     - none needed
+     - fixed
+
+The mask against the latency (the fifth case) needed no change: segments
+that are not judged write their detection bits as 0 at the usual time, 322
+cycles before they are needed, and the periods before and after are
+unaffected (settle_mask checks every segment of every period, and the latency
+of every chip).

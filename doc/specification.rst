@@ -279,7 +279,8 @@ then holds the request until a segment takes it.
   earlier set only their detection bits.
 * When that segment is complete it is not judged, and the settling count
   returns to zero. If it is not complete, the next segment that is complete
-  takes its place.
+  takes its place for the count and the load below, without a second return
+  of the groups.
 * At the first lane read out of that segment, the floor is loaded with the
   FLOOR_MIN of the segment's period, in place of that lane's update. From the
   next lane on, every lane of a sweep assignment updates the floor with
@@ -303,9 +304,9 @@ then holds the request until a segment takes it.
   segment before are applied, so a report latched there shows the floor
   before the load.
 
-``STATUS.SETTLING`` reads 1 while the chip side holds a request, or while
-fewer than 64 counted updates have been made since the last load or
-``chip_rst_n``. The chip side registers this level, so it rises at E + 1 for
+``STATUS.SETTLING`` reads 1 while the chip side holds a request that no
+complete segment has acted on yet, or while fewer than 64 counted updates have
+been made since the last load or ``chip_rst_n``. The chip side registers this level, so it rises at E + 1 for
 a request taken at E, and it crosses to hclk through a two-flip-flop
 synchronizer, like SET_BUSY. Segments announced before the restarting one are
 still judged while it reads 1.
