@@ -28,10 +28,22 @@ set size [dict get $abstract size]
 set channel [open $floorplan r]
 set text [read $channel]
 close $channel
-if {![regexp {\nPins\n-+\n(.*?)\n\S[^\n]*\n-+\n} $text -> section]} {
+# The section runs from its heading to the next heading, a line with a
+# line of dashes under it.
+set lines [split $text "\n"]
+set first [lsearch -exact $lines Pins]
+if {$first < 0 || ![regexp {^-+$} [lindex $lines [expr {$first + 1}]]]} {
     puts "check_abstract: FAIL: $floorplan has no section Pins"
     exit 1
 }
+set last [llength $lines]
+for {set index [expr {$first + 2}]} {$index + 1 < [llength $lines]} {incr index} {
+    if {[regexp {^\S} [lindex $lines $index]] && [regexp {^-+$} [lindex $lines [expr {$index + 1}]]]} {
+        set last $index
+        break
+    }
+}
+set section "\n[join [lrange $lines [expr {$first + 2}] [expr {$last - 1}]] "\n"]"
 set rules {}
 foreach row [lrange [regexp -all -inline {\n   \* - [^\n]*(?:\n     [^\n]*)*} $section] 1 end] {
     set cells [lmap cell [regexp -all -inline {\-\s(?:[^\n]|\n     [^-\s])*} $row] { string trim [string range $cell 1 end] }]
