@@ -42,6 +42,15 @@ file                            make target           content
 ``doc/integration_*.rst``       ``pin-table``         the pin and supply tables below
 =============================== ===================== =======================================
 
+Release 1.2 adds the restart of the floor settling as an ECO on this layout
+(Release 1.2 ECO document). Its views are built the same way by ``make
+eco-views`` into ``build/eco/views`` from ``build/eco/layout/6_final.odb``,
+and ``make eco-check-views`` checks them. Ports, pins and outline are those of
+release 1.1. The only change seen at the ports is the register map's
+``COMMIT.SETTLE`` and ``STATUS.SETTLING`` (Interface document). Software that
+mutes the front end requests the restart with its commit while the input is
+still muted.
+
 Each Liberty view is written in a session with only its own corner loaded,
 because with several corners loaded the fast view takes the slow corner's
 delays. The SRAMs have a typical view only, which serves all three corners.

@@ -339,6 +339,88 @@ to 4 hclk cycles after it, and ``reset_report`` failed in the 3 steps that
 assert chip_rst_n in hclk cycle L or L + 1 over a pending report. Every
 ``reset_code`` step passed there.
 
+Release 1.2
+-----------
+
+The bench of release 1.2 stands as ``eco/tb.patch`` and its model as
+``eco/model.patch`` (Release 1.2 ECO document). Without a restart request the
+patched model is bit exact with release 1.1, and every case of release 1.1
+regenerates unchanged from it. The new runs are folded into four entries of
+the twelve, so the patched ``design.json`` plays:
+
+================================================= ==============================================
+entry                                             added runs
+================================================= ==============================================
+``mask_modes,whole_segment,muted_floor,           ``muted_restart``, ``settle_tracks``,
+full_scale,...``                                  ``settle_requests`` (cases)
+``bus,second_change,settle_mask``                 ``settle_mask`` (directed)
+``reset_min,reset_code,reset_report,              ``reset_settle`` (directed, stepped)
+reset_settle``
+``commit_timing,settle_commits +hclk_ns=12.5``    ``settle_commits`` (case, timed commits)
+================================================= ==============================================
+
+``muted_restart`` is the weakness of muted input: three muted periods at the
+reset settings of the detector, a commit with GO and SETTLE while the input
+is still muted, one more muted period and then noise with an interferer on
+code 1 at phase 40. It checks every chip and report against the model, that
+every lock is on the interferer, and that the interferer is found. On the
+RTL of release 1.1, which ignores SETTLE, it fails with 3,175 of 16,179
+checks: SETTLING does not read 1 once BUSY clears, segments 0 to 2 of the
+first period of noise are blanked whole, and report 5 shows seven locks and
+seven losses on noise where the model has none::
+
+    error at 124683 ns: change at line 1808: SETTLING once COMMIT.BUSY has cleared: 020 reads 00000005, expected 00000008 under mask 00000008
+    error at 140556 ns: chip 2320 (period 4) out_data mismatch: 000000000000000000000000, expected 01fff9eeffb5fa9f8ff33fea
+    error at 146003 ns: report read: report 5 word 1 (104) reads 00c00007, model 00000000
+    BENCH FAIL: 3175 of 16179 checks failed
+
+``settle_tracks`` restarts a settling that still runs after reset, restarts
+while a group tracks an interferer that stays (the track returns to the sweep
+with one loss, and the sweep finds the code again), and restarts in the commit
+that changes ACTIVE_SET. ``settle_requests`` merges two requests, restarts a
+settling that runs, and lets the next complete segment take the place of a
+restarting segment that is cut short. ``settle_commits`` times requests to
+reach the chip side from 4 cycles before to 3 cycles after an ``in_start`` and
+after the announcement of segment 3, issues requests while a commit without
+one is in flight, and restarts with an ACTIVE_SET change in the middle of a
+period.
+
+``settle_mask`` runs continuous random chips with BLANK_EN, WHOLE_SEG and
+RATIO 0, so that every judged segment is blanked whole and every segment that
+is not judged leaves unchanged, and checks each segment of every period
+against the pattern that the lane count gives, with every chip at 524 cycles.
+It covers the settling after reset, one request, two merged, a second taken
+while the first settling runs, a request during a transfer, a request held
+with no traffic, a request in muted periods and one with GROUP_EN zero. A
+STATUS poller checks that SETTLING reads 0 before each request, 1 from the
+first read of BUSY as 0 until the last unjudged segment reaches the lanes, and
+0 again from 69 cycles plus four hclk cycles after that.
+
+``reset_settle`` steps chip_rst_n and hrst_n alone in chip_clk cycles, and
+both together in hclk cycles, from the data phase of a COMMIT write with GO
+and SETTLE to two hclk cycles after BUSY can clear (45 steps at 20 ns, 49 at
+21.3 ns and 60 at 33.1 ns). The outcome is read from the detection bits of the
+next period at LANES = 16:
+
+========== ========================================== ========================
+reset      asserted                                   next period
+========== ========================================== ========================
+hrst_n     before the second chip_clk edge after the  0xFF, no restart
+           transfer leaves
+hrst_n     after the third                            0xE0, restart
+chip_rst_n before the edge at which it leaves         0xE0, the resend carries
+                                                      the request
+chip_rst_n after it                                   0xF0, settling from reset
+both       any step                                   0xF0
+========== ========================================== ========================
+
+Between the bounds either outcome is accepted. At 20 ns one hrst_n step falls
+between E - 1 and E and takes the request whole (finding SR-3). ``make
+eco-ratios`` plays the stepped runs of release 1.1 and ``reset_settle`` at
+21.3 and 33.1 ns on the patched bench, 13 runs. Every new check was seen to
+fail once: on the RTL of release 1.1, on the patched RTL with an expectation
+made wrong on purpose and then restored, or on a mutated model.
+
 Running
 -------
 
@@ -596,12 +678,18 @@ Known weaknesses
 These were found by reasoning or in unit tests and are not failures of any
 run above.
 
-* The floor settles only after ``chip_rst_n``. When the input returns after
-  muted periods, the floor rests at FLOOR_MIN and the first segments of
-  noise are judged against it, so at the reset settings groups can lock on
-  noise and whole segments can be blanked, as after a reset without settling.
-  Software should program FLOOR_MIN near the expected floor when the front
-  end can deliver zeros.
+* In release 1.1 the floor settles only after ``chip_rst_n``. When the input
+  returns after muted periods, the floor rests at FLOOR_MIN and the first
+  segments of noise are judged against it, so at the reset settings groups
+  can lock on noise and whole segments can be blanked, as after a reset
+  without settling. Release 1.2 adds the restart of the settling for this
+  (``muted_restart``). Software must request it while the front end is still
+  muted. A request made after the input has returned leaves the segments
+  before it judged against the old floor.
+* In release 1.2 the settling segments are not blanked, four at LANES = 16
+  after a muted return, and a restart returns tracking groups to the sweep, so
+  a foreign code that is still present is found again only when the sweep
+  reaches it, within 32 periods at LANES = 16.
 * RATIO at its reset value of 6.5 keeps the sidelobes of a strong interferer
   out, but an interferer whose peak stays below 6.5 times the floor, which its
   own sidelobes raise, is not found. At LANES = 32 the interferer of
