@@ -431,14 +431,18 @@ ECO_FINAL := $(ECO_LAYOUT_DIR)/6_final
 	eco-equivalence eco-signoff
 
 # the patched copy, and a design description whose paths lead into it
-eco-source:
-	@rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
-	@cp -r rtl model tb tests constraints tools design.json $(ECO_SOURCE)/
-	@for patch in $(ECO_PATCHES); do \
+# The copy is made again only when a patch or a copied file changes, since
+# the ratio runs read it while other targets run.
+ECO_COPIED := rtl model tb tests constraints tools design.json
+eco_source_inputs = $(ECO_PATCHES) scripts/eco_design.py $(shell find $(ECO_COPIED) -type f | sort)
+eco_source_command = rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE) && cp -r $(ECO_COPIED) $(ECO_SOURCE)/ \
+	&& for patch in $(ECO_PATCHES); do \
 		patch --quiet --no-backup-if-mismatch -p1 -d $(ECO_SOURCE) < $$patch || { echo "eco-source: $$patch does not apply"; exit 1; }; \
-	done
-	@python3 scripts/eco_design.py $(ECO_SOURCE) > $(ECO_DIR)/design.json
-	@echo "eco-source: $(words $(ECO_PATCHES)) patches applied in $(ECO_SOURCE)"
+	done \
+	&& python3 scripts/eco_design.py $(ECO_SOURCE) > $(ECO_DIR)/design.json \
+	&& echo "eco-source: $(words $(ECO_PATCHES)) patches applied in $(ECO_SOURCE)"
+eco-source:
+	$(call stage,eco-source,$(eco_source_inputs),eco_source_command,$(ECO_SOURCE)/design.json $(ECO_DIR)/design.json)
 
 eco_synth_inputs = $(ECO_SOURCE)/tools/synth.tcl $(ECO_SOURCE)/design.json $(ECO_RTL_FILES) $(FUNC_SDC) $(KIT_FILES)
 eco_synth_command = mkdir -p $(ECO_SYNTH_DIR) && $(call eco_synthesis_command,$(ECO_SOURCE),$(ECO_SYNTH_DIR))

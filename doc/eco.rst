@@ -61,7 +61,10 @@ ECO'd database, DEF and netlist to ``build/eco/layout``. Its procedures are in
 2. Clock, reset and scan. Each new register hangs on the leaf buffer of that
    nearest register, so the tree above the leaf buffers is not changed. Its
    reset pin takes the reset net of the nearest register with the same reset
-   root as a named reference register. It goes into the scan chain just ahead
+   root as a named reference register, passing over nets that also reach set
+   pins: routed again, such a net drew loops on li1 at the set pins of
+   sdfstp_1, where a via merged with the cell's own contact and broke the
+   deck's mcon length rule (ct.1_b) in a trial. It goes into the scan chain just ahead
    of the nearest scan flop of its clock, whose scan enable it takes.
 3. Routing. Global routing runs as an incremental session around the edits,
    and only the nets that they touch lose their wires. The clock trunk is held
@@ -73,8 +76,11 @@ ECO'd database, DEF and netlist to ``build/eco/layout``. Its procedures are in
    buffers, like diodes that the routing adds, take free sites. The rounds
    end when a repair adds nothing.
 5. Antennas are repaired with bridges first and then with diodes in free
-   sites. The stage stops if an antenna or routing violation is left, or if a
-   standing cell other than a filler has moved, changed or gone.
+   sites. The stage stops if an antenna or routing violation is left, if the
+   wiring has a loop or an open (``check_wiring``), or if a standing cell other
+   than a filler has moved, changed or gone. Sites that the routing freed for
+   a diode that was then placed elsewhere are filled again, since a gap in a
+   row broke the nwell spacing rule (nwell.2a) in the same trial.
 
 ``make eco-gds`` and ``make eco-views`` then write the GDS and every hand-off
 view from the ECO'd database, with the scripts of the base flow.

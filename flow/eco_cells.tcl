@@ -323,7 +323,9 @@ proc hang_on_leaf {cell clock} {
 }
 
 # The reset pin takes the net of the nearest register whose reset comes from
-# the same root as the reference register's.
+# the same root as the reference register's. Nets that also reach set pins
+# are passed over: routed again, they drew loops on li1 at the set pins of
+# sdfstp_1, which break the mcon length rule (ct.1_b).
 proc hang_on_reset {cell reference} {
     set root [lindex [net_root [pin_net [register $reference] RESET_B]] 0]
     lassign [$cell getLocation] x y
@@ -331,6 +333,8 @@ proc hang_on_reset {cell reference} {
         lassign $entry distance other
         if {[lsearch -exact $::eco_cells $other] >= 0} continue
         set net [[$other findITerm RESET_B] getNet]
+        set sets [lmap iterm [$net getITerms] { expr {[[$iterm getMTerm] getName] eq "SET_B" ? 1 : [continue]} }]
+        if {[llength $sets]} continue
         if {[lindex [net_root $net] 0] ne $root} continue
         connect_pin [$cell findITerm RESET_B] $net
         lappend ::eco_changed_nets $net

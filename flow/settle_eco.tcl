@@ -270,8 +270,11 @@ proc route_changed_nets {} {
         if {[$net getSigType] in {POWER GROUND}} continue
         dict set nets [$net getName] $net
     }
+    # Nets of many pins, such as the leaf clock and reset nets that a new
+    # register joins, keep their wires, and the routing adds the new pin to
+    # them.
     foreach net [dict values $nets] {
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        if {[$net getWire] ne "NULL" && [llength [$net getITerms]] <= 8} { odb::dbWire_destroy [$net getWire] }
     }
     puts "eco: [dict size $nets] nets to route"
     set ::eco_routed_nets [dict merge $::eco_routed_nets $nets]
@@ -435,6 +438,15 @@ if {[antenna_nets]} {
 }
 if {[antenna_nets]} { error "eco: antenna violations are left" }
 if {[routing_violations $layout/7_eco_drc.rpt]} { error "eco: routing violations are left" }
+
+# Loops on li1 at a pin merge a via with the cell's own contact, which the
+# router does not count but the kit's deck does.
+if {[check_wiring -verbose]} { error "eco: the wiring has loops or opens" }
+
+# Sites that a routing pass freed for diodes and then lost are filled again,
+# so that no gap in a row breaks the nwell spacing.
+filler_placement -prefix ECO_FILLER_GAP_ {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+global_connect
 
 if {[standing_faults "the repairs"]} { error "eco: standing cells changed" }
 check_placement -verbose
