@@ -104,4 +104,7 @@ nets_rerouted  900   about 300 nets that the change touches, and up to four
                      crossed the sites that the cell takes
 ============== ===== ==========================================================
 
-Fillers do not count as cells in these figures.
+Fillers do not count as cells in these figures. Run full6 (record r18)
+measured 150 cells added, 0 moved and 759 nets rerouted: the 132 cells of the
+change, 18 slew buffers on its nets and 2 diodes, with no hold buffer, and
+290 nets that the stage routed with their neighbours.

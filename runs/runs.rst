@@ -34,6 +34,8 @@ s05 cbc1940 release   pass so   n/a      pass so   n/a      0   47.5%        rel
 r16 7ad8f3c eco       +0.428 so n/a      +0.134 so n/a      n/a 46.5%        clock levels to the plan, one table of wire figures
 s06 1e110c8 signoff   +0.428 so n/a      +0.134 so n/a      0   46.5%        full5: SIGNOFF PASS, every own check passes
 s07 1e110c8 release   pass so   n/a      pass so   n/a      0   46.5%        release 1.1: SIGNOFF PASS with the release bars
+r18 ba72fb9 eco       +0.415 so n/a      +0.134 so n/a      6   46.5%        ECO stage: drc found loops and row gaps, mended
+s08 317ccc0 signoff   +0.417 so n/a      +0.134 so n/a      0   46.5%        full6: release 1.2 ECO, SIGNOFF PASS, own checks pass
 === ======= ========= ========= ======== ========= ======== === ============ ==============================================
 
 b01 and b02 ran on the 3300 x 1650 um placement at LANES = 32. b03 and b04
@@ -71,3 +73,8 @@ r16's figures are those of its last trial, t19, by the sign-off command's
 slack, electrical and clock checks alone; the trials before it are in the
 record. s06 is the whole sign-off run full5 of record r17, made by ``make
 signoff`` from a clean clone, and s07 the release run on its build.
+
+r18 is the first whole sign-off of the release 1.2 ECO stage, on a build of
+the working tree after ba72fb9; its DRC column counts the markers of the
+deck, which the stage's fixes removed. s08 is the whole sign-off run full6 of
+record r18, made by ``make eco-signoff`` from a clean clone.

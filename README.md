@@ -19,7 +19,20 @@ read channel.
 
 ## Status
 
-The design is **signed off**. `make signoff` from a clean clone of commit
+Release 1.2 is **signed off**. It adds the restart of the floor settling
+(Specification document, section Restart of the settling), requested with
+`COMMIT.SETTLE`, to the routed layout of release 1.1 as a functional ECO
+(doc/eco.rst): 132 cells of the change, 18 slew buffers and 2 diodes in free
+sites, no cell of release 1.1 moved or changed, and the clock tree above the
+leaf buffers as it was. `make eco-signoff` from a clean clone of commit
+317ccc0 (run full6, runs/r18) rebuilt release 1.1 and the ECO, gave
+**SIGNOFF PASS** from the sign-off command with 29 checks on
+`signoff/daruma_ris_eco.toml`, and every own check on the ECO'd layout
+passed. The RTL, model and bench of release 1.2 stand as patches in `eco/`;
+rtl/, model/ and tb/ are still release 1.1's, and `make` still builds release
+1.1 exactly.
+
+Release 1.1 is unchanged below. `make signoff` from a clean clone of commit
 1e110c8 (run full5, runs/r17) rebuilt everything from the RTL, gave
 **SIGNOFF PASS** from the sign-off command with 28 checks, and every one of
 the project's own checks passed, the transition report among them: no clock
@@ -36,6 +49,24 @@ but missed the transition limit on 63 clock pins. Release 1.1 is commit
 The RTL was frozen again at commit 3a0f222 after a second batch of changes
 (runs/r13), with the outline of 3400 x 1700 um unchanged since the first
 freeze (runs/r05). The testbench changes after it are in the bench only.
+
+## Release 1.2 results
+
+From run full6 (`make eco-signoff`, clean clone of commit 317ccc0,
+runs/r18), against release 1.1's full5.
+
+| figure | limit or goal | release 1.1 | release 1.2 | source |
+|---|---|---|---|---|
+| setup at ss_100C_1v60 | met | +0.428 ns | +0.417 ns | sign-off `slack` |
+| hold at ss and ff | met | +0.539 / +0.134 ns | +0.539 / +0.134 ns | sign-off `slack` |
+| data transitions at ss | 0.75 ns | 0.737 ns | 0.737 ns, same pin | `make eco-transition-report` |
+| clock transitions above the leaf buffers | 0.40 ns | 0.357 ns | 0.357 ns | `make eco-transition-report` |
+| cells added, moved; nets rerouted | 165, 0, 900 (doc/eco.rst) | n/a | 150, 0, 759 | sign-off `frozen`, `goals` |
+| equivalence to the patched netlist and RTL | pass | n/a | pass | sign-off `equiv`, `rtl` |
+| patched bench, coverage, mutants | pass | n/a | 12 runs pass, lines 99.92%, branches 98.04%, 29/30 and 18/20 caught | sign-off `bench`, `coverage`, `mutants` |
+| stepped crossing runs, patched bench | pass | n/a | 13 of 13 at hclk 20, 21.3, 33.1 ns | `make eco-ratios` |
+| DRC, LVS, antennas | clean | clean | clean | sign-off `drc`, `lvs`, `antenna` |
+| power (workload) | figure only | 147.6 mW | 147.6 mW, estimate | sign-off `power` |
 
 ## Targets and results
 
@@ -84,7 +115,12 @@ placed and the final netlist, four-state reset, views), the other lane
 counts, the long bench run and the clock ratio runs, and the whole sign-off, and then writes the
 transition, clock, hold, pin and layout reports. It takes about 30 minutes
 with `THREADS=4 SIGNOFF_JOBS=12`. `tests/bench/run.sh` runs the bench
-locally.
+locally. `make ci` also runs the `design` and `bench` checks of the patched
+design of release 1.2. `make eco-signoff` builds release 1.1's layout, the
+patched copy (`eco-source`), its synthesis and the ECO stage, the GDS and
+views of release 1.2, runs the own checks on them and the stepped ratio runs
+of the patched bench, and the whole sign-off of
+`signoff/daruma_ris_eco.toml`, in about 45 minutes.
 
 The project needs the sign-off command `signoff` (the project's sign-off,
 configured in `signoff/daruma_ris.toml`; only its SIGNOFF PASS counts as
@@ -101,5 +137,6 @@ synthesis, layout, simulation and equivalence tools listed in
 - doc/integration.rst: views, pins, supply, clocks, budgets, scan and grade for the SoC top
 - doc/verification.rst: the testbench runs and what they cover
 - doc/design_review.rst: the review findings and their tests
+- doc/eco.rst: the release 1.2 ECO, its stage and its goals
 - runs/: the runs that decided something, and the sign-off figures
 - tools/README.rst: the tools and which runs each step
