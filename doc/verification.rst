@@ -421,6 +421,20 @@ eco-ratios`` plays the stepped runs of release 1.1 and ``reset_settle`` at
 fail once: on the RTL of release 1.1, on the patched RTL with an expectation
 made wrong on purpose and then restored, or on a mutated model.
 
+Through ``signoff/daruma_ris_eco.toml`` the patched bench reaches 99.92% of
+the lines and 98.04% of the branches of the patched RTL, and catches 29 of 30
+mutants of the whole draw and 18 of 20 in control logic (run full6). The
+three survivors are those of release 1.1 (Surviving mutants below), and the
+change brings no new one.
+
+Not covered by the patched bench: STATUS.SETTLING while ``chip_rst_n`` is
+held (the documents give no value there), the configuration itself in the
+``reset_settle`` step where ``hrst_n`` falls between E - 1 and E (only the
+request is checked there, and the configuration's outcome is that of release
+1.1's ``reset_min``), and at LANES = 48, where a restart and ``chip_rst_n``
+leave the same number of segments unjudged, a request carried by the resend
+against one lost.
+
 Running
 -------
 
