@@ -115,3 +115,24 @@ ECO'd netlist, 2,600 samples each, no unknown output), ``eco-check-views``,
 ``eco-clock-report`` and ``eco-hold-classes`` (2,100 hold buffers, all of
 release 1.1). The coverage of the patched bench is 99.92% of lines and
 98.04% of branches, and its mutants pass with 29 of 30 and 18 of 20 caught.
+
+Release run
+-----------
+
+The sign-off command with the release bars (``signoff run
+signoff/daruma_ris_eco.toml --release``) on full6's build, with the figures
+that full6 recorded, ended SIGNOFF PASS with 30 checks; the recorded figures
+were within their 2%. ``lock`` was not applicable in the clone, and ``signoff
+lock`` passes on the project's checkout. Release 1.2 is commit 317ccc0 for
+its build; later commits change documents and records only.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1606 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS daruma_ris_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+``make ci`` from a clean clone of commit 6c3da3a with an empty home folder
+passed in 566 s, the patched design's ``design`` and ``bench`` checks
+included.

@@ -36,6 +36,7 @@ s06 1e110c8 signoff   +0.428 so n/a      +0.134 so n/a      0   46.5%        ful
 s07 1e110c8 release   pass so   n/a      pass so   n/a      0   46.5%        release 1.1: SIGNOFF PASS with the release bars
 r18 ba72fb9 eco       +0.415 so n/a      +0.134 so n/a      6   46.5%        ECO stage: drc found loops and row gaps, mended
 s08 317ccc0 signoff   +0.417 so n/a      +0.134 so n/a      0   46.5%        full6: release 1.2 ECO, SIGNOFF PASS, own checks pass
+s09 317ccc0 release   pass so   n/a      pass so   n/a      0   46.5%        release 1.2: SIGNOFF PASS with the release bars
 === ======= ========= ========= ======== ========= ======== === ============ ==============================================
 
 b01 and b02 ran on the 3300 x 1650 um placement at LANES = 32. b03 and b04
@@ -77,4 +78,5 @@ signoff`` from a clean clone, and s07 the release run on its build.
 r18 is the first whole sign-off of the release 1.2 ECO stage, on a build of
 the working tree after ba72fb9; its DRC column counts the markers of the
 deck, which the stage's fixes removed. s08 is the whole sign-off run full6 of
-record r18, made by ``make eco-signoff`` from a clean clone.
+record r18, made by ``make eco-signoff`` from a clean clone, and s09 the
+release run on its build.

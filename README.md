@@ -28,7 +28,9 @@ leaf buffers as it was. `make eco-signoff` from a clean clone of commit
 317ccc0 (run full6, runs/r18) rebuilt release 1.1 and the ECO, gave
 **SIGNOFF PASS** from the sign-off command with 29 checks on
 `signoff/daruma_ris_eco.toml`, and every own check on the ECO'd layout
-passed. The RTL, model and bench of release 1.2 stand as patches in `eco/`;
+passed. The sign-off command with the release bars on full6's build also
+ended SIGNOFF PASS (30 checks, recorded figures within 2%). Release 1.2 is
+commit 317ccc0. The RTL, model and bench of release 1.2 stand as patches in `eco/`;
 rtl/, model/ and tb/ are still release 1.1's, and `make` still builds release
 1.1 exactly.
 
