@@ -85,7 +85,9 @@ cells in all, which the sign-off counts as 150; no hold buffer was needed.
 253 fillers gave way and 182 were put back. The stage routed 290 nets and
 the sign-off counts 759 nets rerouted, the rest neighbours whose wires
 crossed the sites that the new cells took. No cell of release 1.1 moved,
-changed or went.
+changed or went. A comparison of the two DEF files shows 290 nets with
+changed connections and 469 more routed again, among them five leaf clock
+nets and no net above the leaf buffers.
 
 ============================================== ============== ==============
 figure                                         release 1.1    release 1.2
