@@ -58,14 +58,14 @@
     "plusargs": [
       "+test=workload",
       "+test=track_drift,reset_settings_clean,near_tracks,reset_settings_sidelobe,aborts",
-      "+test=mask_modes,whole_segment,muted_floor,full_scale",
+      "+test=mask_modes,whole_segment,muted_floor,full_scale,muted_restart,settle_tracks,settle_requests",
       "+test=group7_block,set_change +hclk_ns=30",
-      "+test=bus,second_change +watchdog_us=4000",
+      "+test=bus,second_change,settle_mask +watchdog_us=4000",
       "+test=reset_chip",
       "+test=reset_bus",
-      "+test=reset_min,reset_code,reset_report +seed=1 +watchdog_us=8000",
+      "+test=reset_min,reset_code,reset_report,reset_settle +seed=1 +watchdog_us=8000",
       "+test=reports",
-      "+test=commit_timing +hclk_ns=12.5",
+      "+test=commit_timing,settle_commits +hclk_ns=12.5",
       "+test=abort_count",
       "+test=dropped_reports +hclk_ns=4000"
     ],

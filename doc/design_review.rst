@@ -214,7 +214,7 @@ passes the chip side's synchronizer, a restart while the settling after
 ``chip_rst_n`` still runs, and the mask of the settling segments against the
 latency of 524 cycles. The documents were changed for each finding before the
 patch was written. "covered by" names the runs of the patched bench
-(``make eco-source`` applies it), and "state" is that on the patched RTL and
+(now tb/), and "state" is that on the patched RTL and
 the ECO'd netlist.
 
 .. list-table::
@@ -243,7 +243,7 @@ the ECO'd netlist.
      - high
      - ``hrst_n`` between E - 1 and E could change the held configuration and request while the chip side takes them
      - the held configuration and the held request are registers that ``hrst_n`` does not clear, so a transfer taken at E is taken whole
-     - reset_settle (one step at 20 ns falls between E - 1 and E), stepped at 21.3 and 33.1 ns in ``make eco-ratios``
+     - reset_settle (one step at 20 ns falls between E - 1 and E), stepped at 21.3 and 33.1 ns in ``make ratios``
      - passes
    * - SR-4
      - medium

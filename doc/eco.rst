@@ -9,6 +9,11 @@ applies to a copy under ``build/eco/source``. ``make`` still builds release
 1.1 from the committed sources, and ``make eco-layout`` starts from its final
 routed database.
 
+This describes release 1.2 as built at commit 317ccc0. Later commits hold the
+patched RTL, model and testbench in rtl/, model/ and tb/ and lay them out
+from the RTL, and the ECO stage, the patches and ``signoff/daruma_ris_eco.toml``
+are in that commit only.
+
 Change
 ------
 

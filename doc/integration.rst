@@ -43,9 +43,8 @@ file                            make target           content
 =============================== ===================== =======================================
 
 Release 1.2 adds the restart of the floor settling as an ECO on this layout
-(Release 1.2 ECO document). Its views are built the same way by ``make
-eco-views`` into ``build/eco/views`` from ``build/eco/layout/6_final.odb``,
-and ``make eco-check-views`` checks them. Ports, pins and outline are those of
+(Release 1.2 ECO document). Its views were built the same way at commit
+317ccc0 by ``make eco-views`` from the ECO'd database. Ports, pins and outline are those of
 release 1.1. The only change seen at the ports is the register map's
 ``COMMIT.SETTLE`` and ``STATUS.SETTLING`` (Interface document). Software that
 mutes the front end requests the restart with its commit while the input is

@@ -342,11 +342,11 @@ assert chip_rst_n in hclk cycle L or L + 1 over a pending report. Every
 Release 1.2
 -----------
 
-The bench of release 1.2 stands as ``eco/tb.patch`` and its model as
-``eco/model.patch`` (Release 1.2 ECO document). Without a restart request the
+The bench and model of release 1.2 stood as patches at commit 317ccc0
+(Release 1.2 ECO document) and are now tb/ and model/. Without a restart request the
 patched model is bit exact with release 1.1, and every case of release 1.1
 regenerates unchanged from it. The new runs are folded into four entries of
-the twelve, so the patched ``design.json`` plays:
+the twelve, so ``design.json`` plays:
 
 ================================================= ==============================================
 entry                                             added runs
@@ -421,7 +421,7 @@ eco-ratios`` plays the stepped runs of release 1.1 and ``reset_settle`` at
 fail once: on the RTL of release 1.1, on the patched RTL with an expectation
 made wrong on purpose and then restored, or on a mutated model.
 
-Through ``signoff/daruma_ris_eco.toml`` the patched bench reaches 99.92% of
+Through the release 1.2 configuration (commit 317ccc0) the patched bench reaches 99.92% of
 the lines and 98.04% of the branches of the patched RTL, and catches 29 of 30
 mutants of the whole draw and 18 of 20 in control logic (run full6). The
 three survivors are those of release 1.1 (Surviving mutants below), and the

@@ -147,6 +147,13 @@ def case_codes(case, codes):
     return np.stack(sets)
 
 
+def commit_writes(case, change):
+    for address, data in change:
+        if address == rm.REG_COMMIT and not data & rm.COMMIT_GO:
+            raise RuntimeError("%s: COMMIT write %x without GO" % (case.name, data))
+    return rm.requests_settle(change)
+
+
 def model_changes(case):
     changes = {}
     writes = list(case.registers)
@@ -158,7 +165,7 @@ def model_changes(case):
             raise RuntimeError("%s: in_start within %d lines before the change at line %d" % (
                 case.name, CHANGE_LEAD, line))
         writes += change
-        changes[line] = rm.Config.from_writes(writes)
+        changes[line] = rm.Config.from_writes(writes, commit_writes(case, change))
         previous = line
     return changes
 
@@ -176,7 +183,7 @@ def model_arrivals(case):
         if not follows:
             timed = line
         writes += change
-        arrivals[line] = rm.Config.from_writes(writes)
+        arrivals[line] = rm.Config.from_writes(writes, commit_writes(case, change))
         previous = line
     if case.changes and case.commits:
         raise RuntimeError("%s: changes and timed commits in one case" % case.name)
@@ -262,6 +269,23 @@ def tracked(code, phase, report):
 def check(condition, name, message):
     if not condition:
         raise RuntimeError("%s: %s" % (name, message))
+
+
+def restarts_of(result):
+    return [(d["period"], d["segment"]) for d in result.decisions if d["restart"]]
+
+
+def without_restarts(case, codes):
+    """The case run with every restart request taken out of its commits."""
+    def plain(entries):
+        return [(line, [write for write in change if write[0] != rm.REG_COMMIT]) for line, change in entries]
+
+    other = Case(case.name, case.description, case.registers, case.stimulus, lanes=case.lanes,
+                 changes=plain(case.changes), commits=plain(case.commits), other_set=case.other_set)
+    return run_case(other, codes)
+
+
+GO_SETTLE = rm.COMMIT_GO | rm.COMMIT_SETTLE
 
 
 # cases
@@ -775,6 +799,235 @@ def case_reset_settings_sidelobe(codes):
                 stream.finish(), check=verify)
 
 
+def case_muted_restart(codes):
+    name = "muted_restart"
+    muted = 4
+    code = 1
+    phase = 40
+
+    def level(period, k):
+        return 0.0 if period < muted else 1.0
+
+    def active(period, k):
+        return period >= muted
+
+    scene = Scene(codes, 1212, noise=100.0, interferers=[Interferer(code, phase, complex(100, 80), active)],
+                  level=level)
+    stream = Stream(scene)
+    stream.idle(2)
+    for _ in range(muted - 1):
+        stream.period_chips()
+
+    # the restart is requested while the input is still muted, so that it waits for the input
+    stream.idle(270)
+    changes = [(len(stream.lines), [(rm.REG_COMMIT, GO_SETTLE)])]
+    stream.period_chips()
+    for _ in range(6):
+        stream.period_chips()
+    case = Case(name, "muted_input_then_noise_and_interferer_with_a_restart_of_the_settling",
+                [(rm.REG_CTRL, RESET_CTRL)], stream.finish(), changes=changes)
+
+    def verify(result):
+        locks = locks_of(result)
+        check(locks and all(lock[3] == code and rm.phase_distance(lock[4], phase) <= rm.NEAR for lock in locks), name,
+              "locks other than the interferer: %s" % locks)
+        check(any(tracked(code, phase, r) for r in result.reports[muted:]), name, "interferer not found")
+        check(restarts_of(result) == [(muted - 1, 0)], name, "restarts at %s" % restarts_of(result))
+        unjudged = -(-rm.SETTLE_UPDATES // case.lanes)
+        first = [d["settled"] for d in result.decisions if d["period"] == muted][:unjudged + 1]
+        check(first == [False] * unjudged + [True], name, "settling after the mute %s" % first)
+        # without the restart the same input locks on noise, which is the weakness covered
+        plain = locks_of(without_restarts(case, codes))
+        check(any(lock[3] != code or rm.phase_distance(lock[4], phase) > rm.NEAR for lock in plain), name,
+              "no lock on noise without the restart: %s" % plain)
+
+    case.check = verify
+    return case
+
+
+def case_settle_tracks(codes):
+    name = "settle_tracks"
+    other = code_set(23)
+    sets = np.concatenate([codes, other])
+    first = (0, 150)
+    second = (8, 120)
+
+    # the interferer of the first set leaves when the set is changed, and one of the other set arrives
+    scene = Scene(sets, 1313, noise=50.0, interferers=[
+        Interferer(first[0], first[1], complex(110, 90), lambda period, k: period < 8),
+        Interferer(second[0], second[1], complex(130, 110), lambda period, k: period >= 8),
+    ])
+    registers = [
+        (rm.REG_CTRL, ctrl(BLANK_EN)),
+        (rm.REG_CHIP_THR, 0x500),
+        (rm.REG_RATIO, 0x58),
+        (rm.REG_FLOOR_MIN, 0x200),
+        (rm.REG_ADAPT, adapt(20, 4)),
+    ]
+    stream = Stream(scene)
+    changes = []
+
+    # period 0 ends after two segments, so the settling after reset still runs when period 1 restarts it
+    stream.idle(2)
+    stream.period_chips(130)
+    stream.idle(300)
+    changes.append((len(stream.lines), [(rm.REG_COMMIT, GO_SETTLE)]))
+    for _ in range(4):
+        stream.period_chips()
+
+    # a restart while a group tracks an interferer that stays
+    stream.idle(270)
+    changes.append((len(stream.lines), [(rm.REG_COMMIT, GO_SETTLE)]))
+    for _ in range(3):
+        stream.period_chips()
+
+    # a restart in the commit that changes the set
+    stream.idle(270)
+    changes.append((len(stream.lines), [(rm.REG_CTRL, ctrl(BLANK_EN) & ~ACTIVE_SET), (rm.REG_COMMIT, GO_SETTLE)]))
+    for _ in range(3):
+        stream.period_chips()
+
+    def verify(result):
+        decisions = {(d["period"], d["segment"]): d for d in result.decisions}
+        reports = {r["period"]: r for r in result.reports}
+        check(restarts_of(result) == [(1, 0), (5, 0), (8, 0)], name, "restarts at %s" % restarts_of(result))
+        check(decisions[(1, 0)]["count_before"] < rm.SETTLE_UPDATES, name, "settling after reset over before period 1")
+        check(all(tracked(*first, reports[p]) for p in range(2, 5)), name, "first interferer not tracked in periods 2 to 4")
+        check(reports[5]["words"][2] >> 24 == 1 and not tracked(*first, reports[5]), name,
+              "track not returned to the sweep by the restart")
+        check(all(tracked(*first, reports[p]) for p in (6, 7)), name, "first interferer not found again")
+        check(reports[8]["words"][2] >> 24 >= 1 and not tracked(*first, reports[8]), name,
+              "tracks kept across the set change")
+        check(not any(lock[:2] == (p, s) for lock in locks_of(result) for p in (1, 5, 8) for s in range(5)), name,
+              "lock while settling")
+        check(any(tracked(second[0] - 8, second[1], reports[p]) for p in (8, 9)), name,
+              "interferer of the other set not found")
+
+    return Case(name, "restarts_of_the_settling_after_reset_while_tracking_and_with_a_set_change", registers,
+                stream.finish(), check=verify, changes=changes, other_set=other)
+
+
+def case_settle_requests(codes):
+    name = "settle_requests"
+    scene = Scene(codes, 1414, noise=100.0)
+    # three groups give six floor updates a segment, so that the settling outlasts a period
+    registers = [
+        (rm.REG_CTRL, ctrl(BLANK_EN | WHOLE_SEG, 0x07)),
+        (rm.REG_FLOOR_MIN, 0x300),
+    ]
+    stream = Stream(scene)
+    changes = []
+    stream.idle(2)
+    for _ in range(2):
+        stream.period_chips()
+
+    # two requests before a segment takes them restart once
+    stream.idle(270)
+    changes.append((len(stream.lines), [(rm.REG_COMMIT, GO_SETTLE)]))
+    stream.idle(270)
+    changes.append((len(stream.lines), [(rm.REG_COMMIT, GO_SETTLE)]))
+    for _ in range(2):
+        stream.period_chips()
+
+    # a request taken while the settling of the one before still runs restarts it again
+    for _ in range(2):
+        stream.idle(270)
+        changes.append((len(stream.lines), [(rm.REG_COMMIT, GO_SETTLE)]))
+        stream.period_chips()
+    stream.period_chips()
+
+    # the segment that takes the request is cut short, and the next complete one restarts
+    stream.idle(270)
+    changes.append((len(stream.lines), [(rm.REG_COMMIT, GO_SETTLE)]))
+    stream.period_chips(40)
+    stream.idle(10)
+    for _ in range(2):
+        stream.period_chips()
+
+    def verify(result):
+        decisions = {(d["period"], d["segment"]): d for d in result.decisions}
+        check(restarts_of(result) == [(2, 0), (4, 0), (5, 0), (8, 0)], name, "restarts at %s" % restarts_of(result))
+        check(decisions[(3, 3)]["settled"] and not decisions[(3, 2)]["settled"], name, "period 3 restarted")
+        check(decisions[(5, 0)]["count_before"] < rm.SETTLE_UPDATES, name, "settling over before period 5")
+        check(not decisions[(6, 2)]["settled"] and decisions[(6, 3)]["settled"], name, "period 5 did not restart")
+        check(result.periods[7].aborted and decisions[(8, 0)]["count_before"] == rm.SETTLE_UPDATES, name,
+              "restart not handed to the next complete segment")
+
+    return Case(name, "two_requests_merged_a_restart_while_settling_and_one_on_a_cut_segment", registers,
+                stream.finish(), check=verify,
+                changes=changes)
+
+
+def case_settle_commits(codes):
+    name = "settle_commits"
+    other = code_set(24)
+    sets = np.concatenate([codes, other])
+    scene = Scene(sets, 1515, noise=120.0, tone=(90.0, 0.043),
+                  interferers=[Interferer(0, 167, complex(170, 160)), Interferer(8, 341, complex(170, 160))])
+    flags = BLANK_EN | ADAPT_EN
+    registers = [
+        (rm.REG_CTRL, ctrl(flags | NOTCH_EN)),
+        (rm.REG_CHIP_THR, 0x580),
+        (rm.REG_RATIO, 0x60),
+        (rm.REG_FLOOR_MIN, 0x100),
+        (rm.REG_ADAPT, adapt(12, 4)),
+    ]
+    stream = Stream(scene)
+    stream.idle(3)
+    for _ in range(2):
+        stream.period_chips()
+
+    # Each request flips NOTCH_EN, so that the chips show which period took its
+    # configuration, and the segment that takes the request is announced at
+    # the chip given, or at the next segment boundary when it comes too late.
+    commits = []
+    expected = []
+    settings = {"notch": 0, "set": ACTIVE_SET}
+
+    def value():
+        return flags | settings["notch"] * NOTCH_EN | settings["set"] | 0xFF << 8
+
+    for chip in (0, 3 * rm.SEGMENT):
+        for offset in range(-4, 4):
+            settings["notch"] ^= 1
+            start = len(stream.lines)
+            commits.append((start + chip + offset, [(rm.REG_CTRL, value()), (rm.REG_COMMIT, GO_SETTLE)]))
+            taken = chip if offset <= -rm.ARRIVAL_LEAD else chip + rm.SEGMENT
+            expected.append((start, taken // rm.SEGMENT))
+            # a commit near in_start is followed by a period without one, so that no two meet
+            for _ in range(2 if chip == 0 else 1):
+                stream.period_chips()
+
+    # a request issued while a commit without one is in flight goes with the next transfer
+    for offset in (-2, -4):
+        settings["notch"] ^= 1
+        start = len(stream.lines)
+        commits.append((start + offset, [(rm.REG_CTRL, value())]))
+        settings["notch"] ^= 1
+        commits.append((start + FOLLOW_LINES, [(rm.REG_CTRL, value()), (rm.REG_COMMIT, GO_SETTLE)]))
+        expected.append((start, 1))
+        for _ in range(3):
+            stream.period_chips()
+
+    # a restart with a set change acts in the running period, the set change in the next
+    settings["set"] = 0
+    start = len(stream.lines)
+    commits.append((start + 200, [(rm.REG_CTRL, value()), (rm.REG_COMMIT, GO_SETTLE)]))
+    expected.append((start, 4))
+    for _ in range(3):
+        stream.period_chips()
+
+    def verify(result):
+        found = [(result.periods[p].start, s) for p, s in restarts_of(result)]
+        check(found == expected, name, "restarts at %s, expected %s" % (found, expected))
+        check(all(not p.aborted for p in result.periods), name, "aborted period")
+        change = next(p for p in result.periods if p.start > expected[-1][0])
+        check(change.config.active_set == 0 and result.periods[change.number - 1].config.active_set == 1, name,
+              "set change not in the period after the restart")
+
+    return Case(name, "restart_requests_reaching_the_chip_side_around_segment_announcements", registers,
+                stream.finish(), check=verify, commits=commits, other_set=other)
+
 CASE_BUILDERS = {
     "workload": case_workload,
     "track_drift": case_track_drift,
@@ -789,6 +1042,10 @@ CASE_BUILDERS = {
     "reset_settings_clean": case_reset_settings_clean,
     "reset_settings_sidelobe": case_reset_settings_sidelobe,
     "commit_timing": case_commit_timing,
+    "muted_restart": case_muted_restart,
+    "settle_tracks": case_settle_tracks,
+    "settle_requests": case_settle_requests,
+    "settle_commits": case_settle_commits,
     "track_drift_l32": lambda codes: case_track_drift(codes, 32, "track_drift_l32"),
     "track_drift_l48": lambda codes: case_track_drift(codes, 48, "track_drift_l48"),
 }

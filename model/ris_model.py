@@ -24,6 +24,9 @@ REG_ADAPT = 0x014
 REG_IRQ_CFG = 0x018
 REG_COMMIT = 0x01C
 
+COMMIT_GO = 1 << 0
+COMMIT_SETTLE = 1 << 1
+
 REGISTER_RESET = {
     REG_CTRL: 0x0000FF0F,
     REG_CHIP_THR: 0x00001000,
@@ -81,8 +84,13 @@ def write_register(registers, address, data):
     registers[address] = value
 
 
+def requests_settle(writes):
+    restart = COMMIT_GO | COMMIT_SETTLE
+    return any(address == REG_COMMIT and data & restart == restart for address, data in writes)
+
+
 class Config:
-    def __init__(self, registers=None):
+    def __init__(self, registers=None, settle=False):
         regs = dict(REGISTER_RESET)
         if registers:
             regs.update(registers)
@@ -99,13 +107,15 @@ class Config:
         self.floor_min = regs[REG_FLOOR_MIN]
         self.mu = regs[REG_ADAPT] & 0x1F
         self.miss_limit = (regs[REG_ADAPT] >> 8) & 0xF
+        # a restart of the settling requested by the commit that sent this configuration
+        self.settle = settle
 
     @classmethod
-    def from_writes(cls, writes):
+    def from_writes(cls, writes, settle=False):
         registers = dict(REGISTER_RESET)
         for address, data in writes:
             write_register(registers, address, data)
-        return cls(registers)
+        return cls(registers, settle)
 
 
 def codes_from_bytes(data):
@@ -167,11 +177,12 @@ class Period:
 
 
 class Segment:
-    def __init__(self, period, index, announced, assignments):
+    def __init__(self, period, index, announced, assignments, restart=False):
         self.period = period
         self.index = index
         self.announced = announced
         self.assignments = assignments
+        self.restart = restart
 
 
 class Result:
@@ -209,6 +220,11 @@ class Model:
         self.sweep_block = 0
         self.floor = FLOOR_RESET
         self.settle_count = 0
+        # a request is held from E until a segment is announced, and a restarting
+        # segment that is not complete hands the restart to the next complete one
+        self.settle_request = False
+        self.restart_handover = False
+        self.zero_uncounted = False
         self.bank = 0
         self.current = None
         self.period_count = 0
@@ -242,6 +258,8 @@ class Model:
         for cycle in range(len(stimulus) + tail):
             if cycle in changes:
                 self.config = changes[cycle]
+                if self.config.settle:
+                    self.settle_request = True
             self.release(cycle)
             segment = self.pending.pop(cycle, None)
             if segment is not None:
@@ -287,6 +305,9 @@ class Model:
         if k % SEGMENT == 0:
             self.announce(period, k // SEGMENT, cycle)
         if k % SEGMENT == SEGMENT - 1:
+            if self.restart_handover:
+                self.open_segment.restart = True
+                self.restart_handover = False
             self.pending[cycle + LANE_DELAY + DECISION_DELAY] = self.open_segment
             self.open_segment = None
         if k == PERIOD - 1:
@@ -314,12 +335,24 @@ class Model:
         period.aborted = True
         self.result.aborted_periods.append((period.number, period.start, cycle, period.length))
         self.aborted = min(self.aborted + 1, 0xFFFF)
+        if self.open_segment is not None and self.open_segment.restart:
+            self.restart_handover = True
         self.open_segment = None
         self.current = None
 
     # scheduler
 
     def announce(self, period, index, cycle):
+        # the first segment announced after E takes a request, as a code-set change would
+        restart = self.settle_request
+        if restart:
+            self.settle_request = False
+            self.generation += 1
+            for group in self.groups:
+                self.drop_track(group)
+            self.sweep_code = 0
+            self.sweep_block = 0
+
         enabled = period.config.group_en
         assignments = [None] * GROUPS
         for g, group in enumerate(self.groups):
@@ -342,7 +375,7 @@ class Model:
                 if self.sweep_block == self.blocks:
                     self.sweep_block = 0
                     self.sweep_code = (self.sweep_code + 1) % 8
-        self.open_segment = Segment(period, index, cycle, assignments)
+        self.open_segment = Segment(period, index, cycle, assignments, restart)
 
     def drop_track(self, group):
         if group.tracking:
@@ -368,6 +401,11 @@ class Model:
         config = period.config
         threshold = min((self.floor * config.ratio) >> 4, MAG_LIMIT)
         floor_before = self.floor
+        count_before = self.settle_count
+        restart = segment.restart
+        if restart:
+            self.settle_count = 0
+            self.zero_uncounted = True
         settled = self.settle_count >= SETTLE_UPDATES
 
         def hit(m):
@@ -383,13 +421,19 @@ class Model:
             if any(hit(m) for m in mags):
                 detect = 1
 
-        # floor, lane order
+        # floor, lane order. A restart loads FLOOR_MIN at lane 0 in place of its update
+        if restart:
+            self.floor = config.floor_min
         for g, assignment in enumerate(segment.assignments):
             if assignment is None or assignment.mode != "sweep":
                 continue
-            for m in magnitudes[g]:
+            for i, m in enumerate(magnitudes[g]):
+                if restart and g == 0 and i == 0:
+                    continue
                 x = min(m, threshold) if settled else m
-                self.settle_count = min(self.settle_count + 1, SETTLE_UPDATES)
+                # after a restart a muted lane updates the floor without counting
+                if m or not self.zero_uncounted:
+                    self.settle_count = min(self.settle_count + 1, SETTLE_UPDATES)
                 self.floor = self.floor + ((x - self.floor) >> 4)
                 self.floor = max(self.floor, config.floor_min)
 
@@ -464,6 +508,9 @@ class Model:
             "announced": segment.announced,
             "threshold": threshold,
             "settled": settled,
+            "restart": restart,
+            "count_before": count_before,
+            "count": self.settle_count,
             "floor_before": floor_before,
             "floor": self.floor,
             "detect": detect,
@@ -471,6 +518,7 @@ class Model:
             "magnitudes": magnitudes,
             "events": events,
             "states": [(grp.tracking, grp.code, grp.phase) for grp in self.groups],
+            "misses": [grp.misses for grp in self.groups],
         })
 
         if segment.index == SEGMENTS - 1:

@@ -91,11 +91,14 @@ module daruma_ris #(
   logic        code_ack;
   logic [7:0]  code_rdata;
   logic [1:0]  set_busy;
+  logic        restart_take;
+  logic        settling;
   logic        report_valid;
   ris_report_t report;
   logic        report_busy;
 
   logic        config_go;
+  logic        settle_go;
   ris_config_t bus_config;
   logic        config_busy;
   logic        code_req_h;
@@ -109,6 +112,7 @@ module daruma_ris #(
   logic        configured_h;
   logic [1:0]  set_busy_h;
   logic        chip_set_h;
+  logic        settling_h;
   logic        report_new_h;
   ris_report_t report_h;
 
@@ -226,6 +230,7 @@ module daruma_ris #(
     .announce_bank  (announce_bank),
     .announce_config(announce_config),
     .period_abort   (period_abort),
+    .restart_take   (restart_take),
     .corr_valid     (corr_valid),
     .corr_index     (corr_index),
     .corr_bank      (corr_bank),
@@ -246,6 +251,7 @@ module daruma_ris #(
     .code_ack       (code_ack),
     .code_rdata     (code_rdata),
     .set_busy       (set_busy),
+    .settling       (settling),
     .report_valid   (report_valid),
     .report         (report),
     .report_busy    (report_busy)
@@ -270,6 +276,7 @@ module daruma_ris #(
     .ahb_hresp    (ahb_hresp),
     .irq          (irq),
     .config_go    (config_go),
+    .settle_go    (settle_go),
     .bus_config   (bus_config),
     .config_busy  (config_busy),
     .code_req_h   (code_req_h),
@@ -283,6 +290,7 @@ module daruma_ris #(
     .configured_h (configured_h),
     .set_busy_h   (set_busy_h),
     .chip_set_h   (chip_set_h),
+    .settling_h   (settling_h),
     .report_new_h (report_new_h),
     .report_h     (report_h)
   );
@@ -296,6 +304,7 @@ module daruma_ris #(
     .chip_rst_port_n(chip_rst_n),
     .test_mode      (test_mode),
     .config_go      (config_go),
+    .settle_go      (settle_go),
     .bus_config     (bus_config),
     .config_busy    (config_busy),
     .code_req_h     (code_req_h),
@@ -309,10 +318,13 @@ module daruma_ris #(
     .configured_h   (configured_h),
     .set_busy_h     (set_busy_h),
     .chip_set_h     (chip_set_h),
+    .settling_h     (settling_h),
     .report_new_h   (report_new_h),
     .report_h       (report_h),
     .chip_config    (chip_config),
     .configured     (configured),
+    .restart_take   (restart_take),
+    .settling       (settling),
     .code_req       (code_req),
     .code_write     (code_write),
     .code_addr      (code_addr),

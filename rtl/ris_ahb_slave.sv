@@ -21,6 +21,7 @@ module ris_ahb_slave (
   output logic                 irq,
 
   output logic                 config_go,
+  output logic                 settle_go,
   output ris_pkg::ris_config_t bus_config,
   input  logic                 config_busy,
   output logic                 code_req_h,
@@ -34,6 +35,7 @@ module ris_ahb_slave (
   input  logic                 configured_h,
   input  logic [1:0]           set_busy_h,
   input  logic                 chip_set_h,
+  input  logic                 settling_h,
   input  logic                 report_new_h,
   input  ris_pkg::ris_report_t report_h
 );
@@ -147,12 +149,14 @@ module ris_ahb_slave (
     .shadow_set  (shadow_set),
     .irq         (irq),
     .config_go   (config_go),
+    .settle_go   (settle_go),
     .bus_config  (bus_config),
     .config_busy (config_busy),
     .chip_ready_h(chip_ready_h),
     .configured_h(configured_h),
     .set_busy_h  (set_busy_h),
     .chip_set_h  (chip_set_h),
+    .settling_h  (settling_h),
     .report_new_h(report_new_h),
     .report_h    (report_h)
   );

@@ -8,6 +8,7 @@ module ris_cdc (
   input  logic                 test_mode,
 
   input  logic                 config_go,
+  input  logic                 settle_go,
   input  ris_pkg::ris_config_t bus_config,
   output logic                 config_busy,
   input  logic                 code_req_h,
@@ -21,11 +22,14 @@ module ris_cdc (
   output logic                 configured_h,
   output logic [1:0]           set_busy_h,
   output logic                 chip_set_h,
+  output logic                 settling_h,
   output logic                 report_new_h,
   output ris_pkg::ris_report_t report_h,
 
   output ris_pkg::ris_config_t chip_config,
   output logic                 configured,
+  output logic                 restart_take,
+  input  logic                 settling,
   output logic                 code_req,
   output logic                 code_write,
   output logic [9:0]           code_addr,
@@ -110,6 +114,8 @@ module ris_cdc (
   logic                 config_in_flight;
   logic                 config_start;
   ris_pkg::ris_config_t config_held;
+  logic                 settle_pending;
+  logic                 settle_held;
 
   assign config_in_flight = config_req ^ config_ack_h;
   assign config_start = (config_pending | config_go) & chip_ready_h & bus_ready_h & ~config_in_flight;
@@ -123,15 +129,20 @@ module ris_cdc (
     if (!hrst_n) begin
       config_resend  <= 1'b1;
       config_pending <= 1'b0;
+      settle_pending <= 1'b0;
     end else begin
       config_resend  <= 1'b0;
       config_pending <= (config_resend | config_pending | config_go | ~chip_ready_h) & ~config_start;
+      settle_pending <= (settle_pending | settle_go) & ~config_start;
     end
   end
 
+  // A settle request waits for the next transfer and is held with its
+  // configuration, so the chip side takes both or neither.
   always_ff @(posedge hclk) begin
     if (config_start) begin
       config_held <= bus_config;
+      settle_held <= settle_pending | settle_go;
     end
   end
 
@@ -160,6 +171,7 @@ module ris_cdc (
   );
 
   assign config_arrive = (config_req_c ^ config_seen) & bus_ready_c;
+  assign restart_take  = config_arrive & settle_held;
 
   always_ff @(posedge chip_clk or negedge chip_rst_n) begin
     if (!chip_rst_n) begin
@@ -410,12 +422,15 @@ module ris_cdc (
   // These follow the chip side only, so hrst_n alone does not hide a set
   // that the correlators still read.
   logic [1:0] set_busy_chip;
+  logic       settling_chip;
 
   always_ff @(posedge chip_clk or negedge chip_rst_n) begin
     if (!chip_rst_n) begin
       set_busy_chip <= 2'b00;
+      settling_chip <= 1'b0;
     end else begin
       set_busy_chip <= set_busy;
+      settling_chip <= settling;
     end
   end
 
@@ -440,10 +455,19 @@ module ris_cdc (
     .q    (configured_h)
   );
 
+  ris_sync u_settling_sync (
+    .clk  (hclk),
+    .rst_n(chip_reset_h_n),
+    .d    (settling_chip),
+    .q    (settling_h)
+  );
+
   // held data
   /* verilator lint_off SYNCASYNCNET */
   config_held_stable: assert property (@(posedge hclk) disable iff (!link_rst_h_n)
     $past(config_in_flight) && config_in_flight |-> $stable(config_held));
+  settle_held_stable: assert property (@(posedge hclk) disable iff (!link_rst_h_n)
+    $past(config_in_flight) && config_in_flight |-> $stable(settle_held));
   code_held_stable: assert property (@(posedge hclk) disable iff (!link_rst_h_n)
     $past(code_busy) && code_busy |-> $stable({code_write_held, code_addr_held, code_wdata_held}));
   report_held_stable: assert property (@(posedge chip_clk) disable iff (!link_rst_c_n)
@@ -452,6 +476,10 @@ module ris_cdc (
   // code window
   code_outside_commit: assert property (@(posedge hclk) disable iff (!link_rst_h_n)
     code_start |-> !config_busy);
+
+  // settle request
+  settle_with_go: assert property (@(posedge hclk) disable iff (!hrst_n)
+    settle_go |-> config_go);
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

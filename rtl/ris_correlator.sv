@@ -10,6 +10,7 @@ module ris_correlator #(
   input  logic                 announce_bank,
   input  ris_pkg::ris_config_t announce_config,
   input  logic                 period_abort,
+  input  logic                 restart_take,
 
   input  logic                 corr_valid,
   input  logic [8:0]           corr_index,
@@ -34,6 +35,7 @@ module ris_correlator #(
   output logic                 code_ack,
   output logic [7:0]           code_rdata,
   output logic [1:0]           set_busy,
+  output logic                 settling,
 
   output logic                 report_valid,
   output ris_pkg::ris_report_t report,
@@ -134,6 +136,7 @@ module ris_correlator #(
     .announce_bank  (announce_bank),
     .announce_config(announce_config),
     .period_abort   (period_abort),
+    .restart_take   (restart_take),
     .corr_valid     (corr_valid),
     .corr_index     (corr_index),
     .corr_bank      (corr_bank),
@@ -146,6 +149,7 @@ module ris_correlator #(
     .mask_detect    (mask_detect),
     .mask_flag      (mask_flag),
     .set_busy       (set_busy),
+    .settling       (settling),
     .report_valid   (report_valid),
     .report         (report),
     .report_busy    (report_busy),

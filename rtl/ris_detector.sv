@@ -10,6 +10,7 @@ module ris_detector #(
   input  logic                 announce_bank,
   input  ris_pkg::ris_config_t announce_config,
   input  logic                 period_abort,
+  input  logic                 restart_take,
 
   input  logic                 corr_valid,
   input  logic [8:0]           corr_index,
@@ -26,6 +27,7 @@ module ris_detector #(
   output logic                 mask_flag,
 
   output logic [1:0]           set_busy,
+  output logic                 settling,
 
   output logic                 report_valid,
   output ris_pkg::ris_report_t report,
@@ -151,6 +153,15 @@ module ris_detector #(
   logic [6:0]  settle_count;
   logic        settled;
   logic        dec_settled;
+
+  // settling restart
+  logic        restart_request;
+  logic        next_restart;
+  logic        restart_armed;
+  logic        restart_now;
+  logic        floor_reload;
+  logic        restarted;
+  logic        uncounted;
 
   // readout
   logic        readout_clk;
@@ -310,8 +321,9 @@ module ris_detector #(
     end
   end
 
+  // a restart returns the groups and the sweep pointer as a set change does
   always_ff @(posedge chip_clk) begin
-    pipe_change  <= {pipe_change[DELAY-2:0], set_change};
+    pipe_change  <= {pipe_change[DELAY-2:0], set_change | restart_request};
     pipe_set     <= {pipe_set[DELAY-2:0], announce_config.active_set};
     pipe_segment <= {pipe_segment[DELAY-2:0], seg_index};
     pipe_enable  <= {pipe_enable[DELAY-2:0], announce_config.group_en};
@@ -508,14 +520,65 @@ module ris_detector #(
       settle_count <= '0;
       dec_settled  <= 1'b0;
     end else begin
-      if (r3_valid && r3_sweep && !settled) begin
+      if (restart_now) begin
+        settle_count <= '0;
+      end else if (r3_valid && r3_sweep && !settled && !uncounted) begin
         settle_count <= settle_count + 7'd1;
       end
-      if (complete) begin
+      if (restart_now) begin
+        dec_settled <= 1'b0;
+      end else if (complete) begin
         dec_settled <= settled;
       end
     end
   end
+
+  // settling restart
+  // The load lane and, from the first restart on, lanes of zero magnitude are
+  // not counted, so that a restart made on muted input waits for the input.
+  assign restart_now = complete && restart_armed;
+  assign uncounted   = floor_reload || (restarted && r3_mag == 21'd0);
+  assign settling    = restart_request || next_restart || restart_armed || floor_reload || !settled;
+
+  always_ff @(posedge chip_clk or negedge chip_rst_n) begin
+    if (!chip_rst_n) begin
+      restart_request <= 1'b0;
+      next_restart    <= 1'b0;
+      restart_armed   <= 1'b0;
+      floor_reload    <= 1'b0;
+      restarted       <= 1'b0;
+    end else begin
+      restart_request <= restart_take || (restart_request && !seg_announce);
+      if (seg_announce && restart_request) begin
+        next_restart <= 1'b1;
+      end else if (seg_start) begin
+        next_restart <= 1'b0;
+      end
+      if (seg_start && next_restart) begin
+        restart_armed <= 1'b1;
+      end else if (complete) begin
+        restart_armed <= 1'b0;
+      end
+      if (restart_now) begin
+        floor_reload <= 1'b1;
+      end else if (r3_valid) begin
+        floor_reload <= 1'b0;
+      end
+      if (restart_now) begin
+        restarted <= 1'b1;
+      end
+    end
+  end
+
+  // set and clear of the restart flags never meet
+  restart_between_segments: assert property (@(posedge chip_clk) disable iff (!chip_rst_n)
+    !(seg_start && complete));
+  reload_before_complete: assert property (@(posedge chip_clk) disable iff (!chip_rst_n)
+    complete |-> !floor_reload);
+
+  // the report of the segment before still shows the floor before the load
+  load_after_commit: assert property (@(posedge chip_clk) disable iff (!chip_rst_n)
+    r3_valid && floor_reload |-> stage_valid[3:0] == '0);
 
   // readout, one lane per cycle
   assign readout_enable = read_active || r1_valid || r2_valid || r3_valid;
@@ -583,6 +646,8 @@ module ris_detector #(
   always_ff @(posedge chip_clk or negedge chip_rst_n) begin
     if (!chip_rst_n) begin
       floor_level <= ris_pkg::CONFIG_RESET.floor_min;
+    end else if (r3_valid && floor_reload) begin
+      floor_level <= dec_floor_min;
     end else if (r3_valid && r3_sweep) begin
       floor_level <= floor_step < dec_floor_min ? dec_floor_min : floor_step;
     end

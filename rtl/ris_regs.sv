@@ -13,12 +13,14 @@ module ris_regs (
   output logic                 irq,
 
   output logic                 config_go,
+  output logic                 settle_go,
   output ris_pkg::ris_config_t bus_config,
   input  logic                 config_busy,
   input  logic                 chip_ready_h,
   input  logic                 configured_h,
   input  logic [1:0]           set_busy_h,
   input  logic                 chip_set_h,
+  input  logic                 settling_h,
   input  logic                 report_new_h,
   input  ris_pkg::ris_report_t report_h
 );
@@ -152,8 +154,10 @@ module ris_regs (
   always_ff @(posedge hclk or negedge hrst_n) begin
     if (!hrst_n) begin
       config_go <= 1'b0;
+      settle_go <= 1'b0;
     end else begin
       config_go <= commit_write;
+      settle_go <= commit_write & reg_wdata[1];
     end
   end
 
@@ -319,7 +323,7 @@ module ris_regs (
       ADDR_ADAPT:      reg_rdata = {20'd0, working.miss_limit, 3'd0, working.mu};
       ADDR_IRQ_CFG:    reg_rdata = {8'd0, irq_every, irq_det_min, 5'd0, irq_on_det, irq_on_loss, irq_on_lock};
       ADDR_COMMIT:     reg_rdata = {30'd0, configured_h, config_busy | config_go};
-      ADDR_STATUS:     reg_rdata = {29'd0, set_busy_h, chip_ready_h};
+      ADDR_STATUS:     reg_rdata = {28'd0, settling_h, set_busy_h, chip_ready_h};
       ADDR_IRQ_STATUS: reg_rdata = {28'd0, irq_status};
       ADDR_REP_MISSED: reg_rdata = {16'd0, rep_missed};
       default:         reg_rdata = report_word;

@@ -67,6 +67,17 @@ scheme = "qualified"
 from = ["u_cdc.code_rdata_held", "u_correlator.u_detector.report"]
 reason = "held on the chip side until the handshake completes, and taken on hclk only when the synchronized acknowledge or report toggle changes"
 
+# the restart request of the floor settling and the settling level
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.settle_held"]
+reason = "the restart request is held with the configuration from the request toggle until the acknowledge returns, and taken on chip_clk only when the synchronized request toggle changes"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.settling_chip"]
+reason = "the settling level of the chip side, into a ris_sync two-flop synchronizer on hclk"
+
 # port budgets that the limits leave open
 # The resets are released in step with their own clock, so they carry the
 # budget of their interface for recovery and removal.

@@ -15,6 +15,9 @@
   localparam logic [11:0] CODE_ADDR = 12'h800;
 
   localparam logic [31:0] ID_VALUE = 32'h5249_5330;
+  localparam logic [31:0] COMMIT_GO = 32'h1;
+  localparam logic [31:0] COMMIT_SETTLE = 32'h2;
+  localparam logic [31:0] STATUS_SETTLING = 32'h8;
   localparam int BUS_LIMIT = 4000;
 
   typedef struct {

@@ -433,6 +433,7 @@
     int next;
     int k;
     int line;
+    logic [31:0] go;
     next = 0;
     k = 0;
     while (k < change_line.size()) begin
@@ -444,12 +445,19 @@
       while (stream.size() > CHANGE_LEAD)
         @(chip_tick);
       bus_claim();
+      go = COMMIT_GO;
       while (k < change_line.size() && change_line[k] == line) begin
-        reg_write(change_addr[k], change_data[k]);
+        if (change_addr[k] == COMMIT_ADDR)
+          go = change_data[k];
+        else
+          reg_write(change_addr[k], change_data[k]);
         k++;
       end
-      reg_write(COMMIT_ADDR, 32'h1);
+      reg_write(COMMIT_ADDR, go);
       wait_configured(500, $sformatf("change at line %0d", line));
+      if (go[1])
+        reg_expect(STATUS_ADDR, STATUS_SETTLING, STATUS_SETTLING,
+                   $sformatf("change at line %0d: SETTLING once COMMIT.BUSY has cleared", line));
       bus_release();
       check(stream.size() > 0, $sformatf("change at line %0d not complete before the stream reached it", line));
       $display("change at line %0d complete %0d lines ahead", line, stream.size());
@@ -596,6 +604,8 @@
     int follow_line;
     int burst;
     bit done;
+    bit settle;
+    logic [31:0] go;
     string edges;
     k = 0;
     exact = 0;
@@ -606,10 +616,15 @@
       while (edge_count < target - COMMIT_LEAD)
         @(chip_tick);
       bus_claim();
+      go = COMMIT_GO;
       while (k < commit_line.size() && commit_line[k] == line) begin
-        reg_write(commit_addr[k], commit_data[k]);
+        if (commit_addr[k] == COMMIT_ADDR)
+          go = commit_data[k];
+        else
+          reg_write(commit_addr[k], commit_data[k]);
         k++;
       end
+      settle = go[1];
 
       // address phase from this hclk edge, data phase ends two edges later
       do begin
@@ -644,14 +659,19 @@
       // burst, so that it is issued while this one is still in flight.
       follow_line = -1;
       bus_ops.delete();
-      bus_ops.push_back(bus_op(1'b1, COMMIT_ADDR, 32'h1));
+      bus_ops.push_back(bus_op(1'b1, COMMIT_ADDR, go));
       if (k < commit_line.size() && commit_line[k] < line + COMMIT_LEAD) begin
         follow_line = commit_line[k];
+        go = COMMIT_GO;
         while (k < commit_line.size() && commit_line[k] == follow_line) begin
-          bus_ops.push_back(bus_op(1'b1, commit_addr[k], commit_data[k]));
+          if (commit_addr[k] == COMMIT_ADDR)
+            go = commit_data[k];
+          else
+            bus_ops.push_back(bus_op(1'b1, commit_addr[k], commit_data[k]));
           k++;
         end
-        bus_ops.push_back(bus_op(1'b1, COMMIT_ADDR, 32'h1));
+        bus_ops.push_back(bus_op(1'b1, COMMIT_ADDR, go));
+        settle |= go[1];
       end
       if (placed) begin
         burst = bus_ops.size();
@@ -668,6 +688,9 @@
       // ARRIVAL_LEAD or more lines after it, so it must be complete before
       // the first of them. The documents give no time for its transfer.
       wait_configured(500, $sformatf("commit at line %0d", line));
+      if (settle)
+        reg_expect(STATUS_ADDR, STATUS_SETTLING, STATUS_SETTLING,
+                   $sformatf("commit at line %0d: SETTLING once COMMIT.BUSY has cleared", line));
       if (follow_line >= 0) begin
         next_start = follow_line + 1;
         while (next_start < case_lines.size() && !start_line(next_start))

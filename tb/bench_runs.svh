@@ -88,6 +88,7 @@
 
   // continuous periods of random chips
   bit     feeder_on = 1'b0;
+  bit     feeder_muted = 1'b0;
   int     feeder_mode = EXACT;
   int     feeder_tag = 0;
   int     feeder_modes[int];
@@ -98,7 +99,7 @@
       if (stream.size() == 0 && !chip_hold) begin
         feeder_modes[feeder_tag] = feeder_mode;
         feeder_start[feeder_tag] = edge_count + 2;
-        queue_period(feeder_mode, feeder_tag);
+        queue_period(feeder_mode, feeder_tag, 1'b1, PERIOD_CHIPS, 1'b1, feeder_muted);
         feeder_tag++;
       end
       @(chip_tick);

@@ -1,3 +1,6 @@
+  localparam int SEGMENT_CHIPS = 64;
+  localparam int SEGMENTS = 8;
+
   // compare modes of a released chip
   localparam int TIMING_ONLY = 0;
   localparam int EXACT = 1;
@@ -45,11 +48,15 @@
   int         unchanged_chips[int];
   int         zero_chips[int];
   int         released_chips[int];
+  // the same per segment, indexed by period tag x SEGMENTS + segment
+  int         unchanged_segment_chips[int];
+  int         zero_segment_chips[int];
 
   function automatic void monitor_outputs();
     release_t head;
     longint loaded;
     int latency;
+    int segment;
     loaded = edge_count - 1;
     if (!outputs_armed)
       return;
@@ -74,10 +81,16 @@
           changed_chips[head.tag] = 1;
       end
       if (head.compare == UNCHANGED_OR_ZERO) begin
-        if (out_data === head.in_data)
+        segment = head.tag * SEGMENTS + head.index / SEGMENT_CHIPS;
+        if (out_data === head.in_data) begin
           unchanged_chips[head.tag] = unchanged_chips.exists(head.tag) ? unchanged_chips[head.tag] + 1 : 1;
-        if (out_data === '0)
+          unchanged_segment_chips[segment] = unchanged_segment_chips.exists(segment) ?
+                                             unchanged_segment_chips[segment] + 1 : 1;
+        end
+        if (out_data === '0) begin
           zero_chips[head.tag] = zero_chips.exists(head.tag) ? zero_chips[head.tag] + 1 : 1;
+          zero_segment_chips[segment] = zero_segment_chips.exists(segment) ? zero_segment_chips[segment] + 1 : 1;
+        end
       end
       if (released_chips.exists(head.tag))
         released_chips[head.tag]++;
@@ -172,12 +185,12 @@
 
   // a period of random chips, released unchanged unless compare says otherwise
   function automatic void queue_period(int compare, int tag, bit released = 1'b1, int length = PERIOD_CHIPS,
-                                       bit with_start = 1'b1);
+                                       bit with_start = 1'b1, bit muted = 1'b0);
     chip_line_t line;
     for (int k = 0; k < length; k++) begin
       line.valid = 1'b1;
       line.start = with_start && k == 0;
-      line.data = random_chip();
+      line.data = muted ? '0 : random_chip();
       line.released = released;
       line.out_start = k == 0;
       line.out_data = line.data;

@@ -117,6 +117,7 @@ module daruma_ris_tb;
   `include "bench_resets.svh"
   `include "bench_runs.svh"
   `include "bench_handshakes.svh"
+  `include "bench_settle.svh"
 
   // clocks
   initial begin
@@ -182,7 +183,7 @@ module daruma_ris_tb;
       if (k == test_name.len() || test_name[k] == ",") begin
         if (test_name.substr(first, k - 1) inside {"bus", "reset_chip", "reset_bus", "reset_min", "second_change",
                                                    "reset_code", "reset_report", "abort_count", "missed_count",
-                                                   "dropped_reports"})
+                                                   "dropped_reports", "settle_mask", "reset_settle"})
           directed_names.push_back(test_name.substr(first, k - 1));
         named_runs++;
         first = k + 1;
@@ -301,6 +302,28 @@ module daruma_ris_tb;
     if (position >= 0) begin
       wait (directed_turn == position);
       run_missed_count();
+      end_turn();
+    end
+  end
+
+  initial begin
+    int position;
+    wait (run_selected);
+    position = directed_position("settle_mask");
+    if (position >= 0) begin
+      wait (directed_turn == position);
+      run_settle_mask();
+      end_turn();
+    end
+  end
+
+  initial begin
+    int position;
+    wait (run_selected);
+    position = directed_position("reset_settle");
+    if (position >= 0) begin
+      wait (directed_turn == position);
+      run_reset_settle();
       end_turn();
     end
   end

@@ -298,7 +298,7 @@ def test_cases_at_built_size():
         assert builder(CODES).lanes == lanes, name
 
 def test_case_files_match_generator():
-    for name in ("group7_block", "mask_modes", "commit_timing"):
+    for name in ("group7_block", "mask_modes", "commit_timing", "muted_restart", "settle_requests"):
         folder = os.path.join(ROOT, "tests", "cases", name)
         if not os.path.isdir(folder):
             continue
@@ -346,6 +346,180 @@ def test_corrupted_expect_fails():
     late = list(lines)
     late[5] = " ".join(("%x" % (int(cycle, 16) + 1), start, word))
     assert compare_expect(late, result.released) is not None
+
+
+# restart of the settling
+
+def noise_periods(seed, count, gap=0, level=None, interferers=()):
+    scene = gc.Scene(CODES, seed, noise=100.0, level=level, interferers=interferers)
+    stream = gc.Stream(scene)
+    stream.idle(2)
+    starts = []
+    for _ in range(count):
+        starts.append(len(stream.lines))
+        stream.period_chips()
+        stream.idle(gap)
+    return stream.finish(), starts
+
+
+def restart_config(registers):
+    return rm.Config.from_writes(registers, settle=True)
+
+
+def decisions_by_segment(result):
+    return {(d["period"], d["segment"]): d for d in result.decisions}
+
+
+def test_restart_taken_by_the_next_announced_segment():
+    stimulus, starts = noise_periods(21, 3)
+    registers = [(rm.REG_CTRL, gc.ctrl(gc.BLANK_EN))]
+    request = restart_config(registers)
+    for arrival, taken in ((starts[1] - 2, (1, 0)), (starts[1] - 1, (1, 1)), (starts[1] + 100, (1, 2)),
+                           (starts[1] + 126, (1, 2)), (starts[1] + 127, (1, 3))):
+        result = rm.run_model(registers, CODES, stimulus, lanes=LANES, tail=0, arrivals={arrival: request})
+        assert gc.restarts_of(result) == [taken], (arrival, gc.restarts_of(result))
+
+
+def test_restart_loads_floor_min_and_counts_from_the_next_lane():
+    stimulus, starts = noise_periods(22, 3)
+    registers = [(rm.REG_CTRL, gc.ctrl(gc.BLANK_EN)), (rm.REG_FLOOR_MIN, 0x300)]
+    result = rm.run_model(registers, CODES, stimulus, lanes=LANES, tail=0,
+                          changes={starts[1]: restart_config(registers)})
+    decisions = decisions_by_segment(result)
+    first = decisions[(1, 0)]
+    assert first["restart"] and not first["settled"] and first["count"] == LANES - 1
+    floor = 0x300
+    for m in [m for mags in first["magnitudes"] for m in mags][1:]:
+        floor = max(floor + ((m - floor) >> 4), 0x300)
+    assert first["floor"] == floor
+    settled = [decisions[(1, s)]["settled"] for s in range(rm.SEGMENTS)]
+    unjudged = -(-rm.SETTLE_UPDATES // LANES) + (rm.SETTLE_UPDATES % LANES == 0)
+    assert settled == [False] * unjudged + [True] * (rm.SEGMENTS - unjudged)
+    assert not any(decisions[(1, s)]["detect"] or decisions[(1, s)]["events"] for s in range(unjudged))
+
+
+def test_report_before_the_restart_keeps_its_floor():
+    stimulus, starts = noise_periods(23, 3)
+    registers = [(rm.REG_CTRL, gc.ctrl(gc.BLANK_EN)), (rm.REG_FLOOR_MIN, 0x300)]
+    plain = rm.run_model(registers, CODES, stimulus, lanes=LANES, tail=0)
+    result = rm.run_model(registers, CODES, stimulus, lanes=LANES, tail=0,
+                          changes={starts[1]: restart_config(registers)})
+    assert result.reports[0]["words"] == plain.reports[0]["words"]
+    assert result.reports[1]["words"][3] != plain.reports[1]["words"][3]
+
+
+def test_restart_returns_tracks_to_the_sweep():
+    phase = LPG * (64 + 3) + 1
+
+    def level(period, k):
+        return 0.0 if period == 0 else 1.0
+
+    stimulus, starts = noise_periods(24, 5, level=level,
+                                     interferers=[gc.Interferer(0, phase, complex(120, 90))])
+    registers = [(rm.REG_CTRL, gc.ctrl(gc.BLANK_EN)), (rm.REG_RATIO, 0x60), (rm.REG_FLOOR_MIN, 0x400)]
+    arrival = starts[3] + 200
+    result = rm.run_model(registers, CODES, stimulus, lanes=LANES, tail=0,
+                          arrivals={arrival: restart_config(registers)})
+    decisions = decisions_by_segment(result)
+    assert gc.tracked(0, phase, result.reports[2])
+    restart = decisions[(3, 4)]
+    assert restart["restart"]
+    assert [a[:3] for a in restart["assignments"]] == [("sweep", 0, LPG * g) for g in range(8)]
+    assert result.reports[3]["words"][2] >> 24 == 1 and not gc.tracked(0, phase, result.reports[3])
+    # segments announced before the restart are judged, but their decisions change no group
+    for s in (2, 3):
+        assert decisions[(3, s)]["settled"] and not decisions[(3, s)]["events"]
+    assert decisions[(3, 3)]["detect"]
+
+
+def test_decisions_announced_before_a_restart_lock_nothing():
+    phase = LPG * (64 + 3) + 1
+
+    def level(period, k):
+        return 0.0 if period == 0 else 1.0
+
+    stimulus, starts = noise_periods(29, 3, level=level,
+                                     interferers=[gc.Interferer(0, phase, complex(120, 90))])
+    registers = [(rm.REG_CTRL, gc.ctrl(gc.BLANK_EN)), (rm.REG_RATIO, 0x60), (rm.REG_FLOOR_MIN, 0x400)]
+    plain = rm.run_model(registers, CODES, stimulus, lanes=LANES, tail=0)
+    period, segment = gc.locks_of(plain)[0][:2]
+    # the segment after the one that finds the interferer takes the request
+    arrival = starts[period] + rm.SEGMENT * segment + 10
+    result = rm.run_model(registers, CODES, stimulus, lanes=LANES, tail=0,
+                          arrivals={arrival: restart_config(registers)})
+    decision = decisions_by_segment(result)[(period, segment)]
+    assert gc.restarts_of(result) == [(period, segment + 1)]
+    assert decision["detect"] and not decision["events"]
+
+
+def test_restart_of_an_incomplete_segment_moves_to_the_next_complete_one():
+    scene = gc.Scene(CODES, 25, noise=100.0)
+    stream = gc.Stream(scene)
+    stream.idle(2)
+    stream.period_chips()
+    start = len(stream.lines)
+    stream.period_chips(40)
+    stream.idle(100)
+    stream.period_chips()
+    registers = [(rm.REG_CTRL, gc.ctrl(gc.BLANK_EN)), (rm.REG_FLOOR_MIN, 0x280)]
+    other = rm.Config.from_writes(registers + [(rm.REG_FLOOR_MIN, 0x500)])
+    result = rm.run_model(registers, CODES, stream.finish(), lanes=LANES, tail=0,
+                          changes={start - 10: restart_config(registers), start + 60: other})
+    assert gc.restarts_of(result) == [(2, 0)]
+    # the floor takes the FLOOR_MIN of the period that the completing segment belongs to
+    first = decisions_by_segment(result)[(2, 0)]
+    assert first["floor"] >= 0x500 and first["count"] == LANES - 1
+
+
+def test_zero_magnitudes_count_only_before_a_restart():
+    def level(period, k):
+        return 0.0 if period in (1, 2) else 1.0
+
+    stimulus, starts = noise_periods(26, 5, level=level)
+    registers = [(rm.REG_CTRL, gc.ctrl(gc.BLANK_EN))]
+    result = rm.run_model(registers, CODES, stimulus, lanes=LANES, tail=0,
+                          changes={starts[1]: restart_config(registers)})
+    decisions = decisions_by_segment(result)
+    assert all(decisions[(p, s)]["count"] == 0 and not decisions[(p, s)]["settled"]
+               for p in (1, 2) for s in range(rm.SEGMENTS))
+    assert [decisions[(3, s)]["count"] for s in range(4)] == [LANES * (s + 1) for s in range(4)]
+    assert decisions[(3, 4)]["settled"]
+    # after reset alone the muted segments count, as before release 1.2
+    plain = decisions_by_segment(rm.run_model(registers, CODES, stimulus, lanes=LANES, tail=0))
+    assert plain[(3, 0)]["settled"]
+
+
+def test_requests_merge_and_restart_a_running_settling():
+    stimulus, starts = noise_periods(27, 4, gap=300)
+    registers = [(rm.REG_CTRL, gc.ctrl(gc.BLANK_EN, 0x07))]
+    request = restart_config(registers)
+    result = rm.run_model(registers, CODES, stimulus, lanes=LANES, tail=0,
+                          changes={starts[1] - 250: request, starts[1] - 20: request, starts[2] - 20: request})
+    decisions = decisions_by_segment(result)
+    assert gc.restarts_of(result) == [(1, 0), (2, 0)]
+    assert decisions[(2, 0)]["count_before"] < rm.SETTLE_UPDATES
+
+
+def test_restart_with_every_group_disabled_waits():
+    stimulus, starts = noise_periods(28, 4)
+    registers = [(rm.REG_CTRL, gc.ctrl(gc.BLANK_EN))]
+    disabled = rm.Config.from_writes(registers + [(rm.REG_CTRL, gc.ctrl(gc.BLANK_EN, 0))], settle=True)
+    enabled = rm.Config.from_writes(registers)
+    result = rm.run_model(registers, CODES, stimulus, lanes=LANES, tail=0,
+                          changes={starts[1]: disabled, starts[2] - 10: enabled})
+    decisions = decisions_by_segment(result)
+    assert gc.restarts_of(result) == [(1, 0)]
+    assert all(decisions[(1, s)]["count"] == 0 for s in range(rm.SEGMENTS))
+    assert [decisions[(2, s)]["settled"] for s in range(5)] == [False] * 4 + [True]
+
+
+def test_muted_return_needs_the_restart():
+    case, result = case_result("muted_restart")
+    code, phase = 1, 40
+    assert all(lock[3] == code and rm.phase_distance(lock[4], phase) <= rm.NEAR for lock in gc.locks_of(result))
+    plain = gc.without_restarts(case, CODES)
+    assert any(rm.phase_distance(lock[4], phase) > rm.NEAR for lock in gc.locks_of(plain))
+    assert plain.reports[4]["words"][1] >> 16 and not result.reports[4]["words"][1] >> 16
 
 
 def main():

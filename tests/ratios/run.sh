@@ -14,6 +14,7 @@ runs=(
   "+test=second_change +watchdog_us=4000"
   "+test=bus +watchdog_us=4000"
   "+test=commit_timing"
+  "+test=reset_settle +seed=1 +watchdog_us=8000"
 )
 
 plays=()

@@ -19,20 +19,30 @@ read channel.
 
 ## Status
 
+The sources hold release 1.2: rtl/, model/, tb/, design.json and the tests
+are the patched copies that release 1.2's ECO was built from, and `make`
+now lays them out from the RTL as a new base layer (release 2.0, in
+progress). No layout of these sources has been signed off yet, so the
+figures and the picture on this page are still those of releases 1.1 and
+1.2.
+
 Release 1.2 is **signed off**. It adds the restart of the floor settling
 (Specification document, section Restart of the settling), requested with
 `COMMIT.SETTLE`, to the routed layout of release 1.1 as a functional ECO
-(doc/eco.rst): 132 cells of the change, 18 slew buffers and 2 diodes in free
-sites, no cell of release 1.1 moved or changed, and the clock tree above the
-leaf buffers as it was. `make eco-signoff` from a clean clone of commit
-317ccc0 (run full6, runs/r18) rebuilt release 1.1 and the ECO, gave
-**SIGNOFF PASS** from the sign-off command with 29 checks on
-`signoff/daruma_ris_eco.toml`, and every own check on the ECO'd layout
-passed. The sign-off command with the release bars on full6's build also
-ended SIGNOFF PASS (30 checks, recorded figures within 2%). Release 1.2 is
-commit 317ccc0. The RTL, model and bench of release 1.2 stand as patches in `eco/`;
-rtl/, model/ and tb/ are still release 1.1's, and `make` still builds release
-1.1 exactly.
+(doc/eco.rst). `make eco-signoff` from a clean clone of commit 317ccc0 (run
+full6, runs/r18) rebuilt release 1.1 and the ECO, gave **SIGNOFF PASS** from
+the sign-off command with 29 checks on `signoff/daruma_ris_eco.toml`, and
+every own check on the ECO'd layout passed. The sign-off command with the
+release bars on full6's build also ended SIGNOFF PASS (30 checks, recorded
+figures within 2%). The ECO stage, its patches and its sign-off
+configuration are not in later commits: release 1.2 is rebuilt from its own
+commit.
+
+| release | commit | change | rebuilt by |
+|---|---|---|---|
+| 1.0 | cbc1940 | first sign-off of the full design | `make signoff` at cbc1940 |
+| 1.1 | 1e110c8 | clock distribution for the clock transition limit | `make signoff` at 1e110c8 |
+| 1.2 | 317ccc0 | restart of the floor settling, as an ECO on 1.1's routed layout | `make eco-signoff` at 317ccc0 |
 
 Release 1.1 is unchanged below. `make signoff` from a clean clone of commit
 1e110c8 (run full5, runs/r17) rebuilt everything from the RTL, gave
@@ -117,12 +127,7 @@ placed and the final netlist, four-state reset, views), the other lane
 counts, the long bench run and the clock ratio runs, and the whole sign-off, and then writes the
 transition, clock, hold, pin and layout reports. It takes about 30 minutes
 with `THREADS=4 SIGNOFF_JOBS=12`. `tests/bench/run.sh` runs the bench
-locally. `make ci` also runs the `design` and `bench` checks of the patched
-design of release 1.2. `make eco-signoff` builds release 1.1's layout, the
-patched copy (`eco-source`), its synthesis and the ECO stage, the GDS and
-views of release 1.2, runs the own checks on them and the stepped ratio runs
-of the patched bench, and the whole sign-off of
-`signoff/daruma_ris_eco.toml`, in about 45 minutes.
+locally.
 
 The project needs the sign-off command `signoff` (the project's sign-off,
 configured in `signoff/daruma_ris.toml`; only its SIGNOFF PASS counts as
@@ -139,6 +144,6 @@ synthesis, layout, simulation and equivalence tools listed in
 - doc/integration.rst: views, pins, supply, clocks, budgets, scan and grade for the SoC top
 - doc/verification.rst: the testbench runs and what they cover
 - doc/design_review.rst: the review findings and their tests
-- doc/eco.rst: the release 1.2 ECO, its stage and its goals
+- doc/eco.rst: the release 1.2 ECO, its stage and its goals (built at commit 317ccc0)
 - runs/: the runs that decided something, and the sign-off figures
 - tools/README.rst: the tools and which runs each step
