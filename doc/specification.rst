@@ -584,7 +584,13 @@ Clock gating and scan
 Clock gates (``ris_clock_gate`` on sky130_fd_sc_hd__sdlclkp, test enable tied
 to ``test_mode``) stop each disabled lane group, the detector readout between
 segments, the notch adaptation while ADAPT_EN is clear, and the register banks
-between writes. Full scan uses eight chains ``scan_in[7:0]`` to
+between writes. Each SRAM port has a gate of its own, enabled by the port's
+chip select, so that a macro sees a clock edge only in a cycle that selects
+the port. The macros' views charge the same clock energy whether a port is
+selected or not, and the 14 clock pins took 29.5 mW of the 147.6 mW that
+release 1.2 drew on the workload. The gate passes exactly the edges at which
+the chip select was low, which are the only edges at which the macro acts, so
+the function does not change. Full scan uses eight chains ``scan_in[7:0]`` to
 ``scan_out[7:0]``, each in one clock domain, balanced and stitched by
 location after placement. In shift mode ``scan_en`` and ``test_mode`` are 1.
 In the RTL ``scan_out`` is zero and ``scan_en`` is unused.

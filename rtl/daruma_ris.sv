@@ -168,6 +168,7 @@ module daruma_ris #(
   ris_buffer u_buffer (
     .chip_clk    (chip_clk),
     .chip_rst_n  (chip_rst_root_n),
+    .test_mode   (test_mode),
     .write_en    (write_en),
     .write_index (write_index),
     .write_bank  (write_bank),

@@ -1,6 +1,7 @@
 module ris_buffer (
   input  logic        chip_clk,
   input  logic        chip_rst_n,
+  input  logic        test_mode,
 
   input  logic        write_en,
   input  logic [8:0]  write_index,
@@ -43,6 +44,7 @@ module ris_buffer (
   for (genvar m = 0; m < 6; m++) begin : g_macro
     ris_sram_512x32 u_sram (
       .clk       (chip_clk),
+      .test_mode (test_mode),
       .write_en  (write_en & (write_bank == 1'(m / 3))),
       .write_addr(write_index),
       .write_data(write_data[32*(m%3) +: 32]),

@@ -1,6 +1,7 @@
 module ris_code_bank (
   input  logic            chip_clk,
   input  logic            chip_rst_n,
+  input  logic            test_mode,
 
   output logic [7:0]      stream_grant,
   input  logic [7:0]      stream_req,
@@ -110,6 +111,7 @@ module ris_code_bank (
 
   ris_sram_1024x8 u_sram (
     .clk        (chip_clk),
+    .test_mode  (test_mode),
     .port0_en   (port0_en),
     .port0_write(port0_write),
     .port0_addr (port0_addr),

@@ -73,6 +73,7 @@ module ris_correlator #(
   ris_code_bank u_code_bank (
     .chip_clk         (chip_clk),
     .chip_rst_n       (chip_rst_n),
+    .test_mode        (test_mode),
     .stream_grant     (stream_grant),
     .stream_req       (stream_req),
     .stream_addr      (stream_addr),
