@@ -222,7 +222,7 @@ ci:
 	$(MAKE) --no-print-directory equivalence
 
 # clock tree, timing repair and legalization on the placed database
-cts_inputs = flow/setup.tcl flow/geometry.tcl flow/layer_rc.tcl flow/cts.tcl flow/clock_levels.tcl flow/scan_reorder.tcl flow/clock_gate_buffers.tcl scripts/scan_trace.tcl $(FLOW_SDC) $(LAYOUT_DIR)/3_place.odb $(KIT_FILES)
+cts_inputs = flow/setup.tcl flow/geometry.tcl flow/clock_balance.tcl flow/layer_rc.tcl flow/cts.tcl flow/clock_levels.tcl flow/scan_reorder.tcl flow/clock_gate_buffers.tcl scripts/scan_trace.tcl $(FLOW_SDC) $(LAYOUT_DIR)/3_place.odb $(KIT_FILES)
 cts_command = $(call router_command,flow/cts.tcl,$(LAYOUT_DIR)/4_cts.log)
 cts: place
 	$(call stage,cts,$(cts_inputs),cts_command,$(LAYOUT_DIR)/4_cts.odb $(LAYOUT_DIR)/4_cts.def)
@@ -236,7 +236,7 @@ route: cts
 
 # hold, slew, capacitance and fanout repair on extracted wires, in rounds on
 # the routed database
-eco_inputs = flow/setup.tcl flow/reports.tcl flow/eco.tcl flow/trunk_routing.tcl scripts/clock_trace.tcl scripts/scan_trace.tcl $(ROUTE_HOOK) \
+eco_inputs = flow/setup.tcl flow/reports.tcl flow/clock_balance.tcl flow/eco.tcl flow/trunk_routing.tcl scripts/clock_trace.tcl scripts/scan_trace.tcl $(ROUTE_HOOK) \
 	$(FLOW_SDC) $(LAYOUT_DIR)/5_route.odb $(KIT_FILES)
 eco_command = $(call router_command,flow/eco.tcl,$(LAYOUT_DIR)/6_final.log)
 eco: route

@@ -26,6 +26,7 @@ foreach gate [lsort -dictionary [lmap cell [[ord::get_db_block] getInsts] {
     set net [$output getNet]
     set loads [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
     if {![llength $loads]} continue
+    if {[is_macro_gate [[ord::get_db_block] findInst $gate]]} continue
     set x_sum 0.0
     set y_sum 0.0
     foreach iterm $loads {

@@ -8,7 +8,7 @@
 # and each copy stands at the middle of a group of the loads and takes that
 # group over, so that the loads keep their depth in the tree. A copy also
 # loads the net above, so a buffer is copied only where that net is driven
-# by a clock buffer, and the copies are taken back if that net then goes
+# by a clock buffer or a clock gate, and the copies are taken back if that net then goes
 # over the aim and its own driver can't be copied in the next round. A
 # buffer fed from a port is copied beside itself, so that the port's net
 # stays short and each copy drives the wire to its own loads. Other
@@ -143,7 +143,7 @@ for {set round 0} {$round <= $last_round} {incr round} {
         set count [expr {min([llength $loads], max(2, int(ceil($slew / $level_aim))))}]
         set parent [$input getFirstOutput]
         set copy [expr {[llength $loads] > 1 && [is_clock_buffer $driver] && !$planned
-            && ($from_port || ($parent ne "NULL" && [is_clock_buffer [$parent getInst]]))}]
+            && ($from_port || ($parent ne "NULL" && ([is_clock_buffer [$parent getInst]] || [[$parent getInst] findITerm GCLK] ne "NULL")))}]
         if {!$copy} {
             puts [format "clock level: %s left at %.3f ns" [$net getName] $slew]
             lappend left [$net getName]

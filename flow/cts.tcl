@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/geometry.tcl
+source flow/clock_balance.tcl
 read_db $layout/3_place.odb
 read_sdc $flow_sdc
 
@@ -76,7 +77,7 @@ set spines [concat [expr {([$core xMin] + [lindex $columns 0 0]) / 2}] $gaps [ex
 # Feed buffers split every stretch of the trunk into pieces of 400 um at
 # most. A clkbuf_16 driving a whole stretch of 750 to 1000 um gave edges of
 # up to 0.56 ns on extracted wires at ss, against 0.40 ns allowed.
-proc add_trunk_feeds {name from_x from_y to_x to_y input {reach 400}} {
+proc add_trunk_feeds {name from_x from_y to_x to_y input {reach 500}} {
     set count [expr {int(ceil(hypot($to_x - $from_x, $to_y - $from_y) / [um $reach])) - 1}]
     for {set index 1} {$index <= $count} {incr index} {
         set x [expr {$from_x + ($to_x - $from_x) * $index / ($count + 1)}]
@@ -140,17 +141,34 @@ proc sink_weight {iterm} {
     expr {[llength [[$gated getNet] getITerms]] - 1}
 }
 
-# A clock gate in front of as many registers as a tap serves is a tap of
-# its own, so that its tree does not start a tree's depth late.
+# Each SRAM port has a clock gate of its own, which stands where a leaf
+# buffer would, so these are handled with the macro clock pins.
+proc is_macro_gate {cell} {
+    set gated [$cell findITerm GCLK]
+    if {$gated eq "NULL" || [$gated getNet] eq "NULL"} { return 0 }
+    set loads [lmap iterm [[$gated getNet] getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+    expr {[llength $loads] && [llength [lmap iterm $loads { if {![[$iterm getInst] isBlock]} continue; set iterm }]] == [llength $loads]}
+}
+
+# A clock gate in front of as many registers as a tap serves gets a copy
+# in each tap that its registers fall in, and each copy hangs in its tap's
+# tree. As taps of their own, the detector's gates shared only the trunk
+# with the registers they exchange data with, and the derates on the rest
+# took 940 of 2,215 hold buffers. Their registers place the taps like any
+# other.
 set least_sinks 250
 set points {}
 set macro_pins {}
 set gate_pins {}
+set large_gates {}
 foreach iterm $chip_sinks {
-    if {[[$iterm getInst] isBlock]} {
+    if {[[$iterm getInst] isBlock] || [is_macro_gate [$iterm getInst]]} {
         lappend macro_pins $iterm
     } elseif {[sink_weight $iterm] >= $least_sinks} {
-        lappend gate_pins $iterm
+        lappend large_gates $iterm
+        foreach sink [[[[$iterm getInst] findITerm GCLK] getNet] getITerms] {
+            if {[$sink isInputSignal]} { lappend points [concat [pin_centre $sink] 1] }
+        }
     } else {
         lappend points [concat [pin_centre $iterm] [sink_weight $iterm]]
     }
@@ -211,9 +229,77 @@ foreach tap $taps {
     lappend tap_nets [add_trunk_buffer chip_clk_tap_$index $x $y [spine_driver chip_clk_spine_$index $x $y]]
     incr index
 }
+# gate copies
+# The largest share keeps the gate. A copy takes the gate's enable and test
+# enable, and stands at the middle of its registers.
+# A share wider than 250 um is split in halves across its longer side, so
+# that each copy's tree stays compact. A copy whose registers spread over a
+# tap's width hung its tree on a net of 1.3 mm, which the gate could not
+# drive within the clock limit.
+proc split_share {sinks} {
+    set xs [lmap sink $sinks { lindex [pin_centre $sink] 0 }]
+    set ys [lmap sink $sinks { lindex [pin_centre $sink] 1 }]
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {max($dx, $dy) <= [um 250] || [llength $sinks] < 32} { return [list $sinks] }
+    set axis [expr {$dx >= $dy ? 0 : 1}]
+    set sorted [lsort -integer -index 0 [lmap sink $sinks { list [lindex [pin_centre $sink] $axis] $sink }]]
+    set half [expr {[llength $sorted] / 2}]
+    concat [split_share [lmap entry [lrange $sorted 0 $half-1] { lindex $entry 1 }]] \
+        [split_share [lmap entry [lrange $sorted $half end] { lindex $entry 1 }]]
+}
+
+set copies 0
+set gate_copies {}
+foreach iterm $large_gates {
+    set gate [$iterm getInst]
+    set shares [dict create]
+    foreach sink [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$sink isInputSignal]} { dict lappend shares [tap_for $taps {*}[pin_centre $sink]] $sink }
+    }
+    set parts {}
+    dict for {index sinks} $shares {
+        foreach part [split_share $sinks] { lappend parts [list $index [llength $part] $part] }
+    }
+    set first 1
+    foreach part [lsort -integer -decreasing -index 1 $parts] {
+        lassign $part index count sinks
+        set x_sum 0.0
+        set y_sum 0.0
+        foreach sink $sinks {
+            lassign [pin_centre $sink] x y
+            set x_sum [expr {$x_sum + $x}]
+            set y_sum [expr {$y_sum + $y}]
+        }
+        lassign [clear_of_macros [expr {int($x_sum / $count)}] [expr {int($y_sum / $count)}] 10] x y
+        if {$first} {
+            set copy $gate
+            set first 0
+        } else {
+            set copy [odb::dbInst_create $block [$gate getMaster] clock_gate_copy_${copies}]
+            foreach pin {GATE SCE} {
+                if {[$gate findITerm $pin] ne "NULL"} { [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet] }
+            }
+            set output [odb::dbNet_create $block clock_gate_copy_${copies}_clock]
+            $output setSigType CLOCK
+            [$copy findITerm GCLK] connect $output
+            foreach sink $sinks { $sink connect $output }
+            incr copies
+        }
+        $copy setLocation [expr {int($x)}] [expr {int($y)}]
+        $copy setPlacementStatus PLACED
+        lappend gate_copies [$copy findITerm CLK] $index
+        puts [format "clock gate: %s, %d registers in tap %d" [$copy getName] $count $index]
+    }
+}
+
 set tap_load [lrepeat [llength $taps] 0]
+foreach {iterm index} $gate_copies {
+    $iterm connect [lindex $tap_nets $index]
+    lset tap_load $index [expr {[lindex $tap_load $index] + [sink_weight $iterm]}]
+}
 foreach iterm $chip_sinks {
-    if {[[$iterm getInst] isBlock] || $iterm in $gate_pins} continue
+    if {[[$iterm getInst] isBlock] || $iterm in $macro_pins || $iterm in $large_gates} continue
     set index [tap_for $taps {*}[pin_centre $iterm]]
     $iterm connect [lindex $tap_nets $index]
     lset tap_load $index [expr {[lindex $tap_load $index] + [sink_weight $iterm]}]
@@ -223,6 +309,28 @@ foreach tap $taps net $tap_nets load $tap_load {
     puts [format "clock tap: %s at (%.0f, %.0f) um, %d sinks" [$net getName] \
         [ord::dbu_to_microns [lindex $tap 0]] [ord::dbu_to_microns [lindex $tap 1]] $load]
 }
+
+# A tap that holds one gate's share alone would drive that gate only, so
+# the gate takes the tap buffer's place on the spine driver's net. The
+# notch adaptation gate's share was such a tap, and the latest one.
+set kept_nets {}
+foreach net $tap_nets {
+    set loads [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+    if {[llength $loads] != 1 || [[lindex $loads 0] getInst] ni [lmap iterm $large_gates { $iterm getInst }]} {
+        lappend kept_nets $net
+        continue
+    }
+    set gate_clock [lindex $loads 0]
+    set buffer [[$net getFirstOutput] getInst]
+    set input [[$buffer findITerm A] getNet]
+    $gate_clock disconnect
+    set trunk_cells [lsearch -all -inline -not -exact $trunk_cells $buffer]
+    puts "clock tap: [$net getName] taken out, [[$gate_clock getInst] getName] on [$input getName]"
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    $gate_clock connect $input
+}
+set tap_nets $kept_nets
 set gate_taps {}
 set spine_index [llength $taps]
 foreach iterm $gate_pins {
@@ -266,6 +374,7 @@ source flow/scan_reorder.tcl
 # came out about 0.5 ns later (runs/r16).
 set gated_nets {}
 foreach gate [concat [instances_of sky130_fd_sc_hd__sdlclkp_4] [instances_of sky130_fd_sc_hd__dlclkp_4]] {
+    if {[is_macro_gate $gate]} continue
     lappend gated_nets [[$gate findITerm GCLK] getNet]
 }
 set buffer_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
@@ -283,11 +392,10 @@ set_propagated_clock [all_clocks]
 # buffer nearest to it, placed beside that buffer on the same input net, so
 # that the pin sits at the depth of the registers there. Placed at the pin,
 # the copy lengthened the input net and skewed every leaf on it by up to
-# 0.2 ns. Leaf buffers behind a clock gate are not taken, since the macro
-# must not be gated.
-proc is_clock_buffer {cell} {
-    regexp {__(clkbuf|buf|clkinv|inv|clkdlybuf4s[0-9]+)_[0-9]+$} [[$cell getMaster] getName]
-}
+# 0.2 ns. Leaf buffers behind a clock gate are not taken. Each SRAM port
+# has a gate of its own, which stands at the macro's pin behind the copy, so
+# that the copy drives the wire. Beside the leaf buffer, the gate drove it
+# itself and the pin's edge reached 0.65 ns at ss.
 set leaf_buffers {}
 set nets $tap_nets
 while {[llength $nets]} {
@@ -309,7 +417,12 @@ while {[llength $nets]} {
 }
 set macro_index 0
 foreach iterm $macro_pins {
-    lassign [pin_centre $iterm] x y
+    set gate [$iterm getInst]
+    set pin $iterm
+    if {![$gate isBlock]} {
+        set pin [lindex [lmap load [[[$gate findITerm GCLK] getNet] getITerms] { if {![$load isInputSignal]} continue; set load }] 0]
+    }
+    lassign [pin_centre $pin] x y
     set leaf [lindex $leaf_buffers [nearest $leaf_buffers $x $y] 2]
     set cell [odb::dbInst_create $block [$leaf getMaster] chip_clk_macro_${macro_index}_buffer]
     set output [odb::dbNet_create $block chip_clk_macro_$macro_index]
@@ -319,7 +432,12 @@ foreach iterm $macro_pins {
     [$cell findITerm A] connect [[$leaf findITerm A] getNet]
     [$cell findITerm X] connect $output
     $iterm connect $output
-    puts [format "macro clock: %s/%s beside %s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$leaf getName]]
+    if {![$gate isBlock]} {
+        lassign [clear_of_macros $x $y 5] x y
+        $gate setLocation [expr {int($x)}] [expr {int($y)}]
+        $gate setPlacementStatus PLACED
+    }
+    puts [format "macro clock: %s/%s beside %s" [[$pin getInst] getName] [[$pin getMTerm] getName] [$leaf getName]]
     incr macro_index
 }
 
@@ -329,48 +447,10 @@ source flow/clock_levels.tcl
 # Each tap's tree is built alone, so the taps of small or near groups come
 # early. Buffers go in front of those taps until every tap's registers are
 # clocked within half a stage of the latest tap, at the slow corner.
-proc sinks_below {net} {
-    set found {}
-    set nets [list $net]
-    while {[llength $nets]} {
-        set nets [lassign $nets net]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set cell [$iterm getInst]
-            set gated [$cell findITerm GCLK]
-            if {$gated ne "NULL"} {
-                lappend nets [$gated getNet]
-            } elseif {[is_clock_buffer $cell]} {
-                foreach output [$cell getITerms] {
-                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
-                }
-            } else {
-                lappend found $iterm
-            }
-        }
-    }
-    return $found
-}
-
-proc mean_latency {net} {
-    set sinks [lmap iterm [sinks_below $net] { if {[[$iterm getInst] isBlock]} continue; set iterm }]
-    set step [expr {max(1, [llength $sinks] / 50)}]
-    set total 0.0
-    set count 0
-    for {set index 0} {$index < [llength $sinks]} {incr index $step} {
-        set total [expr {$total + [get_property [sta::db_to_sta_pin [lindex $sinks $index]] arrival_max_rise]}]
-        incr count
-    }
-    expr {$total / $count}
-}
-
 # The stages go in front of each tap's spine driver, which stands where the
 # trunk meets the spine, so that each stage drives only the next one, and
 # the tap buffer, its copies and any repeater keep their clkbuf_16 drivers.
-set spine_cells {}
-for {set index 0} {$index < [llength $tap_nets] + [llength $gate_taps]} {incr index} {
-    lappend spine_cells [$block findInst chip_clk_spine_${index}_buffer]
-}
+set spine_cells [lmap cell [$block getInsts] { if {![regexp {^chip_clk_spine_[0-9]+_buffer$} [$cell getName]]} continue; set cell }]
 set stage_master [$db findMaster sky130_fd_sc_hd__clkbuf_2]
 set stage_delay 0.2
 set stages 0
@@ -378,12 +458,7 @@ for {set round 0} {$round < 4} {incr round} {
     estimate_parasitics -placement
     set latencies [lmap cell $spine_cells { mean_latency [[$cell findITerm X] getNet] }]
     if {!$round} {
-        # A tap later than all others is left up to two stages later, since
-        # pulling every tap to it would add its lead to the insertion delay,
-        # which the crossing bound of scan_en can't absorb. More than that
-        # broke the skew limit at the port registers (runs/r16).
-        lassign [lsort -real -decreasing $latencies] latest second
-        set target [expr {max($second, $latest - 2 * $stage_delay)}]
+        set target [tcl::mathfunc::max {*}$latencies]
     } else {
         # stage delay as measured on the last round
         set gained [lmap before $previous after $latencies count $counts { expr {$count ? ($after - $before) / $count : 0} }]
@@ -395,19 +470,8 @@ for {set round 0} {$round < 4} {incr round} {
     foreach cell $spine_cells latency $latencies {
         set count [expr {max(0, int(($target - $latency) / $stage_delay + ($round ? 0.5 : 0)))}]
         lappend counts $count
-        set spine_input [$cell findITerm A]
-        lassign [$cell getLocation] x y
         for {set index 0} {$index < $count} {incr index} {
-            set input [$spine_input getNet]
-            set output [odb::dbNet_create $block chip_clk_delay_$stages]
-            $output setSigType CLOCK
-            set stage [odb::dbInst_create $block $stage_master chip_clk_delay_${stages}_buffer]
-            $stage setLocation $x $y
-            $stage setPlacementStatus PLACED
-            $spine_input disconnect
-            [$stage findITerm A] connect $input
-            [$stage findITerm X] connect $output
-            $spine_input connect $output
+            add_delay_stage chip_clk_delay [$cell findITerm A] $stage_master
             incr stages
         }
     }
@@ -432,7 +496,7 @@ set front_gate [$block findInst u_ahb_slave.u_regs.u_front_gate.u_gate]
 if {$late_gate eq "NULL" || $front_gate eq "NULL"} { error "cts: no report clock gates" }
 set late_clock [$late_gate findITerm CLK]
 lassign [$late_gate getLocation] x y
-set report_offset 0.30
+set report_offset 0.10
 for {set index 0} {$index < 6} {incr index} {
     estimate_parasitics -placement
     set offset [expr {[mean_latency [[$late_gate findITerm GCLK] getNet]] - [mean_latency [[$front_gate findITerm GCLK] getNet]]}]

@@ -2,6 +2,7 @@ source flow/setup.tcl
 source flow/trunk_routing.tcl
 source scripts/clock_trace.tcl
 source flow/reports.tcl
+source flow/clock_balance.tcl
 read_db $layout/5_route.odb
 set ::clock_tree_built 1
 read_sdc $flow_sdc
@@ -102,6 +103,101 @@ if {[info exists env(ROUTE_HOOK)]} {
 add_global_connection -net VPWR -pin_pattern {^(VPWR|VPB|vccd1)$} -power
 add_global_connection -net VGND -pin_pattern {^(VGND|VNB|vssd1)$} -ground
 remove_fillers
+
+# Routes the nets that lost their wires, with the trunk held as in the
+# first routing, so that only the changed nets move. The trunk is under
+# dont_touch again for the passes that may reach it.
+proc route_changes {trunk_nets reset_tree_nets} {
+    global layout trunk_route_options
+    hold_trunk_cells $trunk_nets 0
+    set hold [hold_trunk $trunk_nets]
+    global_route
+    detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+    release_trunk $hold
+    foreach net $trunk_nets { $net setDoNotTouch 1 }
+    detailed_route -output_drc $layout/6_final_drc.rpt -bottom_routing_layer met1 -top_routing_layer met5 -verbose 1 \
+        {*}$trunk_route_options
+    mend_trunk $trunk_nets $trunk_route_options
+
+    # antennas left by the last pass, the trunk and the reset trees included
+    foreach net [concat $trunk_nets $reset_tree_nets] { $net setDoNotTouch 0 }
+    repair_antennas sky130_fd_sc_hd__diode_2 -diode_only -ratio_margin 10
+    foreach net $trunk_nets { $net setDoNotTouch 1 }
+    detailed_route -output_drc $layout/6_final_drc.rpt -bottom_routing_layer met1 -top_routing_layer met5 -verbose 1 \
+        {*}$trunk_route_options
+}
+
+# tap balance on extracted wires
+# The clock tree stage balances the taps on its estimate, which prices the
+# trunk low and unevenly: extracted, the channel and east taps came up to
+# 1.3 ns later than the west ones at ss, because their trunk wires run longer
+# and beside the read channel's signal wiring. Stages are added in front of
+# the early taps' spine drivers and taken from the late ones, toward the
+# latest tap once all its stages are gone, so that the insertion delay does
+# not grow, and the changed trunk nets are routed again. Two passes.
+set stage_delay 0.17
+set stage_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_2]
+set spine_cells [lmap cell [$block getInsts] { if {![regexp {^chip_clk_spine_[0-9]+_buffer$} [$cell getName]]} continue; set cell }]
+set balance_passes 0
+for {set pass 0} {$pass < 2} {incr pass} {
+    hold_trunk_cells $trunk_nets 0
+    extract_parasitics -ext_model_file $rules.max.calibre -for_timing
+    set latencies [lmap cell $spine_cells { mean_latency [[$cell findITerm X] getNet] 200 }]
+    set counts [lmap cell $spine_cells { llength [stages_in_front [$cell findITerm A] chip_clk_delay_*_buffer] }]
+    set target [tcl::mathfunc::max {*}[lmap latency $latencies count $counts { expr {$latency - $count * $stage_delay} }]]
+    set before [dict create]
+    foreach cell [$block getInsts] {
+        dict set before [$cell getName] [$cell getLocation]
+        if {[$cell getPlacementStatus] eq "PLACED"} { $cell setPlacementStatus LOCKED }
+    }
+    set touched [dict create]
+    set changed 0
+    foreach cell $spine_cells latency $latencies count $counts {
+        set change [expr {int(round(($target - $latency) / $stage_delay))}]
+        puts [format "tap balance %d: %s at %.3f ns with %d stages, %+d" $pass [$cell getName] $latency $count $change]
+        if {!$change} continue
+        for {set index 0} {$index < $change} {incr index} {
+            [add_delay_stage chip_clk_delay [$cell findITerm A] $stage_master] setPlacementStatus PLACED
+        }
+        for {set index 0} {$index < -$change} {incr index} {
+            remove_delay_stage [$cell findITerm A]
+        }
+        incr changed [expr {abs($change)}]
+    }
+    puts [format "tap balance %d: target %.3f ns, %d stages changed" $pass $target $changed]
+    if {!$changed} {
+        foreach cell [$block getInsts] { if {[$cell getPlacementStatus] eq "LOCKED"} { $cell setPlacementStatus PLACED } }
+        break
+    }
+    detailed_placement
+    foreach cell [$block getInsts] {
+        if {[$cell getPlacementStatus] eq "LOCKED"} { $cell setPlacementStatus PLACED }
+        if {[string match chip_clk_delay_* [$cell getName]]} { $cell setPlacementStatus FIRM }
+    }
+    # nets of new and moved cells, and the spine drivers' inputs
+    foreach cell [$block getInsts] {
+        if {[dict exists $before [$cell getName]] && [dict get $before [$cell getName]] eq [$cell getLocation]} continue
+        foreach pin [$cell getITerms] {
+            if {[$pin getNet] ne "NULL" && [[$pin getNet] getSigType] ni {POWER GROUND}} { dict set touched [$pin getNet] 1 }
+        }
+    }
+    foreach cell $spine_cells { dict set touched [[$cell findITerm A] getNet] 1 }
+    foreach net [dict keys $touched] {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    set trunk_nets [trunk_nets $block {chip_clk hclk}]
+    foreach net $trunk_nets { $net setNonDefaultRule $trunk_rule }
+    set_routing_layers -signal met1-met4 -clock met4-met5
+    set trunk_route_options {}
+    if {[info exists env(ROUTE_HOOK)]} { source $env(ROUTE_HOOK) }
+    add_global_connection -net VPWR -pin_pattern {^(VPWR|VPB|vccd1)$} -power
+    add_global_connection -net VGND -pin_pattern {^(VGND|VNB|vssd1)$} -ground
+    global_connect
+    route_changes $trunk_nets $reset_tree_nets
+    incr balance_passes
+}
+extract_parasitics -ext_model_file $rules.max.calibre -for_timing
+puts "tap balance: [join [lmap cell $spine_cells { format %.3f [mean_latency [[$cell findITerm X] getNet] 200] }]] ns after $balance_passes passes"
 
 # repair rounds
 # Each round repairs hold on wires extracted with the kit's minimum rules,
@@ -281,25 +377,7 @@ for {set round 1} {$round <= 5} {incr round} {
     }
     global_connect
 
-    # route
-    # The trunk is held as in the first routing, so that only signal nets
-    # move, and is under dont_touch again for the passes that may reach it.
-    hold_trunk_cells $trunk_nets 0
-    set hold [hold_trunk $trunk_nets]
-    global_route
-    detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
-    release_trunk $hold
-    foreach net $trunk_nets { $net setDoNotTouch 1 }
-    detailed_route -output_drc $layout/6_final_drc.rpt -bottom_routing_layer met1 -top_routing_layer met5 -verbose 1 \
-        {*}$trunk_route_options
-    mend_trunk $trunk_nets $trunk_route_options
-
-    # antennas left by the last pass, the trunk and the reset trees included
-    foreach net [concat $trunk_nets $reset_tree_nets] { $net setDoNotTouch 0 }
-    repair_antennas sky130_fd_sc_hd__diode_2 -diode_only -ratio_margin 10
-    foreach net $trunk_nets { $net setDoNotTouch 1 }
-    detailed_route -output_drc $layout/6_final_drc.rpt -bottom_routing_layer met1 -top_routing_layer met5 -verbose 1 \
-        {*}$trunk_route_options
+    route_changes $trunk_nets $reset_tree_nets
     foreach net $trunk_nets { $net setDoNotTouch 0 }
 }
 check_antennas

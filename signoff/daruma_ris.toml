@@ -10,3 +10,8 @@ synth = "$build/synth/daruma_ris.v"
 def = "$build/layout/6_final.def"
 gds = "$build/layout/6_final.gds"
 
+
+# release 2.0: power on the workload (Floorplan document, Power budget)
+[[goal]]
+figure = "power_mw"
+max = 140.0
