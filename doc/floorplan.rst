@@ -271,6 +271,7 @@ leaf              clkbuf_4, clkbuf_8 or clkbuf_16, aimed at 0.20 ns    its regis
                   at the register pins
 gate              the gate drives its own clkbuf_16, at most 100 um    160 um
                   away
+SRAM port gate    sdlclkp_4 beside the leaf buffer nearest the pin     its macro clock pin
 ================= ==================================================== =================================
 
 From the pin, a spine driver's input is 5 to 8 clkbuf_16 stages away (two
@@ -286,19 +287,35 @@ channel at the middle of each buffer column, for the 192 dout1 capture
 registers and the dout1 side of the macros, and take only registers
 between the macro rows. The other taps start on a grid
 of 8 by 4 and move to the middle of the registers nearest to them, and a
-tap that gathers fewer than 250 registers is merged into its neighbours. A
-clock gate with 250 registers or more behind it is a tap of its own, fed by
-a spine driver, so that its subtree does not start a tree's depth late.
-Smaller gates hang in their tap's tree, weighed by their registers, and the
-tree builder balances their subtrees against the rest of the tap.
+tap that gathers fewer than 250 registers is merged into its neighbours.
+Gates hang in their tap's tree, weighed by their registers, and the tree
+builder balances their subtrees against the rest of the tap. A clock gate
+with 250 registers or more behind it (the detector's readout and decision
+gates and the notch adaptation gate) is copied once for each tap that its
+registers fall in: the largest share keeps the gate, and each copy takes
+the gate's enable and test enable, stands at the middle of its share and
+hangs in that tap's tree. A tap that holds nothing but one gate's share
+loses its tap buffer, and the gate hangs on the spine driver's net. In release 1.2 these three gates were taps of
+their own and shared only the trunk with the registers they exchange data
+with. The derates on the rest of both paths, about 2.5 ns at ss, took 940
+of the 2,215 hold buffers of the folded design's first layout, most of them
+on one-bit copies between the detector's stages whose only delay is the
+flip-flop's own. Copied, the gated registers share their tap's tree with
+their neighbours down to the last levels.
 
 The tree builder uses clkbuf_16 alone above the leaf buffers. With clkbuf_4
 and clkbuf_8 there as well, and the trunk priced at its own width, the
 trees came out about 0.5 ns deeper at ss (record r16).
 
-Each SRAM clock pin hangs on a copy of the nearest ungated leaf buffer,
-beside that buffer on the same net, so that the macro is clocked with the
-registers around it. The clk0 pins sit on the macros' west sides near the
+Each SRAM port is clocked through a gate of its own (Specification
+document, Clock gating and scan). The gate stands at the port's clock pin
+and is driven by a copy of the ungated leaf buffer nearest to the pin,
+placed beside that buffer on the same input net, so that the copy drives
+the wire. The port is clocked one gate later than the registers around it,
+about 0.25 ns at ss, which the read data's half cycle (over 3.8 ns of
+slack) and the inputs' setup (over 4.3 ns) absorb and which eases hold at
+the macro inputs. Beside the leaf buffer, the gate drove the wire itself
+and the pin's edge reached 0.65 ns at ss. The clk0 pins sit on the macros' west sides near the
 write channels, so they hang on leaf buffers of the west-strip and write
 channel taps, and the clk1 pins on those of the read channel's taps.
 
@@ -321,19 +338,29 @@ Tap balance
 ~~~~~~~~~~~
 
 The taps reach the trunk after different numbers of stages and their trees
-have one to four levels, so their mean arrivals at ss differ by up to
-1.6 ns. clkbuf_2 stages in front of each tap's spine driver bring every tap
-to within half a stage (about 0.09 ns at ss) of the latest. In front of the
-spine driver each stage drives only the next one, and the tap buffer and
-its copies keep their clkbuf_16 driver. A tap that is later than every
-other is left later, by two stages at most: the others are balanced to
-the second latest or to two stages before the latest, whichever is later,
-because pulling every tap to it would add its lead
-to the insertion delay. The notch adaptation gate, 690 registers over the
-east strip behind one gate, is such a tap. Leaving it 0.65 ns late broke
-the skew limit at the port registers, which its weight registers are. The
-paths into and out of it are timed with that skew, and hold is repaired at
-ss and ff with the 0.1 ns margin.
+have one to six levels, so their mean arrivals at ss differ by up to
+2.4 ns on the layout's estimate. clkbuf_2 stages in front of each tap's
+spine driver bring every tap to within half a stage (about 0.09 ns at ss)
+of the latest. In front of the spine driver each stage drives only the next
+one, and the tap buffer and its copies keep their clkbuf_16 driver. With no
+large gate left as a tap, every tap is balanced to the latest, where
+release 1.2 left the notch adaptation gate up to two stages late and its
+skew was 0.93 ns at ss.
+
+The estimate does not hold for the trunk. On the first layout balanced so,
+the taps that the estimate had within 0.1 ns lay 0.8 ns apart on extracted
+wires at ss. The channel and east taps came late: their trunk wires were
+routed up to 40% longer than the estimate's trees and carried 1.7 times its
+capacitance, and the error grows with each trunk stage from the pin. A
+balance on the routed trunk alone, before the signal nets, did not hold
+either, since the signal wiring that is routed later beside the trunk in
+the read channel adds most of that capacitance. The ECO stage therefore
+balances the taps on the fully routed layout: it extracts it, takes each
+tap's mean arrival at ss, adds stages in front of the early taps' spine
+drivers and removes stages from the late ones, and routes the changed
+trunk nets again, twice. The target is the latest arrival that a tap
+reaches with all of its stages removed, so the insertion delay does not
+grow. The hold repair then works on the balanced clock.
 
 Taps balanced by structure, with every tap at the same depth from a common
 point, were considered. An H-tree from the middle of the core over 16 taps
@@ -352,6 +379,36 @@ Expected figures
 of each layout, insertion and skew per corner, are in the Integration notes
 and the run records.
 
+Power budget
+~~~~~~~~~~~~
+
+Release 1.2 drew 147.6 mW on the sign-off workload at tt_025C_1v80 (run
+full6). ``scripts/power_groups.py`` splits the sign-off's own power figures
+by group, tracing the clock network from the ports:
+
+======================== ======= ========
+group                    cells   mW
+======================== ======= ========
+macros, with allowance   7       67.69
+clock network            1,228   19.81
+registers                11,132  33.23
+hold buffers             2,100   0.47
+other logic              39,478  26.45
+======================== ======= ========
+
+The macros' 29.5 mW of instance power is the clock energy of their 14
+clock pins, which their views charge at every edge, selected or not. The
+buffer macros' ports are selected in 46% of cycles and the code bank's in
+35% and 87%, so gating each port with its chip select saves about 15 mW.
+That figure rests on the typical-only views and is an estimate. Of the
+clock network, 12.3 mW is at the leaf buffers and 4.0 mW in the trees
+above them. The trunk, spines, taps and delay stages take 2.7 mW, and the
+hold buffers, for all their count, 0.47 mW. The budget of release 2.0 is
+therefore the port gates (-15 mW), a clock network within 1 mW of release
+1.2's, and hold buffers halved (-0.2 mW), for about 133 mW against the
+140.0 mW goal. Gating the load-enabled registers outside the existing gates
+would save about 9.5 mW more, and is left for a later release.
+
 hclk and the report copies
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -362,8 +419,11 @@ The interference report has a pending copy and a front copy, each behind a
 clock gate of its own in the hclk tree. Both gates get the same rules. The
 pending copy takes its data only through the report handshake, so its gate
 is clocked late by clkbuf_2 stages until its registers' mean arrival at
-ss is 0.30 ns after the front copy's, which removes the hold buffers that
-the derates between the two gated trees would take on its 375 bits. Counted
+ss is 0.10 ns after the front copy's on the estimate, which removes the
+hold buffers that the derates between the two gated trees would take on its
+375 bits. The offset comes out larger on extracted wires: set at 0.30 ns
+it was 0.39 ns, and at 0.20 ns 0.37 ns, and it was most of the hclk skew at
+ss, against the 0.40 ns that release 2.0 aims at. Counted
 as a fixed two stages, the offset was lost when the level repair copied a
 buffer in one tree and not in the other.
 
