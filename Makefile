@@ -61,7 +61,7 @@ define stage
 	fi
 endef
 
-.PHONY: all kit synth floorplan place equivalence bench early check-floorplan check-floorplan-case \
+.PHONY: all kit synth floorplan place equivalence bench early check-floorplan check-floorplan-case power-groups power-groups-case \
 	scan-chains scan-sim scan-sim-final scan-sim-case xprop xprop-case check-grade check-grade-case ci cts route eco \
 	gds views check-views check-views-case pin-table transition-report transition-report-case check-trunk \
 	check-trunk-case check-layers check-layers-case check-constant-registers \
@@ -368,6 +368,19 @@ hold-classes: eco
 	@HOLD_DESIGN=$(LAYOUT_DIR)/6_final.odb $(call router_command,scripts/hold_classes.tcl,$(BUILD)/hold_classes.log); \
 	status=$$?; grep '^hold ' $(BUILD)/hold_classes.log; exit $$status
 
+# power of the whole sign-off run by group, and the clock network by level
+# (Floorplan document, Power budget); the case stops mid-row and must fail
+power-groups: hold-classes
+	python3 scripts/power_groups.py $(BUILD)/signoff/whole $(LAYOUT_DIR)/6_final.v --limits signoff/$(TOP).limits.toml \
+		--hold-log $(BUILD)/hold_classes.log --clock > $(BUILD)/power_groups.txt; \
+	status=$$?; cat $(BUILD)/power_groups.txt; exit $$status
+
+power-groups-case:
+	@if python3 scripts/power_groups.py tests/cases/power_groups tests/cases/power_groups/case.v > $(BUILD)/power_groups_case.log 2>&1; then \
+		echo "power-groups-case: a cut table passed"; exit 1; fi
+	@grep -q 'instances.tsv:7:' $(BUILD)/power_groups_case.log || { echo "power-groups-case: the cut row was not named"; cat $(BUILD)/power_groups_case.log; exit 1; }
+	@echo "power-groups-case: the cut table fails at line 7"
+
 # testbench runs kept out of CI: the other lane counts, and REP_MISSED driven
 # to saturation, which takes about 34 million chip_clk cycles
 lanes:
@@ -395,7 +408,7 @@ layout-image: eco
 # the layout keeps THREADS, so that it repeats, while the sign-off command may take more
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_CHECKS := check-trunk check-layers check-grade check-constant-registers scan-sim scan-sim-final xprop check-views
-SIGNOFF_REPORTS := transition-report clock-report hold-classes pin-table layout-image
+SIGNOFF_REPORTS := transition-report clock-report hold-classes power-groups power-groups-case pin-table layout-image
 signoff: gds views
 	@status=0; \
 	( $(MAKE) --no-print-directory -k lanes bench-long ratios > $(BUILD)/long_runs.log 2>&1 ) & long=$$!; \
