@@ -61,7 +61,7 @@ define stage
 	fi
 endef
 
-.PHONY: all kit synth floorplan place equivalence bench early check-floorplan check-floorplan-case power-groups power-groups-case \
+.PHONY: all kit synth floorplan place equivalence bench early check-floorplan check-floorplan-case power-groups power-groups-case release-targets release-targets-case \
 	scan-chains scan-sim scan-sim-final scan-sim-case xprop xprop-case check-grade check-grade-case ci cts route eco \
 	gds views check-views check-views-case pin-table transition-report transition-report-case check-trunk \
 	check-trunk-case check-layers check-layers-case check-constant-registers \
@@ -375,6 +375,22 @@ power-groups: hold-classes
 		--hold-log $(BUILD)/hold_classes.log --clock > $(BUILD)/power_groups.txt; \
 	status=$$?; cat $(BUILD)/power_groups.txt; exit $$status
 
+# the targets of release 2.0 against this build's reports; a miss passes
+# only where signoff/pending lists it, and a report without the hclk line
+# must fail
+release-targets:
+	python3 scripts/release_targets.py --clock-report $(CLOCK_REPORT_DIR)/ss_100C_1v60.txt --hold-log $(BUILD)/hold_classes.log \
+		--transition-report $(BUILD)/transition_report.rpt --signoff-report $(BUILD)/signoff/whole/report.json \
+		--pins doc/integration_pins.rst doc/integration_supply.rst
+
+release-targets-case:
+	@if python3 scripts/release_targets.py --clock-report tests/cases/release_targets/clock.txt \
+		--hold-log tests/cases/release_targets/hold.log --transition-report tests/cases/release_targets/transition.rpt \
+		--signoff-report tests/cases/release_targets/report.json --pins doc/integration_pins.rst > $(BUILD)/release_targets_case.log; then \
+		echo "release-targets-case: a report without hclk passed"; exit 1; fi
+	@grep -q 'no line matching .*hclk registers' $(BUILD)/release_targets_case.log || { cat $(BUILD)/release_targets_case.log; exit 1; }
+	@echo "release-targets-case: the report without hclk fails"
+
 power-groups-case:
 	@if python3 scripts/power_groups.py tests/cases/power_groups tests/cases/power_groups/case.v > $(BUILD)/power_groups_case.log 2>&1; then \
 		echo "power-groups-case: a cut table passed"; exit 1; fi
@@ -408,7 +424,7 @@ layout-image: eco
 # the layout keeps THREADS, so that it repeats, while the sign-off command may take more
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_CHECKS := check-trunk check-layers check-grade check-constant-registers scan-sim scan-sim-final xprop check-views
-SIGNOFF_REPORTS := transition-report clock-report hold-classes power-groups power-groups-case pin-table layout-image
+SIGNOFF_REPORTS := transition-report clock-report hold-classes power-groups power-groups-case pin-table layout-image release-targets release-targets-case
 signoff: gds views
 	@status=0; \
 	( $(MAKE) --no-print-directory -k lanes bench-long ratios > $(BUILD)/long_runs.log 2>&1 ) & long=$$!; \
