@@ -257,8 +257,8 @@ Levels of chip_clk
 ================= ==================================================== =================================
 level             driver and place                                     longest wire it may drive
 ================= ==================================================== =================================
-root              clkbuf_16, 8 um inside the west core edge at the pin 400 um of trunk
-trunk             feed buffers every 400 um at most along the read     400 um of trunk and one head
+root              clkbuf_16, 8 um inside the west core edge at the pin 500 um of trunk
+trunk             feed buffers every 500 um at most along the read     500 um of trunk and one head
                   channel on met5, a return buffer at the first gap
                   for the west spine, a repeater at each column gap
 head              one clkbuf_16 in the channel at each of four spines  the spine to its spine drivers
@@ -308,14 +308,16 @@ and clkbuf_8 there as well, and the trunk priced at its own width, the
 trees came out about 0.5 ns deeper at ss (record r16).
 
 Each SRAM port is clocked through a gate of its own (Specification
-document, Clock gating and scan). The gate stands at the port's clock pin
-and is driven by a copy of the ungated leaf buffer nearest to the pin,
-placed beside that buffer on the same input net, so that the copy drives
-the wire. The port is clocked one gate later than the registers around it,
-about 0.25 ns at ss, which the read data's half cycle (over 3.8 ns of
-slack) and the inputs' setup (over 4.3 ns) absorb and which eases hold at
-the macro inputs. Beside the leaf buffer, the gate drove the wire itself
-and the pin's edge reached 0.65 ns at ss. The clk0 pins sit on the macros' west sides near the
+document, Clock gating and scan). The gate stands at the port's clock pin,
+where it drives a short wire, and takes a level's delay. It is therefore
+driven by a clkbuf_16 copy of the parent of the ungated leaf buffer nearest
+to the pin, placed beside that parent on the same input net, so that the
+port is clocked about as late as the registers around it and the copy
+drives the wire to the gate. Beside the leaf buffer, the gate drove that
+wire itself and the pin's edge reached 0.65 ns at ss. Behind a copy of the
+leaf buffer, the ports came a gate's delay late, which cost 181 hold buffers
+at the macro inputs against 60 before. The read data's half cycle keeps over
+3.8 ns of slack and the inputs' setup over 4.3 ns. The clk0 pins sit on the macros' west sides near the
 write channels, so they hang on leaf buffers of the west-strip and write
 channel taps, and the clk1 pins on those of the read channel's taps.
 

@@ -38,7 +38,11 @@ foreach gate [lsort -dictionary [lmap cell [[ord::get_db_block] getInsts] {
     set y [expr {$y_sum / [llength $loads]}]
     lassign [pin_point $output] gate_x gate_y
     set reach [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
-    if {[llength $loads] == 1} {
+    # A share of a large gate keeps its buffer even beside its tree, so that
+    # the level repair can copy the tree's first buffer, which a gate can't
+    # drive twice over a tap's width.
+    set share [expr {[info exists ::large_gate_names] && $gate in $::large_gate_names}]
+    if {[llength $loads] == 1 && !$share} {
         if {$reach <= $gate_reach_um} continue
         set x [expr {($x + $gate_x) / 2}]
         set y [expr {($y + $gate_y) / 2}]

@@ -74,9 +74,10 @@ set trunk_net [add_trunk_buffer chip_clk_root $root_x $pin_y $chip_net]
 foreach iterm $chip_sinks { $iterm disconnect }
 set spines [concat [expr {([$core xMin] + [lindex $columns 0 0]) / 2}] $gaps [expr {[lindex $columns end 1] + [um 30]}]]
 
-# Feed buffers split every stretch of the trunk into pieces of 400 um at
+# Feed buffers split every stretch of the trunk into pieces of 500 um at
 # most. A clkbuf_16 driving a whole stretch of 750 to 1000 um gave edges of
-# up to 0.56 ns on extracted wires at ss, against 0.40 ns allowed.
+# up to 0.56 ns on extracted wires at ss, against 0.40 ns allowed. Pieces of
+# 500 rather than 400 um take one stage off every tap's path.
 proc add_trunk_feeds {name from_x from_y to_x to_y input {reach 500}} {
     set count [expr {int(ceil(hypot($to_x - $from_x, $to_y - $from_y) / [um $reach])) - 1}]
     for {set index 1} {$index <= $count} {incr index} {
@@ -289,6 +290,7 @@ foreach iterm $large_gates {
         $copy setLocation [expr {int($x)}] [expr {int($y)}]
         $copy setPlacementStatus PLACED
         lappend gate_copies [$copy findITerm CLK] $index
+        lappend ::large_gate_names [$copy getName]
         puts [format "clock gate: %s, %d registers in tap %d" [$copy getName] $count $index]
     }
 }
@@ -424,7 +426,17 @@ foreach iterm $macro_pins {
     }
     lassign [pin_centre $pin] x y
     set leaf [lindex $leaf_buffers [nearest $leaf_buffers $x $y] 2]
-    set cell [odb::dbInst_create $block [$leaf getMaster] chip_clk_macro_${macro_index}_buffer]
+    set master [$leaf getMaster]
+    if {![$gate isBlock]} {
+        # The port's gate takes a level's delay, so its driver is a copy of
+        # the leaf buffer's parent, one level up.
+        set parent [[[$leaf findITerm A] getNet] getFirstOutput]
+        if {$parent ne "NULL" && [is_clock_buffer [$parent getInst]]} {
+            set leaf [$parent getInst]
+            set master $trunk_master
+        }
+    }
+    set cell [odb::dbInst_create $block $master chip_clk_macro_${macro_index}_buffer]
     set output [odb::dbNet_create $block chip_clk_macro_$macro_index]
     $output setSigType CLOCK
     $cell setLocation {*}[$leaf getLocation]
