@@ -54,7 +54,7 @@ proc hold_trunk_cells {trunk_nets touch} {
 # tree stage's estimate prices high. Extracted, the chip reset
 # synchronizer's hclk pins came 0.66 ns before the mean hclk register,
 # against the sign-off's 0.6 ns at port registers (runs/r16). A leaf buffer
-# of a synchronizer that is more than 0.3 ns early is swapped for the
+# of a synchronizer that is more than 0.15 ns early is swapped for the
 # delay cell that comes nearest to the mean.
 proc slow_reset_synchronizer_leaves {} {
     set block [ord::get_db_block]
@@ -74,7 +74,7 @@ proc slow_reset_synchronizer_leaves {} {
             set pin [sta::db_to_sta_pin $iterm]
             set early [expr {$mean - [get_property $pin arrival_max_rise]}]
             set leaf [[[$iterm getNet] getFirstOutput] getInst]
-            if {$early <= 0.3 || [dict exists $swapped [$leaf getName]] || ![trace_is_clock_buffer [[$leaf getMaster] getName]]} continue
+            if {$early <= 0.15 || [dict exists $swapped [$leaf getName]] || ![trace_is_clock_buffer [[$leaf getMaster] getName]]} continue
             set best {}
             set best_error Inf
             foreach {master added} $delays {
