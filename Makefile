@@ -65,7 +65,7 @@ endef
 	scan-chains scan-sim scan-sim-final scan-sim-case xprop xprop-case check-grade check-grade-case ci cts route eco \
 	gds views check-views check-views-case pin-table transition-report transition-report-case check-trunk \
 	check-trunk-case check-layers check-layers-case check-constant-registers \
-	check-constant-registers-case clock-report clock-report-case hold-classes lanes bench-long ratios layout-image \
+	check-constant-registers-case clock-report clock-report-case hold-classes metal-eco-trial lanes bench-long ratios layout-image \
 	signoff clean
 
 all: place

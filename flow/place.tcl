@@ -338,6 +338,9 @@ unset_disable_timing [get_cells [dict values $reset_roots]]
 estimate_parasitics -placement
 repair_design
 
+# spare cells
+source flow/spares.tcl
+
 # legalization
 # The NPC shapes of conb_1 come within the npc.2 spacing of those of some
 # neighbours on either side (o21ai_0, and3_1), and those of and2_0 within
@@ -366,7 +369,20 @@ foreach port {chip_rst_n hrst_n} {
 }
 
 # Every endpoint must be timed, so a constraint gap stops the flow here.
-check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks > $layout/3_place_check_setup.rpt
+# The timer counts a clock pin tied to a constant as unclocked, which every
+# spare flop's is, so register clock pins are checked apart and only those
+# that can switch without a clock are listed.
+check_setup -verbose -unconstrained_endpoints -multiple_clock -loops -generated_clocks > $layout/3_place_check_setup.rpt
+set unclocked {}
+foreach pin [all_registers -clock_pins] {
+    if {[llength [get_property $pin clocks]] || [sta::pin_sim_logic_value $pin] in {0 1}} continue
+    lappend unclocked [get_full_name $pin]
+}
+if {[llength $unclocked]} {
+    set channel [open $layout/3_place_check_setup.rpt a]
+    puts $channel "[llength $unclocked] unclocked register clock pins\n  [join $unclocked "\n  "]"
+    close $channel
+}
 if {[file size $layout/3_place_check_setup.rpt]} {
     error "constraints leave paths unchecked, see $layout/3_place_check_setup.rpt"
 }

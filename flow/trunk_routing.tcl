@@ -1,23 +1,34 @@
 # Nets set aside lose their pins for a routing pass, so the router leaves
 # them alone, and get them back after it. A net under dont_touch, such as a
-# reset port's, is freed for that.
+# reset port's, is freed for that, and so is a cell under dont_touch on it,
+# such as a spare gate.
 proc set_nets_aside {nets} {
     set held {}
+    set cells {}
     foreach net $nets {
         set pins [$net getITerms]
         set touch [$net isDoNotTouch]
         $net setDoNotTouch 0
-        foreach pin $pins { $pin disconnect }
+        foreach pin $pins {
+            set cell [$pin getInst]
+            if {[$cell isDoNotTouch]} {
+                $cell setDoNotTouch 0
+                lappend cells $cell
+            }
+            $pin disconnect
+        }
         lappend held $net $pins $touch
     }
-    return $held
+    list $held $cells
 }
 
-proc restore_nets {held} {
+proc restore_nets {aside} {
+    lassign $aside held cells
     foreach {net pins touch} $held {
         foreach pin $pins { $pin connect $net }
         $net setDoNotTouch $touch
     }
+    foreach cell $cells { $cell setDoNotTouch 1 }
 }
 
 # A held trunk is taken off its pins and stands in as blockages, grown on

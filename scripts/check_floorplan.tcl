@@ -237,8 +237,13 @@ if {[llength $chains]} {
 # scan enable reaches every scan flop, through buffers and inverter pairs
 set enable_pins 0
 set scan_flops 0
+set idle_spares 0
 foreach inst [$block getInsts] {
     if {[$inst findITerm SCE] eq "NULL" || [$inst findITerm SCD] eq "NULL"} continue
+    if {[trace_is_idle_spare $inst]} {
+        incr idle_spares
+        continue
+    }
     incr scan_flops
     set net [[$inst findITerm SCE] getNet]
     set inversions 0
@@ -261,7 +266,8 @@ foreach inst [$block getInsts] {
         set net [[$driver findITerm A] getNet]
     }
 }
-report scan_enable [expr {$scan_flops > 0 && $enable_pins == $scan_flops}] "$enable_pins of $scan_flops scan flops enabled by scan_en"
+report scan_enable [expr {$scan_flops > 0 && $enable_pins == $scan_flops}] \
+    "$enable_pins of $scan_flops scan flops enabled by scan_en, $idle_spares idle spare flops tied off"
 
 if {$faults} {
     puts "check_floorplan: FAIL ($faults faults in $def)"

@@ -28,6 +28,14 @@ proc trace_output {inst} {
     return NULL
 }
 
+# A spare flop waits out of every chain with its clock pin on a tie cell.
+proc trace_is_idle_spare {inst} {
+    set pin [$inst findITerm CLK]
+    if {![string match spare_* [$inst getName]] || $pin eq "NULL" || [$pin getNet] eq "NULL"} { return 0 }
+    set driver [[$pin getNet] getFirstOutput]
+    expr {$driver ne "NULL" && [string match *__conb_* [[[$driver getInst] getMaster] getName]]}
+}
+
 # the clock port behind a flop, through buffers, inverters and clock gates
 proc trace_clock {inst} {
     set edge rise
@@ -151,10 +159,11 @@ proc trace_scan_chains {block count} {
         }
     }
 
-    # every scan flop belongs to a chain
+    # every scan flop but an idle spare belongs to a chain
     set loose 0
     foreach inst [$block getInsts] {
-        if {[$inst findITerm SCD] ne "NULL" && ![dict exists $seen [$inst getName]]} { incr loose }
+        if {[$inst findITerm SCD] eq "NULL" || [dict exists $seen [$inst getName]] || [trace_is_idle_spare $inst]} continue
+        incr loose
     }
     if {$loose} {
         lappend faults "$loose scan flops are in no chain"
