@@ -86,7 +86,7 @@ floorplan_command = mkdir -p $(LAYOUT_DIR) \
 floorplan: synth
 	$(call stage,floorplan,$(floorplan_inputs),floorplan_command,$(LAYOUT_DIR)/2_pdn.odb)
 
-place_inputs = flow/setup.tcl flow/geometry.tcl flow/layer_rc.tcl flow/reports.tcl flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl $(FLOW_SDC) \
+place_inputs = flow/setup.tcl flow/geometry.tcl flow/layer_rc.tcl flow/reports.tcl flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/spares.tcl $(FLOW_SDC) \
 	$(LAYOUT_DIR)/2_pdn.odb $(KIT_FILES)
 place_command = $(call router_command,flow/place.tcl,$(LAYOUT_DIR)/3_place.log)
 place: floorplan
@@ -367,6 +367,16 @@ clock-report-case: eco
 hold-classes: eco
 	@HOLD_DESIGN=$(LAYOUT_DIR)/6_final.odb $(call router_command,scripts/hold_classes.tcl,$(BUILD)/hold_classes.log); \
 	status=$$?; grep '^hold ' $(BUILD)/hold_classes.log; exit $$status
+
+# a metal-only change of spare cells on a copy of the final database, which
+# fails if any cell is added, moved, turned or resized, or if the routing,
+# the antennas or the scan chains are left faulty
+METAL_ECO_DIR := $(BUILD)/metal_eco
+metal-eco-trial: eco
+	@mkdir -p $(METAL_ECO_DIR) && cp $(LAYOUT_DIR)/6_final.odb $(METAL_ECO_DIR)/start.odb
+	@METAL_ECO_START=$(METAL_ECO_DIR)/start.odb LAYOUT_DIR=$(METAL_ECO_DIR) \
+		$(call router_command,flow/metal_eco_trial.tcl,$(METAL_ECO_DIR)/trial.log)
+	@grep -E '^(metal eco|8_metal_eco)' $(METAL_ECO_DIR)/trial.log
 
 # testbench runs kept out of CI: the other lane counts, and REP_MISSED driven
 # to saturation, which takes about 34 million chip_clk cycles
