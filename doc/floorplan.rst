@@ -130,6 +130,131 @@ column gaps beside both macro rows, so the global placer leaves them to the
 side pins of the macros. Taps (``sky130_fd_sc_hd__tapvpwrvgnd_1``) are
 placed every 14 um.
 
+Spare cells
+~~~~~~~~~~~
+
+Spare gates and scan flops stand in small groups over every region of
+logic, so that a later change can be made in the metal layers alone. Each
+group holds thirteen gates, two scan flops and a tie cell
+(``sky130_fd_sc_hd__conb_1``) of its own. Every input is tied through that
+cell, the clock pins low and the reset pins high, and every output is
+open, so the flops are never clocked and no path is timed through a spare.
+The flops are not in the scan chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Per group
+     - Cells of release 1.2 that it stands for
+   * - ``nand2_1``
+     - 4
+     - nand2 (64), and the nor4 (8) and and4 (2) as NAND trees
+   * - ``nor2_1``
+     - 2
+     - nor2 (1), or4 (1)
+   * - ``inv_2``
+     - 2
+     - the inverted inputs of and2b and or2b (15), polarity
+   * - ``and2_1``
+     - 1
+     - and2 (6), and2b (14), and3 (3)
+   * - ``or2_1``
+     - 1
+     - or2 (9), or2b (1), a21o (1)
+   * - ``mux2_1``
+     - 1
+     - mux2 (8)
+   * - ``xor2_1``
+     - 1
+     - xor2 (1), xnor2 (1) with an inverter
+   * - ``buf_2``
+     - 1
+     - slew buffers on the new wires (18)
+   * - ``sdfrtp_1``
+     - 1
+     - registers with a reset (10 of 11)
+   * - ``sdfxtp_1``
+     - 1
+     - registers without a reset (1 of 11)
+
+The mix follows release 1.2, the largest change so far (Release 1.2 ECO
+document): 121 gates and 11 scan flops, and 18 slew buffers that the repair
+added on its nets. Of the gates, 73 were NAND and NOR gates (64 of them
+nand2_1 of the floor load), 37 AND and OR gates, 15 of which take an
+inverted input, 8 mux2_1 and 2 XOR gates. A group keeps these proportions
+in two-input gates, which also build the wider ones, with two inverters for
+the inverted inputs. One mux, one XOR and one buffer are the least that a
+group can hold. Ten of the eleven new registers had a reset, while 85% of
+the design's flops (sdfxtp) have none. An sdfrtp_1 whose reset pin stays
+tied high serves as a flop without reset, so every group holds one flop of
+each kind.
+
+Each region of logic gets one group for every 500 of its placed cells, and
+at least one. Its cells are cut into as many parts of equal count, each
+part across its longer side, and a group stands at the middle of each part,
+so that groups lie closer together where the logic is dense. A part whose
+middle nine tenths of cells spread over more than 300 um is cut in two
+again, as long as each half keeps 50 cells. The column gaps hold only the
+cells at the macros' side pins and take no group. The figures follow from
+reach and capacity:
+
+- A spare serves the logic within about 150 um of it. 150 um of signal
+  wire is about 30 fF, which adds about 0.3 ns to the rising output of a
+  nand2_1 at ss_100C_1v60. Parts no wider than 300 um keep most cells
+  within that distance of their group.
+- In the north band, 26,325 cells on 0.864 mm2, one group for 500 cells is
+  one for every 16,400 um2, a pitch of about 130 um, so the groups are
+  also within reach of each other and a change can draw on several.
+- The detector, where most of release 1.2's change lay, then holds 37
+  groups inside the box of its middle nine tenths of cells (1,075 to
+  1,988 um by 1,095 to 1,625 um): 481 gates and 74 flops, four times the
+  gates and six times the flops of release 1.2.
+
+As placed (record r19), each region holds these groups, and each of its
+cells lies at these distances from the middle of its nearest group.
+
+=============== ============ ====== ========== ============= =========
+region          placed cells groups median     95th          farthest
+                                    distance   percentile
+=============== ============ ====== ========== ============= =========
+north band      26,325       53     54 um      95 um         476 um
+north channel   9,570        20     54 um      107 um        218 um
+read channel    7,029        18     51 um      93 um         199 um
+east strip      6,351        15     52 um      94 um         649 um
+west strip      1,160        5      73 um      298 um        666 um
+south channel   124          1      410 um     533 um        590 um
+column gaps     88           0      294 um     447 um        477 um
+=============== ============ ====== ========== ============= =========
+
+The cells far from a group in the strips and the south channel are mostly
+port and repair buffers along the edges and the write channel, which a
+change of the logic seldom needs.
+
+The 112 groups hold 1,792 cells with their tie cells, 14,434 um2 in all:
+2.3% of the 615,662 um2 of placed cells (taps aside) and 0.25% of the
+core. Utilization of the core by cells, taps and macros rises from 45.6%
+to 45.9%.
+
+The groups are added after the placement's electrical repair and placed by
+its legalization. The gates stand in one row about the middle of their
+part with the tie cell among them, which keeps the tie nets short, and the
+flops in the row above. A group keeps 20 um from the macros, clear of the
+capture registers' row, and 20 um from the middle line of the read
+channel, where the chip_clk pin and the trunk buffers stand. The line runs
+on through the west strip to the east spine and is kept clear there too.
+
+The spares are named by group and kind, ``spare_<group>_<kind>_<index>``
+(``spare_43_nand2_2``), with the tie cell ``spare_<group>_tie`` and the tie
+nets ``spare_<group>_low`` and ``spare_<group>_high``. The gates, the tie
+cells and the tie nets are under dont_touch, so the repairs neither remove,
+resize nor buffer them. The flops are left free, because a flop under
+dont_touch stops the tree builder, and their tie nets hold them. A net set
+aside for a routing pass frees the cells under dont_touch on it and holds
+them again after the pass. The stitching and the scan checks pass over a
+scan flop named ``spare_*`` whose clock pin is on a tie net.
+``flow/metal_eco.tcl`` holds the procedures that take spares for a change.
+
 Pins
 ----
 

@@ -6,6 +6,8 @@
 # logic gets its groups closer together. The sizes are derived in the
 # Floorplan document (Spare cells).
 set spare_share 500
+set spare_span [ord::microns_to_dbu 300]
+set spare_least 50
 set spare_group {inv_2 inv_2 nand2_1 nand2_1 nand2_1 nand2_1 nor2_1 nor2_1 and2_1 or2_1 xor2_1 mux2_1 buf_2 sdfrtp_1 sdfxtp_1}
 set spare_trunk_clearance [ord::microns_to_dbu 20]
 set spare_macro_clearance 20
@@ -33,14 +35,26 @@ proc spare_region {x y} {
     return column_gaps
 }
 
+# The spread of points along one axis, over the middle nine tenths of them.
+proc spare_spread {points axis} {
+    set values [lsort -real [lmap point $points { lindex $point $axis }]]
+    set last [expr {[llength $values] - 1}]
+    expr {[lindex $values [expr {int(0.95 * $last)}]] - [lindex $values [expr {int(0.05 * $last)}]]}
+}
+
 # Splits points {x y} into count parts of equal size, each cut across the
-# longer side of its part.
+# longer side of its part. A part whose longer side spreads over more than
+# spare_span is cut again while each half keeps spare_least points, so
+# that sparse logic far from the middle of its part is not left out of
+# reach.
 proc spare_parts {points count} {
-    if {$count <= 1} { return [list $points] }
-    set xs [lmap point $points { lindex $point 0 }]
-    set ys [lmap point $points { lindex $point 1 }]
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    global spare_span spare_least
+    set width [spare_spread $points 0]
+    set height [spare_spread $points 1]
+    if {$count <= 1 && (max($width, $height) <= $spare_span || [llength $points] < 2 * $spare_least)} {
+        return [list $points]
+    }
+    set count [expr {max($count, 2)}]
     set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $points]
     set first [expr {$count / 2}]
     set cut [expr {[llength $sorted] * $first / $count}]
@@ -64,7 +78,8 @@ foreach region {west_strip south_channel read_channel north_channel north_band e
     set points [expr {[dict exists $spare_points $region] ? [dict get $spare_points $region] : {}}]
     if {![llength $points]} continue
     set count [expr {max(1, int(round(double([llength $points]) / $spare_share)))}]
-    foreach part [spare_parts $points $count] {
+    set parts [spare_parts $points $count]
+    foreach part $parts {
         lassign [centre_of $part] x y
         lassign [clear_of_macros $x $y $spare_macro_clearance] x y
 
@@ -75,7 +90,7 @@ foreach region {west_strip south_channel read_channel north_channel north_band e
         }
         lappend spare_sites [list $region $x $y]
     }
-    puts [format "spare cells: %s, %d cells, %d groups" $region [llength $points] $count]
+    puts [format "spare cells: %s, %d cells, %d groups" $region [llength $points] [llength $parts]]
 }
 
 # groups
