@@ -37,6 +37,7 @@ s07 1e110c8 release   pass so   n/a      pass so   n/a      0   46.5%        rel
 r18 ba72fb9 eco       +0.415 so n/a      +0.134 so n/a      6   46.5%        ECO stage: drc found loops and row gaps, mended
 s08 317ccc0 signoff   +0.417 so n/a      +0.134 so n/a      0   46.5%        full6: release 1.2 ECO, SIGNOFF PASS, own checks pass
 s09 317ccc0 release   pass so   n/a      pass so   n/a      0   46.5%        release 1.2: SIGNOFF PASS with the release bars
+r19 03fcf35 signoff   +0.316 so n/a      +0.134 so n/a      0   46.6%        112 spare groups, 2.3% of cell area; metal trial
 === ======= ========= ========= ======== ========= ======== === ============ ==============================================
 
 b01 and b02 ran on the 3300 x 1650 um placement at LANES = 32. b03 and b04
@@ -80,3 +81,8 @@ the working tree after ba72fb9; its DRC column counts the markers of the
 deck, which the stage's fixes removed. s08 is the whole sign-off run full6 of
 record r18, made by ``make eco-signoff`` from a clean clone, and s09 the
 release run on its build.
+
+r19 ran the sign-off command on the groups logic, timing, layout and lvs,
+and drc apart. It failed ``clocks`` on port register skew, as the build of
+the same commit without spares does, and ``electrical`` on two pins of one
+scan link; its trunk check failed as the build without spares does.
