@@ -1,10 +1,7 @@
 # spare cells
-# Groups of spare gates and scan flops are spread over every region of
-# logic for later metal-only changes, one group for every spare_share placed
-# cells of a region. Each region's cells are cut into that many parts of
-# equal count, and a group stands at the middle of each part, so that dense
-# logic gets its groups closer together. The sizes are derived in the
-# Floorplan document (Spare cells).
+# One group for every spare_share placed cells of a region, each at the
+# middle of its share of the region's cells (Floorplan document, Spare
+# cells).
 set spare_share 500
 set spare_span [ord::microns_to_dbu 300]
 set spare_least 50
