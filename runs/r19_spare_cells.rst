@@ -152,6 +152,11 @@ slew and capacitance violators                  unchanged    unchanged
 The worst of all paths is one of scan_en into hclk registers, which the
 flow's constraints leave free and no sign-off mode times.
 
+In a session on the same copy, a spare NAND2 moved by one site and given
+the nand2_2 master was reported by the cell check as one fault. Its master
+could be changed only after its dont_touch was taken off
+(``ODB-0368``).
+
 Not run
 -------
 
