@@ -65,7 +65,7 @@ endef
 	scan-chains scan-sim scan-sim-final scan-sim-case xprop xprop-case check-grade check-grade-case ci cts route eco \
 	gds views check-views check-views-case pin-table transition-report transition-report-case check-trunk \
 	check-trunk-case check-layers check-layers-case check-constant-registers \
-	check-constant-registers-case clock-report clock-report-case hold-classes lanes bench-long ratios layout-image \
+	check-constant-registers-case clock-report clock-report-case hold-classes metal-eco-trial lanes bench-long ratios layout-image \
 	signoff clean
 
 all: place
@@ -86,7 +86,7 @@ floorplan_command = mkdir -p $(LAYOUT_DIR) \
 floorplan: synth
 	$(call stage,floorplan,$(floorplan_inputs),floorplan_command,$(LAYOUT_DIR)/2_pdn.odb)
 
-place_inputs = flow/setup.tcl flow/geometry.tcl flow/layer_rc.tcl flow/reports.tcl flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl $(FLOW_SDC) \
+place_inputs = flow/setup.tcl flow/geometry.tcl flow/layer_rc.tcl flow/reports.tcl flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/spares.tcl $(FLOW_SDC) \
 	$(LAYOUT_DIR)/2_pdn.odb $(KIT_FILES)
 place_command = $(call router_command,flow/place.tcl,$(LAYOUT_DIR)/3_place.log)
 place: floorplan
@@ -396,6 +396,16 @@ power-groups-case:
 		echo "power-groups-case: a cut table passed"; exit 1; fi
 	@grep -q 'instances.tsv:7:' $(BUILD)/power_groups_case.log || { echo "power-groups-case: the cut row was not named"; cat $(BUILD)/power_groups_case.log; exit 1; }
 	@echo "power-groups-case: the cut table fails at line 7"
+
+# a metal-only change of spare cells on a copy of the final database, which
+# fails if any cell is added, moved, turned or resized, or if the routing,
+# the antennas or the scan chains are left faulty
+METAL_ECO_DIR := $(BUILD)/metal_eco
+metal-eco-trial: eco
+	@mkdir -p $(METAL_ECO_DIR) && cp $(LAYOUT_DIR)/6_final.odb $(METAL_ECO_DIR)/start.odb
+	@METAL_ECO_START=$(METAL_ECO_DIR)/start.odb LAYOUT_DIR=$(METAL_ECO_DIR) \
+		$(call router_command,flow/metal_eco_trial.tcl,$(METAL_ECO_DIR)/trial.log)
+	@grep -E '^(metal eco|8_metal_eco)' $(METAL_ECO_DIR)/trial.log
 
 # testbench runs kept out of CI: the other lane counts, and REP_MISSED driven
 # to saturation, which takes about 34 million chip_clk cycles

@@ -75,6 +75,13 @@ proc slow_reset_synchronizer_leaves {} {
             set early [expr {$mean - [get_property $pin arrival_max_rise]}]
             set leaf [[[$iterm getNet] getFirstOutput] getInst]
             if {$early <= 0.15 || [dict exists $swapped [$leaf getName]] || ![trace_is_clock_buffer [[$leaf getMaster] getName]]} continue
+            # A leaf shared with other registers keeps its cell: a delay cell
+            # there gave eight of them a 356 ps edge at tt.
+            set shared 0
+            foreach load [[$iterm getNet] getITerms] {
+                if {[$load isInputSignal] && ![string match $pattern [[$load getInst] getName]]} { set shared 1 }
+            }
+            if {$shared} continue
             set best {}
             set best_error Inf
             foreach {master added} $delays {
@@ -324,9 +331,11 @@ for {set round 1} {$round <= 5} {incr round} {
 
     # Nets that test_mode holds constant carry no slew in the timer, but the
     # sign-off holds them to the limits as well. A test_mode net of 1.4 mm
-    # reached 1.32 ns (runs/r16).
+    # reached 1.32 ns (runs/r16). The repair keeps 8% of each slew limit in
+    # hand, since hold buffers on long scan links came within 2 ps of the
+    # 0.75 ns data limit, and release 2.0 aims at 0.70 ns.
     unset_case_analysis [get_ports test_mode]
-    repair_design
+    repair_design -slew_margin 8
     set_case_analysis 0 [get_ports test_mode]
     if {$round == 1} {
         split_leaf_clock_nets $trunk_nets 0.22

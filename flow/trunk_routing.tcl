@@ -1,23 +1,34 @@
 # Nets set aside lose their pins for a routing pass, so the router leaves
 # them alone, and get them back after it. A net under dont_touch, such as a
-# reset port's, is freed for that.
+# reset port's, is freed for that, and so is a cell under dont_touch on it,
+# such as a spare gate.
 proc set_nets_aside {nets} {
     set held {}
+    set cells {}
     foreach net $nets {
         set pins [$net getITerms]
         set touch [$net isDoNotTouch]
         $net setDoNotTouch 0
-        foreach pin $pins { $pin disconnect }
+        foreach pin $pins {
+            set cell [$pin getInst]
+            if {[$cell isDoNotTouch]} {
+                $cell setDoNotTouch 0
+                lappend cells $cell
+            }
+            $pin disconnect
+        }
         lappend held $net $pins $touch
     }
-    return $held
+    list $held $cells
 }
 
-proc restore_nets {held} {
+proc restore_nets {aside} {
+    lassign $aside held cells
     foreach {net pins touch} $held {
         foreach pin $pins { $pin connect $net }
         $net setDoNotTouch $touch
     }
+    foreach cell $cells { $cell setDoNotTouch 1 }
 }
 
 # A held trunk is taken off its pins and stands in as blockages, grown on
@@ -69,9 +80,11 @@ proc release_trunk {hold} {
 # tapered them into a pin, are routed again alone with every other net in
 # place.
 proc mend_trunk {nets options} {
-    set faulty [lmap net $nets { if {![llength [trunk_faults $net [ord::microns_to_dbu 5]]]} continue; set net }]
-    puts "trunk mend: [llength $faulty] nets"
-    if {![llength $faulty]} return
-    foreach net $faulty { odb::dbWire_destroy [$net getWire] }
-    detailed_route -bottom_routing_layer met1 -top_routing_layer met5 -verbose 1 {*}$options
+    for {set attempt 0} {$attempt < 4} {incr attempt} {
+        set faulty [lmap net $nets { if {![llength [trunk_faults $net [ord::microns_to_dbu 5]]]} continue; set net }]
+        puts "trunk mend: [llength $faulty] nets"
+        if {![llength $faulty]} return
+        foreach net $faulty { odb::dbWire_destroy [$net getWire] }
+        detailed_route -bottom_routing_layer met1 -top_routing_layer met5 -verbose 1 {*}$options
+    }
 }
