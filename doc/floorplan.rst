@@ -326,12 +326,19 @@ and must stay under 0.40 ns at ss_100C_1v60 on extracted wires. The plan
 holds each such net to 0.27 ns at ss on the layout's estimate.
 
 Port budgets count from the mean clock arrival at the registers, so the
-insertion delay does not use them up. It does shift the paths that leave a
-port of one clock and are bounded by the 12.5 ns crossing limit into the
-other (scan_en into hclk registers), and the recovery of both reset ports
-into the other clock's synchronizer. These bound chip_clk's insertion to
-about 5.4 ns at ss, which is why the plan avoids any level that the latest
-tap does not need.
+insertion delay does not use them up. It does shift the recovery of both
+reset ports into the other clock's synchronizer under the 12.5 ns crossing
+limit, since a reset's input delay counts from its own clock's mean
+arrival. On the folded design's first layout, at a chip_clk mean of 5.9 ns
+at ss, chip_rst_n reached the hclk synchronizer with 1.8 ns to spare and
+hrst_n the chip_clk one with 1.5 ns. scan_en's paths into hclk registers,
+which earlier plans took as a bound of about 5.4 ns, are timed by no
+sign-off mode: scan_en is held at 0 in the functional mode, and in shift
+mode both clocks run at 50 ns. The flow leaves scan_en free so that it gets
+a buffer tree and shift paths get hold repair, and its setup repair holds
+scan_en at 0. Release 2.0 bounds the latest chip_clk register at release
+1.2's 5.942 ns at ss rather than the mean, and the plan adds no level that
+the latest tap does not need.
 
 Wire and driver figures
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -417,9 +424,12 @@ Gates hang in their tap's tree, weighed by their registers, and the tree
 builder balances their subtrees against the rest of the tap. A clock gate
 with 250 registers or more behind it (the detector's readout and decision
 gates and the notch adaptation gate) is copied once for each tap that its
-registers fall in: the largest share keeps the gate, and each copy takes
-the gate's enable and test enable, stands at the middle of its share and
-hangs in that tap's tree. A tap that holds nothing but one gate's share
+registers fall in, and a share wider than 250 um is split in halves across
+its longer side. The largest share keeps the gate, and each copy takes the
+gate's enable and test enable, stands at the middle of its share, drives
+its tree through a clkbuf_16 of its own and hangs in that tap's tree. The
+buffer lets the level repair copy the tree's first buffer, which a gate
+could not drive twice over a tap's width. A tap that holds nothing but one gate's share
 loses its tap buffer, and the gate hangs on the spine driver's net. In release 1.2 these three gates were taps of
 their own and shared only the trunk with the registers they exchange data
 with. The derates on the rest of both paths, about 2.5 ns at ss, took 940
@@ -502,9 +512,14 @@ sets most of the derate between taps. The trunk and delay stages are kept.
 Expected figures
 ~~~~~~~~~~~~~~~~
 
-12 to 17 stages lie between the pin and a register. The measured figures
-of each layout, insertion and skew per corner, are in the Integration notes
-and the run records.
+From the pin, three to six trunk stages reach a head, then come up to 13
+delay stages, the spine driver and up to two feeds, the tap, one to five
+tree levels and the leaf, and for gated registers the gate, its buffer and
+one to three levels more: 9 to 20 stages in all, the delay stages making up
+the difference between taps. At 0.30 to 0.35 ns a stage at ss that is 5.5 to
+6.2 ns for the latest register. The measured figures of each layout,
+insertion and skew per corner, are in the Integration notes and the run
+records.
 
 Power budget
 ~~~~~~~~~~~~
@@ -541,7 +556,12 @@ hclk and the report copies
 
 hclk enters at the north edge, where the bus side sits. A clkbuf_16 8 um
 inside the edge below the pin feeds one tree over all hclk registers. hclk
-has no taps, and the same rule holds its nets.
+has no taps, and the same rule holds its nets. The chip reset synchronizer
+stands at the chip_rst_n pin on the west edge, at the end of a long branch
+of lone buffers, and came 0.25 ns before the hclk mean on extracted wires.
+The ECO stage swaps the leaf buffer of a reset synchronizer that is more
+than 0.15 ns early for the delay cell nearest to the difference, unless the
+leaf also clocks other registers.
 The interference report has a pending copy and a front copy, each behind a
 clock gate of its own in the hclk tree. Both gates get the same rules. The
 pending copy takes its data only through the report handshake, so its gate

@@ -713,6 +713,25 @@ run above.
   interferer at the reset settings (code 7, phase 243, in period 35). The
   RTL and the model make this lock alike, so the lane run passes, but RATIO
   6.5 does not keep every false lock out at that size.
+* STATUS.SETTLING while ``chip_rst_n`` is held is not checked by any run,
+  since the documents give no value there.
+* In ``reset_settle`` the configuration itself is not checked in the step
+  where ``hrst_n`` falls between E - 1 and E. Only the request is, and the
+  configuration's outcome there is taken from release 1.1's ``reset_min``.
+* At LANES = 48 ``reset_settle`` cannot tell a request carried by the resend
+  from one that is lost, because a restart and ``chip_rst_n`` leave the same
+  number of segments unjudged there.
+* The router's pin access at the SET_B pins of sdfstp_1 left local loops on
+  li1 (ct.1_b) on a reset net that release 1.2's ECO routed again. The ECO of
+  that release kept reset nets with set pins out of its rerouting and stopped
+  on wiring faults; the cause in the router is not known, and the base flow
+  of release 2.0 is not known to be free of it beyond the DRC deck's pass.
+* The testbench is the locked copy of release 1.2's and does not change in
+  release 2.0, so the SRAM port clock gates are exercised only through the
+  macros' models, which act on a port only when its chip select is low. A
+  design that gated a port off in a cycle that selects it would show as a
+  read or write mismatch in every run; one that passed an extra edge would
+  not show, since the model ignores unselected edges.
 
 Surviving mutants
 ^^^^^^^^^^^^^^^^^

@@ -2,7 +2,7 @@
 """Release 2.0 targets against the reports of one build.
 
 A target that is missed passes only where signoff/pending lists it as
-daruma_ris:targets:NAME. A missing report, line or figure fails."""
+targets:NAME. A missing report, line or figure fails."""
 import argparse
 import json
 import re
@@ -82,7 +82,7 @@ except IndexError:
 missed = 0
 for name, value, sense, bound, text in targets:
     met = value <= bound if sense == "<=" else value >= bound
-    listed_here = f"daruma_ris:targets:{name}" in listed
+    listed_here = f"targets:{name}" in listed
     verdict = "pass" if met else ("miss, listed" if listed_here else "MISS")
     print(f"release_targets: {verdict:12s} {text}: {value:g} against {sense} {bound:g}")
     if not met and not listed_here:
