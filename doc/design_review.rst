@@ -287,3 +287,119 @@ that are not judged write their detection bits as 0 at the usual time, 322
 cycles before they are needed, and the periods before and after are
 unaffected (settle_mask checks every segment of every period, and the latency
 of every chip).
+
+Clock distribution of release 2.0
+---------------------------------
+
+The clock distribution of release 2.0 (Floorplan document, Clock
+distribution, with the SRAM port gates of the Specification document,
+section Clock gating and scan) went to a fresh reviewer with the
+requirements and those two documents only, before the last trials. The
+reviewer worked hold between the two taps farthest apart at ff, the notch
+adaptation gate against its neighbours, the SRAM clock pins against the
+half-cycle capture registers, scan shift across taps and gate copies, the
+port registers against their budgets and the skew check, and both resets'
+recovery at the new insertion delay. "covered by" names the project's
+report or the sign-off check that shows the case on each layout, and record
+r20 gives the trials.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 34 14 8
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - state
+   * - CR-1
+     - medium
+     - taps far apart share only the root and two feeds; the balance on extracted wires adds stages to early taps, which is more unshared delay on every path they capture
+     - the balance runs in the ECO stage before the hold repair, so hold is repaired on the balanced clock; its target is the latest tap with all its stages removed, so taps lose stages where they can
+     - hold-classes report, sign-off slack at ss and ff
+     - fixed in the plan
+   * - CR-2
+     - medium
+     - a copied gate's registers still keep the gate, its buffer and one to three levels of their own, so the saving on the detector's gates was not shown
+     - measured: data between taps took 783 to 993 buffers in the trials with copies against 1,595 without (record r20)
+     - hold-classes report
+     - measured
+   * - CR-3
+     - medium
+     - the SRAM port gate stands in for a leaf buffer without being balanced against it, and the port is clocked a gate later, which costs hold at the macro inputs
+     - the gate stands at the pin and is driven by a clkbuf_16 copy of the leaf buffer's parent, one level up; hold buffers at the macro inputs went from 181 to 46 (trials t16, t18); the read data keeps over 3.8 ns of slack
+     - clock report (SRAM offset), hold-classes report
+     - fixed
+   * - CR-4
+     - medium
+     - sdlclkp_4 driving the wire to the macro pin can miss 150 ps at tt
+     - the gate stands at the pin and drives a short wire; the copy of a clkbuf_16 drives the long one (the pin's edge was 0.65 ns at ss with the gate beside the leaf buffer)
+     - transition report (leaf clock nets), sign-off clocks
+     - fixed
+   * - CR-5
+     - low
+     - scan links across taps and into gate copies need hold buffers that the plan did not count
+     - counted in the hold-classes report (scan across taps and across a clock gate)
+     - hold-classes report
+     - measured
+   * - CR-6
+     - low
+     - the mean that the port budgets count from moves with the balance on extracted wires
+     - the constraints take the mean from the layout they time (at_mean_arrival), at sign-off from the final layout
+     - sign-off slack and clocks (port skew)
+     - no change
+   * - CR-7
+     - high
+     - the plan bounded the latest register at 5.942 ns while the document said the resets and scan_en bound the mean to about 5.4 ns
+     - the bound was restated: scan_en's paths into hclk are timed by no sign-off mode, and the recoveries had 1.8 and 1.5 ns to spare at a mean of 5.9 ns; the sign-off's recovery check judges each layout
+     - sign-off slack (recovery)
+     - fixed in the plan
+   * - CR-8
+     - medium
+     - balancing every tap to the latest adds unshared delay on every path between taps
+     - the target of the balance on extracted wires is the latest tap with all its stages removed; delay stages fell from 85 to 71 at the tree stage
+     - tree stage log, hold-classes report
+     - fixed in the plan
+   * - CR-9
+     - medium
+     - the chip reset synchronizer's hclk branch at the west edge sets the hclk skew
+     - the ECO stage slows that leaf when it is more than 0.15 ns early (was 0.3 ns), unless it clocks other registers
+     - clock report (hclk skew)
+     - fixed
+   * - CR-10
+     - medium
+     - the report copy offset of 0.20 ns leaves the hclk skew near 0.5 ns, and at ff the offset may not cover the derates
+     - the offset is 0.10 ns on the estimate; the hold repair covers the pairs that remain at ff
+     - clock report, hold-classes report (data across a clock gate)
+     - fixed
+   * - CR-11
+     - medium
+     - nets left over the aim by the level repair fail the 0.40 ns limit once extracted
+     - large gates' shares drive their trees through a buffer, so their first tree buffer can be copied; in trial t19 one net was left over the aim, at 0.36 ns on the estimate
+     - transition report (clock nets above the leaf buffers)
+     - fixed
+   * - CR-12
+     - medium
+     - leaf nets aimed at 0.20 ns at ss may miss 150 ps at tt
+     - measured on every layout: leaf clock nets came out at 0.215 ns at ss or less in the trials
+     - transition report, sign-off clocks (slew at tt)
+     - measured
+   * - CR-13
+     - medium
+     - a balance on the routed trunk alone counts no leaf wire and no neighbour
+     - that balance was tried (t14) and dropped; the balance runs on the fully routed and extracted layout, routes only the changed trunk nets again, and extracts and balances a second time
+     - tree stage and ECO logs (tap balance lines)
+     - fixed
+   * - CR-14
+     - medium
+     - the sign-off's equivalence and structure checks may not accept gate copies
+     - run on the trial layout t15: equiv, rtl, structure and crossings pass with the copies and the SRAM port gates
+     - sign-off equiv, rtl, structure, crossings
+     - passes
+   * - CR-15
+     - low
+     - the stage counts and the power split did not add up
+     - the stage count is derived again (9 to 20 stages) and the power table gives every group
+     - none needed
+     - fixed
