@@ -270,6 +270,22 @@ The tester or the top's scan controller drives ``scan_in[k]`` within
 the others on chip_clk. A top that joins chains of
 different clocks into one must put a lockup latch between them.
 
+Spare cells
+-----------
+
+The block holds 112 groups of spare cells for metal-only changes, spread
+over every region of logic and kept off the macros and the read channel's
+trunk line (Floorplan document, Spare cells). Apart from the function's
+cells they are 448 nand2_1, 224 nor2_1, 224 inv_2, 112 each of and2_1,
+or2_1, mux2_1, xor2_1, buf_2, sdfrtp_1 and sdfxtp_1, and 112 conb_1 tie
+cells, 1,792 cells and 14,434 um2 in all. Their inputs are tied through the
+group's tie cell and their outputs are open. The flip-flops have their
+clock pins held low and their reset pins high, so they are never clocked,
+time no path and are in no scan chain. The netlist names them
+``spare_<group>_<kind>_<index>``. ``flow/metal_eco.tcl`` holds the
+procedures that connect them in a change of the metal layers alone (run
+record r19).
+
 Grade
 -----
 

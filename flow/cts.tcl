@@ -13,6 +13,10 @@ source flow/layer_rc.tcl
 set_layer_figures double
 set_routing_layers -signal met1-met4 -clock met4-met5
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+# Clock gates keep six sites clear on each side. Packed side by side, the
+# detector's flag row gates left their double-width trunk wires no room to
+# reach the pins, and the router narrowed them there.
+set_placement_padding -masters {sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__dlclkp_4} -left 6 -right 6
 
 set block [ord::get_db_block]
 set db [ord::get_db]

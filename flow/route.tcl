@@ -11,6 +11,10 @@ set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_s
 source flow/layer_rc.tcl
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
+# Clock gates keep six sites clear on each side. Packed side by side, the
+# detector's flag row gates left their double-width trunk wires no room to
+# reach the pins, and the router narrowed them there.
+set_placement_padding -masters {sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__dlclkp_4} -left 6 -right 6
 
 # tree as built
 estimate_parasitics -placement

@@ -77,14 +77,53 @@ proc release_trunk {hold} {
 }
 
 # Trunk nets whose wires narrow away from their pins, where a later pass
-# tapered them into a pin, are routed again alone with every other net in
-# place.
+# tapered them into a pin, are routed again with every other net in place.
+# Where the faults come back, the signal nets of the cells within 10 um of
+# each fault lose their wires too and are routed after the trunk, which
+# gives it room beside crowded clock gates (release 2.0's detector).
 proc mend_trunk {nets options} {
+    set block [ord::get_db_block]
+    set reach [ord::microns_to_dbu 10]
+    set trunk_names [dict create]
+    foreach net $nets { dict set trunk_names [$net getName] 1 }
     for {set attempt 0} {$attempt < 4} {incr attempt} {
-        set faulty [lmap net $nets { if {![llength [trunk_faults $net [ord::microns_to_dbu 5]]]} continue; set net }]
+        set faulty {}
+        set spots {}
+        foreach net $nets {
+            set faults [trunk_faults $net [ord::microns_to_dbu 5]]
+            if {![llength $faults]} continue
+            lappend faulty $net
+            foreach fault $faults { lappend spots [lrange [lindex $fault 1] 2 5] }
+        }
         puts "trunk mend: [llength $faulty] nets"
         if {![llength $faulty]} return
-        foreach net $faulty { odb::dbWire_destroy [$net getWire] }
+        set cleared [dict create]
+        if {$attempt} {
+            set left [tcl::mathfunc::min {*}[lmap spot $spots { lindex $spot 0 }]]
+            set bottom [tcl::mathfunc::min {*}[lmap spot $spots { lindex $spot 1 }]]
+            set right [tcl::mathfunc::max {*}[lmap spot $spots { lindex $spot 2 }]]
+            set top [tcl::mathfunc::max {*}[lmap spot $spots { lindex $spot 3 }]]
+            foreach cell [$block getInsts] {
+                set box [$cell getBBox]
+                if {[$box xMax] < $left - $reach || [$box xMin] > $right + $reach || [$box yMax] < $bottom - $reach || [$box yMin] > $top + $reach} continue
+                foreach spot $spots {
+                    lassign $spot x0 y0 x1 y1
+                    if {[$box xMax] < $x0 - $reach || [$box xMin] > $x1 + $reach || [$box yMax] < $y0 - $reach || [$box yMin] > $y1 + $reach} continue
+                    foreach pin [$cell getITerms] {
+                        set net [$pin getNet]
+                        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $trunk_names [$net getName]]} continue
+                        dict set cleared [$net getName] $net
+                    }
+                    break
+                }
+            }
+            puts "trunk mend: [dict size $cleared] nets beside the faults routed again"
+        }
+        foreach net [concat $faulty [dict values $cleared]] {
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
         detailed_route -bottom_routing_layer met1 -top_routing_layer met5 -verbose 1 {*}$options
     }
+    set faulty [lmap net $nets { if {![llength [trunk_faults $net [ord::microns_to_dbu 5]]]} continue; set net }]
+    puts "trunk mend: [llength $faulty] nets left"
 }

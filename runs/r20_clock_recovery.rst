@@ -1,0 +1,66 @@
+r20: release 2.0 clock distribution trials
+==========================================
+
+The folded sources of release 1.2, laid out from the RTL with release 1.2's
+flow, gave the starting point t0: 2,215 hold buffers, chip_clk skew 0.830 ns
+and latest register 6.299 ns at ss, hclk skew 0.626 ns. Its hold-classes
+report put 1,595 buffers on data between taps, and 940 of them on pairs with
+the detector's readout and decision gates, which were taps of their own. A
+clock report path at ff showed why: a one-bit copy between two detector
+stages had 0.25 ns of clock to output against about 1 ns at ff of clock path
+that the two registers did not share (six delay stages and a tap tree on
+one side, a gate, its buffer and three levels on the other), and 16% of it
+in derates.
+
+Each trial below ran the clock tree stage on one placement, and the ones
+carried on were routed and put through the ECO stage, the hold-classes
+report, the clock report and the transition report. t1 to t7 used the
+folded design's placement, t8 onwards that of the design with the SRAM port
+gates. Figures are the project's reports on the final database at
+ss_100C_1v60 unless marked "tree stage", which is the tree stage's
+estimate.
+
+===== ============================================================ ======= ======== ========= ===== ==========================================
+trial change                                                       hold    skew     latest    hclk  seen
+                                                                   buffers chip_clk register  skew
+===== ============================================================ ======= ======== ========= ===== ==========================================
+t0    release 1.2's flow on the folded sources                     2,215   0.830    6.299     0.626 starting point
+t1    north band taps on one hub, split in halves below it          n/a     n/a      8.09      n/a   tree stage: +1.8 ns on every north tap, stopped
+t2    every tap balanced to the latest                              2,223   0.485 e  6.65 e    0.554 tree stage skew down, hold unchanged
+t4    one tree builder tree over all chip_clk registers             n/a     0.968 e  7.59 e    n/a   tree stage: 12 levels, stopped
+an4   t2 and the router's own clock repair after the tree stage    4,488   n/a      n/a       n/a   evened the estimate, not the extraction
+t5    large gates moved to their registers' middle                  n/a     0.807 e  7.45 e    n/a   notch gate later, stopped
+t8    t2 with the SRAM port gates beside the leaf buffers           n/a     1.194 e  8.38 e    n/a   one tap's tree took ten levels, stopped
+t9    t8, trees built without timing                                n/a     1.875 e  n/a       n/a   stopped
+t12   large gates copied into each tap of their registers           1,532   0.807    6.362     0.435 data between taps 1,595 -> 972
+t14   t12, trunk pieces of 500 um, balance on the routed trunk      1,803   1.363    6.142     0.488 trunk-only extraction misses the signal
+                                                                                                       wiring beside it
+t15   t14's routing, balance on the extracted layout in the ECO     1,623   0.602    6.157     0.480 taps within 0.24 ns
+t16   SRAM gates at the pins, single-gate tap without its buffer,  1,906   0.658    6.096     0.404 hold at SRAM inputs 181, output ports 145
+      report offset 0.10 ns
+t17   t16, shares over 250 um split                                 1,910   0.595    6.131     0.387 clock nets above leaves up to 0.437 ns
+t18   t17, SRAM gates driven from the leaf buffer's parent          1,528   0.349    6.025     0.437 SRAM inputs 46 buffers
+t19   t18, every share drives its tree through its own buffer       n/a     0.593 e  5.96 e    0.242 e tree stage: one net left over the aim
+===== ============================================================ ======= ======== ========= ===== ==========================================
+
+"e" marks the tree stage's estimate. The estimate does not hold for the
+trunk: on t12 the taps that the estimate had within 0.1 ns lay 0.8 ns apart
+extracted, the channel and east taps late, because their routed trunk wires
+were up to 40% longer and carried 1.7 times the estimated capacitance.
+Balancing on the routed trunk before the signal nets (t14) failed as well,
+since the signal wiring routed beside the trunk in the read channel adds
+most of that capacitance. Only the balance on the fully routed layout in
+the ECO stage holds (t15 onwards).
+
+Three attempts at the hold target: a common point closer to the registers
+(t1, t4), which made every tap 1.3 to 1.8 ns later; the router's own repair
+of the built tree (an4), which doubled the hold buffers; and gate copies
+with a balance on extracted wires (t12 to t18), which took data between
+taps from 1,595 to 783 to 993 buffers but left the total at 1,500 to 1,900,
+with about 200 to 440 on ingress input ports, whose budget counts from an
+ideal mean while the registers' clock carries the late derate. Three
+attempts at the insertion target: trunk pieces of 500 um (t14, about
+-0.2 ns), the balance's target at the latest tap without its stages (t15),
+and a single-gate tap without its tap buffer (t16). The latest register
+stayed at 6.0 to 6.1 ns, set by the notch adaptation gate's tap, which
+carries no delay stage to take off.
