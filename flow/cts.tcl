@@ -162,6 +162,28 @@ proc is_macro_gate {cell} {
 # took 940 of 2,215 hold buffers. Their registers place the taps like any
 # other.
 set least_sinks 250
+
+# Every other gate stands at the middle of its registers. Placed by their
+# shared enable logic, the detector's 16 flag row gates stood together, and
+# their gate buffers and first tree buffers put some 50 double-width trunk
+# nets into one spot, where the router narrowed them at the pins.
+foreach iterm $chip_sinks {
+    set gate [$iterm getInst]
+    if {[$gate isBlock] || [is_macro_gate $gate] || [$gate findITerm GCLK] eq "NULL" || [sink_weight $iterm] >= $least_sinks} continue
+    set loads [lmap load [[[$gate findITerm GCLK] getNet] getITerms] { if {![$load isInputSignal]} continue; set load }]
+    if {![llength $loads]} continue
+    set x_sum 0.0
+    set y_sum 0.0
+    foreach load $loads {
+        lassign [pin_centre $load] x y
+        set x_sum [expr {$x_sum + $x}]
+        set y_sum [expr {$y_sum + $y}]
+    }
+    lassign [clear_of_macros [expr {int($x_sum / [llength $loads])}] [expr {int($y_sum / [llength $loads])}] 10] x y
+    $gate setLocation [expr {int($x)}] [expr {int($y)}]
+    $gate setPlacementStatus PLACED
+}
+
 set points {}
 set macro_pins {}
 set gate_pins {}
