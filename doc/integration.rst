@@ -42,13 +42,16 @@ file                            make target           content
 ``doc/integration_*.rst``       ``pin-table``         the pin and supply tables below
 =============================== ===================== =======================================
 
-Release 1.2 adds the restart of the floor settling as an ECO on this layout
-(Release 1.2 ECO document). Its views were built the same way at commit
-317ccc0 by ``make eco-views`` from the ECO'd database. Ports, pins and outline are those of
-release 1.1. The only change seen at the ports is the register map's
-``COMMIT.SETTLE`` and ``STATUS.SETTLING`` (Interface document). Software that
-mutes the front end requests the restart with its commit while the input is
-still muted.
+Release 2.0 (commit 958b95a, run full9) holds release 1.2's function,
+laid out anew from the RTL. Against release 1.2 the register map's
+``COMMIT.SETTLE`` and ``STATUS.SETTLING`` stay as they were (Interface
+document), and software that mutes the front end requests the restart with
+its commit while the input is still muted. The outline, the pins' edges,
+layers and order are those of release 1.2, but the pins stand up to 38 um
+from release 1.2's positions, because the floorplan stage places them by the
+netlist's placement (the table below is release 2.0's). The top's routing to
+the block must be redone against this table. The clock trunk check of this
+layout has four faults on one net (README, Status).
 
 Each Liberty view is written in a session with only its own corner loaded,
 because with several corners loaded the fast view takes the slow corner's
@@ -106,13 +109,15 @@ strap held at the rail voltage.
 =================================== =========================== =============
 figure                              value                       source
 =================================== =========================== =============
-block's own static drop             0.14% (2.5 mV at 1.80 V)    full5
-share left to the top               2.86% (51.5 mV at 1.80 V)   3% less full5
-block power on the workload         147.6 mW                    full5
+block's own static drop             0.11% (1.9 mV at 1.80 V)    full9
+share left to the top               2.89% (52.1 mV at 1.80 V)   3% less full9
+block power on the workload         135.0 mW                    full9
 =================================== =========================== =============
 
-These figures come from sign-off run full5 (run record r17), whose layout
-is the delivered one. They rest on the fixed
+These figures come from sign-off run full9 (run record r20), whose layout
+is the delivered one (release 2.0). Each SRAM port is clocked only in the
+cycles that select it, which took the macros' clock power from 29.5 to
+14.0 mW on the workload (Floorplan document, Power budget). They rest on the fixed
 SRAM power of 6 mW for each buffer macro and 2 mW for the code bank, so they
 are estimates.
 
@@ -133,20 +138,21 @@ hclk     north    20.0 ns   0.6 ns             0.05 ns       50 ns
 The insertion delay is the clock's delay from its port to the block's
 registers, and the skew the spread of those arrivals. They were measured by
 ``make clock-report`` (``scripts/clock_report.tcl``) on the database of the
-sign-off run full5 (runs/r17), each corner on its own extraction. The SRAM
-clock pins arrive 0.047 ns before the register mean at ss_100C_1v60, 0.026 ns
-at tt_025C_1v80 and 0.017 ns at ff_n40C_1v95. The clock distribution is
+sign-off run full9 (runs/r20), each corner on its own extraction. The SRAM
+clock pins, each behind its port's clock gate, arrive 0.056 ns before the
+register mean at ss_100C_1v60, 0.054 ns at tt_025C_1v80 and 0.044 ns at
+ff_n40C_1v95. The clock distribution is
 described in the Floorplan document (Clock distribution).
 
 ======== ============== =================== =================== ============
 clock    corner         insertion, min      insertion, max      skew
 ======== ============== =================== =================== ============
-chip_clk ss_100C_1v60   5.009 ns            5.942 ns            0.933 ns
-chip_clk tt_025C_1v80   2.705 ns            3.170 ns            0.464 ns
-chip_clk ff_n40C_1v95   1.787 ns            2.082 ns            0.295 ns
-hclk     ss_100C_1v60   2.684 ns            3.312 ns            0.628 ns
-hclk     tt_025C_1v80   1.437 ns            1.759 ns            0.322 ns
-hclk     ff_n40C_1v95   0.948 ns            1.155 ns            0.207 ns
+chip_clk ss_100C_1v60   5.632 ns            6.016 ns            0.384 ns
+chip_clk tt_025C_1v80   3.005 ns            3.218 ns            0.213 ns
+chip_clk ff_n40C_1v95   1.972 ns            2.144 ns            0.171 ns
+hclk     ss_100C_1v60   2.553 ns            3.188 ns            0.635 ns
+hclk     tt_025C_1v80   1.381 ns            1.698 ns            0.317 ns
+hclk     ff_n40C_1v95   0.913 ns            1.123 ns            0.210 ns
 ======== ============== =================== =================== ============
 
 The top balances its own clock tree against these insertion delays. Each

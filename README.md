@@ -11,104 +11,80 @@ control, code loading and interference reports are on AHB-Lite.
 
 ![routed layout](doc/layout.png)
 
-The picture shows the routed layout of sign-off run full5 (runs/r17, commit
-1e110c8): six buffer macros in two rows with the read channel and the met5
+The picture shows the routed layout of sign-off run full9 (runs/r20, commit
+958b95a): six buffer macros in two rows with the read channel and the met5
 clock trunk between them, the code bank at the north-west, the lane groups
 and the detector in the north band, and the canceller at the east end of the
 read channel.
 
 ## Status
 
-The sources hold release 1.2: rtl/, model/, tb/, design.json and the tests
-are the patched copies that release 1.2's ECO was built from, and `make`
-now lays them out from the RTL as a new base layer (release 2.0, in
-progress). No layout of these sources has been signed off yet, so the
-figures and the picture on this page are still those of releases 1.1 and
-1.2.
+Release 2.0 is the layout of commit 958b95a, and its sign-off command run is
+**SIGNOFF PASS**, but two of the project's own checks and four of the
+release's targets are open, so it is not fully signed off by the project's
+own bar. `make signoff` from a clean clone of 958b95a (run full9, runs/r20)
+rebuilt everything from the RTL and gave SIGNOFF PASS with 28 checks and
+`--record`; the run with the release bars on its build is in runs/r20. The
+sources are release 1.2's (the restart of the floor settling, folded in from
+its patches), with each SRAM port clocked through a clock gate enabled by its
+chip select, a new clock distribution (Floorplan document, Clock
+distribution) and 112 groups of spare cells for metal-only changes
+(Floorplan document, Spare cells; runs/r19).
 
-Release 1.2 is **signed off**. It adds the restart of the floor settling
-(Specification document, section Restart of the settling), requested with
-`COMMIT.SETTLE`, to the routed layout of release 1.1 as a functional ECO
-(doc/eco.rst). `make eco-signoff` from a clean clone of commit 317ccc0 (run
-full6, runs/r18) rebuilt release 1.1 and the ECO, gave **SIGNOFF PASS** from
-the sign-off command with 29 checks on `signoff/daruma_ris_eco.toml`, and
-every own check on the ECO'd layout passed. The sign-off command with the
-release bars on full6's build also ended SIGNOFF PASS (30 checks, recorded
-figures within 2%). The ECO stage, its patches and its sign-off
-configuration are not in later commits: release 1.2 is rebuilt from its own
-commit.
+Open, each listed in `signoff/pending` with its figure and cause:
+
+- `make check-trunk` fails with 4 faults on one trunk net, `chip_clk_head_3`,
+  whose route along the east spine has 126 um of met2 and short met3 pieces
+  (from 54 faults in full8).
+- Hold buffers: 1,747 against the target of 1,000 (2,100 in release 1.2).
+- Latest chip_clk register at ss: 6.016 ns against 5.942 ns.
+- hclk skew at ss: 0.635 ns against 0.40 ns (0.377 to 0.480 ns in trials
+  with the same settings).
+- Pin positions: the floorplan stage places pins by the netlist's
+  placement, and the folded design moved them by up to 38 um against
+  release 1.2's pin table. Pin order, edges and layers are unchanged.
 
 | release | commit | change | rebuilt by |
 |---|---|---|---|
 | 1.0 | cbc1940 | first sign-off of the full design | `make signoff` at cbc1940 |
 | 1.1 | 1e110c8 | clock distribution for the clock transition limit | `make signoff` at 1e110c8 |
 | 1.2 | 317ccc0 | restart of the floor settling, as an ECO on 1.1's routed layout | `make eco-signoff` at 317ccc0 |
+| 2.0 | 958b95a | 1.2 folded into the sources, SRAM port clock gates, new clock distribution, spare cells | `make signoff` at 958b95a |
 
-Release 1.1 is unchanged below. `make signoff` from a clean clone of commit
-1e110c8 (run full5, runs/r17) rebuilt everything from the RTL, gave
-**SIGNOFF PASS** from the sign-off command with 28 checks, and every one of
-the project's own checks passed, the transition report among them: no clock
-net above the leaf buffers is over 0.40 ns at ss_100C_1v60 (0.357 ns worst,
-from 0.615 ns in release 1.0). `signoff/pending` is empty. The clock
-distribution behind this is planned in the Floorplan document (Clock
-distribution) and its trials are in runs/r16. The sign-off command run
-with the release bars on full5's build also ended SIGNOFF PASS (runs/r17).
+Release 1.2's ECO stage, patches and sign-off configuration are in its own
+commit only (doc/eco.rst). The RTL was frozen again at commit 3a0f222, and
+changed after it by release 1.2's restart and release 2.0's SRAM port gates.
+The testbench is the locked copy of release 1.2's.
 
-Release 1.0 is commit cbc1940 (runs/r15), which passed the sign-off command
-but missed the transition limit on 63 clock pins. Release 1.1 is commit
-1e110c8. Pictures and figures on this page are from full5.
+## Release 2.0 results
 
-The RTL was frozen again at commit 3a0f222 after a second batch of changes
-(runs/r13), with the outline of 3400 x 1700 um unchanged since the first
-freeze (runs/r05). The testbench changes after it are in the bench only.
+From run full9 (`make signoff`, clean clone of commit 958b95a, runs/r20),
+against release 1.2's run full6. Every figure through a macro rests on the
+SRAMs' typical-only views and fixed power figures and is an estimate.
 
-## Release 1.2 results
-
-From run full6 (`make eco-signoff`, clean clone of commit 317ccc0,
-runs/r18), against release 1.1's full5.
-
-| figure | limit or goal | release 1.1 | release 1.2 | source |
+| figure | target | release 1.2 (full6) | release 2.0 (full9) | source |
 |---|---|---|---|---|
-| setup at ss_100C_1v60 | met | +0.428 ns | +0.417 ns | sign-off `slack` |
-| hold at ss and ff | met | +0.539 / +0.134 ns | +0.539 / +0.134 ns | sign-off `slack` |
-| data transitions at ss | 0.75 ns | 0.737 ns | 0.737 ns, same pin | `make eco-transition-report` |
-| clock transitions above the leaf buffers | 0.40 ns | 0.357 ns | 0.357 ns | `make eco-transition-report` |
-| cells added, moved; nets rerouted | 165, 0, 900 (doc/eco.rst) | n/a | 150, 0, 759 | sign-off `frozen`, `goals` |
-| equivalence to the patched netlist and RTL | pass | n/a | pass | sign-off `equiv`, `rtl` |
-| patched bench, coverage, mutants | pass | n/a | 12 runs pass, lines 99.92%, branches 98.04%, 29/30 and 18/20 caught | sign-off `bench`, `coverage`, `mutants` |
-| stepped crossing runs, patched bench | pass | n/a | 13 of 13 at hclk 20, 21.3, 33.1 ns | `make eco-ratios` |
-| DRC, LVS, antennas | clean | clean | clean | sign-off `drc`, `lvs`, `antenna` |
-| power (workload) | figure only | 147.6 mW | 147.6 mW, estimate | sign-off `power` |
-
-## Targets and results
-
-Every figure below is from the whole sign-off run full5, made by
-`make signoff` from a clean clone of commit 1e110c8 (runs/r17), unless the
-row names another source. SRAM timing and power rest on typical-only views
-and fixed figures, so every figure through a macro is an estimate.
-
-| target | requirement | measured | source |
-|---|---|---|---|
-| throughput | 80 Mchip/s per channel | 80.0 Mchip/s | bench `+test=workload` |
-| latency, chip in to chip out | fixed, at most 528 cycles | 524 cycles, every chip | bench |
-| bench, coverage, mutants | pass | pass: 12 runs, lines 99.92%, branches 97.77%, survivors as listed in doc/verification.rst | sign-off `bench`, `coverage`, `mutants` |
-| other lane counts, long runs, clock ratios | pass | 26 runs at LANES = 24 to 48, the REP_MISSED saturation run and 11 runs at hclk 20, 21.3 and 33.1 ns pass | `make lanes bench-long ratios` |
-| equivalence, RTL, gate simulation | pass | pass | sign-off `equiv`, `rtl`, `gatesim` |
-| setup at ss_100C_1v60 with aging | met | +0.428 ns (registers and ports), recovery met | sign-off `slack` |
-| hold at ss and ff | met | +0.539 ns at ss, +0.134 ns at ff | sign-off `slack` |
-| data transitions at ss | 0.75 ns | 0.737 ns worst, 0 pins over | `make transition-report`, sign-off `electrical` |
-| clock transitions at ss | 0.40 ns | 0.357 ns above the leaf buffers, 0.301 ns on leaf nets, 0 pins over | `make transition-report` |
-| clock pins at tt | 150 ps (sign-off) | 135.1 ps | sign-off `clocks` |
-| static IR drop | at most 3% per rail | 0.14% (2.5 mV), estimate | sign-off `ir` |
-| clock trunk on met4/met5 at double width | zero violations | 0 faults on 405 trunk nets | `make check-trunk` |
-| signal layers | met1 to met4 | met1 to met4 only | `make check-layers` |
-| DRC, LVS, antennas | clean | 0 DRC markers, LVS clean, antennas clean, 0 router violations | sign-off `drc`, `lvs`, `antenna`, `routing` |
-| cells | about 36,000 (estimate) | 40,072 after synthesis, 11,121 registers, no constant flip-flop | synthesis, `make check-constant-registers` |
-| outline | 2:1 from 45% utilization | 3400 x 1700 um, 46.5% as routed | sign-off `size`, `make clock-report` |
-| clock insertion and skew at ss | figure only | chip_clk 5.009 to 5.942 ns, skew 0.933 ns; hclk skew 0.628 ns (all corners in doc/integration.rst) | `make clock-report` |
-| hold buffers | figure only | 2,100 in the final layout | `make hold-classes` |
-| power (workload) | figure only | 147.6 mW, an estimate on the SRAMs' fixed figures | sign-off `power` |
-| recorded figures | within 2% of runs/signoff.csv | recorded from full5 | runs/signoff.csv |
+| hold buffers in the layout | at most 1,000 | 2,100 | 1,747 (open) | `make hold-classes` |
+| chip_clk skew at ss over the registers | at most 0.50 ns | 0.933 ns | 0.384 ns | `make clock-report` |
+| hclk skew at ss | at most 0.40 ns | 0.629 ns | 0.635 ns (open) | `make clock-report` |
+| power on the workload | at most 140.0 mW | 147.6 mW | 135.0 mW, estimate | sign-off `power`, goal |
+| worst data transition at ss | at most 0.70 ns | 0.737 ns | 0.683 ns | `make transition-report` |
+| latest chip_clk register at ss | no later than 5.942 ns | 5.942 ns | 6.016 ns (open) | `make clock-report` |
+| setup slack at ss | at least +0.30 ns | +0.417 ns | +0.879 ns | sign-off `slack` |
+| clock nets above the leaf buffers at ss | within 0.40 ns | 0.357 ns | 0.340 ns | `make transition-report` |
+| outline; pin positions and order | unchanged | 3400 x 1700 um | outline and order unchanged, positions moved up to 38 um (open) | `make release-targets` |
+| hold at ss and ff | met | +0.539 / +0.134 ns | +0.599 / +0.131 ns | sign-off `slack` |
+| chip_clk insertion min to max, ss / tt / ff | figure | 5.009-5.942 / 2.705-3.170 / 1.787-2.082 ns | 5.632-6.016 / 3.005-3.218 / 1.972-2.144 ns | `make clock-report` |
+| chip_clk skew, tt / ff | figure | 0.464 / 0.295 ns | 0.213 / 0.171 ns | `make clock-report` |
+| hclk skew, tt / ff | figure | 0.322 / 0.207 ns | 0.317 / 0.210 ns | `make clock-report` |
+| power by group: macros, clock network, registers, hold buffers, other | figure | 67.7, 19.8, 33.2, 0.5, 26.4 mW | 52.2, 21.7, 33.3, 0.6, 27.1 mW | `make power-groups` |
+| cell area; placed cells | figure | 665,457 um2; 56,487 | 686,427 um2; 57,272 | sign-off `placement` |
+| spare cells | figure | none | 112 groups, 1,792 cells, 14,434 um2 (2.1% of the cell area) | Floorplan document |
+| hold buffers by class: data between taps, ingress ports, output ports, SRAM inputs, scan, other | figure | 1,345, 192, 4, 72, 249, 238 | 748, 355, 246, 35, 143, 220 | `make hold-classes` |
+| clock trunk on met4/met5 at double width | zero faults | 0 | 4 faults on 1 net (open) | `make check-trunk` |
+| throughput, latency | 80 Mchip/s, at most 528 cycles | 80.0 Mchip/s, 524 cycles | 80.0 Mchip/s, 524 cycles | bench, sign-off goals |
+| bench, coverage, mutants | pass | pass | pass: lines 99.92%, branches 98.04%, 29/30 and 18/20 caught | sign-off |
+| DRC, LVS, antennas, IR drop | clean, 3% | clean, 0.14% | clean, 0.11% | sign-off `drc`, `lvs`, `antenna`, `ir` |
 
 ## Building and testing
 
@@ -125,9 +101,12 @@ views. `make signoff` builds everything from the RTL, runs the project's own
 checks (trunk, signal layers, grade, constant registers, scan shift on the
 placed and the final netlist, four-state reset, views), the other lane
 counts, the long bench run and the clock ratio runs, and the whole sign-off, and then writes the
-transition, clock, hold, pin and layout reports. It takes about 30 minutes
-with `THREADS=4 SIGNOFF_JOBS=12`. `tests/bench/run.sh` runs the bench
-locally.
+transition, clock, hold, power-by-group, pin and layout reports and checks
+the release targets (`make release-targets`, where a missed target passes
+only if `signoff/pending` lists it). It takes about an hour with
+`THREADS=4 SIGNOFF_JOBS=8`. `make metal-eco-trial` tries the metal-only
+change procedures on a copy of the final database (runs/r19).
+`tests/bench/run.sh` runs the bench locally.
 
 The project needs the sign-off command `signoff` (the project's sign-off,
 configured in `signoff/daruma_ris.toml`; only its SIGNOFF PASS counts as
