@@ -366,13 +366,13 @@ r20 gives the trials.
      - the chip reset synchronizer's hclk branch at the west edge sets the hclk skew
      - the ECO stage slows that leaf when it is more than 0.15 ns early (was 0.3 ns), unless it clocks other registers
      - clock report (hclk skew)
-     - fixed
+     - open: 0.635 ns in full9
    * - CR-10
      - medium
      - the report copy offset of 0.20 ns leaves the hclk skew near 0.5 ns, and at ff the offset may not cover the derates
      - the offset is 0.10 ns on the estimate; the hold repair covers the pairs that remain at ff
      - clock report, hold-classes report (data across a clock gate)
-     - fixed
+     - open: hclk skew 0.635 ns in full9
    * - CR-11
      - medium
      - nets left over the aim by the level repair fail the 0.40 ns limit once extracted

@@ -549,7 +549,10 @@ hold buffers, for all their count, 0.47 mW. The budget of release 2.0 is
 therefore the port gates (-15 mW), a clock network within 1 mW of release
 1.2's, and hold buffers halved (-0.2 mW), for about 133 mW against the
 140.0 mW goal. Gating the load-enabled registers outside the existing gates
-would save about 9.5 mW more, and is left for a later release.
+would save about 9.5 mW more, and is left for a later release. Run full9
+of release 2.0 drew 135.0 mW: macros 52.2 mW, clock network 21.7 mW (2 mW
+over release 1.2's, from the gate copies and larger leaf buffers), registers
+33.3 mW, hold buffers 0.6 mW and other logic 27.1 mW.
 
 hclk and the report copies
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

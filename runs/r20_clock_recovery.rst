@@ -64,3 +64,46 @@ attempts at the insertion target: trunk pieces of 500 um (t14, about
 and a single-gate tap without its tap buffer (t16). The latest register
 stayed at 6.0 to 6.1 ns, set by the notch adaptation gate's tap, which
 carries no delay stage to take off.
+
+Whole sign-off runs
+-------------------
+
+full7 (commit 1ffc92c) built the chosen design with the spare cells from a
+clean clone. Its sign-off command run stopped at once on ``signoff/pending``
+rows keyed ``daruma_ris:targets:``, which the command takes as checks; the
+rows were renamed ``targets:``, and the sign-off groups run on its build
+(slack, clocks, electrical, power, structure, equiv, crossings, gatesim)
+passed at 135.2 mW. Its trunk check failed with 35 faults, at the delay
+stages piled at the first gap and at the detector's flag row gates. full8
+(d70f86f) added the wider trunk mend and gate padding, and failed the trunk
+check with 54 faults, all at the flag row gates, whose gate buffers and first
+tree buffers stood in one spot. full9 (958b95a) places every small gate at
+the middle of its registers:
+
+.. code-block:: text
+
+   SIGNOFF PASS daruma_ris: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   transition_report: pass: every class within its limit
+   check_clock_trunk: FAIL: 4 faults on 474 trunk nets (met5 35121 um, met4 37723 um, met3 941 um, met2 698 um, met1 134 um)
+   release_targets: miss, listed hold buffers in the layout: 1747 against <= 1000
+   release_targets: pass         chip_clk skew at ss, ns: 0.384 against <= 0.5
+   release_targets: miss, listed hclk skew at ss, ns: 0.635 against <= 0.4
+   release_targets: pass         power on the workload, mW: 134.95 against <= 140
+   release_targets: pass         worst data transition at ss, ns: 0.683 against <= 0.7
+   release_targets: miss, listed latest chip_clk register at ss, ns: 6.016 against <= 5.942
+   release_targets: pass         setup slack at ss, ns: 0.878977 against >= 0.3
+   release_targets: pass         clock nets above the leaf buffers at ss, ns: 0.34 against <= 0.4
+   release_targets: miss, listed pin tables equal to release 1.2's: 0 against >= 1
+
+The four trunk faults are on ``chip_clk_head_3``, whose route north along the
+east spine between two met4 straps 25 um apart took 126 um of met2. The
+pin positions moved by up to 38 um, because the floorplan stage places pins
+by the netlist's placement; this was found only in full9 and no attempt was
+made to hold them. Every other own check passed: signal layers, grade,
+constant registers, scan shift on the placed and final netlists (8 chains),
+four-state reset, views, 26 lane runs, the long run and 13 ratio runs.
+The before-and-after table against release 1.2 is in the README.
+
+Not run on full9: ``make metal-eco-trial`` (run on the spare cells' own
+build, record r19) and the equivalence proof of the placed netlist, which
+``make ci`` runs.
