@@ -104,6 +104,14 @@ constant registers, scan shift on the placed and final netlists (8 chains),
 four-state reset, views, 26 lane runs, the long run and 13 ratio runs.
 The before-and-after table against release 1.2 is in the README.
 
+The sign-off command with the release bars on full9's build (commit 3474b50,
+which adds only the recorded figures, pending rows and documents):
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS daruma_ris: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
 Not run on full9: ``make metal-eco-trial`` (run on the spare cells' own
 build, record r19) and the equivalence proof of the placed netlist, which
 ``make ci`` runs.

@@ -40,6 +40,7 @@ s09 317ccc0 release   pass so   n/a      pass so   n/a      0   46.5%        rel
 r19 03fcf35 signoff   +0.316 so n/a      +0.134 so n/a      0   46.6%        112 spare groups, 2.3% of cell area; metal trial
 r20 958b95a eco       +0.879 so n/a      +0.131 so n/a      0   46.9%        gate copies, balance on extracted wires, SRAM gates
 s10 958b95a signoff   +0.879 so n/a      +0.131 so n/a      0   46.9%        full9: SIGNOFF PASS; trunk 4 faults, 4 targets open
+s11 3474b50 release   pass so   n/a      pass so   n/a      0   46.9%        release 2.0: SIGNOFF PASS with the release bars
 === ======= ========= ========= ======== ========= ======== === ============ ==============================================
 
 b01 and b02 ran on the 3300 x 1650 um placement at LANES = 32. b03 and b04
@@ -92,4 +93,5 @@ scan link; its trunk check failed as the build without spares does.
 r20 holds the trials of release 2.0's clock distribution (t0 to t19) and the
 whole sign-off runs full7 to full9. s10 is full9, made by ``make signoff``
 from a clean clone of commit 958b95a; the sign-off command passed, and the
-trunk check and four release targets stay open (README, Status).
+trunk check and four release targets stay open (README, Status). s11 is
+the release run on full9's build.

@@ -24,7 +24,10 @@ Release 2.0 is the layout of commit 958b95a, and its sign-off command run is
 release's targets are open, so it is not fully signed off by the project's
 own bar. `make signoff` from a clean clone of 958b95a (run full9, runs/r20)
 rebuilt everything from the RTL and gave SIGNOFF PASS with 28 checks and
-`--record`; the run with the release bars on its build is in runs/r20. The
+`--record`. The sign-off command with the release bars on full9's build
+also ended SIGNOFF PASS (29 checks, recorded figures within 2%; the lock
+check is not applicable in the clone and `signoff lock` passes on the
+checkout). CI passed on a clean clone of the last commit. The
 sources are release 1.2's (the restart of the floor settling, folded in from
 its patches), with each SRAM port clocked through a clock gate enabled by its
 chip select, a new clock distribution (Floorplan document, Clock
