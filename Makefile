@@ -61,7 +61,7 @@ define stage
 	fi
 endef
 
-.PHONY: all kit synth floorplan place equivalence bench early check-floorplan check-floorplan-case power-groups power-groups-case release-targets release-targets-case \
+.PHONY: all kit synth floorplan place equivalence bench early check-floorplan check-floorplan-case pin-assignment pin-assignment-case power-groups power-groups-case release-targets release-targets-case \
 	scan-chains scan-sim scan-sim-final scan-sim-case xprop xprop-case check-grade check-grade-case ci cts route eco \
 	gds views check-views check-views-case pin-table transition-report transition-report-case check-trunk \
 	check-trunk-case check-layers check-layers-case check-constant-registers \
@@ -79,7 +79,7 @@ synth_command = mkdir -p $(SYNTH_DIR) && $(synthesis_command)
 synth: kit
 	$(call stage,synth,$(synth_inputs),synth_command,$(NETLIST) $(SYNTH_DIR)/cells_by_unit.txt)
 
-floorplan_inputs = flow/setup.tcl flow/geometry.tcl flow/floorplan.tcl flow/pdn.tcl $(FLOW_SDC) $(NETLIST) $(KIT_FILES)
+floorplan_inputs = flow/setup.tcl flow/geometry.tcl flow/pin_assignment.tcl flow/floorplan.tcl flow/pdn.tcl constraints/$(TOP)_pins.tsv $(FLOW_SDC) $(NETLIST) $(KIT_FILES)
 floorplan_command = mkdir -p $(LAYOUT_DIR) \
 	&& $(call router_command,flow/floorplan.tcl,$(LAYOUT_DIR)/1_floorplan.log) \
 	&& $(call router_command,flow/pdn.tcl,$(LAYOUT_DIR)/2_pdn.log)
@@ -103,6 +103,31 @@ bench:
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early -j $(THREADS)
+
+# The pin assignment is written from a released abstract, release 1.2's
+# (make eco-signoff eco-views at commit 317ccc0): make pin-assignment
+# PIN_ABSTRACT=path/daruma_ris.lef. The case drops in_valid's row and names
+# a port that does not exist, and the floorplan stage must stop on it.
+pin-assignment:
+	@test -n "$(PIN_ABSTRACT)" || { echo "pin-assignment: give PIN_ABSTRACT, release 1.2's daruma_ris.lef"; exit 1; }
+	tclsh scripts/pin_assignment.tcl $(PIN_ABSTRACT) "release 1.2's abstract (commit 317ccc0, make eco-signoff eco-views)" \
+		> constraints/$(TOP)_pins.tsv
+
+pin_assignment_case = PIN_ASSIGNMENT=tests/cases/pin_assignment/$(1).tsv LAYOUT_DIR=$(BUILD)/pin_assignment_case/$(1) \
+	$(call router_script,flow/floorplan.tcl,$(BUILD)/pin_assignment_case/$(1).log)
+pin-assignment-case: synth
+	@mkdir -p $(BUILD)/pin_assignment_case
+	@if $(call pin_assignment_case,missing_row); then \
+		echo "pin-assignment-case: the floorplan stage took an assignment without in_valid"; exit 1; fi
+	@grep -q 'pins: 1 ports have no row in tests/cases/pin_assignment/missing_row.tsv: in_valid$$' \
+		$(BUILD)/pin_assignment_case/missing_row.log \
+		|| { echo "pin-assignment-case: the stage stopped for another reason"; tail -n 3 $(BUILD)/pin_assignment_case/missing_row.log; exit 1; }
+	@if $(call pin_assignment_case,unknown_row); then \
+		echo "pin-assignment-case: the floorplan stage took a row for a port that does not exist"; exit 1; fi
+	@grep -q 'pins: 1 rows of tests/cases/pin_assignment/unknown_row.tsv name no port: irq_out$$' \
+		$(BUILD)/pin_assignment_case/unknown_row.log \
+		|| { echo "pin-assignment-case: the stage stopped for another reason"; tail -n 3 $(BUILD)/pin_assignment_case/unknown_row.log; exit 1; }
+	@echo "pin-assignment-case: the port without a row and the row without a port stop the floorplan stage"
 
 # floorplan and scan targets on the placed design
 check_floorplan_command = FLOORPLAN_DEF=$(PLACED_DEF) \
@@ -213,6 +238,7 @@ ci:
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory check-floorplan-case
+	$(MAKE) --no-print-directory pin-assignment-case
 	$(MAKE) --no-print-directory scan-sim
 	$(MAKE) --no-print-directory scan-sim-case
 	$(MAKE) --no-print-directory xprop
@@ -381,15 +407,26 @@ power-groups: hold-classes
 release-targets:
 	python3 scripts/release_targets.py --clock-report $(CLOCK_REPORT_DIR)/ss_100C_1v60.txt --hold-log $(BUILD)/hold_classes.log \
 		--transition-report $(BUILD)/transition_report.rpt --signoff-report $(BUILD)/signoff/whole/report.json \
-		--pins doc/integration_pins.rst doc/integration_supply.rst
+		--pins doc/integration_pins.rst doc/integration_supply.rst \
+		--abstract $(VIEWS_DIR)/$(TOP).lef --assignment constraints/$(TOP)_pins.tsv
 
 release-targets-case:
 	@if python3 scripts/release_targets.py --clock-report tests/cases/release_targets/clock.txt \
 		--hold-log tests/cases/release_targets/hold.log --transition-report tests/cases/release_targets/transition.rpt \
-		--signoff-report tests/cases/release_targets/report.json --pins doc/integration_pins.rst > $(BUILD)/release_targets_case.log; then \
+		--signoff-report tests/cases/release_targets/report.json --pins doc/integration_pins.rst \
+		--abstract tests/cases/abstract_pin_edge.lef --assignment constraints/$(TOP)_pins.tsv > $(BUILD)/release_targets_case.log; then \
 		echo "release-targets-case: a report without hclk passed"; exit 1; fi
 	@grep -q 'no line matching .*hclk registers' $(BUILD)/release_targets_case.log || { cat $(BUILD)/release_targets_case.log; exit 1; }
 	@echo "release-targets-case: the report without hclk fails"
+	@if python3 scripts/release_targets.py --clock-report tests/cases/release_targets/clock_hclk.txt \
+		--hold-log tests/cases/release_targets/hold.log --transition-report tests/cases/release_targets/transition.rpt \
+		--signoff-report tests/cases/release_targets/report.json --pins doc/integration_pins.rst \
+		--abstract $(VIEWS_DIR)/$(TOP).lef --assignment tests/cases/release_targets/moved_pin.tsv > $(BUILD)/release_targets_case_pin.log; then \
+		echo "release-targets-case: a pin 2 um off its assignment passed"; exit 1; fi
+	@grep -q 'release_targets: pin in_valid at' $(BUILD)/release_targets_case_pin.log \
+		&& grep -q 'MISS .*pin tables equal' $(BUILD)/release_targets_case_pin.log \
+		|| { echo "release-targets-case: the moved pin was not named"; cat $(BUILD)/release_targets_case_pin.log; exit 1; }
+	@echo "release-targets-case: the pin off its assignment fails"
 
 power-groups-case:
 	@if python3 scripts/power_groups.py tests/cases/power_groups tests/cases/power_groups/case.v > $(BUILD)/power_groups_case.log 2>&1; then \

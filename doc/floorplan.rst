@@ -258,8 +258,23 @@ scan flop named ``spare_*`` whose clock pin is on a tie net.
 Pins
 ----
 
-Pins are assigned to edges by their port names and placed for short wires
-within the edge.
+The pins belong to the SoC top, and the block takes them as an input. The
+pin assignment, ``constraints/daruma_ris_pins.tsv``, gives every signal
+port bit its edge, layer, centre and size. It is written by
+``scripts/pin_assignment.tcl`` (``make pin-assignment``) from release 1.2's
+abstract, so every pin stands where release 1.2 put it and the top routes
+to release 1.2's pins. The floorplan stage places each pin by name from its
+row, and stops when a port has no row, when a row names no port, or when a
+pin does not land on its row's shape (``make pin-assignment-case`` shows
+the first two). ``make release-targets`` compares every pin of the
+abstract with its row, and the pin tables with release 1.2's.
+
+Release 1.2's pins were placed by the pin placer for short wires within
+fixed edges. Release 2.0 placed them again on the folded netlist: the ends
+of the buses in the pin table moved by up to 38 um, and compared bit by bit
+with release 1.2's abstract, 274 of the 312 pins moved, by up to 196 um.
+The assignment is therefore fixed. With the pins fixed before global placement, the placer pulls the
+port registers and the logic behind them toward their pins.
 
 .. list-table::
    :header-rows: 1
@@ -268,8 +283,8 @@ within the edge.
      - Ports
      - Layer
    * - West
-     - ``in_*``, ``chip_rst_n``, and ``chip_clk`` within 20 um of the read
-       channel's middle
+     - ``in_*``, ``chip_rst_n``, and ``chip_clk`` at the read channel's
+       middle
      - met3
    * - East
      - ``out_*``

@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/geometry.tcl
+source flow/pin_assignment.tcl
 
 # The cells come from the platform's views of the kit, as the sign-off reads
 # them. The kit's own cell LEF gives the antenna diode a gate area, which
@@ -107,17 +108,34 @@ foreach row [list $south_row $north_row] {
 }
 
 # pins
-proc port_names {patterns} {
-    lmap port [get_ports $patterns] { get_full_name $port }
+# The pins belong to the SoC top and are an input of this stage: every
+# signal port is placed by name at the edge, layer, centre and size of its
+# row in the pin assignment (constraints/daruma_ris_pins.tsv, release 1.2's
+# positions). A port without a row, a row that names no port, or a pin that
+# does not land where its row puts it stops the stage.
+set assignment [expr {[info exists env(PIN_ASSIGNMENT)] ? $env(PIN_ASSIGNMENT) : "constraints/daruma_ris_pins.tsv"}]
+set ports {}
+foreach term [$block getBTerms] {
+    if {[$term getSigType] in {POWER GROUND}} continue
+    lappend ports [$term getName]
 }
-set read_channel_middle [expr {($south_top + $north_row) / 2}]
-set_io_pin_constraint -pin_names [port_names {in_* chip_rst_n}] -region left:*
-set_io_pin_constraint -pin_names [port_names chip_clk] \
-    -region left:[expr {$read_channel_middle - 20}]-[expr {$read_channel_middle + 20}]
-set_io_pin_constraint -pin_names [port_names out_*] -region right:*
-set_io_pin_constraint -pin_names [port_names {ahb_* irq hclk hrst_n}] -region top:*
-set_io_pin_constraint -pin_names [port_names {scan_* test_mode}] -region bottom:*
-place_pins -hor_layers met3 -ver_layers met2 -corner_avoidance 20 -min_distance 2
+set rows [read_pin_assignment $assignment $ports]
+set tolerance [ord::microns_to_dbu 0.005]
+dict for {port row} $rows {
+    lassign $row edge layer x y width height
+    place_pin -pin_name $port -layer $layer -location [list $x $y] -pin_size [list $width $height]
+    set term [$block findBTerm $port]
+    if {[llength [$term getBPins]] != 1} { error "pins: $port has [llength [$term getBPins]] pins after placing" }
+    set box [lindex [[lindex [$term getBPins] 0] getBoxes] 0]
+    set placed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set wanted [list [ord::microns_to_dbu [expr {$x - $width / 2.0}]] [ord::microns_to_dbu [expr {$y - $height / 2.0}]] \
+        [ord::microns_to_dbu [expr {$x + $width / 2.0}]] [ord::microns_to_dbu [expr {$y + $height / 2.0}]]]
+    foreach have $placed want $wanted {
+        if {abs($have - $want) > $tolerance} { error "pins: $port placed at $placed, $wanted wanted" }
+    }
+    if {[[$box getTechLayer] getName] ne $layer} { error "pins: $port placed on [[$box getTechLayer] getName], $layer wanted" }
+}
+puts "pins: [dict size $rows] ports placed from $assignment"
 
 write_db $layout/1_floorplan.odb
 write_def $layout/1_floorplan.def
