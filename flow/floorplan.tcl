@@ -111,8 +111,8 @@ foreach row [list $south_row $north_row] {
 # The pins belong to the SoC top and are an input of this stage: every
 # signal port is placed by name at the edge, layer, centre and size of its
 # row in the pin assignment (constraints/daruma_ris_pins.tsv, release 1.2's
-# positions). A port without a row, a row that names no port, or a pin that
-# does not land where its row puts it stops the stage.
+# positions). A port without a row or a row that names no port stops the
+# stage.
 set assignment [expr {[info exists env(PIN_ASSIGNMENT)] ? $env(PIN_ASSIGNMENT) : "constraints/daruma_ris_pins.tsv"}]
 set ports {}
 foreach term [$block getBTerms] {
@@ -120,20 +120,24 @@ foreach term [$block getBTerms] {
     lappend ports [$term getName]
 }
 set rows [read_pin_assignment $assignment $ports]
-set tolerance [ord::microns_to_dbu 0.005]
+# Each pin gets its row's shape exactly, in database units. Placed by its
+# centre, a pin 0.485 um long came half a nanometre off the manufacturing
+# grid, and the router left 450 off-grid markers at the edge pins.
+set tech [[ord::get_db] getTech]
 dict for {port row} $rows {
     lassign $row edge layer x y width height
-    place_pin -pin_name $port -layer $layer -location [list $x $y] -pin_size [list $width $height]
-    set term [$block findBTerm $port]
-    if {[llength [$term getBPins]] != 1} { error "pins: $port has [llength [$term getBPins]] pins after placing" }
-    set box [lindex [[lindex [$term getBPins] 0] getBoxes] 0]
-    set placed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    set wanted [list [ord::microns_to_dbu [expr {$x - $width / 2.0}]] [ord::microns_to_dbu [expr {$y - $height / 2.0}]] \
-        [ord::microns_to_dbu [expr {$x + $width / 2.0}]] [ord::microns_to_dbu [expr {$y + $height / 2.0}]]]
-    foreach have $placed want $wanted {
-        if {abs($have - $want) > $tolerance} { error "pins: $port placed at $placed, $wanted wanted" }
+    set x0 [expr {round(($x - $width / 2.0) * 1000)}]
+    set y0 [expr {round(($y - $height / 2.0) * 1000)}]
+    set x1 [expr {round(($x + $width / 2.0) * 1000)}]
+    set y1 [expr {round(($y + $height / 2.0) * 1000)}]
+    foreach value [list $x0 $y0 $x1 $y1] {
+        if {$value % 5} { error "pins: $port has an edge off the 5 nm grid in $assignment" }
     }
-    if {[[$box getTechLayer] getName] ne $layer} { error "pins: $port placed on [[$box getTechLayer] getName], $layer wanted" }
+    set term [$block findBTerm $port]
+    foreach pin [$term getBPins] { odb::dbBPin_destroy $pin }
+    set pin [odb::dbBPin_create $term]
+    odb::dbBox_create $pin [$tech findLayer $layer] $x0 $y0 $x1 $y1
+    $pin setPlacementStatus FIRM
 }
 puts "pins: [dict size $rows] ports placed from $assignment"
 

@@ -33,7 +33,7 @@ dict for {name pin} [dict get $abstract pins] {
         puts stderr "pin_assignment: $name lies inside the die"
         exit 1
     }
-    puts [join [list $name $edge $layer [format %.3f [expr {($x0 + $x1) / 2.0}]] [format %.3f [expr {($y0 + $y1) / 2.0}]] \
+    puts [join [list $name $edge $layer [format %.4f [expr {($x0 + $x1) / 2.0}]] [format %.4f [expr {($y0 + $y1) / 2.0}]] \
         [format %.3f [expr {$x1 - $x0}]] [format %.3f [expr {$y1 - $y0}]]] "\t"]
     incr rows
 }

@@ -127,7 +127,7 @@ for name, row in sorted(assignment.items()):
     pin = placed[name]
     distance = max(abs(a - b) for a, b in zip(row[1:], pin[1:]))
     worst = max(worst, distance)
-    if pin[0] != row[0] or distance > 0.005:
+    if pin[0] != row[0] or distance > 0.0006:
         moved += 1
         if moved <= 5:
             print(f"release_targets: pin {name} at {pin}, assigned {row}")
