@@ -248,7 +248,7 @@ ci:
 	$(MAKE) --no-print-directory equivalence
 
 # clock tree, timing repair and legalization on the placed database
-cts_inputs = flow/setup.tcl flow/geometry.tcl flow/clock_balance.tcl flow/layer_rc.tcl flow/cts.tcl flow/clock_levels.tcl flow/scan_reorder.tcl flow/clock_gate_buffers.tcl scripts/scan_trace.tcl $(FLOW_SDC) $(LAYOUT_DIR)/3_place.odb $(KIT_FILES)
+cts_inputs = flow/setup.tcl flow/geometry.tcl flow/clock_balance.tcl scripts/clock_trace.tcl flow/layer_rc.tcl flow/cts.tcl flow/clock_levels.tcl flow/scan_reorder.tcl flow/clock_gate_buffers.tcl scripts/scan_trace.tcl $(FLOW_SDC) $(LAYOUT_DIR)/3_place.odb $(KIT_FILES)
 cts_command = $(call router_command,flow/cts.tcl,$(LAYOUT_DIR)/4_cts.log)
 cts: place
 	$(call stage,cts,$(cts_inputs),cts_command,$(LAYOUT_DIR)/4_cts.odb $(LAYOUT_DIR)/4_cts.def)

@@ -2,7 +2,8 @@ proc is_clock_buffer {cell} {
     regexp {__(clkbuf|buf|clkinv|inv|clkdlybuf4s[0-9]+)_[0-9]+$} [[$cell getMaster] getName]
 }
 
-# register and macro clock pins below a clock net, through buffers and gates
+# register and macro clock pins below a clock net, through buffers and
+# gates; the antenna diodes that the routing puts on clock nets are no sinks
 proc sinks_below {net} {
     set found {}
     set nets [list $net]
@@ -11,6 +12,7 @@ proc sinks_below {net} {
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set cell [$iterm getInst]
+            if {[string match *__diode_* [[$cell getMaster] getName]]} continue
             set gated [$cell findITerm GCLK]
             if {$gated ne "NULL"} {
                 lappend nets [$gated getNet]
@@ -85,4 +87,45 @@ proc remove_delay_stage {input_pin} {
     odb::dbInst_destroy $stage
     odb::dbNet_destroy $output
     $input_pin connect $input
+}
+
+# hclk balance on extracted wires
+# hclk has no taps, and its skew moved between layouts built with the same
+# settings (0.38 to 0.64 ns at ss). The pending report copy is clocked late
+# by stages that the clock tree stage sets on the estimate, until its
+# registers' mean arrival is 0.10 ns after the front copy's, but one
+# clkbuf_2 stage there took 0.32 ns on extracted wires against the
+# estimate's 0.21 ns: in release 2.0 the pending copy came 0.43 ns after the
+# front copy and set the top of the hclk skew (0.635 ns). On the extracted
+# layout, the stages in front of the pending gate are taken out one by one
+# from the gate while its registers stay 0.10 ns or more after the front
+# copy's mean, each stage's delay read by the timer from its input to its
+# output. Returns the net that lost its wires.
+proc stage_delay_of {stage} {
+    expr {[get_property [sta::db_to_sta_pin [$stage findITerm X]] arrival_max_rise]
+        - [get_property [sta::db_to_sta_pin [$stage findITerm A]] arrival_max_rise]}
+}
+
+proc balance_hclk {pass} {
+    set block [ord::get_db_block]
+    set late_gate [$block findInst u_ahb_slave.u_regs.u_pending_gate.u_gate]
+    set front_gate [$block findInst u_ahb_slave.u_regs.u_front_gate.u_gate]
+    if {$late_gate eq "NULL" || $front_gate eq "NULL"} { error "hclk balance: no report clock gates" }
+    set offset [expr {[mean_latency [[$late_gate findITerm GCLK] getNet] 1000] - [mean_latency [[$front_gate findITerm GCLK] getNet] 1000]}]
+    set start $offset
+    set removed 0
+    set late_clock [$late_gate findITerm CLK]
+    while {1} {
+        set stages [stages_in_front $late_clock hclk_delay_*_buffer]
+        if {![llength $stages]} break
+        set added [stage_delay_of [lindex $stages 0]]
+        if {$offset - $added < 0.10} break
+        remove_delay_stage $late_clock
+        set offset [expr {$offset - $added}]
+        incr removed
+    }
+    puts [format "hclk balance %d: pending copy %.3f ns after the front copy, %d stages taken out, about %.3f ns after" \
+        $pass $start $removed $offset]
+    if {$removed} { return [list [$late_clock getNet]] }
+    return {}
 }

@@ -18,33 +18,6 @@
 # the crossing bound of scan_en could not absorb (runs/r16).
 set level_aim 0.27
 
-proc level_nets {} {
-    set found {}
-    set nets [lmap port {chip_clk hclk} { [ord::get_db_block] findNet $port }]
-    set seen [dict create]
-    while {[llength $nets]} {
-        set nets [lassign $nets net]
-        if {[dict exists $seen [$net getName]]} continue
-        dict set seen [$net getName] 1
-        set leaf 0
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set cell [$iterm getInst]
-            set gated [$cell findITerm GCLK]
-            if {$gated ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
-                if {[$gated getNet] ne "NULL"} { lappend nets [$gated getNet] }
-            } elseif {[is_clock_buffer $cell]} {
-                set output [[$cell findITerm X] getNet]
-                if {$output ne "NULL"} { lappend nets $output }
-            } else {
-                set leaf 1
-            }
-        }
-        if {!$leaf} { lappend found $net }
-    }
-    return $found
-}
-
 proc worst_load_slew {net} {
     set worst 0.0
     foreach pin [get_pins -quiet -of_objects [sta::db_to_sta_net $net]] {
@@ -125,7 +98,7 @@ set last_round 5
 for {set round 0} {$round <= $last_round} {incr round} {
     estimate_parasitics -placement
     set over {}
-    foreach net [level_nets] {
+    foreach net [trunk_nets [ord::get_db_block] {chip_clk hclk}] {
         if {[llength [$net getBTerms]] || [$net getName] in $left} continue
         set slew [worst_load_slew $net]
         if {$slew > $level_aim} { lappend over [list $net $slew] }

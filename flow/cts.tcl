@@ -1,6 +1,7 @@
 source flow/setup.tcl
 source flow/geometry.tcl
 source flow/clock_balance.tcl
+source scripts/clock_trace.tcl
 read_db $layout/3_place.odb
 read_sdc $flow_sdc
 
@@ -611,34 +612,7 @@ foreach cell [$block getInsts] {
 # that reach register or macro clock pins, gets twice the minimum width and
 # spacing on met4 and met5, the only layers it may use.
 create_ndr -name clock_trunk -width {met1:met3 *1 met4:met5 *2} -spacing {met1:met3 *1 met4:met5 *2}
-proc trunk_nets {} {
-    set found {}
-    set nets {}
-    foreach port {chip_clk hclk} { lappend nets [[ord::get_db_block] findNet $port] }
-    while {[llength $nets]} {
-        set nets [lassign $nets net]
-        set next {}
-        set leaf 0
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set cell [$iterm getInst]
-            set gated [$cell findITerm GCLK]
-            if {$gated ne "NULL" && [$iterm getMTerm] eq [[$cell findITerm CLK] getMTerm]} {
-                lappend next [$gated getNet]
-            } elseif {[is_clock_buffer $cell]} {
-                foreach output [$cell getITerms] {
-                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
-                }
-            } else {
-                set leaf 1
-            }
-        }
-        if {!$leaf} { lappend found $net }
-        lappend nets {*}$next
-    }
-    return $found
-}
-set trunk [trunk_nets]
+set trunk [trunk_nets $block {chip_clk hclk}]
 foreach net $trunk {
     assign_ndr -ndr clock_trunk -net [$net getName]
 }

@@ -11,14 +11,9 @@ set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_s
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
 set block [ord::get_db_block]
-set rules $env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 
 # timing as routed
-extract_parasitics -ext_model_file $rules.max.calibre -for_timing
-report_stage 6_eco_before_rcmax
-register_slack 6_eco_before_rcmax
-extract_parasitics -ext_model_file $rules.min.calibre -for_timing
-report_stage 6_eco_before_rcmin
+report_extracted 6_eco_before
 
 # trunk nets
 # The trunk is found as in the routing. It and the cells on it are kept from
@@ -55,11 +50,13 @@ proc hold_trunk_cells {trunk_nets touch} {
 # synchronizer's hclk pins came 0.66 ns before the mean hclk register,
 # against the sign-off's 0.6 ns at port registers (runs/r16). A leaf buffer
 # of a synchronizer that is more than 0.15 ns early is swapped for the
-# delay cell that comes nearest to the mean.
+# delay cell that brings it nearest to the mean, as the timer reads it on
+# the extracted wires with each cell in place; release 2.0 chose by the
+# cells' nominal delays and put the chip reset synchronizer 0.14 ns after
+# the hclk mean.
 proc slow_reset_synchronizer_leaves {} {
     set block [ord::get_db_block]
-    set delays {sky130_fd_sc_hd__clkdlybuf4s15_1 0.11 sky130_fd_sc_hd__clkdlybuf4s25_1 0.24
-        sky130_fd_sc_hd__clkdlybuf4s50_1 0.57}
+    set delays {sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1}
     foreach {clock pattern} {hclk u_cdc.u_chip_reset_sync.* chip_clk u_cdc.u_bus_reset_sync.*} {
         set arrivals {}
         foreach pin [all_registers -clock $clock -clock_pins] {
@@ -82,56 +79,41 @@ proc slow_reset_synchronizer_leaves {} {
                 if {[$load isInputSignal] && ![string match $pattern [[$load getInst] getName]]} { set shared 1 }
             }
             if {$shared} continue
-            set best {}
-            set best_error Inf
-            foreach {master added} $delays {
-                set error [expr {abs($early - $added)}]
+            set start [[$leaf getMaster] getName]
+            set best $start
+            set best_error $early
+            set touch [$leaf isDoNotTouch]
+            $leaf setDoNotTouch 0
+            foreach master $delays {
+                $leaf swapMaster [[ord::get_db] findMaster $master]
+                set error [expr {abs($mean - [get_property $pin arrival_max_rise])}]
                 if {$error < $best_error} {
                     set best $master
                     set best_error $error
                 }
             }
-            puts [format "reset synchronizer: %s %.3f ns before the %s mean, %s becomes %s" \
-                [get_full_name $pin] $early $clock [$leaf getName] $best]
-            set touch [$leaf isDoNotTouch]
-            $leaf setDoNotTouch 0
             $leaf swapMaster [[ord::get_db] findMaster $best]
             $leaf setDoNotTouch $touch
+            puts [format "reset synchronizer: %s %.3f ns before the %s mean, %s becomes %s, %.3f ns off" \
+                [get_full_name $pin] $early $clock [$leaf getName] $best $best_error]
             dict set swapped [$leaf getName] 1
         }
     }
 }
 
-set_routing_layers -signal met1-met4 -clock met4-met5
-set trunk_route_options {}
-if {[info exists env(ROUTE_HOOK)]} {
-    source $env(ROUTE_HOOK)
-}
-add_global_connection -net VPWR -pin_pattern {^(VPWR|VPB|vccd1)$} -power
-add_global_connection -net VGND -pin_pattern {^(VGND|VNB|vssd1)$} -ground
+set_trunk_routing $trunk_nets
+connect_supplies
 remove_fillers
 
-# Routes the nets that lost their wires, with the trunk held as in the
-# first routing, so that only the changed nets move. The trunk is under
-# dont_touch again for the passes that may reach it.
+# Routes the nets that lost their wires as the routing stage does: the
+# trunk nets among them first, then the others with the trunk held, so that
+# only the changed nets move (flow/trunk_routing.tcl). The reset trees get
+# diodes in the last pass too.
 proc route_changes {trunk_nets reset_tree_nets} {
-    global layout trunk_route_options
+    global layout trunk_rule
     hold_trunk_cells $trunk_nets 0
-    set hold [hold_trunk $trunk_nets]
-    global_route
-    detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
-    release_trunk $hold
-    foreach net $trunk_nets { $net setDoNotTouch 1 }
-    detailed_route -output_drc $layout/6_final_drc.rpt -bottom_routing_layer met1 -top_routing_layer met5 -verbose 1 \
-        {*}$trunk_route_options
-    mend_trunk $trunk_nets $trunk_route_options
-
-    # antennas left by the last pass, the trunk and the reset trees included
-    foreach net [concat $trunk_nets $reset_tree_nets] { $net setDoNotTouch 0 }
-    repair_antennas sky130_fd_sc_hd__diode_2 -diode_only -ratio_margin 10
-    foreach net $trunk_nets { $net setDoNotTouch 1 }
-    detailed_route -output_drc $layout/6_final_drc.rpt -bottom_routing_layer met1 -top_routing_layer met5 -verbose 1 \
-        {*}$trunk_route_options
+    route_open_trunk $trunk_nets $trunk_rule $layout/6_final_trunk_drc.rpt
+    route_around_trunk $trunk_nets $layout/6_final_drc.rpt $reset_tree_nets 0
 }
 
 # tap balance on extracted wires
@@ -141,28 +123,48 @@ proc route_changes {trunk_nets reset_tree_nets} {
 # and beside the read channel's signal wiring. Stages are added in front of
 # the early taps' spine drivers and taken from the late ones, toward the
 # latest tap once all its stages are gone, so that the insertion delay does
-# not grow, and the changed trunk nets are routed again. Two passes.
+# not grow, and the changed trunk nets are routed again, in up to three
+# passes.
 set stage_delay 0.17
 set stage_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_2]
 set spine_cells [lmap cell [$block getInsts] { if {![regexp {^chip_clk_spine_[0-9]+_buffer$} [$cell getName]]} continue; set cell }]
 set balance_passes 0
-for {set pass 0} {$pass < 2} {incr pass} {
+for {set pass 0} {$pass < 3} {incr pass} {
     hold_trunk_cells $trunk_nets 0
-    extract_parasitics -ext_model_file $rules.max.calibre -for_timing
+    extract_with max
+    # Each tap's stages are priced at their own mean delay on extracted
+    # wires, and a tap without stages at the mean of all. Release 2.0 took
+    # the estimate's 0.17 ns for every stage, against 0.18 to 0.32 ns
+    # extracted, and its second pass took back stages that the first one
+    # had added.
+    set stage_delays {}
+    set stage_lists [lmap cell $spine_cells { stages_in_front [$cell findITerm A] chip_clk_delay_*_buffer }]
+    foreach stages $stage_lists {
+        foreach stage $stages { lappend stage_delays [stage_delay_of $stage] }
+    }
+    if {[llength $stage_delays]} { set stage_delay [expr {[tcl::mathop::+ {*}$stage_delays] / [llength $stage_delays]}] }
+    set tap_stage_delays [lmap stages $stage_lists {
+        if {![llength $stages]} { set stage_delay } else { expr {[tcl::mathop::+ {*}[lmap stage $stages { stage_delay_of $stage }]] / [llength $stages]} }
+    }]
+    puts [format "tap balance %d: stage delay %.3f ns over %d stages" $pass $stage_delay [llength $stage_delays]]
     set latencies [lmap cell $spine_cells { mean_latency [[$cell findITerm X] getNet] 200 }]
-    set counts [lmap cell $spine_cells { llength [stages_in_front [$cell findITerm A] chip_clk_delay_*_buffer] }]
-    set target [tcl::mathfunc::max {*}[lmap latency $latencies count $counts { expr {$latency - $count * $stage_delay} }]]
+    set counts [lmap stages $stage_lists { llength $stages }]
+    set target [tcl::mathfunc::max {*}[lmap latency $latencies count $counts delay $tap_stage_delays { expr {$latency - $count * $delay} }]]
     set before [dict create]
     foreach cell [$block getInsts] {
         dict set before [$cell getName] [$cell getLocation]
         if {[$cell getPlacementStatus] eq "PLACED"} { $cell setPlacementStatus LOCKED }
     }
     set touched [dict create]
+    set hclk_nets [balance_hclk $pass]
+    foreach net $hclk_nets { dict set touched $net 1 }
     set changed 0
-    foreach cell $spine_cells latency $latencies count $counts {
-        set change [expr {int(round(($target - $latency) / $stage_delay))}]
-        puts [format "tap balance %d: %s at %.3f ns with %d stages, %+d" $pass [$cell getName] $latency $count $change]
+    set changed_spines {}
+    foreach cell $spine_cells latency $latencies count $counts delay $tap_stage_delays {
+        set change [expr {int(round(($target - $latency) / $delay))}]
+        puts [format "tap balance %d: %s at %.3f ns with %d stages of %.3f ns, %+d" $pass [$cell getName] $latency $count $delay $change]
         if {!$change} continue
+        lappend changed_spines $cell
         for {set index 0} {$index < $change} {incr index} {
             [add_delay_stage chip_clk_delay [$cell findITerm A] $stage_master] setPlacementStatus PLACED
         }
@@ -172,38 +174,37 @@ for {set pass 0} {$pass < 2} {incr pass} {
         incr changed [expr {abs($change)}]
     }
     puts [format "tap balance %d: target %.3f ns, %d stages changed" $pass $target $changed]
-    if {!$changed} {
+    if {!$changed && ![llength $hclk_nets]} {
         foreach cell [$block getInsts] { if {[$cell getPlacementStatus] eq "LOCKED"} { $cell setPlacementStatus PLACED } }
         break
     }
     detailed_placement
     foreach cell [$block getInsts] {
         if {[$cell getPlacementStatus] eq "LOCKED"} { $cell setPlacementStatus PLACED }
-        if {[string match chip_clk_delay_* [$cell getName]]} { $cell setPlacementStatus FIRM }
+        if {[regexp {^(chip_clk|hclk)_delay_} [$cell getName]]} { $cell setPlacementStatus FIRM }
     }
-    # nets of new and moved cells, and the spine drivers' inputs
+    # nets of new and moved cells, and the inputs of the spine drivers whose
+    # stages changed; a spine whose stages stay keeps its wires (release 2.0
+    # routed every spine input again, chip_clk_head_3 among them)
     foreach cell [$block getInsts] {
         if {[dict exists $before [$cell getName]] && [dict get $before [$cell getName]] eq [$cell getLocation]} continue
         foreach pin [$cell getITerms] {
             if {[$pin getNet] ne "NULL" && [[$pin getNet] getSigType] ni {POWER GROUND}} { dict set touched [$pin getNet] 1 }
         }
     }
-    foreach cell $spine_cells { dict set touched [[$cell findITerm A] getNet] 1 }
+    foreach cell $changed_spines { dict set touched [[$cell findITerm A] getNet] 1 }
     foreach net [dict keys $touched] {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
     set trunk_nets [trunk_nets $block {chip_clk hclk}]
     foreach net $trunk_nets { $net setNonDefaultRule $trunk_rule }
-    set_routing_layers -signal met1-met4 -clock met4-met5
-    set trunk_route_options {}
-    if {[info exists env(ROUTE_HOOK)]} { source $env(ROUTE_HOOK) }
-    add_global_connection -net VPWR -pin_pattern {^(VPWR|VPB|vccd1)$} -power
-    add_global_connection -net VGND -pin_pattern {^(VGND|VNB|vssd1)$} -ground
+    set_trunk_routing $trunk_nets
+    connect_supplies
     global_connect
     route_changes $trunk_nets $reset_tree_nets
     incr balance_passes
 }
-extract_parasitics -ext_model_file $rules.max.calibre -for_timing
+extract_with max
 puts "tap balance: [join [lmap cell $spine_cells { format %.3f [mean_latency [[$cell findITerm X] getNet] 200] }]] ns after $balance_passes passes"
 
 # repair rounds
@@ -311,13 +312,13 @@ for {set round 1} {$round <= 5} {incr round} {
             $cell setPlacementStatus LOCKED
         }
     }
-    extract_parasitics -ext_model_file $rules.min.calibre -for_timing
+    extract_with min
     # The hold repair also pads endpoints that meet the margin narrowly, so
     # it runs only where the margin is missed, or every round adds buffers.
     if {min([worst_slack slow min], [worst_slack fast min]) < 0.1} {
         repair_timing -hold -hold_margin 0.1
     }
-    extract_parasitics -ext_model_file $rules.max.calibre -for_timing
+    extract_with max
 
     # Setup is repaired on the same terms, with scan_en held at 0 as the
     # functional mode holds it. The flow's constraints leave it free for the
@@ -396,11 +397,7 @@ global_connect
 check_placement -verbose
 
 # timing of the result
-extract_parasitics -ext_model_file $rules.max.calibre -for_timing
-report_stage 6_final_rcmax
-register_slack 6_final_rcmax
-extract_parasitics -ext_model_file $rules.min.calibre -for_timing
-report_stage 6_final_rcmin
+report_extracted 6_final
 
 write_db $layout/6_final.odb
 write_def $layout/6_final.def

@@ -9,24 +9,15 @@ set ::clock_tree_built 1
 read_sdc $flow_sdc
 
 set block [ord::get_db_block]
-set rules $env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 
 # timing at the start
-extract_parasitics -ext_model_file $rules.max.calibre -for_timing
-report_stage 8_metal_eco_start_rcmax
-register_slack 8_metal_eco_start_rcmax
-extract_parasitics -ext_model_file $rules.min.calibre -for_timing
-report_stage 8_metal_eco_start_rcmin
+report_extracted 8_metal_eco_start
 
 # the trunk
 set trunk_nets [trunk_nets $block {chip_clk hclk}]
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 foreach net $trunk_nets { $net setNonDefaultRule $trunk_rule }
-set_routing_layers -signal met1-met4 -clock met4-met5
-set trunk_route_options {}
-if {[info exists env(ROUTE_HOOK)]} {
-    source $env(ROUTE_HOOK)
-}
+set_trunk_routing $trunk_nets
 
 metal_eco_begin
 
@@ -92,11 +83,11 @@ puts "metal eco: $faults cells added, moved, turned or changed, [llength $::eco_
     [llength $rerouted] nets with new wires, [llength $chains] scan chains whole"
 
 # timing of the result
-extract_parasitics -ext_model_file $rules.max.calibre -for_timing
+extract_with max
 report_stage 8_metal_eco_final_rcmax
 register_slack 8_metal_eco_final_rcmax
 report_checks -path_delay max -through [$flop findITerm D] -fields {slew cap} -digits 3 > $layout/8_metal_eco_trial_setup.rpt
-extract_parasitics -ext_model_file $rules.min.calibre -for_timing
+extract_with min
 report_stage 8_metal_eco_final_rcmin
 report_checks -corner fast -path_delay min -through [$flop findITerm D] -digits 3 > $layout/8_metal_eco_trial_hold.rpt
 report_checks -corner fast -path_delay min -from [$flop findITerm CLK] -digits 3 >> $layout/8_metal_eco_trial_hold.rpt

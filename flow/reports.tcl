@@ -22,3 +22,18 @@ proc report_stage {stage} {
     report_tns -max -digits 3
     report_tns -min -digits 3
 }
+
+# Timing on extracted wires: setup with the kit's maximum RC rules, hold at
+# the fast corner with its minimum ones.
+proc extract_with {rules} {
+    global env
+    extract_parasitics -ext_model_file $env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre -for_timing
+}
+
+proc report_extracted {stage} {
+    extract_with max
+    report_stage ${stage}_rcmax
+    register_slack ${stage}_rcmax
+    extract_with min
+    report_stage ${stage}_rcmin
+}

@@ -48,10 +48,7 @@ puts "clock trunk: [llength $trunk_nets] nets"
 
 # The router's own layer ranges for single nets, and its options for the
 # passes that route the trunk with other nets, where it has them.
-set trunk_route_options {}
-if {[info exists env(ROUTE_HOOK)]} {
-    source $env(ROUTE_HOOK)
-}
+set_trunk_routing $trunk_nets
 
 # global route
 global_route -congestion_report_file $layout/5_route_congestion.rpt -verbose
@@ -87,8 +84,7 @@ check_placement -verbose
 # They go in before detailed routing, which then sees their shapes, and
 # only where the static drop is highest, so that the rows stay light. Each
 # cell's capacitance is its gate area from the kit's netlist at 8.4 fF/um2.
-add_global_connection -net VPWR -pin_pattern {^(VPWR|VPB|vccd1)$} -power
-add_global_connection -net VGND -pin_pattern {^(VGND|VNB|vssd1)$} -ground
+connect_supplies
 set_voltage_domain -name CORE -power VPWR -ground VGND
 analyze_power_grid -net VPWR
 insert_decap -target_cap 100 -cells {sky130_fd_sc_hd__decap_12 0.056 sky130_fd_sc_hd__decap_8 0.034 \
@@ -96,72 +92,10 @@ insert_decap -target_cap 100 -cells {sky130_fd_sc_hd__decap_12 0.056 sky130_fd_s
 global_connect
 
 # detailed route
-# The routers spill the trunk onto met3 and taper its wires wherever other
-# nets crowd them, so the trunk is routed first, globally and in detail, on
-# a die with every other net set aside. It is then held as blockages grown
-# by its extra spacing while the other nets are routed again on met1 to
-# met4, which also keeps the router's antenna bridges off met5.
-set trunk_names [dict create]
-foreach net $trunk_nets { dict set trunk_names [$net getName] 1 }
-set other_nets {}
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [dict exists $trunk_names [$net getName]]} continue
-    lappend other_nets $net
-}
-set aside [set_nets_aside $other_nets]
-global_route
-foreach net $trunk_nets {
-    $net setNonDefaultRule $trunk_rule
-    $net setDoNotTouch 0
-}
-detailed_route -output_drc $layout/5_route_trunk_drc.rpt -bottom_routing_layer met4 -top_routing_layer met5 -verbose 1
-
-# Trunk nets that still narrow away from their pins are routed again, first
-# and alone, and the others after them, up to three times.
-for {set round 0} {$round < 3} {incr round} {
-    set faulty {}
-    set healthy {}
-    foreach net $trunk_nets {
-        if {[llength [trunk_faults $net [ord::microns_to_dbu 5]]]} { lappend faulty $net } else { lappend healthy $net }
-    }
-    puts "trunk reroute $round: [llength $faulty] nets"
-    if {![llength $faulty]} break
-    foreach net $trunk_nets { odb::dbWire_destroy [$net getWire] }
-    set later [set_nets_aside $healthy]
-    detailed_route -bottom_routing_layer met4 -top_routing_layer met5 -verbose 1
-    restore_nets $later
-    detailed_route -output_drc $layout/5_route_trunk_drc.rpt -bottom_routing_layer met4 -top_routing_layer met5 -verbose 1
-}
-restore_nets $aside
-
-# The trunk's bottom layer stays set in the design, so the layers of the
-# global route are set again.
-set_routing_layers -signal met1-met4 -clock met4-met5
-set hold [hold_trunk $trunk_nets]
-global_route
-detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
-repair_antennas sky130_fd_sc_hd__diode_2 -diode_only -ratio_margin 10
-detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
-release_trunk $hold
-
-# The router's own antenna repair routes a net again on other layers, met1
-# to met3 too, and did so to a gated clock's trunk in the last pass. Trunk
-# nets are held under dont_touch from here on, which that repair leaves
-# alone, and get diodes only.
-foreach net $trunk_nets { $net setDoNotTouch 1 }
-
-# A last pass mends the few places where the held trunk left no way into a
-# pin next to its buffers.
-detailed_route -output_drc $layout/5_route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met5 -verbose 1 \
-    {*}$trunk_route_options
-mend_trunk $trunk_nets $trunk_route_options
-
-# antennas left by the last pass, the trunk included
-foreach net $trunk_nets { $net setDoNotTouch 0 }
-repair_antennas sky130_fd_sc_hd__diode_2 -diode_only -ratio_margin 10
-foreach net $trunk_nets { $net setDoNotTouch 1 }
-detailed_route -output_drc $layout/5_route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met5 -verbose 1 \
-    {*}$trunk_route_options
+# The trunk first, on a die with every other net set aside, then the other
+# nets around it (flow/trunk_routing.tcl).
+route_open_trunk $trunk_nets $trunk_rule $layout/5_route_trunk_drc.rpt
+route_around_trunk $trunk_nets $layout/5_route_drc.rpt {} 1
 check_antennas
 
 # fill
@@ -174,9 +108,4 @@ write_def $layout/5_route.def
 # timing on extracted wires
 # Setup is read with the kit's maximum RC rules and hold at the fast corner
 # with its minimum ones.
-set rules $env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
-extract_parasitics -ext_model_file $rules.max.calibre -for_timing
-report_stage 5_route_rcmax
-register_slack 5_route_rcmax
-extract_parasitics -ext_model_file $rules.min.calibre -for_timing
-report_stage 5_route_rcmin
+report_extracted 5_route

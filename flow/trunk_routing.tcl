@@ -25,48 +25,119 @@ proc set_nets_aside {nets} {
 proc restore_nets {aside} {
     lassign $aside held cells
     foreach {net pins touch} $held {
+        set now [$net isDoNotTouch]
+        $net setDoNotTouch 0
         foreach pin $pins { $pin connect $net }
-        $net setDoNotTouch $touch
+        $net setDoNotTouch [expr {$touch || $now}]
     }
     foreach cell $cells { $cell setDoNotTouch 1 }
 }
 
 # A held trunk is taken off its pins and stands in as blockages, grown on
 # met4 and met5 by the extra spacing of its rule, while other nets route.
+# boxes of a wire, each {layer x0 y0 x1 y1}, a via by its layers' boxes
+proc wire_boxes {wire} {
+    set boxes {}
+    set shape [odb::dbShape]
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+            set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+            foreach box [$via getBoxes] {
+                lappend boxes [list [$box getTechLayer] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                    [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+            }
+        } else {
+            lappend boxes [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+    }
+    return $boxes
+}
+
 proc hold_trunk {nets} {
     set block [ord::get_db_block]
     set held {}
     set blockages {}
-    set shape [odb::dbShape]
     foreach net $nets {
         set wire [$net getWire]
         if {$wire eq "NULL"} continue
         lappend held $net $wire
-        set shapes [odb::dbWireShapeItr]
-        $shapes begin $wire
-        # A port's own net is a stub at the die edge, over its pin.
-        while {![llength [$net getBTerms]] && [$shapes next $shape]} {
-            if {[$shape isVia]} {
-                set via [$shape getTechVia]
-                set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
-                set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
-                set boxes [lmap box [$via getBoxes] {
-                    list [$box getTechLayer] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
-                        [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]
-                }]
-            } else {
-                set boxes [list [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
-            }
-            foreach box $boxes {
-                lassign $box layer x0 y0 x1 y1
-                set grow [expr {[$layer getName] in {met4 met5} ? [$layer getSpacing] : 0}]
-                lappend blockages [odb::dbObstruction_create $block $layer \
-                    [expr {$x0 - $grow}] [expr {$y0 - $grow}] [expr {$x1 + $grow}] [expr {$y1 + $grow}]]
-            }
+        # A port's own net is held as well, grown by the spacing on met2 and
+        # above. Release 2.0 left the ports' nets free, and the bus pins'
+        # nets beside the hclk pin took the way of hclk's 18 um from its pin
+        # to the root buffer, so the last pass on every layer routed it
+        # again and narrowed it near the pin.
+        set port [llength [$net getBTerms]]
+        foreach box [wire_boxes $wire] {
+            lassign $box layer x0 y0 x1 y1
+            set grow [expr {[$layer getName] in {met4 met5} || ($port && [$layer getName] in {met2 via2 met3 via3}) ? [$layer getSpacing] : 0}]
+            lappend blockages [odb::dbObstruction_create $block $layer \
+                [expr {$x0 - $grow}] [expr {$y0 - $grow}] [expr {$x1 + $grow}] [expr {$y1 + $grow}]]
         }
         $wire detach
     }
     list $held $blockages [set_nets_aside $nets]
+}
+
+# The nets among the given ones whose wires overlap one of the boxes, each
+# {layer x0 y0 x1 y1} in dbu, on the box's layer, or on any layer for "*".
+proc nets_near {boxes nets} {
+    set cell_size [ord::microns_to_dbu 20]
+    set grid [dict create]
+    foreach box $boxes {
+        lassign $box layer x0 y0 x1 y1
+        for {set i [expr {$x0 / $cell_size}]} {$i <= $x1 / $cell_size} {incr i} {
+            for {set j [expr {$y0 / $cell_size}]} {$j <= $y1 / $cell_size} {incr j} {
+                dict lappend grid "$i $j" $box
+            }
+        }
+    }
+    set found {}
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set hit 0
+        foreach shape [wire_boxes $wire] {
+            lassign $shape layer x0 y0 x1 y1
+            set name [$layer getName]
+            for {set i [expr {$x0 / $cell_size}]} {!$hit && $i <= $x1 / $cell_size} {incr i} {
+                for {set j [expr {$y0 / $cell_size}]} {!$hit && $j <= $y1 / $cell_size} {incr j} {
+                    if {![dict exists $grid "$i $j"]} continue
+                    foreach box [dict get $grid "$i $j"] {
+                        lassign $box box_layer a0 b0 a1 b1
+                        if {($box_layer eq "*" || $box_layer eq $name) && $x0 < $a1 && $x1 > $a0 && $y0 < $b1 && $y1 > $b0} {
+                            set hit 1
+                            break
+                        }
+                    }
+                }
+            }
+            if {$hit} break
+        }
+        if {$hit} { lappend found $net }
+    }
+    return $found
+}
+
+# Wires of standing nets that cross the given trunk nets' wires or come
+# within the trunk's spacing of them are taken off, so that those nets are
+# routed again around the trunk. Returns how many nets lost their wires.
+proc clear_trunk_way {trunk_nets standing} {
+    set boxes {}
+    foreach net $trunk_nets {
+        if {[$net getWire] eq "NULL"} continue
+        foreach box [wire_boxes [$net getWire]] {
+            lassign $box layer x0 y0 x1 y1
+            set grow [expr {([$layer getName] in {met4 met5} ? 2 : 1) * [$layer getSpacing]}]
+            lappend boxes [list [$layer getName] [expr {$x0 - $grow}] [expr {$y0 - $grow}] [expr {$x1 + $grow}] [expr {$y1 + $grow}]]
+        }
+    }
+    set cleared [nets_near $boxes [dict keys $standing]]
+    foreach net $cleared { odb::dbWire_destroy [$net getWire] }
+    return [llength $cleared]
 }
 
 proc release_trunk {hold} {
@@ -117,6 +188,17 @@ proc mend_trunk {nets options} {
                     break
                 }
             }
+            # and the nets whose wires pass within the same reach, such as
+            # those of the bus pins beside the hclk pin
+            set boxes [lmap spot $spots {
+                lassign $spot x0 y0 x1 y1
+                list * [expr {$x0 - $reach}] [expr {$y0 - $reach}] [expr {$x1 + $reach}] [expr {$y1 + $reach}]
+            }]
+            set signals [lmap net [$block getNets] {
+                if {[$net getSigType] in {POWER GROUND} || [dict exists $trunk_names [$net getName]]} continue
+                set net
+            }]
+            foreach net [nets_near $boxes $signals] { dict set cleared [$net getName] $net }
             puts "trunk mend: [dict size $cleared] nets beside the faults routed again"
         }
         foreach net [concat $faulty [dict values $cleared]] {
@@ -125,5 +207,132 @@ proc mend_trunk {nets options} {
         detailed_route -bottom_routing_layer met1 -top_routing_layer met5 -verbose 1 {*}$options
     }
     set faulty [lmap net $nets { if {![llength [trunk_faults $net [ord::microns_to_dbu 5]]]} continue; set net }]
-    puts "trunk mend: [llength $faulty] nets left"
+    puts "trunk mend: [llength $faulty] nets left [lmap net $faulty { $net getName }]"
+}
+
+# The layers of the routing, and the router's own options for the trunk
+# nets given, where the hook (ROUTE_HOOK) has them: layer ranges of single
+# nets, and the options of the passes that route the trunk with other nets.
+proc set_trunk_routing {trunk_nets} {
+    global env trunk_route_options
+    set_routing_layers -signal met1-met4 -clock met4-met5
+    set trunk_route_options {}
+    if {[info exists env(ROUTE_HOOK)]} {
+        source $env(ROUTE_HOOK)
+    }
+}
+
+proc connect_supplies {} {
+    add_global_connection -net VPWR -pin_pattern {^(VPWR|VPB|vccd1)$} -power
+    add_global_connection -net VGND -pin_pattern {^(VGND|VNB|vssd1)$} -ground
+}
+
+# Trunk first
+# The routers spill the trunk onto met3 and taper its wires wherever other
+# nets crowd them, so every trunk net without wires is routed before any
+# other net that has none: those are set aside, the trunk nets that keep
+# their wires stand as blockages, and the open ones are routed globally and
+# then in detail on met4 and met5 alone. Open trunk nets that still narrow
+# away from their pins are routed again, first and alone, and the others
+# after them, up to three times. The routing stage routes the whole trunk so,
+# on a die without other wires. The ECO stage routes so the trunk nets that
+# its changes took the wires of, before the signal nets that lost theirs:
+# routed after them, release 2.0's chip_clk_head_3 found its met4 tracks
+# along the east spine taken by signal wires and ran 126 um on met2. The
+# signal wires that stand are taken off the die for the pass, and put back
+# after it, and those that the new trunk wires cross or crowd are then
+# routed again around the trunk.
+proc route_open_trunk {trunk_nets trunk_rule drc_report} {
+    set block [ord::get_db_block]
+    set open {}
+    set routed {}
+    foreach net $trunk_nets {
+        if {[$net getWire] eq "NULL"} { lappend open $net } else { lappend routed $net }
+    }
+    puts "trunk first: [llength $open] of [llength $trunk_nets] trunk nets to route"
+    if {![llength $open]} return
+    set trunk_names [dict create]
+    foreach net $trunk_nets { dict set trunk_names [$net getName] 1 }
+    set others {}
+    set standing {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [dict exists $trunk_names [$net getName]]} continue
+        lappend others $net
+        if {[$net getWire] ne "NULL"} { lappend standing $net [$net getWire] }
+    }
+    foreach {net wire} $standing { $wire detach }
+    set aside [set_nets_aside $others]
+    set hold [hold_trunk $routed]
+    # The global router can't fit a met5 wire of twice the width into one of
+    # its cells and drops such nets to met3, so the rule is off for it.
+    foreach net $open {
+        $net setNonDefaultRule NULL
+        $net setDoNotTouch 0
+    }
+    global_route
+    foreach net $open { $net setNonDefaultRule $trunk_rule }
+    detailed_route -output_drc $drc_report -bottom_routing_layer met4 -top_routing_layer met5 -verbose 1
+    for {set round 0} {$round < 3} {incr round} {
+        set faulty {}
+        set healthy {}
+        foreach net $open {
+            if {[llength [trunk_faults $net [ord::microns_to_dbu 5]]]} { lappend faulty $net } else { lappend healthy $net }
+        }
+        puts "trunk reroute $round: [llength $faulty] nets [lrange [lmap net $faulty { $net getName }] 0 4]"
+        if {![llength $faulty]} break
+        foreach net $open { odb::dbWire_destroy [$net getWire] }
+        set later [set_nets_aside $healthy]
+        detailed_route -bottom_routing_layer met4 -top_routing_layer met5 -verbose 1
+        restore_nets $later
+        detailed_route -output_drc $drc_report -bottom_routing_layer met4 -top_routing_layer met5 -verbose 1
+    }
+    release_trunk $hold
+    restore_nets $aside
+    foreach {net wire} $standing { $wire attach $net }
+    if {[llength $standing]} {
+        puts "trunk first: [clear_trunk_way $open $standing] signal nets in the way of the new trunk wires routed again"
+    }
+}
+
+# Around the trunk
+# The other nets are routed on met1 to met4 with the whole trunk held as
+# blockages grown by its extra spacing, which also keeps the router's
+# antenna bridges off met5. The router's own antenna repair routes a net
+# again on other layers, met1 to met3 too, and did so to a gated clock's
+# trunk, so the trunk is under dont_touch from there on, which that repair
+# leaves alone, and gets diodes only. A pass on every layer then mends the
+# few places where the held trunk left no way into a pin next to its
+# buffers, the trunk mend follows, and a last pass takes the antennas that
+# were left, the trunk's and those of the nets in free_for_antennas too.
+# The ports' own trunk nets stay held through these passes and come back
+# after them. Routed again there among the bus pins' nets, hclk's way from
+# its pin at the north edge to the root buffer was narrowed over the last
+# 7.7 um to the pin in every layout with release 1.2's pins, and routed on
+# met4 and met5 alone, as the trunk-first pass routes it, it kept its width.
+proc route_around_trunk {trunk_nets drc_report free_for_antennas antennas_while_held} {
+    global trunk_route_options
+    # The trunk's bottom layer stays set in the design, so the layers of the
+    # global route are set again.
+    set_routing_layers -signal met1-met4 -clock met4-met5
+    set hold [hold_trunk $trunk_nets]
+    global_route
+    detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+    if {$antennas_while_held} {
+        repair_antennas sky130_fd_sc_hd__diode_2 -diode_only -ratio_margin 10
+        detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+    }
+    release_trunk $hold
+    set ports [lmap net $trunk_nets { if {![llength [$net getBTerms]]} continue; set net }]
+    set inner [lmap net $trunk_nets { if {[llength [$net getBTerms]]} continue; set net }]
+    set port_hold [hold_trunk $ports]
+    foreach net $trunk_nets { $net setDoNotTouch 1 }
+    detailed_route -output_drc $drc_report -bottom_routing_layer met1 -top_routing_layer met5 -verbose 1 \
+        {*}$trunk_route_options
+    mend_trunk $inner $trunk_route_options
+    foreach net [concat $inner $free_for_antennas] { $net setDoNotTouch 0 }
+    repair_antennas sky130_fd_sc_hd__diode_2 -diode_only -ratio_margin 10
+    foreach net $trunk_nets { $net setDoNotTouch 1 }
+    detailed_route -output_drc $drc_report -bottom_routing_layer met1 -top_routing_layer met5 -verbose 1 \
+        {*}$trunk_route_options
+    release_trunk $port_hold
 }
