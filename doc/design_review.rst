@@ -403,3 +403,103 @@ r20 gives the trials.
      - the stage count is derived again (9 to 20 stages) and the power table gives every group
      - none needed
      - fixed
+
+Pins, trunk routing and hclk of release 2.1
+-------------------------------------------
+
+The changes of release 2.1 (Floorplan document: Pins, Trunk routing, Tap
+balance, and hclk and the report copies) were reviewed by a reviewer who
+read only the requirements, those sections, the pin assignment, the port
+budgets and figures of a trial layout. The reviewer worked each spine's head
+net against the met4 straps and the macro pins beside it, the trunk's
+double-width tracks against the straps' pitch, the fixed pins against the
+port registers and their budgets, and the hclk and tap balance rules. The
+trial's list of port registers was cut short, so the port case was worked
+again by a second reviewer on the port slacks of the same layout (PP rows).
+Neither found a fault in the head nets or in the tracks: every head net has
+a double-width met4 way within one strap gap, and a gap of 23.7 um between
+straps holds 12 double-width tracks, against at most 5 trunk nets in the
+busiest column gap. Record r21 gives the runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 34 14 8
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - state
+   * - PR-1
+     - high
+     - the Trunk routing text routed trunk-first only the spine inputs whose stages changed, while the ECO stage also changes the pending copy's stages and swaps trunk cells in its repair rounds, such as a reset synchronizer's leaf buffer
+     - every routing of changed nets in the ECO stage routes all trunk nets without wires first, whatever took their wires; the text now says so
+     - check-trunk on each layout
+     - fixed
+   * - PR-2
+     - medium
+     - the trunk mend cleared only the signal nets of cells within 10 um of a fault, and the signal wires that took chip_clk_head_3's tracks ran 127 um
+     - the mend also clears every signal net whose wires pass within 10 um of a faulty piece, over the piece's whole length
+     - check-trunk, route and ECO logs (trunk mend lines)
+     - fixed
+   * - PR-3
+     - medium
+     - the pending copy's offset moves only in whole stages of about 0.3 ns, so an offset of 0.41 ns keeps its stage and one below the 0.10 ns floor is left as it is
+     - no stage of another size is faster there; the rule takes out what it can and the clock report shows the result on each layout
+     - clock report (hclk skew)
+     - accepted
+   * - PR-4
+     - medium
+     - no offset between the report copies both spares the hold buffers on their 375 bits (none at 0.43 ns, 369 at 0.13 ns) and keeps the hclk skew within 0.40 ns
+     - release 2.1 takes the skew target, and the hold repair covers the copies' bits; the Floorplan document says so
+     - clock report, hold-classes report (pending to front pair)
+     - accepted
+   * - PR-5
+     - medium
+     - one mean stage delay for every tap, against single stages of 0.18 to 0.32 ns, leaves a tap outside half a stage after two passes
+     - each tap's stages are priced at their own mean delay, and the balance runs up to three passes
+     - ECO log (tap balance lines), clock report
+     - fixed
+   * - PR-6
+     - medium
+     - paths between chip_clk and hclk would take hold repair if only set_max_delay bounded them
+     - no fault: the functional constraints also have set_false_path -hold between the two clocks in both directions, which the reviewed excerpt left out
+     - sign-off crossings and slack
+     - no change
+   * - PR-7
+     - low
+     - the stage figures disagreed (half a stage 0.09 ns, the estimate's stage 0.17 and 0.21 ns)
+     - the estimate's stage is 0.17 ns, the extracted mean 0.21 ns, and the tolerance is half a stage of each tap's own delay
+     - none needed
+     - fixed
+   * - PR-8
+     - low
+     - chip_clk_head_3's driver was placed at another cell's position
+     - the position is release 2.0's (run full9), and the text names the run
+     - none needed
+     - fixed
+   * - PP-1
+     - medium
+     - the assignment's met2 rows gave a centre with 0.485 um height, which is half a nanometre off the 5 nm grid and outside the die
+     - the assignment gives centres to 0.1 nm, and the floorplan stage makes each pin's shape exactly in database units and stops on an edge off the grid; the router's 450 off-grid markers at the edge pins are gone
+     - make pin-assignment-case, release-targets (every pin against its row), route log
+     - fixed
+   * - PP-2
+     - medium
+     - 21 bus inputs are not read (ahb_haddr[1:0], ahb_hsize, ahb_hburst, ahb_hprot, ahb_htrans[0], ahb_hwdata[31:24])
+     - no change: the Interface document (Ports) states that every size reads or writes the whole word and that burst and protection are ignored, and its register map has no writable bit above 23 (the bits above are read-only report fields)
+     - bench (bus tests)
+     - no change
+   * - PP-3
+     - low
+     - the Pins section said the placer pulls the port registers toward their pins, but in_valid's and in_start's registers lay 1,340 um from their pins
+     - the section gives the measured distances and slacks instead
+     - none needed
+     - fixed
+   * - PP-4
+     - low
+     - chip_clk's pin was said to be at the read channel's middle, but it is 19 um above it
+     - the section gives its position
+     - none needed
+     - fixed

@@ -263,18 +263,24 @@ pin assignment, ``constraints/daruma_ris_pins.tsv``, gives every signal
 port bit its edge, layer, centre and size. It is written by
 ``scripts/pin_assignment.tcl`` (``make pin-assignment``) from release 1.2's
 abstract, so every pin stands where release 1.2 put it and the top routes
-to release 1.2's pins. The floorplan stage places each pin by name from its
-row, and stops when a port has no row, when a row names no port, or when a
-pin does not land on its row's shape (``make pin-assignment-case`` shows
-the first two). ``make release-targets`` compares every pin of the
-abstract with its row, and the pin tables with release 1.2's.
+to release 1.2's pins. The floorplan stage gives each pin its row's shape
+exactly, in database units, and stops when a port has no row, when a row
+names no port, or when a shape's edge is off the 5 nm grid (``make
+pin-assignment-case`` shows the first two). Placed by their centres, the
+north and south pins, 0.485 um long, came half a nanometre off the grid,
+and the router left 450 off-grid markers at the edge pins. ``make
+release-targets`` compares every pin of the abstract with its row, and the
+pin tables with release 1.2's.
 
 Release 1.2's pins were placed by the pin placer for short wires within
 fixed edges. Release 2.0 placed them again on the folded netlist: the ends
 of the buses in the pin table moved by up to 38 um, and compared bit by bit
 with release 1.2's abstract, 274 of the 312 pins moved, by up to 196 um.
-The assignment is therefore fixed. With the pins fixed before global placement, the placer pulls the
-port registers and the logic behind them toward their pins.
+The assignment is therefore fixed. The pins are in place before global
+placement, which places the port registers and the logic behind them by
+wire length against the fixed pins. In the trials the in_data registers lay
+within 320 um of their pins, while in_valid's and in_start's lay 1,340 um
+away and out_start's 970 um, with at least 2.9 ns of slack at ss on each.
 
 .. list-table::
    :header-rows: 1
@@ -283,8 +289,8 @@ port registers and the logic behind them toward their pins.
      - Ports
      - Layer
    * - West
-     - ``in_*``, ``chip_rst_n``, and ``chip_clk`` at the read channel's
-       middle
+     - ``in_*``, ``chip_rst_n``, and ``chip_clk`` in the read channel
+       (at 571.54 um)
      - met3
    * - East
      - ``out_*``
@@ -486,14 +492,67 @@ later by as much. The nets above the leaf buffers are then given the
 double-width rule, and the router and the trunk check take them from the
 database by the same rule, after the last change to the tree.
 
+Trunk routing
+~~~~~~~~~~~~~
+
+The routers spill the trunk onto met3 and taper its wires wherever other
+nets crowd it, so no trunk net is routed after the signal nets around it.
+The routing stage routes the whole trunk first, on a die with every other
+net set aside, on met4 and met5 alone, and routes each net again, alone,
+that still has met1 to met3 wire away from its pins or met4 and met5 wire
+under twice the width. The other nets are then routed on met1 to met4 with
+the trunk held as blockages grown by its extra spacing, and a pass on every
+layer, with the trunk under dont_touch, mends the places where the held
+trunk left no way into a pin next to its buffers. Trunk nets that still
+have faults are routed again, up to four times, with the signal nets of
+the cells within 10 um of each fault and the signal nets whose wires pass
+within 10 um of it.
+
+The ports' own trunk nets, the stubs of ``chip_clk`` and ``hclk`` from
+their pins to the root buffers, are held as blockages like the rest of the
+trunk, and stay held through the passes on every layer, which route no
+port stub again. With release 1.2's pins, the bus pins sit 2.3 um apart on
+either side of the hclk pin on the north edge. Left free, as release 2.0
+left them, their nets took the way of hclk's 18 um from its pin to the
+root buffer. Held while the signals were routed, hclk was still routed
+again by the pass on every layer, which narrowed its met4 over the last
+7.7 um to the pin in each of three trials, where routed on met4 and met5
+alone it kept its width to the pin. The trunk check counts such a piece
+as a fault.
+
+Every change of the ECO stage that takes the wires of a trunk net is routed
+the same way: the tap balance's stages in front of the spine drivers, the
+pending report copy's stages, and the cells of the repair rounds that sit
+on the trunk, such as a reset synchronizer's leaf buffer swapped for a
+delay cell. In each routing of changed nets, the trunk nets without wires
+are routed first. The signal nets are set aside and their wires taken off
+the die for that pass, the rest of the trunk is held as blockages, and the
+open trunk nets are routed on met4 and met5 alone. The signal wires are
+then put back, those that the new trunk wires cross or come within the
+trunk's spacing of lose their wires, and every signal net without wires is
+routed around the held trunk.
+
+Release 2.0's ECO stage took the wires of every spine driver's input net in
+each balance pass, whether its stages changed or not, and routed the trunk
+nets after the signal nets. In its layout (run full9) ``chip_clk_head_3``
+runs 500 um north along the east spine from its driver at (2,495, 547) um
+to ``chip_clk_spine_10_buffer`` at (2,495, 1,047) um, with no stage in front
+of that spine driver. The routing stage had put it on met4 tracks between
+two power straps 25 um apart, with short met5 jogs and no fault. Routed
+again after the signals, it found the met4 tracks between y = 922 and
+1,049 um taken by signal wires that had moved there, and ran 126 um on met2
+with three met3 jogs: the 4 faults of the trunk check. The straps, the
+head driver's place and the guides were as in the routing stage. The ECO
+stage now takes the wires only of the spine inputs whose stages changed.
+
 Tap balance
 ~~~~~~~~~~~
 
 The taps reach the trunk after different numbers of stages and their trees
 have one to six levels, so their mean arrivals at ss differ by up to
 2.4 ns on the layout's estimate. clkbuf_2 stages in front of each tap's
-spine driver bring every tap to within half a stage (about 0.09 ns at ss)
-of the latest. In front of the spine driver each stage drives only the next
+spine driver bring every tap to within half a stage of the latest on the
+estimate. In front of the spine driver each stage drives only the next
 one, and the tap buffer and its copies keep their clkbuf_16 driver. With no
 large gate left as a tap, every tap is balanced to the latest, where
 release 1.2 left the notch adaptation gate up to two stages late and its
@@ -512,7 +571,15 @@ tap's mean arrival at ss, adds stages in front of the early taps' spine
 drivers and removes stages from the late ones, and routes the changed
 trunk nets again, twice. The target is the latest arrival that a tap
 reaches with all of its stages removed, so the insertion delay does not
-grow. The hold repair then works on the balanced clock.
+grow. The hold repair then works on the balanced clock. Each tap's stages
+are priced at their own mean delay, read by the timer on the extracted
+wires from each stage's input to its output, and a tap without stages at
+the mean of all stages (0.21 ns at ss in the release 2.1 trials, with
+single stages from 0.18 to 0.32 ns). The balance runs up to three passes
+and stops at the first that changes nothing. Release 2.0 priced every stage
+at the estimate's 0.17 ns and ran two passes, and the second took back
+stages that the first had added: ``chip_clk_spine_0``'s tap went from
+6.16 ns to 6.52 ns with two stages and lost one of them again (run full9).
 
 Taps balanced by structure, with every tap at the same depth from a common
 point, were considered. An H-tree from the middle of the core over 16 taps
@@ -584,13 +651,36 @@ The interference report has a pending copy and a front copy, each behind a
 clock gate of its own in the hclk tree. Both gates get the same rules. The
 pending copy takes its data only through the report handshake, so its gate
 is clocked late by clkbuf_2 stages until its registers' mean arrival at
-ss is 0.10 ns after the front copy's on the estimate, which removes the
-hold buffers that the derates between the two gated trees would take on its
-375 bits. The offset comes out larger on extracted wires: set at 0.30 ns
+ss is 0.10 ns after the front copy's on the estimate, against the hold
+buffers that the derates between the two gated trees take on its 375 bits. The offset comes out larger on extracted wires: set at 0.30 ns
 it was 0.39 ns, and at 0.20 ns 0.37 ns, and it was most of the hclk skew at
 ss, against the 0.40 ns that release 2.0 aims at. Counted
 as a fixed two stages, the offset was lost when the level repair copied a
 buffer in one tree and not in the other.
+
+Release 2.0's hclk skew at ss was 0.635 ns, where earlier layouts with the
+same settings had 0.377 to 0.480 ns. Its clock report's latest registers
+were the pending copy's (3.122 to 3.188 ns) and its earliest the front
+copy's behind the level repair's copies (2.555 to 2.603 ns). The pending
+copy's stage, set on the estimate at 0.21 ns, took 0.32 ns on extracted
+wires, and the two copies' trees, built apart, differ by up to 0.2 ns from
+layout to layout, so the offset between the copies came out between 0.13
+and 0.48 ns at ss. It sets the top of the hclk skew where it is large and
+the hold buffers on the copies' 375 bits where it is small (369 buffers at
+0.13 ns, none at 0.43 ns). No offset both spares those buffers and keeps the hclk skew
+within 0.40 ns, and release 2.1 takes the skew. The ECO stage sets the
+offset on the extracted layout, in each pass of the tap balance: the
+stages in front of the pending gate are taken out, one by one from the
+gate, while the pending registers' mean arrival stays 0.10 ns or more after
+the front copy's, each stage's delay read by the timer from its input to
+its output. A stage takes 0.3 ns there whatever its size, so the offset
+moves in such steps, and an offset under the floor or within one stage of
+it is left as it is. The hold repair then covers the copies' bits where the
+offset is small.
+The reset synchronizers' leaves are swapped for the delay cell that the
+timer, with each cell in place on the extracted wires, puts nearest the
+mean; release 2.0 chose by the cells' nominal delays and put the chip
+reset synchronizer 0.14 ns after the hclk mean.
 
 Scan chains
 ~~~~~~~~~~~
