@@ -414,14 +414,16 @@ release-targets-case:
 	@if python3 scripts/release_targets.py --clock-report tests/cases/release_targets/clock.txt \
 		--hold-log tests/cases/release_targets/hold.log --transition-report tests/cases/release_targets/transition.rpt \
 		--signoff-report tests/cases/release_targets/report.json --pins doc/integration_pins.rst \
-		--abstract tests/cases/abstract_pin_edge.lef --assignment constraints/$(TOP)_pins.tsv > $(BUILD)/release_targets_case.log; then \
+		--abstract tests/cases/abstract_pin_edge.lef --assignment constraints/$(TOP)_pins.tsv --pending /dev/null \
+		> $(BUILD)/release_targets_case.log; then \
 		echo "release-targets-case: a report without hclk passed"; exit 1; fi
 	@grep -q 'no line matching .*hclk registers' $(BUILD)/release_targets_case.log || { cat $(BUILD)/release_targets_case.log; exit 1; }
 	@echo "release-targets-case: the report without hclk fails"
 	@if python3 scripts/release_targets.py --clock-report tests/cases/release_targets/clock_hclk.txt \
 		--hold-log tests/cases/release_targets/hold.log --transition-report tests/cases/release_targets/transition.rpt \
 		--signoff-report tests/cases/release_targets/report.json --pins doc/integration_pins.rst \
-		--abstract $(VIEWS_DIR)/$(TOP).lef --assignment tests/cases/release_targets/moved_pin.tsv > $(BUILD)/release_targets_case_pin.log; then \
+		--abstract $(VIEWS_DIR)/$(TOP).lef --assignment tests/cases/release_targets/moved_pin.tsv --pending /dev/null \
+		> $(BUILD)/release_targets_case_pin.log; then \
 		echo "release-targets-case: a pin 2 um off its assignment passed"; exit 1; fi
 	@grep -q 'release_targets: pin in_valid at' $(BUILD)/release_targets_case_pin.log \
 		&& grep -q 'MISS .*pin tables equal' $(BUILD)/release_targets_case_pin.log \
