@@ -42,16 +42,15 @@ file                            make target           content
 ``doc/integration_*.rst``       ``pin-table``         the pin and supply tables below
 =============================== ===================== =======================================
 
-Release 2.0 (commit 958b95a, run full9) holds release 1.2's function,
-laid out anew from the RTL. Against release 1.2 the register map's
-``COMMIT.SETTLE`` and ``STATUS.SETTLING`` stay as they were (Interface
-document), and software that mutes the front end requests the restart with
-its commit while the input is still muted. The outline, the pins' edges,
-layers and order are those of release 1.2, but the pins stand up to 38 um
-from release 1.2's positions, because the floorplan stage places them by the
-netlist's placement (the table below is release 2.0's). The top's routing to
-the block must be redone against this table. The clock trunk check of this
-layout has four faults on one net (README, Status).
+Release 2.1 (run full10, README) holds release 1.2's function, laid out
+from the RTL. Against release 1.2 the register map's ``COMMIT.SETTLE`` and
+``STATUS.SETTLING`` stay as they were (Interface document), and software
+that mutes the front end requests the restart with its commit while the
+input is still muted. The outline and every pin's edge, layer, position and
+shape are release 1.2's: the floorplan stage takes the pins from the pin
+assignment (``constraints/daruma_ris_pins.tsv``, written from release 1.2's
+abstract), so a top routed to release 1.2 routes to this block unchanged.
+Release 2.0's pins stood up to 196 um from these positions.
 
 Each Liberty view is written in a session with only its own corner loaded,
 because with several corners loaded the fast view takes the slow corner's
@@ -76,7 +75,8 @@ Signal pins are on met3 on the west and east edges and on met2 on the north
 and south edges. Positions are pin centres along the edge in um from the
 south-west corner (y on the west and east edges, x on the north and south
 edges). The order column gives whether the positions rise or fall with the
-bit number, or neither. The abstract gives every pin's shape.
+bit number, or neither. The abstract gives every pin's shape, and the pin
+assignment gives each bit's centre and size.
 
 .. include:: integration_pins.rst
 

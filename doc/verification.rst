@@ -727,11 +727,25 @@ run above.
   on wiring faults; the cause in the router is not known, and the base flow
   of release 2.0 is not known to be free of it beyond the DRC deck's pass.
 * The testbench is the locked copy of release 1.2's and does not change in
-  release 2.0, so the SRAM port clock gates are exercised only through the
+  releases 2.0 and 2.1, so the SRAM port clock gates are exercised only through the
   macros' models, which act on a port only when its chip select is low. A
   design that gated a port off in a cycle that selects it would show as a
   read or write mismatch in every run; one that passed an extra edge would
   not show, since the model ignores unselected edges.
+
+* The ports' own clock nets, the stubs of ``chip_clk`` and ``hclk`` from
+  their pins to the root buffers, are held as blockages through the
+  router's passes on every layer in release 2.1, so the router does not
+  check them against the signal wires routed after them. The sign-off's DRC
+  and LVS are the checks there.
+* The pending report copy's offset after the front copy moves in whole
+  stages of about 0.3 ns. A layout whose offset comes out between 0.40 and
+  0.42 ns keeps its stage and misses the 0.40 ns hclk skew target, and one
+  whose offset is small takes hold buffers on the copies' 375 bits (101 to
+  369 in the trials of record r21).
+* The latest chip_clk register at ss moved between 5.95 and 6.33 ns over
+  the layouts of record r21 with the same settings, with the latest tap's
+  trunk path, which carries no delay stage to take off.
 
 Surviving mutants
 ^^^^^^^^^^^^^^^^^
