@@ -70,12 +70,30 @@ proc hold_trunk {nets} {
         # nets beside the hclk pin took the way of hclk's 18 um from its pin
         # to the root buffer, so the last pass on every layer routed it
         # again and narrowed it near the pin.
+        # The pin's own shape is left out of the blockage, since the router
+        # counts a pin under a blockage on its layer as a short.
         set port [llength [$net getBTerms]]
+        set pins {}
+        foreach term [$net getBTerms] {
+            foreach pin [$term getBPins] {
+                foreach shape [$pin getBoxes] {
+                    lappend pins [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                }
+            }
+        }
         foreach box [wire_boxes $wire] {
             lassign $box layer x0 y0 x1 y1
             set grow [expr {[$layer getName] in {met4 met5} || ($port && [$layer getName] in {met2 via2 met3 via3}) ? [$layer getSpacing] : 0}]
-            lappend blockages [odb::dbObstruction_create $block $layer \
-                [expr {$x0 - $grow}] [expr {$y0 - $grow}] [expr {$x1 + $grow}] [expr {$y1 + $grow}]]
+            set x0 [expr {$x0 - $grow}]
+            set y0 [expr {$y0 - $grow}]
+            set x1 [expr {$x1 + $grow}]
+            set y1 [expr {$y1 + $grow}]
+            set on_pin 0
+            foreach pin $pins {
+                lassign $pin pin_layer a0 b0 a1 b1
+                if {$pin_layer eq [$layer getName] && $x0 < $a1 && $x1 > $a0 && $y0 < $b1 && $y1 > $b0} { set on_pin 1 }
+            }
+            if {!$on_pin} { lappend blockages [odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1] }
         }
         $wire detach
     }
