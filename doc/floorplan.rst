@@ -518,7 +518,8 @@ root buffer. Held while the signals were routed, hclk was still routed
 again by the pass on every layer, which narrowed its met4 over the last
 7.7 um to the pin in each of three trials, where routed on met4 and met5
 alone it kept its width to the pin. The trunk check counts such a piece
-as a fault.
+as a fault. A held stub's blockage leaves out the pin's own shape, which
+the router would otherwise count as a short under a blockage.
 
 Every change of the ECO stage that takes the wires of a trunk net is routed
 the same way: the tap balance's stages in front of the spine drivers, the

@@ -109,13 +109,13 @@ strap held at the rail voltage.
 =================================== =========================== =============
 figure                              value                       source
 =================================== =========================== =============
-block's own static drop             0.11% (1.9 mV at 1.80 V)    full9
-share left to the top               2.89% (52.1 mV at 1.80 V)   3% less full9
-block power on the workload         135.0 mW                    full9
+block's own static drop             0.11% (1.9 mV at 1.80 V)    full12
+share left to the top               2.89% (52.1 mV at 1.80 V)   3% less full12
+block power on the workload         134.7 mW                    full12
 =================================== =========================== =============
 
-These figures come from sign-off run full9 (run record r20), whose layout
-is the delivered one (release 2.0). Each SRAM port is clocked only in the
+These figures come from sign-off run full12 (run record r21), whose layout
+is the delivered one (release 2.1). Each SRAM port is clocked only in the
 cycles that select it, which took the macros' clock power from 29.5 to
 14.0 mW on the workload (Floorplan document, Power budget). They rest on the fixed
 SRAM power of 6 mW for each buffer macro and 2 mW for the code bank, so they
@@ -138,21 +138,21 @@ hclk     north    20.0 ns   0.6 ns             0.05 ns       50 ns
 The insertion delay is the clock's delay from its port to the block's
 registers, and the skew the spread of those arrivals. They were measured by
 ``make clock-report`` (``scripts/clock_report.tcl``) on the database of the
-sign-off run full9 (runs/r20), each corner on its own extraction. The SRAM
-clock pins, each behind its port's clock gate, arrive 0.056 ns before the
-register mean at ss_100C_1v60, 0.054 ns at tt_025C_1v80 and 0.044 ns at
+sign-off run full12 (runs/r21), each corner on its own extraction. The SRAM
+clock pins, each behind its port's clock gate, arrive 0.026 ns before the
+register mean at ss_100C_1v60, 0.038 ns at tt_025C_1v80 and 0.033 ns at
 ff_n40C_1v95. The clock distribution is
 described in the Floorplan document (Clock distribution).
 
 ======== ============== =================== =================== ============
 clock    corner         insertion, min      insertion, max      skew
 ======== ============== =================== =================== ============
-chip_clk ss_100C_1v60   5.632 ns            6.016 ns            0.384 ns
-chip_clk tt_025C_1v80   3.005 ns            3.218 ns            0.213 ns
-chip_clk ff_n40C_1v95   1.972 ns            2.144 ns            0.171 ns
-hclk     ss_100C_1v60   2.553 ns            3.188 ns            0.635 ns
-hclk     tt_025C_1v80   1.381 ns            1.698 ns            0.317 ns
-hclk     ff_n40C_1v95   0.913 ns            1.123 ns            0.210 ns
+chip_clk ss_100C_1v60   5.944 ns            6.334 ns            0.390 ns
+chip_clk tt_025C_1v80   3.158 ns            3.377 ns            0.219 ns
+chip_clk ff_n40C_1v95   2.071 ns            2.240 ns            0.169 ns
+hclk     ss_100C_1v60   2.778 ns            3.082 ns            0.303 ns
+hclk     tt_025C_1v80   1.477 ns            1.635 ns            0.157 ns
+hclk     ff_n40C_1v95   0.970 ns            1.073 ns            0.104 ns
 ======== ============== =================== =================== ============
 
 The top balances its own clock tree against these insertion delays. Each

@@ -43,7 +43,13 @@ nets routing it again and narrowing it, whether the stub was left free
 during the signal nets (t7), held (t8) or held with its spacing (t9). A
 trunk-first pass on met1 to met5 narrowed it at once (t10), and a stub on
 met4 alone was narrowed as well (t3). Holding the port stubs through the
-passes on every layer (t12) ended the route stage with no fault.
+passes on every layer (t12) ended the route stage with no fault. Their
+blockages covered their own pins, though, which the router counted as two
+shorts at the chip_clk and hclk pins at the end of every routing, and
+``make metal-eco-trial`` on full10's build stopped on them ("routing pass 4
+leaves 2 violations"). The sign-off's DRC and LVS of full10 were clean.
+With the pins' shapes left out of the blockages (t14, t13's clock tree) the
+routing left no violation and the metal-only trial passed.
 
 Pins
 ----
@@ -74,20 +80,21 @@ skew was 0.20 to 0.30 ns.
 Trials
 ------
 
-===== ====================================================== ===== ===== ====== ===== ======
-trial change                                                 trunk hclk  chip   latest hold
-                                                             faults skew skew   chip   buffers
-===== ====================================================== ===== ===== ====== ===== ======
-full9 release 2.0                                            4     0.635 0.384  6.016 1,747
-eco9b full9's routing: trunk first, hclk leaf stages         7     0.387 0.466  6.106 2,271
-eco9c eco9b without leaf stages, pending stages taken out    0     0.403 0.517  6.168 1,964
-eco9e eco9c, taps priced by their own stages, three passes,  0     0.402 0.487  6.199 2,076
+===== ====================================================== ====== ===== ===== ====== =======
+trial change                                                 trunk  hclk  chip  latest hold
+                                                             faults skew  skew  chip   buffers
+===== ====================================================== ====== ===== ===== ====== =======
+full9 release 2.0                                            4      0.635 0.384 6.016  1,747
+eco9b full9's routing: trunk first, hclk leaf stages         7      0.387 0.466 6.106  2,271
+eco9c eco9b without leaf stages, pending stages taken out    0      0.403 0.517 6.168  1,964
+eco9e eco9c, taps priced by their own stages, three passes,  0      0.402 0.487 6.199  2,076
       port stubs held, wider mend
-t1    release 1.2's pins by centre, release 2.0's ECO order  1     0.229 0.412  6.039 1,867
-t2    t1's placement, trunk first in the ECO stage           3     0.199 0.390  5.954 1,837
-t1d   t1's routing, eco9c's ECO stage                        1     0.231 0.371  6.047 1,911
-t13   every change, pins in database units                   0     0.303 0.401  6.329 1,948
-===== ====================================================== ===== ===== ====== ===== ======
+t1    release 1.2's pins by centre, release 2.0's ECO order  1      0.229 0.412 6.039  1,867
+t2    t1's placement, trunk first in the ECO stage           3      0.199 0.390 5.954  1,837
+t1d   t1's routing, eco9c's ECO stage                        1      0.231 0.371 6.047  1,911
+t13   every change, pins in database units                   0      0.303 0.401 6.329  1,948
+t14   t13's clock tree, pins' shapes out of the blockages    0      0.303 0.390 6.334  1,910
+===== ====================================================== ====== ===== ===== ====== =======
 
 The trunk fix held on full9's routing (eco9c, eco9e) and on the layout with
 release 1.2's pins (t13); the release build is the third layout (below).
@@ -106,7 +113,52 @@ and wrote the same DEF files (4_cts.def sha256 d60ad09a..., 5_route.def
 Whole sign-off
 --------------
 
-full10 (``make signoff`` from a clean clone of commit b8ec8a3, with
-``--record``):
+full10 (``make signoff`` from a clean clone of b8ec8a3, with ``--record``)
+ended SIGNOFF PASS with 28 checks, and the trunk check passed on 500 nets.
+Two own checks failed: release-targets, on setup slack at ss of +0.181 ns,
+between a notch adaptation gate copy's registers in one tap and the notch
+rows of another, and release-targets-case, whose pin case passed because
+signoff/pending still listed the pins. ``make metal-eco-trial`` on its
+build then stopped on the two router markers at the port pins (Trunk,
+above). The cases now read an empty pending list, and the blockages leave
+the pins out (c911193).
 
-RESULTS-PENDING
+full12 (``make signoff`` from a clean clone of c911193, with ``--record``)
+ended SIGNOFF PASS with 28 checks, and every own check passed::
+
+    check_clock_trunk: pass: 500 trunk nets on met4 and met5 at twice the width (met5 35092 um, met4 39465 um, met3 1101 um, met2 611 um, met1 104 um)
+    release_targets: 312 pins against the assignment, 0 off, largest difference 0.000 um
+    release_targets: pass         hclk skew at ss, ns: 0.303 against <= 0.4
+    release_targets: pass         setup slack at ss, ns: 0.352408 against >= 0.3
+    release_targets: miss, listed hold buffers in the layout: 1910 against <= 1000
+    release_targets: miss, listed latest chip_clk register at ss, ns: 6.334 against <= 5.942
+    release-targets-case: the pin off its assignment fails
+
+Its pin table equals release 1.2's (doc/integration_pins.rst at 317ccc0,
+byte for byte). ``make metal-eco-trial`` on its build took a spare flop and
+two gates, moved no cell, rerouted 10 nets and left no violation. The
+release run on its build is below.
+
+=========================================== ============= ============== ===============
+figure                                      target        release 2.0    release 2.1
+                                                          (full9)        (full12)
+=========================================== ============= ============== ===============
+hold buffers                                at most 1,000 1,747          1,910 (listed)
+chip_clk skew at ss                         0.50 ns       0.384 ns       0.390 ns
+hclk skew at ss                             0.40 ns       0.635 ns       0.303 ns
+power on the workload                       140.0 mW      135.0 mW       134.7 mW
+worst data transition at ss                 0.70 ns       0.683 ns       0.673 ns
+latest chip_clk register at ss              5.942 ns      6.016 ns       6.334 ns (listed)
+setup slack at ss                           +0.30 ns      +0.879 ns      +0.352 ns
+clock nets above the leaf buffers at ss     0.40 ns       0.340 ns       0.350 ns
+pins against release 1.2                    equal         274 moved      equal
+hold at ss / ff                             met           +0.599/+0.131  +0.594/+0.144
+trunk check                                 0 faults      4              0
+cell area                                   figure        686,427 um2    677,986 um2
+IR drop                                     3%            0.11%          0.11%
+=========================================== ============= ============== ===============
+
+Not run: the hclk balance's stage removal did not act on full12 (the
+pending copy was 0.257 ns after the front copy), so on this layout it is
+shown only by the trials eco9c and eco9e. The power and IR figures rest on
+the SRAMs' typical-only views and are estimates.

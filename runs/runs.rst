@@ -39,8 +39,11 @@ s08 317ccc0 signoff   +0.417 so n/a      +0.134 so n/a      0   46.5%        ful
 s09 317ccc0 release   pass so   n/a      pass so   n/a      0   46.5%        release 1.2: SIGNOFF PASS with the release bars
 r19 03fcf35 signoff   +0.316 so n/a      +0.134 so n/a      0   46.6%        112 spare groups, 2.3% of cell area; metal trial
 r20 958b95a eco       +0.879 so n/a      +0.131 so n/a      0   46.9%        gate copies, balance on extracted wires, SRAM gates
+r21 c911193 eco       +0.352 so n/a      +0.144 so n/a      0   46.7%        pins from release 1.2, trunk first in the ECO, hclk 0.303 ns
 s10 958b95a signoff   +0.879 so n/a      +0.131 so n/a      0   46.9%        full9: SIGNOFF PASS; trunk 4 faults, 4 targets open
 s11 3474b50 release   pass so   n/a      pass so   n/a      0   46.9%        release 2.0: SIGNOFF PASS with the release bars
+s12 c911193 signoff   +0.352 so n/a      +0.144 so n/a      0   46.7%        full12: SIGNOFF PASS, every own check passes
+s13 pending release   pass so   n/a      pass so   n/a      0   46.7%        release 2.1: SIGNOFF PASS with the release bars
 === ======= ========= ========= ======== ========= ======== === ============ ==============================================
 
 b01 and b02 ran on the 3300 x 1650 um placement at LANES = 32. b03 and b04
@@ -95,3 +98,10 @@ whole sign-off runs full7 to full9. s10 is full9, made by ``make signoff``
 from a clean clone of commit 958b95a; the sign-off command passed, and the
 trunk check and four release targets stay open (README, Status). s11 is
 the release run on full9's build.
+
+r21 holds the trials of release 2.1 (pins from a committed assignment, the
+trunk routed first in the ECO stage, the port stubs held, hclk and tap
+balance on extracted wires) and the whole sign-off runs full10 and full12.
+s12 is full12, made by ``make signoff`` from a clean clone of commit c911193,
+where the sign-off command and every own check passed; s13 is the release
+run on its build.
