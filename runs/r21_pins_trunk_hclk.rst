@@ -137,7 +137,11 @@ ended SIGNOFF PASS with 28 checks, and every own check passed::
 Its pin table equals release 1.2's (doc/integration_pins.rst at 317ccc0,
 byte for byte). ``make metal-eco-trial`` on its build took a spare flop and
 two gates, moved no cell, rerouted 10 nets and left no violation. The
-release run on its build is below.
+sign-off command with ``--release`` on full12's build, at commit 8a66c46
+(which adds only records, pending rows and documents), ended SIGNOFF PASS
+with 29 checks and the record within its bounds (20 of 20 figures); the
+lock check is not applicable in the clone, and ``signoff lock`` passes on
+the checkout.
 
 =========================================== ============= ============== ===============
 figure                                      target        release 2.0    release 2.1

@@ -43,7 +43,7 @@ r21 c911193 eco       +0.352 so n/a      +0.144 so n/a      0   46.7%        pin
 s10 958b95a signoff   +0.879 so n/a      +0.131 so n/a      0   46.9%        full9: SIGNOFF PASS; trunk 4 faults, 4 targets open
 s11 3474b50 release   pass so   n/a      pass so   n/a      0   46.9%        release 2.0: SIGNOFF PASS with the release bars
 s12 c911193 signoff   +0.352 so n/a      +0.144 so n/a      0   46.7%        full12: SIGNOFF PASS, every own check passes
-s13 pending release   pass so   n/a      pass so   n/a      0   46.7%        release 2.1: SIGNOFF PASS with the release bars
+s13 8a66c46 release   pass so   n/a      pass so   n/a      0   46.7%        release 2.1: SIGNOFF PASS with the release bars
 === ======= ========= ========= ======== ========= ======== === ============ ==============================================
 
 b01 and b02 ran on the 3300 x 1650 um placement at LANES = 32. b03 and b04

@@ -24,8 +24,9 @@ clone of it (run full12, runs/r21) rebuilt everything from the RTL and gave
 **SIGNOFF PASS** with 28 checks and `--record`, and every own check passed,
 the trunk check (500 nets, no fault) and the release targets (two listed
 misses) included. The sign-off command with the release bars on full12's
-build ended SIGNOFF PASS (record r21 gives its checks and the record
-comparison). CI passed on a clean clone of c911193 (9.5 minutes); the
+build, at commit 8a66c46, ended SIGNOFF PASS with 29 checks and recorded
+figures within their bounds (the lock check is not applicable in the clone;
+`signoff lock` passes on the checkout). CI passed on a clean clone of c911193 (9.5 minutes); the
 commits after it add records and documents. The sources are release 2.0's:
 rtl/, model/ and tb/ are unchanged, and tb/ is the locked testbench. Release
 2.1 changes the layout flow only: the pins come from a committed pin
