@@ -84,6 +84,7 @@ offset   name         access reset      fields
 0x014    ADAPT        RW     0x00000414 [4:0] MU, [11:8] MISS_LIMIT, a write
                                         of 0 stores 1
 0x018    IRQ_CFG      RW     0x00000000 [0] ON_LOCK, [1] ON_LOSS, [2] ON_DET,
+                                        [4] ON_MISSED (from release 2.2),
                                         [15:8] DET_MIN, [23:16] EVERY (0 off)
 0x01C    COMMIT       RW     0x00000000 write [0] GO, [1] SETTLE (with GO:
                                         restart the floor settling, from
@@ -93,7 +94,8 @@ offset   name         access reset      fields
 0x020    STATUS       RO     0x00000000 [0] CHIP_READY, [1] SET_BUSY0,
                                         [2] SET_BUSY1, [3] SETTLING (from
                                         release 1.2)
-0x024    IRQ_STATUS   W1C    0x00000000 [0] LOCK, [1] LOSS, [2] DET, [3] EVERY
+0x024    IRQ_STATUS   W1C    0x00000000 [0] LOCK, [1] LOSS, [2] DET, [3] EVERY,
+                                        [4] MISSED (from release 2.2)
 0x028    REP_MISSED   RO     0x00000000 [15:0] reports replaced unseen,
                                         saturating
 0x100    REP_SEQ      RO     0x00000000 [15:0] seq, [31:16] dropped
@@ -175,15 +177,29 @@ report update against a bus read   the front report changes only at a read of
                                    REP_SEQ, so reads after REP_SEQ never mix reports
 reset during a report transfer     see Resets during transfers below
 polling REP_SEQ                    each read returns the newest report received
+new report against a read of       a read of REP_SEQ whose address phase is the
+REP_SEQ                            hclk cycle from L to L + 1 (see Resets during
+                                   transfers) moves the pending report to the
+                                   front, so the new report replaces nothing
+                                   unseen and no missed event occurs
+IRQ_STATUS clear and an event in   the bit stays set. This holds for each of the
+one cycle                          five bits, MISSED included
+IRQ_CFG write and a missed event   the event is judged with ON_MISSED as it was
+in one cycle                       before the write, and the written value applies
+                                   from the next cycle. Clearing ON_MISSED does not
+                                   clear MISSED
+missed event with REP_MISSED at    REP_MISSED stays at 0xFFFF, and MISSED is set as
+0xFFFF                             for any other missed event
 abort against a segment end        a segment whose 64th chip was valid in its period
                                    is complete and decided even if the period is
                                    aborted later; the period is still not released
-hrst_n alone                       bus registers reset, the report and REP_MISSED
-                                   clear, a waiting access is abandoned, the chip
-                                   side keeps running and takes the reset
-                                   configuration (active set 0) from the next period
-                                   after the bus side resends it. Code-window
-                                   accesses end with ERROR until COMMIT.BUSY clears
+hrst_n alone                       bus registers reset (ON_MISSED and MISSED
+                                   included), the report and REP_MISSED clear, a
+                                   waiting access is abandoned, the chip side keeps
+                                   running and takes the reset configuration (active
+                                   set 0) from the next period after the bus side
+                                   resends it. Code-window accesses end with ERROR
+                                   until COMMIT.BUSY clears
 chip_rst_n alone                   chip side, sample path and reports reset, bus
                                    registers kept, configuration resent, first
                                    period after it uses the committed configuration
@@ -290,6 +306,12 @@ hclk edge after R, loads it into the pending copy at L + 1 and counts it as
 arrived at L + 2. From L + 3 it is the pending report and IRQ_STATUS holds its
 events.
 
+A missed event occurs when the bus side sees a report at L while a pending
+report is valid and no read of REP_SEQ has its address phase in the cycle from
+L to L + 1. REP_MISSED counts it at L + 1, and when ON_MISSED is 1,
+IRQ_STATUS.MISSED is set at the same edge. MISSED therefore reads 1 from
+L + 1, two cycles before the other bits of that report (L + 3).
+
 ========== ============== ===================================================
 reset      asserted       outcome
 ========== ============== ===================================================
@@ -304,8 +326,9 @@ hrst_n     any time       the bus side clears the pending and front reports,
 chip_rst_n before L       the report is lost. The pending and front reports
                           are kept
 chip_rst_n from L to L+2  the report is discarded. A pending report that it
-                          replaced is lost as well and counted in REP_MISSED.
-                          The front report is kept
+                          replaced is lost as well and counted in REP_MISSED,
+                          and MISSED is set if ON_MISSED is 1. The front
+                          report is kept
 chip_rst_n after L+2      the report has arrived and is kept, as is the front
                           report
 ========== ============== ===================================================

@@ -507,15 +507,25 @@ received (pending) and the report shown to reads (front). A read of
 stays unchanged until the next read of ``REP_SEQ``, so a read sequence that
 starts with ``REP_SEQ`` never mixes two periods, and polling ``REP_SEQ``
 always finds the newest report. A report that replaces a pending one that was
-never shown increments ``REP_MISSED``.
+never shown increments ``REP_MISSED``, which saturates at 0xFFFF. From release
+2.2 the same event also sets ``IRQ_STATUS.MISSED`` (see Interrupt).
 
 Interrupt
 ---------
 
-``irq`` is the OR of the sticky bits of ``IRQ_STATUS``. When a report reaches
-the bus side, the bits are set for the events that ``IRQ_CFG`` enables: a
-lock, a loss, a detection count (set detection bits of the report) of at
-least ``IRQ_CFG.DET_MIN``, or every ``IRQ_CFG.EVERY``-th report.
+``irq`` is the OR of the five sticky bits of ``IRQ_STATUS``. When a report
+reaches the bus side, the bits are set for the events that ``IRQ_CFG`` enables:
+a lock, a loss, a detection count (set detection bits of the report) of at
+least ``IRQ_CFG.DET_MIN``, every ``IRQ_CFG.EVERY``-th report, or (from
+release 2.2) a missed report.
+
+A missed report is the event that increments ``REP_MISSED``. The new report
+reaches the bus side while the pending copy is valid, and no read of
+``REP_SEQ`` moves the pending copy to the front in that cycle. The event sets
+MISSED also after ``REP_MISSED`` has saturated. MISSED is set when the new
+report is loaded into the pending copy, two hclk cycles before the other bits,
+which are judged from the pending copy once the report has arrived (Interface
+document, section Resets during transfers).
 
 Crossings
 ---------
