@@ -488,5 +488,162 @@ signoff: gds views
 	tail -n 60 $(BUILD)/long_runs.log; \
 	exit $$status
 
+# release 2.2: an interrupt for reports replaced unseen, as a metal-only ECO
+# The change stands as patches in eco/, applied to a copy of the sources, and
+# is built from the spare cells of release 2.1's routed database, which the
+# targets above still build unchanged.
+ECO_DIR := $(BUILD)/eco
+ECO_SOURCE := $(ECO_DIR)/source
+ECO_PATCHES := eco/rtl.patch eco/model.patch eco/tb.patch
+ECO_CONFIG := signoff/$(TOP)_eco.toml
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
+ECO_LAYOUT_DIR := $(ECO_DIR)/layout
+ECO_VIEWS_DIR := $(ECO_DIR)/views
+ECO_RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
+ECO_FINAL := $(ECO_LAYOUT_DIR)/6_final
+
+.PHONY: eco-source eco-synth eco-bench eco-design-bench eco-ratios eco-layout eco-gds eco-views eco-check-trunk \
+	eco-check-layers eco-transition-report eco-scan-sim eco-xprop eco-check-views eco-clock-report eco-hold-classes \
+	eco-release-targets eco-layout-image eco-slew-case eco-power-groups eco-pin-table eco-signoff
+
+# the patched copy, and a design description whose paths lead into it
+# The copy is made again only when a patch or a copied file changes, since
+# the ratio runs read it while other targets run.
+ECO_COPIED := rtl model tb tests constraints tools design.json
+eco_source_inputs = $(ECO_PATCHES) scripts/eco_design.py $(shell find $(ECO_COPIED) -type f | sort)
+eco_source_command = rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE) && cp -r $(ECO_COPIED) $(ECO_SOURCE)/ \
+	&& for patch in $(ECO_PATCHES); do \
+		patch --quiet --no-backup-if-mismatch -p1 -d $(ECO_SOURCE) < $$patch || { echo "eco-source: $$patch does not apply"; exit 1; }; \
+	done \
+	&& python3 scripts/eco_design.py $(ECO_SOURCE) > $(ECO_DIR)/design.json \
+	&& echo "eco-source: $(words $(ECO_PATCHES)) patches applied in $(ECO_SOURCE)"
+eco-source:
+	$(call stage,eco-source,$(eco_source_inputs),eco_source_command,$(ECO_SOURCE)/design.json $(ECO_DIR)/design.json)
+
+eco_synth_inputs = $(ECO_SOURCE)/tools/synth.tcl $(ECO_SOURCE)/design.json $(ECO_RTL_FILES) $(FUNC_SDC) $(KIT_FILES)
+eco_synth_command = mkdir -p $(ECO_SYNTH_DIR) && $(call eco_synthesis_command,$(ECO_SOURCE),$(ECO_SYNTH_DIR))
+eco-synth: kit eco-source
+	$(call stage,eco-synth,$(eco_synth_inputs),eco_synth_command,$(ECO_NETLIST))
+
+# the patched design's own sign-off runs: sources, bench, coverage and mutants
+eco-design-bench: eco-source
+	signoff run $(ECO_CONFIG) -D build=$(BUILD) --only design,bench --out $(ECO_DIR)/signoff/design_bench -j $(THREADS)
+
+eco-bench: eco-source
+	signoff run $(ECO_CONFIG) -D build=$(BUILD) --only lock,design,bench,coverage,mutants --out $(ECO_DIR)/signoff/bench -j $(THREADS)
+
+# the stepped crossing runs of the patched bench at the other hclk periods
+eco-ratios: eco-source
+	THREADS=$(THREADS) BUILD=$(abspath $(ECO_DIR)) $(ECO_SOURCE)/tests/ratios/run.sh
+
+# the change on the routed database of release 2.1, in spare cells only
+eco_layout_inputs = flow/setup.tcl flow/reports.tcl flow/metal_eco.tcl flow/missed_eco.tcl flow/eco_cells.tcl flow/geometry.tcl \
+	flow/trunk_routing.tcl scripts/clock_trace.tcl scripts/scan_trace.tcl $(FLOW_SDC) $(LAYOUT_DIR)/6_final.odb $(NETLIST) \
+	$(ECO_NETLIST) $(KIT_FILES)
+eco_layout_command = mkdir -p $(ECO_LAYOUT_DIR) && METAL_ECO_START=$(LAYOUT_DIR)/6_final.odb RELEASE_NETLIST=$(NETLIST) \
+	ECO_NETLIST=$(ECO_NETLIST) LAYOUT_DIR=$(ECO_LAYOUT_DIR) $(call router_command,flow/missed_eco.tcl,$(ECO_LAYOUT_DIR)/6_final.log) \
+	&& grep -E '^metal eco' $(ECO_LAYOUT_DIR)/6_final.log
+eco-layout: eco eco-synth
+	$(call stage,eco-layout,$(eco_layout_inputs),eco_layout_command,$(ECO_FINAL).odb $(ECO_FINAL).def $(ECO_FINAL).v)
+
+eco_gds_command = LAYOUT_DIR=$(ECO_LAYOUT_DIR) $(PYTHON_EXE) flow/gds.py
+# The stage's transition check with a limit of 0.10 ns on the ECO'd
+# database must fail and name a spare's pin.
+eco-slew-case: eco-layout
+	@if SLEW_CASE_DESIGN=$(ECO_FINAL).odb SLEW_CASE_REPORT=$(ECO_DIR)/slew_case.rpt SLEW_CASE_LIMIT=0.10 \
+		$(call router_script,tests/cases/metal_eco_slew.tcl,$(ECO_DIR)/slew_case.log); then \
+		echo "eco-slew-case: the check passed transitions over 0.10 ns"; exit 1; fi
+	@grep -q '^metal eco fault: spare_' $(ECO_DIR)/slew_case.log \
+		|| { echo "eco-slew-case: the check failed without naming a spare's pin"; tail -n 5 $(ECO_DIR)/slew_case.log; exit 1; }
+	@echo "eco-slew-case: transitions over the limit are caught"
+
+eco-gds: eco-layout
+	$(call stage,eco-gds,flow/gds.py $(ECO_FINAL).def $(KIT_FILES),eco_gds_command,$(ECO_FINAL).gds)
+
+# hand-off views of the ECO'd layout, one session a corner
+ECO_VIEW_FILES := $(subst $(VIEWS_DIR),$(ECO_VIEWS_DIR),$(VIEW_FILES))
+eco_views_inputs = flow/views.tcl flow/grade.tcl constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc /opt/signoff/sdc.tcl \
+	$(ECO_FINAL).odb $(ECO_FINAL).gds $(KIT_FILES)
+eco_views_command = mkdir -p $(ECO_VIEWS_DIR) && for corner in $(VIEW_CORNERS); do \
+	VIEW_CORNER=$$corner VIEWS_DIR=$(ECO_VIEWS_DIR) LAYOUT_DIR=$(ECO_LAYOUT_DIR) \
+		$(call router_command,flow/views.tcl,$(ECO_VIEWS_DIR)/views_$$corner.log) || exit 1; \
+	done && cp $(ECO_FINAL).gds $(ECO_VIEWS_DIR)/$(TOP).gds
+eco-views: eco-gds
+	$(call stage,eco-views,$(eco_views_inputs),eco_views_command,$(ECO_VIEW_FILES))
+
+# the project's own checks on the ECO'd layout
+eco-check-trunk: eco-layout
+	@TRUNK_REPORT=$(ECO_DIR)/check_trunk.rpt $(call check_trunk_command,$(ECO_FINAL).odb,$(ECO_DIR)/check_trunk.log); \
+	status=$$?; grep 'check_clock_trunk:' $(ECO_DIR)/check_trunk.log; exit $$status
+
+eco-check-layers: eco-layout
+	@$(call check_layers_command,$(ECO_FINAL).odb,$(ECO_DIR)/check_layers.log); \
+	status=$$?; grep 'check_signal_layers:' $(ECO_DIR)/check_layers.log; exit $$status
+
+eco-transition-report: eco-layout
+	@$(call transition_command,$(ECO_FINAL).odb,constraints/$(TOP)_func.sdc,$(ECO_DIR)/transition_report.rpt,$(ECO_DIR)/transition_report.log); \
+	status=$$?; grep 'transition_report:' $(ECO_DIR)/transition_report.log; exit $$status
+
+eco-scan-sim: eco-layout
+	@$(MAKE) --no-print-directory scan-sim PLACED_DEF=$(ECO_FINAL).def PLACED_NETLIST=$(ECO_FINAL).v SCAN_DIR=$(ECO_DIR)/scan
+
+# four-state simulation from reset of the patched RTL, and of the ECO'd netlist
+eco-xprop: eco-layout $(XPROP_MODELS)
+	@mkdir -p $(ECO_DIR)/xprop $(ECO_DIR)/xprop_netlist
+	@$(MAKE) --no-print-directory xprop RTL_FILES="$(ECO_RTL_FILES)" XPROP_DIR=$(ECO_DIR)/xprop
+	@$(MAKE) --no-print-directory xprop RTL_FILES="$(ECO_FINAL).v" XPROP_DIR=$(ECO_DIR)/xprop_netlist XPROP_PLUSARGS=+scan_chains
+
+eco-check-views: eco-views
+	@$(call check_views_command,$(ECO_VIEWS_DIR),$(ECO_DIR)/check_views.log)
+
+eco-clock-report: eco-layout
+	@$(call clock_report_command,$(ECO_FINAL).odb,$(ECO_DIR)/clock_report)
+
+eco-hold-classes: eco-layout
+	@HOLD_DESIGN=$(ECO_FINAL).odb $(call router_command,scripts/hold_classes.tcl,$(ECO_DIR)/hold_classes.log); \
+	status=$$?; grep '^hold ' $(ECO_DIR)/hold_classes.log; exit $$status
+
+eco-power-groups: eco-hold-classes
+	python3 scripts/power_groups.py $(ECO_DIR)/signoff/whole $(ECO_FINAL).v --limits signoff/$(TOP).limits.toml \
+		--hold-log $(ECO_DIR)/hold_classes.log --clock > $(ECO_DIR)/power_groups.txt; \
+	status=$$?; cat $(ECO_DIR)/power_groups.txt; exit $$status
+
+# release 2.1's bars on the ECO'd layout, with its pins against release 1.2's
+eco-release-targets:
+	python3 scripts/release_targets.py --clock-report $(ECO_DIR)/clock_report/ss_100C_1v60.txt --hold-log $(ECO_DIR)/hold_classes.log \
+		--transition-report $(ECO_DIR)/transition_report.rpt --signoff-report $(ECO_DIR)/signoff/whole/report.json \
+		--pins $(ECO_DIR)/pins_signal.rst $(ECO_DIR)/pins_supply.rst \
+		--abstract $(ECO_VIEWS_DIR)/$(TOP).lef --assignment constraints/$(TOP)_pins.tsv
+
+eco-pin-table: eco-views
+	tclsh scripts/pin_table.tcl $(ECO_VIEWS_DIR)/$(TOP).lef signal > $(ECO_DIR)/pins_signal.rst
+	tclsh scripts/pin_table.tcl $(ECO_VIEWS_DIR)/$(TOP).lef supply > $(ECO_DIR)/pins_supply.rst
+
+eco-layout-image: eco-layout
+	@QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT_DIR) LAYOUT_DEF=$(ECO_FINAL).def IMAGE=$(ECO_DIR)/layout.png \
+		openroad -no_init -exit scripts/layout_image.tcl > $(ECO_DIR)/layout_image.log 2>&1 \
+		|| { tail -n 20 $(ECO_DIR)/layout_image.log; exit 1; }
+	@test -s $(ECO_DIR)/layout.png && echo "eco-layout-image: $(ECO_DIR)/layout.png"
+
+# release 2.2 from a clean clone: release 2.1's database, the ECO, its
+# sign-off with every own check, and the hand-off views
+ECO_CHECKS := eco-check-trunk eco-check-layers eco-slew-case eco-scan-sim eco-xprop eco-check-views
+ECO_REPORTS := eco-transition-report eco-clock-report eco-hold-classes eco-power-groups eco-pin-table eco-layout-image \
+	eco-release-targets release-targets-case
+eco-signoff: eco-gds eco-views
+	@status=0; \
+	( $(MAKE) --no-print-directory -k eco-ratios > $(ECO_DIR)/ratios.log 2>&1 ) & ratios=$$!; \
+	for target in $(ECO_CHECKS); do \
+		$(MAKE) --no-print-directory $$target || { echo "eco-signoff: $$target failed"; status=1; }; \
+	done; \
+	signoff run $(ECO_CONFIG) -D build=$(BUILD) --out $(ECO_DIR)/signoff/whole -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	for target in $(ECO_REPORTS); do \
+		$(MAKE) --no-print-directory $$target || { echo "eco-signoff: $$target failed"; status=1; }; \
+	done; \
+	wait $$ratios || { echo "eco-signoff: eco-ratios failed"; status=1; }; \
+	tail -n 30 $(ECO_DIR)/ratios.log; \
+	exit $$status
+
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(VIEWS_DIR) $(BUILD)/views_case $(SCAN_DIR) $(EQUIVALENCE_DIR) $(STAMPS) $(BUILD)/signoff/bench $(BUILD)/signoff/early

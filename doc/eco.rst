@@ -113,3 +113,132 @@ Fillers do not count as cells in these figures. Run full6 (record r18)
 measured 150 cells added, 0 moved and 759 nets rerouted: the 132 cells of the
 change, 18 slew buffers on its nets and 2 diodes, with no hold buffer, and
 290 nets that the stage routed with their neighbours.
+
+Release 2.2 ECO
+===============
+
+Release 2.2 adds ``IRQ_CFG.ON_MISSED`` and ``IRQ_STATUS.MISSED`` (Interface
+document, Register map) to the routed layout of release 2.1 as a metal-only
+ECO. The RTL, model and testbench changes stand as patches in ``eco/``, which
+``make eco-source`` applies to a copy under ``build/eco/source``. ``make``
+still builds release 2.1 from the committed sources, and ``make eco-signoff``
+builds its final database, applies the ECO to it, signs the result off with
+every own check and writes the hand-off views.
+
+Patch
+-----
+
+The patched ``ris_regs`` adds two registers on hclk with a reset on
+``hrst_n``. ``irq_on_missed`` stands outside the clock-gated working bank,
+because the spare flop that holds it sits on an ungated leaf net.
+
+================================ =========================================================
+register                         next state
+================================ =========================================================
+``irq_on_missed``                ``reg_wdata[4]`` at a write of IRQ_CFG, else held
+``irq_status[4]``                held unless a write of IRQ_STATUS has ``reg_wdata[4]`` set,
+                                 and set by ``irq_on_missed`` with a missed event
+================================ =========================================================
+
+A missed event is ``report_new_h & pending_valid & ~report_take``, the
+increment of ``REP_MISSED`` without its saturation term. ``irq`` and bit 4 of
+the read data of IRQ_CFG and IRQ_STATUS take the new registers. No other
+register's next state changes, and the ports stay as they are.
+
+Logic
+-----
+
+``flow/missed_eco.tcl`` builds the change with the procedures of
+``flow/metal_eco.tcl``. It stops unless the synthesized netlists of release
+2.1 and of the patched RTL differ by exactly these two registers. The new
+logic reads only nets of release 2.1 whose function is fixed by the RTL, each
+named as release 2.1's database names it and checked by its driver's cell
+type, so that a database that differs stops the stage.
+
+================================== ============================================
+net of release 2.1                 function
+================================== ============================================
+``_1540_``                         IRQ_CFG address decode, inverted
+``_1524_``                         IRQ_STATUS address decode, inverted
+``u_ahb_slave.u_regs._0019_``      IRQ_CFG write, inverted
+``net1213``                        ``data_write``, inverted
+``net9505``                        ``ahb_hwdata[4]`` behind its hold buffer
+``u_ahb_slave.u_regs._0030_``      ``report_new_h``
+``u_ahb_slave.u_regs._0012_``      ``report_take``, inverted
+``u_ahb_slave.u_regs.pending_valid`` ``pending_valid``
+``_1700_``                         register read data, bit 4, ahead of the
+                                   ``data_read`` gate
+``net2401``                        OR of ``irq_status[3:0]``
+================================== ============================================
+
+Eighteen spare cells make the change. A function that the spare mix lacks
+is made of its gates: the three-input AND of the missed event is two NAND2
+and a NOR2, the read data's AND-OR of the two addresses is three NAND2
+behind two inverters, and MISSED's next state, the OR of the kept bit and
+the event, is a MUX2 whose select is the event.
+
+============ ===== ===========================================================
+spare        count use
+============ ===== ===========================================================
+``sdfrtp_1`` 2     ``irq_on_missed``, ``irq_status[4]``
+``mux2_1``   2     ON_MISSED's hold, MISSED's next state
+``nand2_1``  6     missed event (two), clear with ``ahb_hwdata[4]``, read
+                   data (three)
+``nor2_1``   2     missed event, IRQ_STATUS write
+``and2_1``   1     MISSED kept
+``or2_1``    2     ``irq``, read data bit 4
+``inv_2``    2     IRQ_CFG and IRQ_STATUS address decodes
+``buf_2``    1     IRQ_STATUS address decode to the new gates
+============ ===== ===========================================================
+
+Each cell is the nearest free spare of its kind to the pins that it joins:
+MISSED and its logic beside ``irq_status[3]``, ON_MISSED between that logic
+and the read data gate, which both read it, the read data's gates beside
+the standing read data driver, and the ``irq`` gate beside the OR of the
+four other bits. The IRQ_STATUS decode is a weak NAND2 that already drives
+about 80 um of wire, so a spare buffer beside it drives the new loads. The two gates that feed standing logic (``irq`` and read data
+bit 4) go between the standing driver and its net, so the standing loads
+stay on their net. Each flop hangs on the leaf net of the nearest register that is
+clocked from hclk without a clock gate, takes the reset net of the register
+that it joins (``irq_status[3]``, ``irq_on_lock``), and goes into the hclk
+scan chain ahead of its nearest scan flop. The chain grows by two flops,
+which keeps the new logic tested.
+
+Routing and timing
+------------------
+
+The change's nets and the nets that lose a pin (the spares' tie nets, and
+the two standing drivers' nets) lose their wires. Nets of more than eight
+pins that only gain one, such as the leaf clock and reset nets, keep them.
+Global routing runs as an incremental session, the clock trunk is held
+aside, every cell is locked, and detailed routing runs until no violation
+is left. No cell can be added, so there is no repair: a path that misses
+timing, hold included, must be mended by another choice of spares or by a
+spare buffer in the path. The stage reports setup and hold through the new
+pins on extracted wires and stops on a routing or antenna violation, a cell
+that was added, moved, turned or changed, or a broken scan chain.
+
+Goals
+-----
+
+``signoff/daruma_ris_eco.toml`` includes the specification's limits unchanged
+and freezes base layers, placement, pins, pin order, outline, ports and the
+clock tree against release 2.1's final database. The clock tree's exception
+names only the two spare flops, its new sinks.
+
+============== ===== ==========================================================
+figure         bound derivation
+============== ===== ==========================================================
+cells_added    0     metal-only
+cells_moved    0     metal-only
+cells_resized  0     metal-only
+nets_rerouted  200   about 45 nets that the change touches, and about two neighbours
+                     for each of them whose wires the router moves
+power_mw       140.0 release 2.1's bar
+============== ===== ==========================================================
+
+Release 2.1's other bars hold on the result and are checked by ``make
+eco-release-targets``: chip_clk skew at most 0.50 ns, hclk skew at most
+0.40 ns, worst data transition at most 0.70 ns, setup slack at least
++0.30 ns, clock nets above the leaf buffers within 0.40 ns, no fault in the
+trunk check, and pins equal to release 1.2's.

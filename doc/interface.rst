@@ -183,11 +183,15 @@ REP_SEQ                            hclk cycle from L to L + 1 (see Resets during
                                    front, so the new report replaces nothing
                                    unseen and no missed event occurs
 IRQ_STATUS clear and an event in   the bit stays set. This holds for each of the
-one cycle                          five bits, MISSED included
-IRQ_CFG write and a missed event   the event is judged with ON_MISSED as it was
-in one cycle                       before the write, and the written value applies
-                                   from the next cycle. Clearing ON_MISSED does not
-                                   clear MISSED
+one cycle                          five bits, MISSED included. A write acts in its
+                                   data phase, so a clear whose data phase is the
+                                   cycle from L to L + 1 leaves MISSED set, and one
+                                   in the next data phase clears it
+IRQ_CFG write and a missed event   a write whose data phase is the cycle from L to
+in one cycle                       L + 1 comes too late for the event, which is
+                                   judged with ON_MISSED as it was. The written
+                                   value applies from the next cycle. Clearing
+                                   ON_MISSED does not clear MISSED
 missed event with REP_MISSED at    REP_MISSED stays at 0xFFFF, and MISSED is set as
 0xFFFF                             for any other missed event
 abort against a segment end        a segment whose 64th chip was valid in its period

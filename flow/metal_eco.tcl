@@ -217,3 +217,28 @@ proc metal_eco_rerouted {} {
     }
     return $changed
 }
+
+# Pins of touched nets over a transition limit or their capacitance limit
+# at the slow corner, on the parasitics in force. Each is printed, and the
+# count is returned.
+proc metal_eco_slew_faults {report limit} {
+    set touched [dict create]
+    foreach net $::eco_changed_nets {
+        foreach iterm [$net getITerms] {
+            dict set touched [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName] 1
+        }
+    }
+    set_max_transition $limit [current_design]
+    report_check_types -corner slow -max_slew -max_capacitance -violators > $report
+    set channel [open $report]
+    set faults 0
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-} $line -> pin] && [dict exists $touched [string map {\\ {}} $pin]]} {
+            puts "metal eco fault: $line"
+            incr faults
+        }
+    }
+    close $channel
+    puts "metal eco: $faults pins of touched nets over $limit ns or their capacitance limit at the slow corner"
+    return $faults
+}
