@@ -503,9 +503,9 @@ ECO_VIEWS_DIR := $(ECO_DIR)/views
 ECO_RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
 ECO_FINAL := $(ECO_LAYOUT_DIR)/6_final
 
-.PHONY: eco-source eco-synth eco-bench eco-design-bench eco-ratios eco-layout eco-gds eco-views eco-check-trunk \
+.PHONY: eco-source eco-synth eco-bench eco-design-bench eco-ratios eco-bench-long eco-layout eco-gds eco-views eco-check-trunk \
 	eco-check-layers eco-transition-report eco-scan-sim eco-xprop eco-check-views eco-clock-report eco-hold-classes \
-	eco-release-targets eco-layout-image eco-slew-case eco-power-groups eco-pin-table eco-signoff
+	eco-release-targets eco-release-targets-case eco-layout-image eco-slew-case eco-power-groups eco-pin-table eco-signoff
 
 # the patched copy, and a design description whose paths lead into it
 # The copy is made again only when a patch or a copied file changes, since
@@ -536,6 +536,11 @@ eco-bench: eco-source
 # the stepped crossing runs of the patched bench at the other hclk periods
 eco-ratios: eco-source
 	THREADS=$(THREADS) BUILD=$(abspath $(ECO_DIR)) $(ECO_SOURCE)/tests/ratios/run.sh
+
+# the patched bench's long run: REP_MISSED driven to saturation, with MISSED
+# checked at and after it
+eco-bench-long: eco-source
+	THREADS=$(THREADS) BUILD=$(abspath $(ECO_DIR)) $(ECO_SOURCE)/tests/bench/run.sh "+test=missed_count +watchdog_us=500000"
 
 # the change on the routed database of release 2.1, in spare cells only
 eco_layout_inputs = flow/setup.tcl flow/reports.tcl flow/metal_eco.tcl flow/missed_eco.tcl flow/eco_cells.tcl flow/geometry.tcl \
@@ -616,6 +621,9 @@ eco-release-targets:
 		--pins $(ECO_DIR)/pins_signal.rst $(ECO_DIR)/pins_supply.rst \
 		--abstract $(ECO_VIEWS_DIR)/$(TOP).lef --assignment constraints/$(TOP)_pins.tsv
 
+eco-release-targets-case: eco-views
+	@$(MAKE) --no-print-directory release-targets-case VIEWS_DIR=$(ECO_VIEWS_DIR)
+
 eco-pin-table: eco-views
 	tclsh scripts/pin_table.tcl $(ECO_VIEWS_DIR)/$(TOP).lef signal > $(ECO_DIR)/pins_signal.rst
 	tclsh scripts/pin_table.tcl $(ECO_VIEWS_DIR)/$(TOP).lef supply > $(ECO_DIR)/pins_supply.rst
@@ -630,10 +638,10 @@ eco-layout-image: eco-layout
 # sign-off with every own check, and the hand-off views
 ECO_CHECKS := eco-check-trunk eco-check-layers eco-slew-case eco-scan-sim eco-xprop eco-check-views
 ECO_REPORTS := eco-transition-report eco-clock-report eco-hold-classes eco-power-groups eco-pin-table eco-layout-image \
-	eco-release-targets release-targets-case
+	eco-release-targets eco-release-targets-case
 eco-signoff: eco-gds eco-views
 	@status=0; \
-	( $(MAKE) --no-print-directory -k eco-ratios > $(ECO_DIR)/ratios.log 2>&1 ) & ratios=$$!; \
+	( $(MAKE) --no-print-directory -k eco-ratios eco-bench-long > $(ECO_DIR)/long_runs.log 2>&1 ) & long=$$!; \
 	for target in $(ECO_CHECKS); do \
 		$(MAKE) --no-print-directory $$target || { echo "eco-signoff: $$target failed"; status=1; }; \
 	done; \
@@ -641,8 +649,8 @@ eco-signoff: eco-gds eco-views
 	for target in $(ECO_REPORTS); do \
 		$(MAKE) --no-print-directory $$target || { echo "eco-signoff: $$target failed"; status=1; }; \
 	done; \
-	wait $$ratios || { echo "eco-signoff: eco-ratios failed"; status=1; }; \
-	tail -n 30 $(ECO_DIR)/ratios.log; \
+	wait $$long || { echo "eco-signoff: eco-ratios or eco-bench-long failed"; status=1; }; \
+	tail -n 30 $(ECO_DIR)/long_runs.log; \
 	exit $$status
 
 clean:

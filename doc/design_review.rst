@@ -503,3 +503,68 @@ busiest column gap. Record r21 gives the runs.
      - the section gives its position
      - none needed
      - fixed
+
+Release 2.2 ECO
+---------------
+
+The change of release 2.2 (Specification document, Interrupt; Interface
+document, Register map, Where requests meet and Resets during transfers;
+Release 2.2 ECO document) was reviewed by a reviewer who read only the
+requirements, those sections and the figures of the first ECO layout: the
+spares taken, the new nets' lengths, and setup and hold through the new
+pins. The reviewer worked the missed event against a clear, ``hrst_n``,
+``chip_rst_n`` from L to L + 2 and saturation, the spares' drive against the
+new nets, with no cell to be added, the scan chains against the test
+program, and ``irq``'s budget with one more gate. The events, hrst_n,
+chip_rst_n and saturation cases hold as documented. ``irq`` keeps +4.74 ns
+of setup at ss on that layout (7.72 ns arrival against 12.46 ns required)
+and +0.59 ns of hold at ff, and the longest chain and so the shift time do
+not change. The first layout's transitions failed, and the layout was made
+again with other spares (MR-1 to MR-3). Record r22 gives the runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 34 14 8
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - state
+   * - MR-1
+     - high
+     - the read data gate was an or2_1 117 um from the standing o21ai_1 that drives read data bit 4, whose output then rose in 0.93 ns at ss over 120 um, above the 0.75 ns limit and release 2.1's 0.70 ns bar
+     - the read data gates are taken beside that driver (group 73, 35 um); the ECO stage stops on any pin of a touched net over 0.70 ns or its capacitance limit at ss
+     - ECO stage, make eco-slew-case, sign-off electrical
+     - fixed
+   * - MR-2
+     - high
+     - the IRQ_STATUS decode's nand2_1 gained two loads in two groups and drove 180 um at 0.92 ns
+     - a spare buf_2 beside the decode drives the new loads, so the decode's own net gains one short branch
+     - ECO stage, sign-off electrical
+     - fixed
+   * - MR-3
+     - medium
+     - ON_MISSED's sdfrtp_1 stood in group 75 and drove 217 um to loads in groups 72 and 73 at 0.71 to 0.79 ns
+     - ON_MISSED takes group 73's flop, between the read data gates and MISSED's logic
+     - ECO stage, sign-off electrical
+     - fixed
+   * - MR-4
+     - medium
+     - the rows for a clear and for an IRQ_CFG write against an event did not say which phase of the write counts, and the REP_SEQ row beside them counts the address phase, so a clear with its address phase at L could be read as leaving MISSED set
+     - the rows say that a write acts in its data phase, and give the outcome for a data phase from L to L + 1 and the next one
+     - bench run missed_interrupt
+     - fixed
+   * - MR-5
+     - medium
+     - the Integration notes gave chain 4 as the hclk chain with 1064 flops and the chip_clk chains at 1438 and 1439 flops, which are the placed design's chains, not the delivered netlist's
+     - the table gives the chains of release 2.2's netlist (chain 5 on hclk, 1079 flops), where the new flops stand, and that patterns must be generated again
+     - make eco-scan-sim
+     - fixed
+   * - MR-6
+     - low
+     - the stage reports hold into the new flops at ff in the functional mode only; shift-mode hold into their scan inputs and recovery of their resets were not shown
+     - no change to the stage: the sign-off's slack check covers setup, hold, recovery and removal in both modes at ss and ff on the extracted layout
+     - sign-off slack
+     - no change

@@ -52,6 +52,24 @@ assignment (``constraints/daruma_ris_pins.tsv``, written from release 1.2's
 abstract), so a top routed to release 1.2 routes to this block unchanged.
 Release 2.0's pins stood up to 196 um from these positions.
 
+Release 2.2 is release 2.1 with a metal-only ECO (Release 2.2 ECO document).
+Its views are written from the ECO's database (``build/eco/layout/6_final.odb``)
+by ``make eco-views`` into ``build/eco/views``, with the same files, scripts
+and checks as above, and ``make eco-signoff`` builds and checks all of them.
+Every base layer, the outline and every pin are release 2.1's, so a top built
+for release 2.1 takes the new GDS and abstract unchanged. The integrator
+changes three things:
+
+- Register map: ``IRQ_CFG[4]`` ON_MISSED and ``IRQ_STATUS[4]`` MISSED, and
+  ``irq`` is the OR of five bits (Interface document). Software written for
+  release 2.1 never sets ON_MISSED, so ``irq`` behaves as before for it.
+- Scan: the two new registers are in chain 5, the hclk chain, which grows
+  from 1077 to 1079 flops (see Scan). Patterns for release 2.1 misload that
+  chain and must be generated again from the release 2.2 netlist.
+- Views: every Liberty view, SPEF and netlist is the ECO's. The arcs to
+  ``irq`` and ``ahb_hrdata[4]`` change, and the others stay within the
+  extraction's noise.
+
 Each Liberty view is written in a session with only its own corner loaded,
 because with several corners loaded the fast view takes the slow corner's
 delays. The SRAMs have a typical view only, which serves all three corners.
@@ -223,7 +241,7 @@ every port.
      - chip_clk
      - 5.0 ns
      - 6.25 ns
-   * - ``scan_in[4]``, ``scan_out[4]`` (20 fF load)
+   * - ``scan_in[5]``, ``scan_out[5]`` (20 fF load)
      - func
      - hclk
      - 8.0 ns
@@ -252,27 +270,35 @@ inverted.
 ===== ======== ====== ============================================
 chain clock    flops  first and last flop
 ===== ======== ====== ============================================
-0     chip_clk 1438   ``u_ingress.data_q[28]``, ``u_buffer.capture_data[2]``
-1     chip_clk 1438   ``u_buffer.capture_data[24]``, ``u_buffer.read_data[16]``
-2     chip_clk 1439   ``u_canceller.zeroed[14]``, ``u_canceller.zeroed[30]``
-3     chip_clk 1438   ``u_canceller.g_channel[0].u_notch.carry_row[30]``,
-                      ``u_canceller.g_channel[0].u_notch.sum_row[43]``
-4     hclk     1064   ``u_cdc.config_held[44]``, ``u_ahb_slave.u_regs.front[311]``
-5     chip_clk 1439   ``u_buffer.capture_data[48]``, ``u_canceller.zeroed[39]``
-6     chip_clk 1438   ``u_canceller.previous[44]``,
-                      ``u_canceller.g_channel[1].u_notch.offset_i[11]``
-7     chip_clk 1439   ``u_canceller.g_channel[1].u_notch.carry_row[43]``,
-                      ``u_canceller.g_channel[2].u_notch.carry_row[0]``
+0     chip_clk 1436   ``u_ingress.data_q[9]``, ``u_buffer.capture_data[15]``
+1     chip_clk 1436   ``u_ingress.line_sum_q[458]``,
+                      ``u_canceller.g_channel[0].u_notch.offset_i[16]``
+2     chip_clk 1437   ``u_canceller.g_channel[0].u_notch.offset_i[2]``,
+                      ``u_canceller.g_channel[0].u_notch.carry_row[39]``
+3     chip_clk 1436   ``u_ingress.line_sum_i[414]``,
+                      ``u_canceller.g_channel[0].u_notch.carry_row[43]``
+4     chip_clk 1437   ``u_ingress.next_index[2]``,
+                      ``u_canceller.g_channel[1].u_notch.carry_row[28]``
+5     hclk     1079   ``u_ahb_slave.u_regs.bus_config[14]``, ``u_cdc.config_held[5]``
+6     chip_clk 1436   ``u_ingress.sum_index[2]``,
+                      ``u_canceller.g_channel[1].u_notch.sum_row[42]``
+7     chip_clk 1437   ``u_buffer.capture_data[87]``, ``u_buffer.read_data[84]``
 ===== ======== ====== ============================================
 
-The figures come from ``make scan-chains`` on the placed design, which also
-writes the full order of every chain to ``build/scan/chains.txt``. A load
-of the longest chain takes 1439 shift cycles, or 72 us at 20 MHz.
+The table is release 2.2's netlist, from ``make eco-scan-sim``, which also
+writes the full order of every chain to ``build/eco/scan/chains.txt``. The
+clock tree stage stitches the chains again by clock tap, so the delivered
+chains differ from the placed design's (``make scan-chains``). Release 2.1
+has the same chains with 1077 flops in chain 5. The ECO puts
+``irq_status[4]`` (``spare_72_sdfrtp_0``) ahead of ``u_ahb_slave.code_issue``
+and ``irq_on_missed`` (``spare_73_sdfrtp_0``) ahead of
+``u_cdc.code_addr_held[6]``. A load of the longest chain takes 1437 shift
+cycles, or 72 us at 20 MHz.
 
 The tester or the top's scan controller drives ``scan_in[k]`` within
 20.0 ns after the edge of chain *k*'s clock at the block's registers, and
 ``scan_out[k]`` is valid 25.0 ns after that edge, which leaves the other
-25.0 ns of the period to the top's wiring and setup. Chain 4 is on hclk and
+25.0 ns of the period to the top's wiring and setup. Chain 5 is on hclk and
 the others on chip_clk. A top that joins chains of
 different clocks into one must put a lockup latch between them.
 
@@ -290,7 +316,9 @@ clock pins held low and their reset pins high, so they are never clocked,
 time no path and are in no scan chain. The netlist names them
 ``spare_<group>_<kind>_<index>``. ``flow/metal_eco.tcl`` holds the
 procedures that connect them in a change of the metal layers alone (run
-record r19).
+record r19). Release 2.2 uses 18 of them in groups 72 and 73,
+two of them flops that now hold registers, are clocked and are in chain 5
+(Floorplan document, Spare cells, gives what is left of each kind).
 
 Grade
 -----

@@ -435,6 +435,58 @@ request is checked there, and the configuration's outcome is that of release
 leave the same number of segments unjudged, a request carried by the resend
 against one lost.
 
+Release 2.2
+-----------
+
+The bench of release 2.2 stands as ``eco/tb.patch`` against tb/ (Release 2.2
+ECO document), which ``make eco-source`` applies with the RTL and model
+patches. The sign-off command takes at most twelve entries, so the new run
+``missed_interrupt`` shares the entry of ``reset_bus``. The long run
+``missed_count`` (``make eco-bench-long``, about ten minutes) also checks
+MISSED at and after saturation.
+
+``missed_interrupt`` finds edge L of each report from ``irq``, which rises at
+L + 3 with EVERY, and then checks ON_MISSED's read and write, IRQ_STATUS bits
+31 to 5 at zero, and ``irq`` as the OR of bits 4 to 0 at every status read. It
+covers a replaced report with ON_MISSED at 0 (REP_MISSED counts, MISSED stays
+0) and at 1 (``irq`` rises at L + 1, two cycles ahead of EVERY), a report
+read before the next one (nothing missed), MISSED against DET and EVERY
+cleared alone and in turn, a clear of bit 4 whose data phase ends at each
+edge from L - 1 to L + 3, IRQ_CFG writes from 0 to 1 and from 1 to 0 ending
+at L - 1 to L + 2, a read of REP_SEQ ending at L - 1 to L + 5, ``hrst_n`` at L,
+L + 1, L + 2, L + 3 and L + 40 (ON_MISSED, MISSED and REP_MISSED read 0 after
+it, and a later replaced report sets nothing), and ``chip_rst_n`` from L - 4
+to L + 7 chip_clk cycles over a pending report (counted and MISSED set from
+L on). ``missed_count`` now sets ON_MISSED and checks MISSED and ``irq``
+after 65,535 replaced reports and after four more, one of them with
+ON_MISSED at 0.
+
+Existing expectations changed only in their bit-4 masks, all in
+``tb/bench_runs.svh``: the IRQ_CFG read and write mask of the bus run
+(0x00FFFF07 to 0x00FFFF17) and the IRQ_STATUS masks of its reset check, its
+empty clear and its interrupt section (0x0F to 0x1F, lines 34, 228, 392, 396,
+399, 401 and 408).
+
+On the RTL of release 2.1, ``missed_interrupt`` fails with 71 errors, all on
+bit 4 or ON_MISSED, the bus run with 4 (IRQ_CFG bit 4 is not stored), and
+``missed_count`` with 8 (MISSED never set), while the other ten entries pass.
+On the patched RTL every entry passes, with 99.92% of the lines and 98.05% of
+the branches, and 28 of 30 mutants caught (18 of 20 in control logic). The
+draw took no mutant of the new logic, so three further draws limited to the
+bus side were run apart from the configuration: each of the nine new-logic
+mutants drawn was caught, three of them only by ``missed_interrupt``. Their
+survivors were all in release 2.1's logic (LOCK and LOSS events, the EVERY
+counter, the detection count, resets of ``bus_config``, ``config_go``,
+``report_loaded`` and ``code_issue``, and one bit of the saturation compare,
+which only ``missed_count`` reaches).
+
+Not covered: ``chip_rst_n`` over a replaced report with ON_MISSED at 0,
+``hrst_n`` before L with ON_MISSED at 1, resets exactly on a clock edge,
+MISSED together with LOCK and LOSS (no run enables them), ``missed_interrupt``
+at other hclk periods (it is not a ratio run), and the report that REP_SEQ
+returns when read at L + 3 and L + 4, where either is accepted. The gate-level
+simulation of the ECO'd netlist is the sign-off's ``gatesim``.
+
 Running
 -------
 
