@@ -18,7 +18,7 @@ gds = "$build/eco/layout/6_final.gds"
 [frozen]
 start = "$build/layout/6_final.def"
 keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
-except = ["spare_72_sdfrtp_0", "spare_75_sdfrtp_0"]
+except = ["spare_72_sdfrtp_0", "spare_73_sdfrtp_0"]
 reason = "release 2.2 builds IRQ_CFG.ON_MISSED and IRQ_STATUS.MISSED from spare cells of release 2.1's routed layout; the two spare flops that hold them are hung on the hclk leaf net beside them and are the clock tree's only new sinks"
 
 # release 2.1's power bar
