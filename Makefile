@@ -618,11 +618,22 @@ eco-power-groups: eco-hold-classes
 eco-release-targets:
 	python3 scripts/release_targets.py --clock-report $(ECO_DIR)/clock_report/ss_100C_1v60.txt --hold-log $(ECO_DIR)/hold_classes.log \
 		--transition-report $(ECO_DIR)/transition_report.rpt --signoff-report $(ECO_DIR)/signoff/whole/report.json \
-		--pins $(ECO_DIR)/pins_signal.rst $(ECO_DIR)/pins_supply.rst \
+		--pins $(ECO_DIR)/pins_signal.rst=doc/integration_pins.rst $(ECO_DIR)/pins_supply.rst=doc/integration_supply.rst \
 		--abstract $(ECO_VIEWS_DIR)/$(TOP).lef --assignment constraints/$(TOP)_pins.tsv
 
-eco-release-targets-case: eco-views
+# The cases of release-targets on the ECO's abstract, and the ECO's signal
+# pin table against release 1.2's supply table, which must differ.
+eco-release-targets-case: eco-views eco-pin-table
 	@$(MAKE) --no-print-directory release-targets-case VIEWS_DIR=$(ECO_VIEWS_DIR)
+	@if python3 scripts/release_targets.py --clock-report tests/cases/release_targets/clock_hclk.txt \
+		--hold-log tests/cases/release_targets/hold.log --transition-report tests/cases/release_targets/transition.rpt \
+		--signoff-report tests/cases/release_targets/report.json --pins $(ECO_DIR)/pins_signal.rst=doc/integration_supply.rst \
+		--abstract $(ECO_VIEWS_DIR)/$(TOP).lef --assignment constraints/$(TOP)_pins.tsv --pending /dev/null \
+		> $(ECO_DIR)/release_targets_case_table.log; then \
+		echo "eco-release-targets-case: a pin table unlike its released copy passed"; exit 1; fi
+	@grep -q 'release_targets: $(ECO_DIR)/pins_signal.rst differs from doc/integration_supply.rst at 317ccc0' $(ECO_DIR)/release_targets_case_table.log \
+		|| { echo "eco-release-targets-case: the differing table was not named"; cat $(ECO_DIR)/release_targets_case_table.log; exit 1; }
+	@echo "eco-release-targets-case: the pin table unlike its released copy fails"
 
 eco-pin-table: eco-views
 	tclsh scripts/pin_table.tcl $(ECO_VIEWS_DIR)/$(TOP).lef signal > $(ECO_DIR)/pins_signal.rst

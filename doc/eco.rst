@@ -232,7 +232,7 @@ figure         bound derivation
 cells_added    0     metal-only
 cells_moved    0     metal-only
 cells_resized  0     metal-only
-nets_rerouted  200   about 45 nets that the change touches, and about two neighbours
+nets_rerouted  200   40 nets that the change touches, and about four neighbours
                      for each of them whose wires the router moves
 power_mw       140.0 release 2.1's bar
 ============== ===== ==========================================================

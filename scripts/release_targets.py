@@ -35,7 +35,8 @@ parser.add_argument("--clock-report", required=True, help="clock report at ss_10
 parser.add_argument("--hold-log", required=True)
 parser.add_argument("--transition-report", required=True)
 parser.add_argument("--signoff-report", required=True, help="report.json of the whole sign-off")
-parser.add_argument("--pins", nargs="+", required=True, help="pin tables of this build")
+parser.add_argument("--pins", nargs="+", required=True,
+                    help="pin tables of this build, each as PATH or as PATH=RELEASED_PATH when the released copy has another name")
 parser.add_argument("--release", default="317ccc0", help="commit whose pin tables must be equal")
 parser.add_argument("--abstract", required=True, help="abstract (LEF) of this build")
 parser.add_argument("--assignment", required=True, help="pin assignment that the floorplan stage reads")
@@ -57,13 +58,15 @@ except (ValueError, KeyError, TypeError) as error:
     fail(f"{arguments.signoff_report}: no figure {error}")
 
 pins_equal = 1.0
-for path in arguments.pins:
+for entry in arguments.pins:
+    path, _, released_path = entry.partition("=")
+    released_path = released_path or path
     try:
-        released = subprocess.run(["git", "show", f"{arguments.release}:{path}"], capture_output=True, text=True, check=True).stdout
+        released = subprocess.run(["git", "show", f"{arguments.release}:{released_path}"], capture_output=True, text=True, check=True).stdout
     except (OSError, subprocess.CalledProcessError):
-        fail(f"{path}: no copy at {arguments.release}")
+        fail(f"{released_path}: no copy at {arguments.release}")
     if read(path) != released:
-        print(f"release_targets: {path} differs from {arguments.release}")
+        print(f"release_targets: {path} differs from {released_path} at {arguments.release}")
         pins_equal = 0.0
 
 # every signal pin of the abstract against its row of the assignment
