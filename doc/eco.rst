@@ -242,3 +242,33 @@ eco-release-targets``: chip_clk skew at most 0.50 ns, hclk skew at most
 0.40 ns, worst data transition at most 0.70 ns, setup slack at least
 +0.30 ns, clock nets above the leaf buffers within 0.40 ns, no fault in the
 trunk check, and pins equal to release 1.2's.
+
+Integration
+-----------
+
+The outline, every pin and every base layer are release 2.1's, so the SoC
+top places the new GDS and abstract as it placed release 2.1's. Three
+things change for the integrator (Integration notes):
+
+- the register map gains ``IRQ_CFG[4]`` ON_MISSED and ``IRQ_STATUS[4]``
+  MISSED, and ``irq`` is the OR of five bits, which software that never
+  sets ON_MISSED does not see;
+- scan chain 5, the hclk chain, holds 1079 flops instead of 1077, with
+  ``irq_status[4]`` ahead of ``u_ahb_slave.code_issue`` and
+  ``irq_on_missed`` ahead of ``u_cdc.code_addr_held[6]``, so the test
+  patterns are generated again from release 2.2's netlist;
+- every view is taken from ``build/eco/views`` (``make eco-views``): the
+  netlists, the Liberty views, whose arcs to ``irq`` and ``ahb_hrdata[4]``
+  change, and the SPEF.
+
+Result
+------
+
+Run full13 (``make eco-signoff`` from a clean clone, record r22) measured
+cells_added 0, cells_moved 0, cells_resized 0, cells_removed 0 and
+nets_rerouted 80 in the sign-off's ``frozen`` check, against 72 nets whose
+wire length or number of wire entries the stage found changed. The two
+counts compare wires differently, and the eight nets between them were not
+traced. Every base layer is unchanged, the
+clock tree changed only by its two new sinks, and release 2.1's bars hold
+(README, Release 2.2 results).

@@ -851,3 +851,13 @@ the original logic where the register is read, and every run of
    but 300 ns, where it fails 4 checks on the busy time of the old set and on
    report arrivals between reads. ``workload`` still fails 2 checks at 41 and
    300 ns, on the report delay of Model cases (320 cycles).
+
+The draw of release 2.2's configuration (run full13) also left
+``u_correlator.u_code_bank.port1_en`` stuck at 1. Port 1 of the code bank
+then reads in every cycle, and ``port1_capture`` changes in cycles that no
+stream request owns. Its data are taken only where ``stream_tag_valid``
+marks a read that a request made three cycles before, and ``port1_en`` was
+already 1 in that cycle, since it follows the same request. The extra reads
+change the macro's power and nothing that the logic reads, so no run can
+catch the mutant. This is reasoning, not a proof, and the mutant was not
+played by hand.
