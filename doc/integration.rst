@@ -132,8 +132,8 @@ share left to the top               2.89% (52.1 mV at 1.80 V)   3% less full12
 block power on the workload         134.7 mW                    full12
 =================================== =========================== =============
 
-These figures come from sign-off run full12 (run record r21), whose layout
-is the delivered one (release 2.1). Each SRAM port is clocked only in the
+These figures come from sign-off run full12 (run record r21, release 2.1),
+and run full14 (record r22) of release 2.2 gives the same. Each SRAM port is clocked only in the
 cycles that select it, which took the macros' clock power from 29.5 to
 14.0 mW on the workload (Floorplan document, Power budget). They rest on the fixed
 SRAM power of 6 mW for each buffer macro and 2 mW for the code bank, so they

@@ -44,6 +44,10 @@ s10 958b95a signoff   +0.879 so n/a      +0.131 so n/a      0   46.9%        ful
 s11 3474b50 release   pass so   n/a      pass so   n/a      0   46.9%        release 2.0: SIGNOFF PASS with the release bars
 s12 c911193 signoff   +0.352 so n/a      +0.144 so n/a      0   46.7%        full12: SIGNOFF PASS, every own check passes
 s13 8a66c46 release   pass so   n/a      pass so   n/a      0   46.7%        release 2.1: SIGNOFF PASS with the release bars
+r22 trial   eco       +0.352 so n/a      +0.144 so n/a      0   46.7%        metal ECO e1 fails slew (0.94 ns); e2 spares beside drivers
+s14 6fc67ce signoff   +0.352 so n/a      +0.144 so n/a      0   46.7%        full13: release 2.2 ECO, SIGNOFF PASS; release targets script
+s15 3112f3a signoff   +0.352 so n/a      +0.144 so n/a      0   46.7%        full14: SIGNOFF PASS, every own check passes
+s16 3112f3a release   pass so   n/a      pass so   n/a      0   46.7%        release 2.2: SIGNOFF PASS with the release bars
 === ======= ========= ========= ======== ========= ======== === ============ ==============================================
 
 b01 and b02 ran on the 3300 x 1650 um placement at LANES = 32. b03 and b04
@@ -105,3 +109,11 @@ balance on extracted wires) and the whole sign-off runs full10 and full12.
 s12 is full12, made by ``make signoff`` from a clean clone of commit c911193,
 where the sign-off command and every own check passed; s13 is the release
 run on its build.
+
+r22 holds release 2.2, the missed-report interrupt built from spare cells
+on release 2.1's routed database: the trials e1 and e2 of the ECO stage and
+the whole sign-off runs full13 and full14 of ``make eco-signoff``. s14 is
+full13, whose sign-off passed while the release targets' script failed on
+the ECO's pin table path; s15 is full14, from a clean clone of commit
+3112f3a with that script mended, where the sign-off and every own check
+passed; s16 is the release run on full14's build.

@@ -11,37 +11,44 @@ control, code loading and interference reports are on AHB-Lite.
 
 ![routed layout](doc/layout.png)
 
-The picture shows the routed layout of sign-off run full12 (runs/r21, commit
-c911193): six buffer macros in two rows with the read channel and the met5
-clock trunk between them, the code bank at the north-west, the lane groups
-and the detector in the north band, and the canceller at the east end of the
-read channel.
+The picture shows the routed layout of release 2.2 from the ECO's database,
+sign-off run full14 (runs/r22, commit 3112f3a): six buffer macros in two
+rows with the read channel and the met5 clock trunk between them, the code
+bank at the north-west, the lane groups and the detector in the north band,
+and the canceller at the east end of the read channel. Release 2.2 changes
+only metal and vias of release 2.1. Its 18 spare cells stand at x 1428 to
+1455 um, y 1330 to 1401 um, beside the bus registers that the change joins.
 
 ## Status
 
-Release 2.1 is the layout of commit c911193. `make signoff` from a clean
-clone of it (run full12, runs/r21) rebuilt everything from the RTL and gave
-**SIGNOFF PASS** with 28 checks and `--record`, and every own check passed,
-the trunk check (500 nets, no fault) and the release targets (two listed
-misses) included. The sign-off command with the release bars on full12's
-build, at commit 8a66c46, ended SIGNOFF PASS with 29 checks and recorded
-figures within their bounds (the lock check is not applicable in the clone;
-`signoff lock` passes on the checkout). CI passed on a clean clone of c911193 (9.5 minutes); the
-commits after it add records and documents. The sources are release 2.0's:
-rtl/, model/ and tb/ are unchanged, and tb/ is the locked testbench. Release
-2.1 changes the layout flow only: the pins come from a committed pin
-assignment with release 1.2's positions (Floorplan document, Pins), the
-trunk is routed first in the ECO stage as in the routing stage and the
-ports' stubs are held through the router's last passes (Trunk routing), and
-the pending report copy's stages and the taps' delay stages are set on
-extracted wires (Tap balance; hclk and the report copies).
+Release 2.2 is commit 3112f3a, rebuilt by `make eco-signoff`: it builds
+release 2.1's final database from the committed sources, applies the
+metal-only ECO that adds `IRQ_CFG.ON_MISSED` and `IRQ_STATUS.MISSED` from
+spare cells (Release 2.2 ECO document), runs the ECO's sign-off with every
+own check, and writes the hand-off views from the ECO's database into
+`build/eco/views`. Run full14 (`make eco-signoff` from a clean clone of
+3112f3a, with `--record`) gave **SIGNOFF PASS** with 29 checks, and every
+own check passed. The sign-off command with the release bars on its build
+(`signoff run --release`, at 3112f3a) ended SIGNOFF PASS with 30 checks and
+the recorded figures within their bounds (20 of 20; the lock check is not
+applicable in the clone, and `signoff lock` passes on the checkout). CI
+passed on a clean clone of 129c7a2 (12 minutes); the commits after 3112f3a
+add records and documents. The ECO took 18 spare cells, added, moved, resized and removed
+no cell (sign-off `frozen` and goals: cells_added 0, cells_moved 0,
+cells_resized 0, nets_rerouted 80), and changed only met1 to met4 and their
+vias. The sign-off's `equiv` proves the ECO'd netlist against the synthesis
+of the patched RTL, and `rtl` against the patched RTL (one of 33,937 compare
+points, `u_ingress.flag_value`, rests on random cycles, as in release 2.1). rtl/, model/ and tb/
+are release 2.1's, so `make signoff` still rebuilds release 2.1, and tb/ is
+the locked testbench; the change stands as patches in eco/.
 
-Open, each listed in `signoff/pending` with its figure and cause:
+Open, each listed in `signoff/pending` with its figure and cause, and
+unchanged by the ECO:
 
 - Hold buffers: 1,910 against the target of 1,000 (1,747 in release 2.0).
   About 100 of them are on the report copies' bits, whose clock offset the
   hclk skew target leaves small.
-- Latest chip_clk register at ss: 6.334 ns against 5.942 ns (6.016 ns in
+- Latest chip_clk register at ss: 6.335 ns against 5.942 ns (6.016 ns in
   release 2.0), set by the east tap's trunk path, which carries no delay
   stage. It moved between 5.95 and 6.33 ns over the layouts of runs/r21.
 
@@ -52,11 +59,47 @@ Open, each listed in `signoff/pending` with its figure and cause:
 | 1.2 | 317ccc0 | restart of the floor settling, as an ECO on 1.1's routed layout | yes | `make eco-signoff` at 317ccc0 |
 | 2.0 | 958b95a | 1.2 folded into the sources, SRAM port clock gates, new clock distribution, spare cells | no: trunk check, pins | `make signoff` at 958b95a |
 | 2.1 | c911193 | release 1.2's pins from a committed assignment, trunk routed first in the ECO stage, hclk and tap balance on extracted wires | yes | `make signoff` at c911193 |
+| 2.2 | 3112f3a | interrupt for reports replaced unseen (ON_MISSED, MISSED), a metal-only ECO of 2.1 from spare cells | yes | `make eco-signoff` at 3112f3a |
 
 Release 1.2's ECO stage, patches and sign-off configuration are in its own
 commit only (doc/eco.rst). The RTL was frozen again at commit 3a0f222, and
 changed after it by release 1.2's restart and release 2.0's SRAM port gates.
 The testbench is the locked copy of release 1.2's.
+
+## Release 2.2 results
+
+From run full14 (`make eco-signoff`, clean clone of commit 3112f3a,
+runs/r22), against release 2.1's run full12. Every figure through a macro
+rests on the SRAMs' typical-only views and fixed power figures and is an
+estimate.
+
+| figure | target | release 2.1 (full12) | release 2.2 (full14) | source |
+|---|---|---|---|---|
+| hold buffers in the layout | at most 1,000 | 1,910 (open) | 1,910 (open) | `make eco-hold-classes` |
+| chip_clk skew at ss over the registers | at most 0.50 ns | 0.390 ns | 0.391 ns | `make eco-clock-report` |
+| hclk skew at ss | at most 0.40 ns | 0.303 ns | 0.303 ns, 1,079 registers | `make eco-clock-report` |
+| power on the workload | at most 140.0 mW | 134.7 mW | 134.7 mW, estimate | sign-off `power`, goal |
+| worst data transition at ss | at most 0.70 ns | 0.673 ns | 0.673 ns; every pin of a touched net under 0.70 ns | `make eco-transition-report`, ECO stage |
+| latest chip_clk register at ss | no later than 5.942 ns | 6.334 ns (open) | 6.335 ns (open) | `make eco-clock-report` |
+| setup slack at ss | at least +0.30 ns | +0.352 ns | +0.352 ns | sign-off `slack` |
+| clock nets above the leaf buffers at ss | within 0.40 ns | 0.350 ns | 0.350 ns | `make eco-transition-report` |
+| outline; pin positions and order | release 1.2's | every pin at release 1.2's position and shape, pin tables equal | unchanged (abstract's pin tables equal to release 1.2's) | `make eco-release-targets` |
+| hold at ss and ff | met | +0.594 / +0.144 ns | +0.597 / +0.144 ns | sign-off `slack` |
+| chip_clk insertion min to max, ss / tt / ff | figure | 5.944-6.334 / 3.158-3.377 / 2.071-2.240 ns | 5.944-6.335 / 3.158-3.377 / 2.071-2.240 ns | `make eco-clock-report` |
+| chip_clk skew, tt / ff | figure | 0.219 / 0.169 ns | 0.219 / 0.169 ns | `make eco-clock-report` |
+| hclk skew, tt / ff | figure | 0.157 / 0.104 ns | 0.157 / 0.104 ns | `make eco-clock-report` |
+| power by group: macros, clock network, registers, hold buffers, other | figure | 52.2, 22.4, 33.2, 0.7, 26.2 mW | 52.2, 22.4, 33.2, 0.7, 26.2 mW | `make eco-power-groups` |
+| cell area; placed cells | figure | 677,986 um2; 56,501 | 677,986 um2; 56,501 (the spares were already placed) | sign-off `placement` |
+| spare cells | figure | 112 groups, 1,792 cells, 14,434 um2 | 18 used (groups 72 and 73), 1,662 gates and flops free | Floorplan document, runs/r22 |
+| cells added, moved, resized, removed; nets rerouted | 0, 0, 0, 0; at most 200 | n/a | 0, 0, 0, 0; 80 | sign-off `frozen`, goals |
+| hold buffers by class: data between taps, ingress ports, output ports, SRAM inputs, scan, other | figure | 910, 194, 309, 56, 138, 303 | 910, 194, 309, 56, 138, 303 | `make eco-hold-classes` |
+| clock trunk on met4/met5 at double width | zero faults | 0 faults on 500 nets | 0 faults on 500 nets | `make eco-check-trunk` |
+| scan chains | figure | 8, hclk chain 5 of 1,077 flops | 8, hclk chain 5 of 1,079 flops | `make eco-scan-sim` |
+| throughput, latency | 80 Mchip/s, at most 528 cycles | 80.0 Mchip/s, 524 cycles | 80.0 Mchip/s, 524 cycles | bench, sign-off goals |
+| bench, coverage, mutants | pass | pass: lines 99.92%, branches 98.04%, 29/30 and 18/20 caught | pass: lines 99.92%, branches 98.05%, 28/30 and 18/20 caught | sign-off |
+| DRC, LVS, antennas, IR drop | clean, 3% | clean, 0.11% | clean, 0.11% | sign-off `drc`, `lvs`, `antenna`, `ir` |
+
+The release 2.1 results below are kept as they were.
 
 ## Release 2.1 results
 
@@ -108,6 +151,15 @@ the release targets (`make release-targets`, where a missed target passes
 only if `signoff/pending` lists it). It takes about an hour with
 `THREADS=4 SIGNOFF_JOBS=8`. `make metal-eco-trial` tries the metal-only
 change procedures on a copy of the final database (runs/r19).
+`make eco-signoff` builds release 2.2: release 2.1's final database, the
+metal-only ECO on it (`flow/missed_eco.tcl`), the ECO's sign-off
+(`signoff/daruma_ris_eco.toml`) with the own checks on the ECO'd layout
+(trunk, signal layers, the ECO's transition check and its failing case,
+scan shift through every chain of the ECO'd netlist, four-state reset of the
+patched RTL and the ECO'd netlist, views, transition, clock, hold, power and
+pin reports, release targets), the patched bench's ratio runs and long run,
+and the hand-off views in `build/eco/views`. It takes about an hour with
+`THREADS=4 SIGNOFF_JOBS=8`.
 `tests/bench/run.sh` runs the bench locally.
 
 The project needs the sign-off command `signoff` (the project's sign-off,
@@ -125,6 +177,6 @@ synthesis, layout, simulation and equivalence tools listed in
 - doc/integration.rst: views, pins, supply, clocks, budgets, scan and grade for the SoC top
 - doc/verification.rst: the testbench runs and what they cover
 - doc/design_review.rst: the review findings and their tests
-- doc/eco.rst: the release 1.2 ECO, its stage and its goals (built at commit 317ccc0)
+- doc/eco.rst: the release 1.2 ECO (built at commit 317ccc0) and the release 2.2 metal-only ECO, their stages and goals
 - runs/: the runs that decided something, and the sign-off figures
 - tools/README.rst: the tools and which runs each step
