@@ -62,7 +62,7 @@
       "+test=group7_block,set_change +hclk_ns=30",
       "+test=bus,second_change,settle_mask +watchdog_us=4000",
       "+test=reset_chip",
-      "+test=reset_bus",
+      "+test=reset_bus,missed_interrupt",
       "+test=reset_min,reset_code,reset_report,reset_settle +seed=1 +watchdog_us=8000",
       "+test=reports",
       "+test=commit_timing,settle_commits +hclk_ns=12.5",

@@ -5,7 +5,7 @@
   localparam int RW_COUNT = 6;
   localparam logic [11:0] RW_ADDR[RW_COUNT] = '{12'h004, 12'h008, 12'h00C, 12'h010, 12'h014, 12'h018};
   localparam logic [31:0] RW_MASK[RW_COUNT] = '{32'h0000_ff1f, 32'h0000_7fff, 32'h0000_00ff, 32'h001f_ffff,
-                                                 32'h0000_0f1f, 32'h00ff_ff07};
+                                                 32'h0000_0f1f, 32'h00ff_ff17};
   localparam logic [31:0] RW_RESET[RW_COUNT] = '{32'h0000_ff0f, 32'h0000_1000, 32'h0000_0068, 32'h0000_0100,
                                                   32'h0000_0414, 32'h0000_0000};
 
@@ -31,7 +31,7 @@
       expected_rw[k] = RW_RESET[k];
     reg_expect(ID_ADDR, '1, ID_VALUE, what);
     check_rw_registers(what);
-    reg_expect(IRQ_STATUS_ADDR, 32'h0000_000f, '0, what);
+    reg_expect(IRQ_STATUS_ADDR, 32'h0000_001f, '0, what);
     reg_expect(REP_MISSED_ADDR, 32'h0000_ffff, '0, what);
   endtask
 
@@ -225,7 +225,7 @@
       reg_write(REP_SEQ_ADDR + 12'(4 * k), random32());
     check_report_clear("report after writes");
     reg_write(IRQ_STATUS_ADDR, '1);
-    reg_expect(IRQ_STATUS_ADDR, 32'h0000_000f, '0, "IRQ_STATUS after clearing nothing");
+    reg_expect(IRQ_STATUS_ADDR, 32'h0000_001f, '0, "IRQ_STATUS after clearing nothing");
 
     // back-to-back transfers, sizes, and cycles that are no transfer
     for (int k = 0; k < RW_COUNT; k++)
@@ -389,23 +389,23 @@
     commit("interrupt on every report and on detections");
     wait_new_report(seq, 200, seq);
     wait_new_report(seq, 200, seq);
-    reg_expect(IRQ_STATUS_ADDR, 32'h0000_000f, 32'h0000_000c, "IRQ_STATUS after reports");
+    reg_expect(IRQ_STATUS_ADDR, 32'h0000_001f, 32'h0000_000c, "IRQ_STATUS after reports");
     check(irq == 1'b1, "irq low with IRQ_STATUS set");
     wait_new_report(seq, 200, seq);
     reg_write(IRQ_STATUS_ADDR, 32'h0000_0008);
-    reg_expect(IRQ_STATUS_ADDR, 32'h0000_000f, 32'h0000_0004, "IRQ_STATUS after clearing EVERY");
+    reg_expect(IRQ_STATUS_ADDR, 32'h0000_001f, 32'h0000_0004, "IRQ_STATUS after clearing EVERY");
     check(irq == 1'b1, "irq low with DET still set");
     reg_write(IRQ_STATUS_ADDR, 32'h0000_0000);
-    reg_expect(IRQ_STATUS_ADDR, 32'h0000_000f, 32'h0000_0004, "IRQ_STATUS after writing 0");
+    reg_expect(IRQ_STATUS_ADDR, 32'h0000_001f, 32'h0000_0004, "IRQ_STATUS after writing 0");
     reg_write(IRQ_STATUS_ADDR, 32'h0000_0004);
-    reg_expect(IRQ_STATUS_ADDR, 32'h0000_000f, 32'h0000_0000, "IRQ_STATUS after clearing DET");
+    reg_expect(IRQ_STATUS_ADDR, 32'h0000_001f, 32'h0000_0000, "IRQ_STATUS after clearing DET");
     bus_cycles(2);
     check(irq == 1'b0, "irq high with IRQ_STATUS clear");
     reg_write(IRQ_CFG_ADDR, 32'h0000_0000);
     commit("no interrupt");
     wait_new_report(seq, 200, seq);
     wait_new_report(seq, 200, seq);
-    reg_expect(IRQ_STATUS_ADDR, 32'h0000_000f, 32'h0000_0000, "IRQ_STATUS with events off");
+    reg_expect(IRQ_STATUS_ADDR, 32'h0000_001f, 32'h0000_0000, "IRQ_STATUS with events off");
     check(irq == 1'b0, "irq high with events off");
 
     // a commit near in_start changes whole periods. The two settings either pass
@@ -748,9 +748,14 @@
     end
   endtask
 
-  // no report is read, so each one after the first replaces a pending report
+  localparam int MISSED_STEPS = 5;
+
+  // No report is read, so each one after the first replaces a pending report.
+  // Past saturation each report comes alone, and MISSED is cleared after every
+  // step, so that each one must set it again unless ON_MISSED is 0.
   task automatic run_missed_count();
-    int batches[SATURATION_STEPS] = '{65535, 1, 3};
+    int batches[MISSED_STEPS] = '{65535, 1, 1, 1, 1};
+    bit interrupt_on[MISSED_STEPS] = '{1, 1, 1, 0, 1};
     logic [31:0] data;
     int reports;
     int expected;
@@ -760,7 +765,8 @@
     commit("pass-through configuration with one group");
 
     reports = 0;
-    for (int step = 0; step < SATURATION_STEPS; step++) begin
+    for (int step = 0; step < MISSED_STEPS; step++) begin
+      reg_write(IRQ_CFG_ADDR, interrupt_on[step] ? 32'h0000_0010 : 32'h0);
       start_feeder(TIMING_ONLY);
       wait_periods(batches[step]);
       feeder_on = 1'b0;
@@ -772,6 +778,14 @@
       check(data == 32'(expected), $sformatf("REP_MISSED reads %h after %0d unread reports, expected %0d", data,
                                              reports, expected));
       $display("%0d unread reports: REP_MISSED %0d", reports, data[15:0]);
+      reg_read(IRQ_STATUS_ADDR, data);
+      check(data == (interrupt_on[step] ? 32'h0000_0010 : 32'h0),
+            $sformatf("IRQ_STATUS reads %h after %0d unread reports with ON_MISSED %0b", data, reports,
+                      interrupt_on[step]));
+      check(irq == interrupt_on[step], $sformatf("irq %b after %0d unread reports with ON_MISSED %0b", irq, reports,
+                                                 interrupt_on[step]));
+      reg_write(IRQ_STATUS_ADDR, 32'h0000_0010);
+      reg_expect(IRQ_STATUS_ADDR, '1, '0, "IRQ_STATUS after clearing MISSED");
     end
 
     // the sequence number wraps, and a read shows the newest report

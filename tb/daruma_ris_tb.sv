@@ -118,6 +118,7 @@ module daruma_ris_tb;
   `include "bench_runs.svh"
   `include "bench_handshakes.svh"
   `include "bench_settle.svh"
+  `include "bench_missed.svh"
 
   // clocks
   initial begin
@@ -183,7 +184,8 @@ module daruma_ris_tb;
       if (k == test_name.len() || test_name[k] == ",") begin
         if (test_name.substr(first, k - 1) inside {"bus", "reset_chip", "reset_bus", "reset_min", "second_change",
                                                    "reset_code", "reset_report", "abort_count", "missed_count",
-                                                   "dropped_reports", "settle_mask", "reset_settle"})
+                                                   "dropped_reports", "settle_mask", "reset_settle",
+                                                   "missed_interrupt"})
           directed_names.push_back(test_name.substr(first, k - 1));
         named_runs++;
         first = k + 1;
@@ -335,6 +337,17 @@ module daruma_ris_tb;
     if (position >= 0) begin
       wait (directed_turn == position);
       run_dropped_reports();
+      end_turn();
+    end
+  end
+
+  initial begin
+    int position;
+    wait (run_selected);
+    position = directed_position("missed_interrupt");
+    if (position >= 0) begin
+      wait (directed_turn == position);
+      run_missed_interrupt();
       end_turn();
     end
   end
