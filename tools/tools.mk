@@ -49,10 +49,3 @@ xprop_command = $(SIMULATOR) sim --top xprop_tb -DFUNCTIONAL -DUNIT_DELAY= -nosp
 # layer range, since the router's detailed routing otherwise leaves the
 # trunk's guides for met3.
 export ROUTE_HOOK := tools/route_layers.tcl
-
-
-# synthesis of the patched copy, run inside it: $(call eco_synthesis_command,copy,output folder)
-eco_synthesis_command = output=$$(realpath $(2)) && kit=$$(realpath $(KIT_DIR)) && cd $(1) \
-	&& $(SYNTHESIS) tools/synth.tcl $$output $$kit $(THREADS) > $$output/synth.log 2>&1 \
-	|| { tail -n 30 $$output/synth.log; exit 1; }; \
-	grep -E '^(cells|registers|area|worst slack|total negative slack)' $$output/results.txt
