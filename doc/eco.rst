@@ -125,6 +125,13 @@ still builds release 2.1 from the committed sources, and ``make eco-signoff``
 builds its final database, applies the ECO to it, signs the result off with
 every own check and writes the hand-off views.
 
+This describes release 2.2 as built at commit 3112f3a, where ``make
+eco-signoff`` rebuilds it. Release 3.0 holds the patched RTL, model and
+testbench in rtl/, model/ and tb/ and lays them out from the RTL. The ECO
+stage ``flow/missed_eco.tcl``, the patches and ``signoff/daruma_ris_eco.toml``
+are in that commit only. The procedures of ``flow/metal_eco.tcl`` stay for
+later metal-only changes.
+
 Patch
 -----
 
