@@ -600,7 +600,105 @@ the port. The macros' views charge the same clock energy whether a port is
 selected or not, and the 14 clock pins took 29.5 mW of the 147.6 mW that
 release 1.2 drew on the workload. The gate passes exactly the edges at which
 the chip select was low, which are the only edges at which the macro acts, so
-the function does not change. Full scan uses eight chains ``scan_in[7:0]`` to
+the function does not change.
+
+From release 3.0 the registers that load only under a condition have gates
+of their own, enabled by exactly that condition, so that they see an edge
+only in a cycle that loads them. A group of fewer than 8 bits keeps the
+ungated clock, since the gate's own clock power would take most of what it
+saves. The gates and the registers behind them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 55 10
+
+   * - gate
+     - enable, and the registers it loads
+     - bits
+   * - detector ``u_report_gate``
+     - a report is taken and the copy is free: the report
+     - 375
+   * - detector ``u_sequence_gate``
+     - a report is taken: REP_SEQ and the dropped count
+     - 32
+   * - detector ``u_commit_gate``
+     - commit: track codes and phases, miss counts, detect bits, masked accumulator
+     - 154
+   * - detector ``u_tracking_gate``
+     - assignment or commit: tracking flags
+     - 8
+   * - detector ``u_announce_gate``
+     - segment announced: the next segment's settings
+     - 39
+   * - detector ``u_assignment_gate``
+     - assignment: the assigned hypothesis and the sweep pointer
+     - 135
+   * - detector ``u_current_gate``
+     - segment start: the current settings
+     - 160
+   * - detector ``u_decision_gate``
+     - segment complete: the decided settings and the threshold
+     - 172
+   * - detector ``u_product_gate``
+     - the floor's multiply steps: product and multiplier
+     - 37
+   * - detector ``u_floor_level_gate``
+     - floor load or sweep update: the floor level
+     - 21
+   * - detector ``u_flag_count_gate``
+     - last flag of a row: the flag counts
+     - 56
+   * - detector ``u_abort_count_gate``
+     - an abort counted: the abort count
+     - 16
+   * - detector ``u_stages_gate``
+     - a decision in stages 1 to 4: stages 2 to 5
+     - 128
+   * - each lane group ``u_assign_gate``
+     - assignment load: next code, set and start
+     - 13
+   * - each lane group ``u_prime_gate``
+     - a priming word lands: the priming words
+     - 24
+   * - each lane group ``u_word0_gate``
+     - segment start or word swap: word0
+     - 8
+   * - each lane group ``u_word1_gate``
+     - segment start, word swap or an empty queue: word1
+     - 8
+   * - each buffer bank ``u_capture_gate``
+     - the bank read in the cycle before: its read data capture
+     - 96
+   * - crossings ``u_held_gate`` (hclk)
+     - a configuration transfer starts: the held configuration
+     - 67
+   * - crossings ``u_config_gate``
+     - a configuration arrives: the chip configuration
+     - 67
+   * - ingress ``u_config_gate``
+     - a period is accepted: the period settings
+     - 77
+
+Stages 2 to 5 of the decision are functions of stage 1 alone, which loads
+only at ``decide_go``. They load while ``stage_valid[3:0]`` is not zero,
+which covers the four cycles in which a result moves through them, and hold
+the same values as before in every other cycle. A bank's capture registers
+load in the cycle after the bank is read, since a read port that is not
+selected keeps its output.
+
+An enable is built from registers that are reset, or is masked by one, so
+it is defined from the first cycle after either reset ends. A gate latches
+its enable while the clock is low and passes the next rising edge, so a
+register behind it loads in exactly the cycles in which it loaded before the
+gate. Where a reset is asserted in the cycle in which an enable is high, the
+asynchronous reset wins, as it did without the gate, and the capture at the
+next edge after the release loads only if the enable, computed from reset
+registers, is high then. The stages 2 to 5 can then hold the results of a
+decision that the reset cut short, which no commit reads, because a commit
+needs a new ``decide_go``. In scan shift and capture ``test_mode`` is 1 and
+every gate is open, as before.
+
+Full scan uses eight chains ``scan_in[7:0]`` to
 ``scan_out[7:0]``, each in one clock domain, balanced and stitched by
 location after placement. In shift mode ``scan_en`` and ``test_mode`` are 1.
 In the RTL ``scan_out`` is zero and ``scan_en`` is unused.

@@ -134,6 +134,7 @@ module daruma_ris #(
   ris_ingress u_ingress (
     .chip_clk       (chip_clk),
     .chip_rst_n     (chip_rst_root_n),
+    .test_mode      (test_mode),
     .in_valid       (in_valid),
     .in_start       (in_start),
     .in_data        (in_data),

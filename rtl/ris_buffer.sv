@@ -98,9 +98,23 @@ module ris_buffer (
   end
 
   // read data capture
-  // nothing in front of these flops, dout1 is valid only after the falling edge
-  always_ff @(posedge chip_clk) begin
-    capture_data <= macro_data;
+  // Only a clock gate stands in front of these flops, since dout1 is valid
+  // only after the falling edge. Each bank's flops are clocked in the
+  // cycles after its read, because a port that is not read keeps its
+  // output, so they took the same word again in every other cycle.
+  for (genvar b = 0; b < 2; b++) begin : g_capture
+    logic capture_clk;
+
+    ris_clock_gate u_capture_gate (
+      .clk        (chip_clk),
+      .enable     (macro_en[b]),
+      .test_enable(test_mode),
+      .gated_clk  (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk) begin
+      capture_data[3*b +: 3] <= macro_data[3*b +: 3];
+    end
   end
 
   always_ff @(posedge chip_clk or negedge chip_rst_n) begin

@@ -116,6 +116,7 @@ module ris_cdc (
   ris_pkg::ris_config_t config_held;
   logic                 settle_pending;
   logic                 settle_held;
+  logic                 held_clk;
 
   assign config_in_flight = config_req ^ config_ack_h;
   assign config_start = (config_pending | config_go) & chip_ready_h & bus_ready_h & ~config_in_flight;
@@ -139,11 +140,16 @@ module ris_cdc (
 
   // A settle request waits for the next transfer and is held with its
   // configuration, so the chip side takes both or neither.
-  always_ff @(posedge hclk) begin
-    if (config_start) begin
-      config_held <= bus_config;
-      settle_held <= settle_pending | settle_go;
-    end
+  ris_clock_gate u_held_gate (
+    .clk        (hclk),
+    .enable     (config_start),
+    .test_enable(test_mode),
+    .gated_clk  (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    config_held <= bus_config;
+    settle_held <= settle_pending | settle_go;
   end
 
   always_ff @(posedge hclk or negedge link_rst_h_n) begin
@@ -161,6 +167,7 @@ module ris_cdc (
   logic config_taken;
   logic config_taken_delay;
   logic config_ack;
+  logic config_clk;
 
   // kept through hrst_n, as the code request below
   ris_sync u_config_req_sync (
@@ -197,11 +204,18 @@ module ris_cdc (
     end
   end
 
-  always_ff @(posedge chip_clk or negedge chip_rst_n) begin
+  ris_clock_gate u_config_gate (
+    .clk        (chip_clk),
+    .enable     (config_arrive),
+    .test_enable(test_mode),
+    .gated_clk  (config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge chip_rst_n) begin
     if (!chip_rst_n) begin
       chip_config <= ris_pkg::CONFIG_RESET;
       configured  <= 1'b0;
-    end else if (config_arrive) begin
+    end else begin
       chip_config <= config_held;
       configured  <= 1'b1;
     end

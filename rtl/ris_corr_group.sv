@@ -60,6 +60,14 @@ module ris_corr_group #(
   logic       fetch_pending;
   logic [5:0] fetch_word;
 
+  logic       assign_clk;
+  logic       prime_load;
+  logic       prime_clk;
+  logic       word0_load;
+  logic       word1_load;
+  logic       word0_clk;
+  logic       word1_clk;
+
   logic       run;
   logic       swap;
   logic       land;
@@ -95,12 +103,17 @@ module ris_corr_group #(
     end
   end
 
-  always_ff @(posedge chip_clk) begin
-    if (assign_load) begin
-      next_code  <= assign_code;
-      next_set   <= assign_set;
-      next_start <= start_position;
-    end
+  ris_clock_gate u_assign_gate (
+    .clk        (chip_clk),
+    .enable     (assign_load),
+    .test_enable(test_mode),
+    .gated_clk  (assign_clk)
+  );
+
+  always_ff @(posedge assign_clk) begin
+    next_code  <= assign_code;
+    next_set   <= assign_set;
+    next_start <= start_position;
   end
 
   // priming of the next assignment on port 0
@@ -123,16 +136,23 @@ module ris_corr_group #(
       end else if (prime_data_valid) begin
         prime_pending <= 1'b0;
       end
-      if (prime_data_valid && prime_pending) begin
+      if (prime_load) begin
         prime_landed <= prime_landed + 2'd1;
       end
     end
   end
 
-  always_ff @(posedge chip_clk) begin
-    if (prime_data_valid && prime_pending) begin
-      prime_words[prime_landed] <= prime_data;
-    end
+  assign prime_load = prime_data_valid && prime_pending;
+
+  ris_clock_gate u_prime_gate (
+    .clk        (chip_clk),
+    .enable     (prime_load),
+    .test_enable(test_mode),
+    .gated_clk  (prime_clk)
+  );
+
+  always_ff @(posedge prime_clk) begin
+    prime_words[prime_landed] <= prime_data;
   end
 
   assign prime_bits      = prime_words;
@@ -180,28 +200,62 @@ module ris_corr_group #(
       cur_set      <= next_set;
       bit_position <= stream_position[2:0];
       fetch_word   <= next_start[8:3] + 6'd3;
-      if (stream_position[3]) begin
-        word0 <= prime_words[1];
-        word1 <= prime_words[2];
-      end else begin
-        word0 <= prime_words[0];
-        word1 <= prime_words[1];
-        word2 <= prime_words[2];
-      end
     end else begin
       if (run) begin
         bit_position <= bit_position + 3'd1;
       end
-      if (swap) begin
-        word0 <= queue_head;
-        word1 <= queue_second;
-      end else begin
-        word1 <= queue_head;
-        word2 <= queue_second;
-      end
       if (stream_grant && stream_req) begin
         fetch_word <= fetch_word + 6'd1;
       end
+    end
+  end
+
+  // stream words
+  // word1 also takes the stream's read data in cycles where nothing is
+  // queued, as it did before it was gated. word2 loads in most cycles and
+  // keeps the ungated clock.
+  assign word0_load = seg_start || swap;
+  assign word1_load = seg_start || swap || buffered == 2'd0;
+
+  ris_clock_gate u_word0_gate (
+    .clk        (chip_clk),
+    .enable     (word0_load),
+    .test_enable(test_mode),
+    .gated_clk  (word0_clk)
+  );
+
+  ris_clock_gate u_word1_gate (
+    .clk        (chip_clk),
+    .enable     (word1_load),
+    .test_enable(test_mode),
+    .gated_clk  (word1_clk)
+  );
+
+  always_ff @(posedge word0_clk) begin
+    if (seg_start) begin
+      word0 <= stream_position[3] ? prime_words[1] : prime_words[0];
+    end else begin
+      word0 <= queue_head;
+    end
+  end
+
+  always_ff @(posedge word1_clk) begin
+    if (seg_start) begin
+      word1 <= stream_position[3] ? prime_words[2] : prime_words[1];
+    end else if (swap) begin
+      word1 <= queue_second;
+    end else begin
+      word1 <= queue_head;
+    end
+  end
+
+  always_ff @(posedge chip_clk) begin
+    if (seg_start) begin
+      if (!stream_position[3]) begin
+        word2 <= prime_words[2];
+      end
+    end else if (!swap) begin
+      word2 <= queue_second;
     end
   end
 

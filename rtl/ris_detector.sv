@@ -66,6 +66,10 @@ module ris_detector #(
   logic [7:0]      alternate;
   logic [2:0]      sweep_code;
   logic [BLOCK_BITS-1:0] sweep_block;
+  logic            tracking_load;
+  logic            tracking_clk;
+  logic            commit_load;
+  logic            commit_clk;
 
   // announcement pipeline
   logic                 set_front;
@@ -88,6 +92,8 @@ module ris_detector #(
   logic [3:0]  next_miss_limit;
   logic        next_blank;
   logic        next_whole;
+  logic        announce_load;
+  logic        announce_clk;
 
   // assignment processing
   logic                  assigning;
@@ -106,6 +112,8 @@ module ris_detector #(
   logic [BLOCK_BITS-1:0] advanced_block;
   logic [7:0]            alternate_next;
   logic [3:0]            process_losses;
+  logic                  assignment_load;
+  logic                  assignment_clk;
 
   logic [7:0]      next_mode;
   logic [7:0]      next_prompt;
@@ -130,6 +138,8 @@ module ris_detector #(
   logic [5:0]  expected;
   logic        intact;
   logic        complete;
+  logic        current_load;
+  logic        current_clk;
 
   // segment being decided
   logic        dec_gen_ok;
@@ -144,12 +154,18 @@ module ris_detector #(
   logic [3:0]  dec_miss_limit;
   logic        dec_blank;
   logic        dec_whole;
+  logic        decision_load;
+  logic        decision_clk;
 
   // threshold
   logic [28:0] product;
   logic [7:0]  multiplier;
   logic [20:0] threshold;
   logic [20:0] floor_level;
+  logic        product_load;
+  logic        product_clk;
+  logic        floor_level_load;
+  logic        floor_level_clk;
   logic [6:0]  settle_count;
   logic        settled;
   logic        dec_settled;
@@ -238,6 +254,8 @@ module ris_detector #(
   logic [7:0]  s3_conflict;
   logic [7:0]  s4_lock;
   logic [7:0][7:0] s5_meet;
+  logic        stages_load;
+  logic        stages_clk;
   logic [7:0]  locked_tracking;
   logic [7:0][8:0] locked_phase;
   logic [7:0][2:0] locked_code;
@@ -267,12 +285,16 @@ module ris_detector #(
   logic [15:0]           row_clk;
   logic [5:0]            flag_run;
   logic [7:0][6:0]       flag_count;
+  logic                  flag_count_load;
+  logic                  flag_count_clk;
   logic [9:0]            masked_acc;
   logic [9:0]            masked_next;
   logic [6:0]            segment_masked;
   logic [7:0]            detect_next;
   logic [4:0]            abort_delay;
   logic [15:0]           abort_count;
+  logic                  abort_count_load;
+  logic                  abort_count_clk;
   logic [7:0]            lock_count;
   logic [7:0]            loss_count;
   logic [8:0]            lock_sum;
@@ -282,6 +304,10 @@ module ris_detector #(
   logic [15:0]           report_seq;
   logic [15:0]           dropped_count;
   logic                  report_take;
+  logic                  sequence_load;
+  logic                  sequence_clk;
+  logic                  report_load;
+  logic                  report_clk;
 
   function automatic logic near(input logic [8:0] a, input logic [8:0] b);
     logic [8:0] difference;
@@ -327,15 +353,26 @@ module ris_detector #(
     pipe_set     <= {pipe_set[DELAY-2:0], announce_config.active_set};
     pipe_segment <= {pipe_segment[DELAY-2:0], seg_index};
     pipe_enable  <= {pipe_enable[DELAY-2:0], announce_config.group_en};
-    if (seg_announce) begin
-      next_segment    <= seg_index;
-      next_bank       <= announce_bank;
-      next_ratio      <= announce_config.ratio;
-      next_floor_min  <= announce_config.floor_min;
-      next_miss_limit <= announce_config.miss_limit;
-      next_blank      <= announce_config.blank_en;
-      next_whole      <= announce_config.whole_seg;
-    end
+  end
+
+  // announced segment
+  assign announce_load = seg_announce;
+
+  ris_clock_gate u_announce_gate (
+    .clk        (chip_clk),
+    .enable     (announce_load),
+    .test_enable(test_mode),
+    .gated_clk  (announce_clk)
+  );
+
+  always_ff @(posedge announce_clk) begin
+    next_segment    <= seg_index;
+    next_bank       <= announce_bank;
+    next_ratio      <= announce_config.ratio;
+    next_floor_min  <= announce_config.floor_min;
+    next_miss_limit <= announce_config.miss_limit;
+    next_blank      <= announce_config.blank_en;
+    next_whole      <= announce_config.whole_seg;
   end
 
   // groups that announcements still in flight will return to the sweep
@@ -415,15 +452,32 @@ module ris_detector #(
     end
   end
 
-  always_ff @(posedge chip_clk) begin
-    if (assigning) begin
-      assign_valid   <= process_enable;
-      assign_code    <= new_code;
-      assign_base    <= new_base;
-      assign_set     <= pipe_set[DELAY-1];
-      assign_segment <= pipe_segment[DELAY-1];
-      next_mode      <= keep;
-      next_prompt    <= new_prompt;
+  assign assignment_load = assigning;
+
+  ris_clock_gate u_assignment_gate (
+    .clk        (chip_clk),
+    .enable     (assignment_load),
+    .test_enable(test_mode),
+    .gated_clk  (assignment_clk)
+  );
+
+  always_ff @(posedge assignment_clk) begin
+    assign_valid   <= process_enable;
+    assign_code    <= new_code;
+    assign_base    <= new_base;
+    assign_set     <= pipe_set[DELAY-1];
+    assign_segment <= pipe_segment[DELAY-1];
+    next_mode      <= keep;
+    next_prompt    <= new_prompt;
+  end
+
+  always_ff @(posedge assignment_clk or negedge chip_rst_n) begin
+    if (!chip_rst_n) begin
+      sweep_code  <= '0;
+      sweep_block <= '0;
+    end else begin
+      sweep_code  <= advanced_code;
+      sweep_block <= advanced_block;
     end
   end
 
@@ -463,35 +517,53 @@ module ris_detector #(
     end
   end
 
-  always_ff @(posedge chip_clk) begin
-    if (seg_start) begin
-      cur_set        <= assign_set;
-      cur_valid      <= assign_valid;
-      cur_mode       <= next_mode;
-      cur_code       <= assign_code;
-      cur_base       <= assign_base;
-      cur_prompt     <= next_prompt;
-      cur_segment    <= next_segment;
-      cur_bank       <= next_bank;
-      cur_ratio      <= next_ratio;
-      cur_floor_min  <= next_floor_min;
-      cur_miss_limit <= next_miss_limit;
-      cur_blank      <= next_blank;
-      cur_whole      <= next_whole;
-    end
-    if (complete) begin
-      dec_valid      <= cur_valid;
-      dec_mode       <= cur_mode;
-      dec_code       <= cur_code;
-      dec_base       <= cur_base;
-      dec_prompt     <= cur_prompt;
-      dec_segment    <= cur_segment;
-      dec_bank       <= cur_bank;
-      dec_floor_min  <= cur_floor_min;
-      dec_miss_limit <= cur_miss_limit;
-      dec_blank      <= cur_blank;
-      dec_whole      <= cur_whole;
-    end
+  assign current_load = seg_start;
+
+  ris_clock_gate u_current_gate (
+    .clk        (chip_clk),
+    .enable     (current_load),
+    .test_enable(test_mode),
+    .gated_clk  (current_clk)
+  );
+
+  always_ff @(posedge current_clk) begin
+    cur_set        <= assign_set;
+    cur_valid      <= assign_valid;
+    cur_mode       <= next_mode;
+    cur_code       <= assign_code;
+    cur_base       <= assign_base;
+    cur_prompt     <= next_prompt;
+    cur_segment    <= next_segment;
+    cur_bank       <= next_bank;
+    cur_ratio      <= next_ratio;
+    cur_floor_min  <= next_floor_min;
+    cur_miss_limit <= next_miss_limit;
+    cur_blank      <= next_blank;
+    cur_whole      <= next_whole;
+  end
+
+  // segment being decided
+  assign decision_load = complete;
+
+  ris_clock_gate u_decision_gate (
+    .clk        (chip_clk),
+    .enable     (decision_load),
+    .test_enable(test_mode),
+    .gated_clk  (decision_clk)
+  );
+
+  always_ff @(posedge decision_clk) begin
+    dec_valid      <= cur_valid;
+    dec_mode       <= cur_mode;
+    dec_code       <= cur_code;
+    dec_base       <= cur_base;
+    dec_prompt     <= cur_prompt;
+    dec_segment    <= cur_segment;
+    dec_bank       <= cur_bank;
+    dec_floor_min  <= cur_floor_min;
+    dec_miss_limit <= cur_miss_limit;
+    dec_blank      <= cur_blank;
+    dec_whole      <= cur_whole;
   end
 
   // the stream must carry the segment that was announced
@@ -499,17 +571,27 @@ module ris_detector #(
     seg_start && corr_valid |-> corr_index[8:6] == next_segment && corr_bank == next_bank);
 
   // threshold product, one ratio bit per cycle over the last chips
-  always_ff @(posedge chip_clk) begin
-    if (seg_run && expected == 6'd54) begin
+  assign product_load = seg_run && (expected == 6'd54 || (expected >= 6'd55 && expected <= 6'd62));
+
+  ris_clock_gate u_product_gate (
+    .clk        (chip_clk),
+    .enable     (product_load),
+    .test_enable(test_mode),
+    .gated_clk  (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
+    if (expected == 6'd54) begin
       product    <= '0;
       multiplier <= cur_ratio;
-    end else if (seg_run && expected >= 6'd55 && expected <= 6'd62) begin
+    end else begin
       product    <= {product[27:0], 1'b0} + (multiplier[7] ? 29'(floor_level) : 29'd0);
       multiplier <= {multiplier[6:0], 1'b0};
     end
-    if (complete) begin
-      threshold <= product[28:25] != 4'd0 ? 21'h1fffff : product[24:4];
-    end
+  end
+
+  always_ff @(posedge decision_clk) begin
+    threshold <= product[28:25] != 4'd0 ? 21'h1fffff : product[24:4];
   end
 
   // floor settling after reset
@@ -643,12 +725,22 @@ module ris_detector #(
   assign r3_sweep    = r3_assigned && !dec_mode[r3_group];
   assign floor_step  = 21'(({floor_level, 4'd0} - 25'(floor_level) + 25'(r3_clipped)) >> 4);
 
-  always_ff @(posedge chip_clk or negedge chip_rst_n) begin
+  // r3_sweep reads group fields without reset, which are loaded before r3_valid first rises
+  assign floor_level_load = r3_valid && (floor_reload || r3_sweep);
+
+  ris_clock_gate u_floor_level_gate (
+    .clk        (chip_clk),
+    .enable     (floor_level_load),
+    .test_enable(test_mode),
+    .gated_clk  (floor_level_clk)
+  );
+
+  always_ff @(posedge floor_level_clk or negedge chip_rst_n) begin
     if (!chip_rst_n) begin
       floor_level <= ris_pkg::CONFIG_RESET.floor_min;
-    end else if (r3_valid && floor_reload) begin
+    end else if (floor_reload) begin
       floor_level <= dec_floor_min;
-    end else if (r3_valid && r3_sweep) begin
+    end else begin
       floor_level <= floor_step < dec_floor_min ? dec_floor_min : floor_step;
     end
   end
@@ -859,7 +951,18 @@ module ris_detector #(
     s1_detect      <= segment_detect;
   end
 
-  always_ff @(posedge chip_clk) begin
+  // Stages 2 to 5 are functions of stage 1 alone, which changes only at
+  // decide_go, so they are clocked only while a decision is in flight.
+  assign stages_load = |stage_valid[3:0];
+
+  ris_clock_gate u_stages_gate (
+    .clk        (chip_clk),
+    .enable     (stages_load),
+    .test_enable(test_mode),
+    .gated_clk  (stages_clk)
+  );
+
+  always_ff @(posedge stages_clk) begin
     s2_near     <= d2_near;
     s2_pair     <= d2_pair;
     s3_conflict <= d3_conflict;
@@ -872,28 +975,52 @@ module ris_detector #(
   end
 
   // group state: announcements first, then a commit in the same cycle
-  always_ff @(posedge chip_clk or negedge chip_rst_n) begin
+  assign tracking_load = assigning || commit;
+  assign commit_load   = commit;
+
+  ris_clock_gate u_tracking_gate (
+    .clk        (chip_clk),
+    .enable     (tracking_load),
+    .test_enable(test_mode),
+    .gated_clk  (tracking_clk)
+  );
+
+  ris_clock_gate u_commit_gate (
+    .clk        (chip_clk),
+    .enable     (commit_load),
+    .test_enable(test_mode),
+    .gated_clk  (commit_clk)
+  );
+
+  always_ff @(posedge tracking_clk or negedge chip_rst_n) begin
     if (!chip_rst_n) begin
-      tracking    <= '0;
+      tracking <= '0;
+    end else if (commit) begin
+      tracking <= final_tracking;
+    end else begin
+      tracking <= keep;
+    end
+  end
+
+  always_ff @(posedge commit_clk or negedge chip_rst_n) begin
+    if (!chip_rst_n) begin
       track_code  <= '0;
       track_phase <= '0;
       miss_count  <= '0;
-      alternate   <= '0;
-      sweep_code  <= '0;
-      sweep_block <= '0;
     end else begin
-      if (assigning) begin
-        tracking    <= keep;
-        sweep_code  <= advanced_code;
-        sweep_block <= advanced_block;
-      end
+      track_code  <= locked_code;
+      track_phase <= locked_phase;
+      miss_count  <= locked_miss;
+    end
+  end
+
+  always_ff @(posedge chip_clk or negedge chip_rst_n) begin
+    if (!chip_rst_n) begin
+      alternate <= '0;
+    end else begin
       alternate <= alternate_next;
       if (commit) begin
-        tracking    <= final_tracking;
-        track_code  <= locked_code;
-        track_phase <= locked_phase;
-        miss_count  <= locked_miss;
-        alternate   <= alternate_next & ~s4_lock;
+        alternate <= alternate_next & ~s4_lock;
       end
     end
   end
@@ -919,10 +1046,20 @@ module ris_detector #(
   always_ff @(posedge chip_clk) begin
     if (flag_we) begin
       flag_run <= flag_index[5:0] == 6'd0 ? 6'(flag_value) : flag_run + 6'(flag_value);
-      if (flag_index[5:0] == 6'd63) begin
-        flag_count[flag_index[8:6]] <= 7'(flag_run) + 7'(flag_value);
-      end
     end
+  end
+
+  assign flag_count_load = flag_we && flag_index[5:0] == 6'd63;
+
+  ris_clock_gate u_flag_count_gate (
+    .clk        (chip_clk),
+    .enable     (flag_count_load),
+    .test_enable(test_mode),
+    .gated_clk  (flag_count_clk)
+  );
+
+  always_ff @(posedge flag_count_clk) begin
+    flag_count[flag_index[8:6]] <= 7'(flag_run) + 7'(flag_value);
   end
 
   always_ff @(posedge chip_clk or negedge chip_rst_n) begin
@@ -943,13 +1080,13 @@ module ris_detector #(
   assign segment_masked = s1_blank && s1_detect ? (s1_whole ? 7'd64 : flag_count[s1_segment]) : 7'd0;
   assign masked_next    = (s1_segment == 3'd0 ? 10'd0 : masked_acc) + 10'(segment_masked);
 
-  always_ff @(posedge chip_clk or negedge chip_rst_n) begin
+  always_ff @(posedge commit_clk or negedge chip_rst_n) begin
     if (!chip_rst_n) begin
       detect_bits <= '0;
       masked_acc  <= '0;
-    end else if (commit) begin
+    end else begin
       detect_bits[s1_bank] <= detect_next;
-      masked_acc                 <= masked_next;
+      masked_acc           <= masked_next;
     end
   end
 
@@ -971,10 +1108,19 @@ module ris_detector #(
     end
   end
 
-  always_ff @(posedge chip_clk or negedge chip_rst_n) begin
+  assign abort_count_load = abort_delay[4] && abort_count != 16'hffff;
+
+  ris_clock_gate u_abort_count_gate (
+    .clk        (chip_clk),
+    .enable     (abort_count_load),
+    .test_enable(test_mode),
+    .gated_clk  (abort_count_clk)
+  );
+
+  always_ff @(posedge abort_count_clk or negedge chip_rst_n) begin
     if (!chip_rst_n) begin
       abort_count <= '0;
-    end else if (abort_delay[4] && abort_count != 16'hffff) begin
+    end else begin
       abort_count <= abort_count + 16'd1;
     end
   end
@@ -982,40 +1128,69 @@ module ris_detector #(
   // report
   always_ff @(posedge chip_clk or negedge chip_rst_n) begin
     if (!chip_rst_n) begin
-      report_valid  <= 1'b0;
-      report        <= '0;
-      report_seq    <= '0;
-      dropped_count <= '0;
-      lock_count    <= '0;
-      loss_count    <= '0;
+      report_valid <= 1'b0;
+      lock_count   <= '0;
+      loss_count   <= '0;
     end else begin
       report_valid <= report_take && !report_busy;
       lock_count   <= lock_next;
       loss_count   <= loss_next;
-      if (report_take) begin
-        report_seq <= report_seq + 16'd1;
-      end
-      if (report_take && report_busy) begin
-        dropped_count <= dropped_count + 16'(dropped_count != 16'hffff);
-      end
       if (report_take && !report_busy) begin
-        dropped_count      <= '0;
-        lock_count         <= '0;
-        loss_count         <= '0;
-        report.seq         <= report_seq + 16'd1;
-        report.dropped     <= dropped_count;
-        report.detect      <= detect_next;
-        report.masked      <= masked_next;
-        report.aborted     <= abort_count;
-        report.locks       <= lock_next;
-        report.losses      <= loss_next;
-        report.floor_level <= floor_level;
-        report.tracking    <= final_tracking;
-        for (int g = 0; g < 8; g++) begin
-          report.code[g]  <= final_tracking[g] ? locked_code[g] : 3'd0;
-          report.phase[g] <= final_tracking[g] ? locked_phase[g] : 9'd0;
-          report.peak[g]  <= result_peak[g];
-        end
+        lock_count <= '0;
+        loss_count <= '0;
+      end
+    end
+  end
+
+  // s1_segment has no reset, but it is loaded before commit first rises
+  assign sequence_load = report_take;
+  assign report_load   = report_take && !report_busy;
+
+  ris_clock_gate u_sequence_gate (
+    .clk        (chip_clk),
+    .enable     (sequence_load),
+    .test_enable(test_mode),
+    .gated_clk  (sequence_clk)
+  );
+
+  ris_clock_gate u_report_gate (
+    .clk        (chip_clk),
+    .enable     (report_load),
+    .test_enable(test_mode),
+    .gated_clk  (report_clk)
+  );
+
+  always_ff @(posedge sequence_clk or negedge chip_rst_n) begin
+    if (!chip_rst_n) begin
+      report_seq    <= '0;
+      dropped_count <= '0;
+    end else begin
+      report_seq <= report_seq + 16'd1;
+      if (report_busy) begin
+        dropped_count <= dropped_count + 16'(dropped_count != 16'hffff);
+      end else begin
+        dropped_count <= '0;
+      end
+    end
+  end
+
+  always_ff @(posedge report_clk or negedge chip_rst_n) begin
+    if (!chip_rst_n) begin
+      report <= '0;
+    end else begin
+      report.seq         <= report_seq + 16'd1;
+      report.dropped     <= dropped_count;
+      report.detect      <= detect_next;
+      report.masked      <= masked_next;
+      report.aborted     <= abort_count;
+      report.locks       <= lock_next;
+      report.losses      <= loss_next;
+      report.floor_level <= floor_level;
+      report.tracking    <= final_tracking;
+      for (int g = 0; g < 8; g++) begin
+        report.code[g]  <= final_tracking[g] ? locked_code[g] : 3'd0;
+        report.phase[g] <= final_tracking[g] ? locked_phase[g] : 9'd0;
+        report.peak[g]  <= result_peak[g];
       end
     end
   end

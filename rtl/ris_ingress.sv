@@ -1,6 +1,7 @@
 module ris_ingress (
   input  logic                      chip_clk,
   input  logic                      chip_rst_n,
+  input  logic                      test_mode,
 
   input  logic                      in_valid,
   input  logic                      in_start,
@@ -51,6 +52,7 @@ module ris_ingress (
   logic [8:0]  next_index;
   logic        bank;
   ris_config_t period_config;
+  logic        config_clk;
 
   logic        accept_start;
   logic        chip_ok;
@@ -118,7 +120,14 @@ module ris_ingress (
   assign period_abort = in_period & (~valid_q | start_q);
 
   // per-period configuration
-  always_ff @(posedge chip_clk or negedge chip_rst_n) begin
+  ris_clock_gate u_config_gate (
+    .clk        (chip_clk),
+    .enable     (accept_start),
+    .test_enable(test_mode),
+    .gated_clk  (config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge chip_rst_n) begin
     if (!chip_rst_n) begin
       period_config  <= CONFIG_RESET;
       bank_blank_en  <= '0;
@@ -126,7 +135,7 @@ module ris_ingress (
       bank_notch_en  <= '0;
       bank_adapt_en  <= '0;
       bank_mu        <= '0;
-    end else if (accept_start) begin
+    end else begin
       period_config        <= chip_config;
       bank_blank_en[bank]  <= chip_config.blank_en;
       bank_whole_seg[bank] <= chip_config.whole_seg;
