@@ -65,7 +65,7 @@ endef
 	scan-chains scan-sim scan-sim-final scan-sim-case xprop xprop-case check-grade check-grade-case ci cts route eco \
 	gds views check-views check-views-case pin-table transition-report transition-report-case check-trunk \
 	check-trunk-case check-layers check-layers-case check-constant-registers \
-	check-constant-registers-case clock-report clock-report-case hold-classes metal-eco-trial lanes bench-long ratios layout-image \
+	check-constant-registers-case clock-report clock-report-case hold-classes register-power register-power-case gate-duty register-budget metal-eco-trial lanes bench-long ratios layout-image \
 	signoff clean
 
 all: place
@@ -436,6 +436,36 @@ power-groups-case:
 	@grep -q 'instances.tsv:7:' $(BUILD)/power_groups_case.log || { echo "power-groups-case: the cut row was not named"; cat $(BUILD)/power_groups_case.log; exit 1; }
 	@echo "power-groups-case: the cut table fails at line 7"
 
+# register power by group on the sign-off workload, with each group's clock
+# pin and leaf buffer share (Floorplan document, Power budget)
+register-power:
+	python3 scripts/register_power.py $(BUILD)/signoff/whole $(BUILD)/signoff/whole/layout/final.v $(SYNTH_DIR)/registers.tsv \
+		> $(BUILD)/register_power.txt; status=$$?; tail -n 3 $(BUILD)/register_power.txt; exit $$status
+
+register-power-case:
+	@rm -rf $(BUILD)/register_power_case && cp -r tests/cases/register_power $(BUILD)/register_power_case
+	@sed -i '6s/ 0.5}$$//' $(BUILD)/register_power_case/activity/activity.tcl
+	@if python3 scripts/register_power.py $(BUILD)/register_power_case tests/cases/register_power/case.v \
+		tests/cases/register_power/registers.tsv > $(BUILD)/register_power_case.log 2>&1; then \
+		echo "register-power-case: a cut activity line passed"; exit 1; fi
+	@grep -q 'activity.tcl:6: cannot read the line' $(BUILD)/register_power_case.log \
+		|| { echo "register-power-case: the cut line was not named"; cat $(BUILD)/register_power_case.log; exit 1; }
+	@echo "register-power-case: the cut activity line fails at line 6"
+
+# the enable duty of every clock gate on the workload run, and the saving of
+# the gates that a base release lacks, from that release's sign-off run
+# (POWER_BASE: its build folder, POWER_BASE_RUN: its run folder in it)
+gate-duty:
+	THREADS=$(THREADS) BUILD=$(BUILD) tests/power/run.sh $(BUILD)/gate_duty.txt
+
+POWER_BASE ?=
+POWER_BASE_RUN ?= eco/signoff/whole
+register-budget: gate-duty
+	@test -n "$(POWER_BASE)" || { echo "register-budget: POWER_BASE names no build folder"; exit 1; }
+	python3 scripts/register_power.py $(POWER_BASE)/$(POWER_BASE_RUN) $(POWER_BASE)/$(POWER_BASE_RUN)/layout/final.v \
+		$(POWER_BASE)/synth/registers.tsv --gated $(SYNTH_DIR)/registers.tsv --duty $(BUILD)/gate_duty.txt \
+		> $(BUILD)/register_budget.txt; status=$$?; tail -n 2 $(BUILD)/register_budget.txt; exit $$status
+
 # a metal-only change of spare cells on a copy of the final database, which
 # fails if any cell is added, moved, turned or resized, or if the routing,
 # the antennas or the scan chains are left faulty
@@ -473,7 +503,7 @@ layout-image: eco
 # the layout keeps THREADS, so that it repeats, while the sign-off command may take more
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_CHECKS := check-trunk check-layers check-grade check-constant-registers scan-sim scan-sim-final xprop check-views
-SIGNOFF_REPORTS := transition-report clock-report hold-classes power-groups power-groups-case pin-table layout-image release-targets release-targets-case
+SIGNOFF_REPORTS := transition-report clock-report hold-classes power-groups power-groups-case register-power register-power-case gate-duty pin-table layout-image release-targets release-targets-case
 signoff: gds views
 	@status=0; \
 	( $(MAKE) --no-print-directory -k lanes bench-long ratios > $(BUILD)/long_runs.log 2>&1 ) & long=$$!; \

@@ -659,6 +659,69 @@ of release 2.0 drew 135.0 mW: macros 52.2 mW, clock network 21.7 mW (2 mW
 over release 1.2's, from the gate copies and larger leaf buffers), registers
 33.3 mW, hold buffers 0.6 mW and other logic 27.1 mW.
 
+Release 3.0 aims at 125.0 mW. Release 2.2 drew 134.73 mW on the workload
+(its database rebuilt from committed files, run p22): macros 52.21 mW, of
+which 38.00 mW is the specification's allowance, clock network 22.42 mW,
+registers 33.21 mW, hold buffers 0.72 mW and other logic 26.17 mW.
+``scripts/register_power.py`` (``make register-power``) splits the
+registers by group. It fits each register kind's energy per clock cycle to
+the instances' internal power against their clock and output toggles
+(0.040 pJ for sdfxtp_1, 0.047 pJ for sdfrtp_1), and gives each register its
+share of the leaf buffer that clocks it. Of the 33.21 mW, 25.75 mW is the
+registers' own clock pins, and their leaf buffers take 9.28 mW more.
+
+By unit, with the saving that the gates below give:
+
+============================== ====== ========= ============ ======= ========
+unit                           bits   registers clock pins   leaf    saving
+============================== ====== ========= ============ ======= ========
+ingress                        2,133  9.57      6.87         2.61    0.41
+detector                       3,229  5.98      5.74         2.60    6.77
+notch channels                 808    3.75      2.56         1.30    0
+lane groups, outside the lanes 928    3.63      2.93         0.91    1.76
+notch adaptation               708    2.88      2.14         0.07    0
+lanes                          1,280  2.60      1.89         0       0
+buffer                         334    1.50      1.09         0.58    0.51
+canceller                      312    1.50      1.00         0.53    0
+crossings                      214    0.61      0.61         0.29    0.55
+other units                    1,160  1.12      0.87         0.43    0
+============================== ====== ========= ============ ======= ========
+
+Registers that load only under a condition and had no gate of their own
+came to 2,271 bits, whose clock pins and leaf shares took 11.14 mW. Each
+load condition's duty was measured on the workload, in the sign-off's own
+window of the run (``make gate-duty``, which counts the cycles in which each
+gate's enable is high). The saving of a group is its clock pin and leaf
+power times the fraction of cycles in which its gate stays shut
+(``make register-budget``):
+
+==================================== ====== =========== ========
+group (gates)                        bits   duty        saving
+==================================== ====== =========== ========
+segment settings (current,           506    0.014       2.31 mW
+decision, announce, assignment)
+report copy (report)                 375    0.0018      2.17 mW
+configuration (ingress, crossings)   211    0 to 0.002  0.96 mW
+track state (commit, tracking)       162    0.014-0.029 0.93 mW
+priming words (prime, 8 gates)       192    0.043       0.82 mW
+decision stages 2 to 5 (stages)      128    0.058       0.61 mW
+counts, product, floor (6 gates)     162    0 to 0.20   0.76 mW
+read data capture (capture, 2)       192    0.460       0.51 mW
+code words 0 and 1 (16 gates)        128    0.13-0.21   0.47 mW
+next assignment (assign, 8 gates)    104    0.014       0.46 mW
+==================================== ====== =========== ========
+
+The 50 gates save 10.00 mW less their own clock pins (about 3 uW each at
+80 MHz, 0.15 mW), 9.85 mW. Left on the ungated clock are 431 bits
+(2.01 mW): word2, which loads in 75% of cycles, the bit counters that load
+in 92%, and groups of fewer than 8 bits. The gates take out about 1,500
+hold multiplexers, whose power is not counted here. Each gate stands in its
+registers' tap (Clock distribution), so its tree costs no trunk wire, and
+its enable path is due a gate's insertion earlier than a register's data.
+The budget of release 3.0 is therefore 134.7 - 9.8 = 124.9 mW. It rests on
+the 2.2 layout's leaf loads, so the tree that the new gates get can move it
+by a few tenths of a milliwatt either way.
+
 hclk and the report copies
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
