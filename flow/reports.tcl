@@ -11,8 +11,25 @@ proc register_slack {stage} {
     puts [format "%s: register to register setup slack slow %.3f ns" $stage [get_property [lindex $paths 0] slack]]
 }
 
+# clock gate enables at the slow corner
+# A gate's enable is due before the gate's own clock edge, which comes
+# earlier than its registers' by the gate's tree, so these paths are
+# reported apart from the registers' data paths.
+proc report_enables {stage} {
+    global layout
+    set enables [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ sky130_fd_sc_hd__*dlclkp_*"] -filter "name == GATE"]
+    if {![llength $enables]} { error "$stage: no clock gate enable" }
+    report_checks -corner slow -path_delay max -to $enables -group_path_count 10 -endpoint_path_count 1 \
+        -fields {slew cap fanout} -digits 3 > $layout/${stage}_enable_setup.rpt
+    set paths [find_timing_paths -corner slow -path_delay max -to $enables -group_path_count 1 -sort_by_slack]
+    set hold [find_timing_paths -corner fast -path_delay min -to $enables -group_path_count 1 -sort_by_slack]
+    puts [format "%s: clock gate enable setup slack slow %.3f ns, hold slack fast %.3f ns, %d enables" $stage \
+        [get_property [lindex $paths 0] slack] [get_property [lindex $hold 0] slack] [llength $enables]]
+}
+
 proc report_stage {stage} {
     global layout
+    report_enables $stage
     report_checks -corner slow -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 > $layout/${stage}_setup.rpt
     report_checks -corner slow -path_delay min -group_path_count 3 -digits 3 > $layout/${stage}_hold_slow.rpt
     report_checks -corner fast -path_delay min -group_path_count 3 -digits 3 > $layout/${stage}_hold_fast.rpt
