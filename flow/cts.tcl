@@ -161,8 +161,14 @@ proc is_macro_gate {cell} {
 # tree. As taps of their own, the detector's gates shared only the trunk
 # with the registers they exchange data with, and the derates on the rest
 # took 940 of 2,215 hold buffers. Their registers place the taps like any
-# other.
+# other. Gates of 100 registers or more are copied the same way, since a
+# single gate whose registers spread over several taps hung a tree across
+# them: the detector's segment setting gate drove 160 registers in three
+# taps at 6.02 to 6.34 ns at ss, the latest registers of the layout. Copied
+# from 48 registers, the 200 gates and their buffers drew 1.1 mW more on
+# the workload than 139 gates did.
 set least_sinks 250
+set copied_sinks 100
 
 # Every other gate stands at the middle of its registers. Placed by their
 # shared enable logic, the detector's 16 flag row gates stood together, and
@@ -170,7 +176,7 @@ set least_sinks 250
 # nets into one spot, where the router narrowed them at the pins.
 foreach iterm $chip_sinks {
     set gate [$iterm getInst]
-    if {[$gate isBlock] || [is_macro_gate $gate] || [$gate findITerm GCLK] eq "NULL" || [sink_weight $iterm] >= $least_sinks} continue
+    if {[$gate isBlock] || [is_macro_gate $gate] || [$gate findITerm GCLK] eq "NULL" || [sink_weight $iterm] >= $copied_sinks} continue
     set loads [lmap load [[[$gate findITerm GCLK] getNet] getITerms] { if {![$load isInputSignal]} continue; set load }]
     if {![llength $loads]} continue
     set x_sum 0.0
@@ -192,7 +198,7 @@ set large_gates {}
 foreach iterm $chip_sinks {
     if {[[$iterm getInst] isBlock] || [is_macro_gate [$iterm getInst]]} {
         lappend macro_pins $iterm
-    } elseif {[sink_weight $iterm] >= $least_sinks} {
+    } elseif {[sink_weight $iterm] >= $copied_sinks} {
         lappend large_gates $iterm
         foreach sink [[[[$iterm getInst] findITerm GCLK] getNet] getITerms] {
             if {[$sink isInputSignal]} { lappend points [concat [pin_centre $sink] 1] }
@@ -281,6 +287,7 @@ set copies 0
 set gate_copies {}
 foreach iterm $large_gates {
     set gate [$iterm getInst]
+    set weight [sink_weight $iterm]
     set shares [dict create]
     foreach sink [[[$gate findITerm GCLK] getNet] getITerms] {
         if {[$sink isInputSignal]} { dict lappend shares [tap_for $taps {*}[pin_centre $sink]] $sink }
@@ -317,7 +324,9 @@ foreach iterm $large_gates {
         $copy setLocation [expr {int($x)}] [expr {int($y)}]
         $copy setPlacementStatus PLACED
         lappend gate_copies [$copy findITerm CLK] $index
-        lappend ::large_gate_names [$copy getName]
+        # only the shares of gates of a tap's size keep a buffer of their own
+        # in front of a single load
+        if {$weight >= $least_sinks} { lappend ::large_gate_names [$copy getName] }
         puts [format "clock gate: %s, %d registers in tap %d" [$copy getName] $count $index]
     }
 }
