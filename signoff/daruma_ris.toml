@@ -11,7 +11,12 @@ def = "$build/layout/6_final.def"
 gds = "$build/layout/6_final.gds"
 
 
-# release 2.0: power on the workload (Floorplan document, Power budget)
+# release 3.0: power on the workload (Floorplan document, Power budget),
+# with release 2.2's setup slack held
 [[goal]]
 figure = "power_mw"
-max = 140.0
+max = 125.0
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.30
