@@ -401,7 +401,7 @@ power-groups: hold-classes
 		--hold-log $(BUILD)/hold_classes.log --clock > $(BUILD)/power_groups.txt; \
 	status=$$?; cat $(BUILD)/power_groups.txt; exit $$status
 
-# the targets of release 2.0 against this build's reports; a miss passes
+# the targets of releases 2.0 to 3.0 against this build's reports; a miss passes
 # only where signoff/pending lists it, and a report without the hclk line
 # must fail
 release-targets:

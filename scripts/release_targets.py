@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Release targets (2.0 and 2.1) against the reports of one build.
+"""Release targets (2.0 to 3.0) against the reports of one build.
 
 A target that is missed passes only where signoff/pending lists it as
 targets:NAME. A missing report, line or figure fails."""
@@ -140,11 +140,13 @@ if moved:
 
 targets = [
     ("hold_buffers", float(hold.group(1)), "<=", 1000, "hold buffers in the layout"),
+    ("hold_buffers_held", float(hold.group(1)), "<=", 1910, "hold buffers against release 2.2's"),
     ("chip_clk_skew", float(chip.group(2)), "<=", 0.50, "chip_clk skew at ss, ns"),
     ("hclk_skew", float(bus.group(1)), "<=", 0.40, "hclk skew at ss, ns"),
-    ("power", power, "<=", 140.0, "power on the workload, mW"),
+    ("power", power, "<=", 125.0, "power on the workload, mW"),
     ("data_transition", float(data.group(1)), "<=", 0.70, "worst data transition at ss, ns"),
     ("chip_clk_insertion", float(chip.group(1)), "<=", 5.942, "latest chip_clk register at ss, ns"),
+    ("chip_clk_insertion_held", float(chip.group(1)), "<=", 6.335, "latest chip_clk register against release 2.2's, ns"),
     ("setup_slack", setup, ">=", 0.30, "setup slack at ss, ns"),
     ("clock_above_leaves", float(trunk.group(1)), "<=", 0.40, "clock nets above the leaf buffers at ss, ns"),
     ("pins", pins_equal, ">=", 1.0, "pin tables equal to release 1.2's and every pin at its assignment"),
