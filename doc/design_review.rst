@@ -568,3 +568,64 @@ again with other spares (MR-1 to MR-3). Record r22 gives the runs.
      - no change to the stage: the sign-off's slack check covers setup, hold, recovery and removal in both modes at ss and ff on the extracted layout
      - sign-off slack
      - no change
+
+Clock gates of release 3.0
+--------------------------
+
+The clock gates of release 3.0 (Specification document, Clock gating and
+scan; Floorplan document, Clock distribution and Power budget) were reviewed
+by a reviewer who read only the requirements, the plan, those sections, the
+RTL change and the budget's table. The reviewer worked each new enable
+against the load condition it replaces, in function, scan shift and capture
+and in the first cycle after each reset, the enable paths at ss with the
+gate's insertion, hold at ff between gated and ungated registers, the SRAM
+read capture behind its new gate, and the budget recomputed from the table.
+Every enable equals its old load condition, 48 of them exactly and the
+decision stages and the read capture by the argument the Specification
+gives, and every enable is 0 in the first cycle after either reset. The
+deepest enables (the segment announcement across the die, ``complete``, the
+priming load of the farthest group, the floor level's multiplexer) need at
+most about 3.5 ns against 9 to 10 ns. The read capture loads exactly at the
+edge after each read, and its later edge only helps the half-cycle path.
+The budget's sums and duties recompute. Record r23 gives the runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 34 14 8
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - state
+   * - RG-1
+     - medium
+     - every gate's test enable is ``test_mode``, so in scan capture each gate is open and a stuck-at fault on a new enable, or in logic that only feeds one (the abort count's saturation compare, the product's step decode, ``stages_load``), can't be seen by a scan test, where release 2.2's hold multiplexers showed it
+     - none in release 3.0: the new gates keep the rule of the existing ones, and taking ``scan_en`` as their test enable changes the scan enable tree and shift timing of about 200 gates; listed in the Verification document (Known weaknesses)
+     - none
+     - open
+   * - RG-2
+     - medium
+     - each bank's read capture gate clocks 96 registers beside macros in three columns, 1.4 to 2 mm apart, from one gate in one tap, against the rule that a gate stands in its registers' tap
+     - gates of 100 registers or more get a copy in each tap of their registers; the capture gates (96) stay single, and their registers came 0.2 ns apart at ss in run full15's predecessors (records r23)
+     - make clock-report, hold-classes
+     - partly fixed
+   * - RG-3
+     - medium
+     - the budget's 124.9 mW left 0.12 mW of margin while the gates' own buffers and trees, the copies and the hold buffers were not counted, and the leaf shares assume that a leaf buffer's power follows its registers
+     - the budget is checked on the layout: the first layout drew 127.54 mW, and the Power budget gives the measured split (clock tree above the leaves +0.85 mW, gates and gate buffers +0.34 mW, other logic +0.99 mW against release 2.2's)
+     - sign-off power, make power-groups
+     - open (power row in signoff/pending)
+   * - RG-4
+     - low
+     - about 600 flop-to-flop paths now run between different gated trees (``assign_*`` to ``cur_*`` to ``dec_*``, the report's sources, ``bus_config`` to ``config_held``), so any offset between the trees takes hold buffers
+     - measured: 554 hold buffers on data across a clock gate in the second layout; a balance of each gate against its tap's mean took setup from +0.33 to +0.07 ns at the eco stage and raised its hold buffers from 1,664 to 1,792, and was dropped; the hold buffer row stays in signoff/pending
+     - make hold-classes
+     - open
+   * - RG-5
+     - low
+     - twelve load-enabled groups of 8 to 16 bits on the bus side (code access address, data and read registers, ``data_addr``, ``rep_missed``, ``report_count``) stayed on the ungated clock, 0.46 mW of clock pins and leaf shares, against the Specification's rule of fewer than 8 bits
+     - the Specification names them as left out of release 3.0, with their saving of about 0.4 mW
+     - Power budget
+     - documented

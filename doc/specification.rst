@@ -606,7 +606,11 @@ From release 3.0 the registers that load only under a condition have gates
 of their own, enabled by exactly that condition, so that they see an edge
 only in a cycle that loads them. A group of fewer than 8 bits keeps the
 ungated clock, since the gate's own clock power would take most of what it
-saves. The gates and the registers behind them:
+saves, and so do registers that load in most cycles (code word 2, the bit
+counters). The code access registers of the bus path (address, write and
+read data in the crossings and the code bank, ``data_addr``,
+``rep_missed``, ``report_count``) also keep it in release 3.0. The gates
+and the registers behind them:
 
 .. list-table::
    :header-rows: 1

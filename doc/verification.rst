@@ -487,6 +487,41 @@ at other hclk periods (it is not a ratio run), and the report that REP_SEQ
 returns when read at L + 3 and L + 4, where either is accepted. The gate-level
 simulation of the ECO'd netlist is the sign-off's ``gatesim``.
 
+Release 3.0
+-----------
+
+Release 2.2's bench is folded into tb/ and is the locked testbench of
+release 3.0, unchanged. Every entry passes on the gated RTL, at 524 cycles of
+latency and 80 Mchip/s. Lines are covered at 99.92% and branches at 98.02%,
+against release 2.2's 98.05%. The ten branches left uncovered are the same
+ten as in release 2.2 (the saturation arms of the threshold, the lock and
+loss counts and the notch adaptation, and the test-mode arm of the reset
+synchronizer). The gates took out seven covered branches with the hold
+paths that they replace, so the same misses weigh more in a smaller count.
+No branch of the new logic is uncovered.
+
+The whole draw catches 28 of 30 mutants and 18 of 20 in control logic. Its
+survivors are those of release 2.2 (``port1_en`` stuck at 1, ``line_start``
+without its reset, ``next_valid`` of a group set at ``seg_start`` and
+``code_rdata_h`` held one edge early), reasoned below. The draw took one
+mutant of the new enables, ``word1_load`` stuck at 1, which the sign-off
+proved equivalent: in a cycle that does not load word1, its data is word1
+itself through ``queue_head``. A gate whose enable is widened loads its
+registers' own value there, so such mutants of gates that kept their data
+path (word1, the decision stages 2 to 5, whose inputs hold between
+decisions, and the read capture, whose port holds its output) change no
+output. Mutants that drop an enable term stop a load and are caught as
+functional changes. A second draw (``--seed 2``) is given in record r23.
+
+``make gate-duty`` binds a counter to every clock gate in the workload run
+and gives the fraction of cycles in which its enable is high, between the
+run's ``stream_start_ns`` and ``stream_end_ns``. It is a measurement for the
+power budget and checks nothing.
+
+Not covered: a scan test of the new enables (Known weaknesses), the decision
+stages' contents after a reset that cuts a decision short (no commit reads
+them), and the bus-side code access registers, which keep their hold paths.
+
 Running
 -------
 
@@ -798,6 +833,11 @@ run above.
 * The latest chip_clk register at ss moved between 5.95 and 6.33 ns over
   the layouts of record r21 with the same settings, with the latest tap's
   trunk path, which carries no delay stage to take off.
+* Every clock gate takes ``test_mode`` as its test enable, so in scan
+  capture all gates are open. From release 3.0 the load conditions of about
+  2,000 registers are clock gate enables, not multiplexer selects, and a
+  stuck-at fault in an enable or in logic that feeds only an enable is not
+  seen by a scan test (review RG-1).
 
 Surviving mutants
 ^^^^^^^^^^^^^^^^^
