@@ -481,6 +481,18 @@ on one-bit copies between the detector's stages whose only delay is the
 flip-flop's own. Copied, the gated registers share their tap's tree with
 their neighbours down to the last levels.
 
+From release 3.0 a gate with 100 registers or more is copied the same way,
+which takes the report gate (375 registers) and the detector's segment
+setting, decision, commit, assignment and stage gates (128 to 172). Left
+single, the segment setting gate stood at the middle of 160 registers in
+three taps and clocked them from 6.02 to 6.34 ns at ss, the latest
+registers of that layout. Copied from 48 registers, the lane, dump, flag row
+and configuration gates were copied too, and the 200 gates with their
+buffers drew 1.1 mW more on the workload than 139 gates did (record r23).
+Only the copies of gates of 250 registers or more keep a buffer in front
+of a single load. Every other gate stands at the middle of its registers,
+which for the new gates lie within one unit.
+
 The tree builder uses clkbuf_16 alone above the leaf buffers. With clkbuf_4
 and clkbuf_8 there as well, and the trunk priced at its own width, the
 trees came out about 0.5 ns deeper at ss (record r16).
