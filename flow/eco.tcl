@@ -390,6 +390,20 @@ for {set round 1} {$round <= 5} {incr round} {
     route_changes $trunk_nets $reset_tree_nets
     foreach net $trunk_nets { $net setDoNotTouch 0 }
 }
+# antennas after the last routing
+# The router's last pass can lengthen a net after its diode is placed, and
+# the sign-off read one such net of a notch channel at its limit on met3
+# (side area ratio 400.00 of 400, run full15) where this stage's own check
+# found none. Nets within a tenth of their limit get a diode here, and only
+# their new pins are routed.
+set diodes [llength [lsearch -all [lmap cell [$block getInsts] { [$cell getMaster] getName }] *__diode_2]]
+repair_antennas sky130_fd_sc_hd__diode_2 -diode_only -ratio_margin 10
+set added [expr {[llength [lsearch -all [lmap cell [$block getInsts] { [$cell getMaster] getName }] *__diode_2]] - $diodes}]
+puts "antennas: $added diodes added after the last routing"
+if {$added} {
+    global_connect
+    route_changes $trunk_nets $reset_tree_nets
+}
 check_antennas
 
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
