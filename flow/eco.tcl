@@ -391,16 +391,57 @@ for {set round 1} {$round <= 5} {incr round} {
     foreach net $trunk_nets { $net setDoNotTouch 0 }
 }
 # antennas after the last routing
-# The router's last pass can lengthen a net after its diode is placed, and
-# the sign-off read one such net of a notch channel at its limit on met3
-# (side area ratio 400.00 of 400, run full15) where this stage's own check
-# found none. Nets within a tenth of their limit get a diode here, and only
-# their new pins are routed.
-set diodes [llength [lsearch -all [lmap cell [$block getInsts] { [$cell getMaster] getName }] *__diode_2]]
-repair_antennas sky130_fd_sc_hd__diode_2 -diode_only -ratio_margin 10
-set added [expr {[llength [lsearch -all [lmap cell [$block getInsts] { [$cell getMaster] getName }] *__diode_2]] - $diodes}]
-puts "antennas: $added diodes added after the last routing"
-if {$added} {
+# The antenna repair reads the global route, while the sign-off checks the
+# detailed wires, and it read a notch channel net at its limit on met3
+# (side area ratio 400.00 of 400, run full15) that the repair had passed.
+# The detailed check is read here instead: a gate pin whose ratio on any
+# layer is within a tenth of its limit gets a diode beside it, and its net
+# is routed again.
+proc pins_near_antenna_limit {report margin} {
+    set pins [dict create]
+    set channel [open $report]
+    set pin ""
+    set partial ""
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^\s*Pin:\s+(\S+)} $line -> name]} {
+            set pin [string map {\\ {}} $name]
+        } elseif {[regexp {^\s*Partial area ratio:\s+([0-9.]+)} $line -> value]} {
+            set partial $value
+        } elseif {[regexp {^\s*Required ratio:\s+([0-9.]+) \((Gate|Side) area\)} $line -> required]} {
+            if {$partial ne "" && $required > 0 && $partial >= (1.0 - $margin) * $required} { dict set pins $pin 1 }
+            set partial ""
+        }
+    }
+    close $channel
+    dict keys $pins
+}
+
+check_antennas -verbose -report_file $layout/6_final_antennas.rpt
+set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+set diode_nets {}
+foreach pin [pins_near_antenna_limit $layout/6_final_antennas.rpt 0.1] {
+    set slash [string last / $pin]
+    set cell [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$cell eq "NULL"} { error "antennas: no cell for the pin $pin" }
+    set iterm [$cell findITerm [string range $pin [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "antennas: no net at the pin $pin" }
+    set diode [odb::dbInst_create $block $diode_master antenna_margin_[llength $diode_nets]]
+    $diode setLocation {*}[$cell getLocation]
+    $diode setPlacementStatus PLACED
+    [$diode findITerm DIODE] connect [$iterm getNet]
+    lappend diode_nets [$iterm getNet]
+    puts "antennas: diode beside $pin on [[$iterm getNet] getName]"
+}
+puts "antennas: [llength $diode_nets] pins within a tenth of their limit on the detailed wires"
+if {[llength $diode_nets]} {
+    foreach cell [$block getInsts] {
+        if {[$cell getPlacementStatus] eq "PLACED" && ![string match antenna_margin_* [$cell getName]]} { $cell setPlacementStatus LOCKED }
+    }
+    detailed_placement
+    foreach cell [$block getInsts] { if {[$cell getPlacementStatus] eq "LOCKED"} { $cell setPlacementStatus PLACED } }
+    foreach net $diode_nets {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
     global_connect
     route_changes $trunk_nets $reset_tree_nets
 }
