@@ -511,7 +511,21 @@ registers' own value there, so such mutants of gates that kept their data
 path (word1, the decision stages 2 to 5, whose inputs hold between
 decisions, and the read capture, whose port holds its output) change no
 output. Mutants that drop an enable term stop a load and are caught as
-functional changes. A second draw (``--seed 2``) is given in record r23.
+functional changes. Two further draws (``--seed 2`` and ``--seed 3``)
+caught 27 and 28 of 30 and 17 of 20 in control logic each, above the bars
+of 26 and 14. They drew three mutants of the new enables, and caught all
+three: ``swap`` inverted in ``word0_load``, ``prime_load`` stuck at 0, and
+``prime_data_valid`` stuck at 1 in ``prime_load``, which widens the
+enable. Their survivors are all in logic of release 2.2 and earlier, and
+are listed here without reasoning, since the testbench is locked in this
+release: in the decision, ``s2_pair`` stuck at 1 in the lock order,
+``locked_code`` stuck at 1 in the meeting compare and
+``process_change`` stuck at 0 in the sweep pointer; ``flag_we`` stuck at 1,
+a group's ``cur_valid`` stuck at 1 and a code bank ``slot`` bit inverted;
+``zero_mu`` stuck at 1, a bit of ``pipe_sets`` stuck at 1, a term of the
+readout gate's enable stuck at 1 (a widened enable of release 2.0), the
+readout's ``r3_valid`` without reset, and ``code_start`` stuck at 1 in the
+crossing's write data.
 
 ``make gate-duty`` binds a counter to every clock gate in the workload run
 and gives the fraction of cycles in which its enable is high, between the

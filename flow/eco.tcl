@@ -36,6 +36,16 @@ foreach net [$block getNets] {
 }
 puts "reset trees: [llength $reset_tree_nets] nets"
 
+# Reset tree nets that reach a set pin stay out of the antenna repair, so
+# that their wires stay as routed. Routed again for a diode, such a net
+# left a loop on li1 at the SET_B pin of an sdfstp_2 (ct.1_b, run full15),
+# as it did in release 1.2's ECO.
+set antenna_free_nets [lmap net $reset_tree_nets {
+    if {[llength [lmap pin [$net getITerms] { if {[[$pin getMTerm] getName] ne "SET_B"} continue; set pin }]]} continue
+    set net
+}]
+puts "reset trees: [expr {[llength $reset_tree_nets] - [llength $antenna_free_nets]}] nets with set pins held"
+
 proc hold_trunk_cells {trunk_nets touch} {
     foreach net $trunk_nets {
         $net setDoNotTouch $touch
@@ -201,7 +211,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
     set_trunk_routing $trunk_nets
     connect_supplies
     global_connect
-    route_changes $trunk_nets $reset_tree_nets
+    route_changes $trunk_nets $antenna_free_nets
     incr balance_passes
 }
 extract_with max
@@ -387,7 +397,7 @@ for {set round 1} {$round <= 5} {incr round} {
     }
     global_connect
 
-    route_changes $trunk_nets $reset_tree_nets
+    route_changes $trunk_nets $antenna_free_nets
     foreach net $trunk_nets { $net setDoNotTouch 0 }
 }
 # antennas after the last routing
@@ -443,7 +453,7 @@ if {[llength $diode_nets]} {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
     global_connect
-    route_changes $trunk_nets $reset_tree_nets
+    route_changes $trunk_nets $antenna_free_nets
 }
 check_antennas
 
