@@ -307,6 +307,62 @@ proc split_leaf_clock_nets {trunk_nets limit} {
     puts "leaf clock nets split: $split"
 }
 
+# antenna margin on the detailed wires
+# The antenna repair reads the global route, while the sign-off checks the
+# detailed wires, and it read a notch channel net at its limit on met3
+# (side area ratio 400.00 of 400, run full15) that the repair had passed.
+# In each repair round the detailed check is read as well: a gate pin whose
+# ratio on any layer is within a tenth of its limit gets a diode beside it,
+# as a new cell of the round, so that its net is routed again and the next
+# round repairs its slew (a diode on an SRAM address net took its pin to
+# 0.85 ns at ss in run full16, when the diodes came after the last round).
+proc pins_near_antenna_limit {report margin} {
+    set pins [dict create]
+    set channel [open $report]
+    set pin ""
+    set partial ""
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^\s*Pin:\s+(\S+)} $line -> name]} {
+            set pin [string map {\\ {}} $name]
+        } elseif {[regexp {^\s*Partial area ratio:\s+([0-9.]+)} $line -> value]} {
+            set partial $value
+        } elseif {[regexp {^\s*Required ratio:\s+([0-9.]+) \((Gate|Side) area\)} $line -> required]} {
+            if {$partial ne "" && $required > 0 && $partial >= (1.0 - $margin) * $required} { dict set pins $pin 1 }
+            set partial ""
+        }
+    }
+    close $channel
+    dict keys $pins
+}
+
+proc add_antenna_diodes {report} {
+    set block [ord::get_db_block]
+    check_antennas -verbose -report_file $report
+    set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+    set count 0
+    foreach pin [pins_near_antenna_limit $report 0.1] {
+        set slash [string last / $pin]
+        set cell [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        if {$cell eq "NULL"} { error "antennas: no cell for the pin $pin" }
+        set iterm [$cell findITerm [string range $pin [expr {$slash + 1}] end]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "antennas: no net at the pin $pin" }
+        if {[[$iterm getNet] getName] in $::antenna_held} {
+            puts "antennas: $pin left on the held net [[$iterm getNet] getName]"
+            continue
+        }
+        while {[$block findInst antenna_margin_$::antenna_diodes] ne "NULL"} { incr ::antenna_diodes }
+        set diode [odb::dbInst_create $block $diode_master antenna_margin_$::antenna_diodes]
+        $diode setLocation {*}[$cell getLocation]
+        $diode setPlacementStatus PLACED
+        [$diode findITerm DIODE] connect [$iterm getNet]
+        puts "antennas: diode beside $pin on [[$iterm getNet] getName]"
+        incr count
+    }
+    return $count
+}
+set ::antenna_diodes 0
+set ::antenna_held [lmap net $reset_tree_nets { if {$net in $antenna_free_nets} continue; $net getName }]
+
 for {set round 1} {$round <= 5} {incr round} {
     hold_trunk_cells $trunk_nets 1
     foreach net $reset_tree_nets { $net setDoNotTouch 1 }
@@ -352,6 +408,7 @@ for {set round 1} {$round <= 5} {incr round} {
         split_leaf_clock_nets $trunk_nets 0.22
         slow_reset_synchronizer_leaves
     }
+    puts "eco round $round: [add_antenna_diodes $layout/6_final_antennas.rpt] antenna diodes"
 
     set resized 0
     set added 0
@@ -399,61 +456,6 @@ for {set round 1} {$round <= 5} {incr round} {
 
     route_changes $trunk_nets $antenna_free_nets
     foreach net $trunk_nets { $net setDoNotTouch 0 }
-}
-# antennas after the last routing
-# The antenna repair reads the global route, while the sign-off checks the
-# detailed wires, and it read a notch channel net at its limit on met3
-# (side area ratio 400.00 of 400, run full15) that the repair had passed.
-# The detailed check is read here instead: a gate pin whose ratio on any
-# layer is within a tenth of its limit gets a diode beside it, and its net
-# is routed again.
-proc pins_near_antenna_limit {report margin} {
-    set pins [dict create]
-    set channel [open $report]
-    set pin ""
-    set partial ""
-    while {[gets $channel line] >= 0} {
-        if {[regexp {^\s*Pin:\s+(\S+)} $line -> name]} {
-            set pin [string map {\\ {}} $name]
-        } elseif {[regexp {^\s*Partial area ratio:\s+([0-9.]+)} $line -> value]} {
-            set partial $value
-        } elseif {[regexp {^\s*Required ratio:\s+([0-9.]+) \((Gate|Side) area\)} $line -> required]} {
-            if {$partial ne "" && $required > 0 && $partial >= (1.0 - $margin) * $required} { dict set pins $pin 1 }
-            set partial ""
-        }
-    }
-    close $channel
-    dict keys $pins
-}
-
-check_antennas -verbose -report_file $layout/6_final_antennas.rpt
-set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
-set diode_nets {}
-foreach pin [pins_near_antenna_limit $layout/6_final_antennas.rpt 0.1] {
-    set slash [string last / $pin]
-    set cell [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    if {$cell eq "NULL"} { error "antennas: no cell for the pin $pin" }
-    set iterm [$cell findITerm [string range $pin [expr {$slash + 1}] end]]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "antennas: no net at the pin $pin" }
-    set diode [odb::dbInst_create $block $diode_master antenna_margin_[llength $diode_nets]]
-    $diode setLocation {*}[$cell getLocation]
-    $diode setPlacementStatus PLACED
-    [$diode findITerm DIODE] connect [$iterm getNet]
-    lappend diode_nets [$iterm getNet]
-    puts "antennas: diode beside $pin on [[$iterm getNet] getName]"
-}
-puts "antennas: [llength $diode_nets] pins within a tenth of their limit on the detailed wires"
-if {[llength $diode_nets]} {
-    foreach cell [$block getInsts] {
-        if {[$cell getPlacementStatus] eq "PLACED" && ![string match antenna_margin_* [$cell getName]]} { $cell setPlacementStatus LOCKED }
-    }
-    detailed_placement
-    foreach cell [$block getInsts] { if {[$cell getPlacementStatus] eq "LOCKED"} { $cell setPlacementStatus PLACED } }
-    foreach net $diode_nets {
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-    global_connect
-    route_changes $trunk_nets $antenna_free_nets
 }
 check_antennas
 
