@@ -351,8 +351,10 @@ proc add_antenna_diodes {report} {
             continue
         }
         while {[$block findInst antenna_margin_$::antenna_diodes] ne "NULL"} { incr ::antenna_diodes }
+        # beside the pin itself: a macro's origin can be a millimetre away
+        set box [$iterm getBBox]
         set diode [odb::dbInst_create $block $diode_master antenna_margin_$::antenna_diodes]
-        $diode setLocation {*}[$cell getLocation]
+        $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
         $diode setPlacementStatus PLACED
         [$diode findITerm DIODE] connect [$iterm getNet]
         puts "antennas: diode beside $pin on [[$iterm getNet] getName]"
