@@ -255,27 +255,10 @@ them again after the pass. The stitching and the scan checks pass over a
 scan flop named ``spare_*`` whose clock pin is on a tie net.
 ``flow/metal_eco.tcl`` holds the procedures that take spares for a change.
 
-Release 2.2 (Release 2.2 ECO document) took 18 spares from groups 72 and
-73, which stand 45 um and 52 um from the bus registers that the change
-joins: ten cells of group 72 and eight of group 73. The two sdfrtp_1 flops
-now hold registers and are in the hclk scan chain, so a later change with
-a reset register there takes the sdfrtp_1 of a neighbouring group (71 or 75,
-about 85 um further) or an sdfxtp_1 with a gate on its data input.
-
-============ ======== ==== ====
-cell         in all   used free
-============ ======== ==== ====
-``nand2_1``  448      6    442
-``nor2_1``   224      2    222
-``inv_2``    224      2    222
-``and2_1``   112      1    111
-``or2_1``    112      2    110
-``mux2_1``   112      2    110
-``xor2_1``   112      0    112
-``buf_2``    112      1    111
-``sdfrtp_1`` 112      2    110
-``sdfxtp_1`` 112      0    112
-============ ======== ==== ====
+Release 2.2's ECO (Release 2.2 ECO document) took 18 spares from groups 72
+and 73. Release 3.0 is laid out again from the RTL, so all 112 groups are
+free once more, each of 10 gates and flops of the kinds above and a tie
+cell.
 
 Pins
 ----

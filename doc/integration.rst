@@ -316,9 +316,9 @@ clock pins held low and their reset pins high, so they are never clocked,
 time no path and are in no scan chain. The netlist names them
 ``spare_<group>_<kind>_<index>``. ``flow/metal_eco.tcl`` holds the
 procedures that connect them in a change of the metal layers alone (run
-record r19). Release 2.2 uses 18 of them in groups 72 and 73,
-two of them flops that now hold registers, are clocked and are in chain 5
-(Floorplan document, Spare cells, gives what is left of each kind).
+record r19). Release 2.2's ECO used 18 of them in groups 72 and 73.
+Release 3.0 is laid out from the RTL with all 112 groups unused again, and
+``make metal-eco-trial`` checks them on its database.
 
 Grade
 -----

@@ -37,9 +37,10 @@ foreach net [$block getNets] {
 puts "reset trees: [llength $reset_tree_nets] nets"
 
 # Reset tree nets that reach a set pin stay out of the antenna repair, so
-# that their wires stay as routed. Routed again for a diode, such a net
-# left a loop on li1 at the SET_B pin of an sdfstp_2 (ct.1_b, run full15),
-# as it did in release 1.2's ECO.
+# that their wires stay as routed, since release 1.2's ECO left loops on
+# li1 at SET_B pins when it routed such nets again. The ct.1_b marker at an
+# sdfstp_2 SET_B pin of run full15 stayed in full18 with these nets held,
+# so its cause lies elsewhere.
 set antenna_free_nets [lmap net $reset_tree_nets {
     if {[llength [lmap pin [$net getITerms] { if {[[$pin getMTerm] getName] ne "SET_B"} continue; set pin }]]} continue
     set net

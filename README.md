@@ -151,15 +151,10 @@ the release targets (`make release-targets`, where a missed target passes
 only if `signoff/pending` lists it). It takes about an hour with
 `THREADS=4 SIGNOFF_JOBS=8`. `make metal-eco-trial` tries the metal-only
 change procedures on a copy of the final database (runs/r19).
-`make eco-signoff` builds release 2.2: release 2.1's final database, the
-metal-only ECO on it (`flow/missed_eco.tcl`), the ECO's sign-off
-(`signoff/daruma_ris_eco.toml`) with the own checks on the ECO'd layout
-(trunk, signal layers, the ECO's transition check and its failing case,
-scan shift through every chain of the ECO'd netlist, four-state reset of the
-patched RTL and the ECO'd netlist, views, transition, clock, hold, power and
-pin reports, release targets), the patched bench's ratio runs and long run,
-and the hand-off views in `build/eco/views`. It takes about an hour with
-`THREADS=4 SIGNOFF_JOBS=8`.
+`make gate-duty` measures each clock gate's enable duty on the workload, and
+`make register-budget POWER_BASE=DIR` the saving of the gates that the
+release 2.2 build in DIR lacks (Floorplan document, Power budget).
+`make eco-signoff` at commit 3112f3a builds release 2.2.
 `tests/bench/run.sh` runs the bench locally.
 
 The project needs the sign-off command `signoff` (the project's sign-off,
@@ -177,6 +172,6 @@ synthesis, layout, simulation and equivalence tools listed in
 - doc/integration.rst: views, pins, supply, clocks, budgets, scan and grade for the SoC top
 - doc/verification.rst: the testbench runs and what they cover
 - doc/design_review.rst: the review findings and their tests
-- doc/eco.rst: the release 1.2 ECO (built at commit 317ccc0) and the release 2.2 metal-only ECO, their stages and goals
+- doc/eco.rst: the release 1.2 ECO (built at commit 317ccc0) and the release 2.2 metal-only ECO (built at commit 3112f3a), their stages and goals
 - runs/: the runs that decided something, and the sign-off figures
 - tools/README.rst: the tools and which runs each step
