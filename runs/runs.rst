@@ -48,6 +48,14 @@ r22 trial   eco       +0.352 so n/a      +0.144 so n/a      0   46.7%        met
 s14 6fc67ce signoff   +0.352 so n/a      +0.144 so n/a      0   46.7%        full13: release 2.2 ECO, SIGNOFF PASS; release targets script
 s15 3112f3a signoff   +0.352 so n/a      +0.144 so n/a      0   46.7%        full14: SIGNOFF PASS, every own check passes
 s16 3112f3a release   pass so   n/a      pass so   n/a      0   46.7%        release 2.2: SIGNOFF PASS with the release bars
+r23 8f19003 eco       +0.07 ext n/a      +0.10 ext n/a      n/a 46.8%        t1: 50 gates single, 127.54 mW, skew 0.579 ns, 3,452 hold buffers
+r23 trial   eco       +0.33 ext n/a      +0.10 ext n/a      n/a 46.8%        t2: gates from 48 registers copied per tap, 128.65 mW, skew 0.513 ns
+r23 trial   eco       +0.07 ext n/a      +0.10 ext n/a      n/a 46.8%        t3: gate balance by delay stages dropped (setup, hold buffers)
+r23 trial   eco       n/a       n/a      n/a       n/a      n/a 46%          t4: delay line as a ring of gated rows, trunk mend did not converge
+s17 9d44e4d signoff   pass so   n/a      pass so   n/a      2   46.8%        full15: 126.19 mW; antenna at 400.00 of 400, ct.1_b, trunk 2 faults
+s18 4f20b81 signoff   pass so   n/a      pass so   n/a      2   46.8%        full16: detailed antenna margin; SRAM address pin 0.85 ns
+s19 4a47aa1 signoff   pass so   n/a      pass so   n/a      2   46.8%        full18: margin in the rounds; diode at a macro origin, 1.64 ns
+s20 0781947 signoff   pass so   n/a      pass so   n/a      2   46.8%        full19: release 3.0, SIGNOFF_VERDICT, misses in signoff/pending
 === ======= ========= ========= ======== ========= ======== === ============ ==============================================
 
 b01 and b02 ran on the 3300 x 1650 um placement at LANES = 32. b03 and b04
@@ -117,3 +125,9 @@ full13, whose sign-off passed while the release targets' script failed on
 the ECO's pin table path; s15 is full14, from a clean clone of commit
 3112f3a with that script mended, where the sign-off and every own check
 passed; s16 is the release run on full14's build.
+
+r23 holds release 3.0, the clock gates for power recovery: the trials t1
+to t4 of the gated design and the whole sign-off runs full15 to full19 of
+``make signoff``. full16, full18 and full19 are clean clones of their
+commits with full15's build up to the routing stage, whose stage stamps
+match, so that only the eco stage and what follows ran again.
