@@ -608,19 +608,19 @@ The budget's sums and duties recompute. Record r23 gives the runs.
    * - RG-2
      - medium
      - each bank's read capture gate clocks 96 registers beside macros in three columns, 1.4 to 2 mm apart, from one gate in one tap, against the rule that a gate stands in its registers' tap
-     - gates of 100 registers or more get a copy in each tap of their registers; the capture gates (96) stay single, and their registers came 0.2 ns apart at ss in run full15's predecessors (records r23)
+     - gates of 100 registers or more get a copy in each tap of their registers; the capture gates (96) stay single; release 3.0's chip_clk skew (0.713 ns in run full19) is set by two other single gates of tap 7, the crossings' and the ingress configuration gates (record r23)
      - make clock-report, hold-classes
-     - partly fixed
+     - open (skew row in signoff/pending)
    * - RG-3
      - medium
      - the budget's 124.9 mW left 0.12 mW of margin while the gates' own buffers and trees, the copies and the hold buffers were not counted, and the leaf shares assume that a leaf buffer's power follows its registers
-     - the budget is checked on the layout: the first layout drew 127.54 mW, and the Power budget gives the measured split (clock tree above the leaves +0.85 mW, gates and gate buffers +0.34 mW, other logic +0.99 mW against release 2.2's)
+     - the budget is checked on the layouts: the first drew 127.54 mW and the release layout (full19) 126.19 mW, and the Power budget gives the measured split (the clock network saved 2.5 mW against 3.3 mW budgeted, other logic drew 0.6 mW more)
      - sign-off power, make power-groups
      - open (power row in signoff/pending)
    * - RG-4
      - low
      - about 600 flop-to-flop paths now run between different gated trees (``assign_*`` to ``cur_*`` to ``dec_*``, the report's sources, ``bus_config`` to ``config_held``), so any offset between the trees takes hold buffers
-     - measured: 554 hold buffers on data across a clock gate in the second layout; a balance of each gate against its tap's mean took setup from +0.33 to +0.07 ns at the eco stage and raised its hold buffers from 1,664 to 1,792, and was dropped; the hold buffer row stays in signoff/pending
+     - measured: 554 hold buffers on data across a clock gate in the second layout and 779 in full19; a balance of each gate against its tap's mean took setup from +0.33 to +0.07 ns at the eco stage and raised its hold buffers from 1,664 to 1,792, and was dropped; the hold buffer row stays in signoff/pending
      - make hold-classes
      - open
    * - RG-5

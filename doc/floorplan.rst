@@ -717,6 +717,19 @@ The budget of release 3.0 is therefore 134.7 - 9.8 = 124.9 mW. It rests on
 the 2.2 layout's leaf loads, so the tree that the new gates get can move it
 by a few tenths of a milliwatt either way.
 
+Measured on the release layout (run full19, record r23), the block draws
+126.19 mW: macros 52.21 mW, clock network 19.92 mW, registers 26.46 mW,
+hold buffers 0.80 mW and other logic 26.80 mW. The registers saved 6.7 mW
+against the budget's 6.7 mW, but the clock network only 2.5 mW against
+3.3 mW, because every gate hangs a tree and a buffer of its own, and other
+logic drew 0.6 mW more on a placement that moved with the smaller
+detector. The remaining ungated clock pins take 19.0 mW with 5.9 mW of leaf
+shares (``make register-power``), most of them on the correlator delay line
+(1,736 bits, which shift every cycle) and the notch channels. A ring of 62
+gated rows for the delay line would clock 28 of its registers a cycle; its
+trial layout did not route its clock nets (record r23), and release 3.0
+keeps the shift.
+
 hclk and the report copies
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 

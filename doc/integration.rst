@@ -52,23 +52,24 @@ assignment (``constraints/daruma_ris_pins.tsv``, written from release 1.2's
 abstract), so a top routed to release 1.2 routes to this block unchanged.
 Release 2.0's pins stood up to 196 um from these positions.
 
-Release 2.2 is release 2.1 with a metal-only ECO (Release 2.2 ECO document).
-Its views are written from the ECO's database (``build/eco/layout/6_final.odb``)
-by ``make eco-views`` into ``build/eco/views``, with the same files, scripts
-and checks as above, and ``make eco-signoff`` builds and checks all of them.
-Every base layer, the outline and every pin are release 2.1's, so a top built
-for release 2.1 takes the new GDS and abstract unchanged. The integrator
-changes three things:
+Release 2.2 was release 2.1 with a metal-only ECO (Release 2.2 ECO
+document), built by ``make eco-signoff`` at commit 3112f3a.
 
-- Register map: ``IRQ_CFG[4]`` ON_MISSED and ``IRQ_STATUS[4]`` MISSED, and
-  ``irq`` is the OR of five bits (Interface document). Software written for
-  release 2.1 never sets ON_MISSED, so ``irq`` behaves as before for it.
-- Scan: the two new registers are in chain 5, the hclk chain, which grows
-  from 1077 to 1079 flops (see Scan). Patterns for release 2.1 misload that
-  chain and must be generated again from the release 2.2 netlist.
-- Views: every Liberty view, SPEF and netlist is the ECO's. The arcs to
-  ``irq`` and ``ahb_hrdata[4]`` change, and the others stay within the
-  extraction's noise.
+Release 3.0 holds release 2.2's function, laid out again from the RTL with
+clock gates in front of the registers that load only under a condition
+(Specification document, Clock gating and scan). The register map, the
+outline and every pin's edge, layer, position and shape are release 2.2's,
+so a top built for release 2.2 takes the new GDS and abstract unchanged.
+The integrator changes three things:
+
+- Scan: the chains are stitched again, and the hclk chain is now chain 4
+  (1,079 flops, see Scan). Patterns for release 2.2 must be
+  generated again from the release 3.0 netlist. In capture every clock gate
+  is open, as before, so the new enables are not observed by a scan test.
+- Clocks: the insertion delays at the pins change (see Clocks). The top
+  balances its tree against the new figures.
+- Power: the block draws 126.19 mW on the workload, against 134.7 mW
+  (see Supply), an estimate that rests on the SRAMs' typical-only views.
 
 Each Liberty view is written in a session with only its own corner loaded,
 because with several corners loaded the fast view takes the slow corner's
@@ -129,11 +130,12 @@ figure                              value                       source
 =================================== =========================== =============
 block's own static drop             0.11% (1.9 mV at 1.80 V)    full12
 share left to the top               2.89% (52.1 mV at 1.80 V)   3% less full12
-block power on the workload         134.7 mW                    full12
+block power on the workload         126.19 mW                    full19
 =================================== =========================== =============
 
-These figures come from sign-off run full12 (run record r21, release 2.1),
-and run full14 (record r22) of release 2.2 gives the same. Each SRAM port is clocked only in the
+The drop figures come from sign-off run full12 (run record r21, release
+2.1), and the power from run full19 (record r23, release 3.0), whose drop is
+0.11% (1.91 mV), as full12's. Each SRAM port is clocked only in the
 cycles that select it, which took the macros' clock power from 29.5 to
 14.0 mW on the workload (Floorplan document, Power budget). They rest on the fixed
 SRAM power of 6 mW for each buffer macro and 2 mW for the code bank, so they
@@ -156,21 +158,21 @@ hclk     north    20.0 ns   0.6 ns             0.05 ns       50 ns
 The insertion delay is the clock's delay from its port to the block's
 registers, and the skew the spread of those arrivals. They were measured by
 ``make clock-report`` (``scripts/clock_report.tcl``) on the database of the
-sign-off run full12 (runs/r21), each corner on its own extraction. The SRAM
-clock pins, each behind its port's clock gate, arrive 0.026 ns before the
-register mean at ss_100C_1v60, 0.038 ns at tt_025C_1v80 and 0.033 ns at
+sign-off run full19 (runs/r23), each corner on its own extraction. The SRAM
+clock pins, each behind its port's clock gate, arrive 0.015 ns before the
+register mean at ss_100C_1v60, 0.027 ns at tt_025C_1v80 and 0.023 ns at
 ff_n40C_1v95. The clock distribution is
 described in the Floorplan document (Clock distribution).
 
 ======== ============== =================== =================== ============
 clock    corner         insertion, min      insertion, max      skew
 ======== ============== =================== =================== ============
-chip_clk ss_100C_1v60   5.944 ns            6.334 ns            0.390 ns
-chip_clk tt_025C_1v80   3.158 ns            3.377 ns            0.219 ns
-chip_clk ff_n40C_1v95   2.071 ns            2.240 ns            0.169 ns
-hclk     ss_100C_1v60   2.778 ns            3.082 ns            0.303 ns
-hclk     tt_025C_1v80   1.477 ns            1.635 ns            0.157 ns
-hclk     ff_n40C_1v95   0.970 ns            1.073 ns            0.104 ns
+chip_clk ss_100C_1v60   5.666 ns            6.379 ns            0.713 ns
+chip_clk tt_025C_1v80   3.008 ns            3.375 ns            0.368 ns
+chip_clk ff_n40C_1v95   1.969 ns            2.204 ns            0.235 ns
+hclk     ss_100C_1v60   2.613 ns            3.107 ns            0.494 ns
+hclk     tt_025C_1v80   1.412 ns            1.656 ns            0.245 ns
+hclk     ff_n40C_1v95   0.929 ns            1.082 ns            0.153 ns
 ======== ============== =================== =================== ============
 
 The top balances its own clock tree against these insertion delays. Each
@@ -270,35 +272,35 @@ inverted.
 ===== ======== ====== ============================================
 chain clock    flops  first and last flop
 ===== ======== ====== ============================================
-0     chip_clk 1436   ``u_ingress.data_q[9]``, ``u_buffer.capture_data[15]``
-1     chip_clk 1436   ``u_ingress.line_sum_q[458]``,
-                      ``u_canceller.g_channel[0].u_notch.offset_i[16]``
-2     chip_clk 1437   ``u_canceller.g_channel[0].u_notch.offset_i[2]``,
-                      ``u_canceller.g_channel[0].u_notch.carry_row[39]``
-3     chip_clk 1436   ``u_ingress.line_sum_i[414]``,
-                      ``u_canceller.g_channel[0].u_notch.carry_row[43]``
-4     chip_clk 1437   ``u_ingress.next_index[2]``,
-                      ``u_canceller.g_channel[1].u_notch.carry_row[28]``
-5     hclk     1079   ``u_ahb_slave.u_regs.bus_config[14]``, ``u_cdc.config_held[5]``
-6     chip_clk 1436   ``u_ingress.sum_index[2]``,
-                      ``u_canceller.g_channel[1].u_notch.sum_row[42]``
-7     chip_clk 1437   ``u_buffer.capture_data[87]``, ``u_buffer.read_data[84]``
+0     chip_clk 1436   ``u_ingress.data_q[9]``,
+                      ``u_buffer.capture_data[1]``
+1     chip_clk 1436   ``u_buffer.capture_data[16]``,
+                      ``u_buffer.read_data[17]``
+2     chip_clk 1437   ``u_canceller.zeroed[14]``,
+                      ``u_canceller.g_channel[0].u_notch.offset_i[2]``
+3     chip_clk 1436   ``u_canceller.g_channel[0].u_notch.sum_row[28]``,
+                      ``u_buffer.capture_data[44]``
+4     hclk     1079   ``u_ahb_slave.u_regs.bus_config[49]``,
+                      ``u_cdc.config_held[63]``
+5     chip_clk 1437   ``u_canceller.g_channel[0].u_notch.carry_row[42]``,
+                      ``u_buffer.capture_data[59]``
+6     chip_clk 1436   ``u_ingress.sum_index[5]``,
+                      ``u_canceller.g_channel[1].u_notch.offset_i[13]``
+7     chip_clk 1437   ``u_buffer.capture_data[68]``,
+                      ``u_canceller.g_channel[3].u_notch.sum_row[1]``
 ===== ======== ====== ============================================
 
-The table is release 2.2's netlist, from ``make eco-scan-sim``, which also
-writes the full order of every chain to ``build/eco/scan/chains.txt``. The
-clock tree stage stitches the chains again by clock tap, so the delivered
-chains differ from the placed design's (``make scan-chains``). Release 2.1
-has the same chains with 1077 flops in chain 5. The ECO puts
-``irq_status[4]`` (``spare_72_sdfrtp_0``) ahead of ``u_ahb_slave.code_issue``
-and ``irq_on_missed`` (``spare_73_sdfrtp_0``) ahead of
-``u_cdc.code_addr_held[6]``. A load of the longest chain takes 1437 shift
+The table is release 3.0's final netlist, from ``make scan-sim-final``,
+which also writes the full order of every chain to
+``build/scan_final/chains.txt``. The clock tree stage stitches the chains
+again by clock tap, so the delivered chains differ from the placed design's
+(``make scan-chains``). A load of the longest chain takes 1437 shift
 cycles, or 72 us at 20 MHz.
 
 The tester or the top's scan controller drives ``scan_in[k]`` within
 20.0 ns after the edge of chain *k*'s clock at the block's registers, and
 ``scan_out[k]`` is valid 25.0 ns after that edge, which leaves the other
-25.0 ns of the period to the top's wiring and setup. Chain 5 is on hclk and
+25.0 ns of the period to the top's wiring and setup. Chain 4 is on hclk and
 the others on chip_clk. A top that joins chains of
 different clocks into one must put a lockup latch between them.
 

@@ -11,46 +11,40 @@ control, code loading and interference reports are on AHB-Lite.
 
 ![routed layout](doc/layout.png)
 
-The picture shows the routed layout of release 2.2 from the ECO's database,
-sign-off run full14 (runs/r22, commit 3112f3a): six buffer macros in two
-rows with the read channel and the met5 clock trunk between them, the code
-bank at the north-west, the lane groups and the detector in the north band,
-and the canceller at the east end of the read channel. Release 2.2 changes
-only metal and vias of release 2.1. Its 18 spare cells stand at x 1428 to
-1455 um, y 1330 to 1401 um, beside the bus registers that the change joins.
+The picture shows the routed layout of release 3.0, sign-off run full19
+(runs/r23, commit 66f35e1): six buffer macros in two rows with the read
+channel and the met5 clock trunk between them, the code bank at the
+north-west, the lane groups and the detector in the north band, and the
+canceller at the east end of the read channel.
 
 ## Status
 
-Release 2.2 is commit 3112f3a, rebuilt by `make eco-signoff`: it builds
-release 2.1's final database from the committed sources, applies the
-metal-only ECO that adds `IRQ_CFG.ON_MISSED` and `IRQ_STATUS.MISSED` from
-spare cells (Release 2.2 ECO document), runs the ECO's sign-off with every
-own check, and writes the hand-off views from the ECO's database into
-`build/eco/views`. Run full14 (`make eco-signoff` from a clean clone of
-3112f3a, with `--record`) gave **SIGNOFF PASS** with 29 checks, and every
-own check passed. The sign-off command with the release bars on its build
-(`signoff run --release`, at 3112f3a) ended SIGNOFF PASS with 30 checks and
-the recorded figures within their bounds (20 of 20; the lock check is not
-applicable in the clone, and `signoff lock` passes on the checkout). CI
-passed on a clean clone of 129c7a2 (12 minutes); the commits after 3112f3a
-add records and documents. The ECO took 18 spare cells, added, moved, resized and removed
-no cell (sign-off `frozen` and goals: cells_added 0, cells_moved 0,
-cells_resized 0, nets_rerouted 80), and changed only met1 to met4 and their
-vias. The sign-off's `equiv` proves the ECO'd netlist against the synthesis
-of the patched RTL, and `rtl` against the patched RTL (one of 33,937 compare
-points, `u_ingress.flag_value`, rests on random cycles, as in release 2.1). rtl/, model/ and tb/
-are release 2.1's, so `make signoff` still rebuilds release 2.1, and tb/ is
-the locked testbench; the change stands as patches in eco/.
+Release 3.0 is commit 66f35e1, rebuilt by `make signoff`. It folds
+release 2.2 into the sources (rtl/, model/ and tb/ carry the ON_MISSED and
+MISSED interrupt, and tb/ is release 2.2's testbench, the locked one) and
+puts the registers that load only under a condition behind clock gates of
+their own (Specification document, Clock gating and scan). Run full19
+(`make signoff` with `--record`, from a clean clone of 75e563e brought to
+66f35e1, which changes only `signoff/pending`, before its sign-off, with run
+full15's build up to the routing stage, whose stage stamps match) ended
+**SIGNOFF OPEN**: 27 checks passed and the power goal is open (126.19 mW against 125.0 mW, listed in `signoff/pending`); among the own checks the trunk check and the transition report failed and the release targets passed only with the misses below listed. The release run (`--release`) was not run, since an open item fails it. It is not signed off.
 
-Open, each listed in `signoff/pending` with its figure and cause, and
-unchanged by the ECO:
+Open, each listed in `signoff/pending` with its figure and cause:
 
-- Hold buffers: 1,910 against the target of 1,000 (1,747 in release 2.0).
-  About 100 of them are on the report copies' bits, whose clock offset the
-  hclk skew target leaves small.
-- Latest chip_clk register at ss: 6.335 ns against 5.942 ns (6.016 ns in
-  release 2.0), set by the east tap's trunk path, which carries no delay
-  stage. It moved between 5.95 and 6.33 ns over the layouts of runs/r21.
+- Power on the workload: 126.19 mW against release 3.0's 125.0 mW
+  (release 2.2: 134.7 mW). Three attempts are in runs/r23.
+- chip_clk skew at ss: 0.713 ns against 0.50 ns, and the latest chip_clk
+  register at 6.379 ns against release 2.2's 6.335 ns, at single
+  configuration gates in tap 7 (the earliest at 5.666 ns, the latest); hclk skew 0.494 ns against 0.40 ns; clock
+  nets above the leaf buffers 0.581 ns against 0.40 ns (20 pins at a level
+  repair copy).
+- Hold buffers: 2,524 against release 2.2's 1,910 and the target of
+  1,000. 779 of them are on data between registers behind
+  different clock gates (Design review document, RG-4).
+- Latest chip_clk register at ss: 6.379 ns against the listed target of
+  5.942 ns.
+- Trunk check: 2 faults on one hclk tree net routed on met3 to the chip
+  reset synchronizer's leaves at the west edge.
 
 | release | commit | change | every own check passed | rebuilt by |
 |---|---|---|---|---|
@@ -60,11 +54,43 @@ unchanged by the ECO:
 | 2.0 | 958b95a | 1.2 folded into the sources, SRAM port clock gates, new clock distribution, spare cells | no: trunk check, pins | `make signoff` at 958b95a |
 | 2.1 | c911193 | release 1.2's pins from a committed assignment, trunk routed first in the ECO stage, hclk and tap balance on extracted wires | yes | `make signoff` at c911193 |
 | 2.2 | 3112f3a | interrupt for reports replaced unseen (ON_MISSED, MISSED), a metal-only ECO of 2.1 from spare cells | yes | `make eco-signoff` at 3112f3a |
+| 3.0 | 66f35e1 | 2.2 folded into the sources, clock gates for the load-enabled registers | no: trunk check, transition report; power goal open | `make signoff` at 66f35e1 |
 
-Release 1.2's ECO stage, patches and sign-off configuration are in its own
-commit only (doc/eco.rst). The RTL was frozen again at commit 3a0f222, and
-changed after it by release 1.2's restart and release 2.0's SRAM port gates.
-The testbench is the locked copy of release 1.2's.
+Release 1.2's and release 2.2's ECO stages, patches and sign-off
+configurations are in their own commits only (doc/eco.rst). The testbench
+is release 2.2's from commit 0392e6b on, and the lock compares every
+checkout with it, so the lock check of a commit before 0392e6b now fails
+against this later testbench. The RTL was frozen at commit 3a0f222 and
+changed after it by releases 1.2, 2.0, 2.2 and 3.0.
+
+## Release 3.0 results
+
+From run full19 (`make signoff`, commit 66f35e1, runs/r23), against
+release 2.2's run full14. Every figure through a macro rests on the SRAMs'
+typical-only views and fixed power figures and is an estimate.
+
+| figure | release 3.0 target | release 2.2 (full14) | release 3.0 (full19) | source |
+|---|---|---|---|---|
+| power on the workload | at most 125.0 mW | 134.7 mW | 126.19 mW (open), estimate | sign-off `power`, goal |
+| setup slack at ss | at least +0.30 ns | +0.352 ns | +0.488 ns | sign-off `slack`, goal |
+| chip_clk skew at ss over the registers | at most 0.50 ns | 0.391 ns | 0.713 ns (open) | `make clock-report` |
+| hclk skew at ss | at most 0.40 ns | 0.303 ns | 0.494 ns (open) | `make clock-report` |
+| worst data transition at ss | at most 0.70 ns | 0.673 ns | 0.677 ns | `make transition-report` |
+| clock nets above the leaf buffers at ss | within 0.40 ns | 0.350 ns | 0.581 ns (open) | `make transition-report` |
+| latest chip_clk register at ss | no later than 6.335 ns (5.942 listed) | 6.335 ns | 6.379 ns (open) | `make clock-report` |
+| hold buffers in the layout | no more than 1,910 (1,000 listed) | 1,910 | 2,524 (open) | `make hold-classes` |
+| trunk faults; pins; outline | 0; release 1.2's; 3400 x 1700 um | 0; equal; kept | 2 faults on one hclk net (open); equal, 0 of 312 pins off; kept | `make check-trunk`, `make release-targets` |
+| hold at ss and ff | met | +0.597 / +0.144 ns | +0.141 ns (worst of the corners) | sign-off `slack` |
+| chip_clk insertion min to max, ss / tt / ff | figure | 5.944-6.335 / 3.158-3.377 / 2.071-2.240 ns | 5.666-6.379 / 3.008-3.375 / 1.969-2.204 ns | `make clock-report` |
+| power by group: macros, clock network, registers, hold buffers, other | figure | 52.2, 22.4, 33.2, 0.7, 26.2 mW | 52.2, 19.9, 26.5, 0.8, 26.8 mW | `make power-groups` |
+| clock gates; cells | figure | 83 gates with copies; 56,501 placed cells | 152 gates with copies (111 in the RTL); 38,514 synthesized cells | netlist, sign-off `placement` |
+| scan chains | figure | 8, hclk chain 5 of 1,079 flops | 8, hclk chain 4 of 1,079 flops, others 1,436-1,437 | `make scan-sim-final` |
+| throughput, latency | 80 Mchip/s, at most 528 cycles | 80.0 Mchip/s, 524 cycles | 80.0 Mchip/s, 524 cycles | bench, sign-off goals |
+| bench, coverage, mutants | pass; 99.92%, 98.05% | pass: 99.92%, 98.05%, 28/30 and 18/20 | pass: 99.92%, 98.02% (same ten branches uncovered), 28/30 and 18/20 | sign-off |
+| DRC, LVS, antennas, IR drop | clean, 3% | clean, 0.11% | clean, 0.11% | sign-off |
+| spare cells; metal ECO trial | 112 groups in place; clean | 112; clean | 112 groups free; trial on full15's database (the same placement): 0 cells moved, routed clean | `make metal-eco-trial` |
+
+The release 2.2 results below are kept as they were.
 
 ## Release 2.2 results
 
