@@ -682,6 +682,9 @@ and the registers behind them:
    * - ingress ``u_config_gate``
      - a period is accepted: the period settings
      - 77
+   * - ingress ``u_line_gate``, one for each group of 8 rows
+     - the row pointer is in the group: the stream delay rows
+     - 240 each, 180 in the last
 
 Stages 2 to 5 of the decision are functions of stage 1 alone, which loads
 only at ``decide_go``. They load while ``stage_valid[3:0]`` is not zero,
@@ -689,6 +692,15 @@ which covers the four cycles in which a result moves through them, and hold
 the same values as before in every other cycle. A bank's capture registers
 load in the cycle after the bank is read, since a read port that is not
 selected keeps its output.
+
+The correlator stream delay is a ring of 62 rows (valid, start and the two
+sums, 30 bits each) with a row pointer that counts 0 to 61 in every cycle
+from reset. The row under the pointer is read into the correlator stream
+registers and written with the new sums at the same edge, so a row is read
+exactly 62 cycles after it was written, as the shift register of release 2.2
+delayed it. The rows are gated in groups of 8 (the last holds 6), so that at
+most one group sees each edge. The valid and start bits of every row are
+reset, so the stream is idle for the first 63 cycles after a reset as before.
 
 An enable is built from registers that are reset, or is masked by one, so
 it is defined from the first cycle after either reset ends. A gate latches

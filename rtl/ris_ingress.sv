@@ -70,10 +70,18 @@ module ris_ingress (
   logic signed [13:0] sum_q_q;
   logic [14:0]        magnitude;
 
-  logic [DELAY-2:1]        line_valid;
-  logic [DELAY-2:1]        line_start;
-  logic [DELAY-2:1][13:0]  line_sum_i;
-  logic [DELAY-2:1][13:0]  line_sum_q;
+  localparam int ROWS   = DELAY - 2;
+  localparam int GROUPS = (ROWS + 7) / 8;
+
+  logic [5:0]              line_row;
+  logic [ROWS-1:0]         line_valid;
+  logic [ROWS-1:0]         line_start;
+  logic [ROWS-1:0][13:0]   line_sum_i;
+  logic [ROWS-1:0][13:0]   line_sum_q;
+  logic                    line_out_valid;
+  logic                    line_out_start;
+  logic [13:0]             line_out_i;
+  logic [13:0]             line_out_q;
 
   // ingress register
   always_ff @(posedge chip_clk or negedge chip_rst_n) begin
@@ -197,19 +205,75 @@ module ris_ingress (
   end
 
   // correlator stream delay
+  // The delay is a ring of rows rather than a shift register. One row is
+  // written a cycle and read back when the row pointer comes round again,
+  // so only the gate of the row pointer's group passes clock edges.
   always_ff @(posedge chip_clk or negedge chip_rst_n) begin
     if (!chip_rst_n) begin
-      line_valid <= '0;
-      line_start <= '0;
+      line_row <= 6'd0;
+    end else begin
+      line_row <= (line_row == 6'(ROWS - 1)) ? 6'd0 : line_row + 6'd1;
+    end
+  end
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_line_group
+    localparam int FIRST = 8 * g;
+    localparam int LAST  = (8 * g + 7 < ROWS) ? 8 * g + 7 : ROWS - 1;
+
+    logic group_clk;
+
+    ris_clock_gate u_line_gate (
+      .clk        (chip_clk),
+      .enable     (line_row[5:3] == 3'(g)),
+      .test_enable(test_mode),
+      .gated_clk  (group_clk)
+    );
+
+    for (genvar r = FIRST; r <= LAST; r++) begin : g_row
+      always_ff @(posedge group_clk or negedge chip_rst_n) begin
+        if (!chip_rst_n) begin
+          line_valid[r] <= 1'b0;
+          line_start[r] <= 1'b0;
+        end else if (line_row[2:0] == 3'(r - FIRST)) begin
+          line_valid[r] <= sum_valid;
+          line_start[r] <= sum_start;
+        end
+      end
+
+      always_ff @(posedge group_clk) begin
+        if (line_row[2:0] == 3'(r - FIRST)) begin
+          line_sum_i[r] <= sum_i_q;
+          line_sum_q[r] <= sum_q_q;
+        end
+      end
+    end
+  end
+
+  // row read
+  always_comb begin
+    line_out_valid = 1'b0;
+    line_out_start = 1'b0;
+    line_out_i     = '0;
+    line_out_q     = '0;
+    for (int r = 0; r < ROWS; r++) begin
+      if (line_row == 6'(r)) begin
+        line_out_valid = line_valid[r];
+        line_out_start = line_start[r];
+        line_out_i     = line_sum_i[r];
+        line_out_q     = line_sum_q[r];
+      end
+    end
+  end
+
+  always_ff @(posedge chip_clk or negedge chip_rst_n) begin
+    if (!chip_rst_n) begin
       corr_valid <= 1'b0;
       corr_index <= 9'd0;
       corr_bank  <= 1'b0;
     end else begin
-      line_valid <= {line_valid[DELAY-3:1], sum_valid};
-      line_start <= {line_start[DELAY-3:1], sum_start};
-      corr_valid <= line_valid[DELAY-2];
-      if (line_valid[DELAY-2]) begin
-        corr_index <= line_start[DELAY-2] ? 9'd0 : corr_index + 9'd1;
+      corr_valid <= line_out_valid;
+      if (line_out_valid) begin
+        corr_index <= line_out_start ? 9'd0 : corr_index + 9'd1;
       end
       if (corr_valid & (corr_index == 9'd511)) begin
         corr_bank <= ~corr_bank;
@@ -218,10 +282,8 @@ module ris_ingress (
   end
 
   always_ff @(posedge chip_clk) begin
-    line_sum_i <= {line_sum_i[DELAY-3:1], sum_i_q};
-    line_sum_q <= {line_sum_q[DELAY-3:1], sum_q_q};
-    corr_sum_i <= line_sum_i[DELAY-2];
-    corr_sum_q <= line_sum_q[DELAY-2];
+    corr_sum_i <= line_out_i;
+    corr_sum_q <= line_out_q;
   end
 
 endmodule
