@@ -218,6 +218,101 @@ for {set pass 0} {$pass < 3} {incr pass} {
 extract_with max
 puts "tap balance: [join [lmap cell $spine_cells { format %.3f [mean_latency [[$cell findITerm X] getNet] 200] }]] ns after $balance_passes passes"
 
+# early leaves
+# The tap balance moves whole taps, but within a tap the level repair's
+# copies and the tree builder's own levels hang some leaf buffers one or two
+# levels above the rest, and their registers came up to 1.06 ns before the
+# latest chip_clk register at ss (run ring1: the buffer bank's address
+# registers in tap 12 at 5.70 ns against 6.76 ns, a skew of 0.99 ns). A leaf
+# buffer whose registers are on average more than 0.45 ns before the latest
+# gets clkbuf_2 stages in front of it, beside it, toward 0.30 ns before the
+# latest. On ring1's database the bar picks 64 leaves of 697 registers,
+# where 0.40 ns took 170 leaves and as many new trunk nets. A leaf gets no
+# more stages than the setup slack of the paths from its registers allows
+# with 0.45 ns kept in hand, so that the sign-off's setup goal of +0.30 ns
+# keeps its margin. The hold that the later edges cost is repaired in the
+# rounds below.
+proc early_leaves {early} {
+    set block [ord::get_db_block]
+    set leaves [dict create]
+    set latest 0.0
+    foreach pin [all_registers -clock chip_clk -clock_pins] {
+        set cell [$block findInst [get_full_name [get_property $pin instance]]]
+        if {[$cell findITerm GCLK] ne "NULL" || [[$cell getMaster] isBlock]} continue
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival > $latest} { set latest $arrival }
+        set driver [[[$cell findITerm CLK] getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![is_clock_buffer [$driver getInst]]} continue
+        dict lappend leaves [[$driver getInst] getName] [list $arrival $pin]
+    }
+    set found {}
+    dict for {name entries} $leaves {
+        set arrivals [lmap entry $entries { lindex $entry 0 }]
+        set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        if {$mean >= $latest - $early} continue
+        set leaf [$block findInst $name]
+        set macro 0
+        foreach iterm [[[$leaf findITerm X] getNet] getITerms] {
+            if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} { set macro 1 }
+        }
+        if {$macro} continue
+        set paths [find_timing_paths -from [lmap entry $entries { lindex $entry 1 }] -path_delay max -corner slow -group_path_count 1 -sort_by_slack]
+        set slack [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 10.0}]
+        lappend found [list $leaf $mean $slack [llength $entries]]
+    }
+    puts [format "early leaves: latest chip_clk register %.3f ns, %d leaves more than %.2f ns before it" $latest [llength $found] $early]
+    return [list $latest $found]
+}
+
+extract_with max
+lassign [early_leaves 0.45] latest found
+set early_stages 0
+set touched [dict create]
+set before [dict create]
+foreach cell [$block getInsts] {
+    dict set before [$cell getName] [$cell getLocation]
+    if {[$cell getPlacementStatus] eq "PLACED"} { $cell setPlacementStatus LOCKED }
+}
+foreach entry $found {
+    lassign $entry leaf mean slack count
+    set wanted [expr {int(round(($latest - 0.30 - $mean) / $stage_delay))}]
+    set allowed [expr {max(0, int(floor(($slack - 0.45) / $stage_delay)))}]
+    set stages [expr {min($wanted, $allowed, 4)}]
+    puts [format "early leaf: %s, %d registers at %.3f ns, setup from them %.3f ns, %d stages" [$leaf getName] $count $mean $slack $stages]
+    for {set index 0} {$index < $stages} {incr index} {
+        [add_delay_stage chip_clk_leaf_delay [$leaf findITerm A] $stage_master] setPlacementStatus PLACED
+        incr early_stages
+    }
+    if {$stages} { dict set touched [[$leaf findITerm A] getNet] 1 }
+}
+puts "early leaves: $early_stages stages"
+if {$early_stages} {
+    detailed_placement
+    foreach cell [$block getInsts] {
+        if {[$cell getPlacementStatus] eq "LOCKED"} { $cell setPlacementStatus PLACED }
+        if {[regexp {^chip_clk_leaf_delay_} [$cell getName]]} { $cell setPlacementStatus FIRM }
+    }
+    foreach cell [$block getInsts] {
+        if {[dict exists $before [$cell getName]] && [dict get $before [$cell getName]] eq [$cell getLocation]} continue
+        foreach pin [$cell getITerms] {
+            if {[$pin getNet] ne "NULL" && [[$pin getNet] getSigType] ni {POWER GROUND}} { dict set touched [$pin getNet] 1 }
+        }
+    }
+    foreach net [dict keys $touched] {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    set trunk_nets [trunk_nets $block {chip_clk hclk}]
+    foreach net $trunk_nets { $net setNonDefaultRule $trunk_rule }
+    set_trunk_routing $trunk_nets
+    connect_supplies
+    global_connect
+    route_changes $trunk_nets $antenna_free_nets
+    extract_with max
+    puts [format "early leaves: %d of them still more than 0.45 ns early" [llength [lindex [early_leaves 0.45] 1]]]
+} else {
+    foreach cell [$block getInsts] { if {[$cell getPlacementStatus] eq "LOCKED"} { $cell setPlacementStatus PLACED } }
+}
+
 # repair rounds
 # Each round repairs hold on wires extracted with the kit's minimum rules,
 # then setup, slew, capacitance and fanout on its maximum ones, and routes the
