@@ -227,11 +227,17 @@ puts "tap balance: [join [lmap cell $spine_cells { format %.3f [mean_latency [[$
 # buffer whose registers are on average more than 0.45 ns before the latest
 # gets clkbuf_2 stages in front of it, beside it, toward 0.30 ns before the
 # latest. On ring1's database the bar picks 64 leaves of 697 registers,
-# where 0.40 ns took 170 leaves and as many new trunk nets. A leaf gets no
-# more stages than the setup slack of the paths from its registers allows
-# with 0.45 ns kept in hand, so that the sign-off's setup goal of +0.30 ns
-# keeps its margin. The hold that the later edges cost is repaired in the
-# rounds below.
+# where 0.40 ns took 170 leaves and as many new trunk nets. The stages are
+# added one at a time and timed on the estimate for the new wires, and a
+# stage that takes the leaf's registers later than 0.15 ns before the latest
+# is taken out again. Counted by the tap balance's mean stage delay alone,
+# the stages of run full21 left the latest chip_clk register at 6.89 ns. A
+# leaf gets no more stages than the setup slack of the paths from
+# its registers allows at 0.30 ns a stage with 0.45 ns kept in hand, so that
+# the sign-off's setup goal of +0.30 ns keeps its margin. Once routed and
+# extracted, stages are taken out again from any leaf that came later than
+# 0.15 ns before the latest. The hold that the later edges cost is repaired
+# in the rounds below.
 proc early_leaves {early} {
     set block [ord::get_db_block]
     set leaves [dict create]
@@ -258,39 +264,77 @@ proc early_leaves {early} {
         if {$macro} continue
         set paths [find_timing_paths -from [lmap entry $entries { lindex $entry 1 }] -path_delay max -corner slow -group_path_count 1 -sort_by_slack]
         set slack [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 10.0}]
-        lappend found [list $leaf $mean $slack [llength $entries]]
+        lappend found [list $leaf $mean $slack [lmap entry $entries { lindex $entry 1 }]]
     }
     puts [format "early leaves: latest chip_clk register %.3f ns, %d leaves more than %.2f ns before it" $latest [llength $found] $early]
     return [list $latest $found]
 }
 
+proc mean_arrival {pins} {
+    expr {[tcl::mathop::+ {*}[lmap pin $pins { get_property $pin arrival_max_rise }]] / [llength $pins]}
+}
+
 extract_with max
 lassign [early_leaves 0.45] latest found
+set staged {}
 set early_stages 0
-set touched [dict create]
-set before [dict create]
-foreach cell [$block getInsts] {
-    dict set before [$cell getName] [$cell getLocation]
-    if {[$cell getPlacementStatus] eq "PLACED"} { $cell setPlacementStatus LOCKED }
-}
-foreach entry $found {
-    lassign $entry leaf mean slack count
-    set wanted [expr {int(round(($latest - 0.30 - $mean) / $stage_delay))}]
-    set allowed [expr {max(0, int(floor(($slack - 0.45) / $stage_delay)))}]
-    set stages [expr {min($wanted, $allowed, 4)}]
-    puts [format "early leaf: %s, %d registers at %.3f ns, setup from them %.3f ns, %d stages" [$leaf getName] $count $mean $slack $stages]
-    for {set index 0} {$index < $stages} {incr index} {
-        [add_delay_stage chip_clk_leaf_delay [$leaf findITerm A] $stage_master] setPlacementStatus PLACED
-        incr early_stages
+for {set pass 0} {$pass < 2} {incr pass} {
+    set touched [dict create]
+    set before [dict create]
+    foreach cell [$block getInsts] {
+        dict set before [$cell getName] [$cell getLocation]
+        if {[$cell getPlacementStatus] eq "PLACED"} { $cell setPlacementStatus LOCKED }
     }
-    if {$stages} { dict set touched [[$leaf findITerm A] getNet] 1 }
-}
-puts "early leaves: $early_stages stages"
-if {$early_stages} {
+    set changed 0
+    if {!$pass} {
+        foreach entry [lsort -real -index 1 $found] {
+            lassign $entry leaf mean slack pins
+            set allowed [expr {min(4, max(0, int(floor(($slack - 0.45) / 0.30))))}]
+            set stages 0
+            while {$stages < $allowed} {
+                add_delay_stage chip_clk_leaf_delay [$leaf findITerm A] $stage_master
+                set now [mean_arrival $pins]
+                if {$now > $latest - 0.15} {
+                    remove_delay_stage [$leaf findITerm A]
+                    break
+                }
+                incr stages
+                if {$now >= $latest - 0.30} break
+            }
+            puts [format "early leaf: %s, %d registers at %.3f ns, setup from them %.3f ns, %d stages, %.3f ns on the estimate" \
+                [$leaf getName] [llength $pins] $mean $slack $stages [mean_arrival $pins]]
+            if {$stages} {
+                lappend staged [list $leaf $pins]
+                dict set touched [[$leaf findITerm A] getNet] 1
+                incr changed $stages
+            }
+        }
+    } else {
+        foreach entry $staged {
+            lassign $entry leaf pins
+            set taken 0
+            while {[mean_arrival $pins] > $latest - 0.15 && [llength [stages_in_front [$leaf findITerm A] chip_clk_leaf_delay_*_buffer]]} {
+                remove_delay_stage [$leaf findITerm A]
+                incr taken
+            }
+            if {$taken} {
+                puts [format "early leaf: %s, %d stages taken out, %.3f ns on the estimate" [$leaf getName] $taken [mean_arrival $pins]]
+                dict set touched [[$leaf findITerm A] getNet] 1
+                incr changed $taken
+                incr early_stages -$taken
+            }
+        }
+    }
+    if {!$pass} { set early_stages $changed }
+    puts "early leaves $pass: $changed stages changed"
+    if {!$changed} {
+        foreach cell [$block getInsts] { if {[$cell getPlacementStatus] eq "LOCKED"} { $cell setPlacementStatus PLACED } }
+        break
+    }
     detailed_placement
     foreach cell [$block getInsts] {
         if {[$cell getPlacementStatus] eq "LOCKED"} { $cell setPlacementStatus PLACED }
-        if {[regexp {^chip_clk_leaf_delay_} [$cell getName]]} { $cell setPlacementStatus FIRM }
+        if {[regexp {^(chip_clk|hclk)_(leaf_)?delay_} [$cell getName]]} { $cell setPlacementStatus FIRM }
     }
     foreach cell [$block getInsts] {
         if {[dict exists $before [$cell getName]] && [dict get $before [$cell getName]] eq [$cell getLocation]} continue
@@ -308,9 +352,7 @@ if {$early_stages} {
     global_connect
     route_changes $trunk_nets $antenna_free_nets
     extract_with max
-    puts [format "early leaves: %d of them still more than 0.45 ns early" [llength [lindex [early_leaves 0.45] 1]]]
-} else {
-    foreach cell [$block getInsts] { if {[$cell getPlacementStatus] eq "LOCKED"} { $cell setPlacementStatus PLACED } }
+    puts [format "early leaves %d: %d stages, %d leaves still more than 0.45 ns before the latest" $pass $early_stages [llength [lindex [early_leaves 0.45] 1]]]
 }
 
 # repair rounds
