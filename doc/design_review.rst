@@ -629,3 +629,67 @@ The budget's sums and duties recompute. Record r23 gives the runs.
      - the Specification names them as left out of release 3.0, with their saving of about 0.4 mW
      - Power budget
      - documented
+
+The correlator stream ring (Specification document, Correlator stream and
+Clock gating and scan) came after that review and was reviewed alone, by a
+reviewer who read the requirements, those sections, the RTL change and the
+layout of run ring1. The reviewer proved the ring equal to the shift
+register cycle by cycle, and ran both ingresses side by side on random
+stimulus in the Verilator bench (ten seeds of 400,000 cycles with 116 to 162
+asynchronous resets each, and 60,000 cycles in the four-state simulator):
+``corr_valid``, ``corr_index`` and ``corr_bank`` matched in every cycle and
+the stream sums in every valid one. Eleven mutants of the new logic ran
+through the locked testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 34 14 8
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - state
+   * - RG-6
+     - medium
+     - each group's rows spread over taps 4 to 6 in run ring1, so the copy rule turned the 8 row gates into 47 gate instances, and the trunk check found 14 faults on 816 trunk nets, 12 of them on copies of row gates (full19: 2 faults on 645 nets)
+     - keep each group's rows in one tap with a placement region, or exempt the row gates from copying; not done in release 3.0
+     - make check-trunk
+     - open
+   * - RG-7
+     - note
+     - no failing case: on ring1's database the read select from the row pointer into the stream registers has +1.48 ns of setup at ss, the enables +6.15 ns and the write select +2.09 ns; hold from the ungated sum registers into the rows is +0.265 ns at ff; the row read and the row written at one edge are the same row, so the read is held by hold timing alone (+0.041 ns before the eco stage)
+     - registered one-hot group and row pointers, should the read select become critical
+     - sign-off slack
+     - documented
+   * - RG-8
+     - low
+     - two mutants of the ring survive the locked testbench: the rows' valid and start bits without reset (spurious ``corr_valid`` pulses in the 62 cycles after a reset, which no running segment sees) and I and Q swapped at the read (every use is through their magnitudes); seven others are caught
+     - an assertion in the ingress that a valid output equals the sums 63 cycles earlier catches both; it needs an RTL change and is not in release 3.0; listed in the Verification document
+     - sign-off mutants
+     - open
+   * - RG-9
+     - note
+     - during a reset and up to 63 cycles after it the stream sums differ from the shift register's, while ``corr_valid`` is low, because the data rows have no reset
+     - the Specification says that the stream sums are defined only while ``corr_valid`` is set
+     - review bench
+     - documented
+   * - RG-10
+     - note
+     - with ``test_mode`` set every row gate is open, so a scan capture loads one row in each group, and a stuck-at fault on a group enable can't be seen by a scan test (the class of RG-1)
+     - the Specification says so; listed under RG-1 in the Verification document
+     - make scan-sim
+     - documented
+   * - RG-11
+     - note
+     - in an event simulator whose reset is low from time zero, the rows outside group 0 see no clock and no reset edge and start unknown; hardware resets by level
+     - none in the RTL; a bench that starts in reset drives it high and then low after time zero; the four-state simulator showed no unknown ``corr_valid`` in a cold start, and the locked bench starts from zero values
+     - xprop
+     - documented
+   * - RG-12
+     - low
+     - the Floorplan, Verification and README texts still described the shift register and an open power goal, and the lint at its strictest flags each row's bits as driven from several processes (each row has its own process on its own gated clock, which is legal)
+     - the documents were brought up to date with the ring; the lint finding stays, since synthesis, the equivalence proof and the sign-off's RTL checks accept it
+     - documents
+     - closed

@@ -698,9 +698,12 @@ sums, 30 bits each) with a row pointer that counts 0 to 61 in every cycle
 from reset. The row under the pointer is read into the correlator stream
 registers and written with the new sums at the same edge, so a row is read
 exactly 62 cycles after it was written, as the shift register of release 2.2
-delayed it. The rows are gated in groups of 8 (the last holds 6), so that at
-most one group sees each edge. The valid and start bits of every row are
-reset, so the stream is idle for the first 63 cycles after a reset as before.
+delayed it. The rows are gated in groups of 8 (the last holds 6), so that in
+functional operation one group sees each edge. The valid and start bits of
+every row are reset, so the stream is idle for the first 63 cycles after a
+reset as before. The data rows are not reset, and the correlator stream sums
+are defined only while ``corr_valid`` is set. In scan capture every group is
+open and loads the row that the pointer's low bits select.
 
 An enable is built from registers that are reset, or is masked by one, so
 it is defined from the first cycle after either reset ends. A gate latches

@@ -491,17 +491,23 @@ Release 3.0
 -----------
 
 Release 2.2's bench is folded into tb/ and is the locked testbench of
-release 3.0, unchanged. Every entry passes on the gated RTL, at 524 cycles of
-latency and 80 Mchip/s. Lines are covered at 99.92% and branches at 98.02%,
-against release 2.2's 98.05%. The ten branches left uncovered are the same
-ten as in release 2.2 (the saturation arms of the threshold, the lock and
-loss counts and the notch adaptation, and the test-mode arm of the reset
-synchronizer). The gates took out seven covered branches with the hold
-paths that they replace, so the same misses weigh more in a smaller count.
-No branch of the new logic is uncovered.
+release 3.0, unchanged. Every entry passes on the gated RTL with the ring
+delay line, at 524 cycles of latency and 80 Mchip/s. Lines are covered at
+99.93% and branches at 98.07%, against release 2.2's 99.92% and 98.05%. The
+ten branches left uncovered are the same ten as in release 2.2 (the
+saturation arms of the threshold, the lock and loss counts and the notch
+adaptation, and the test-mode arm of the reset synchronizer). No branch of
+the new logic is uncovered. The gates alone, before the ring, gave 98.02%,
+since they took out seven covered branches with the hold paths that they
+replaced.
 
-The whole draw catches 28 of 30 mutants and 18 of 20 in control logic. Its
-survivors are those of release 2.2 (``port1_en`` stuck at 1, ``line_start``
+With the ring the draw catches 29 of 30 mutants and 18 of 20 in control
+logic. Its survivors are ``port1_en`` stuck at 1, ``next_valid`` of group 5
+set at ``seg_start`` and ``code_rdata_h`` held one edge early, all of
+release 2.2 and reasoned below.
+
+Before the ring, the gated RTL's draw caught 28 of 30 mutants and 18 of 20 in control logic. Its
+survivors were those of release 2.2 (``port1_en`` stuck at 1, ``line_start``
 without its reset, ``next_valid`` of a group set at ``seg_start`` and
 ``code_rdata_h`` held one edge early), reasoned below. The draw took one
 mutant of the new enables, ``word1_load`` stuck at 1, which the sign-off
@@ -532,9 +538,27 @@ and gives the fraction of cycles in which its enable is high, between the
 run's ``stream_start_ns`` and ``stream_end_ns``. It is a measurement for the
 power budget and checks nothing.
 
-Not covered: a scan test of the new enables (Known weaknesses), the decision
-stages' contents after a reset that cuts a decision short (no commit reads
-them), and the bus-side code access registers, which keep their hold paths.
+The ring that replaces the correlator stream's shift register was compared
+with the shift register in a Verilator bench of both ingresses side by side,
+outside the project's tests: ten seeds of 400,000 cycles, each with 116 to
+162 asynchronous resets, valid gaps of 0 to 30% and random starts, and
+60,000 cycles in the four-state simulator. ``corr_valid``, ``corr_index``
+and ``corr_bank`` matched in every cycle, and the stream sums in every cycle
+with ``corr_valid`` set. Of eleven hand-made mutants of the ring run through
+the locked testbench, seven were caught, one is equivalent (the read
+default, since the pointer never reaches 62), the test enable tied to 0 is
+seen only by the scan shift simulation of a netlist, and two survive: the
+rows' valid and start bits without their reset, whose stale flags give
+``corr_valid`` pulses in the 62 cycles after a reset while no segment runs,
+and I and Q swapped at the read, which every use takes through their
+magnitudes. An assertion that a valid stream output equals the sums 63
+cycles earlier would catch both (Design review document, RG-8). It needs an
+RTL change and is not in release 3.0.
+
+Not covered: a scan test of the new enables and of the ring's group enables
+(Known weaknesses), the decision stages' contents after a reset that cuts a
+decision short (no commit reads them), and the bus-side code access
+registers, which keep their hold paths.
 
 Running
 -------
@@ -851,7 +875,10 @@ run above.
   capture all gates are open. From release 3.0 the load conditions of about
   2,000 registers are clock gate enables, not multiplexer selects, and a
   stuck-at fault in an enable or in logic that feeds only an enable is not
-  seen by a scan test (review RG-1).
+  seen by a scan test (review RG-1). The ring's group enables and row
+  selects are of the same class (RG-10).
+* Two mutants of the ring survive the locked testbench (rows' valid and
+  start without reset, I and Q swapped at the read; review RG-8).
 
 Surviving mutants
 ^^^^^^^^^^^^^^^^^
@@ -863,14 +890,15 @@ in a copy of the RTL, with a monitor that compares the mutated register with
 the original logic where the register is read, and every run of
 ``design.json`` passed on it with no difference found there.
 
-``u_ingress.line_start`` without its reset
+``u_ingress.line_start`` without its reset (releases 1.1 to 2.2)
    A start flag of the correlator delay line is read only where the valid
-   flag of the same stage is set. Both enter the 62 stages together, and
-   chip_rst_n clears every valid flag, so a start flag left from before the
-   reset always sits beside a cleared valid flag and has left the line
-   before the first chip after the reset reaches its end. In the runs the
-   stale flags stayed for up to 179 cycles after the resets of
-   ``reset_min`` and ``reset_chip`` (seeds 1 to 5) and were never read.
+   flag of the same stage is set. Both entered the 62 stages of the shift
+   register together, and chip_rst_n clears every valid flag, so a start
+   flag left from before the reset always sat beside a cleared valid flag and
+   had left the line before the first chip after the reset reached its end.
+   In the runs the stale flags stayed for up to 179 cycles after the resets
+   of ``reset_min`` and ``reset_chip`` (seeds 1 to 5) and were never read.
+   The ring of release 3.0 keeps the same pairing in each row.
 
 ``next_valid`` of group 5 set instead of cleared at ``seg_start``
    The flag is read by the priming request and at ``seg_start``. A

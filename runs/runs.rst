@@ -55,7 +55,7 @@ r23 trial   eco       n/a       n/a      n/a       n/a      n/a 46%          t4:
 s17 9d44e4d signoff   pass so   n/a      pass so   n/a      2   46.8%        full15: 126.19 mW; antenna at 400.00 of 400, ct.1_b, trunk 2 faults
 s18 4f20b81 signoff   pass so   n/a      pass so   n/a      2   46.8%        full16: detailed antenna margin; SRAM address pin 0.85 ns
 s19 4a47aa1 signoff   pass so   n/a      pass so   n/a      2   46.8%        full18: margin in the rounds; diode at a macro origin, 1.64 ns
-s20 66f35e1 signoff   pass so   n/a      pass so   n/a      2   46.8%        full19: release 3.0, SIGNOFF_VERDICT, misses in signoff/pending
+s20 66f35e1 signoff   pass so   n/a      pass so   n/a      2   46.8%        full19: release 3.0, SIGNOFF OPEN (power), misses in pending   
 === ======= ========= ========= ======== ========= ======== === ============ ==============================================
 
 b01 and b02 ran on the 3300 x 1650 um placement at LANES = 32. b03 and b04
