@@ -234,10 +234,13 @@ puts "tap balance: [join [lmap cell $spine_cells { format %.3f [mean_latency [[$
 # the stages of run full21 left the latest chip_clk register at 6.89 ns. A
 # leaf gets no more stages than the setup slack of the paths from
 # its registers allows at 0.30 ns a stage with 0.45 ns kept in hand, so that
-# the sign-off's setup goal of +0.30 ns keeps its margin. Once routed and
-# extracted, stages are taken out again from any leaf that came later than
-# 0.15 ns before the latest. The hold that the later edges cost is repaired
-# in the rounds below.
+# the sign-off's setup goal of +0.30 ns keeps its margin. The estimate is
+# only a guide: routed and extracted, run full22's stages left 45 of 60
+# leaves still early and took tap 12's past the mark. So, once routed and
+# extracted, stages are taken out again from any leaf later than 0.15 ns
+# before the latest, and a leaf still more than 0.45 ns early gets more, in
+# up to three passes. The hold that the later edges cost is repaired in the
+# rounds below.
 proc early_leaves {early} {
     set block [ord::get_db_block]
     set leaves [dict create]
@@ -276,9 +279,10 @@ proc mean_arrival {pins} {
 
 extract_with max
 lassign [early_leaves 0.45] latest found
-set staged {}
+set staged [dict create]
 set early_stages 0
-for {set pass 0} {$pass < 2} {incr pass} {
+for {set pass 0} {$pass < 3} {incr pass} {
+    hold_trunk_cells $trunk_nets 0
     set touched [dict create]
     set before [dict create]
     foreach cell [$block getInsts] {
@@ -286,11 +290,30 @@ for {set pass 0} {$pass < 2} {incr pass} {
         if {[$cell getPlacementStatus] eq "PLACED"} { $cell setPlacementStatus LOCKED }
     }
     set changed 0
-    if {!$pass} {
+    # later than 0.15 ns before the latest: a stage comes out
+    foreach name [dict keys $staged] {
+        set leaf [$block findInst $name]
+        set pins [dict get $staged $name]
+        set taken 0
+        while {[mean_arrival $pins] > $latest - 0.15 && [llength [stages_in_front [$leaf findITerm A] chip_clk_leaf_delay_*_buffer]]} {
+            remove_delay_stage [$leaf findITerm A]
+            incr taken
+        }
+        if {$taken} {
+            puts [format "early leaf %d: %s, %d stages taken out, %.3f ns on the estimate" $pass $name $taken [mean_arrival $pins]]
+            dict set touched [[$leaf findITerm A] getNet] 1
+            incr changed $taken
+            incr early_stages -$taken
+        }
+    }
+    # still more than 0.45 ns early: stages go in, one at a time
+    if {$pass < 2} {
         foreach entry [lsort -real -index 1 $found] {
             lassign $entry leaf mean slack pins
             set allowed [expr {min(4, max(0, int(floor(($slack - 0.45) / 0.30))))}]
-            set stages 0
+            set stages [llength [stages_in_front [$leaf findITerm A] chip_clk_leaf_delay_*_buffer]]
+            set added 0
+            if {[mean_arrival $pins] >= $latest - 0.45} continue
             while {$stages < $allowed} {
                 add_delay_stage chip_clk_leaf_delay [$leaf findITerm A] $stage_master
                 set now [mean_arrival $pins]
@@ -299,33 +322,19 @@ for {set pass 0} {$pass < 2} {incr pass} {
                     break
                 }
                 incr stages
+                incr added
                 if {$now >= $latest - 0.30} break
             }
-            puts [format "early leaf: %s, %d registers at %.3f ns, setup from them %.3f ns, %d stages, %.3f ns on the estimate" \
-                [$leaf getName] [llength $pins] $mean $slack $stages [mean_arrival $pins]]
-            if {$stages} {
-                lappend staged [list $leaf $pins]
+            puts [format "early leaf %d: %s, %d registers at %.3f ns, setup from them %.3f ns, %d stages added, %.3f ns on the estimate" \
+                $pass [$leaf getName] [llength $pins] $mean $slack $added [mean_arrival $pins]]
+            if {$added} {
+                dict set staged [$leaf getName] $pins
                 dict set touched [[$leaf findITerm A] getNet] 1
-                incr changed $stages
-            }
-        }
-    } else {
-        foreach entry $staged {
-            lassign $entry leaf pins
-            set taken 0
-            while {[mean_arrival $pins] > $latest - 0.15 && [llength [stages_in_front [$leaf findITerm A] chip_clk_leaf_delay_*_buffer]]} {
-                remove_delay_stage [$leaf findITerm A]
-                incr taken
-            }
-            if {$taken} {
-                puts [format "early leaf: %s, %d stages taken out, %.3f ns on the estimate" [$leaf getName] $taken [mean_arrival $pins]]
-                dict set touched [[$leaf findITerm A] getNet] 1
-                incr changed $taken
-                incr early_stages -$taken
+                incr changed $added
+                incr early_stages $added
             }
         }
     }
-    if {!$pass} { set early_stages $changed }
     puts "early leaves $pass: $changed stages changed"
     if {!$changed} {
         foreach cell [$block getInsts] { if {[$cell getPlacementStatus] eq "LOCKED"} { $cell setPlacementStatus PLACED } }
