@@ -599,6 +599,21 @@ at the estimate's 0.17 ns and ran two passes, and the second took back
 stages that the first had added: ``chip_clk_spine_0``'s tap went from
 6.16 ns to 6.52 ns with two stages and lost one of them again (run full9).
 
+Within a tap, the level repair's copies and the tree builder's own levels
+can hang a leaf buffer a level above the rest. In release 3.0's first ring
+layout (run ring1) such a branch of tap 12 clocked the buffer bank's address
+registers 1.06 ns before the latest chip_clk register at ss, which set the
+chip_clk skew (0.99 ns) and failed the sign-off's port skew. After the tap
+balance the ECO stage therefore puts clkbuf_2 stages in front of every leaf
+buffer whose registers come more than 0.45 ns before the latest, toward
+0.30 ns before it, one at a time on the estimate. A leaf takes no more
+stages than the setup slack of the paths from its registers allows at
+0.30 ns a stage with 0.45 ns kept. Once routed and extracted, a leaf that
+came later than 0.15 ns before the latest gives stages back and one still
+early takes more, in up to three passes. The estimate is a poor guide for
+these short nets: in run full23 it had 60 leaves at their aim, and 48 were
+still early once routed.
+
 Taps balanced by structure, with every tap at the same depth from a common
 point, were considered. An H-tree from the middle of the core over 16 taps
 has branches of 850, 420, 420 and 210 um after the 1,700 um from the west
@@ -717,18 +732,26 @@ The budget of release 3.0 is therefore 134.7 - 9.8 = 124.9 mW. It rests on
 the 2.2 layout's leaf loads, so the tree that the new gates get can move it
 by a few tenths of a milliwatt either way.
 
-Measured on the release layout (run full19, record r23), the block draws
-126.19 mW: macros 52.21 mW, clock network 19.92 mW, registers 26.46 mW,
-hold buffers 0.80 mW and other logic 26.80 mW. The registers saved 6.7 mW
-against the budget's 6.7 mW, but the clock network only 2.5 mW against
-3.3 mW, because every gate hangs a tree and a buffer of its own, and other
-logic drew 0.6 mW more on a placement that moved with the smaller
-detector. The remaining ungated clock pins take 19.0 mW with 5.9 mW of leaf
-shares (``make register-power``), most of them on the correlator delay line
-(1,736 bits, which shift every cycle) and the notch channels. A ring of 62
-gated rows for the delay line would clock 28 of its registers a cycle; its
-trial layout did not route its clock nets (record r23), and release 3.0
-keeps the shift.
+Measured on the first layout of the gates (run full19, record r23), the
+block drew 126.19 mW: macros 52.21 mW, clock network 19.92 mW, registers
+26.46 mW, hold buffers 0.80 mW and other logic 26.80 mW. The registers
+saved 6.7 mW against the budget's 6.7 mW, but the clock network only 2.5 mW
+against 3.3 mW, because every gate hangs a tree and a buffer of its own. The
+largest group left on the ungated clock was the correlator stream delay,
+1,860 registers that shifted every cycle, whose clock pins and leaf shares
+took 9.5 mW (``make register-power``: the ingress drew 9.30 mW of register
+power and 2.53 mW at its leaves).
+
+The delay is therefore a ring of 62 rows behind 8 row-group gates
+(Specification document, Correlator stream), so that one group of 240
+registers sees an edge. Each gate is enabled an eighth of the time, so the
+rows' clock pins cost about an eighth of the shift's, and their leaves only
+toggle behind an open gate. The row selects and the read selection add
+about 5,700 cells. On run ring1 (record r24) the ingress drew 1.85 mW of
+register power and 0.43 mW at its leaves, and the block 118.67 mW: macros
+52.21 mW, clock network 20.45 mW, registers 19.10 mW, hold buffers 0.44 mW
+and other logic 26.47 mW. The release figure is in the README and record
+r24. It rests on the SRAMs' typical-only views and is an estimate.
 
 hclk and the report copies
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

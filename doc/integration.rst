@@ -56,19 +56,20 @@ Release 2.2 was release 2.1 with a metal-only ECO (Release 2.2 ECO
 document), built by ``make eco-signoff`` at commit 3112f3a.
 
 Release 3.0 holds release 2.2's function, laid out again from the RTL with
-clock gates in front of the registers that load only under a condition
-(Specification document, Clock gating and scan). The register map, the
+clock gates in front of the registers that load only under a condition and
+the correlator stream delay as a ring of gated rows (Specification
+document, Clock gating and scan, Correlator stream). The register map, the
 outline and every pin's edge, layer, position and shape are release 2.2's,
 so a top built for release 2.2 takes the new GDS and abstract unchanged.
 The integrator changes three things:
 
 - Scan: the chains are stitched again, and the hclk chain is now chain 4
-  (1,079 flops, see Scan). Patterns for release 2.2 must be
+  (1,079 flops, the others 1,437 and 1,438, see Scan). Patterns for release 2.2 must be
   generated again from the release 3.0 netlist. In capture every clock gate
   is open, as before, so the new enables are not observed by a scan test.
 - Clocks: the insertion delays at the pins change (see Clocks). The top
   balances its tree against the new figures.
-- Power: the block draws 126.19 mW on the workload, against 134.7 mW
+- Power: the block draws 118.7 mW on the workload, against 134.7 mW
   (see Supply), an estimate that rests on the SRAMs' typical-only views.
 
 Each Liberty view is written in a session with only its own corner loaded,
@@ -130,11 +131,11 @@ figure                              value                       source
 =================================== =========================== =============
 block's own static drop             0.11% (1.9 mV at 1.80 V)    full12
 share left to the top               2.89% (52.1 mV at 1.80 V)   3% less full12
-block power on the workload         126.19 mW                    full19
+block power on the workload         118.70 mW                    full23
 =================================== =========================== =============
 
 The drop figures come from sign-off run full12 (run record r21, release
-2.1), and the power from run full19 (record r23, release 3.0), whose drop is
+2.1), and the power from run full23 (record r24, release 3.0), whose drop is
 0.11% (1.91 mV), as full12's. Each SRAM port is clocked only in the
 cycles that select it, which took the macros' clock power from 29.5 to
 14.0 mW on the workload (Floorplan document, Power budget). They rest on the fixed
@@ -158,21 +159,21 @@ hclk     north    20.0 ns   0.6 ns             0.05 ns       50 ns
 The insertion delay is the clock's delay from its port to the block's
 registers, and the skew the spread of those arrivals. They were measured by
 ``make clock-report`` (``scripts/clock_report.tcl``) on the database of the
-sign-off run full19 (runs/r23), each corner on its own extraction. The SRAM
-clock pins, each behind its port's clock gate, arrive 0.015 ns before the
-register mean at ss_100C_1v60, 0.027 ns at tt_025C_1v80 and 0.023 ns at
+sign-off run full23 (runs/r24), each corner on its own extraction. The SRAM
+clock pins, each behind its port's clock gate, arrive 0.100 ns after the
+register mean at ss_100C_1v60, 0.051 ns at tt_025C_1v80 and 0.036 ns at
 ff_n40C_1v95. The clock distribution is
 described in the Floorplan document (Clock distribution).
 
 ======== ============== =================== =================== ============
 clock    corner         insertion, min      insertion, max      skew
 ======== ============== =================== =================== ============
-chip_clk ss_100C_1v60   5.666 ns            6.379 ns            0.713 ns
-chip_clk tt_025C_1v80   3.008 ns            3.375 ns            0.368 ns
-chip_clk ff_n40C_1v95   1.969 ns            2.204 ns            0.235 ns
-hclk     ss_100C_1v60   2.613 ns            3.107 ns            0.494 ns
-hclk     tt_025C_1v80   1.412 ns            1.656 ns            0.245 ns
-hclk     ff_n40C_1v95   0.929 ns            1.082 ns            0.153 ns
+chip_clk ss_100C_1v60   5.711 ns            6.268 ns            0.557 ns
+chip_clk tt_025C_1v80   3.086 ns            3.349 ns            0.263 ns
+chip_clk ff_n40C_1v95   2.043 ns            2.217 ns            0.174 ns
+hclk     ss_100C_1v60   3.125 ns            3.367 ns            0.242 ns
+hclk     tt_025C_1v80   1.668 ns            1.822 ns            0.154 ns
+hclk     ff_n40C_1v95   1.096 ns            1.210 ns            0.114 ns
 ======== ============== =================== =================== ============
 
 The top balances its own clock tree against these insertion delays. Each
@@ -272,29 +273,29 @@ inverted.
 ===== ======== ====== ============================================
 chain clock    flops  first and last flop
 ===== ======== ====== ============================================
-0     chip_clk 1436   ``u_ingress.data_q[9]``,
-                      ``u_buffer.capture_data[1]``
-1     chip_clk 1436   ``u_buffer.capture_data[16]``,
-                      ``u_buffer.read_data[17]``
-2     chip_clk 1437   ``u_canceller.zeroed[14]``,
-                      ``u_canceller.g_channel[0].u_notch.offset_i[2]``
-3     chip_clk 1436   ``u_canceller.g_channel[0].u_notch.sum_row[28]``,
-                      ``u_buffer.capture_data[44]``
-4     hclk     1079   ``u_ahb_slave.u_regs.bus_config[49]``,
-                      ``u_cdc.config_held[63]``
-5     chip_clk 1437   ``u_canceller.g_channel[0].u_notch.carry_row[42]``,
-                      ``u_buffer.capture_data[59]``
-6     chip_clk 1436   ``u_ingress.sum_index[5]``,
-                      ``u_canceller.g_channel[1].u_notch.offset_i[13]``
-7     chip_clk 1437   ``u_buffer.capture_data[68]``,
-                      ``u_canceller.g_channel[3].u_notch.sum_row[1]``
+0     chip_clk 1437   ``u_ingress.data_q[9]``,
+                      ``u_buffer.capture_data[6]``
+1     chip_clk 1437   ``u_buffer.capture_data[27]``,
+                      ``u_buffer.read_data[28]``
+2     chip_clk 1437   ``u_buffer.read_data[29]``,
+                      ``u_buffer.capture_data[38]``
+3     chip_clk 1438   ``u_canceller.zeroed[36]``,
+                      ``u_buffer.capture_data[51]``
+4     hclk     1079   ``u_cdc.u_chip_reset_sync.stage1``,
+                      ``u_ahb_slave.u_regs.front[187]``
+5     chip_clk 1437   ``u_buffer.capture_data[60]``,
+                      ``u_canceller.g_channel[1].u_notch.carry_row[36]``
+6     chip_clk 1437   ``u_canceller.g_channel[1].u_notch.carry_row[37]``,
+                      ``u_canceller.g_channel[2].u_notch.sum_row[35]``
+7     chip_clk 1438   ``u_canceller.g_channel[0].u_notch.sum_row[38]``,
+                      ``u_canceller.g_channel[2].u_notch.sum_row[40]``
 ===== ======== ====== ============================================
 
 The table is release 3.0's final netlist, from ``make scan-sim-final``,
 which also writes the full order of every chain to
 ``build/scan_final/chains.txt``. The clock tree stage stitches the chains
 again by clock tap, so the delivered chains differ from the placed design's
-(``make scan-chains``). A load of the longest chain takes 1437 shift
+(``make scan-chains``). A load of the longest chain takes 1438 shift
 cycles, or 72 us at 20 MHz.
 
 The tester or the top's scan controller drives ``scan_in[k]`` within

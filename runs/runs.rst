@@ -56,6 +56,12 @@ s17 9d44e4d signoff   pass so   n/a      pass so   n/a      2   46.8%        ful
 s18 4f20b81 signoff   pass so   n/a      pass so   n/a      2   46.8%        full16: detailed antenna margin; SRAM address pin 0.85 ns
 s19 4a47aa1 signoff   pass so   n/a      pass so   n/a      2   46.8%        full18: margin in the rounds; diode at a macro origin, 1.64 ns
 s20 66f35e1 signoff   pass so   n/a      pass so   n/a      2   46.8%        full19: release 3.0, SIGNOFF OPEN (power), misses in pending   
+r24 18cb5f5 eco       +0.62 ext n/a      +0.14 ext n/a      n/a 47.5%        ring1: stream delay as a ring of 8 gated groups, 118.67 mW
+r24 trial   eco       n/a       n/a      n/a       n/a      n/a 47.5%        ring2: read by group first; rows spread alike, trunk mend failed
+s21 d508307 signoff   +0.402 so n/a      +0.142 so n/a      0   47.5%        full20: SIGNOFF FAIL, port skew 0.566 ns at tap 12's early branch
+r24 b5b4d16 eco       n/a       n/a      n/a       n/a      n/a 47.5%        full21: early leaf stages by mean stage delay, latest 6.89 ns
+r24 e100674 eco       n/a       n/a      n/a       n/a      n/a 47.5%        full22: stages on the estimate; stopped on a held trunk net
+s22 cd46ae4 signoff   +0.424 so n/a      +0.142 so n/a      0   47.5%        full23: release 3.0, SIGNOFF PASS, 118.70 mW, skew 0.557 ns listed
 === ======= ========= ========= ======== ========= ======== === ============ ==============================================
 
 b01 and b02 ran on the 3300 x 1650 um placement at LANES = 32. b03 and b04
@@ -131,3 +137,9 @@ to t4 of the gated design and the whole sign-off runs full15 to full19 of
 ``make signoff``. full16, full18 and full19 are clean clones of their
 commits with full15's build up to the routing stage, whose stage stamps
 match, so that only the eco stage and what follows ran again.
+
+r24 holds release 3.0's correlator stream ring: its layouts ring1 and
+ring2 and the whole sign-off runs full20 to full23. full20 to full23 are
+clean clones of their commits with ring1's build, whose stage stamps match
+up to the routing stage (full20 up to the eco stage), so that only the eco
+stage and what follows ran again.

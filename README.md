@@ -11,40 +11,43 @@ control, code loading and interference reports are on AHB-Lite.
 
 ![routed layout](doc/layout.png)
 
-The picture shows the routed layout of release 3.0, sign-off run full19
-(runs/r23, commit 66f35e1): six buffer macros in two rows with the read
+The picture shows the routed layout of release 3.0, sign-off run full23
+(runs/r24, commit cd46ae4): six buffer macros in two rows with the read
 channel and the met5 clock trunk between them, the code bank at the
 north-west, the lane groups and the detector in the north band, and the
 canceller at the east end of the read channel.
 
 ## Status
 
-Release 3.0 is commit 66f35e1, rebuilt by `make signoff`. It folds
+Release 3.0 is commit cd46ae4, rebuilt by `make signoff`. It folds
 release 2.2 into the sources (rtl/, model/ and tb/ carry the ON_MISSED and
-MISSED interrupt, and tb/ is release 2.2's testbench, the locked one) and
-puts the registers that load only under a condition behind clock gates of
-their own (Specification document, Clock gating and scan). Run full19
-(`make signoff` with `--record`, from a clean clone of 75e563e brought to
-66f35e1, which changes only `signoff/pending`, before its sign-off, with run
-full15's build up to the routing stage, whose stage stamps match) ended
-**SIGNOFF OPEN**: 27 checks passed and the power goal is open (126.19 mW against 125.0 mW, listed in `signoff/pending`); among the own checks the trunk check and the transition report failed and the release targets passed only with the misses below listed. The release run (`--release`) was not run, since an open item fails it. It is not signed off.
+MISSED interrupt, and tb/ is release 2.2's testbench, the locked one), puts
+the registers that load only under a condition behind clock gates of their
+own, and makes the correlator stream delay a ring of gated rows
+(Specification document, Clock gating and scan, Correlator stream). Run
+full23 (`make signoff` with `--record`, a clean clone of cd46ae4 with run
+ring1's build up to the routing stage, whose stage stamps match) ended
+**SIGNOFF PASS**: 28 checks passed, with 118.7 mW on the workload against
+the goal of 125.0 mW and setup slack +0.424 ns at ss. RELEASE_LINE Among the
+own checks the trunk check and the transition report failed, and the
+release targets passed only with the misses below listed.
 
 Open, each listed in `signoff/pending` with its figure and cause:
 
-- Power on the workload: 126.19 mW against release 3.0's 125.0 mW
-  (release 2.2: 134.7 mW). Three attempts are in runs/r23.
-- chip_clk skew at ss: 0.713 ns against 0.50 ns, and the latest chip_clk
-  register at 6.379 ns against release 2.2's 6.335 ns, at single
-  configuration gates in tap 7 (the earliest at 5.666 ns, the latest); hclk skew 0.494 ns against 0.40 ns; clock
-  nets above the leaf buffers 0.581 ns against 0.40 ns (20 pins at a level
-  repair copy).
-- Hold buffers: 2,524 against release 2.2's 1,910 and the target of
-  1,000. 779 of them are on data between registers behind
-  different clock gates (Design review document, RG-4).
-- Latest chip_clk register at ss: 6.379 ns against the listed target of
-  5.942 ns.
-- Trunk check: 2 faults on one hclk tree net routed on met3 to the chip
-  reset synchronizer's leaves at the west edge.
+- chip_clk skew at ss: 0.557 ns against 0.50 ns (release 2.2: 0.391 ns).
+  Stages in front of early leaf buffers took it from 0.987 ns in run full20;
+  48 leaves were still more than 0.45 ns early once routed.
+- Trunk check: 47 faults on 10 of 892 trunk nets. 30 of them are on eight
+  nets of the ring's row gate copies, whose rows spread over three taps
+  (Design review document, RG-6), 15 on the first net of a detector gate
+  copy in tap 12 and 2 on ``chip_clk_head_3``.
+- Clock nets above the leaf buffers: 0.481 ns against 0.40 ns, 41 of 2,772
+  pins over, the worst at the leaf buffer inputs of a detector gate's tree
+  (0.481 ns) and of an ingress gate's tree (0.455 ns).
+- Hold buffers: 3,040 against release 2.2's 1,910 and the target of
+  1,000.
+- Latest chip_clk register at ss: 6.268 ns against the listed target of
+  5.942 ns (release 2.2's 6.335 ns is held).
 
 | release | commit | change | every own check passed | rebuilt by |
 |---|---|---|---|---|
@@ -54,7 +57,7 @@ Open, each listed in `signoff/pending` with its figure and cause:
 | 2.0 | 958b95a | 1.2 folded into the sources, SRAM port clock gates, new clock distribution, spare cells | no: trunk check, pins | `make signoff` at 958b95a |
 | 2.1 | c911193 | release 1.2's pins from a committed assignment, trunk routed first in the ECO stage, hclk and tap balance on extracted wires | yes | `make signoff` at c911193 |
 | 2.2 | 3112f3a | interrupt for reports replaced unseen (ON_MISSED, MISSED), a metal-only ECO of 2.1 from spare cells | yes | `make eco-signoff` at 3112f3a |
-| 3.0 | 66f35e1 | 2.2 folded into the sources, clock gates for the load-enabled registers | no: trunk check, transition report; power goal open | `make signoff` at 66f35e1 |
+| 3.0 | cd46ae4 | 2.2 folded into the sources, clock gates for the load-enabled registers, the correlator stream delay as a ring of gated rows | no: trunk check, transition report | `make signoff` at cd46ae4 |
 
 Release 1.2's and release 2.2's ECO stages, patches and sign-off
 configurations are in their own commits only (doc/eco.rst). The testbench
@@ -62,33 +65,41 @@ is release 2.2's from commit 0392e6b on, and the lock compares every
 checkout with it, so the lock check of a commit before 0392e6b now fails
 against this later testbench. The RTL was frozen at commit 3a0f222 and
 changed after it by releases 1.2, 2.0, 2.2 and 3.0.
+Release 3.0's first layout, run full19 (commit 66f35e1, record r23), had
+the gates without the ring and drew 126.19 mW.
 
 ## Release 3.0 results
 
-From run full19 (`make signoff`, commit 66f35e1, runs/r23), against
+From run full23 (`make signoff`, commit cd46ae4, runs/r24), against
 release 2.2's run full14. Every figure through a macro rests on the SRAMs'
 typical-only views and fixed power figures and is an estimate.
 
-| figure | release 3.0 target | release 2.2 (full14) | release 3.0 (full19) | source |
+| figure | release 3.0 target | release 2.2 (full14) | release 3.0 (full23) | source |
 |---|---|---|---|---|
-| power on the workload | at most 125.0 mW | 134.7 mW | 126.19 mW (open), estimate | sign-off `power`, goal |
-| setup slack at ss | at least +0.30 ns | +0.352 ns | +0.488 ns | sign-off `slack`, goal |
-| chip_clk skew at ss over the registers | at most 0.50 ns | 0.391 ns | 0.713 ns (open) | `make clock-report` |
-| hclk skew at ss | at most 0.40 ns | 0.303 ns | 0.494 ns (open) | `make clock-report` |
-| worst data transition at ss | at most 0.70 ns | 0.673 ns | 0.677 ns | `make transition-report` |
-| clock nets above the leaf buffers at ss | within 0.40 ns | 0.350 ns | 0.581 ns (open) | `make transition-report` |
-| latest chip_clk register at ss | no later than 6.335 ns (5.942 listed) | 6.335 ns | 6.379 ns (open) | `make clock-report` |
-| hold buffers in the layout | no more than 1,910 (1,000 listed) | 1,910 | 2,524 (open) | `make hold-classes` |
-| trunk faults; pins; outline | 0; release 1.2's; 3400 x 1700 um | 0; equal; kept | 2 faults on one hclk net (open); equal, 0 of 312 pins off; kept | `make check-trunk`, `make release-targets` |
-| hold at ss and ff | met | +0.597 / +0.144 ns | +0.141 ns (worst of the corners) | sign-off `slack` |
-| chip_clk insertion min to max, ss / tt / ff | figure | 5.944-6.335 / 3.158-3.377 / 2.071-2.240 ns | 5.666-6.379 / 3.008-3.375 / 1.969-2.204 ns | `make clock-report` |
-| power by group: macros, clock network, registers, hold buffers, other | figure | 52.2, 22.4, 33.2, 0.7, 26.2 mW | 52.2, 19.9, 26.5, 0.8, 26.8 mW | `make power-groups` |
-| clock gates; cells | figure | 83 gates with copies; 56,501 placed cells | 152 gates with copies (111 in the RTL); 38,514 synthesized cells | netlist, sign-off `placement` |
-| scan chains | figure | 8, hclk chain 5 of 1,079 flops | 8, hclk chain 4 of 1,079 flops, others 1,436-1,437 | `make scan-sim-final` |
+| power on the workload | at most 125.0 mW | 134.7 mW | 118.70 mW, estimate | sign-off `power`, goal |
+| setup slack at ss | at least +0.30 ns | +0.352 ns | +0.424 ns | sign-off `slack`, goal |
+| chip_clk skew at ss over the registers | at most 0.50 ns | 0.391 ns | 0.557 ns (open) | `make clock-report` |
+| hclk skew at ss | at most 0.40 ns | 0.303 ns | 0.242 ns | `make clock-report` |
+| worst data transition at ss | at most 0.70 ns | 0.673 ns | 0.669 ns | `make transition-report` |
+| clock nets above the leaf buffers at ss | within 0.40 ns | 0.350 ns | 0.481 ns, 41 of 2,772 pins over (open) | `make transition-report` |
+| latest chip_clk register at ss | no later than 6.335 ns (5.942 listed) | 6.335 ns | 6.268 ns (5.942 open) | `make clock-report` |
+| hold buffers in the layout | no more than 1,910 (1,000 listed) | 1,910 | 3,040 (open) | `make hold-classes` |
+| trunk faults; pins; outline | 0; release 1.2's; 3400 x 1700 um | 0; equal; kept | 47 faults on 892 trunk nets (open); equal, 0 of 312 pins off; kept | `make check-trunk`, `make release-targets` |
+| hold at ss and ff | met | +0.597 / +0.144 ns | +0.142 ns (worst of the corners) | sign-off `slack` |
+| chip_clk insertion min to max, ss / tt / ff | figure | 5.944-6.335 / 3.158-3.377 / 2.071-2.240 ns | 5.711-6.268 / 3.086-3.349 / 2.043-2.217 ns | `make clock-report` |
+| chip_clk skew, tt / ff; hclk skew, tt / ff | figure | 0.219 / 0.169; 0.157 / 0.104 ns | 0.263 / 0.174; 0.154 / 0.114 ns | `make clock-report` |
+| power by group: macros, clock network, registers, hold buffers, other | figure | 52.2, 22.4, 33.2, 0.7, 26.2 mW | 52.2, 20.6, 19.1, 0.5, 26.4 mW | `make power-groups` |
+| clock gates; cells | figure | 83 gates with copies; 40,074 synthesized cells | 197 gates with copies (119 in the RTL); 44,178 synthesized cells | netlist, sign-off `size` |
+| cell area; wire length | figure | 677,986 um2; 3.06 m | 722,926 um2; 3.25 m | sign-off `placement`, `routing` |
+| hold buffers by class: across a gate, across taps, ingress ports, output ports, SRAM inputs, scan, other | figure | n/a, 910, 194, 309, 56, 138, 303 | 1,500, 753, 220, 42, 86, 277, 162 | `make hold-classes` |
+| scan chains | figure | 8, hclk chain 5 of 1,079 flops | 8, hclk chain 4 of 1,079 flops, others 1,437 and 1,438 | `make scan-sim-final` |
 | throughput, latency | 80 Mchip/s, at most 528 cycles | 80.0 Mchip/s, 524 cycles | 80.0 Mchip/s, 524 cycles | bench, sign-off goals |
-| bench, coverage, mutants | pass; 99.92%, 98.05% | pass: 99.92%, 98.05%, 28/30 and 18/20 | pass: 99.92%, 98.02% (same ten branches uncovered), 28/30 and 18/20 | sign-off |
+| bench, coverage, mutants | pass; 99.92%, 98.05% | pass: 99.92%, 98.05%, 28/30 and 18/20 | pass: 99.93%, 98.07%, 29/30 and 18/20 | sign-off |
 | DRC, LVS, antennas, IR drop | clean, 3% | clean, 0.11% | clean, 0.11% | sign-off |
-| spare cells; metal ECO trial | 112 groups in place; clean | 112; clean | 112 groups free; trial on full15's database (the same placement): 0 cells moved, routed clean | `make metal-eco-trial` |
+| spare cells; metal ECO trial | 112 groups in place; clean | 112; clean | 112 groups free; trial on full23's database: routed with 0 violations and 0 antenna violations | `make metal-eco-trial` |
+
+Release 3.0's first layout, run full19 (gates without the ring, commit
+66f35e1), drew 126.19 mW with a chip_clk skew of 0.713 ns (record r23).
 
 The release 2.2 results below are kept as they were.
 
