@@ -99,7 +99,8 @@ sign-off command passed::
    SIGNOFF PASS daruma_ris: 28 passed; not applicable: lock, frozen, rebuilt,
      levels, faults, record
 
-RELEASE_RUN
+The release run (``--release``) on full23's build had not ended when this
+record was written.
 
 Among the own checks the trunk check (47 faults on 10 of 892 nets) and the
 transition report (clock nets above the leaves at 0.481 ns) failed, and the

@@ -28,7 +28,8 @@ own, and makes the correlator stream delay a ring of gated rows
 full23 (`make signoff` with `--record`, a clean clone of cd46ae4 with run
 ring1's build up to the routing stage, whose stage stamps match) ended
 **SIGNOFF PASS**: 28 checks passed, with 118.7 mW on the workload against
-the goal of 125.0 mW and setup slack +0.424 ns at ss. RELEASE_LINE Among the
+the goal of 125.0 mW and setup slack +0.424 ns at ss. The release run
+(`--release`) on full23's build had not ended when this was written. Among the
 own checks the trunk check and the transition report failed, and the
 release targets passed only with the misses below listed.
 
