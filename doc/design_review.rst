@@ -608,15 +608,15 @@ The budget's sums and duties recompute. Record r23 gives the runs.
    * - RG-2
      - medium
      - each bank's read capture gate clocks 96 registers beside macros in three columns, 1.4 to 2 mm apart, from one gate in one tap, against the rule that a gate stands in its registers' tap
-     - gates of 100 registers or more get a copy in each tap of their registers; the capture gates (96) stay single; release 3.0's chip_clk skew (0.713 ns in run full19) is set by two other single gates of tap 7, the crossings' and the ingress configuration gates (record r23)
+     - gates of 100 registers or more get a copy in each tap of their registers; the capture gates (96) stay single; full19's chip_clk skew (0.713 ns) was set by two other single gates of tap 7, the crossings' and the ingress configuration gates (record r23); in the release layout (full23) the skew is 0.557 ns, set by leaf buffers within taps (record r24)
      - make clock-report, hold-classes
      - open (skew row in signoff/pending)
    * - RG-3
      - medium
      - the budget's 124.9 mW left 0.12 mW of margin while the gates' own buffers and trees, the copies and the hold buffers were not counted, and the leaf shares assume that a leaf buffer's power follows its registers
-     - the budget is checked on the layouts: the first drew 127.54 mW and the release layout (full19) 126.19 mW, and the Power budget gives the measured split (the clock network saved 2.5 mW against 3.3 mW budgeted, other logic drew 0.6 mW more)
+     - the budget is checked on the layouts: the first drew 127.54 mW and full19 126.19 mW, and the Power budget gives the measured split (the clock network saved 2.5 mW against 3.3 mW budgeted, other logic drew 0.6 mW more); the ring of the correlator stream delay took the release layout (full23) to 118.70 mW
      - sign-off power, make power-groups
-     - open (power row in signoff/pending)
+     - closed
    * - RG-4
      - low
      - about 600 flop-to-flop paths now run between different gated trees (``assign_*`` to ``cur_*`` to ``dec_*``, the report's sources, ``bus_config`` to ``config_held``), so any offset between the trees takes hold buffers
