@@ -99,8 +99,17 @@ sign-off command passed::
    SIGNOFF PASS daruma_ris: 28 passed; not applicable: lock, frozen, rebuilt,
      levels, faults, record
 
-The release run (``--release``) on full23's build had not ended when this
-record was written.
+The release run (``signoff run --release`` on full23's build, in its
+checkout with the figures that ``--record`` wrote to ``runs/signoff.csv``)
+passed every check and matched the record::
+
+   PASS  goals        5 of 5 items passed
+   PASS  record       20 of 20 items passed
+   SIGNOFF PASS daruma_ris: 29 passed; not applicable: lock, frozen,
+     rebuilt, levels, faults
+
+A first release run, started before the record was written, failed only
+``record`` against release 3.0's earlier figures (full19's 126.19 mW).
 
 Among the own checks the trunk check (47 faults on 10 of 892 nets) and the
 transition report (clock nets above the leaves at 0.481 ns) failed, and the

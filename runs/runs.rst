@@ -62,6 +62,7 @@ s21 d508307 signoff   +0.402 so n/a      +0.142 so n/a      0   47.5%        ful
 r24 b5b4d16 eco       n/a       n/a      n/a       n/a      n/a 47.5%        full21: early leaf stages by mean stage delay, latest 6.89 ns
 r24 e100674 eco       n/a       n/a      n/a       n/a      n/a 47.5%        full22: stages on the estimate; stopped on a held trunk net
 s22 cd46ae4 signoff   +0.424 so n/a      +0.142 so n/a      0   47.5%        full23: release 3.0, SIGNOFF PASS, 118.70 mW, skew 0.557 ns listed
+s23 cd46ae4 release   pass so   n/a      pass so   n/a      0   47.5%        release 3.0: SIGNOFF PASS with the release bars, record 20 of 20
 === ======= ========= ========= ======== ========= ======== === ============ ==============================================
 
 b01 and b02 ran on the 3300 x 1650 um placement at LANES = 32. b03 and b04
