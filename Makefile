@@ -1,5 +1,10 @@
 THREADS ?= 4
 TOP := daruma_ris
+
+# Recipes run in bash with pipefail, so that a check whose output is piped
+# into another command still fails its target.
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
 BUILD ?= build
 
 export PDK_ROOT ?= /opt/pdk
@@ -197,13 +202,15 @@ xprop-case: $(XPROP_MODELS)
 # the grade in force: tightened transition limits in the Liberty copies,
 # and the OCV, aging and macro derates in the constraints
 GRADE_LIBS := $(addprefix $(KIT_DIR)/,sky130_fd_sc_hd__ss_100C_1v60.lib sky130_fd_sc_hd__tt_025C_1v80.lib sky130_fd_sc_hd__ff_n40C_1v95.lib)
+GRADE_SDC ?= constraints/$(TOP)_func.sdc
 check-grade: kit
-	@tclsh scripts/check_grade.tcl $(GRADE_LIBS) -- constraints/$(TOP)_func.sdc | tail -n 1
+	@tclsh scripts/check_grade.tcl $(GRADE_LIBS) -- $(GRADE_SDC) | tail -n 1
 
-# Constraints without the aging derate must fail.
+# The target that CI and the sign-off call must fail on constraints without
+# the aging derate.
 check-grade-case: kit
-	@if tclsh scripts/check_grade.tcl $(GRADE_LIBS) -- tests/cases/grade_no_aging.sdc > $(BUILD)/check_grade_case.log; then \
-		echo "check-grade-case: constraints without aging passed"; exit 1; \
+	@if $(MAKE) --no-print-directory check-grade GRADE_SDC=tests/cases/grade_no_aging.sdc > $(BUILD)/check_grade_case.log 2>&1; then \
+		echo "check-grade-case: make check-grade passed constraints without aging"; exit 1; \
 	fi
 	@grep -q 'FAIL set_timing_derate -late -cell_delay 1.05' $(BUILD)/check_grade_case.log \
 		|| { echo "check-grade-case: the check failed for another reason"; exit 1; }
