@@ -230,7 +230,7 @@ the ECO'd netlist.
    * - SR-1
      - high
      - a restart that acts only from the next period lets noise that returns before it be judged against FLOOR_MIN, and a restart taken in a period that is still muted is used up before the input returns
-     - the first segment announced after E takes the request, and from the first restart on lanes of zero magnitude do not count, so a request made while muted waits for the input; software requests while muted
+     - the first segment whose first chip is sampled by the ingress register at E or later takes the request, and from the first restart on lanes of zero magnitude do not count, so a request made while muted waits for the input; software requests while muted
      - muted_restart, settle_mask (request in muted periods)
      - passes
    * - SR-2

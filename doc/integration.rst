@@ -244,7 +244,7 @@ every port.
      - chip_clk
      - 5.0 ns
      - 6.25 ns
-   * - ``scan_in[5]``, ``scan_out[5]`` (20 fF load)
+   * - ``scan_in[4]``, ``scan_out[4]`` (20 fF load)
      - func
      - hclk
      - 8.0 ns

@@ -99,9 +99,11 @@ offset   name         access reset      fields
 0x028    REP_MISSED   RO     0x00000000 [15:0] reports replaced unseen,
                                         saturating
 0x100    REP_SEQ      RO     0x00000000 [15:0] seq, [31:16] dropped
+                                        (saturates at 0xFFFF)
 0x104    REP_DETECT   RO     0x00000000 [7:0] detect, [25:16] masked
 0x108    REP_COUNT    RO     0x00000000 [15:0] aborted, [23:16] locks,
-                                        [31:24] losses
+                                        [31:24] losses (locks and losses
+                                        saturate at 255)
 0x10C    REP_FLOOR    RO     0x00000000 [20:0] noise floor
 0x110+4g REP_STATE0-7 RO     0x00000000 [8:0] phase, [14:12] code, [16] tracking
 0x130+4g REP_PEAK0-7  RO     0x00000000 [20:0] peak magnitude in segment 7
@@ -109,19 +111,25 @@ offset   name         access reset      fields
                                         shadow set
 ======== ============ ====== ========== =========================================
 
+Bits outside the fields read 0, and writes to them are ignored.
+IRQ_STATUS.EVERY is set by each ``IRQ_CFG.EVERY``-th report to arrive since
+``hrst_n`` or the last write of IRQ_CFG.
+
 CHIP_READY is ``chip_rst_n`` released, seen through the reset synchronizer.
 CONFIGURED is set once the chip side holds a configuration after its reset.
 SET_BUSY0 and SET_BUSY1 show which sets the correlators read, through
-synchronizers. SETTLING shows, through a synchronizer of the same kind, that
-a restart of the floor settling is pending or the floor is settling: it reads
-1 while the chip side holds a request that a COMMIT write with GO and SETTLE
+synchronizers. SETTLING shows, through a synchronizer of the same kind, that a
+restart of the floor settling is pending or the floor is settling: it reads 1
+while the chip side holds a request that a COMMIT write with GO and SETTLE
 made, and while fewer than 64 counted floor updates have been made since the
 last load or ``chip_rst_n`` (Specification document, section Restart of the
 settling). Like SET_BUSY it follows the chip side only and keeps its value
-through ``hrst_n``. A write of SETTLE without GO does nothing. The shadow set is the set not named by ``CTRL.ACTIVE_SET`` of
-the configuration that the chip side has acknowledged. The code window is
-closed while COMMIT.BUSY reads 1, so whenever an access is accepted this is
-also the committed ``CTRL.ACTIVE_SET``.
+through ``hrst_n``. SET_BUSY and SETTLING read 0 while CHIP_READY reads 0, and
+follow the chip side from the second hclk edge after it rises. A write of
+SETTLE without GO does nothing. The shadow set is the set not named by
+``CTRL.ACTIVE_SET`` of the configuration that the chip side has acknowledged.
+The code window is closed while COMMIT.BUSY reads 1, so whenever an access is
+accepted this is also the committed ``CTRL.ACTIVE_SET``.
 
 Where requests meet
 -------------------
@@ -134,8 +142,11 @@ code write and group priming       priming uses port 0 in odd cycles, the bus in
 code access and a set change       a code-window access while the shadow set is busy
                                    ends with ERROR and changes nothing. After a commit
                                    that changes ACTIVE_SET, the old set stays busy
-                                   until the previous period has been correlated.
-                                   Software polls STATUS.SET_BUSY before loading codes
+                                   until the previous period has been correlated; for
+                                   an aborted period at least until its last complete
+                                   segment has reached the lanes, and at most until
+                                   its last announced segment would have. Software
+                                   polls STATUS.SET_BUSY before loading codes
 code access and a commit           a code-window access while COMMIT.BUSY reads 1
                                    ends with ERROR and changes nothing. This includes
                                    an access whose address phase is the data phase of
@@ -145,9 +156,9 @@ code access during chip_rst_n      ERROR
 or before CHIP_READY
 reset during a waiting code access see Resets during transfers below
 commit against in_start            a period takes either the old or the new
-                                   configuration as a whole; a commit that reaches the
-                                   chip side 2 chip_clk cycles or more before
-                                   ``in_start`` applies to that period
+                                   configuration as a whole: a period whose
+                                   ``in_start`` is sampled at E or later takes the new
+                                   configuration, one sampled before E the old one
 commit while a commit is in flight the newest values are sent after the first
                                    transfer ends, and BUSY stays 1 until the chip side
                                    has acknowledged them
@@ -157,16 +168,18 @@ two restart requests               merged into one restart if the second reaches
                                    chip side while it still holds the first; a
                                    request that a later segment takes restarts the
                                    settling again, also while it is still running
-restart against the stream         the first segment announced after E takes the
+restart against the stream         the first segment whose first chip is sampled by
+                                   the ingress register at E or later takes the
                                    request: segment 0 of a period whose ``in_start``
-                                   is accepted after E, or the next segment of a
+                                   is sampled at E or later, or the next segment of a
                                    running period. Segments announced before are
-                                   judged as usual, with their decisions setting
-                                   only detection bits
-restart with an ACTIVE_SET change  the restart acts on the first segment announced
-in one commit                      after E and the set change on the first period
-                                   that takes the configuration. When both fall on
-                                   a period's segment 0 they act together there
+                                   judged as usual, with their decisions setting only
+                                   detection bits
+restart with an ACTIVE_SET change  the restart acts on the first segment whose first
+in one commit                      chip is sampled at E or later, and the set change
+                                   on the first period that takes the configuration.
+                                   When both fall on a period's segment 0 they act
+                                   together there
 restart during the settling after  the settling count starts again at zero, the
 chip_rst_n                         floor is loaded with FLOOR_MIN, and zero
                                    magnitudes stop counting
@@ -176,12 +189,15 @@ restart with every group disabled  the request is taken, but no lane updates the
 report update against a bus read   the front report changes only at a read of
                                    REP_SEQ, so reads after REP_SEQ never mix reports
 reset during a report transfer     see Resets during transfers below
-polling REP_SEQ                    each read returns the newest report received
-new report against a read of       a read of REP_SEQ whose address phase is the
-REP_SEQ                            hclk cycle from L to L + 1 (see Resets during
-                                   transfers) moves the pending report to the
-                                   front, so the new report replaces nothing
-                                   unseen and no missed event occurs
+polling REP_SEQ                    each read returns the newest report that is pending
+                                   (from L + 3)
+new report against a read of       a read of REP_SEQ whose address phase is the hclk
+REP_SEQ                            cycle from L to L + 1 (see Resets during transfers)
+                                   moves the pending report to the front, so the new
+                                   report replaces nothing unseen and no missed event
+                                   occurs. A read of REP_SEQ whose address phase is
+                                   L + 1 or L + 2 returns the front report and leaves
+                                   the new one pending
 IRQ_STATUS clear and an event in   the bit stays set. This holds for each of the
 one cycle                          five bits, MISSED included. A write acts in its
                                    data phase, so a clear whose data phase is the
@@ -226,7 +242,8 @@ configuration, so the chip side takes both at E or neither. The chip side
 raises its settling level at E + 1, before the acknowledgement leaves at
 E + 2, so ``STATUS.SETTLING`` reads 1 no later than BUSY clears, and stays 1
 until 64 counted floor updates have been made after the restart. The first
-segment announced after E takes the request. The recommended sequence is a
+segment whose first chip is sampled by the ingress register at E or later
+takes the request. The recommended sequence is a
 commit with GO and SETTLE while the front end is still muted, so that the
 settling waits for the input to return.
 
@@ -258,12 +275,13 @@ ends with ERROR and changes nothing.
 Resets
 ------
 
-Each reset must be held low for at least 3 hclk cycles (60 ns), alone or
-together, and released in step with its own clock. A bus transfer in the
-first cycle after ``hrst_n`` is released is taken. An ``in_start`` in the
-first cycle after ``chip_rst_n`` is released is dropped, because the
-configuration has not arrived, and the first period starts at the first
-``in_start`` after CONFIGURED.
+Each reset must be held low for at least 3 hclk cycles and no less than 37.5 ns
+(60 ns at the nominal clocks; Specification document, Clocks and resets), alone
+or together, and released in step with its own clock. A bus transfer in the
+first cycle after ``hrst_n`` is released is taken. An ``in_start`` in the first
+cycle after ``chip_rst_n`` is released is dropped, because the configuration
+has not arrived, and the first period starts at the first ``in_start`` after
+CONFIGURED.
 
 Resets during transfers
 -----------------------
@@ -376,7 +394,8 @@ chip_rst_n cycle n to n + 1 the request stays on the bus side and goes with the
            transfer leaves) period after the reset takes it, so the floor is
                             loaded with the committed FLOOR_MIN there, zero
                             magnitudes stop counting, and five segments
-                            instead of four are not judged at LANES = 16
+                            instead of four are not judged at LANES = 16 on
+                            input that gives nonzero lane magnitudes
 chip_rst_n after n + 1      the request is lost with the configuration, and
                             the chip side settles from reset
 ========== ================ =================================================

@@ -43,7 +43,10 @@ chip_clk   12.5 ns    sample path, correlators, detector, all seven macros
 hclk       20.0 ns    AHB-Lite slave, register file, bus half of crossings
 ========== ========== ===================================================
 
-The two clocks are asynchronous. In scan shift both run at 50 ns.
+The two clocks are asynchronous. The rules of this document and of the
+Interface document, which count edges of each clock, hold for any hclk period
+from 8 to 80 ns against chip_clk at 12.5 ns; figures given at the nominal
+clocks are for the periods above. In scan shift both run at 50 ns.
 
 ``chip_rst_n`` resets the chip side and ``hrst_n`` the bus side. Each is
 asserted asynchronously and released by the SoC in step with its own clock,
@@ -223,12 +226,12 @@ reset to the reset value of FLOOR_MIN and kept across periods.
 
 After ``chip_rst_n`` the floor settles before any segment is judged. Until 64
 floor updates have been made since the reset, no lane hits, so a segment sets
-no detection bit and no group locks, and every update takes the whole
-magnitude (``x = mag``). Whether a segment is judged is fixed when its
-threshold is latched, from the updates made before it. At LANES = 16 with
-every group sweeping, the settling covers the first four complete segments.
-From release 1.2 software can also restart the settling (see Restart of the
-settling below).
+no detection bit and no group locks. Whether a segment is judged is fixed when
+its threshold is latched, from the updates made before it, and every update of
+a segment that is not judged takes the whole magnitude (``x = mag``). At LANES
+= 16 with every group sweeping, the settling covers the first four complete
+segments. From release 1.2 software can also restart the settling (see Restart
+of the settling below).
 
 The segment's RATIO, FLOOR_MIN and MISS_LIMIT are those of the period that the
 segment belongs to.
@@ -270,9 +273,10 @@ in registers that ``hrst_n`` does not clear, and the chip side takes both at
 the edge E at which it takes the configuration, or neither. The chip side
 then holds the request until a segment takes it.
 
-* The first segment announced after E takes the request, in whatever period
-  it lies: segment 0 of a period whose ``in_start`` is accepted after E, or
-  the next segment of a period that is running.
+* The first segment whose first chip is sampled by the ingress register at E
+  or later takes the request, in whatever period it lies: segment 0 of a
+  period whose ``in_start`` is sampled at E or later, or the next segment of a
+  period that is running.
 * At that segment's assignment every tracking group returns to the sweep and
   the sweep pointer restarts at code 0, block 0, as at a code-set change. The
   returns are counted as losses, and the decisions of segments announced
@@ -288,8 +292,9 @@ then holds the request until a segment takes it.
   of zero magnitude updates the floor but does not count, so a restart made
   while the front end is muted waits for the input to return. Segments are
   judged again once 64 counted updates have been made since the load. At
-  LANES = 16 with every group enabled and the input present, the restarting
-  segment and the next four complete segments are not judged. With
+  LANES = 16 with every group enabled and input that gives nonzero lane
+  magnitudes, the restarting segment and the next four complete segments are
+  not judged. With
   ``CTRL.GROUP_EN`` zero no lane updates the floor, and the settling waits.
 * The settling segments set no detection bit, so none of their chips is
   masked. The sweep blocks that their assignments test are not tested again
@@ -306,10 +311,10 @@ then holds the request until a segment takes it.
 
 ``STATUS.SETTLING`` reads 1 while the chip side holds a request that no
 complete segment has acted on yet, or while fewer than 64 counted updates have
-been made since the last load or ``chip_rst_n``. The chip side registers this level, so it rises at E + 1 for
-a request taken at E, and it crosses to hclk through a two-flip-flop
-synchronizer, like SET_BUSY. Segments announced before the restarting one are
-still judged while it reads 1.
+been made since the last load or ``chip_rst_n``. The chip side registers this
+level, so it rises at E + 1 for a request taken at E, and it crosses to hclk
+through a two-flip-flop synchronizer, like SET_BUSY. Segments announced before
+the restarting one are still judged while it reads 1.
 
 The decisions pass five registered stages: the decision of each group on
 its own, the comparison of every candidate with the tracks of the other groups
@@ -354,8 +359,8 @@ after the input has returned leaves the segments before it judged against
 the old floor. The settling segments are not blanked. At LANES = 16 with
 every group enabled, a restart made while the front end is muted leaves four
 segments unjudged after the input returns, the one in which it returns and
-three more (193 to 256 chips of input), and a restart made on input that is
-present leaves five, 320 chips.
+three more (193 to 256 chips of input), and a restart made on input that
+gives nonzero lane magnitudes leaves five, 320 chips.
 
 A restart returns tracking groups to the sweep. Kept tracks would count a
 miss in every segment that is not judged, and if they counted none, only the
@@ -366,10 +371,15 @@ requested at a return from muted input, by which time tracks have normally
 been lost by misses, and a foreign code that is still present is found again
 when the sweep reaches it, within 32 periods at LANES = 16.
 
-A lane of zero magnitude does not count after a restart, because a muted
-front end delivers zeros and the restart must outlast the mute. Any input
-that is present gives nonzero lane magnitudes, whatever FLOOR_MIN is set to.
-The settling after ``chip_rst_n`` counts every update as in release 1.1.
+A lane of zero magnitude does not count after a restart, because a muted front
+end delivers zeros and the restart must outlast the mute. Noise almost never
+gives a lane of zero magnitude, whatever FLOOR_MIN is set to, but a constant
+input (every chip the same, as from a front end stuck at a DC value) gives
+exactly zero in every lane whose 64-chip code window holds as many ones as
+zeros, and those updates do not count after a restart either, so on such input
+the settling lasts longer than on input that gives nonzero magnitudes: at
+LANES = 48, three segments are not judged instead of two. The settling after
+``chip_rst_n`` counts every update as in release 1.1.
 
 FLOOR_MIN resets to 256, the floor of noise at 10 LSB rms. A front end that
 uses its 12-bit range carries more noise than that, so the minimum acts only on
@@ -393,7 +403,9 @@ configuration whose ``CTRL.ACTIVE_SET`` differs from the set in use, the
 generation counter increments, every group returns to the sweep, the sweep
 pointer restarts, and the assignments for the new period's segment 0 already
 read the new set. The old set stays busy until the last segment of the
-previous period has reached the lanes. ``STATUS.SET_BUSY`` reports both sets to
+previous period has reached the lanes; for an aborted period at least until
+its last complete segment has reached the lanes, and at most until its last
+announced segment would have. ``STATUS.SET_BUSY`` reports both sets to
 the bus side, which refuses code-window accesses to a busy set, and every
 code-window access while a commit is pending or in flight.
 
@@ -493,22 +505,27 @@ detect     detection bits of the period's segments
 masked     number of the period's chips with mask set (0 to 512)
 aborted    aborted-period counter
 floor      noise floor after the period's segment 7
-locks      groups that locked since the previous report (count)
+locks      groups that locked since the previous report (count, saturates
+           at 255)
 losses     groups that returned to the sweep since the previous report
-state[g]   per group: tracking, code, phase (after the update)
-peak[g]    per group: largest lane magnitude in segment 7
+           (saturates at 255)
+state[g]   per group: tracking, code, phase (after the update); code and
+           phase read 0 while the group sweeps
+peak[g]    per group: largest lane magnitude in segment 7; reads 0 for a
+           group with no assignment in segment 7
 ========== =================================================================
 
 The report crosses to hclk by a toggle handshake with held data. A report
 latched while the previous one is still in flight is dropped, and counted in
-the next report's ``dropped`` field. The bus side holds the newest report
-received (pending) and the report shown to reads (front). A read of
-``REP_SEQ`` first moves a pending report to the front, and the front then
-stays unchanged until the next read of ``REP_SEQ``, so a read sequence that
-starts with ``REP_SEQ`` never mixes two periods, and polling ``REP_SEQ``
-always finds the newest report. A report that replaces a pending one that was
-never shown increments ``REP_MISSED``, which saturates at 0xFFFF. From release
-2.2 the same event also sets ``IRQ_STATUS.MISSED`` (see Interrupt).
+the next report's ``dropped`` field, which saturates at 0xFFFF. The bus side
+holds the newest report received (pending) and the report shown to reads
+(front). A read of ``REP_SEQ`` first moves a pending report to the front, and
+the front then stays unchanged until the next read of ``REP_SEQ``, so a read
+sequence that starts with ``REP_SEQ`` never mixes two periods, and polling
+``REP_SEQ`` finds the newest report that is pending (Interface document, Where
+requests meet). A report that replaces a pending one that was never shown
+increments ``REP_MISSED``, which saturates at 0xFFFF. From release 2.2 the same
+event also sets ``IRQ_STATUS.MISSED`` (see Interrupt).
 
 Interrupt
 ---------
@@ -517,7 +534,8 @@ Interrupt
 reaches the bus side, the bits are set for the events that ``IRQ_CFG`` enables:
 a lock, a loss, a detection count (set detection bits of the report) of at
 least ``IRQ_CFG.DET_MIN``, every ``IRQ_CFG.EVERY``-th report, or (from
-release 2.2) a missed report.
+release 2.2) a missed report. EVERY is set by each ``IRQ_CFG.EVERY``-th report
+to arrive since ``hrst_n`` or the last write of IRQ_CFG.
 
 A missed report is the event that increments ``REP_MISSED``. The new report
 reaches the bus side while the pending copy is valid, and no read of
@@ -585,8 +603,10 @@ the slave takes one decision for its phase and its request. The outcome of
 each reset in each cycle of a transfer is given in the Interface document,
 section Resets during transfers.
 
-Minimum reset length is 3 hclk cycles (60 ns) for each reset, alone or
-together. That covers two stages of either synchronizer in either clock.
+Minimum reset length is 3 hclk cycles, and no less than 3 chip_clk cycles
+(37.5 ns), for each reset, alone or together: 60 ns at the nominal clocks,
+37.5 ns for hclk periods up to 12.5 ns and 240 ns at 80 ns. That covers two
+stages of either synchronizer in either clock.
 
 Clock gating and scan
 ---------------------

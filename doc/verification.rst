@@ -79,17 +79,17 @@ never held.
 A case can instead time its commits against the stream. Each such commit names
 the stimulus line at which it must reach the chip side, and the model gives
 the new configuration to every period whose ``in_start`` comes two or more
-lines after it, as the Interface document's rule states. The bench counts a
+lines after it. The bench counts a
 commit as reaching the chip side at the first chip_clk edge after the
 configuration toggle leaves the bus side, one hclk cycle after the data phase
 of the ``COMMIT.GO`` write. The specification does not give that cycle, so the
-bench takes it from the design. A period must take a commit that arrives 2 or
-more cycles before its ``in_start`` (Interface document) and must not take one
-that arrives after it, because it copies the configuration at ``in_start``
-(Specification document). For an arrival 1 cycle before and in the
-``in_start`` cycle the documents require only that the period takes one
-configuration as a whole. The model gives the old one there, as the design
-does, so the run holds those two cycles to the design's choice. The working
+bench takes it from the design. The synchronizer resolves at once in
+simulation, so E (Interface document, Commits) is the second edge after that
+arrival. A period must therefore take a commit that arrives 2 or more cycles
+before its ``in_start``, which is then sampled at E or later (Interface
+document, Where requests meet), and must not take one that arrives 1 cycle
+before it or later, whose E comes after its ``in_start``; the model gives the
+old configuration there, as the design does. The working
 registers are written 128 lines ahead, and ``COMMIT.GO`` is then issued at the
 hclk edge that puts the arrival on the named line. Every chip_clk edge can be
 reached only when hclk is no slower than chip_clk, as in the CI run at 12.5 ns
