@@ -63,6 +63,7 @@ r24 b5b4d16 eco       n/a       n/a      n/a       n/a      n/a 47.5%        ful
 r24 e100674 eco       n/a       n/a      n/a       n/a      n/a 47.5%        full22: stages on the estimate; stopped on a held trunk net
 s22 cd46ae4 signoff   +0.424 so n/a      +0.142 so n/a      0   47.5%        full23: release 3.0, SIGNOFF PASS, 118.70 mW, skew 0.557 ns listed
 s23 cd46ae4 release   pass so   n/a      pass so   n/a      0   47.5%        release 3.0: SIGNOFF PASS with the release bars, record 20 of 20
+r25 23beae0 checks    n/a       n/a      n/a       n/a      n/a n/a          check-grade fails its target; hclk 8 and 80 ns
 === ======= ========= ========= ======== ========= ======== === ============ ==============================================
 
 b01 and b02 ran on the 3300 x 1650 um placement at LANES = 32. b03 and b04
@@ -144,3 +145,7 @@ ring2 and the whole sign-off runs full20 to full23. full20 to full23 are
 clean clones of their commits with ring1's build, whose stage stamps match
 up to the routing stage (full20 up to the eco stage), so that only the eco
 stage and what follows ran again.
+
+r25 holds no layout: the grade target, which hid the grade check's failure
+behind a pipeline until commit 23beae0, and the ratio runs at hclk periods
+of 8 and 80 ns behind the Specification document's clock range.
