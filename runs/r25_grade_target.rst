@@ -36,7 +36,10 @@ command                                             status output
 
 The functional constraints are those of release 3.0, so the grade check's
 pass in run full23 stands, and the README's column of own checks that passed
-is unchanged.
+is unchanged. ``.ci/run`` on a clean clone of commit a47d2eb (the mend and
+the documents), with an empty HOME, passed in 15 min 35 s; its
+``make check-grade`` printed PASS and ``make check-grade-case`` caught the
+missing aging derate.
 
 The ends of the hclk range
 --------------------------
