@@ -269,7 +269,7 @@ route: cts
 
 # hold, slew, capacitance and fanout repair on extracted wires, in rounds on
 # the routed database
-eco_inputs = flow/setup.tcl flow/reports.tcl flow/clock_balance.tcl flow/eco.tcl flow/trunk_routing.tcl scripts/clock_trace.tcl scripts/scan_trace.tcl $(ROUTE_HOOK) \
+eco_inputs = flow/setup.tcl flow/geometry.tcl flow/reports.tcl flow/clock_balance.tcl flow/eco.tcl flow/trunk_routing.tcl scripts/clock_trace.tcl scripts/scan_trace.tcl $(ROUTE_HOOK) \
 	$(FLOW_SDC) $(LAYOUT_DIR)/5_route.odb $(KIT_FILES)
 eco_command = $(call router_command,flow/eco.tcl,$(LAYOUT_DIR)/6_final.log)
 eco: route

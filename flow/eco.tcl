@@ -3,6 +3,7 @@ source flow/trunk_routing.tcl
 source scripts/clock_trace.tcl
 source flow/reports.tcl
 source flow/clock_balance.tcl
+source flow/geometry.tcl
 read_db $layout/5_route.odb
 set ::clock_tree_built 1
 read_sdc $flow_sdc
@@ -125,6 +126,162 @@ proc route_changes {trunk_nets reset_tree_nets} {
     hold_trunk_cells $trunk_nets 0
     route_open_trunk $trunk_nets $trunk_rule $layout/6_final_trunk_drc.rpt
     route_around_trunk $trunk_nets $layout/6_final_drc.rpt $reset_tree_nets 0
+}
+
+# slow trunk nets
+# Every net above the leaf buffers is routed at double width on met4 and
+# met5, about 0.34 fF a micron once extracted. The clock tree stage holds
+# these nets to its aim on the estimate, and leaves a net over the aim when
+# a copy of its driver at the middle of a group of loads would take the net
+# above over it as well. Extracted, such nets came out over the 0.40 ns
+# clock limit: a clkbuf_16 driving six leaf buffers of the detector's
+# announce gate over 700 um of wire (0.32 pF) gave 0.49 ns at ss, and 41
+# pins of release 3.0 were over. A trunk net whose slowest pin is over
+# 0.36 ns on extracted wires gets a copy of its driver beside the driver, on
+# the same input net, so that the net above grows by one pin and no wire,
+# and the copy takes the half of the loads on one side of the loads' longer
+# extent, the half further from the driver. Planned trunk cells other than
+# the taps, and nets of fewer than two loads, are left. The changed nets are
+# routed again, and the tap balance below then sees the new latencies.
+proc split_slow_trunk_nets {trunk_nets limit} {
+    set block [ord::get_db_block]
+    set index 0
+    set touched {}
+    foreach net $trunk_nets {
+        if {[llength [$net getBTerms]]} continue
+        set worst 0.0
+        foreach pin [get_pins -quiet -of_objects [sta::db_to_sta_net $net]] {
+            foreach property {slew_max_rise slew_max_fall} {
+                set slew [get_property $pin $property]
+                if {$slew ne "" && $slew > $worst} { set worst $slew }
+            }
+        }
+        if {$worst <= $limit} continue
+        set output [$net getFirstOutput]
+        if {$output eq "NULL"} continue
+        set driver [$output getInst]
+        set master [$driver getMaster]
+        set gate [expr {[$driver findITerm GCLK] ne "NULL"}]
+        if {!($gate || [trace_is_clock_buffer [$master getName]])
+            || [regexp {^(chip_clk_(root|feed|return|repeater|head|spine|delay|macro)|hclk_root)_} [$driver getName]]} {
+            puts [format "slow trunk net: %s left at %.3f ns, driven by %s" [$net getName] $worst [$driver getName]]
+            continue
+        }
+        set loads [lmap iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || [string match *__diode_* [[[$iterm getInst] getMaster] getName]]} continue
+            set iterm
+        }]
+        if {![llength $loads]} continue
+        if {[llength $loads] == 1} {
+            # one load far off: a repeater of the driver's kind halfway
+            # along, which adds a level to that branch alone
+            lassign [pin_centre $output] x0 y0
+            lassign [pin_centre [lindex $loads 0]] x1 y1
+            if {$gate || abs($x1 - $x0) + abs($y1 - $y0) < [um 300]} {
+                puts [format "slow trunk net: %s left at %.3f ns, one load" [$net getName] $worst]
+                continue
+            }
+            while {[$block findInst clock_level_${index}_buffer] ne "NULL" || [$block findNet clock_level_$index] ne "NULL"} { incr index }
+            set name clock_level_$index
+            set repeater [odb::dbInst_create $block $master ${name}_buffer]
+            lassign [clear_of_macros [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] 10] x y
+            $repeater setLocation [expr {int($x - [$master getWidth] / 2)}] [expr {int($y - [$master getHeight] / 2)}]
+            $repeater setPlacementStatus PLACED
+            set repeater_net [odb::dbNet_create $block $name]
+            $repeater_net setSigType CLOCK
+            set load [lindex $loads 0]
+            $load disconnect
+            [$repeater findITerm A] connect $net
+            [$repeater findITerm X] connect $repeater_net
+            $load connect $repeater_net
+            lappend touched $net $repeater_net
+            puts [format "slow trunk net: %s at %.3f ns, one load %.0f um off, behind %s halfway" \
+                [$net getName] $worst [ord::dbu_to_microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]] [$repeater getName]]
+            continue
+        }
+        set xs [lmap iterm $loads { lindex [pin_centre $iterm] 0 }]
+        set ys [lmap iterm $loads { lindex [pin_centre $iterm] 1 }]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+        set sorted [lsort -integer -index 0 [lmap iterm $loads { list [lindex [pin_centre $iterm] $axis] $iterm }]]
+        set half [expr {[llength $sorted] / 2}]
+        set low [lmap entry [lrange $sorted 0 $half-1] { lindex $entry 1 }]
+        set high [lmap entry [lrange $sorted $half end] { lindex $entry 1 }]
+        set at [lindex [pin_centre $output] $axis]
+        set low_mean [expr {[tcl::mathop::+ {*}[lmap iterm $low { lindex [pin_centre $iterm] $axis }]] / double([llength $low])}]
+        set high_mean [expr {[tcl::mathop::+ {*}[lmap iterm $high { lindex [pin_centre $iterm] $axis }]] / double([llength $high])}]
+        set moved [expr {abs($high_mean - $at) >= abs($low_mean - $at) ? $high : $low}]
+        if {$gate} {
+            # a clock gate is copied with its clock, enable and test enable
+            set input [[$driver findITerm CLK] getNet]
+            set gate_index 0
+            while {[$block findInst clock_gate_copy_$gate_index] ne "NULL" || [$block findNet clock_gate_copy_${gate_index}_clock] ne "NULL"} { incr gate_index }
+            set copy [odb::dbInst_create $block $master clock_gate_copy_$gate_index]
+            set copy_net [odb::dbNet_create $block clock_gate_copy_${gate_index}_clock]
+            foreach pin {CLK GATE SCE} {
+                if {[$driver findITerm $pin] ne "NULL" && [[$driver findITerm $pin] getNet] ne "NULL"} {
+                    [$copy findITerm $pin] connect [[$driver findITerm $pin] getNet]
+                    lappend touched [[$driver findITerm $pin] getNet]
+                }
+            }
+            [$copy findITerm GCLK] connect $copy_net
+        } else {
+            set input [[$driver findITerm A] getNet]
+            while {[$block findInst clock_level_${index}_buffer] ne "NULL" || [$block findNet clock_level_$index] ne "NULL"} { incr index }
+            set name clock_level_$index
+            set copy [odb::dbInst_create $block $master ${name}_buffer]
+            set copy_net [odb::dbNet_create $block $name]
+            [$copy findITerm A] connect $input
+            [$copy findITerm X] connect $copy_net
+        }
+        $copy setLocation {*}[$driver getLocation]
+        $copy setPlacementStatus PLACED
+        $copy_net setSigType CLOCK
+        foreach iterm $moved {
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+        lappend touched $net $input
+        puts [format "slow trunk net: %s at %.3f ns, %d of %d loads moved to %s beside %s" \
+            [$net getName] $worst [llength $moved] [llength $loads] [$copy getName] [$driver getName]]
+    }
+    return $touched
+}
+
+for {set pass 0} {$pass < 2} {incr pass} {
+    hold_trunk_cells $trunk_nets 0
+    extract_with max
+    set before [dict create]
+    foreach cell [$block getInsts] {
+        dict set before [$cell getName] [$cell getLocation]
+        if {[$cell getPlacementStatus] eq "PLACED"} { $cell setPlacementStatus LOCKED }
+    }
+    set touched [dict create]
+    foreach net [split_slow_trunk_nets $trunk_nets 0.36] { dict set touched $net 1 }
+    puts "slow trunk nets $pass: [dict size $touched] nets changed"
+    if {![dict size $touched]} {
+        foreach cell [$block getInsts] { if {[$cell getPlacementStatus] eq "LOCKED"} { $cell setPlacementStatus PLACED } }
+        break
+    }
+    detailed_placement
+    foreach cell [$block getInsts] {
+        if {[$cell getPlacementStatus] eq "LOCKED"} { $cell setPlacementStatus PLACED }
+        if {[regexp {^(clock_level_[0-9]+_buffer|clock_gate_copy_[0-9]+)$} [$cell getName]] && ![dict exists $before [$cell getName]]} { $cell setPlacementStatus FIRM }
+    }
+    foreach cell [$block getInsts] {
+        if {[dict exists $before [$cell getName]] && [dict get $before [$cell getName]] eq [$cell getLocation]} continue
+        foreach pin [$cell getITerms] {
+            if {[$pin getNet] ne "NULL" && [[$pin getNet] getSigType] ni {POWER GROUND}} { dict set touched [$pin getNet] 1 }
+        }
+    }
+    foreach net [dict keys $touched] {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    set trunk_nets [trunk_nets $block {chip_clk hclk}]
+    foreach net $trunk_nets { $net setNonDefaultRule $trunk_rule }
+    set_trunk_routing $trunk_nets
+    connect_supplies
+    global_connect
+    route_changes $trunk_nets $antenna_free_nets
 }
 
 # tap balance on extracted wires
@@ -503,7 +660,12 @@ proc add_antenna_diodes {report} {
         set diode [odb::dbInst_create $block $diode_master antenna_margin_$::antenna_diodes]
         $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
         $diode setPlacementStatus PLACED
+        # a trunk net, held through the rounds, takes the diode and is routed
+        # again with the trunk first
+        set held [[$iterm getNet] isDoNotTouch]
+        [$iterm getNet] setDoNotTouch 0
         [$diode findITerm DIODE] connect [$iterm getNet]
+        [$iterm getNet] setDoNotTouch $held
         puts "antennas: diode beside $pin on [[$iterm getNet] getName]"
         incr count
     }
