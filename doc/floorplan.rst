@@ -409,6 +409,27 @@ extracted edge at the median and 0.73 at the tenth percentile, so the aim
 is 0.27 ns, which reaches 0.37 ns in the worst tenth. The transition report
 on extracted wires judges every layout (record r16).
 
+Where a copy at a group of loads would take the net above over the aim as
+well, the level repair leaves the net over it, and extracted such nets came
+out over the clock limit: in release 3.0 (run full23) 41 pins were over
+0.40 ns, the worst 0.481 ns at six leaf buffers of the detector's announce
+gate, driven by one clkbuf_16 over 700 um of double-width wire (0.32 pF).
+Before the tap balance the ECO stage therefore reads every trunk net on
+extracted wires at ss. A net whose slowest pin is over 0.36 ns gets a copy
+of its driver, a clock buffer or a clock gate with its enable and test
+enable, beside the driver on the same input net, which so carries one pin
+more and no more wire, and the copy takes the half of the loads on the far
+side of their longer extent. A net whose only load is more than 300 um away
+gets a repeater of the driver's kind halfway instead, which adds a level to
+that branch alone. Planned trunk cells other than the taps are left to the
+tap balance. Two passes run, and the changed nets are routed again trunk
+first. In run full24 (record r26) this split 14 nets and put a
+repeater on one hclk branch of 1,356 um; the worst clock net above the
+leaves came to 0.353 ns. The split of the crossing's held-configuration gate
+tree (0.486 ns before) brought its registers earliest of hclk, and with the
+pending report copy late by design (hclk and the report copies, below) the
+hclk skew at ss rose from full23's 0.242 ns to 0.422 ns.
+
 Levels of chip_clk
 ~~~~~~~~~~~~~~~~~~
 

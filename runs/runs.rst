@@ -64,6 +64,9 @@ r24 e100674 eco       n/a       n/a      n/a       n/a      n/a 47.5%        ful
 s22 cd46ae4 signoff   +0.424 so n/a      +0.142 so n/a      0   47.5%        full23: release 3.0, SIGNOFF PASS, 118.70 mW, skew 0.557 ns listed
 s23 cd46ae4 release   pass so   n/a      pass so   n/a      0   47.5%        release 3.0: SIGNOFF PASS with the release bars, record 20 of 20
 r25 23beae0 checks    n/a       n/a      n/a       n/a      n/a n/a          check-grade fails its target; hclk 8 and 80 ns
+r26 b962234 eco       n/a       n/a      n/a       n/a      n/a 47.5%        base: release 3.0's flow again, full23's figures
+r26 2551673 eco       n/a       n/a      n/a       n/a      n/a 47.5%        w1: slow trunk nets split, above leaves 0.353 ns
+s24 2551673 signoff   +0.473 so n/a      +0.141 so n/a      0   47.5%        full24: SIGNOFF PASS; a signal on met5, not released
 === ======= ========= ========= ======== ========= ======== === ============ ==============================================
 
 b01 and b02 ran on the 3300 x 1650 um placement at LANES = 32. b03 and b04
@@ -149,3 +152,9 @@ stage and what follows ran again.
 r25 holds no layout: the grade target, which hid the grade check's failure
 behind a pipeline until commit 23beae0, and the ratio runs at hclk periods
 of 8 and 80 ns behind the Specification document's clock range.
+
+r26 holds the ECO stage's split of slow clock nets above the leaf buffers:
+run base (release 3.0's flow rebuilt from a clean clone of b962234), the
+trial w1 on base's routed database and the whole sign-off run full24 on
+w1's build in a clean clone of 2551673, whose stage stamps match up to the
+eco stage.

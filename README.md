@@ -34,22 +34,35 @@ the goal of 125.0 mW and setup slack +0.424 ns at ss. The release run
 own checks the trunk check and the transition report failed, and the
 release targets passed only with the misses below listed.
 
-Open, each listed in `signoff/pending` with its figure and cause:
+Release 3.0's misses: chip_clk skew at ss 0.557 ns against 0.50 ns; trunk
+check 47 faults on 10 of 892 trunk nets, 30 of them on copies of the ring's
+row gates (Design review document, RG-6); clock nets above the leaf buffers
+0.481 ns against 0.40 ns, 41 of 2,772 pins over; hold buffers 3,040 against
+release 2.2's 1,910 and the target of 1,000; latest chip_clk register at
+ss 6.268 ns against the listed 5.942 ns (runs/r24).
 
-- chip_clk skew at ss: 0.557 ns against 0.50 ns (release 2.2: 0.391 ns).
-  Stages in front of early leaf buffers took it from 0.987 ns in run full20;
-  48 leaves were still more than 0.45 ns early once routed.
-- Trunk check: 47 faults on 10 of 892 trunk nets. 30 of them are on eight
-  nets of the ring's row gate copies, whose rows spread over three taps
-  (Design review document, RG-6), 15 on the first net of a detector gate
-  copy in tap 12 and 2 on ``chip_clk_head_3``.
-- Clock nets above the leaf buffers: 0.481 ns against 0.40 ns, 41 of 2,772
-  pins over, the worst at the leaf buffer inputs of a detector gate's tree
-  (0.481 ns) and of an ingress gate's tree (0.455 ns).
-- Hold buffers: 3,040 against release 2.2's 1,910 and the target of
-  1,000.
-- Latest chip_clk register at ss: 6.268 ns against the listed target of
-  5.942 ns (release 2.2's 6.335 ns is held).
+The flow at the current commit (from 2551673 on) differs from release
+3.0's in one step: the ECO stage splits clock nets above the leaf buffers
+that are over 0.36 ns on extracted wires (Floorplan document, Wire and
+driver figures). Its build, run full24 (`make signoff` with `--record` on a
+clean clone of 2551673, runs/r26), ended **SIGNOFF PASS** with 28 checks,
+118.58 mW and setup slack +0.473 ns, and its clock nets above the leaves
+are within the limit (0.353 ns), but it is **not released**: one signal
+net has 3 pieces on met5, so the signal layer check fails. Release 3.0
+stays the release, and `runs/signoff.csv` keeps its figures. Open at the
+current commit, each listed in `signoff/pending` with full24's figure and
+cause:
+
+- Signal layers: `net6599` of the ingress on met5 near a trunk fault.
+- Trunk check: 80 faults on 21 of 888 trunk nets.
+- chip_clk skew at ss: 0.528 ns against 0.50 ns (4 leaves still more than
+  0.45 ns early, against 48 in full23).
+- hclk skew at ss: 0.422 ns against 0.40 ns (full23: 0.242 ns): the split
+  brought the crossing's held-configuration registers earliest of hclk.
+- Hold buffers: 3,009 against release 2.2's 1,910 and the target of 1,000.
+
+full24 met the latest chip_clk register target (5.834 ns against
+5.942 ns) and every transition class.
 
 | release | commit | change | every own check passed | rebuilt by |
 |---|---|---|---|---|
