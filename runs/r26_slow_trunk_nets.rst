@@ -98,8 +98,11 @@ release 2.2, and two failed:
   routing stage made, has 3 pieces on met5 (one wire and two vias at
   x 535 to 546 um, y 1099 um), 20 um from the 4 faults of
   ``chip_clk_spine_5_feed_1``. full23's layout routed the same net on met1
-  to met4. The eco stage's trunk mend clears signal wires near a fault and
-  routes them again; the cause was not traced further.
+  to met4. The eco stage's trunk mend clears the signal wires near a fault
+  and routes them again together with the faulty trunk nets, in a detailed
+  route whose layer range reaches met5 (``mend_trunk`` in
+  ``flow/trunk_routing.tcl``). Read from the script, that is the likely way
+  for a signal onto met5; no run has shown it.
 
 ``make release-targets`` failed only on the hclk skew (0.422 ns), which
 was not yet listed in ``signoff/pending`` when the run started; the other

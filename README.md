@@ -53,7 +53,9 @@ stays the release, and `runs/signoff.csv` keeps its figures. Open at the
 current commit, each listed in `signoff/pending` with full24's figure and
 cause:
 
-- Signal layers: `net6599` of the ingress on met5 near a trunk fault.
+- Signal layers: `net6599` of the ingress on met5 near a trunk fault,
+  likely from the trunk mend, which routes the signal nets it clears with
+  met5 in range.
 - Trunk check: 80 faults on 21 of 888 trunk nets.
 - chip_clk skew at ss: 0.528 ns against 0.50 ns (4 leaves still more than
   0.45 ns early, against 48 in full23).
