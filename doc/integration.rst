@@ -184,20 +184,23 @@ Resets
 ------
 
 Each reset is asserted low and may be asserted at any time. It must be held
-for at least 3 hclk cycles (60 ns), alone or together with the other, and
+for at least 3 hclk cycles and no less than 37.5 ns (60 ns at the nominal
+clocks), alone or together with the other, and
 released in step with its own clock. The release is timed as a synchronous
 input with the budget of its interface, so recovery and removal are
 checked. The block synchronizes each reset into the other clock domain
 itself. In scan shift both resets are held high.
 
-========== ======== ============== ============================================
-reset      clock    minimum        release
-========== ======== ============== ============================================
-chip_rst_n chip_clk 60 ns          in step with chip_clk, within 5.0 ns of
-                                   the edge at the block's registers
-hrst_n     hclk     60 ns          in step with hclk, within 8.0 ns of the
-                                   edge at the block's registers
-========== ======== ============== ============================================
+========== ======== ==================== ======================================
+reset      clock    minimum              release
+========== ======== ==================== ======================================
+chip_rst_n chip_clk 3 hclk cycles, no    in step with chip_clk, within 5.0 ns
+                    less than 37.5 ns    of the edge at the block's registers
+                    (60 ns nominal)
+hrst_n     hclk     3 hclk cycles, no    in step with hclk, within 8.0 ns of
+                    less than 37.5 ns    the edge at the block's registers
+                    (60 ns nominal)
+========== ======== ==================== ======================================
 
 Port budgets
 ------------
