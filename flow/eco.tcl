@@ -11,6 +11,12 @@ read_sdc $flow_sdc
 set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
+# Clock gates keep six sites clear on each side, as in the routing stage, so
+# that the copies that the split of slow trunk nets puts beside a gate leave
+# room for the trunk wires at its pins: placed without it, run full24's
+# copies of the stream ring's row gates stood side by side, and 28 of its
+# trunk faults lay on them and on their first tree nets.
+set_placement_padding -masters {sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__dlclkp_4} -left 6 -right 6
 set block [ord::get_db_block]
 
 # timing as routed
@@ -398,21 +404,35 @@ puts "tap balance: [join [lmap cell $spine_cells { format %.3f [mean_latency [[$
 # before the latest, and a leaf still more than 0.45 ns early gets more, in
 # up to three passes. The hold that the later edges cost is repaired in the
 # rounds below.
-proc early_leaves {early} {
+# hclk has no taps, and its target skew is 0.40 ns against chip_clk's 0.50
+# ns. The split of slow trunk nets above made the registers behind the
+# crossing's held-configuration gate the earliest of hclk, 0.45 ns before
+# the pending report copy on the eco stage's extraction (run full24), so
+# hclk's leaves get stages by the same rules with a bar of 0.30 ns, toward
+# 0.20 ns and out at 0.10 ns. The leaves of the reset synchronizers are left
+# to their own step in the first repair round.
+set early_rules [dict create \
+    chip_clk [dict create bar 0.45 aim 0.30 out 0.15 prefix chip_clk_leaf_delay skip {}] \
+    hclk [dict create bar 0.30 aim 0.20 out 0.10 prefix hclk_leaf_delay skip u_cdc.u_chip_reset_sync.*]]
+
+proc early_leaves {clock early skip} {
     set block [ord::get_db_block]
     set leaves [dict create]
+    set skipped [dict create]
     set latest 0.0
-    foreach pin [all_registers -clock chip_clk -clock_pins] {
+    foreach pin [all_registers -clock $clock -clock_pins] {
         set cell [$block findInst [get_full_name [get_property $pin instance]]]
         if {[$cell findITerm GCLK] ne "NULL" || [[$cell getMaster] isBlock]} continue
         set arrival [get_property $pin arrival_max_rise]
         if {$arrival > $latest} { set latest $arrival }
         set driver [[[$cell findITerm CLK] getNet] getFirstOutput]
         if {$driver eq "NULL" || ![is_clock_buffer [$driver getInst]]} continue
+        if {$skip ne "" && [string match $skip [$cell getName]]} { dict set skipped [[$driver getInst] getName] 1 }
         dict lappend leaves [[$driver getInst] getName] [list $arrival $pin]
     }
     set found {}
     dict for {name entries} $leaves {
+        if {[dict exists $skipped $name]} continue
         set arrivals [lmap entry $entries { lindex $entry 0 }]
         set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
         if {$mean >= $latest - $early} continue
@@ -426,7 +446,7 @@ proc early_leaves {early} {
         set slack [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 10.0}]
         lappend found [list $leaf $mean $slack [lmap entry $entries { lindex $entry 1 }]]
     }
-    puts [format "early leaves: latest chip_clk register %.3f ns, %d leaves more than %.2f ns before it" $latest [llength $found] $early]
+    puts [format "early leaves: latest %s register %.3f ns, %d leaves more than %.2f ns before it" $clock $latest [llength $found] $early]
     return [list $latest $found]
 }
 
@@ -435,7 +455,13 @@ proc mean_arrival {pins} {
 }
 
 extract_with max
-lassign [early_leaves 0.45] latest found
+set latest [dict create]
+set found [dict create]
+dict for {clock rules} $early_rules {
+    lassign [early_leaves $clock [dict get $rules bar] [dict get $rules skip]] clock_latest clock_found
+    dict set latest $clock $clock_latest
+    dict set found $clock $clock_found
+}
 set staged [dict create]
 set early_stages 0
 for {set pass 0} {$pass < 3} {incr pass} {
@@ -447,12 +473,14 @@ for {set pass 0} {$pass < 3} {incr pass} {
         if {[$cell getPlacementStatus] eq "PLACED"} { $cell setPlacementStatus LOCKED }
     }
     set changed 0
-    # later than 0.15 ns before the latest: a stage comes out
+    # later than the out mark before the latest: a stage comes out
     foreach name [dict keys $staged] {
+        lassign [dict get $staged $name] clock pins
+        set rules [dict get $early_rules $clock]
         set leaf [$block findInst $name]
-        set pins [dict get $staged $name]
         set taken 0
-        while {[mean_arrival $pins] > $latest - 0.15 && [llength [stages_in_front [$leaf findITerm A] chip_clk_leaf_delay_*_buffer]]} {
+        while {[mean_arrival $pins] > [dict get $latest $clock] - [dict get $rules out]
+               && [llength [stages_in_front [$leaf findITerm A] [dict get $rules prefix]_*_buffer]]} {
             remove_delay_stage [$leaf findITerm A]
             incr taken
         }
@@ -463,32 +491,35 @@ for {set pass 0} {$pass < 3} {incr pass} {
             incr early_stages -$taken
         }
     }
-    # still more than 0.45 ns early: stages go in, one at a time
+    # still more than the bar early: stages go in, one at a time
     if {$pass < 2} {
-        foreach entry [lsort -real -index 1 $found] {
-            lassign $entry leaf mean slack pins
-            set allowed [expr {min(4, max(0, int(floor(($slack - 0.45) / 0.30))))}]
-            set stages [llength [stages_in_front [$leaf findITerm A] chip_clk_leaf_delay_*_buffer]]
-            set added 0
-            if {[mean_arrival $pins] >= $latest - 0.45} continue
-            while {$stages < $allowed} {
-                add_delay_stage chip_clk_leaf_delay [$leaf findITerm A] $stage_master
-                set now [mean_arrival $pins]
-                if {$now > $latest - 0.15} {
-                    remove_delay_stage [$leaf findITerm A]
-                    break
+        dict for {clock rules} $early_rules {
+            set clock_latest [dict get $latest $clock]
+            foreach entry [lsort -real -index 1 [dict get $found $clock]] {
+                lassign $entry leaf mean slack pins
+                set allowed [expr {min(4, max(0, int(floor(($slack - 0.45) / 0.30))))}]
+                set stages [llength [stages_in_front [$leaf findITerm A] [dict get $rules prefix]_*_buffer]]
+                set added 0
+                if {[mean_arrival $pins] >= $clock_latest - [dict get $rules bar]} continue
+                while {$stages < $allowed} {
+                    add_delay_stage [dict get $rules prefix] [$leaf findITerm A] $stage_master
+                    set now [mean_arrival $pins]
+                    if {$now > $clock_latest - [dict get $rules out]} {
+                        remove_delay_stage [$leaf findITerm A]
+                        break
+                    }
+                    incr stages
+                    incr added
+                    if {$now >= $clock_latest - [dict get $rules aim]} break
                 }
-                incr stages
-                incr added
-                if {$now >= $latest - 0.30} break
-            }
-            puts [format "early leaf %d: %s, %d registers at %.3f ns, setup from them %.3f ns, %d stages added, %.3f ns on the estimate" \
-                $pass [$leaf getName] [llength $pins] $mean $slack $added [mean_arrival $pins]]
-            if {$added} {
-                dict set staged [$leaf getName] $pins
-                dict set touched [[$leaf findITerm A] getNet] 1
-                incr changed $added
-                incr early_stages $added
+                puts [format "early leaf %d: %s, %d %s registers at %.3f ns, setup from them %.3f ns, %d stages added, %.3f ns on the estimate" \
+                    $pass [$leaf getName] [llength $pins] $clock $mean $slack $added [mean_arrival $pins]]
+                if {$added} {
+                    dict set staged [$leaf getName] [list $clock $pins]
+                    dict set touched [[$leaf findITerm A] getNet] 1
+                    incr changed $added
+                    incr early_stages $added
+                }
             }
         }
     }
@@ -518,7 +549,12 @@ for {set pass 0} {$pass < 3} {incr pass} {
     global_connect
     route_changes $trunk_nets $antenna_free_nets
     extract_with max
-    puts [format "early leaves %d: %d stages, %d leaves still more than 0.45 ns before the latest" $pass $early_stages [llength [lindex [early_leaves 0.45] 1]]]
+    dict for {clock rules} $early_rules {
+        lassign [early_leaves $clock [dict get $rules bar] [dict get $rules skip]] clock_latest clock_found
+        dict set found $clock $clock_found
+        puts [format "early leaves %d: %s, %d leaves still more than %.2f ns before the latest" $pass $clock [llength $clock_found] [dict get $rules bar]]
+    }
+    puts "early leaves $pass: $early_stages stages"
 }
 
 # repair rounds

@@ -168,8 +168,16 @@ proc release_trunk {hold} {
 # Trunk nets whose wires narrow away from their pins, where a later pass
 # tapered them into a pin, are routed again with every other net in place.
 # Where the faults come back, the signal nets of the cells within 10 um of
-# each fault lose their wires too and are routed after the trunk, which
-# gives it room beside crowded clock gates (release 2.0's detector).
+# each fault, and those whose wires pass there, lose their wires too and
+# are set aside while the faulty trunk nets are routed, which gives the
+# trunk room beside crowded clock gates (release 2.0's detector). They are
+# then routed on met1 to met4 with the trunk held, as in the first pass
+# around the trunk. Routed in one pass with the trunk, up to 6,800 of them
+# at a time, they took its room again: the faulty nets went from 45 to 106
+# over the attempts, and met5 was in range for them. On run full24's
+# layout this mend took the faults from 80 on 21 nets to 34 on 12. Holding
+# the sound trunk nets as blockages while the faulty ones were routed left
+# 84 on 14, on met2 and met3 and in narrow jogs around the blockages.
 proc mend_trunk {nets options} {
     set block [ord::get_db_block]
     set reach [ord::microns_to_dbu 10]
@@ -222,7 +230,14 @@ proc mend_trunk {nets options} {
         foreach net [concat $faulty [dict values $cleared]] {
             if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
         }
+        set aside [set_nets_aside [dict values $cleared]]
         detailed_route -bottom_routing_layer met1 -top_routing_layer met5 -verbose 1 {*}$options
+        restore_nets $aside
+        if {[dict size $cleared]} {
+            set hold [hold_trunk $nets]
+            detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+            release_trunk $hold
+        }
     }
     set faulty [lmap net $nets { if {![llength [trunk_faults $net [ord::microns_to_dbu 5]]]} continue; set net }]
     puts "trunk mend: [llength $faulty] nets left [lmap net $faulty { $net getName }]"
@@ -327,6 +342,8 @@ proc route_open_trunk {trunk_nets trunk_rule drc_report} {
 # its pin at the north edge to the root buffer was narrowed over the last
 # 7.7 um to the pin in every layout with release 1.2's pins, and routed on
 # met4 and met5 alone, as the trunk-first pass routes it, it kept its width.
+# Signal nets that these passes left with wire on met5 are then routed again
+# below it (keep_signals_below_met5).
 proc route_around_trunk {trunk_nets drc_report free_for_antennas antennas_while_held} {
     global trunk_route_options
     # The trunk's bottom layer stays set in the design, so the layers of the
@@ -353,4 +370,44 @@ proc route_around_trunk {trunk_nets drc_report free_for_antennas antennas_while_
     detailed_route -output_drc $drc_report -bottom_routing_layer met1 -top_routing_layer met5 -verbose 1 \
         {*}$trunk_route_options
     release_trunk $port_hold
+    keep_signals_below_met5 $trunk_nets $drc_report
+}
+
+# Signals on met1 to met4
+# The requirements keep met5 for the supply straps and the clock trunks. The
+# passes above that route the trunk route signal nets too, with met5 in
+# range, and the router may move a signal net there to make way for the
+# trunk (run full24: an ingress net beside a trunk fault). The router is
+# asked to keep signal nets on met1 to met4 (ROUTE_HOOK), and each signal
+# net that still has wire on met5 afterwards loses its wires and is routed
+# again on met1 to met4 with the trunk held, up to twice. A net left there
+# is named, and the signal layer check fails on it.
+proc signals_on_met5 {trunk_nets} {
+    set trunk_names [dict create]
+    foreach net $trunk_nets { dict set trunk_names [$net getName] 1 }
+    set found {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [dict exists $trunk_names [$net getName]] || [$net getWire] eq "NULL"} continue
+        foreach box [wire_boxes [$net getWire]] {
+            if {[[lindex $box 0] getName] eq "met5"} {
+                lappend found $net
+                break
+            }
+        }
+    }
+    return $found
+}
+
+proc keep_signals_below_met5 {trunk_nets drc_report} {
+    for {set pass 0} {$pass < 2} {incr pass} {
+        set found [signals_on_met5 $trunk_nets]
+        puts "signals on met5: [llength $found] nets [lmap net $found { $net getName }]"
+        if {![llength $found]} return
+        foreach net $found { odb::dbWire_destroy [$net getWire] }
+        set hold [hold_trunk $trunk_nets]
+        detailed_route -output_drc $drc_report -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+        release_trunk $hold
+    }
+    set found [signals_on_met5 $trunk_nets]
+    puts "signals on met5: [llength $found] nets left [lmap net $found { $net getName }]"
 }
