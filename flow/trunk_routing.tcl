@@ -165,6 +165,48 @@ proc release_trunk {hold} {
     foreach {net wire} $held { $wire attach $net }
 }
 
+# The wires of every signal and clock net, copied aside, and put back. Each
+# copy is a detached wire, which the router does not see, made on a net of
+# its own without pins, since such a net holds one detached wire at a time.
+# The wires of held nets are detached already and are left out.
+proc save_wires {} {
+    set block [ord::get_db_block]
+    set saved {}
+    set index 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"
+            || [string match trunk_mend_copy_* [$net getName]]} continue
+        while {[$block findNet trunk_mend_copy_$index] ne "NULL"} { incr index }
+        set holder [odb::dbNet_create $block trunk_mend_copy_$index]
+        set copy [odb::dbWire_create $holder]
+        if {[catch {$copy append [$net getWire]}]} {
+            odb::dbNet_destroy $holder
+            continue
+        }
+        $copy detach
+        lappend saved $net $copy $holder
+    }
+    return $saved
+}
+
+proc drop_wires {saved} {
+    foreach {net copy holder} $saved { odb::dbNet_destroy $holder }
+}
+
+proc restore_wires {saved} {
+    foreach {net copy holder} $saved {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        $copy attach $net
+        odb::dbNet_destroy $holder
+    }
+}
+
+proc count_trunk_faults {nets} {
+    set count 0
+    foreach net $nets { incr count [llength [trunk_faults $net [ord::microns_to_dbu 5]]] }
+    return $count
+}
+
 # Trunk nets whose wires narrow away from their pins, where a later pass
 # tapered them into a pin, are routed again with every other net in place.
 # Where the faults come back, the signal nets of the cells within 10 um of
@@ -174,16 +216,33 @@ proc release_trunk {hold} {
 # then routed on met1 to met4 with the trunk held, as in the first pass
 # around the trunk. Routed in one pass with the trunk, up to 6,800 of them
 # at a time, they took its room again: the faulty nets went from 45 to 106
-# over the attempts, and met5 was in range for them. On run full24's
-# layout this mend took the faults from 80 on 21 nets to 34 on 12. Holding
-# the sound trunk nets as blockages while the faulty ones were routed left
-# 84 on 14, on met2 and met3 and in narrow jogs around the blockages.
+# over the attempts, and met5 was in range for them. The router also moves
+# sound trunk wires to make way, so an attempt can leave more faults than it
+# mended (full24's layout: 14 faulty nets, then 26), and the mend keeps the
+# wires of the attempt with the fewest faults, the start included. On
+# full24's final layout it took the faults from 80 on 21 nets to 11 on 5,
+# after 47, 40, 11 and 17 in its four attempts. Holding the sound trunk nets
+# as blockages while the faulty ones were routed left 84 on 14 there, on
+# met2 and met3 and in narrow jogs around the blockages.
 proc mend_trunk {nets options} {
     set block [ord::get_db_block]
     set reach [ord::microns_to_dbu 10]
     set trunk_names [dict create]
     foreach net $nets { dict set trunk_names [$net getName] 1 }
+    set best [count_trunk_faults $nets]
+    set best_attempt start
+    set saved [save_wires]
     for {set attempt 0} {$attempt < 4} {incr attempt} {
+        if {$attempt} {
+            set faults [count_trunk_faults $nets]
+            puts "trunk mend: $faults faults after attempt [expr {$attempt - 1}]"
+            if {$faults < $best} {
+                drop_wires $saved
+                set best $faults
+                set best_attempt [expr {$attempt - 1}]
+                set saved [save_wires]
+            }
+        }
         set faulty {}
         set spots {}
         foreach net $nets {
@@ -193,7 +252,10 @@ proc mend_trunk {nets options} {
             foreach fault $faults { lappend spots [lrange [lindex $fault 1] 2 5] }
         }
         puts "trunk mend: [llength $faulty] nets"
-        if {![llength $faulty]} return
+        if {![llength $faulty]} {
+            drop_wires $saved
+            return
+        }
         set cleared [dict create]
         if {$attempt} {
             set left [tcl::mathfunc::min {*}[lmap spot $spots { lindex $spot 0 }]]
@@ -238,6 +300,14 @@ proc mend_trunk {nets options} {
             detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
             release_trunk $hold
         }
+    }
+    set faults [count_trunk_faults $nets]
+    puts "trunk mend: $faults faults after attempt 3"
+    if {$faults > $best} {
+        restore_wires $saved
+        puts "trunk mend: the wires after attempt $best_attempt put back, with $best faults"
+    } else {
+        drop_wires $saved
     }
     set faulty [lmap net $nets { if {![llength [trunk_faults $net [ord::microns_to_dbu 5]]]} continue; set net }]
     puts "trunk mend: [llength $faulty] nets left [lmap net $faulty { $net getName }]"
