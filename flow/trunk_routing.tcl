@@ -440,7 +440,7 @@ proc route_around_trunk {trunk_nets drc_report free_for_antennas antennas_while_
     detailed_route -output_drc $drc_report -bottom_routing_layer met1 -top_routing_layer met5 -verbose 1 \
         {*}$trunk_route_options
     release_trunk $port_hold
-    keep_signals_below_met5 $trunk_nets $drc_report
+    keep_signals_below_met5 $trunk_nets $drc_report $trunk_route_options
 }
 
 # Signals on met1 to met4
@@ -450,8 +450,11 @@ proc route_around_trunk {trunk_nets drc_report free_for_antennas antennas_while_
 # trunk (run full24: an ingress net beside a trunk fault). The router is
 # asked to keep signal nets on met1 to met4 (ROUTE_HOOK), and each signal
 # net that still has wire on met5 afterwards loses its wires and is routed
-# again on met1 to met4 with the trunk held, up to twice. A net left there
-# is named, and the signal layer check fails on it.
+# again on met1 to met4 with the trunk held, up to twice. The held trunk
+# leaves its pins' shapes open, where a signal wire can cross its pin
+# access (a met1 short beside a gate copy in a trial on full24's layout),
+# so a pass on every layer with the trunk first follows each time. A net
+# left on met5 is named, and the signal layer check fails on it.
 proc signals_on_met5 {trunk_nets} {
     set trunk_names [dict create]
     foreach net $trunk_nets { dict set trunk_names [$net getName] 1 }
@@ -468,15 +471,16 @@ proc signals_on_met5 {trunk_nets} {
     return $found
 }
 
-proc keep_signals_below_met5 {trunk_nets drc_report} {
+proc keep_signals_below_met5 {trunk_nets drc_report options} {
     for {set pass 0} {$pass < 2} {incr pass} {
         set found [signals_on_met5 $trunk_nets]
         puts "signals on met5: [llength $found] nets [lmap net $found { $net getName }]"
         if {![llength $found]} return
         foreach net $found { odb::dbWire_destroy [$net getWire] }
         set hold [hold_trunk $trunk_nets]
-        detailed_route -output_drc $drc_report -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+        detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
         release_trunk $hold
+        detailed_route -output_drc $drc_report -bottom_routing_layer met1 -top_routing_layer met5 -verbose 1 {*}$options
     }
     set found [signals_on_met5 $trunk_nets]
     puts "signals on met5: [llength $found] nets left [lmap net $found { $net getName }]"
