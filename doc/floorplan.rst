@@ -423,12 +423,17 @@ side of their longer extent. A net whose only load is more than 300 um away
 gets a repeater of the driver's kind halfway instead, which adds a level to
 that branch alone. Planned trunk cells other than the taps are left to the
 tap balance. Two passes run, and the changed nets are routed again trunk
-first. In run full24 (record r26) this split 14 nets and put a
+first. A copied gate is legalized with six sites clear on each side, as the
+routing stage places clock gates: without that, run full24's copies of the
+ring's row gates stood against their drivers, and 28 of its trunk faults
+lay on them and their first tree nets. In run full24 (record r26) this split 14 nets and put a
 repeater on one hclk branch of 1,356 um; the worst clock net above the
 leaves came to 0.353 ns. The split of the crossing's held-configuration gate
 tree (0.486 ns before) brought its registers earliest of hclk, and with the
 pending report copy late by design (hclk and the report copies, below) the
-hclk skew at ss rose from full23's 0.242 ns to 0.422 ns.
+hclk skew at ss rose from full23's 0.242 ns to 0.422 ns; the early leaf
+stages for hclk (Tap balance) brought it to 0.326 ns in run full25
+(record r27).
 
 Levels of chip_clk
 ~~~~~~~~~~~~~~~~~~
@@ -542,9 +547,24 @@ under twice the width. The other nets are then routed on met1 to met4 with
 the trunk held as blockages grown by its extra spacing, and a pass on every
 layer, with the trunk under dont_touch, mends the places where the held
 trunk left no way into a pin next to its buffers. Trunk nets that still
-have faults are routed again, up to four times, with the signal nets of
-the cells within 10 um of each fault and the signal nets whose wires pass
-within 10 um of it.
+have faults are routed again, up to four times: first with every other net
+in place, then with the signal nets of the cells within 10 um of each fault
+and those whose wires pass within 10 um of it set aside while the trunk is
+routed, and routed after it on met1 to met4 with the trunk held. The router
+moves sound trunk wires to make way for the nets it routes, so an attempt
+can leave more faults than it mends, and the stage keeps the wires of the
+attempt with the fewest faults, the start included. A last pass on every
+layer takes the antenna diodes.
+
+Signals stay on met1 to met4. The router is given that range for every
+signal net, also in the passes that have met5 in range for the trunk. A
+signal net that such a pass still leaves with wire on met5 loses its wires
+and is routed again on met1 to met4 with the trunk held, followed by a pass
+on every layer, up to twice; the signal layer check judges the result. In
+run full25's build (record r27) this found 3 signal nets on met5 after the
+routing stage's passes and one in each of two of the ECO stage's routings,
+and the final layout has none; the mend left 41 trunk faults on 4 of 870
+nets, against release 3.0's 47 on 10.
 
 The ports' own trunk nets, the stubs of ``chip_clk`` and ``hclk`` from
 their pins to the root buffers, are held as blockages like the rest of the
@@ -633,7 +653,13 @@ stages than the setup slack of the paths from its registers allows at
 came later than 0.15 ns before the latest gives stages back and one still
 early takes more, in up to three passes. The estimate is a poor guide for
 these short nets: in run full23 it had 60 leaves at their aim, and 48 were
-still early once routed.
+still early once routed. hclk's leaves get stages in the same passes by the
+same rules, with a bar of 0.30 ns, an aim of 0.20 ns and stages out at
+0.10 ns, against its target skew of 0.40 ns; the reset synchronizers'
+leaves are left to their own step (hclk and the report copies, below).
+In run full25's build (record r27) the first pass put 23 stages in front of
+20 of 27 early hclk leaves and the second 3 more, and the hclk skew at ss
+came to 0.326 ns.
 
 Taps balanced by structure, with every tap at the same depth from a common
 point, were considered. An H-tree from the middle of the core over 16 taps
