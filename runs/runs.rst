@@ -67,6 +67,11 @@ r25 23beae0 checks    n/a       n/a      n/a       n/a      n/a n/a          che
 r26 b962234 eco       n/a       n/a      n/a       n/a      n/a 47.5%        base: release 3.0's flow again, full23's figures
 r26 2551673 eco       n/a       n/a      n/a       n/a      n/a 47.5%        w1: slow trunk nets split, above leaves 0.353 ns
 s24 2551673 signoff   +0.473 so n/a      +0.141 so n/a      0   47.5%        full24: SIGNOFF PASS; a signal on met5, not released
+r27 trial   mend      n/a       n/a      n/a       n/a      n/a 47.5%        t1 to t5 on full24: best attempt kept, 11 faults on 5 nets
+r27 5b0eb3b eco       n/a       n/a      n/a       n/a      n/a 47.6%        w2: signals off met5, hclk leaf stages, hclk skew 0.327 ns
+r27 638db2f eco       n/a       n/a      n/a       n/a      n/a 47.6%        w3: mend keeps its best attempt, trunk 41 faults on 4 nets
+r27 6645b3c eco       n/a       n/a      n/a       n/a      n/a 47.6%        w4: trunk-first best round; hclk skew 0.417 ns, not kept
+s25 638db2f signoff   +0.381 so n/a      +0.144 so n/a      0   47.6%        full25: SIGNOFF PASS, signal layers pass, not released
 === ======= ========= ========= ======== ========= ======== === ============ ==============================================
 
 b01 and b02 ran on the 3300 x 1650 um placement at LANES = 32. b03 and b04
@@ -158,3 +163,10 @@ run base (release 3.0's flow rebuilt from a clean clone of b962234), the
 trial w1 on base's routed database and the whole sign-off run full24 on
 w1's build in a clean clone of 2551673, whose stage stamps match up to the
 eco stage.
+
+r27 holds the flow that keeps signals off met5, the trunk mend that keeps
+its best attempt and the early hclk leaf stages: trials t1 to t5 on
+full24's final database, runs w2 to w4 (``make eco`` in clean clones of
+their commits with full24's build up to the clock tree stage) and the whole
+sign-off run full25 on w3's build in a clean clone of 638db2f, whose stage
+stamps match up to the eco stage.

@@ -41,30 +41,45 @@ row gates (Design review document, RG-6); clock nets above the leaf buffers
 release 2.2's 1,910 and the target of 1,000; latest chip_clk register at
 ss 6.268 ns against the listed 5.942 ns (runs/r24).
 
-The flow at the current commit (from 2551673 on) differs from release
-3.0's in one step: the ECO stage splits clock nets above the leaf buffers
-that are over 0.36 ns on extracted wires (Floorplan document, Wire and
-driver figures). Its build, run full24 (`make signoff` with `--record` on a
-clean clone of 2551673, runs/r26), ended **SIGNOFF PASS** with 28 checks,
-118.58 mW and setup slack +0.473 ns, and its clock nets above the leaves
-are within the limit (0.353 ns), but it is **not released**: one signal
-net has 3 pieces on met5, so the signal layer check fails. Release 3.0
-stays the release, and `runs/signoff.csv` keeps its figures. Open at the
-current commit, each listed in `signoff/pending` with full24's figure and
-cause:
+The flow at the current commit differs from release 3.0's in the ECO
+stage and in the routing passes around the clock trunk (Floorplan
+document, Wire and driver figures, Trunk routing, Tap balance):
 
-- Signal layers: `net6599` of the ingress on met5 near a trunk fault,
-  likely from the trunk mend, which routes the signal nets it clears with
-  met5 in range.
-- Trunk check: 80 faults on 21 of 888 trunk nets.
-- chip_clk skew at ss: 0.528 ns against 0.50 ns (4 leaves still more than
-  0.45 ns early, against 48 in full23).
-- hclk skew at ss: 0.422 ns against 0.40 ns (full23: 0.242 ns): the split
-  brought the crossing's held-configuration registers earliest of hclk.
-- Hold buffers: 3,009 against release 2.2's 1,910 and the target of 1,000.
+- clock nets above the leaf buffers that are over 0.36 ns on extracted
+  wires get a copy of their driver (from 2551673), legalized with six free
+  sites on each side of a clock gate;
+- every signal net is routed on met1 to met4: the router gets that range
+  for each signal net in every pass, and a signal net that a pass with met5
+  in range still leaves on met5 is routed again below it;
+- the trunk mend routes the faulty trunk nets with the signal nets beside
+  them set aside, routes those after it with the trunk held, and keeps the
+  wires of its attempt with the fewest trunk faults;
+- early hclk leaves get delay stages, as early chip_clk leaves do.
 
-full24 met the latest chip_clk register target (5.834 ns against
-5.942 ns) and every transition class.
+Its build, run full25 (`make signoff` with `--record` on a clean clone of
+638db2f, runs/r27), ended **SIGNOFF PASS** with 28 checks, 118.91 mW and
+setup slack +0.381 ns. Among the own checks the signal layer check passes,
+and the trunk check fails with 41 faults on 4 of 870 trunk nets (release
+3.0: 47 on 10). The release targets pass with the misses below listed in
+`signoff/pending`, each with full25's figure and cause:
+
+- Trunk check: 41 faults, 35 of them on two nets with met1 and met2 wire
+  in the north band (`clknet_leaf_0_chip_clk_tap_11`,
+  `clknet_7_1__f_hclk_root`).
+- chip_clk skew at ss: 0.528 ns against 0.50 ns (release 3.0: 0.557 ns).
+- Latest chip_clk register at ss: 5.962 ns against 5.942 ns (release 3.0:
+  6.268 ns).
+- Hold buffers: 3,255 against release 2.2's 1,910 and the target of 1,000
+  (release 3.0: 3,040).
+
+full25 met the hclk skew target (0.326 ns) and every transition class
+(clock nets above the leaves 0.365 ns, data 0.680 ns). Against release
+3.0 four of its figures are worse: hold buffers (above), setup slack
+(+0.381 against +0.424 ns), power (118.91 against 118.70 mW) and the worst
+data transition (0.680 against 0.669 ns), the last three within their
+targets (runs/r27, Against release 3.0). full25 is not released: release
+3.0 stays the release, and `runs/signoff.csv` and the picture keep its
+figures.
 
 | release | commit | change | every own check passed | rebuilt by |
 |---|---|---|---|---|
