@@ -84,7 +84,9 @@ Layout runs
 
 Each run is ``make eco`` in a clean clone of its commit, with full24's build
 up to the clock tree stage (``make`` rebuilt the routing and ECO stages,
-since their inputs changed).
+since their inputs changed). w4 ran on a trial commit on top of 638db2f
+that gave ``route_open_trunk``'s reroute rounds the mend's copy of the best
+wires; it is not in the history.
 
 ====== ======= ============================================== =============================================
 run    commit  flow                                           result (own checks on the ECO stage's database)
@@ -94,7 +96,7 @@ w2     5b0eb3b signals guard, mend with signals set aside,    signal layers pass
 w3     638db2f w2 and the mend's best attempt, pass on every  signal layers pass; trunk 41 faults on 4 of 870
                layer after each held reroute                  nets; chip_clk skew 0.528 ns, hclk 0.326 ns;
                                                               latest 5.962 ns; 3,255 hold buffers
-w4     6645b3c w3 and the trunk-first rounds' best round      signal layers pass; trunk 41 faults on 5 of 877
+w4     trial   w3 and the trunk-first rounds' best round      signal layers pass; trunk 41 faults on 5 of 877
                                                               nets; chip_clk skew 0.406 ns, hclk 0.417 ns;
                                                               latest 6.111 ns; 3,252 hold buffers
 ====== ======= ============================================== =============================================
@@ -104,7 +106,7 @@ rounds left 15, 34 and 9 faults against 6 after the first route, and put back th
 first), and its routing stage ended with 6 faulty trunk nets against w3's
 19. Its ECO stage ended with the same 41 faults, an hclk skew over the
 target (one leaf at 3.054 ns against a latest of 3.471 ns) and the latest
-chip_clk register 0.15 ns later than w3's, so 6645b3c was not kept, and the
+chip_clk register 0.15 ns later than w3's, so that change was not committed, and the
 flow at 638db2f builds w3.
 
 In w3 the mend of the routing stage put the start back (35 faults; its

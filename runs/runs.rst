@@ -70,7 +70,7 @@ s24 2551673 signoff   +0.473 so n/a      +0.141 so n/a      0   47.5%        ful
 r27 trial   mend      n/a       n/a      n/a       n/a      n/a 47.5%        t1 to t5 on full24: best attempt kept, 11 faults on 5 nets
 r27 5b0eb3b eco       n/a       n/a      n/a       n/a      n/a 47.6%        w2: signals off met5, hclk leaf stages, hclk skew 0.327 ns
 r27 638db2f eco       n/a       n/a      n/a       n/a      n/a 47.6%        w3: mend keeps its best attempt, trunk 41 faults on 4 nets
-r27 6645b3c eco       n/a       n/a      n/a       n/a      n/a 47.6%        w4: trunk-first best round; hclk skew 0.417 ns, not kept
+r27 trial   eco       n/a       n/a      n/a       n/a      n/a 47.6%        w4: trunk-first best round; hclk skew 0.417 ns, not kept
 s25 638db2f signoff   +0.381 so n/a      +0.144 so n/a      0   47.6%        full25: SIGNOFF PASS, signal layers pass, not released
 === ======= ========= ========= ======== ========= ======== === ============ ==============================================
 
