@@ -81,7 +81,7 @@ Findings
    * - R2-1
      - high
      - one interferer between two phases is locked by several groups in turn
-     - a lock within two phases of a track of the same code is refused; of two tracks that meet, the higher-numbered group returns to the sweep
+     - a lock within one phase of a track of the same code, the track's early and late reach, is refused; of two tracks that meet within one phase, the higher-numbered group returns to the sweep
      - near_tracks
      - passes
    * - R2-2

@@ -248,8 +248,12 @@ follows.
   phase of the hitting lane with the largest magnitude (the lowest lane on a
   tie). The group locks on (c, candidate) with a miss count of zero, unless
   seven groups already track, or a tracking group of the same code (including
-  one that locked earlier in this update) has a phase within two of the
-  candidate, modulo 512. A refused lock leaves the group sweeping.
+  one that locked earlier in this update) has a phase within one of the
+  candidate, modulo 512. A refused lock leaves the group sweeping. The reach
+  of the refusal equals that of a track's early and late lanes, so that a
+  refused candidate is always tested by the track that refused it. A lock two
+  phases away, such as one on a sidelobe of the same code, is made, and
+  cannot keep the code's own phase from being locked and followed.
 * Track assignment, group still tracking the same code and phase p: the early,
   prompt and late magnitudes are those of the lanes that tested p - 1, p and
   p + 1 (with LPG = 2 only two of them). If one of them hits, the miss count
@@ -260,8 +264,9 @@ follows.
   assignment) sets only the detection bit. At most one move is therefore in
   flight, and segments tested at an older phase never move the track.
 
-After these, when two tracking groups of one code have phases within two of
-each other, the higher-numbered group returns to the sweep.
+After these, when two tracking groups of one code have phases within one of
+each other, the higher-numbered group returns to the sweep. The group that
+stays tests the other's phase with its early or late lane.
 
 Restart of the settling
 ~~~~~~~~~~~~~~~~~~~~~~~

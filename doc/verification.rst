@@ -140,7 +140,8 @@ Runs
        against the model. Then noise at the reset settings of the detector,
        with no lock, no detection and no blanked chip, against the model.
        Then interferers one chip apart in two groups, a lock refused within
-       two phases, and tracks that meet, against the model. Then a strong
+       one phase, two tracks of one code two phases apart, and tracks that
+       meet, against the model. Then a strong
        interferer at the reset settings of the detector through a whole
        sweep, against the model, with no lock but on the interferer. Then
        early ``in_start`` at many chips and gaps, the previous period intact,

@@ -554,7 +554,7 @@ def case_near_tracks(codes, meeting=4 * 40 + 1):
         return period >= 3
 
     def late_phase(period, k):
-        return meeting + 3 if period < 7 else meeting + 2
+        return meeting + 2 if period < 7 else meeting + 1
 
     def level(period, k):
         return 0.0 if period == 0 else 1.0
@@ -586,6 +586,9 @@ def case_near_tracks(codes, meeting=4 * 40 + 1):
         check(any(e[3] == near + 1 for e in refused), name, "lock at %d not refused" % (near + 1))
         check(any(e[3] == swapped + 1 for e in refused), name, "lock at %d not refused" % (swapped + 1))
         check(meets, name, "no meeting tracks")
+        stood = [d for d in result.decisions
+                 if sorted(phase for tracking, code, phase in d["states"] if tracking and code == 1) == [meeting, meeting + 2]]
+        check(stood, name, "tracks at %d and %d did not stand together" % (meeting, meeting + 2))
 
     return Case(name, "interferers_one_chip_apart_and_meeting_tracks", registers, stream.finish(),
                 check=verify)

@@ -8,7 +8,7 @@ LATENCY = 524
 LANE_DELAY = 64
 DECISION_DELAY = 64
 MAX_TRACKS = 7
-NEAR = 2
+NEAR = 1
 MAG_LIMIT = (1 << 21) - 1
 SETTLE_UPDATES = 64
 # a commit that reaches the chip side this many cycles before in_start applies to that period

@@ -312,7 +312,7 @@ module ris_detector #(
   function automatic logic near(input logic [8:0] a, input logic [8:0] b);
     logic [8:0] difference;
     difference = a - b;
-    return difference <= 9'd2 || difference >= 9'd510;
+    return difference <= 9'd1 || difference >= 9'd511;
   endfunction
 
   function automatic logic [3:0] count_ones(input logic [7:0] bits);
