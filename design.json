@@ -57,7 +57,7 @@
     ],
     "plusargs": [
       "+test=workload",
-      "+test=track_drift,reset_settings_clean,near_tracks,reset_settings_sidelobe,aborts",
+      "+test=track_drift,reset_settings_clean,near_tracks,reset_settings_sidelobe,sidelobe_pair,sidelobe_track,aborts",
       "+test=mask_modes,whole_segment,muted_floor,full_scale,muted_restart,settle_tracks,settle_requests",
       "+test=group7_block,set_change +hclk_ns=30",
       "+test=bus,second_change,settle_mask +watchdog_us=4000",

@@ -135,7 +135,7 @@ Runs
        ``FIGURE latency_cycles``, ``FIGURE cycles``, ``FIGURE
        stream_start_ns`` and ``FIGURE stream_end_ns``
      - DR-3 (configuration per period), activity for power
-   * - ``+test=track_drift,reset_settings_clean,near_tracks,reset_settings_sidelobe,aborts``
+   * - ``+test=track_drift,reset_settings_clean,near_tracks,reset_settings_sidelobe,sidelobe_pair,sidelobe_track,aborts``
      - a tracked interferer drifting one chip three times, held in track,
        against the model. Then noise at the reset settings of the detector,
        with no lock, no detection and no blanked chip, against the model.
@@ -143,11 +143,14 @@ Runs
        one phase, two tracks of one code two phases apart, and tracks that
        meet, against the model. Then a strong
        interferer at the reset settings of the detector through a whole
-       sweep, against the model, with no lock but on the interferer. Then
-       early ``in_start`` at many chips and gaps, the previous period intact,
-       against the model
+       sweep, against the model, with no lock but on the interferer. Then a
+       foreign code whose own phase is first tested beside a sidelobe lock
+       two phases below it, made in the same update or standing from the
+       one before, and which must be locked and followed, against the
+       model. Then early ``in_start`` at many chips and gaps, the previous
+       period intact, against the model
      - DR-2, DR-9 (early and late alternating), floor settling after reset,
-       R2-1, RATIO reset value, DR-7, R2-2
+       R2-1 (near tracks and sidelobe locks), RATIO reset value, DR-7, R2-2
    * - ``+test=mask_modes,whole_segment,muted_floor,full_scale``
      - chip-flag masking, then whole-segment masking with the notch, against
        the model. Then muted input, then noise and an interferer, against the
@@ -221,6 +224,31 @@ starts, so a fault in the held data that depends on that cycle would not show.
 The ``dropped_reports`` run needs hclk at 3000 ns or slower, because the
 report handshake must still be busy 513 chip_clk cycles after a report. At
 2000 ns it is not, and the run fails on its first report.
+
+``sidelobe_pair`` and ``sidelobe_track`` hold code 0 at RATIO 4.0 with
+chips that are mostly alike two apart where one segment reads them, so that
+the lane two phases below the code's own phase p passes the threshold there.
+In ``sidelobe_pair`` group 1 locks on p - 2 in the update in which group 2
+tests p (p = 84 at LANES = 16). In ``sidelobe_track`` group 7 locks on p - 2
+in segment 4's update, and group 0 tests p in segment 5 (p = 80). The
+generator checks both scenarios, and that a group locks on p in that update
+and tracks it in every later decision. On the detector that refused a
+candidate within two phases of a track (commit 78adb68) the lock on p is
+refused, the code is not followed or blanked from period 1 on, and both runs
+fail from the first report read::
+
+    error at 115363 ns: report read: report 1 word 2 (108) reads 00020000, model 00030000
+    error at 115363 ns: report read: report 1 word 6 (118) reads 00000000, model 00010054
+    BENCH FAIL: 2528 of 9798 checks failed
+
+    error at 115363 ns: report read: report 1 word 4 (110) reads 00000000, model 00010050
+    BENCH FAIL: 2595 of 9798 checks failed
+
+Both pass on the current detector. The sidelobe locks are still made, at
+p - 2 and, in ``sidelobe_pair`` at LANES = 16, also at p + 2. Each takes a
+group until its fourth miss (MISS_LIMIT), in segment 2 or 3 of period 1,
+because the sidelobe passes the threshold only in the segment where the
+chips are alike.
 
 ``+test=NAME[,NAME]`` plays any case folder, or several in turn with both
 resets between them. Directed runs named together, as in
@@ -621,10 +649,13 @@ LANES runs                                   result
 40    ``+test=track_drift``                  pass
 ===== ====================================== ========
 
-group7_block and track_drift are made for the size played, and their
-scenarios are checked at every size. The other cases keep the interferers
-placed for 16 lanes, and the sweep reaches them at other times, so some lose
-the scenario that they were made for:
+group7_block, track_drift, sidelobe_pair and sidelobe_track are made for
+the size played, and their scenarios are checked at every size. At 48 lanes
+the floor after segment 3 puts the threshold of segment 4 above the sidelobe
+of sidelobe_track, so that case is placed one segment later there (p = 288).
+The other cases keep the interferers placed for 16 lanes, and the sweep
+reaches them at other times, so some lose the scenario that they were made
+for:
 
 ===== ==========================================================================
 LANES scenario not met

@@ -121,7 +121,7 @@ class Stream:
 
 class Case:
     def __init__(self, name, description, registers, stimulus, lanes=16, extra=None, check=None,
-                 changes=None, other_set=None, commits=None):
+                 changes=None, other_set=None, commits=None, codes=None):
         self.name = name
         self.description = description
         self.registers = registers
@@ -135,9 +135,13 @@ class Case:
         self.commits = commits or []
         # codes of the set that CTRL does not select, loaded after the first commit
         self.other_set = other_set
+        # codes of the selected set, when the case does not use the shared ones
+        self.codes = codes
 
 
 def case_codes(case, codes):
+    if case.codes is not None:
+        codes = case.codes
     if case.other_set is None:
         return codes
     selected = rm.Config.from_writes(case.registers).active_set
@@ -205,6 +209,8 @@ def run_case(case, codes):
 def case_files(case, codes, result):
     files = {}
     files["regs.txt"] = ["%03x %08x" % (address, data) for address, data in case.registers]
+    if case.codes is not None:
+        codes = case.codes
     files["codes.txt"] = ["%02x" % byte for byte in rm.codes_to_bytes(codes)]
     if case.other_set is not None:
         files["codes.txt"] += ["%02x" % byte for byte in rm.codes_to_bytes(case.other_set)]
@@ -281,7 +287,8 @@ def without_restarts(case, codes):
         return [(line, [write for write in change if write[0] != rm.REG_COMMIT]) for line, change in entries]
 
     other = Case(case.name, case.description, case.registers, case.stimulus, lanes=case.lanes,
-                 changes=plain(case.changes), commits=plain(case.commits), other_set=case.other_set)
+                 changes=plain(case.changes), commits=plain(case.commits), other_set=case.other_set,
+                 codes=case.codes)
     return run_case(other, codes)
 
 
@@ -802,6 +809,118 @@ def case_reset_settings_sidelobe(codes):
                 stream.finish(), check=verify)
 
 
+SIDELOBE_SEED = 1294
+
+
+def sidelobe_codes(codes, start):
+    """The shared codes with code 0 made mostly alike two chips apart around the
+    64 code chips from start, whose correlation with themselves is then 36 at
+    two chips' offset and at most 12 at any other offset up to 16."""
+    rng = np.random.default_rng(SIDELOBE_SEED)
+    bits = rng.integers(0, 2, 97)
+    flips = rng.random(97) > 0.78
+    for j in range(2, len(bits)):
+        bits[j] = bits[j - 2] ^ flips[j]
+    own = np.array(codes)
+    own[0, (start - 16 + np.arange(len(bits))) % rm.PERIOD] = bits
+    return own
+
+
+def sweep_lane(decision, code, phase, lanes):
+    lpg = lanes // rm.GROUPS
+    for g, assignment in enumerate(decision["assignments"]):
+        if assignment is not None and assignment[:2] == ("sweep", code):
+            lane = (phase - assignment[2]) % rm.PERIOD
+            if lane < lpg:
+                return g, lane
+    return None
+
+
+def first_sweep(result, code, phase, lanes):
+    return next(n for n, d in enumerate(result.decisions) if sweep_lane(d, code, phase, lanes))
+
+
+def check_followed(result, first, code, phase, name):
+    decision = result.decisions[first]
+    check(any(e[0] == "lock" and e[2:] == (code, phase) for e in decision["events"]), name,
+          "no lock on %d in period %d segment %d: %s" % (phase, decision["period"], decision["segment"],
+                                                         decision["events"]))
+    for decision in result.decisions[first:]:
+        check((True, code, phase) in decision["states"], name, "%d not tracked in period %d segment %d" % (
+            phase, decision["period"], decision["segment"]))
+
+
+def sidelobe_scene(codes, seed, phase):
+    return Scene(codes, seed, noise=30.0, interferers=[Interferer(0, phase, complex(70, 60))])
+
+
+SIDELOBE_REGISTERS = [(rm.REG_CTRL, RESET_CTRL), (rm.REG_RATIO, 0x40)]
+
+
+def case_sidelobe_pair(codes, lanes=16, segment=5, group=2):
+    name = "sidelobe_pair"
+
+    # group 2 of segment 5 tests the code's own phase first, and group 1 the sidelobe two below it
+    lpg = lanes // rm.GROUPS
+    phase = lpg * (rm.GROUPS * segment + group)
+    own = sidelobe_codes(codes, rm.SEGMENT * segment - phase)
+    stream = Stream(sidelobe_scene(own, 1612, phase))
+    stream.idle(2)
+    for _ in range(6):
+        stream.period_chips()
+
+    def verify(result):
+        first = first_sweep(result, 0, phase, lanes)
+        decision = result.decisions[first]
+        check((decision["period"], decision["segment"]) == (0, segment), name,
+              "%d first tested in period %d segment %d" % (phase, decision["period"], decision["segment"]))
+        lane = sweep_lane(decision, 0, phase - 2, lanes)
+        check(lane is not None, name, "%d not tested with %d" % (phase - 2, phase))
+        lower, index = lane
+        check(decision["magnitudes"][lower][index] > decision["threshold"], name,
+              "lane at %d below the threshold" % (phase - 2))
+        locks = [e[1:] for e in decision["events"] if e[0] == "lock"]
+        check(locks and locks[0] == (lower, 0, phase - 2), name, "no lock on %d ahead of the others: %s" % (
+            phase - 2, locks))
+        check_followed(result, first, 0, phase, name)
+
+    return Case(name, "code_found_in_the_update_that_locks_its_sidelobe_two_phases_below", SIDELOBE_REGISTERS,
+                stream.finish(), lanes=lanes, extra=[("phase", phase)], check=verify, codes=own)
+
+
+def case_sidelobe_track(codes, lanes=16, segment=None):
+    name = "sidelobe_track"
+
+    # Group 7 of segment 4 locks on the sidelobe, and group 0 of segment 5 tests
+    # the own phase. At 48 lanes the floor after segment 3 puts the threshold of
+    # segment 4 above the sidelobe, so the case is placed one segment later there.
+    if segment is None:
+        segment = 6 if lanes == 48 else 5
+    lpg = lanes // rm.GROUPS
+    phase = lpg * rm.GROUPS * segment
+    own = sidelobe_codes(codes, rm.SEGMENT * (segment - 1) - phase)
+    stream = Stream(sidelobe_scene(own, 1717, phase))
+    stream.idle(2)
+    for _ in range(6):
+        stream.period_chips()
+
+    def verify(result):
+        first = first_sweep(result, 0, phase, lanes)
+        decision = result.decisions[first]
+        before = result.decisions[first - 1]
+        check((decision["period"], decision["segment"]) == (0, segment), name,
+              "%d first tested in period %d segment %d" % (phase, decision["period"], decision["segment"]))
+        lane = sweep_lane(before, 0, phase - 2, lanes)
+        check(lane is not None and ("lock", lane[0], 0, phase - 2) in before["events"], name,
+              "no lock on %d in the update before: %s" % (phase - 2, before["events"]))
+        check((True, 0, phase - 2) in decision["states"], name, "track on %d lost before %d was tested" % (
+            phase - 2, phase))
+        check_followed(result, first, 0, phase, name)
+
+    return Case(name, "code_found_while_a_track_on_its_sidelobe_two_phases_below_stands", SIDELOBE_REGISTERS,
+                stream.finish(), lanes=lanes, extra=[("phase", phase)], check=verify, codes=own)
+
+
 def case_muted_restart(codes):
     name = "muted_restart"
     muted = 4
@@ -1044,6 +1163,8 @@ CASE_BUILDERS = {
     "full_scale": case_full_scale,
     "reset_settings_clean": case_reset_settings_clean,
     "reset_settings_sidelobe": case_reset_settings_sidelobe,
+    "sidelobe_pair": case_sidelobe_pair,
+    "sidelobe_track": case_sidelobe_track,
     "commit_timing": case_commit_timing,
     "muted_restart": case_muted_restart,
     "settle_tracks": case_settle_tracks,

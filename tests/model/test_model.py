@@ -272,6 +272,23 @@ def test_two_lane_alternation():
     assert bases[:8] == [280, 281] * 4
 
 
+def test_sidelobe_cases_need_the_one_phase_refusal(monkeypatch):
+    for lanes in (16, 48):
+        for name in ("sidelobe_pair", "sidelobe_track"):
+            gc.run_case(gc.CASE_BUILDERS[name](CODES, lanes=lanes), CODES)
+
+    # with the refusal reaching two phases the own phase is refused beside the sidelobe lock
+    monkeypatch.setattr(rm, "NEAR", 2)
+    for name in ("sidelobe_pair", "sidelobe_track"):
+        case = gc.CASE_BUILDERS[name](CODES)
+        try:
+            gc.run_case(case, CODES)
+        except RuntimeError as error:
+            assert "no lock on %d" % dict(case.extra)["phase"] in str(error)
+        else:
+            raise AssertionError(name + " passes with a refusal of two phases")
+
+
 def test_notch_update_delay():
     chip = rm.pack_chip([(100, 0)] * 4)
     stimulus = [(1, int(k == 0), chip) for k in range(512)] + [(0, 0, 0)] * (rm.LATENCY + 8)
@@ -298,7 +315,8 @@ def test_cases_at_built_size():
         assert builder(CODES).lanes == lanes, name
 
 def test_case_files_match_generator():
-    for name in ("group7_block", "mask_modes", "commit_timing", "muted_restart", "settle_requests"):
+    for name in ("group7_block", "mask_modes", "commit_timing", "muted_restart", "settle_requests",
+                 "sidelobe_pair"):
         folder = os.path.join(ROOT, "tests", "cases", name)
         if not os.path.isdir(folder):
             continue
