@@ -232,19 +232,7 @@ In ``sidelobe_pair`` group 1 locks on p - 2 in the update in which group 2
 tests p (p = 84 at LANES = 16). In ``sidelobe_track`` group 7 locks on p - 2
 in segment 4's update, and group 0 tests p in segment 5 (p = 80). The
 generator checks both scenarios, and that a group locks on p in that update
-and tracks it in every later decision. On the detector that refused a
-candidate within two phases of a track (commit 78adb68) the lock on p is
-refused, the code is not followed or blanked from period 1 on, and both runs
-fail from the first report read::
-
-    error at 115363 ns: report read: report 1 word 2 (108) reads 00020000, model 00030000
-    error at 115363 ns: report read: report 1 word 6 (118) reads 00000000, model 00010054
-    BENCH FAIL: 2528 of 9798 checks failed
-
-    error at 115363 ns: report read: report 1 word 4 (110) reads 00000000, model 00010050
-    BENCH FAIL: 2595 of 9798 checks failed
-
-Both pass on the current detector. The sidelobe locks are still made, at
+and tracks it in every later decision. The sidelobe locks are still made, at
 p - 2 and, in ``sidelobe_pair`` at LANES = 16, also at p + 2. Each takes a
 group until its fourth miss (MISS_LIMIT), in segment 2 or 3 of period 1,
 because the sidelobe passes the threshold only in the segment where the
@@ -660,10 +648,13 @@ for:
 ===== ==========================================================================
 LANES scenario not met
 ===== ==========================================================================
-32    muted_floor (interferer not found), near_tracks (no lock refused)
+32    muted_floor (interferer not found), near_tracks (no lock refused),
+      settle_tracks (settling after reset over before period 1),
+      settle_requests (period 3 restarted)
 48    mask_modes and whole_segment (interferer not tracked), muted_floor,
-      near_tracks, reset_settings_sidelobe (a second lock, on code 7 phase 243
-      in period 35, besides the interferer)
+      near_tracks, settle_tracks, settle_requests, reset_settings_sidelobe
+      (locks besides the interferer, on code 0 phase 301 in period 0 and on
+      code 7 phase 243 in period 35)
 ===== ==========================================================================
 
 The runs still compare every chip and report with the model, but these cases
@@ -867,8 +858,9 @@ run above.
   track_drift is such a case even at 6.0, so that case programs 5.5. The
   other cases program 4.0 to 6.0.
 * At ``LANES`` = 48 reset_settings_sidelobe also locks away from its strong
-  interferer at the reset settings (code 7, phase 243, in period 35). The
-  RTL and the model make this lock alike, so the lane run passes, but RATIO
+  interferer at the reset settings (code 0, phase 301, in period 0, and
+  code 7, phase 243, in period 35). The RTL and the model make these locks
+  alike, so the lane run passes, but RATIO
   6.5 does not keep every false lock out at that size.
 * STATUS.SETTLING while ``chip_rst_n`` is held is not checked by any run,
   since the documents give no value there.
