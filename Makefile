@@ -67,7 +67,7 @@ define stage
 endef
 
 .PHONY: all kit synth floorplan place equivalence bench early check-floorplan check-floorplan-case pin-assignment pin-assignment-case power-groups power-groups-case release-targets release-targets-case \
-	scan-chains scan-sim scan-sim-final scan-sim-case xprop xprop-case check-grade check-grade-case ci cts route eco \
+	scan-chains scan-sim scan-sim-final scan-sim-case xprop xprop-case check-grade check-grade-case ci cts route eco trunk-repair \
 	gds views check-views check-views-case pin-table transition-report transition-report-case check-trunk \
 	check-trunk-case check-layers check-layers-case check-constant-registers \
 	check-constant-registers-case clock-report clock-report-case hold-classes register-power register-power-case gate-duty register-budget metal-eco-trial lanes bench-long ratios layout-image \
@@ -164,9 +164,9 @@ scan-sim: scan-chains
 
 # the same simulation on the final netlist, whose chains the clock tree
 # stage stitched again by tap
-scan-sim-final: eco
-	@$(MAKE) --no-print-directory scan-sim PLACED_DEF=$(LAYOUT_DIR)/6_final.def \
-		PLACED_NETLIST=$(LAYOUT_DIR)/6_final.v SCAN_DIR=$(BUILD)/scan_final
+scan-sim-final: trunk-repair
+	@$(MAKE) --no-print-directory scan-sim PLACED_DEF=$(LAYOUT_DIR)/7_final.def \
+		PLACED_NETLIST=$(LAYOUT_DIR)/7_final.v SCAN_DIR=$(BUILD)/scan_final
 
 # The same simulation expecting chain 0 inverted must fail on that chain.
 scan-sim-case: scan-chains
@@ -275,20 +275,27 @@ eco_command = $(call router_command,flow/eco.tcl,$(LAYOUT_DIR)/6_final.log)
 eco: route
 	$(call stage,eco,$(eco_inputs),eco_command,$(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.def)
 
+# trunk nets with faults routed again alone, on the ECO stage's database
+trunk_repair_inputs = flow/setup.tcl flow/reports.tcl flow/trunk_repair.tcl flow/trunk_routing.tcl scripts/clock_trace.tcl scripts/scan_trace.tcl \
+	$(ROUTE_HOOK) $(FLOW_SDC) $(LAYOUT_DIR)/6_final.odb $(KIT_FILES)
+trunk_repair_command = $(call router_command,flow/trunk_repair.tcl,$(LAYOUT_DIR)/7_final.log)
+trunk-repair: eco
+	$(call stage,trunk-repair,$(trunk_repair_inputs),trunk_repair_command,$(LAYOUT_DIR)/7_final.odb $(LAYOUT_DIR)/7_final.def $(LAYOUT_DIR)/7_final.v)
+
 # GDS streamed from the final DEF with the kit's cell and macro layouts
 gds_command = $(PYTHON_EXE) flow/gds.py
-gds: eco
-	$(call stage,gds,flow/gds.py $(LAYOUT_DIR)/6_final.def $(KIT_FILES),gds_command,$(LAYOUT_DIR)/6_final.gds)
+gds: trunk-repair
+	$(call stage,gds,flow/gds.py $(LAYOUT_DIR)/7_final.def $(KIT_FILES),gds_command,$(LAYOUT_DIR)/7_final.gds)
 
 # hand-off views: GDS, LEF, netlists, SDC, and Liberty and SPEF for each corner
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef .v _power.v _func.sdc _shift.sdc) \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(corner).spef)
 views_inputs = flow/views.tcl flow/grade.tcl constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc /opt/signoff/sdc.tcl \
-	$(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.gds $(KIT_FILES)
+	$(LAYOUT_DIR)/7_final.odb $(LAYOUT_DIR)/7_final.gds $(KIT_FILES)
 views_command = mkdir -p $(VIEWS_DIR) && for corner in $(VIEW_CORNERS); do \
 	VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) $(call router_command,flow/views.tcl,$(VIEWS_DIR)/views_$$corner.log) || exit 1; \
-	done && cp $(LAYOUT_DIR)/6_final.gds $(VIEWS_DIR)/$(TOP).gds
+	done && cp $(LAYOUT_DIR)/7_final.gds $(VIEWS_DIR)/$(TOP).gds
 views: gds
 	$(call stage,views,$(views_inputs),views_command,$(VIEW_FILES))
 
@@ -323,8 +330,8 @@ pin-table: views
 # $(call transition_command,design,constraints,report,log)
 transition_command = TRANSITION_DESIGN=$(1) TRANSITION_SDC=$(2) TRANSITION_REPORT=$(3) TRANSITION_CONFIG=signoff/$(TOP)_common.toml \
 	$(call router_script,scripts/transition_report.tcl,$(4))
-transition-report: eco
-	@$(call transition_command,$(LAYOUT_DIR)/6_final.odb,constraints/$(TOP)_func.sdc,$(BUILD)/transition_report.rpt,$(BUILD)/transition_report.log); \
+transition-report: trunk-repair
+	@$(call transition_command,$(LAYOUT_DIR)/7_final.odb,constraints/$(TOP)_func.sdc,$(BUILD)/transition_report.rpt,$(BUILD)/transition_report.log); \
 	status=$$?; grep 'transition_report:' $(BUILD)/transition_report.log; exit $$status
 
 # A clock port driven with a 1 ns edge must fail the trunk class, and a
@@ -341,8 +348,8 @@ transition-report-case: kit
 # clock trunk and signal layers on the routed database
 # Each check must also fail on its small bad case, naming the bad net.
 check_trunk_command = TRUNK_DESIGN=$(1) $(call router_script,scripts/check_clock_trunk.tcl,$(2))
-check-trunk: eco
-	@TRUNK_REPORT=$(BUILD)/check_trunk.rpt $(call check_trunk_command,$(LAYOUT_DIR)/6_final.odb,$(BUILD)/check_trunk.log); \
+check-trunk: trunk-repair
+	@TRUNK_REPORT=$(BUILD)/check_trunk.rpt $(call check_trunk_command,$(LAYOUT_DIR)/7_final.odb,$(BUILD)/check_trunk.log); \
 	status=$$?; grep 'check_clock_trunk:' $(BUILD)/check_trunk.log; exit $$status
 check-trunk-case: kit
 	@if ( $(call check_trunk_command,tests/cases/clock_trunk_met3.def,$(BUILD)/check_trunk_case.log) ) > /dev/null; then \
@@ -354,8 +361,8 @@ check-trunk-case: kit
 	@echo "check-trunk-case: the met3 and the narrow trunk wire are caught"
 
 check_layers_command = LAYERS_DESIGN=$(1) $(call router_script,scripts/check_signal_layers.tcl,$(2))
-check-layers: eco
-	@$(call check_layers_command,$(LAYOUT_DIR)/6_final.odb,$(BUILD)/check_layers.log); \
+check-layers: trunk-repair
+	@$(call check_layers_command,$(LAYOUT_DIR)/7_final.odb,$(BUILD)/check_layers.log); \
 	status=$$?; grep 'check_signal_layers:' $(BUILD)/check_layers.log; exit $$status
 check-layers-case: kit
 	@if ( $(call check_layers_command,tests/cases/signal_met5.def,$(BUILD)/check_layers_case.log) ) > /dev/null; then \
@@ -369,7 +376,7 @@ check-layers-case: kit
 # session a corner, and every corner, clock and section must be there
 CLOCK_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 CLOCK_REPORT_DIR ?= $(BUILD)/clock_report
-CLOCK_REPORT_DESIGN ?= $(LAYOUT_DIR)/6_final.odb
+CLOCK_REPORT_DESIGN ?= $(LAYOUT_DIR)/7_final.odb
 clock_report_sections = "$(1) chip_clk registers:" "$(1) chip_clk sram:" "$(1) hclk registers:" "$(1) utilization:"
 # $(call clock_report_command,design,folder)
 clock_report_command = mkdir -p $(2) && for corner in $(CLOCK_CORNERS); do \
@@ -380,12 +387,12 @@ clock_report_command = mkdir -p $(2) && for corner in $(CLOCK_CORNERS); do \
 		grep -q "^$$section" $(2)/$$corner.txt || { echo "clock-report: no line \"$$section\""; exit 1; }; \
 	done; \
 	done; cat $(addprefix $(2)/,$(addsuffix .txt,$(CLOCK_CORNERS)))
-clock-report: eco
+clock-report: trunk-repair
 	@$(call clock_report_command,$(CLOCK_REPORT_DESIGN),$(CLOCK_REPORT_DIR))
 
 # The same report on a database whose hclk root buffer drives nothing must
 # fail, and must name hclk.
-clock-report-case: eco
+clock-report-case: trunk-repair
 	@mkdir -p $(CLOCK_REPORT_DIR)/case
 	@CLOCK_CUT_DESIGN=$(CLOCK_REPORT_DESIGN) CLOCK_CUT_OUTPUT=$(CLOCK_REPORT_DIR)/case/hclk_cut.odb \
 		$(call router_command,tests/cases/clock_report_cut.tcl,$(CLOCK_REPORT_DIR)/case/cut.log)
@@ -397,14 +404,14 @@ clock-report-case: eco
 	@echo "clock-report-case: the cut hclk is caught"
 
 # hold buffers of the final database by the kind of path that they delay
-hold-classes: eco
-	@HOLD_DESIGN=$(LAYOUT_DIR)/6_final.odb $(call router_command,scripts/hold_classes.tcl,$(BUILD)/hold_classes.log); \
+hold-classes: trunk-repair
+	@HOLD_DESIGN=$(LAYOUT_DIR)/7_final.odb $(call router_command,scripts/hold_classes.tcl,$(BUILD)/hold_classes.log); \
 	status=$$?; grep '^hold ' $(BUILD)/hold_classes.log; exit $$status
 
 # power of the whole sign-off run by group, and the clock network by level
 # (Floorplan document, Power budget); the case stops mid-row and must fail
 power-groups: hold-classes
-	python3 scripts/power_groups.py $(BUILD)/signoff/whole $(LAYOUT_DIR)/6_final.v --limits signoff/$(TOP).limits.toml \
+	python3 scripts/power_groups.py $(BUILD)/signoff/whole $(LAYOUT_DIR)/7_final.v --limits signoff/$(TOP).limits.toml \
 		--hold-log $(BUILD)/hold_classes.log --clock > $(BUILD)/power_groups.txt; \
 	status=$$?; cat $(BUILD)/power_groups.txt; exit $$status
 
@@ -477,8 +484,8 @@ register-budget: gate-duty
 # fails if any cell is added, moved, turned or resized, or if the routing,
 # the antennas or the scan chains are left faulty
 METAL_ECO_DIR := $(BUILD)/metal_eco
-metal-eco-trial: eco
-	@mkdir -p $(METAL_ECO_DIR) && cp $(LAYOUT_DIR)/6_final.odb $(METAL_ECO_DIR)/start.odb
+metal-eco-trial: trunk-repair
+	@mkdir -p $(METAL_ECO_DIR) && cp $(LAYOUT_DIR)/7_final.odb $(METAL_ECO_DIR)/start.odb
 	@METAL_ECO_START=$(METAL_ECO_DIR)/start.odb LAYOUT_DIR=$(METAL_ECO_DIR) \
 		$(call router_command,flow/metal_eco_trial.tcl,$(METAL_ECO_DIR)/trial.log)
 	@grep -E '^(metal eco|8_metal_eco)' $(METAL_ECO_DIR)/trial.log
@@ -498,8 +505,8 @@ ratios:
 	THREADS=$(THREADS) BUILD=$(BUILD) tests/ratios/run.sh
 
 # picture of the routed layout, as doc/layout.png shows it
-layout-image: eco
-	@QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT_DIR) LAYOUT_DEF=$(LAYOUT_DIR)/6_final.def IMAGE=$(BUILD)/layout.png \
+layout-image: trunk-repair
+	@QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT_DIR) LAYOUT_DEF=$(LAYOUT_DIR)/7_final.def IMAGE=$(BUILD)/layout.png \
 		openroad -no_init -exit scripts/layout_image.tcl > $(BUILD)/layout_image.log 2>&1 \
 		|| { tail -n 20 $(BUILD)/layout_image.log; exit 1; }
 	@test -s $(BUILD)/layout.png && echo "layout-image: $(BUILD)/layout.png"

@@ -6,8 +6,8 @@ import klayout.db as db
 pdk = os.path.join(os.environ["PDK_ROOT"], "sky130A")
 kit = os.path.abspath(os.environ.get("KIT_DIR", "build/kit"))
 layout_dir = os.path.abspath(os.environ.get("LAYOUT_DIR", "build/layout"))
-design = os.path.join(layout_dir, "6_final.def")
-stream = os.path.join(layout_dir, "6_final.gds")
+design = os.path.join(layout_dir, "7_final.def")
+stream = os.path.join(layout_dir, "7_final.gds")
 macros = ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_8x1024_8"]
 
 # LEF and DEF

@@ -14,7 +14,7 @@ if {![dict exists $rules $corner]} {
 read_liberty $kit/sky130_fd_sc_hd__$corner.lib
 read_liberty $kit/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 read_liberty $kit/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib
-read_db $layout/6_final.odb
+read_db $layout/7_final.odb
 
 # constraints without the input drivers
 # The mode constraints drive every input with the slow library's buf_4,

@@ -7,8 +7,8 @@ build = "build"
 
 [files]
 synth = "$build/synth/daruma_ris.v"
-def = "$build/layout/6_final.def"
-gds = "$build/layout/6_final.gds"
+def = "$build/layout/7_final.def"
+gds = "$build/layout/7_final.gds"
 
 
 # release 3.0: power on the workload (Floorplan document, Power budget),

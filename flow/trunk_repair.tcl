@@ -1,0 +1,91 @@
+source flow/setup.tcl
+source flow/trunk_routing.tcl
+source scripts/clock_trace.tcl
+source flow/reports.tcl
+read_db $layout/6_final.odb
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+set block [ord::get_db_block]
+
+# trunk nets
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+set trunk_nets [trunk_nets $block {chip_clk hclk}]
+foreach net $trunk_nets { $net setNonDefaultRule $trunk_rule }
+set_trunk_routing $trunk_nets
+connect_supplies
+remove_fillers
+
+proc faulty_trunk_nets {nets} {
+    lmap net $nets { if {![llength [trunk_faults $net [ord::microns_to_dbu 5]]]} continue; set net }
+}
+
+# Faulty trunk nets routed again alone
+# The ECO stage's rounds route signal nets in passes that have met5 in
+# range, and the router then moves standing trunk wires aside. Each trunk
+# net with a fault loses its wires and is routed on met4 and met5 with the
+# signal wires off the die and the sound trunk held, as the routing stage
+# routes the whole trunk. The signal nets that the new trunk wires cross are
+# routed again on met1 to met4 with the whole trunk held, and a last pass on
+# every layer, trunk first, closes the pin accesses that the held trunk
+# leaves open. Only the nets near the faults move, so a round leaves the
+# other trunk nets as they were. Rounds end when the faults stop falling,
+# and a round that leaves more than it found is undone.
+set faults [count_trunk_faults $trunk_nets]
+set drc_reports {}
+puts "trunk repair: $faults faults on [llength [faulty_trunk_nets $trunk_nets]] of [llength $trunk_nets] trunk nets"
+for {set round 1} {$round <= 3} {incr round} {
+    set faulty [faulty_trunk_nets $trunk_nets]
+    if {![llength $faulty]} break
+    puts "trunk repair $round: [lmap net $faulty { $net getName }]"
+    set saved [save_wires]
+    foreach net $trunk_nets { $net setDoNotTouch 0 }
+    foreach net $faulty { odb::dbWire_destroy [$net getWire] }
+    route_open_trunk $trunk_nets $trunk_rule $layout/7_final_trunk_drc.rpt
+
+    set_routing_layers -signal met1-met4 -clock met4-met5
+    set hold [hold_trunk $trunk_nets]
+    global_route -allow_congestion
+    detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+    release_trunk $hold
+
+    foreach net $trunk_nets { $net setDoNotTouch 1 }
+    detailed_route -output_drc $layout/7_final_drc_$round.rpt -bottom_routing_layer met1 -top_routing_layer met5 -verbose 1 \
+        {*}$trunk_route_options
+    set before $faults
+    set faults [count_trunk_faults $trunk_nets]
+    puts "trunk repair $round: $faults faults on [llength [faulty_trunk_nets $trunk_nets]] nets"
+    if {$faults > $before} {
+        restore_wires $saved
+        set faults $before
+        puts "trunk repair $round: undone"
+        break
+    }
+    drop_wires $saved
+    set drc_reports [list $layout/7_final_drc_$round.rpt]
+    if {$faults == $before} break
+}
+file delete $layout/7_final_drc_met5.rpt
+keep_signals_below_met5 $trunk_nets $layout/7_final_drc_met5.rpt $trunk_route_options
+if {[file exists $layout/7_final_drc_met5.rpt]} { lappend drc_reports $layout/7_final_drc_met5.rpt }
+foreach net $trunk_nets { $net setDoNotTouch 0 }
+puts "trunk repair: [count_trunk_faults $trunk_nets] faults left on [lmap net [faulty_trunk_nets $trunk_nets] { $net getName }]"
+
+# The passes kept must leave no violation and no antenna.
+foreach report $drc_reports {
+    if {[file size $report] > 0} { error "trunk repair: routing violations left in $report" }
+}
+set antennas [check_antennas]
+if {$antennas} {
+    error "trunk repair: $antennas nets over the antenna ratio"
+}
+
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+global_connect
+check_placement -verbose
+
+# timing of the result
+report_extracted 7_final
+
+write_db $layout/7_final.odb
+write_def $layout/7_final.def
+write_verilog $layout/7_final.v
