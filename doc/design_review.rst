@@ -81,8 +81,8 @@ Findings
    * - R2-1
      - high
      - one interferer between two phases is locked by several groups in turn
-     - a lock within one phase of a track of the same code, the track's early and late reach, is refused; of two tracks that meet within one phase, the higher-numbered group returns to the sweep
-     - near_tracks
+     - a lock within one phase of a track of the same code, the track's early and late reach, is refused; of two tracks that meet within one phase, the higher-numbered group returns to the sweep; a lock on a sidelobe two phases away does not keep the code's own phase from being locked
+     - near_tracks, sidelobe_pair, sidelobe_track
      - passes
    * - R2-2
      - high

@@ -560,11 +560,23 @@ Signals stay on met1 to met4. The router is given that range for every
 signal net, also in the passes that have met5 in range for the trunk. A
 signal net that such a pass still leaves with wire on met5 loses its wires
 and is routed again on met1 to met4 with the trunk held, followed by a pass
-on every layer, up to twice; the signal layer check judges the result. In
-run full25's build (record r27) this found 3 signal nets on met5 after the
-routing stage's passes and one in each of two of the ECO stage's routings,
-and the final layout has none; the mend left 41 trunk faults on 4 of 870
-nets, against release 3.0's 47 on 10.
+on every layer, up to twice; the signal layer check judges the result.
+
+The ECO stage's rounds route their changed nets with the same passes, and
+its mend keeps the best of its attempts, so its database still has trunk
+faults (66 on 5 of 738 trunk nets in run full26's build). A last stage,
+the trunk repair, takes the wires of each trunk net with a fault and routes
+it as the routing stage routes the trunk: on met4 and met5 alone, with the
+signal wires off the die and the sound trunk held. The signal nets that its
+new wires cross are routed again on met1 to met4 with the trunk held, and a
+pass on every layer, trunk first, closes the pin accesses that the held
+trunk leaves open. The stage repeats this while the faults fall, undoes a
+round that adds faults, and stops on any routing violation or antenna that
+it leaves. Its database, ``7_final``, is the one that the GDS, the views
+and the sign-off read. Some nets keep their faults even routed alone: the
+router tapers them or drops them to met1 to met3 among the held trunk in
+the north band, and routing the sound trunk nets within 10 um of the faults
+with them raised the faults to 144 on 28 nets in a trial.
 
 The ports' own trunk nets, the stubs of ``chip_clk`` and ``hclk`` from
 their pins to the root buffers, are held as blockages like the rest of the
