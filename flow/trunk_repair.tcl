@@ -15,8 +15,87 @@ set_trunk_routing $trunk_nets
 connect_supplies
 remove_fillers
 
+# Test-mode nets
+# test_mode holds these nets constant, so the timer gives them no slew
+# unless the case is taken off, and the ECO stage's repair keeps 8% of the
+# limit in hand. The sign-off read 0.766 ns at the SRAM read gate's SCE pin
+# of run full26's first layout where this timer read 0.672 ns, so a driver
+# in test_mode's buffer tree whose loads reach 0.62 ns is swapped for
+# buf_8, and its nets are routed again with the trunk held.
+proc test_mode_drivers {bar} {
+    set block [ord::get_db_block]
+    unset_case_analysis [get_ports test_mode]
+    set slow {}
+    set nets [list [$block findNet test_mode]]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            set worst 0.0
+            foreach pin [$net getITerms] {
+                if {![$pin isInputSignal]} continue
+                set sta_pin [sta::db_to_sta_pin $pin]
+                foreach property {slew_max_rise slew_max_fall} {
+                    set slew [get_property $sta_pin $property]
+                    if {$slew ne "" && $slew > $worst} { set worst $slew }
+                }
+                set cell [$pin getInst]
+                if {[regexp {^sky130_fd_sc_hd__(clk)?(buf|inv)_[0-9]+$} [[$cell getMaster] getName]]} {
+                    lappend next [[$cell findITerm [expr {[$cell findITerm X] ne "NULL" ? "X" : "Y"}]] getNet]
+                }
+            }
+            set output [$net getFirstOutput]
+            if {$worst > $bar && $output ne "NULL"} {
+                lappend slow [$output getInst] $worst
+            }
+        }
+        set nets $next
+    }
+    set_case_analysis 0 [get_ports test_mode]
+    return $slow
+}
+
 proc faulty_trunk_nets {nets} {
     lmap net $nets { if {![llength [trunk_faults $net [ord::microns_to_dbu 5]]]} continue; set net }
+}
+
+extract_with max
+set swapped {}
+foreach {cell worst} [test_mode_drivers 0.62] {
+    set master [[$cell getMaster] getName]
+    if {![regexp {^sky130_fd_sc_hd__buf_[1246]$} $master]} {
+        puts [format "test mode net: driven by %s at %.3f ns, left as %s" [$cell getName] $worst $master]
+        continue
+    }
+    $cell swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
+    puts [format "test mode net: %s at %.3f ns, %s becomes buf_8" [[[$cell findITerm X] getNet] getName] $worst [$cell getName]]
+    lappend swapped $cell
+}
+if {[llength $swapped]} {
+    set locked {}
+    foreach cell [$block getInsts] {
+        if {$cell in $swapped || [$cell getPlacementStatus] ne "PLACED"} continue
+        $cell setPlacementStatus LOCKED
+        lappend locked $cell
+    }
+    detailed_placement
+    foreach cell $locked { $cell setPlacementStatus PLACED }
+    foreach cell $swapped {
+        foreach pin [$cell getITerms] {
+            set net [$pin getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_connect
+    set_routing_layers -signal met1-met4 -clock met4-met5
+    set hold [hold_trunk $trunk_nets]
+    global_route -allow_congestion
+    detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+    release_trunk $hold
+    foreach net $trunk_nets { $net setDoNotTouch 1 }
+    detailed_route -output_drc $layout/7_final_drc_0.rpt -bottom_routing_layer met1 -top_routing_layer met5 -verbose 1 \
+        {*}$trunk_route_options
+    foreach net $trunk_nets { $net setDoNotTouch 0 }
 }
 
 # Faulty trunk nets routed again alone
@@ -31,7 +110,7 @@ proc faulty_trunk_nets {nets} {
 # other trunk nets as they were. Rounds end when the faults stop falling,
 # and a round that leaves more than it found is undone.
 set faults [count_trunk_faults $trunk_nets]
-set drc_reports {}
+set drc_reports [expr {[llength $swapped] ? [list $layout/7_final_drc_0.rpt] : {}}]
 puts "trunk repair: $faults faults on [llength [faulty_trunk_nets $trunk_nets]] of [llength $trunk_nets] trunk nets"
 for {set round 1} {$round <= 3} {incr round} {
     set faulty [faulty_trunk_nets $trunk_nets]
