@@ -14,6 +14,9 @@ foreach net $trunk_nets { $net setNonDefaultRule $trunk_rule }
 set_trunk_routing $trunk_nets
 connect_supplies
 remove_fillers
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
+set_placement_padding -masters {sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__dlclkp_4} -left 6 -right 6
 
 # Test-mode nets
 # test_mode holds these nets constant, so the timer gives them no slew
@@ -54,6 +57,43 @@ proc test_mode_drivers {bar} {
     return $slow
 }
 
+# and2_0 cells with a neighbour against their own west side
+# The earlier stages pad and2_0 on the left only, and a mirrored and2_0
+# turns that side east, where an abutting buf_1, clkbuf_1 or o21ai_0
+# breaks npc.2 (two markers in run full26, runs/r10).
+proc crowded_and_gates {} {
+    set ends [dict create]
+    set cells [[ord::get_db_block] getInsts]
+    foreach cell $cells {
+        set box [$cell getBBox]
+        dict set ends "[$box yMin] [$box xMax] east" 1
+        dict set ends "[$box yMin] [$box xMin] west" 1
+    }
+    set crowded {}
+    foreach cell $cells {
+        if {[[$cell getMaster] getName] ne "sky130_fd_sc_hd__and2_0"} continue
+        set box [$cell getBBox]
+        if {[$cell getOrient] in {R0 MX}} {
+            set key "[$box yMin] [$box xMin] east"
+        } else {
+            set key "[$box yMin] [$box xMax] west"
+        }
+        if {[dict exists $ends $key]} { lappend crowded $cell }
+    }
+    return $crowded
+}
+
+# nets with loops or opens by metal alone
+proc faulty_wiring {} {
+    with_output_to_variable text { set count [check_wiring -verbose] }
+    set nets [dict create]
+    foreach line [split $text "\n"] {
+        if {[regexp {^(Loop|Open|Dead|Ring|Joint)\S*\s+(\S+)} $line -> kind name]} { dict set nets $name 1 }
+    }
+    if {$count && ![dict size $nets]} { error "trunk repair: check_wiring found $count faults and named no net" }
+    return [dict keys $nets]
+}
+
 proc faulty_trunk_nets {nets} {
     lmap net $nets { if {![llength [trunk_faults $net [ord::microns_to_dbu 5]]]} continue; set net }
 }
@@ -70,21 +110,32 @@ foreach {cell worst} [test_mode_drivers 0.62] {
     puts [format "test mode net: %s at %.3f ns, %s becomes buf_8" [[[$cell findITerm X] getNet] getName] $worst [$cell getName]]
     lappend swapped $cell
 }
-if {[llength $swapped]} {
+set crowded [crowded_and_gates]
+puts "npc: [llength $crowded] and2_0 cells with a neighbour against their west side"
+set moved [concat $swapped $crowded]
+if {[llength $moved]} {
     set locked {}
     foreach cell [$block getInsts] {
-        if {$cell in $swapped || [$cell getPlacementStatus] ne "PLACED"} continue
+        if {$cell in $moved || [$cell getPlacementStatus] ne "PLACED"} continue
         $cell setPlacementStatus LOCKED
         lappend locked $cell
     }
+    # both sides for the cells moved here, the left alone for the check
+    set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1 -right 1
     detailed_placement
+    set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1 -right 0
     foreach cell $locked { $cell setPlacementStatus PLACED }
-    foreach cell $swapped {
-        foreach pin [$cell getITerms] {
-            set net [$pin getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-            odb::dbWire_destroy [$net getWire]
-        }
+    set left [llength [crowded_and_gates]]
+    if {$left} { error "trunk repair: $left and2_0 cells still crowded" }
+}
+
+# Nets that lose their wires here are routed with the whole trunk held, and
+# a pass on every layer, trunk first, then closes the pin accesses that the
+# held trunk leaves open.
+proc route_again {nets trunk_nets report} {
+    global trunk_route_options
+    foreach net $nets {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
     global_connect
     set_routing_layers -signal met1-met4 -clock met4-met5
@@ -93,9 +144,33 @@ if {[llength $swapped]} {
     detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
     release_trunk $hold
     foreach net $trunk_nets { $net setDoNotTouch 1 }
-    detailed_route -output_drc $layout/7_final_drc_0.rpt -bottom_routing_layer met1 -top_routing_layer met5 -verbose 1 \
+    detailed_route -output_drc $report -bottom_routing_layer met1 -top_routing_layer met5 -verbose 1 \
         {*}$trunk_route_options
     foreach net $trunk_nets { $net setDoNotTouch 0 }
+}
+
+# Reset tree nets with loops on li1 at set pins, which break the mcon
+# length rule (ct.1_b), are routed again as well, up to three times.
+set trunk_names [dict create]
+foreach net $trunk_nets { dict set trunk_names [$net getName] 1 }
+set open_nets {}
+foreach cell $moved {
+    foreach pin [$cell getITerms] {
+        set net [$pin getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $trunk_names [$net getName]]} continue
+        lappend open_nets $net
+    }
+}
+set drc_reports {}
+for {set pass 0} {$pass < 3} {incr pass} {
+    set rewired [faulty_wiring]
+    puts "wiring $pass: [llength $rewired] nets with loops or opens $rewired"
+    foreach name $rewired { lappend open_nets [$block findNet $name] }
+    set open_nets [lsort -unique $open_nets]
+    if {![llength $open_nets]} break
+    route_again $open_nets $trunk_nets $layout/7_final_drc_0.rpt
+    set drc_reports [list $layout/7_final_drc_0.rpt]
+    set open_nets {}
 }
 
 # Faulty trunk nets routed again alone
@@ -110,7 +185,6 @@ if {[llength $swapped]} {
 # other trunk nets as they were. Rounds end when the faults stop falling,
 # and a round that leaves more than it found is undone.
 set faults [count_trunk_faults $trunk_nets]
-set drc_reports [expr {[llength $swapped] ? [list $layout/7_final_drc_0.rpt] : {}}]
 puts "trunk repair: $faults faults on [llength [faulty_trunk_nets $trunk_nets]] of [llength $trunk_nets] trunk nets"
 for {set round 1} {$round <= 3} {incr round} {
     set faulty [faulty_trunk_nets $trunk_nets]
@@ -149,10 +223,12 @@ if {[file exists $layout/7_final_drc_met5.rpt]} { lappend drc_reports $layout/7_
 foreach net $trunk_nets { $net setDoNotTouch 0 }
 puts "trunk repair: [count_trunk_faults $trunk_nets] faults left on [lmap net [faulty_trunk_nets $trunk_nets] { $net getName }]"
 
-# The passes kept must leave no violation and no antenna.
+# The passes kept must leave no violation, no antenna and no loop.
 foreach report $drc_reports {
     if {[file size $report] > 0} { error "trunk repair: routing violations left in $report" }
 }
+set rewired [faulty_wiring]
+if {[llength $rewired]} { error "trunk repair: loops or opens left on $rewired" }
 set antennas [check_antennas]
 if {$antennas} {
     error "trunk repair: $antennas nets over the antenna ratio"
