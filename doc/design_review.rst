@@ -654,7 +654,7 @@ through the locked testbench.
    * - RG-6
      - medium
      - each group's rows spread over taps 4 to 6 in run ring1, so the copy rule turned the 8 row gates into 47 gate instances, and the trunk check found 14 faults on 816 trunk nets, 12 of them on copies of row gates (full19: 2 faults on 645 nets)
-     - keep each group's rows in one tap with a placement region, or exempt the row gates from copying; not done in release 3.0. From commit 638db2f the ECO stage legalizes gate copies with six free sites on each side and the trunk mend keeps its attempt with the fewest faults: run full25 (record r27) has no fault on a row gate copy, but 41 on 4 other trunk nets, and the copies stay
+     - keep each group's rows in one tap with a placement region, or exempt the row gates from copying; not done in release 3.0. From commit 638db2f the ECO stage legalizes gate copies with six free sites on each side and the trunk mend keeps its attempt with the fewest faults: run full25 (record r27) has no fault on a row gate copy, but 41 on 4 other trunk nets. Run full28 (record r28), with the trunk repair stage from commit a4e45ee, has 27 faults on 4 trunk nets, one of them the tree net of gate copy 28, which was not traced to its gate, and the copies stay
      - make check-trunk
      - open
    * - RG-7

@@ -564,7 +564,7 @@ on every layer, up to twice; the signal layer check judges the result.
 
 The ECO stage's rounds route their changed nets with the same passes, and
 its mend keeps the best of its attempts, so its database still has trunk
-faults (66 on 5 of 738 trunk nets in run full26's build). A last stage,
+faults (66 on 5 of 738 trunk nets in run full28's build). A last stage,
 the trunk repair, takes the wires of each trunk net with a fault and routes
 it as the routing stage routes the trunk: on met4 and met5 alone, with the
 signal wires off the die and the sound trunk held. The signal nets that its
@@ -577,6 +577,18 @@ and the sign-off read. Some nets keep their faults even routed alone: the
 router tapers them or drops them to met1 to met3 among the held trunk in
 the north band, and routing the sound trunk nets within 10 um of the faults
 with them raised the faults to 144 on 28 nets in a trial.
+
+The same stage mends three things that the ECO stage's database can leave
+and that only the sign-off's decks and timer see. A driver in test_mode's
+buffer tree whose loads reach 0.62 ns on the extracted wires, with the case
+taken off, becomes a buf_8, since the sign-off read 14% more than the flow
+at such an SCE pin. An and2_0 with a cell against its own west side, which
+a mirrored and2_0 turns east, past the one site of padding that the earlier
+stages give on its left, is legalized again with a site on each side
+(npc.2). Nets on which ``check_wiring`` finds a loop or open, such as reset
+tree nets with li1 loops at set pins (ct.1_b), are routed again with the
+trunk held, together with the nets of the moved cells. The stage stops on
+any loop, routing violation or antenna that it leaves.
 
 The ports' own trunk nets, the stubs of ``chip_clk`` and ``hclk`` from
 their pins to the root buffers, are held as blockages like the rest of the

@@ -72,6 +72,10 @@ r27 5b0eb3b eco       n/a       n/a      n/a       n/a      n/a 47.6%        w2:
 r27 638db2f eco       n/a       n/a      n/a       n/a      n/a 47.6%        w3: mend keeps its best attempt, trunk 41 faults on 4 nets
 r27 trial   eco       n/a       n/a      n/a       n/a      n/a 47.6%        w4: trunk-first best round; hclk skew 0.417 ns, not kept
 s25 638db2f signoff   +0.381 so n/a      +0.144 so n/a      0   47.6%        full25: SIGNOFF PASS, signal layers pass, not released
+r28 fb879f6 eco       n/a       n/a      n/a       n/a      n/a 47.5%        l1: refusal within one phase, new layout; trunk 66 faults on 5
+s26 a3ae1f8 signoff   +0.883 so n/a      +0.136 so n/a      8   47.5%        full26: trunk repair 27 faults; SIGNOFF FAIL, SCE slew, npc.2, ct.1_b
+s27 2572274 signoff   n/a       n/a      n/a       n/a      n/a 47.5%        full27: test-mode drivers to buf_8, electrical passes; stopped
+s28 6b6a983 signoff   +0.877 so n/a      +0.136 so n/a      0   47.5%        full28: SIGNOFF PASS, trunk 27 on 4 nets, skew 0.544 ns, not released
 === ======= ========= ========= ======== ========= ======== === ============ ==============================================
 
 b01 and b02 ran on the 3300 x 1650 um placement at LANES = 32. b03 and b04

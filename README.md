@@ -11,75 +11,55 @@ control, code loading and interference reports are on AHB-Lite.
 
 ![routed layout](doc/layout.png)
 
-The picture shows the routed layout of release 3.0, sign-off run full23
-(runs/r24, commit cd46ae4): six buffer macros in two rows with the read
-channel and the met5 clock trunk between them, the code bank at the
-north-west, the lane groups and the detector in the north band, and the
-canceller at the east end of the read channel.
+The picture shows the routed layout of sign-off run full28 (runs/r28,
+commit 6b6a983): six buffer macros in two rows with the read channel and
+the met5 clock trunk between them, the code bank at the north-west, the
+lane groups and the detector in the north band, and the canceller at the
+east end of the read channel.
 
 ## Status
 
-Release 3.0 is commit cd46ae4, rebuilt by `make signoff`. It folds
-release 2.2 into the sources (rtl/, model/ and tb/ carry the ON_MISSED and
-MISSED interrupt, and tb/ is release 2.2's testbench, the locked one), puts
-the registers that load only under a condition behind clock gates of their
-own, and makes the correlator stream delay a ring of gated rows
-(Specification document, Clock gating and scan, Correlator stream). Run
-full23 (`make signoff` with `--record`, a clean clone of cd46ae4 with run
-ring1's build up to the routing stage, whose stage stamps match) ended
-**SIGNOFF PASS**: 28 checks passed, with 118.7 mW on the workload against
-the goal of 125.0 mW and setup slack +0.424 ns at ss. The release run
-(`--release`, on full23's build with its recorded figures) ended
-**SIGNOFF PASS** with 29 checks, record 20 of 20. Among the
-own checks the trunk check and the transition report failed, and the
-release targets passed only with the misses below listed.
+The detector refuses a sweep candidate, and makes two tracks of one code
+meet, within one phase, the reach of a track's early and late lanes
+(Specification document, Decisions). Release 3.0 refused within two, so
+that a lock on a sidelobe two phases from a foreign code's own phase kept
+the code from being tracked and blanked until the sweep came round. The
+cases sidelobe_pair and sidelobe_track fail on release 3.0's detector and
+pass on the current one (runs/r28, Verification document).
 
-Release 3.0's misses: chip_clk skew at ss 0.557 ns against 0.50 ns; trunk
-check 47 faults on 10 of 892 trunk nets, 30 of them on copies of the ring's
-row gates (Design review document, RG-6); clock nets above the leaf buffers
-0.481 ns against 0.40 ns, 41 of 2,772 pins over; hold buffers 3,040 against
-release 2.2's 1,910 and the target of 1,000; latest chip_clk register at
-ss 6.268 ns against the listed 5.942 ns (runs/r24).
+The layout was built again from synthesis for this RTL. The flow adds a
+last stage on the ECO stage's database, the trunk repair (Floorplan
+document, Trunk routing): trunk nets with faults are routed again alone on
+met4 and met5, drivers in test_mode's buffer tree that come near the slew
+limit become buf_8, and-gates that a mirrored placement left without room
+on one side are moved (npc.2), and nets with wiring loops (ct.1_b) are
+routed again. GDS, views and the sign-off read its database, ``7_final``.
 
-The flow at the current commit differs from release 3.0's in the ECO
-stage and in the routing passes around the clock trunk (Floorplan
-document, Wire and driver figures, Trunk routing, Tap balance):
+Run full28 (`make signoff` with `--record`, a clean clone of 6b6a983 with
+the build of run l1, whose stage stamps match) ended **SIGNOFF PASS** with
+28 checks, 118.20 mW on the workload against the goal of 125.0 mW, setup
+slack +0.877 ns at ss and hold slack +0.136 ns. DRC, LVS, antennas and IR
+drop (0.11%) are clean, and the lane runs (26), the long bench run, the
+clock ratio runs (13), the grade, constant-register, scan, four-state and
+view checks pass. `make release-targets` passes with these misses listed in
+`signoff/pending`:
 
-- clock nets above the leaf buffers that are over 0.36 ns on extracted
-  wires get a copy of their driver (from 2551673), legalized with six free
-  sites on each side of a clock gate;
-- every signal net is routed on met1 to met4: the router gets that range
-  for each signal net in every pass, and a signal net that a pass with met5
-  in range still leaves on met5 is routed again below it;
-- the trunk mend routes the faulty trunk nets with the signal nets beside
-  them set aside, routes those after it with the trunk held, and keeps the
-  wires of its attempt with the fewest trunk faults;
-- early hclk leaves get delay stages, as early chip_clk leaves do.
+- Trunk check: 27 faults on 4 of 738 trunk nets, against a requirement of
+  zero (full25: 41 on 4; release 3.0: 47 on 10).
+- chip_clk skew at ss: 0.544 ns against 0.50 ns. This is worse than
+  full25's 0.528 ns: the ECO stage's database had 0.442 ns, and the trunk
+  repair's new route of `chip_clk_tap_10` made that tap's registers about
+  0.1 ns later.
+- Hold buffers: 2,065 against release 2.2's 1,910 and the target of 1,000
+  (full25: 3,255; release 3.0: 3,040).
 
-Its build, run full25 (`make signoff` with `--record` on a clean clone of
-638db2f, runs/r27), ended **SIGNOFF PASS** with 28 checks, 118.91 mW and
-setup slack +0.381 ns. Among the own checks the signal layer check passes,
-and the trunk check fails with 41 faults on 4 of 870 trunk nets (release
-3.0: 47 on 10). The release targets pass with the misses below listed in
-`signoff/pending`, each with full25's figure and cause:
-
-- Trunk check: 41 faults, 35 of them on two nets with met1 and met2 wire
-  in the north band (`clknet_leaf_0_chip_clk_tap_11`,
-  `clknet_7_1__f_hclk_root`).
-- chip_clk skew at ss: 0.528 ns against 0.50 ns (release 3.0: 0.557 ns).
-- Latest chip_clk register at ss: 5.962 ns against 5.942 ns (release 3.0:
-  6.268 ns).
-- Hold buffers: 3,255 against release 2.2's 1,910 and the target of 1,000
-  (release 3.0: 3,040).
-
-full25 met the hclk skew target (0.326 ns) and every transition class
-(clock nets above the leaves 0.365 ns, data 0.680 ns). Against release
-3.0 four of its figures are worse: hold buffers (above), setup slack
-(+0.381 against +0.424 ns), power (118.91 against 118.70 mW) and the worst
-data transition (0.680 against 0.669 ns), the last three within their
-targets (runs/r27, Against release 3.0). full25 is not released: release
-3.0 stays the release, and `runs/signoff.csv` and the picture keep its
-figures.
+full28 meets the other release targets, among them the latest chip_clk
+register (5.912 ns against 5.942 ns, which full25 missed), hclk skew
+(0.283 ns), clock nets above the leaves (0.372 ns) and the worst data
+transition (0.685 ns, full25 0.680 ns). `runs/signoff.csv` and the picture
+hold full28's figures. No release run (`--release`) was made of full28, so
+release 3.0 is the last release, and the Integration notes give its
+figures. Its detector has the refusal within two phases.
 
 | release | commit | change | every own check passed | rebuilt by |
 |---|---|---|---|---|
@@ -99,6 +79,36 @@ against this later testbench. The RTL was frozen at commit 3a0f222 and
 changed after it by releases 1.2, 2.0, 2.2 and 3.0.
 Release 3.0's first layout, run full19 (commit 66f35e1, record r23), had
 the gates without the ring and drew 126.19 mW.
+
+## Results of run full28
+
+From run full28 (`make signoff`, commit 6b6a983, runs/r28), against run
+full25 (the flow before the trunk repair, release 3.0's RTL, runs/r27) and
+release 3.0 (full23). Every figure through a macro rests on the SRAMs'
+typical-only views and is an estimate.
+
+| figure | target | release 3.0 (full23) | full25 | full28 | source |
+|---|---|---|---|---|---|
+| power on the workload | at most 125.0 mW | 118.70 mW | 118.91 mW | 118.20 mW, estimate | sign-off `power`, goal |
+| setup slack at ss | at least +0.30 ns | +0.424 ns | +0.381 ns | +0.877 ns | sign-off `slack`, goal |
+| hold slack, worst corner | met | +0.142 ns | +0.144 ns | +0.136 ns | sign-off `slack` |
+| trunk faults | zero | 47 on 10 of 892 nets | 41 on 4 of 870 | 27 on 4 of 738 (open) | `make check-trunk` |
+| chip_clk skew at ss | at most 0.50 ns | 0.557 ns | 0.528 ns | 0.544 ns (open) | `make clock-report` |
+| hclk skew at ss | at most 0.40 ns | 0.242 ns | 0.326 ns | 0.283 ns | `make clock-report` |
+| latest chip_clk register at ss | no later than 5.942 ns | 6.268 ns | 5.962 ns | 5.912 ns | `make clock-report` |
+| clock nets above the leaf buffers at ss | within 0.40 ns | 0.481 ns | 0.365 ns | 0.372 ns | `make transition-report` |
+| worst data transition at ss | at most 0.70 ns | 0.669 ns | 0.680 ns | 0.685 ns | `make transition-report` |
+| hold buffers in the layout | no more than 1,910 (1,000 listed) | 3,040 | 3,255 | 2,065 (open) | `make hold-classes` |
+| signal layers | met1 to met4 | pass | pass | pass | `make check-layers` |
+| chip_clk insertion min to max, ss / tt / ff | figure | 5.711-6.268 / 3.086-3.349 / 2.043-2.217 ns | 5.433-5.962 / 2.927-3.211 / 1.929-2.131 ns | 5.368-5.912 / 2.888-3.180 / 1.906-2.096 ns | `make clock-report` |
+| hclk skew, tt / ff | figure | 0.154 / 0.114 ns | 0.134 / 0.094 ns | 0.136 / 0.107 ns | `make clock-report` |
+| power by group: macros, clock network, registers, hold buffers, other | figure | 52.2, 20.6, 19.1, 0.5, 26.4 mW | 52.2, 20.4, 19.1, 0.6, 26.6 mW | 52.2, 19.1, 19.2, 0.5, 27.2 mW | `make power-groups` |
+| synthesized cells; cell area; wire length | figure | 44,178; 722,926 um2; 3.25 m | 44,185; 726,367 um2; 3.27 m | 43,917; 720,480 um2; 3.32 m | sign-off `size`, `placement`, `routing` |
+| scan chains | figure | 8, hclk chain 4 of 1,079 flops | 8, hclk chain 4 of 1,079 | 8, hclk chain 4 of 1,079, others 1,437 and 1,438 | `make scan-sim-final` |
+| chip_clk to out_valid, ff / tt / ss views | figure | n/a | 2.583 / 3.946 / 7.420 ns | 2.495 / 3.829 / 7.226 ns | `make check-views` |
+| throughput, latency | 80 Mchip/s, at most 528 cycles | 80.0 Mchip/s, 524 cycles | 80.0 Mchip/s, 524 cycles | 80.0 Mchip/s, 524 cycles | bench, sign-off goals |
+| bench, coverage, mutants | pass | pass: 99.93%, 98.07%, 29/30 and 18/20 | pass: 99.93%, 98.07% | pass: 99.93%, 98.07%, 29/30 and 18/20 | sign-off |
+| DRC, LVS, antennas, IR drop | clean, 3% | clean, 0.11% | clean, 0.11% | clean, 0.11% | sign-off |
 
 ## Release 3.0 results
 
@@ -210,8 +220,8 @@ It runs the bench, coverage and mutants through the sign-off command, then
 synthesis and placement, the early sign-off on the placed DEF, the floorplan
 and scan checks, the scan shift simulation, the four-state reset
 simulation, the grade check, the check for constant flip-flops and the
-equivalence proof. `make gds views` builds through the GDS and the hand-off
-views. `make signoff` builds everything from the RTL, runs the project's own
+equivalence proof. `make gds views` builds through the ECO stage, the trunk repair stage
+(`make trunk-repair`), the GDS and the hand-off views. `make signoff` builds everything from the RTL, runs the project's own
 checks (trunk, signal layers, grade, constant registers, scan shift on the
 placed and the final netlist, four-state reset, views), the other lane
 counts, the long bench run and the clock ratio runs, and the whole sign-off, and then writes the
