@@ -2,6 +2,7 @@ source flow/setup.tcl
 source flow/trunk_routing.tcl
 source scripts/clock_trace.tcl
 source flow/reports.tcl
+source flow/clock_balance.tcl
 read_db $layout/6_final.odb
 set ::clock_tree_built 1
 read_sdc $flow_sdc
@@ -184,6 +185,9 @@ for {set pass 0} {$pass < 3} {incr pass} {
 # leaves open. Only the nets near the faults move, so a round leaves the
 # other trunk nets as they were. Rounds end when the faults stop falling,
 # and a round that leaves more than it found is undone.
+extract_with max
+set spine_cells [lmap cell [$block getInsts] { if {![regexp {^chip_clk_spine_[0-9]+_buffer$} [$cell getName]]} continue; set cell }]
+set spine_latencies [lmap cell $spine_cells { mean_latency [[$cell findITerm X] getNet] 200 }]
 set faults [count_trunk_faults $trunk_nets]
 puts "trunk repair: $faults faults on [llength [faulty_trunk_nets $trunk_nets]] of [llength $trunk_nets] trunk nets"
 for {set round 1} {$round <= 3} {incr round} {
@@ -217,6 +221,47 @@ for {set round 1} {$round <= 3} {incr round} {
     set drc_reports [list $layout/7_final_drc_$round.rpt]
     if {$faults == $before} break
 }
+# Tap balance kept
+# A faulty trunk net that was tapered on met1 and met2 weighs more once it is
+# routed at double width on met4 and met5: in run full28 the new route of
+# chip_clk_tap_10 put that tap's registers 0.1 ns later and raised the
+# chip_clk skew from 0.442 to 0.544 ns. A spine whose mean latency rose by
+# half a stage or more loses as many of the ECO stage's delay stages in
+# front of it as make up the rise, and its input net is routed again, trunk
+# first.
+extract_with max
+foreach net $trunk_nets { $net setDoNotTouch 0 }
+set removed 0
+foreach cell $spine_cells before $spine_latencies {
+    set after [mean_latency [[$cell findITerm X] getNet] 200]
+    set stages [stages_in_front [$cell findITerm A] chip_clk_delay_*_buffer]
+    if {![llength $stages]} continue
+    set delay [expr {[tcl::mathop::+ {*}[lmap stage $stages { stage_delay_of $stage }]] / [llength $stages]}]
+    set count [expr {min([llength $stages], int(round(($after - $before) / $delay)))}]
+    puts [format "tap balance: %s from %.3f to %.3f ns, stages of %.3f ns, %d taken out" [$cell getName] $before $after $delay [expr {max($count, 0)}]]
+    for {set index 0} {$index < $count} {incr index} {
+        [[[[$cell findITerm A] getNet] getFirstOutput] getInst] setDoNotTouch 0
+        remove_delay_stage [$cell findITerm A]
+        incr removed
+    }
+    if {$count > 0} {
+        set net [[$cell findITerm A] getNet]
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+}
+if {$removed} {
+    set trunk_nets [trunk_nets $block {chip_clk hclk}]
+    foreach net $trunk_nets {
+        $net setNonDefaultRule $trunk_rule
+        $net setDoNotTouch 0
+    }
+    set_trunk_routing $trunk_nets
+    route_open_trunk $trunk_nets $trunk_rule $layout/7_final_trunk_drc.rpt
+    route_again {} $trunk_nets $layout/7_final_drc_balance.rpt
+    set drc_reports [list $layout/7_final_drc_balance.rpt]
+    puts "tap balance: $removed stages taken out, [count_trunk_faults $trunk_nets] trunk faults"
+}
+
 file delete $layout/7_final_drc_met5.rpt
 keep_signals_below_met5 $trunk_nets $layout/7_final_drc_met5.rpt $trunk_route_options
 if {[file exists $layout/7_final_drc_met5.rpt]} { lappend drc_reports $layout/7_final_drc_met5.rpt }
