@@ -576,7 +576,13 @@ it leaves. Its database, ``7_final``, is the one that the GDS, the views
 and the sign-off read. Some nets keep their faults even routed alone: the
 router tapers them or drops them to met1 to met3 among the held trunk in
 the north band, and routing the sound trunk nets within 10 um of the faults
-with them raised the faults to 144 on 28 nets in a trial.
+with them raised the faults to 144 on 28 nets in a trial. A net routed
+again at double width on met4 and met5 weighs more than the tapered wire it
+replaces: in run full28 the new route of ``chip_clk_tap_10`` put that tap's
+registers 0.1 ns later and the chip_clk skew went from 0.442 to 0.544 ns.
+The stage therefore reads each spine's mean latency before and after its
+rounds, and a spine whose latency rose by half a stage or more loses as
+many of the tap balance's delay stages in front of it.
 
 The same stage mends three things that the ECO stage's database can leave
 and that only the sign-off's decks and timer see. A driver in test_mode's

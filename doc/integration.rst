@@ -10,9 +10,9 @@ edge, feeds it over its met5 straps, and clocks it with ``chip_clk`` and
 Views
 -----
 
-Every view is written from the database of the ECO stage
-(``build/layout/6_final.odb``), whose DEF is the layout that sign-off
-judges.
+Every view is written from the database of the trunk repair stage, the
+last one (``build/layout/7_final.odb``), whose DEF is the layout that
+sign-off judges.
 ``make views`` builds them into ``build/views``, and ``make check-views``
 fails if one is missing or empty, if a Liberty view is not in its corner's
 order (clock to ``out_valid`` must rise from ff to tt to ss), if the macro

@@ -89,7 +89,8 @@ run    commit  layout                                            result
 ====== ======= ================================================= ==========================================
 full26 a3ae1f8 trunk repair, faulty trunk nets alone             SIGNOFF FAIL: electrical, drc
 full27 2572274 full26 and test-mode drivers to buf_8             electrical passes; stopped in drc
-full28 6b6a983 full27, crowded and2_0 moved, loops routed again  see below
+full28 6b6a983 full27, crowded and2_0 moved, loops routed again  SIGNOFF PASS; chip_clk skew 0.544 ns
+full29 a21e3d1 full28 and the spine stage taken out               SIGNOFF PASS; chip_clk skew 0.441 ns
 ====== ======= ================================================= ==========================================
 
 full26 failed two checks::
@@ -136,15 +137,39 @@ taken out of ``signoff/pending``, since full28 meets it (5.912 ns)::
    release_targets: pass         worst data transition at ss, ns: 0.685 against <= 0.7
    release_targets: pass         latest chip_clk register at ss, ns: 5.912 against <= 5.942
 
+full29
+------
+
+full28's chip_clk skew, 0.544 ns, was worse than full25's 0.528 ns. On l1's
+ECO database, before the repair, the clock report gave 0.442 ns (5.366 to
+5.809 ns). The repair's new route of ``chip_clk_tap_10``, which had 17
+faults with 361 um of met2 wire, weighed more at double width on met4 and
+met5 and put that tap's registers about 0.1 ns later (tap buffer output
+4.339 to 4.479 ns, leaf 4.807 to 5.024 ns), and full28's latest register,
+``u_ingress.line_sum_q[616]``, is behind it. The stage now takes out the
+delay stages in front of a spine that its rounds made later by half a stage
+or more (a21e3d1): one stage of 0.211 ns in front of ``chip_clk_spine_10``,
+whose mean latency had gone from 6.017 to 6.231 ns. full29 ended **SIGNOFF
+PASS** with the same sign-off figures as full28 (118.20 mW, +0.877 ns,
++0.136 ns), and ``make release-targets`` passed::
+
+   release_targets: miss, listed hold buffers in the layout: 2065 against <= 1000
+   release_targets: pass         chip_clk skew at ss, ns: 0.441 against <= 0.5
+   release_targets: pass         latest chip_clk register at ss, ns: 5.809 against <= 5.942
+   release_targets: every target met or listed
+
+The chip_clk skew row leaves ``signoff/pending``. Among the own checks
+only the trunk check failed (27 faults on 4 of 737 nets).
+
 Against full25
 --------------
 
 ==================================== ====================== ======================
-figure                               full25 (638db2f)       full28 (6b6a983)
+figure                               full25 (638db2f)       full29 (a21e3d1)
 ==================================== ====================== ======================
-trunk check                          41 faults on 4 of 870  27 faults on 4 of 738
-chip_clk skew at ss (0.50 ns)        0.528 ns               0.544 ns
-latest chip_clk register (5.942 ns)  5.962 ns               5.912 ns
+trunk check                          41 faults on 4 of 870  27 faults on 4 of 737
+chip_clk skew at ss (0.50 ns)        0.528 ns               0.441 ns
+latest chip_clk register (5.942 ns)  5.962 ns               5.809 ns
 hclk skew at ss (0.40 ns)            0.326 ns               0.283 ns
 clock nets above the leaves (0.40)   0.365 ns               0.372 ns
 worst data transition (0.70 ns)      0.680 ns               0.685 ns
@@ -154,17 +179,12 @@ setup slack at ss (+0.30 ns)         +0.381 ns              +0.877 ns
 hold slack, worst corner             +0.144 ns              +0.136 ns
 ==================================== ====================== ======================
 
-One listed miss is worse than its listed figure: the chip_clk skew, 0.544
-against 0.528 ns. On l1's ECO database, before the trunk repair, the clock
-report gave 0.442 ns (5.366 to 5.809 ns), within the 0.50 ns target. The
-repair's new route of ``chip_clk_tap_10``, which had 17 faults with 361 um
-of met2 wire, put that tap's registers about 0.1 ns later, and the latest
-register of full28 (``u_ingress.line_sum_q[616]``) is behind it. Without the
-repair the trunk would have 66 faults, more than full25's 41. No run tried a
-balance of the repaired tap. The other figures that full25 met are met,
-the worst data transition (0.685 ns) and the hold slack within their targets
-though a little worse than full25's.
+Every target that full25 met is met. The two listed misses, trunk faults
+and hold buffers, are below their listed figures, and the chip_clk skew and
+latest register, listed for full25, are met. Three met figures are a little
+worse than full25's: the clock nets above the leaves, the worst data
+transition and the hold slack.
 
-What was not run: no release run (``--release``) of full28, and no trial of
+What was not run: no release run (``--release``) of full29, and no trial of
 the sidelobe cases on a netlist other than the sign-off's own gate-level
 runs of ``design.json``.

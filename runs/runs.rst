@@ -76,6 +76,7 @@ r28 fb879f6 eco       n/a       n/a      n/a       n/a      n/a 47.5%        l1:
 s26 a3ae1f8 signoff   +0.883 so n/a      +0.136 so n/a      8   47.5%        full26: trunk repair 27 faults; SIGNOFF FAIL, SCE slew, npc.2, ct.1_b
 s27 2572274 signoff   n/a       n/a      n/a       n/a      n/a 47.5%        full27: test-mode drivers to buf_8, electrical passes; stopped
 s28 6b6a983 signoff   +0.877 so n/a      +0.136 so n/a      0   47.5%        full28: SIGNOFF PASS, trunk 27 on 4 nets, skew 0.544 ns, not released
+s29 a21e3d1 signoff   +0.877 so n/a      +0.136 so n/a      0   47.5%        full29: SIGNOFF PASS, spine stage out, skew 0.441 ns, not released
 === ======= ========= ========= ======== ========= ======== === ============ ==============================================
 
 b01 and b02 ran on the 3300 x 1650 um placement at LANES = 32. b03 and b04

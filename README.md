@@ -11,8 +11,8 @@ control, code loading and interference reports are on AHB-Lite.
 
 ![routed layout](doc/layout.png)
 
-The picture shows the routed layout of sign-off run full28 (runs/r28,
-commit 6b6a983): six buffer macros in two rows with the read channel and
+The picture shows the routed layout of sign-off run full29 (runs/r28,
+commit a21e3d1): six buffer macros in two rows with the read channel and
 the met5 clock trunk between them, the code bank at the north-west, the
 lane groups and the detector in the north band, and the canceller at the
 east end of the read channel.
@@ -32,10 +32,10 @@ last stage on the ECO stage's database, the trunk repair (Floorplan
 document, Trunk routing): trunk nets with faults are routed again alone on
 met4 and met5, drivers in test_mode's buffer tree that come near the slew
 limit become buf_8, and-gates that a mirrored placement left without room
-on one side are moved (npc.2), and nets with wiring loops (ct.1_b) are
-routed again. GDS, views and the sign-off read its database, ``7_final``.
+on one side are moved (npc.2), nets with wiring loops (ct.1_b) are routed
+again, and a spine that the new trunk routes made later loses delay stages. GDS, views and the sign-off read its database, ``7_final``.
 
-Run full28 (`make signoff` with `--record`, a clean clone of 6b6a983 with
+Run full29 (`make signoff` with `--record`, a clean clone of a21e3d1 with
 the build of run l1, whose stage stamps match) ended **SIGNOFF PASS** with
 28 checks, 118.20 mW on the workload against the goal of 125.0 mW, setup
 slack +0.877 ns at ss and hold slack +0.136 ns. DRC, LVS, antennas and IR
@@ -44,20 +44,18 @@ clock ratio runs (13), the grade, constant-register, scan, four-state and
 view checks pass. `make release-targets` passes with these misses listed in
 `signoff/pending`:
 
-- Trunk check: 27 faults on 4 of 738 trunk nets, against a requirement of
+- Trunk check: 27 faults on 4 of 737 trunk nets, against a requirement of
   zero (full25: 41 on 4; release 3.0: 47 on 10).
-- chip_clk skew at ss: 0.544 ns against 0.50 ns. This is worse than
-  full25's 0.528 ns: the ECO stage's database had 0.442 ns, and the trunk
-  repair's new route of `chip_clk_tap_10` made that tap's registers about
-  0.1 ns later.
 - Hold buffers: 2,065 against release 2.2's 1,910 and the target of 1,000
   (full25: 3,255; release 3.0: 3,040).
 
-full28 meets the other release targets, among them the latest chip_clk
-register (5.912 ns against 5.942 ns, which full25 missed), hclk skew
-(0.283 ns), clock nets above the leaves (0.372 ns) and the worst data
-transition (0.685 ns, full25 0.680 ns). `runs/signoff.csv` and the picture
-hold full28's figures. No release run (`--release`) was made of full28, so
+full29 meets the other release targets, among them the chip_clk skew
+(0.441 ns) and the latest chip_clk register (5.809 ns against 5.942 ns),
+both of which full25 missed, the hclk skew (0.283 ns), the clock nets above
+the leaves (0.372 ns) and the worst data transition (0.685 ns, full25 0.680
+ns). `runs/signoff.csv` and the picture hold full29's figures. Run full28,
+at 6b6a983 without the spine step, had a chip_clk skew of 0.544 ns
+(runs/r28). No release run (`--release`) was made of full29, so
 release 3.0 is the last release, and the Integration notes give its
 figures. Its detector has the refusal within two phases.
 
@@ -80,27 +78,27 @@ changed after it by releases 1.2, 2.0, 2.2 and 3.0.
 Release 3.0's first layout, run full19 (commit 66f35e1, record r23), had
 the gates without the ring and drew 126.19 mW.
 
-## Results of run full28
+## Results of run full29
 
-From run full28 (`make signoff`, commit 6b6a983, runs/r28), against run
+From run full29 (`make signoff`, commit a21e3d1, runs/r28), against run
 full25 (the flow before the trunk repair, release 3.0's RTL, runs/r27) and
 release 3.0 (full23). Every figure through a macro rests on the SRAMs'
 typical-only views and is an estimate.
 
-| figure | target | release 3.0 (full23) | full25 | full28 | source |
+| figure | target | release 3.0 (full23) | full25 | full29 | source |
 |---|---|---|---|---|---|
 | power on the workload | at most 125.0 mW | 118.70 mW | 118.91 mW | 118.20 mW, estimate | sign-off `power`, goal |
 | setup slack at ss | at least +0.30 ns | +0.424 ns | +0.381 ns | +0.877 ns | sign-off `slack`, goal |
 | hold slack, worst corner | met | +0.142 ns | +0.144 ns | +0.136 ns | sign-off `slack` |
-| trunk faults | zero | 47 on 10 of 892 nets | 41 on 4 of 870 | 27 on 4 of 738 (open) | `make check-trunk` |
-| chip_clk skew at ss | at most 0.50 ns | 0.557 ns | 0.528 ns | 0.544 ns (open) | `make clock-report` |
+| trunk faults | zero | 47 on 10 of 892 nets | 41 on 4 of 870 | 27 on 4 of 737 (open) | `make check-trunk` |
+| chip_clk skew at ss | at most 0.50 ns | 0.557 ns | 0.528 ns | 0.441 ns | `make clock-report` |
 | hclk skew at ss | at most 0.40 ns | 0.242 ns | 0.326 ns | 0.283 ns | `make clock-report` |
-| latest chip_clk register at ss | no later than 5.942 ns | 6.268 ns | 5.962 ns | 5.912 ns | `make clock-report` |
+| latest chip_clk register at ss | no later than 5.942 ns | 6.268 ns | 5.962 ns | 5.809 ns | `make clock-report` |
 | clock nets above the leaf buffers at ss | within 0.40 ns | 0.481 ns | 0.365 ns | 0.372 ns | `make transition-report` |
 | worst data transition at ss | at most 0.70 ns | 0.669 ns | 0.680 ns | 0.685 ns | `make transition-report` |
 | hold buffers in the layout | no more than 1,910 (1,000 listed) | 3,040 | 3,255 | 2,065 (open) | `make hold-classes` |
 | signal layers | met1 to met4 | pass | pass | pass | `make check-layers` |
-| chip_clk insertion min to max, ss / tt / ff | figure | 5.711-6.268 / 3.086-3.349 / 2.043-2.217 ns | 5.433-5.962 / 2.927-3.211 / 1.929-2.131 ns | 5.368-5.912 / 2.888-3.180 / 1.906-2.096 ns | `make clock-report` |
+| chip_clk insertion min to max, ss / tt / ff | figure | 5.711-6.268 / 3.086-3.349 / 2.043-2.217 ns | 5.433-5.962 / 2.927-3.211 / 1.929-2.131 ns | 5.368-5.809 / 2.888-3.112 / 1.906-2.048 ns | `make clock-report` |
 | hclk skew, tt / ff | figure | 0.154 / 0.114 ns | 0.134 / 0.094 ns | 0.136 / 0.107 ns | `make clock-report` |
 | power by group: macros, clock network, registers, hold buffers, other | figure | 52.2, 20.6, 19.1, 0.5, 26.4 mW | 52.2, 20.4, 19.1, 0.6, 26.6 mW | 52.2, 19.1, 19.2, 0.5, 27.2 mW | `make power-groups` |
 | synthesized cells; cell area; wire length | figure | 44,178; 722,926 um2; 3.25 m | 44,185; 726,367 um2; 3.27 m | 43,917; 720,480 um2; 3.32 m | sign-off `size`, `placement`, `routing` |
